@@ -31,7 +31,7 @@
   "model": "model/tusker.py",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_caliper_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -20,7 +20,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # BOUNDARY
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set driven_inputs [get_ports {clk ring_clk rst_n ring_rst_n tile_tdata* tile_tuser* tile_tvalid tile_tlast tile_req_ready cmd_valid cmd_data* result_ready ring_in_* scan_en scan_in*}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $driven_inputs
 set_load 0.025 [all_outputs]
 
 source /opt/signoff/sdc.tcl

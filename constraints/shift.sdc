@@ -19,7 +19,8 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports test_mode]
 
 # BOUNDARY
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set driven_inputs [get_ports {clk ring_clk rst_n ring_rst_n tile_tdata* tile_tuser* tile_tvalid tile_tlast tile_req_ready cmd_valid cmd_data* result_ready ring_in_* scan_en scan_in*}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $driven_inputs
 set_load 0.025 [all_outputs]
 
 source /opt/signoff/sdc.tcl
