@@ -9,6 +9,471 @@ those points with Tukey weights, up to four times. Between iterations every cali
 the fitted contour. The result goes to the inspection sequencer as a header word and the fit
 engine's body words.
 
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Instance
+     - Module
+     - Function
+   * - u_loader
+     - tile_loader
+     - Tile stream input registers and skid buffer, half-row stash, bank writes, tagged tile
+       requests, stale-tag and tlast checks
+   * - u_tiles
+     - tile_buffer
+     - Eight ``sram_512x32`` banks (two tiles of four banks), bank address and enable registers,
+       read capture
+   * - u_model
+     - caliper_table
+     - CALIPERS entries of 64 bits in flip-flops, written over the ring while the engine is idle
+   * - u_sequencer
+     - caliper_sequencer
+     - Caliper stepping, sample positions, tile origins and requests, slot release
+   * - u_sampler
+     - sampler
+     - Tile select, 2x2 steering and bilinear interpolation
+   * - u_profile
+     - profile
+     - 64 bins of 20 bits, accumulate, derivative, polarity filter and peak search
+   * - u_edge
+     - edge_locator
+     - Parabolic sub-pixel offset and edge point in frame coordinates
+   * - u_fit
+     - fit_engine
+     - Edge store, Tukey weights, 48-bit moments, solve, re-placement and result body
+   * - u_control
+     - control
+     - Register file, command and result ports, run sequencing and result header
+   * - u_ring
+     - ring_node
+     - Register ring node on ``ring_clk`` and the mailbox handshake to ``clk``
+
+Clock gates, synchronizers, reset synchronizers and SRAMs are used only through their wrappers
+(``clock_gate``, ``synchronizer``, ``reset_sync`` and ``sram_512x32``). The parameter CALIPERS sets
+the number of caliper entries and edge-store entries. It is 32 by default and may be set from 16
+to 48.
+
+Ports, the register map, the command and result words and the ring frames are specified in the
+interface specification (interface.rst). This document gives the function behind them.
+
+Runs
+====
+
+A run starts with a RUN command on the command port and ends when the last result word is
+accepted. The model (the CONFIG register, the frame size, the fit registers and caliper entries 0
+to N-1) is written over the ring beforehand and stays fixed during the run, because every register
+write while the engine is busy is refused.
+
+A run of I iterations (1 to 4) over N calipers proceeds as follows:
+
+#. For iteration n = 0 to I-1, and within it for caliper i = 0 to N-1 in order, the sequencer sets
+   up the caliper. In iteration 0 it uses model entry i. In later iterations it asks the fit engine
+   for the re-placed centre and direction, while length, width and polarity stay the model's.
+#. The caliper's tile origin is computed from its actual position and a tile request is sent.
+   Every caliper of every iteration makes exactly one request, so a run sends N x I requests, or
+   fewer when the run ends early.
+#. The caliper is sampled over its tile, and its edge point (or "no edge") goes to the fit engine.
+#. After the N-th edge point of an iteration the fit engine solves. If the solve fails, the run
+   ends after that iteration with the previous fit.
+#. After the last iteration the result is sent: one header word, then the fit engine's body words.
+
+A command that is not a RUN, or a RUN while the model is not valid, produces no tile request and
+only a header word with the error format. The model is valid when 1 <= N <= CALIPERS and entries 0
+to N-1 are all valid.
+
+The header's status flags mean:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Flag
+     - Set when
+   * - fit failed
+     - a solve found fewer points of non-zero weight than the fit needs (3 for a circle, 2 for a
+       line) or a determinant under the floor
+   * - moment saturated
+     - a moment sum saturated in any iteration of the run
+   * - tile stream error
+     - a beat with a stale tag arrived, or tlast was seen on a beat other than the 512th of a tile
+   * - samples saturated
+     - any sample of any caliper in any iteration of the run had its position clamped to the tile
+   * - model invalid
+     - a RUN found the model not valid
+   * - bad command
+     - the command's opcode is not RUN
+
+STATUS[15:8] holds the status flags of the last header sent, error headers included.
+
+Registers
+---------
+
+Every read/write register reads back the bits of its fields, and other bits read 0. After
+``rst_n`` every register, every caliper entry and every valid bit is 0, so a RUN right after reset
+reports "model invalid". Writing word 0 of an entry stores it and clears the entry's valid bit.
+Writing word 1 checks the entry formed with the stored word 0. A legal entry is stored and becomes
+valid, and an illegal one is not stored and is refused with status 2. The legality rule is given
+under `Calipers`_.
+
+A frame smaller than 64x64 pixels is outside this specification. The testbench never writes one.
+
+Numbers and arithmetic
+======================
+
+Every rounding in the engine is to nearest, with ties away from zero, written rnd() below. Every
+narrowing saturates. Integer arithmetic below is exact unless a rounding is written.
+``floor(a / 64)`` and ``a >> 6`` round toward minus infinity, also for negative a.
+
+Pixels and coordinates
+----------------------
+
+* A pixel is 12-bit unsigned, carried in bits [11:0] of a 16-bit lane. Bits [15:12] are stored but
+  never used.
+* Frame coordinates are unsigned 12.6 (18 bits, in 1/64 px). The value of pixel (X, Y) is taken at
+  the integer point (X, Y), and bilinear interpolation runs between those points.
+* Directions are signed with 6 fractional bits (8 bits, in 1/64).
+
+Calipers
+--------
+
+A caliper has centre (cx, cy), unit direction d = (dx, dy)/64 along its bins, length L (5 to 64
+bins), width W (1 to 16 lines) and polarity (rising, falling or either). Bins are one pixel apart
+along d and lines are one pixel apart along the normal (-dy, dx)/64. All positions below are
+integers in 1/64 px.
+
+The sample of bin i and line j lies at::
+
+   ox = (L-1)*dx - (W-1)*dy
+   oy = (L-1)*dy + (W-1)*dx
+   sx = cx - rnd(ox / 2)
+   sy = cy - rnd(oy / 2)
+   px(i, j) = sx + i*dx - j*dy
+   py(i, j) = sy + i*dy + j*dx
+
+The caliper's spans are::
+
+   span_x = |(L-1)*dx| + |(W-1)*dy|
+   span_y = |(L-1)*dy| + |(W-1)*dx|
+
+A model entry is legal when L >= 5, polarity is not 3 and both spans are at most 63*64 = 4032. A
+legal caliper then fits one tile with every sample inside it. A re-placed caliper is not checked.
+Its new direction can make a span exceed 4032 (by at most about 1.8 px, for 64x16 near 13
+degrees), and its outer samples are then saturated to the tile as described below.
+
+Tile origin
+-----------
+
+The tile origin comes from the lower corner of the caliper's sample bounding box, taken over the
+four corner samples (i in {0, L-1}, j in {0, W-1}). With min_x and min_y the smallest px and py of
+those corners::
+
+   tox = min(max(floor(min_x / 64), 0), frame_width - 64)
+   toy = min(max(floor(min_y / 64), 0), frame_height - 64)
+
+The tile request carries (tox, toy) in pixels. The tile holds frame pixels (tox + c, toy + r) for
+c and r from 0 to 63.
+
+Tile-relative sample
+--------------------
+
+Per axis (x shown, y is the same with py, toy, yi, fy)::
+
+   X  = px - 64*tox
+   xi = X >> 6
+   fx = X - 64*xi          (0 to 63)
+   if xi < 0:  xi = 0,  fx = 0, the sample is saturated
+   if xi > 63: xi = 63, fx = 0, the sample is saturated
+   xb = xi + 1, except xb = 63 when xi = 63
+
+Column xb = 63 at xi = 63 is the replicated neighbour. A sample is tainted when it is saturated or
+when it uses a replicated neighbour with non-zero weight (xi = 63 and fx > 0, or yi = 63 and
+fy > 0).
+
+Bilinear interpolation
+----------------------
+
+With Pab the pixel at column (xi if b = 0, else xb) and row (yi if a = 0, else yb), and no
+intermediate rounding::
+
+   top    = P00*(64 - fx) + P01*fx         (19 bits)
+   bottom = P10*(64 - fx) + P11*fx
+   v      = top*(64 - fy) + bottom*fy      (25 bits)
+   s      = (v + 128) >> 8                 (12.4 unsigned, at most 65520)
+
+Profile and derivative
+----------------------
+
+* The samples are issued line by line, and each line sweeps bins 0 to L-1 in order. Line 0 writes
+  each bin and later lines add to it, so P[i] is the sum of the W samples of bin i (20 bits, never
+  overflows).
+* Bin i is tainted when any of its samples is tainted.
+* For i = 1 to L-2 the derivative is d[i] = P[i+1] - P[i-1] (21 bits signed).
+* The polarity filter gives g[i] = d[i] for rising, -d[i] for falling and abs(d[i]) for either. The
+  magnitude saturates at 2^20 - 1, which a 16-line profile cannot reach.
+
+Peak search
+-----------
+
+A bin k from 2 to L-3 qualifies when all of these hold:
+
+* g[k] >= g[k-1] and g[k] >= g[k+1], and g[k] > g[k-1] or g[k] > g[k+1] (a local maximum)
+* g[k] >= THRESHOLD
+* none of bins k-2 to k+2 is tainted
+
+The peak is the qualifying k with the largest g[k], and the lowest such k on a tie. With no
+qualifying bin the caliper reports no edge. The search keeps g[k-1], g[k] and g[k+1] of the running
+peak, so the edge locator never reads the profile.
+
+Sub-pixel offset and edge point
+-------------------------------
+
+With a = g[k-1], b = g[k] and c = g[k+1] of the peak::
+
+   off = rnd(32*(a - c) / (a - 2*b + c))     (1/64 px, -32 to +32)
+   t   = 64*k + off                           (from bin 0 along d)
+   u   = t - 32*(L-1)                         (from the centre along d)
+   ex  = cx + rnd(u*dx / 64)
+   ey  = cy + rnd(u*dy / 64)
+
+The denominator is negative at every qualifying peak. ex and ey saturate to 0 .. 2^18 - 1 and form
+the caliper's edge point in 12.6 frame coordinates.
+
+Fit engine
+==========
+
+The fit engine takes the edge points of each iteration in caliper order, weights them with Tukey
+weights against the previous fit, accumulates 48-bit moments relative to the reference point
+(REF_X, REF_Y) and solves for a circle or a line on one shared multiplier and divider. It re-places
+each caliper for the next iteration and forms the result body. Its number formats, its registers
+(0x009 to 0x00F), the solve and its cycle counts are given in the fit engine description
+(fit_engine.rst).
+
+Tile buffer and sample pipeline
+===============================
+
+A word of a bank holds the pixel pair (2q, 2q+1) of one row, with pixel 2q in bits [15:0] and pixel
+2q+1 in bits [31:16], each as the 16-bit lane received. Pixel row r and pair q lie in bank
+b = 2*(r mod 2) + (q mod 2) at address 16*(r >> 1) + (q >> 1), so each SRAM holds one quarter of
+one tile, and any 2x2 neighbourhood reads each bank at most once in one cycle.
+
+A beat of row r carries pairs 4m to 4m+3, two for each bank of that row's parity. The loader writes
+one pair to each of the two banks at once and holds the other two in an eight-entry stash, which
+drains into the same banks during the next row while the other parity's banks are written. A tile
+is complete 8 cycles after its 512th beat at sustained rate.
+
+The read pipeline, with clock edges counted from the sequencer's output register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Edge
+     - Register loaded
+     - Unit
+   * - 0
+     - Sample position (xi, yi, fx, fy), bin, line flags, tile select, taint
+     - u_sequencer
+   * - 1
+     - Bank address and enable of each SRAM (in the channel), sideband
+     - u_tiles
+   * - 2
+     - SRAM input latch, on the early SRAM clock
+     - SRAM
+   * - 3
+     - Read capture beside each SRAM's DOUT (8 x 32 bits), sideband
+     - u_tiles
+   * - 4
+     - Tile select, 2x2 steering, horizontal interpolation (top, bottom)
+     - u_sampler
+   * - 5
+     - Vertical interpolation and rounding to the 12.4 sample
+     - u_sampler
+   * - 6
+     - Profile bin: select, 20-bit add, write back
+     - u_profile
+
+A bank address loaded at edge 1 reaches its bin at edge 6, 5 edges later against the bound of 6.
+The top level asserts that every sample issued at edge 1 is written to its bin exactly 5 edges
+later. The sequencer releases a tile slot to the loader 6 cycles after its last sample issue, when
+no read of that slot is left in the pipeline.
+
+During a caliper's last line each bin becomes final in order, so the derivative and peak search run
+right behind it. The sequencer starts the first sample of a caliper's last line only when the peak
+result register is free, so a short caliper after a long one stalls rather than overwriting an
+unread peak.
+
+Throughput and refit
+====================
+
+Two tile slots alternate between calipers. While one is sampled the other is loaded for the next
+caliper, and a slot is requested again as soon as the caliper using it has released it. We define
+the following quantities, each in clk cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Quantity
+     - Definition
+   * - D
+     - DMA first-beat latency, from the tile request handshake to the first beat (at most 8 in the
+       testbench's DMA model)
+   * - FILL_LATENCY
+     - From a tile's last beat to the first sample issue of its caliper, with the sampler idle.
+       It includes the 8-cycle stash drain and is fixed by the loader and sequencer design.
+   * - Q
+     - From a slot's release to the next tile request handshake for that slot, with tile_req_ready
+       high
+
+A slot goes round one loop of D + 511 + FILL_LATENCY + (L*W - 1) + 6 + Q cycles: 512 beats, the
+fill, L*W samples and the release. With s(k) the first sample issue of caliper k, caliper k+2
+waits both for the sampler and for its own slot::
+
+   s(k+2) = max(s(k+1) + L*W, s(k) + L*W + 516 + D + FILL_LATENCY + Q)
+
+Calipers 0 and 1 are requested together, so caliper 1 starts as soon as caliper 0 ends. For 64x8
+calipers (L*W = 512) the gaps s(k+1) - s(k) then alternate between 512 and
+516 + D + FILL_LATENCY + Q, and they keep alternating, because the equation above holds the sum of
+two gaps at 1028 + D + FILL_LATENCY + Q. Tile requests follow the releases, so the intervals
+between requests alternate in the same way. The budget of 540 cycles a caliper applies to the
+longer gap and holds when
+
+   D + FILL_LATENCY + Q <= 24
+
+which leaves 16 cycles for FILL_LATENCY and Q together with the testbench's D = 8.
+
+A refit is the drain and solve between iterations: from the last sample issue of iteration n to
+the tile request handshake of the first re-placed caliper of iteration n+1. It contains the last
+caliper's pipeline (5 edges to its bin) and peak search, the edge locator, the moment update of the
+last edge point, the solve and the first re-placement. Its budget is 250 + 24 x N cycles. The fit
+engine description gives its share of that budget. The first re-placed tile then loads with nothing
+to hide it, and that time is reported separately.
+
+The testbench measures at the ports only, in its workload run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Figure
+     - Measured as
+   * - caliper_cycles
+     - Largest interval between successive tile request handshakes of back-to-back 64x8 calipers
+       in steady state (from the third request of an iteration on). Limit 540.
+   * - refit_cycles
+     - Largest interval from (last beat of the last caliper's tile of an iteration + FILL_LATENCY
+       + L*W - 1) to the next iteration's first tile request handshake. The first term is never
+       later than the true last sample issue, so the figure is never below the true refit.
+   * - refit_calipers
+     - N of the model that gave refit_cycles. The limit is refit_cycles - 24 x refit_calipers
+       <= 250.
+   * - first_tile_cycles
+     - From the first re-placed tile request handshake to its tile's last beat + FILL_LATENCY.
+       Reported, with no limit.
+
+Each figure is printed as ``FIGURE name value``.
+
+Clocks
+======
+
+* ``clk``, 117.5 MHz (8.51 ns), drives everything but the ring node. Its pin is at the north
+  centre.
+* ``ring_clk``, 25 MHz (40 ns), asynchronous to ``clk``, drives the ring node and the ring side of
+  the mailbox.
+
+The only crossing is the mailbox. A ring-side request toggles a flag that reaches the clk side
+through a 3-stage synchronizer, and the clk side's acknowledge toggle comes back through a 2-stage
+one. Address and data are held stable from the request toggle until the acknowledge, so they are
+sampled without synchronizers (a qualified crossing). Every crossing path is timed with a maximum
+delay of 8.51 ns, clock latency ignored, and its hold check is cut.
+
+Resets
+======
+
+``rst_n`` resets the clk domain and ``ring_rst_n`` the ring_clk domain. Each asserts
+asynchronously and is released through a ``reset_sync`` (two flip-flops) of its own domain. A flop
+is reset only by its own domain's reset. While a domain is in reset, none of its ports accepts a
+transfer: tile_tready, tile_req_valid, cmd_ready and result_valid (clk) and ring_out_valid
+(ring_clk) are low. The frame-store DMA channel and the command and result peer share ``rst_n``,
+and the ring master and every node share ``ring_rst_n``.
+
+Each side of the mailbox synchronizes the other side's reset in two stages and uses it as a
+synchronous clear. While the other side is in reset, a side copies the other's toggle level as its
+seen level and raises no strobe. After its own reset a side does the same for 4 cycles before it may
+raise a strobe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Every clk-domain register returns to its reset value. A run in progress ends with no result,
+       the caliper table is empty and the model is not valid. The ring keeps forwarding frames. A
+       mailbox transaction pending on the ring side, and any request for this node that arrives
+       while the clk side is in reset, is answered with status 3 (aborted). Nothing is replayed
+       after release.
+   * - ``ring_rst_n`` alone
+     - The ring node returns to reset and a frame in progress is lost. After release the node
+       ignores ring input until it sees a cycle with ring_in_valid low, so a cut frame is dropped
+       whole. A register access already handed to the clk side completes there but gets no
+       response. The engine, a run in progress and the registers are unaffected, and no access is
+       executed twice or from cleared data.
+   * - both
+     - Both domains return to reset. Nothing is pending afterwards.
+
+Each reset must last at least 4 ring_clk cycles (160 ns). We derive that as follows:
+
+* Every flop is reset asynchronously, so the sample pipeline, the loader, the fit engine and the
+  ring node clear at assertion, and no pipeline sets a length.
+* The length is set by the other domain's reset flag, which the mailbox needs to avoid a replay.
+  For ``rst_n`` alone that flag is sampled on ring_clk. The first ring_clk edge inside the pulse
+  can go metastable and resolve low, so the pulse must hold over a second edge for a sure capture
+  (2 cycles, 80 ns).
+* The captured flag must then stay high for at least one more ring_clk cycle, so that the ring
+  side tracks the cleared acknowledge level and ends the pending transaction (3 cycles).
+* One more cycle covers the setup and hold window at the edges of an asynchronous pulse and the
+  release through the ring side's own synchronizer (4 cycles, 160 ns).
+
+For ``ring_rst_n`` alone the clk side samples the flag on clk, and 160 ns is 18 clk cycles, well
+over the 3 it needs. A transfer attempted in the first cycle after a reset ends is not accepted
+until the ``reset_sync`` has released the domain (2 cycles of its clock).
+
+Modes, scan and clock gating
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Mode
+     - Conditions
+   * - func
+     - test_mode = 0 and scan_en = 0 (case analysis), clk at 8.51 ns and ring_clk at 40 ns
+   * - shift
+     - test_mode = 1, both clocks at 20 ns from their ports, scan_en timed as an input, every clock
+       gate open through its test enable, reset synchronizers bypassed and SRAM enables held off
+
+The design has full scan in 9 chains: 8 on ``clk`` and 1 on ``ring_clk``, balanced within 10%.
+They are stitched by location after the first global placement, on scan_in[8:0] and scan_out[8:0].
+No chain ends on the first stage of a synchronizer. In the RTL scan_out is tied low and scan_in is
+unused.
+
+Every clock gate is a ``clock_gate`` whose test enable is scan_en. Gates are placed only where a
+register group has a real enable: each profile bin, each caliper entry, each edge-store entry, each
+moment, the loader's stash, each SRAM's read capture register and the pipeline stages' enables.
+
+Floorplan, clock tree and power
+===============================
+
+The floorplan (SRAM row, channels, logic band and sliced arrays), the clock tree with its SRAM
+clock advance, and the power grid are specified in the floorplan description (floorplan.rst).
+
 Synthetic frames
 ================
 
@@ -142,3 +607,44 @@ and its lanes along row Y = 0 for X = 94 to 105 are::
 
    words: 00000401 00001900 00000000 2000376d 012c0ed8 00000000 00000000 01000100
    lanes: 312c 212c 012c 912c 3216 050c f802 caf7 4ded 3ed8 4ed8 1ed8
+
+Test plan
+=========
+
+The self-checking testbench (tb/) runs the cases in tests/cases, which the case generator
+(tests/gen_cases.py) writes from the reference model (model/), and compares every register read,
+tile request and result word with them. Its own runs cover what a case file cannot express.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Covers
+   * - workload
+     - A circle model of CALIPERS calipers, mostly 64x8, over 4 iterations, then a line model. It
+       prints the figures of `Throughput and refit`_ and gives the activity for power.
+   * - limits
+     - L = 5 and 64, W = 1 and 16, a 1-caliper model, 16 calipers, 2 and 4 iterations
+   * - geometry
+     - 64x8 calipers at 0, 45, 90, 180 and 270 degrees and 64x16 at 30 degrees with fractional
+       centres and no saturation, a 64x16 caliper re-placed near 13 degrees with its samples
+       saturated, and a dust outlier 33 px off the contour on caliper 0 in iteration 1 whose
+       contour edge is found in iteration 2
+   * - profile
+     - Back-to-back 64x16 calipers with edges at bins 2 and 61, a 32-bin caliper after a bright
+       64-bin one, L = 4 refused and L = 5 measured, a 5x1 caliper right after a 64x16 one, an edge
+       at the start of a caliper with no local maximum, and 64-bin calipers whose edge lies near
+       the replicated column
+   * - singular
+     - A 3-caliper circle with one edge missing, an empty frame, and every residual above the
+       Tukey constant, each ending with "fit failed" and the previous fit
+   * - registers
+     - Every register written and read back, illegal calipers refused, unmapped and read-only
+       addresses, commands other than RUN and a RUN with the model not valid
+   * - resets
+     - ``rst_n`` alone at beat 200 of a tile with a second request accepted and in the cycle of a
+       tile request handshake, a stale-tag tile, ``ring_rst_n`` alone at each clk offset of a
+       mailbox handshake, both resets together, each at the minimum length and from a random start
+       state, and an access in the first cycle after each reset, each followed by a run compared
+       with the model
