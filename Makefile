@@ -1,0 +1,118 @@
+TOP := tusker_cge
+CALIPERS ?= 32
+THREADS ?= 4
+
+# FOLDERS
+BUILD := build
+SYNTH_DIR ?= $(BUILD)/synth
+EQ_DIR ?= $(BUILD)/eq
+EARLY_DIR ?= $(BUILD)/signoff-early
+BENCH_DIR ?= $(BUILD)/bench
+CHECK_DIR ?= $(BUILD)/check
+
+# INPUTS
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_FILES := $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml design.json
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+BENCH_SOURCES = $(wildcard tb/*.sv tb/*.svh tests/cases/*.hex)
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STD_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# STAGE RESULTS
+# flow/layout.mk points the equivalence check and the early sign-off at its placed design.
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+EQ_NETLIST = $(SYNTH_NETLIST)
+EARLY_INPUT = $(SYNTH_NETLIST)
+
+# CI
+CI_SIGNOFF := lock,design,bench
+CHECK_STEPS := signoff synth place eq early floorplan
+
+.PHONY: all cases bench synth place floorplan-check eq early check FORCE
+.PHONY: $(addprefix check-,$(CHECK_STEPS))
+all: synth
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a
+# stage reruns on a change of content and never on a touched file.
+define stamp
+@mkdir -p $(dir $1)
+@{ echo '$3'; sha256sum $2; } > $1.new
+@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+include tools/tools.mk
+-include flow/layout.mk
+include tools/stages.mk
+
+ifeq ($(wildcard flow/layout.mk),)
+place floorplan-check:
+	@echo "flow/layout.mk is missing, so the layout stages can't run"
+	@exit 1
+endif
+
+# TEST CASES
+CASES_DIR ?= $(BUILD)/cases
+
+cases: $(CASES_DIR)/done
+
+$(CASES_DIR)/inputs.sha256: tests/gen_cases.py $(wildcard model/*.py) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),CALIPERS=$(CALIPERS))
+
+$(CASES_DIR)/done: $(CASES_DIR)/inputs.sha256
+	rm -f $@
+	python3 tests/gen_cases.py --calipers $(CALIPERS)
+	touch $@
+
+# SIGN-OFF ON SOURCES
+bench: $(BENCH_DIR)/pass
+
+$(BENCH_DIR)/inputs.sha256: $(RTL) $(BENCH_SOURCES) $(SIGNOFF_FILES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(CI_SIGNOFF))
+
+$(BENCH_DIR)/pass: $(BENCH_DIR)/inputs.sha256
+	rm -f $@
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF) --out $(BENCH_DIR)/run
+	touch $@
+
+# STAGES
+synth: $(SYNTH_NETLIST)
+
+eq: $(EQ_DIR)/pass
+
+early: $(EARLY_DIR)/pass
+
+$(EARLY_DIR)/inputs.sha256: $(EARLY_INPUT) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_FILES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^))
+
+$(EARLY_DIR)/pass: $(EARLY_DIR)/inputs.sha256
+	rm -f $@
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(EARLY_DIR)/run
+	touch $@
+
+# CI SET
+check-signoff: bench
+check-synth: synth
+check-place: place
+check-eq: eq
+check-early: early
+check-floorplan: floorplan-check
+
+check:
+	@mkdir -p $(CHECK_DIR)
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory check-$$step > $(CHECK_DIR)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); verdict=PASS; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAIL; tail -n 20 $(CHECK_DIR)/$$step.log; \
+	    fi; \
+	    echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+FORCE:
