@@ -100,7 +100,6 @@ module tusker_cge #(
   logic [31:0] cfg_fit_5;
   logic [31:0] cfg_fit_6;
   logic        run_start;
-  logic        run_done;
 
   // CALIPER TABLE ACCESS
 
@@ -128,7 +127,7 @@ module tusker_cge #(
   logic        release_slot;
   logic        stale_beats;
   logic        tlast_error;
-  logic        wr_slot;
+  logic [3:0]  wr_slot;
   logic [3:0]  wr_en;
   logic [35:0] wr_addr;
   logic [127:0] wr_data;
@@ -163,12 +162,13 @@ module tusker_cge #(
   logic        smp_valid;
   logic [15:0] smp_value;
   logic [5:0]  smp_bin;
+  logic [63:0] smp_bin_onehot;
   logic        smp_first_line;
   logic        smp_last_line;
   logic        smp_last;
   logic        smp_taint;
 
-  logic        samples_saturated;
+  logic [15:0] sat_count;
 
   // CALIPER DESCRIPTOR
 
@@ -289,7 +289,7 @@ module tusker_cge #(
     .fit_iterations    (fit_iterations),
     .stale_beats       (stale_beats),
     .tlast_error       (tlast_error),
-    .samples_saturated (samples_saturated),
+    .sat_count         (sat_count),
     .cfg_kind          (cfg_kind),
     .cfg_iterations    (cfg_iterations),
     .cfg_count         (cfg_count),
@@ -395,6 +395,7 @@ module tusker_cge #(
   caliper_sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (rst_n_sync),
+    .scan_en           (scan_en),
     .run_start         (run_start),
     .cfg_count         (cfg_count),
     .cfg_iterations    (cfg_iterations),
@@ -441,12 +442,13 @@ module tusker_cge #(
     .geo_dy            (geo_dy),
     .iter_start        (iter_start),
     .iter_number       (iter_number),
-    .samples_saturated (samples_saturated)
+    .sat_count         (sat_count)
   );
 
   sampler u_sampler (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .scan_en        (scan_en),
     .cap_data       (cap_data),
     .cap_valid      (cap_valid),
     .cap_slot       (cap_slot),
@@ -462,6 +464,7 @@ module tusker_cge #(
     .smp_valid      (smp_valid),
     .smp_value      (smp_value),
     .smp_bin        (smp_bin),
+    .smp_bin_onehot (smp_bin_onehot),
     .smp_first_line (smp_first_line),
     .smp_last_line  (smp_last_line),
     .smp_last       (smp_last),
@@ -476,6 +479,7 @@ module tusker_cge #(
     .smp_valid      (smp_valid),
     .smp_value      (smp_value),
     .smp_bin        (smp_bin),
+    .smp_bin_onehot (smp_bin_onehot),
     .smp_first_line (smp_first_line),
     .smp_last_line  (smp_last_line),
     .smp_last       (smp_last),
@@ -508,6 +512,7 @@ module tusker_cge #(
   edge_locator u_edge (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .scan_en        (scan_en),
     .peak_valid     (peak_valid),
     .peak_ready     (peak_ready),
     .peak_found     (peak_found),
@@ -538,7 +543,7 @@ module tusker_cge #(
     .rst_n           (rst_n_sync),
     .scan_en         (scan_en),
     .run_start       (run_start),
-    .run_done        (run_done),
+    .run_done        (),
     .cfg_kind        (cfg_kind),
     .cfg_iterations  (cfg_iterations),
     .cfg_count       (cfg_count),
@@ -585,7 +590,7 @@ module tusker_cge #(
 
   read_keeps_bin: assert property (
     @(posedge clk) disable iff (!rst_n_sync)
-    smp_valid |-> smp_bin == $past(rd_bin, 5)
+    !smp_valid || smp_bin == $past(rd_bin, 5)
   );
 
 endmodule

@@ -1,0 +1,467 @@
+// Register file, command port, result port and run sequencing.
+module control #(
+  parameter int CALIPERS = 32
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // REGISTER BUS FROM THE RING NODE
+  input  logic                reg_valid,
+  input  logic                reg_write,
+  input  logic [9:0]          reg_addr,    // held from one cycle before reg_valid to reg_done
+  input  logic [31:0]         reg_wdata,
+  output logic                reg_done,
+  output logic [31:0]         reg_rdata,
+  output logic [1:0]          reg_status,
+
+  // CALIPER TABLE
+  output logic                tbl_we,
+  output logic [5:0]          tbl_index,
+  output logic                tbl_word,
+  output logic [31:0]         tbl_wdata,
+  input  logic                tbl_refused,
+  output logic [5:0]          tbl_rindex,
+  output logic                tbl_rword,
+  input  logic [31:0]         tbl_rdata,
+  input  logic [CALIPERS-1:0] tbl_valid,
+
+  // COMMAND AND RESULT PORTS
+  input  logic                cmd_valid,
+  input  logic [31:0]         cmd_data,
+  output logic                cmd_ready,
+  output logic                result_valid,
+  output logic [31:0]         result_data,
+  output logic                result_last,
+  input  logic                result_ready,
+
+  // RUN
+  output logic                run_start,
+  input  logic                res_valid,
+  input  logic [31:0]         res_data,
+  input  logic                res_last,
+  output logic                res_ready,
+  input  logic                fit_failed,
+  input  logic                fit_saturated,
+  input  logic [7:0]          fit_found,
+  input  logic [1:0]          fit_iterations,
+  input  logic                stale_beats,
+  input  logic                tlast_error,
+  input  logic [15:0]         sat_count,
+
+  // RUN CONFIGURATION
+  output logic                cfg_kind,
+  output logic [1:0]          cfg_iterations,
+  output logic [5:0]          cfg_count,
+  output logic [11:0]         cfg_frame_w,
+  output logic [11:0]         cfg_frame_h,
+  output logic [17:0]         cfg_ref_x,
+  output logic [17:0]         cfg_ref_y,
+  output logic [15:0]         cfg_tukey_c,
+  output logic [15:0]         cfg_tukey_recip,
+  output logic [19:0]         cfg_threshold,
+  output logic [31:0]         cfg_fit_0,
+  output logic [31:0]         cfg_fit_1,
+  output logic [31:0]         cfg_fit_2,
+  output logic [31:0]         cfg_fit_3,
+  output logic [31:0]         cfg_fit_4,
+  output logic [31:0]         cfg_fit_5,
+  output logic [31:0]         cfg_fit_6
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h7C6E_0000 + 32'(CALIPERS);
+
+  localparam logic [1:0] STATUS_OK = 2'd0;
+  localparam logic [1:0] STATUS_BUSY = 2'd1;
+  localparam logic [1:0] STATUS_REFUSED = 2'd2;
+
+  localparam logic [3:0] FORMAT_CIRCLE = 4'h1;
+  localparam logic [3:0] FORMAT_LINE = 4'h2;
+  localparam logic [3:0] FORMAT_ERROR = 4'hF;
+
+  localparam logic [3:0] OPCODE_RUN = 4'h1;
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_CHECK,
+    STATE_ERROR,
+    STATE_WAIT,
+    STATE_BODY,
+    STATE_LAST
+  } state_t;
+
+  state_t state;
+  logic   busy;
+
+  assign busy = (state != STATE_IDLE);
+
+  // ADDRESS DECODE
+
+  logic       addr_table;
+  logic [5:0] addr_index;
+  logic       addr_register;
+  logic       addr_writable;
+  logic       addr_mapped;
+
+  assign addr_index = reg_addr[6:1];
+  assign addr_table = (reg_addr[9:7] == 3'b010) && (addr_index < 6'(CALIPERS));
+  assign addr_register = (reg_addr[9:4] == 6'd0);
+  assign addr_writable = addr_table || (addr_register && reg_addr[3:0] >= 4'h2);
+  assign addr_mapped = addr_table || addr_register;
+
+  // REGISTER WRITES
+
+  logic write_request;
+  logic write_accepted;
+
+  assign write_request = reg_valid && reg_write;
+  assign write_accepted = write_request && !busy && addr_writable;
+
+  logic [31:0] config_q;
+  logic [31:0] frame_q;
+  logic [17:0] ref_x_q;
+  logic [17:0] ref_y_q;
+  logic [15:0] tukey_c_q;
+  logic [15:0] tukey_recip_q;
+  logic [19:0] threshold_q;
+  logic [31:0] fit_q [7];
+
+  logic register_write;
+
+  assign register_write = write_accepted && addr_register;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_q <= 32'd0;
+      frame_q <= 32'd0;
+      ref_x_q <= 18'd0;
+      ref_y_q <= 18'd0;
+      tukey_c_q <= 16'd0;
+      tukey_recip_q <= 16'd0;
+      threshold_q <= 20'd0;
+      for (int i = 0; i < 7; i++) begin
+        fit_q[i] <= 32'd0;
+      end
+    end else if (register_write) begin
+      case (reg_addr[3:0])
+        4'h2: config_q <= reg_wdata & 32'h0000_3F31;
+        4'h3: frame_q <= reg_wdata & 32'h0FFF_0FFF;
+        4'h4: ref_x_q <= reg_wdata[17:0];
+        4'h5: ref_y_q <= reg_wdata[17:0];
+        4'h6: tukey_c_q <= reg_wdata[15:0];
+        4'h7: tukey_recip_q <= reg_wdata[15:0];
+        4'h8: threshold_q <= reg_wdata[19:0];
+        4'h9: fit_q[0] <= reg_wdata;
+        4'hA: fit_q[1] <= reg_wdata;
+        4'hB: fit_q[2] <= reg_wdata;
+        4'hC: fit_q[3] <= reg_wdata;
+        4'hD: fit_q[4] <= reg_wdata;
+        4'hE: fit_q[5] <= reg_wdata;
+        4'hF: fit_q[6] <= reg_wdata;
+        default: ;
+      endcase
+    end
+  end
+
+  assign cfg_kind = config_q[0];
+  assign cfg_iterations = config_q[5:4];
+  assign cfg_count = config_q[13:8];
+  assign cfg_frame_w = frame_q[11:0];
+  assign cfg_frame_h = frame_q[27:16];
+  assign cfg_ref_x = ref_x_q;
+  assign cfg_ref_y = ref_y_q;
+  assign cfg_tukey_c = tukey_c_q;
+  assign cfg_tukey_recip = tukey_recip_q;
+  assign cfg_threshold = threshold_q;
+  assign cfg_fit_0 = fit_q[0];
+  assign cfg_fit_1 = fit_q[1];
+  assign cfg_fit_2 = fit_q[2];
+  assign cfg_fit_3 = fit_q[3];
+  assign cfg_fit_4 = fit_q[4];
+  assign cfg_fit_5 = fit_q[5];
+  assign cfg_fit_6 = fit_q[6];
+
+  // CALIPER TABLE PORT
+
+  assign tbl_we = write_accepted && addr_table;
+  assign tbl_index = addr_index;
+  assign tbl_word = reg_addr[0];
+  assign tbl_wdata = reg_wdata;
+  assign tbl_rindex = addr_index;
+  assign tbl_rword = reg_addr[0];
+
+  // MODEL VALID
+
+  logic [CALIPERS-1:0] count_mask;
+  logic                count_legal;
+  logic                model_valid;
+
+  always_comb begin
+    for (int i = 0; i < CALIPERS; i++) begin
+      count_mask[i] = (6'(i) < cfg_count);
+    end
+  end
+
+  assign count_legal = (cfg_count != 6'd0) && (cfg_count <= 6'(CALIPERS));
+  assign model_valid = count_legal && ((tbl_valid & count_mask) == count_mask);
+
+  // STATUS
+
+  logic       refused_sticky;
+  logic [7:0] last_status;
+  logic [5:0] header_flags;
+  logic       header_push;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused_sticky <= 1'b0;
+    end else if (write_request && busy) begin
+      refused_sticky <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_status <= 8'd0;
+    end else if (header_push) begin
+      last_status <= {2'b00, header_flags};
+    end
+  end
+
+  // REGISTER READS AND COMPLETION
+
+  logic        access_q;
+  logic        access_table_q;
+  logic [1:0]  access_status_q;
+  logic [31:0] register_data_q;
+  logic [31:0] register_data;
+
+  always_comb begin
+    register_data = 32'd0;
+    case (reg_addr[3:0])
+      4'h0: register_data = ID_VALUE;
+      4'h1: register_data = {16'd0, last_status, 5'd0, refused_sticky, model_valid, busy};
+      4'h2: register_data = config_q;
+      4'h3: register_data = frame_q;
+      4'h4: register_data = {14'd0, ref_x_q};
+      4'h5: register_data = {14'd0, ref_y_q};
+      4'h6: register_data = {16'd0, tukey_c_q};
+      4'h7: register_data = {16'd0, tukey_recip_q};
+      4'h8: register_data = {12'd0, threshold_q};
+      4'h9: register_data = fit_q[0];
+      4'hA: register_data = fit_q[1];
+      4'hB: register_data = fit_q[2];
+      4'hC: register_data = fit_q[3];
+      4'hD: register_data = fit_q[4];
+      4'hE: register_data = fit_q[5];
+      4'hF: register_data = fit_q[6];
+      default: register_data = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_q <= 1'b0;
+      access_table_q <= 1'b0;
+      access_status_q <= STATUS_OK;
+      register_data_q <= 32'd0;
+    end else begin
+      access_q <= reg_valid;
+      access_table_q <= addr_table;
+      register_data_q <= addr_register ? register_data : 32'd0;
+      if (write_request && busy) begin
+        access_status_q <= STATUS_BUSY;
+      end else if (reg_write ? !addr_writable : !addr_mapped) begin
+        access_status_q <= STATUS_REFUSED;
+      end else begin
+        access_status_q <= STATUS_OK;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_done <= 1'b0;
+      reg_rdata <= 32'd0;
+      reg_status <= STATUS_OK;
+    end else begin
+      reg_done <= access_q;
+      if (access_q) begin
+        reg_rdata <= access_table_q ? tbl_rdata : register_data_q;
+        reg_status <= tbl_refused ? STATUS_REFUSED : access_status_q;
+      end
+    end
+  end
+
+  // COMMAND PORT
+
+  // The command pins are registered before use and cmd_ready comes from a flop, so a transfer
+  // is seen a cycle late. cmd_ready is therefore raised on alternate idle cycles only, which
+  // keeps a second command from being taken before the first has made the engine busy.
+  logic        cmd_valid_q;
+  logic [3:0]  cmd_opcode_q;
+  logic [7:0]  cmd_tag_q;
+  logic        cmd_ready_d;
+  logic        cmd_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_valid_q <= 1'b0;
+      cmd_opcode_q <= 4'd0;
+      cmd_tag_q <= 8'd0;
+      cmd_ready_d <= 1'b0;
+    end else begin
+      cmd_valid_q <= cmd_valid;
+      cmd_opcode_q <= cmd_data[31:28];
+      cmd_tag_q <= cmd_data[7:0];
+      cmd_ready_d <= cmd_ready;
+    end
+  end
+
+  assign cmd_taken = cmd_valid_q && cmd_ready_d;
+
+  logic unused_command_bits;
+  assign unused_command_bits = ^cmd_data[27:8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_ready <= 1'b0;
+    end else begin
+      cmd_ready <= (state == STATE_IDLE) && !cmd_ready && !cmd_taken;
+    end
+  end
+
+  // RUN SEQUENCING
+
+  logic [7:0] run_tag;
+  logic       bad_command;
+  logic       push_ready;
+  logic       result_taken_last;
+
+  assign result_taken_last = result_valid && result_last && result_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      run_tag <= 8'd0;
+      bad_command <= 1'b0;
+      run_start <= 1'b0;
+    end else begin
+      run_start <= 1'b0;
+      case (state)
+        STATE_IDLE: begin
+          if (cmd_taken) begin
+            run_tag <= cmd_tag_q;
+            bad_command <= (cmd_opcode_q != OPCODE_RUN);
+            state <= STATE_CHECK;
+          end
+        end
+        STATE_CHECK: begin
+          if (!bad_command && model_valid) begin
+            run_start <= 1'b1;
+            state <= STATE_WAIT;
+          end else begin
+            state <= STATE_ERROR;
+          end
+        end
+        STATE_ERROR: begin
+          if (push_ready) begin
+            state <= STATE_LAST;
+          end
+        end
+        STATE_WAIT: begin
+          if (push_ready && res_valid) begin
+            state <= STATE_BODY;
+          end
+        end
+        STATE_BODY: begin
+          if (push_ready && res_valid && res_last) begin
+            state <= STATE_LAST;
+          end
+        end
+        STATE_LAST: begin
+          if (result_taken_last) begin
+            state <= STATE_IDLE;
+          end
+        end
+        default: state <= STATE_IDLE;
+      endcase
+    end
+  end
+
+  // RESULT WORDS
+
+  logic [3:0]  header_format;
+  logic [7:0]  header_found;
+  logic [1:0]  header_iterations;
+  logic        push_valid;
+  logic [31:0] push_data;
+  logic        push_last;
+
+  always_comb begin
+    if (state == STATE_ERROR) begin
+      header_format = FORMAT_ERROR;
+      header_found = 8'd0;
+      header_iterations = 2'd0;
+      header_flags = {bad_command, !bad_command, 4'd0};
+    end else begin
+      header_format = cfg_kind ? FORMAT_LINE : FORMAT_CIRCLE;
+      header_found = fit_found;
+      header_iterations = fit_iterations;
+      header_flags = {2'b00, sat_count != 16'd0, stale_beats || tlast_error, fit_saturated, fit_failed};
+    end
+  end
+
+  assign header_push = push_ready && ((state == STATE_ERROR) || (state == STATE_WAIT && res_valid));
+
+  assign res_ready = push_ready && (state == STATE_BODY);
+
+  always_comb begin
+    push_valid = header_push || (res_ready && res_valid);
+    push_data = res_data;
+    push_last = res_last;
+    if (state != STATE_BODY) begin
+      push_data = {header_format, 4'd0, run_tag, header_found, header_iterations, header_flags};
+      push_last = (state == STATE_ERROR);
+    end
+  end
+
+  // RESULT PORT WITH SKID REGISTER
+
+  // result_ready is used unregistered to advance the output register, because a registered
+  // ready would let the peer take the same word twice. Words arriving while the output register
+  // is held wait in the skid register, and push_ready closes before a third word can arrive.
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        skid_last;
+  logic        output_advance;
+
+  assign push_ready = !skid_valid;
+  assign output_advance = !result_valid || result_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      result_data <= 32'd0;
+      result_last <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_data <= 32'd0;
+      skid_last <= 1'b0;
+    end else if (output_advance) begin
+      if (skid_valid) begin
+        result_valid <= 1'b1;
+        result_data <= skid_data;
+        result_last <= skid_last;
+        skid_valid <= 1'b0;
+      end else begin
+        result_valid <= push_valid;
+        result_data <= push_data;
+        result_last <= push_last && push_valid;
+      end
+    end else if (push_valid) begin
+      skid_valid <= 1'b1;
+      skid_data <= push_data;
+      skid_last <= push_last;
+    end
+  end
+
+endmodule

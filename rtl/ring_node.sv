@@ -1,0 +1,491 @@
+// Register ring node on ring_clk and its mailbox into the clk domain.
+module ring_node (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+
+  // RING
+  input  logic        ring_in_valid,
+  input  logic [7:0]  ring_in_data,
+  output logic        ring_out_valid,
+  output logic [7:0]  ring_out_data,
+
+  // REGISTER BUS
+  output logic        reg_valid,
+  output logic        reg_write,
+  output logic [9:0]  reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic        reg_done,
+  input  logic [31:0] reg_rdata,
+  input  logic [1:0]  reg_status
+);
+
+  localparam logic [2:0] RING_ABORTED = 3'd3;
+  localparam logic [2:0] RING_OVERRUN = 3'd4;
+
+  // Cycles that each side keeps following the other's toggle after a reset. It covers the
+  // three-stage request synchronizer, so a level left over from before the reset is never taken
+  // for a new transaction.
+  localparam logic [2:0] TRACK_CYCLES = 3'd4;
+
+  // Cycles a transfer is held after its toggle is seen before it is used. A reset of the far side
+  // clears the transfer's data at once but reaches this side only through the two-stage flag
+  // synchronizer, so a transfer that was corrupted by that reset is dropped here.
+  localparam logic [1:0] CONFIRM_CYCLES = 2'd3;
+
+  // ==========================================================================================
+  // RING_CLK SIDE
+  // ==========================================================================================
+
+  // INPUT REGISTERS
+
+  logic       in_valid_q;
+  logic [7:0] in_data_q;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      in_valid_q <= 1'b0;
+      in_data_q <= 8'd0;
+    end else begin
+      in_valid_q <= ring_in_valid;
+      in_data_q <= ring_in_data;
+    end
+  end
+
+  // FRAME SYNC AFTER RESET
+
+  logic in_sync;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      in_sync <= 1'b0;
+    end else if (!in_valid_q) begin
+      in_sync <= 1'b1;
+    end
+  end
+
+  // RECEIVE
+
+  logic [2:0]  rx_count;
+  logic        rx_forward;
+  logic        rx_own;
+  logic [39:0] rx_body;
+  logic [47:0] rx_frame;
+  logic        rx_byte;
+  logic        rx_first;
+  logic        rx_own_frame;
+  logic        rx_own_done;
+  logic        tx_active;
+  logic        tx_guard;
+
+  assign rx_byte = in_valid_q && in_sync;
+  assign rx_first = rx_byte && (rx_count == 3'd0);
+  assign rx_own_frame = !in_data_q[7] && (in_data_q[6:0] == 7'd0);
+  assign rx_own_done = rx_byte && (rx_count == 3'd6) && rx_own;
+  assign rx_frame = {in_data_q, rx_body};
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      rx_count <= 3'd0;
+      rx_forward <= 1'b0;
+      rx_own <= 1'b0;
+      rx_body <= 40'd0;
+    end else if (!rx_byte) begin
+      rx_count <= 3'd0;
+      rx_forward <= 1'b0;
+      rx_own <= 1'b0;
+    end else begin
+      rx_count <= (rx_count == 3'd6) ? 3'd0 : rx_count + 3'd1;
+      if (rx_first) begin
+        rx_own <= rx_own_frame;
+        rx_forward <= !rx_own_frame && !tx_guard;
+      end else begin
+        rx_body <= {in_data_q, rx_body[39:8]};
+      end
+    end
+  end
+
+  // FORWARDING
+
+  logic       forward_byte;
+  logic [7:0] forward_data;
+
+  assign forward_byte = rx_byte && (rx_first ? (!rx_own_frame && !tx_guard) : rx_forward);
+
+  always_comb begin
+    forward_data = in_data_q;
+    if (rx_first && !in_data_q[7]) begin
+      forward_data = {1'b0, in_data_q[6:0] - 7'd1};
+    end
+  end
+
+  // CLK DOMAIN STATE SEEN FROM THE RING
+
+  logic       ack_toggle;
+  logic       ack_sync;
+  logic       clk_up_sync;
+  logic       clk_down;
+  logic [2:0] ring_track_count;
+  logic       ring_tracking;
+
+  synchronizer #(
+    .STAGES      (2),
+    .RESET_VALUE (1'b0)
+  ) u_ack_sync (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .data_in  (ack_toggle),
+    .data_out (ack_sync)
+  );
+
+  synchronizer #(
+    .STAGES      (2),
+    .RESET_VALUE (1'b0)
+  ) u_clk_reset_sync (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .data_in  (rst_n),
+    .data_out (clk_up_sync)
+  );
+
+  assign clk_down = !clk_up_sync;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_track_count <= TRACK_CYCLES;
+    end else if (clk_down) begin
+      ring_track_count <= TRACK_CYCLES;
+    end else if (ring_track_count != 3'd0) begin
+      ring_track_count <= ring_track_count - 3'd1;
+    end
+  end
+
+  assign ring_tracking = clk_down || (ring_track_count != 3'd0);
+
+  // MAILBOX, RING SIDE
+
+  logic        mb_write;      // held from the request toggle to the acknowledge
+  logic [9:0]  mb_addr;
+  logic [31:0] mb_wdata;
+  logic        req_toggle;
+  logic        ack_seen;
+  logic        pending;
+  logic        confirming;
+  logic [1:0]  confirm_count;
+  logic        confirm_abort;
+  logic [1:0]  answer_status;
+  logic [31:0] answer_rdata;
+  logic        resp_valid;
+  logic [2:0]  resp_status;
+  logic [31:0] resp_data;
+  logic        mailbox_busy;
+  logic        ack_event;
+  logic        resp_taken;
+  logic [1:0]  resp_status_clk;
+  logic [31:0] resp_rdata_clk;
+
+  assign mailbox_busy = pending || confirming || resp_valid;
+  assign ack_event = pending && !ring_tracking && (ack_sync != ack_seen);
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ack_seen <= 1'b0;
+    end else begin
+      ack_seen <= ack_sync;
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      mb_write <= 1'b0;
+      mb_addr <= 10'd0;
+      mb_wdata <= 32'd0;
+      req_toggle <= 1'b0;
+      pending <= 1'b0;
+      confirming <= 1'b0;
+      confirm_count <= 2'd0;
+      confirm_abort <= 1'b0;
+      answer_status <= 2'd0;
+      answer_rdata <= 32'd0;
+      resp_valid <= 1'b0;
+      resp_status <= 3'd0;
+      resp_data <= 32'd0;
+    end else begin
+      if (resp_taken) begin
+        resp_valid <= 1'b0;
+      end
+
+      // new request for this node
+      if (rx_own_done && !mailbox_busy) begin
+        mb_write <= rx_frame[7];
+        mb_addr <= {rx_frame[1:0], rx_frame[15:8]};
+        mb_wdata <= rx_frame[47:16];
+        if (ring_tracking) begin
+          resp_valid <= 1'b1;
+          resp_status <= RING_ABORTED;
+          resp_data <= rx_frame[47:16];
+        end else begin
+          req_toggle <= !req_toggle;
+          pending <= 1'b1;
+        end
+      end
+
+      // clk domain went into reset or answered
+      if (pending && ring_tracking) begin
+        pending <= 1'b0;
+        resp_valid <= 1'b1;
+        resp_status <= RING_ABORTED;
+        resp_data <= mb_wdata;
+      end else if (ack_event) begin
+        pending <= 1'b0;
+        confirming <= 1'b1;
+        confirm_count <= CONFIRM_CYCLES;
+        confirm_abort <= 1'b0;
+        answer_status <= resp_status_clk;
+        answer_rdata <= resp_rdata_clk;
+      end
+
+      // hold the answer until a late reset flag would have arrived
+      if (confirming) begin
+        if (clk_down) begin
+          confirm_abort <= 1'b1;
+        end
+        if (confirm_count != 2'd0) begin
+          confirm_count <= confirm_count - 2'd1;
+        end else begin
+          confirming <= 1'b0;
+          resp_valid <= 1'b1;
+          if (confirm_abort || clk_down) begin
+            resp_status <= RING_ABORTED;
+            resp_data <= mb_wdata;
+          end else begin
+            resp_status <= {1'b0, answer_status};
+            resp_data <= mb_write ? mb_wdata : answer_rdata;
+          end
+        end
+      end
+    end
+  end
+
+  // OVERRUN
+
+  logic        overrun_valid;
+  logic [47:0] overrun_body;
+  logic        overrun_taken;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      overrun_valid <= 1'b0;
+      overrun_body <= 48'd0;
+    end else if (rx_own_done && mailbox_busy && !overrun_valid) begin
+      overrun_valid <= 1'b1;
+      overrun_body <= rx_frame;
+    end else if (overrun_taken) begin
+      overrun_valid <= 1'b0;
+    end
+  end
+
+  // TRANSMIT
+
+  logic [47:0] tx_frame;
+  logic [2:0]  tx_count;
+  logic        tx_tail;
+  logic        tx_start;
+
+  // A response starts only when the input and output are both idle and no frame is being
+  // forwarded, so it never joins another frame without the idle cycle between them.
+  assign tx_start = (resp_valid || overrun_valid) && !tx_active && !tx_tail
+                  && !in_valid_q && !rx_forward && !ring_out_valid;
+  assign resp_taken = tx_start && resp_valid;
+  assign overrun_taken = tx_start && !resp_valid;
+  assign tx_guard = tx_active || tx_tail;
+
+  logic [7:0]  tx_header;
+  logic [47:0] tx_load;
+
+  always_comb begin
+    if (resp_valid) begin
+      tx_header = {5'b10000, resp_status};
+      tx_load = {resp_data, mb_addr[7:0], mb_write, 5'd0, mb_addr[9:8]};
+    end else begin
+      tx_header = {5'b10000, RING_OVERRUN};
+      tx_load = overrun_body;
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      tx_active <= 1'b0;
+      tx_tail <= 1'b0;
+      tx_count <= 3'd0;
+      tx_frame <= 48'd0;
+    end else begin
+      tx_tail <= tx_active && (tx_count == 3'd6);
+      if (tx_start) begin
+        tx_active <= 1'b1;
+        tx_count <= 3'd0;
+        tx_frame <= tx_load;
+      end else if (tx_active) begin
+        tx_count <= tx_count + 3'd1;
+        if (tx_count == 3'd6) begin
+          tx_active <= 1'b0;
+        end
+        if (tx_count != 3'd0) begin
+          tx_frame <= {8'd0, tx_frame[47:8]};
+        end
+      end
+    end
+  end
+
+  // OUTPUT REGISTERS
+
+  logic [7:0] tx_header_q;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      tx_header_q <= 8'd0;
+    end else if (tx_start) begin
+      tx_header_q <= tx_header;
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_out_valid <= 1'b0;
+      ring_out_data <= 8'd0;
+    end else if (tx_active) begin
+      ring_out_valid <= 1'b1;
+      ring_out_data <= (tx_count == 3'd0) ? tx_header_q : tx_frame[7:0];
+    end else begin
+      ring_out_valid <= forward_byte;
+      ring_out_data <= forward_byte ? forward_data : 8'd0;
+    end
+  end
+
+  // ==========================================================================================
+  // CLK SIDE
+  // ==========================================================================================
+
+  // RING DOMAIN STATE SEEN FROM CLK
+
+  logic       req_sync;
+  logic       ring_up_sync;
+  logic       ring_down;
+  logic [2:0] clk_track_count;
+  logic       clk_tracking;
+
+  // The request takes one stage more than the reset flag, so a toggle cleared by a ring reset
+  // always arrives after the flag that blocks it.
+  synchronizer #(
+    .STAGES      (3),
+    .RESET_VALUE (1'b0)
+  ) u_req_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (req_toggle),
+    .data_out (req_sync)
+  );
+
+  synchronizer #(
+    .STAGES      (2),
+    .RESET_VALUE (1'b0)
+  ) u_ring_reset_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (ring_rst_n),
+    .data_out (ring_up_sync)
+  );
+
+  assign ring_down = !ring_up_sync;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clk_track_count <= TRACK_CYCLES;
+    end else if (ring_down) begin
+      clk_track_count <= TRACK_CYCLES;
+    end else if (clk_track_count != 3'd0) begin
+      clk_track_count <= clk_track_count - 3'd1;
+    end
+  end
+
+  assign clk_tracking = ring_down || (clk_track_count != 3'd0);
+
+  // MAILBOX, CLK SIDE
+
+  typedef enum logic [1:0] {
+    MAILBOX_IDLE,
+    MAILBOX_CONFIRM,
+    MAILBOX_ACCESS
+  } mailbox_state_t;
+
+  mailbox_state_t mailbox_state;
+  logic           req_seen;
+  logic           req_event;
+  logic [1:0]     hold_count;
+  logic           access_abort;
+
+  assign req_event = !clk_tracking && (req_sync != req_seen);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_seen <= 1'b0;
+    end else begin
+      req_seen <= req_sync;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mailbox_state <= MAILBOX_IDLE;
+      hold_count <= 2'd0;
+      access_abort <= 1'b0;
+      reg_valid <= 1'b0;
+      reg_write <= 1'b0;
+      reg_addr <= 10'd0;
+      reg_wdata <= 32'd0;
+      ack_toggle <= 1'b0;
+      resp_status_clk <= 2'd0;
+      resp_rdata_clk <= 32'd0;
+    end else begin
+      reg_valid <= 1'b0;
+      case (mailbox_state)
+        MAILBOX_IDLE: begin
+          if (req_event) begin
+            reg_write <= mb_write;
+            reg_addr <= mb_addr;
+            reg_wdata <= mb_wdata;
+            hold_count <= CONFIRM_CYCLES;
+            mailbox_state <= MAILBOX_CONFIRM;
+          end
+        end
+        MAILBOX_CONFIRM: begin
+          if (ring_down) begin
+            mailbox_state <= MAILBOX_IDLE;
+          end else if (hold_count != 2'd0) begin
+            hold_count <= hold_count - 2'd1;
+          end else begin
+            reg_valid <= 1'b1;
+            access_abort <= 1'b0;
+            mailbox_state <= MAILBOX_ACCESS;
+          end
+        end
+        MAILBOX_ACCESS: begin
+          if (ring_down) begin
+            access_abort <= 1'b1;
+          end
+          if (reg_done) begin
+            resp_status_clk <= reg_status;
+            resp_rdata_clk <= reg_rdata;
+            if (!access_abort && !ring_down) begin
+              ack_toggle <= !ack_toggle;
+            end
+            mailbox_state <= MAILBOX_IDLE;
+          end
+        end
+        default: mailbox_state <= MAILBOX_IDLE;
+      endcase
+    end
+  end
+
+endmodule
