@@ -22,6 +22,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
+# Logic is optimised across the units but grouped back into them, so that every cell name starts
+# with its unit's instance path and the placement can find a unit's cells by pattern.
+set_keep_hierarchy -all -across
 set_reset_inputs {rst_n ring_rst_n}
 read_rtl -top tusker_cge -parameter CALIPERS=$calipers {*}$sources
 link_design
@@ -36,7 +39,7 @@ set_layout_estimate -figures {hand_over 0.1}
 
 # BUILD
 synthesize -stages $out/stages
-write_netlist $out/tusker_cge.v
+write_netlist -flat -paths $out/tusker_cge.v
 
 # REPORTS
 report_results > $out/results.txt
