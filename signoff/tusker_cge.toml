@@ -19,6 +19,34 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through the reset_sync of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan mode test_mode bypasses the reset synchronizers, and the tester holds both resets still while the clocks run"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req_toggle", "u_ring.ack_toggle"]
+reason = "mailbox request toggle (three stages into clk) and acknowledge toggle (two stages into ring_clk)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_clk.stage[1]", "u_reset_ring.stage[1]"]
+reason = "each domain's released reset is synchronized into the other domain as its reset flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.mb_write", "u_ring.mb_addr", "u_ring.mb_wdata", "u_ring.resp_status_clk", "u_ring.resp_rdata_clk"]
+reason = "mailbox request and response words are held from their toggle until the acknowledge and are taken only behind the synchronized toggle"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
