@@ -116,8 +116,10 @@ Every read/write register reads back the bits of its fields, and other bits read
 ``rst_n`` every register, every caliper entry and every valid bit is 0, so a RUN right after reset
 reports "model invalid". Writing word 0 of an entry stores it and clears the entry's valid bit.
 Writing word 1 checks the entry formed with the stored word 0. A legal entry is stored and becomes
-valid, and an illegal one is not stored and is refused with status 2. The legality rule is given
-under `Calipers`_.
+valid. An illegal one is refused with status 2, its word 1 is not stored and the entry is left
+invalid. The legality rule is given under `Calipers`_. Every write while the engine is busy is
+refused with status 1, whatever its address, and sets the sticky refused-write flag, which only
+``rst_n`` clears.
 
 A frame smaller than 64x64 pixels is outside this specification. The testbench never writes one.
 
