@@ -17,12 +17,15 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 BENCH_SOURCES = $(wildcard tb/*.sv tb/*.svh tests/cases/*.hex)
+# The flow reads the functional SDC again after the clock tree, when SDC_FILE is no longer set.
+export FUNC_SDC_FILE := $(abspath $(FUNC_SDC))
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STD_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # STAGE RESULTS
-# flow/layout.mk points the equivalence check and the early sign-off at its placed design.
+# flow/layout.mk points the equivalence check and the early sign-off at its placed design and
+# defines the targets place (the flow through global placement) and floorplan-check.
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 EQ_NETLIST = $(SYNTH_NETLIST)
 EARLY_INPUT = $(SYNTH_NETLIST)
