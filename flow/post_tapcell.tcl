@@ -1,0 +1,2 @@
+source $::env(LAYOUT_DIR)/place_channels.tcl
+source $::env(LAYOUT_DIR)/place_slices.tcl

@@ -1,0 +1,33 @@
+# One corner a session, as sign-off times it
+set corner $::env(CORNER)
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# The clock tree will clock the SRAMs 0.9 ns ahead of the flops. Clocks are still ideal here,
+# so that advance is given as a latency on the SRAM clock pins to read the SRAM paths fairly.
+set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"]
+set_clock_latency -0.9 [get_pins -of_objects $srams -filter "name == A_CLK"]
+
+estimate_parasitics -placement
+
+set out $::env(REPORT_DIR)
+file mkdir $out
+set summary [open $out/summary_$corner.txt w]
+puts $summary "$corner setup WNS [format %.3f [expr {[sta::worst_slack -max] * 1e9}]] ns"
+puts $summary "$corner setup TNS [format %.3f [expr {[sta::total_negative_slack -max] * 1e9}]] ns"
+puts $summary "$corner setup violations [sta::endpoint_violation_count max]"
+puts $summary "$corner hold WNS [format %.3f [expr {[sta::worst_slack -min] * 1e9}]] ns"
+puts $summary "$corner hold TNS [format %.3f [expr {[sta::total_negative_slack -min] * 1e9}]] ns"
+close $summary
+
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 \
+  -fields {slew cap fanout input_pin} -digits 3 > $out/setup_$corner.rpt
+report_checks -path_delay min -group_path_count 20 -digits 3 > $out/hold_$corner.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_$corner.rpt
