@@ -20,11 +20,11 @@ estimate_parasitics -placement
 set out $::env(REPORT_DIR)
 file mkdir $out
 set summary [open $out/summary_$corner.txt w]
-puts $summary "$corner setup WNS [format %.3f [expr {[sta::worst_slack -max] * 1e9}]] ns"
-puts $summary "$corner setup TNS [format %.3f [expr {[sta::total_negative_slack -max] * 1e9}]] ns"
+puts $summary "$corner setup WNS [format %.3f [expr {[sta::worst_slack -max]}]] ns"
+puts $summary "$corner setup TNS [format %.3f [expr {[sta::total_negative_slack -max]}]] ns"
 puts $summary "$corner setup violations [sta::endpoint_violation_count max]"
-puts $summary "$corner hold WNS [format %.3f [expr {[sta::worst_slack -min] * 1e9}]] ns"
-puts $summary "$corner hold TNS [format %.3f [expr {[sta::total_negative_slack -min] * 1e9}]] ns"
+puts $summary "$corner hold WNS [format %.3f [expr {[sta::worst_slack -min]}]] ns"
+puts $summary "$corner hold TNS [format %.3f [expr {[sta::total_negative_slack -min]}]] ns"
 close $summary
 
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 \
