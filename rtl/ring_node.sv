@@ -43,9 +43,10 @@ module ring_node (
   logic       in_valid_q;
   logic [7:0] in_data_q;
 
+  // in_valid_q resets high, so only an idle cycle sampled after the reset opens the frame sync.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      in_valid_q <= 1'b0;
+      in_valid_q <= 1'b1;
       in_data_q <= 8'd0;
     end else begin
       in_valid_q <= ring_in_valid;
