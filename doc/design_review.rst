@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reading and recomputing it: area and pin counts
+against the floorplan, budgets across boundaries and corners, the clock and power plans and the
+design's own hazards. Every finding below gave a failing case in the plan as it then stood. The plan
+was fixed, and the last column names the test or run that shows the fix. A second reading of the
+plan and the requirements gave cases 12 to 16, which are handled the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The bank address was registered in the channel and the SRAM was counted as if that register
+       were its input latch, so a sample reached its bin 7 edges after the bank address, over the
+       bound of 6, and the 6-cycle drain no longer covered the pipeline.
+     - high
+     - Tile select and steering share edge 4 with the horizontal interpolation, so the bin is written
+       5 edges after the bank address.
+     - Assertion in ``tusker_cge`` (read issue to sample exactly 5 edges), active in every bench run;
+       timing report of the edge-4 stage.
+   * - 2
+     - The core was made 1.6:1 and the 30 um ring margin added outside it, so the outline came out at
+       1.573:1.
+     - high
+     - The ratio applies to the outline, and the core is derived from it.
+     - ``scripts/check_floorplan.py`` reads DIEAREA from the placed DEF (CI).
+   * - 3
+     - ``rst_n`` alone at beat 200 of a tile with the next request accepted left the DMA owing 824
+       beats, which the loader took as the next run's tiles with no status.
+     - high
+     - The DMA and the command peer share ``rst_n``; every request carries a 2-bit tag that the DMA
+       returns on ``tile_tuser``; the loader drops stale beats and flags a ``tlast`` off beat 512.
+     - Bench runs for resets and tile-stream errors (see the specification's test plan).
+   * - 4
+     - A one-domain reset cleared one side of the mailbox handshake, so the other side saw a new
+       request (a write of zeros to caliper 0) or replayed the last one.
+     - high
+     - Each side tracks the other's toggle while the other is in reset and for four cycles after its
+       own reset, and a pending transaction ends with an error status. See also case 12.
+     - Bench run sweeping ``ring_rst_n`` and ``rst_n`` over every cycle of a mailbox transaction.
+   * - 5
+     - With the tile origin at floor(center) - 32, every axis-aligned 64-bin caliper saturated, and a
+       caliper that locked onto dust was re-placed outside its own tile.
+     - medium
+     - The origin comes from the caliper's sample bounding box, the ring refuses a caliper whose box
+       exceeds 63 px, and every tile is requested on the caliper's actual position.
+     - Geometry and outlier cases of the bench.
+   * - 6
+     - A 0.3 ns SRAM clock advance left -0.34 ns of hold on the SRAM inputs at the slow corner, and
+       -0.13 ns at the fast one, on 352 pins.
+     - medium
+     - An advance of 0.8 to 1.0 ns at the slow corner, with hold cells in the channels as the fallback.
+     - Timing after the clock tree at slow and fast with the hold slack at every SRAM input (not run
+       yet).
+   * - 7
+     - A circle of 3 calipers with one edge missing, an empty frame, or every residual above the Tukey
+       constant left a singular system, and the divider's all-ones result moved every caliper to a
+       saturated point.
+     - medium
+     - The solve checks the count of points with non-zero weight and a determinant floor, and ends the
+       run with a fit-failed status and the previous fit.
+     - Singular-fit cases of the bench.
+   * - 8
+     - With the early tile request, a 1-caliper model could not load its next tile within
+       250 + 24 cycles.
+     - medium
+     - The refit is measured from the last sample to the tile request of the first re-placed caliper,
+       and the unhidden tile load is reported on its own.
+     - Refit cases of the bench (1, 16 and CALIPERS calipers, 2 and 4 iterations).
+   * - 9
+     - The next caliper's first line overwrote bins 0 to 4 before the peak at bin 2 was read, a short
+       caliper read a stale bin of a longer one, and L of 2 to 4 could never give a peak.
+     - medium
+     - The peak search covers bins 2 to L-3 and keeps d[k-1], d[k] and d[k+1] of the running peak,
+       and L runs from 5 to 64.
+     - Profile-end cases of the bench.
+   * - 10
+     - Four pairs with fixed 80 um gaps were 1,906.56 um wide, so at CALIPERS = 16 the outer channels'
+       nets had to leave through the inner gaps.
+     - medium
+     - The pairs leave five equal gaps derived from the frozen core width.
+     - Floorplan and global route at CALIPERS 16, 32 and 48 (not run yet).
+   * - 11
+     - Metal5 straps east to west ran beside the Metal1 rails and never crossed them.
+     - low
+     - TopMetal1 straps reach the rails through via stacks, and Metal5 straps stand only over the SRAMs.
+     - IR drop run with the drop map (not run yet).
+   * - 12
+     - Both mailbox flops of the clk side were cleared by ``ring_rst_n``; with reset-tree skew one
+       cleared before a clock edge and the other after it, and their XOR was a new request.
+     - high
+     - Each side's flops are reset only by their own reset. The other reset is synchronized in two
+       stages and used as a synchronous clear, while the request passes three, so the clear blocks
+       the strobe at least one cycle before the cleared toggle arrives.
+     - Mailbox reset sweep of the bench; crossings check of the sign-off.
+   * - 13
+     - A 5x1 caliper after a 64x16 one delivered its peak while the previous edge was still in the
+       edge locator and the fit engine, and one edge point was lost.
+     - medium
+     - Peak, edge locator and fit engine pass results by valid and ready, and the sequencer starts a
+       caliper's last line only when the peak register is free.
+     - Short-after-long case of the bench.
+   * - 14
+     - An edge at the start of a caliper (g = 400, 200, 100) was accepted at bin 2 although it is not
+       a local maximum, giving a false sub-pixel offset of +1.5 or a division by zero.
+     - medium
+     - A bin becomes the peak only if its filtered derivative is at least that of both neighbours
+       and greater than one of them; otherwise no edge is reported.
+     - No-local-maximum case of the bench.
+   * - 15
+     - The repeated pixel past the tile's last column shifted the sub-pixel result of a 64-bin
+       caliper at x = 100.5 by -6/64 px with no status.
+     - medium
+     - Samples that use a repeated or saturated pixel taint their bin, and the peak search stays
+       three bins away from a tainted bin.
+     - Replicated-column case of the bench.
+   * - 16
+     - A ring frame cut by ``ring_rst_n`` resumed in mid-packet after release, and its payload was
+       decoded as a header.
+     - medium
+     - After its reset the node ignores ring input until it sees an idle cycle, so a cut frame is
+       dropped whole. The master and every node share ``ring_rst_n`` and the master waits 8 ring_clk
+       cycles after release (integration notes).
+     - Ring reset run of the bench.
