@@ -39,6 +39,7 @@ export POST_PDN_TCL = $(LAYOUT_DIR)/post_pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(LAYOUT_DIR)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/post_detail_place.tcl
 
 # ROUTING

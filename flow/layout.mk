@@ -46,6 +46,9 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_BUILD)/place.sha256
 
 $(LAYOUT_BUILD)/place.pass: $(PLACED_DEF) $(PLACED_NETLIST)
 	rm -f $@
+	LIB_FILES="$(STD_LIB) $(SRAM_LIB)" LEF_FILES="$(PLATFORM_LEFS)" DEF_FILE=$(PLACED_DEF) SDC_FILE=$(FUNC_SDC) \
+	    $(ROUTER_EXE) -exit -threads $(LAYOUT_THREADS) flow/check_place.tcl > $(LAYOUT_BUILD)/check_place.log 2>&1 \
+	    || { grep -E '^FAIL|Error' $(LAYOUT_BUILD)/check_place.log; exit 1; }
 	$(call time_corner,slow,$(STD_LIB) $(SRAM_LIB),$(PLACED_DEF))
 	$(call time_corner,fast,$(STD_FAST_LIB) $(SRAM_FAST_LIB),$(PLACED_DEF))
 	cat $(LAYOUT_BUILD)/timing/summary_slow.txt $(LAYOUT_BUILD)/timing/summary_fast.txt
