@@ -2,9 +2,9 @@
 package fit_entries;
   localparam logic [8:0] ENTRY_INIT = 9'd0;
   localparam logic [8:0] ENTRY_EDGE = 9'd9;
-  localparam logic [8:0] ENTRY_SOLVE = 9'd96;
-  localparam logic [8:0] ENTRY_REPLACE = 9'd323;
-  localparam logic [8:0] ENTRY_FINISH = 9'd447;
+  localparam logic [8:0] ENTRY_SOLVE = 9'd102;
+  localparam logic [8:0] ENTRY_REPLACE = 9'd347;
+  localparam logic [8:0] ENTRY_FINISH = 9'd471;
   localparam logic [4:0] OP_END = 5'd0;
   localparam logic [4:0] OP_ADD = 5'd1;
   localparam logic [4:0] OP_SUB = 5'd2;
