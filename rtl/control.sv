@@ -59,13 +59,7 @@ module control #(
   output logic [15:0]         cfg_tukey_c,
   output logic [15:0]         cfg_tukey_recip,
   output logic [19:0]         cfg_threshold,
-  output logic [31:0]         cfg_fit_0,
-  output logic [31:0]         cfg_fit_1,
-  output logic [31:0]         cfg_fit_2,
-  output logic [31:0]         cfg_fit_3,
-  output logic [31:0]         cfg_fit_4,
-  output logic [31:0]         cfg_fit_5,
-  output logic [31:0]         cfg_fit_6
+  output logic [23:0]         cfg_fit_floor
 );
 
   localparam logic [31:0] ID_VALUE = 32'h7C6E_0000 + 32'(CALIPERS);
@@ -104,7 +98,7 @@ module control #(
 
   assign addr_index = reg_addr[6:1];
   assign addr_table = (reg_addr[9:7] == 3'b010) && (addr_index < 6'(CALIPERS));
-  assign addr_register = (reg_addr[9:4] == 6'd0);
+  assign addr_register = (reg_addr[9:4] == 6'd0) && (reg_addr[3:0] <= 4'h9);
   assign addr_writable = addr_table || (addr_register && reg_addr[3:0] >= 4'h2);
   assign addr_mapped = addr_table || addr_register;
 
@@ -123,7 +117,7 @@ module control #(
   logic [15:0] tukey_c_q;
   logic [15:0] tukey_recip_q;
   logic [19:0] threshold_q;
-  logic [31:0] fit_q [7];
+  logic [23:0] fit_floor_q;
 
   logic register_write;
 
@@ -138,9 +132,7 @@ module control #(
       tukey_c_q <= 16'd0;
       tukey_recip_q <= 16'd0;
       threshold_q <= 20'd0;
-      for (int i = 0; i < 7; i++) begin
-        fit_q[i] <= 32'd0;
-      end
+      fit_floor_q <= 24'd0;
     end else if (register_write) begin
       case (reg_addr[3:0])
         4'h2: config_q <= reg_wdata & 32'h0000_3F31;
@@ -150,13 +142,7 @@ module control #(
         4'h6: tukey_c_q <= reg_wdata[15:0];
         4'h7: tukey_recip_q <= reg_wdata[15:0];
         4'h8: threshold_q <= reg_wdata[19:0];
-        4'h9: fit_q[0] <= reg_wdata;
-        4'hA: fit_q[1] <= reg_wdata;
-        4'hB: fit_q[2] <= reg_wdata;
-        4'hC: fit_q[3] <= reg_wdata;
-        4'hD: fit_q[4] <= reg_wdata;
-        4'hE: fit_q[5] <= reg_wdata;
-        4'hF: fit_q[6] <= reg_wdata;
+        4'h9: fit_floor_q <= reg_wdata[23:0];
         default: ;
       endcase
     end
@@ -172,13 +158,7 @@ module control #(
   assign cfg_tukey_c = tukey_c_q;
   assign cfg_tukey_recip = tukey_recip_q;
   assign cfg_threshold = threshold_q;
-  assign cfg_fit_0 = fit_q[0];
-  assign cfg_fit_1 = fit_q[1];
-  assign cfg_fit_2 = fit_q[2];
-  assign cfg_fit_3 = fit_q[3];
-  assign cfg_fit_4 = fit_q[4];
-  assign cfg_fit_5 = fit_q[5];
-  assign cfg_fit_6 = fit_q[6];
+  assign cfg_fit_floor = fit_floor_q;
 
   // CALIPER TABLE PORT
 
@@ -247,13 +227,7 @@ module control #(
       4'h6: register_data = {16'd0, tukey_c_q};
       4'h7: register_data = {16'd0, tukey_recip_q};
       4'h8: register_data = {12'd0, threshold_q};
-      4'h9: register_data = fit_q[0];
-      4'hA: register_data = fit_q[1];
-      4'hB: register_data = fit_q[2];
-      4'hC: register_data = fit_q[3];
-      4'hD: register_data = fit_q[4];
-      4'hE: register_data = fit_q[5];
-      4'hF: register_data = fit_q[6];
+      4'h9: register_data = {8'd0, fit_floor_q};
       default: register_data = 32'd0;
     endcase
   end

@@ -92,13 +92,7 @@ module tusker_cge #(
   logic [15:0] cfg_tukey_c;
   logic [15:0] cfg_tukey_recip;
   logic [19:0] cfg_threshold;
-  logic [31:0] cfg_fit_0;
-  logic [31:0] cfg_fit_1;
-  logic [31:0] cfg_fit_2;
-  logic [31:0] cfg_fit_3;
-  logic [31:0] cfg_fit_4;
-  logic [31:0] cfg_fit_5;
-  logic [31:0] cfg_fit_6;
+  logic [23:0] cfg_fit_floor;
   logic        run_start;
 
   // CALIPER TABLE ACCESS
@@ -300,13 +294,7 @@ module tusker_cge #(
     .cfg_tukey_c       (cfg_tukey_c),
     .cfg_tukey_recip   (cfg_tukey_recip),
     .cfg_threshold     (cfg_threshold),
-    .cfg_fit_0         (cfg_fit_0),
-    .cfg_fit_1         (cfg_fit_1),
-    .cfg_fit_2         (cfg_fit_2),
-    .cfg_fit_3         (cfg_fit_3),
-    .cfg_fit_4         (cfg_fit_4),
-    .cfg_fit_5         (cfg_fit_5),
-    .cfg_fit_6         (cfg_fit_6)
+    .cfg_fit_floor     (cfg_fit_floor)
   );
 
   caliper_table #(
@@ -551,6 +539,7 @@ module tusker_cge #(
     .cfg_ref_y       (cfg_ref_y),
     .cfg_tukey_c     (cfg_tukey_c),
     .cfg_tukey_recip (cfg_tukey_recip),
+    .cfg_fit_floor   (cfg_fit_floor),
     .edge_valid      (edge_valid),
     .edge_ready      (edge_ready),
     .edge_index      (edge_index),
