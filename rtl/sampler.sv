@@ -1,0 +1,174 @@
+// Bilinear sampler: 2x2 steering from the read capture and interpolation to a 12.4 sample.
+module sampler (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic [255:0] cap_data,
+  input  logic         cap_valid,
+  input  logic         cap_slot,
+  input  logic [5:0]   cap_xi,
+  input  logic [5:0]   cap_yi,
+  input  logic [5:0]   cap_fx,
+  input  logic [5:0]   cap_fy,
+  input  logic [5:0]   cap_bin,
+  input  logic         cap_first_line,
+  input  logic         cap_last_line,
+  input  logic         cap_last,
+  input  logic         cap_taint,
+
+  output logic         smp_valid,
+  output logic [15:0]  smp_value,
+  output logic [5:0]   smp_bin,
+  output logic [63:0]  smp_bin_onehot,  // registered decode of smp_bin, zero when not valid
+  output logic         smp_first_line,
+  output logic         smp_last_line,
+  output logic         smp_last,
+  output logic         smp_taint
+);
+
+  // TILE SELECT
+
+  logic [11:0] lane_pixel [4][2];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int l = 0; l < 2; l++) begin
+        lane_pixel[b][l] = cap_slot ? cap_data[32*(4+b) + 16*l +: 12] : cap_data[32*b + 16*l +: 12];
+      end
+    end
+  end
+
+  // 2X2 STEERING
+
+  // Only the low pair and row bits of the neighbour are needed, and past column or row 63 the
+  // neighbour is the pixel itself.
+  logic [1:0] next_x_low;
+  logic       next_y_odd;
+
+  assign next_x_low = (cap_xi == 6'd63) ? 2'b11 : cap_xi[1:0] + 2'd1;
+  assign next_y_odd = (cap_yi == 6'd63) ? 1'b1 : ~cap_yi[0];
+
+  logic [11:0] pixel_00;
+  logic [11:0] pixel_01;
+  logic [11:0] pixel_10;
+  logic [11:0] pixel_11;
+
+  assign pixel_00 = lane_pixel[{cap_yi[0], cap_xi[1]}][cap_xi[0]];
+  assign pixel_01 = lane_pixel[{cap_yi[0], next_x_low[1]}][next_x_low[0]];
+  assign pixel_10 = lane_pixel[{next_y_odd, cap_xi[1]}][cap_xi[0]];
+  assign pixel_11 = lane_pixel[{next_y_odd, next_x_low[1]}][next_x_low[0]];
+
+  // HORIZONTAL INTERPOLATION
+
+  // p0*(64-f) + p1*f is formed as 64*p0 + (p1-p0)*f, one multiplier per row. The result always
+  // lies in 0 to 262080, so 18-bit modular arithmetic is exact.
+  logic signed [12:0] step_top;
+  logic signed [12:0] step_bot;
+  logic [17:0]        row_top;
+  logic [17:0]        row_bot;
+
+  assign step_top = $signed({1'b0, pixel_01}) - $signed({1'b0, pixel_00});
+  assign step_bot = $signed({1'b0, pixel_11}) - $signed({1'b0, pixel_10});
+  assign row_top = {pixel_00, 6'd0} + 18'(step_top * $signed({1'b0, cap_fx}));
+  assign row_bot = {pixel_10, 6'd0} + 18'(step_bot * $signed({1'b0, cap_fx}));
+
+  // EDGE 4 REGISTERS
+
+  logic        mid_valid;
+  logic [17:0] mid_top;
+  logic [17:0] mid_bot;
+  logic [5:0]  mid_fy;
+  logic [5:0]  mid_bin;
+  logic        mid_first_line;
+  logic        mid_last_line;
+  logic        mid_last;
+  logic        mid_taint;
+  logic        mid_clk;
+
+  clock_gate u_mid_gate (
+    .clk         (clk),
+    .enable      (cap_valid),
+    .test_enable (scan_en),
+    .gated_clk   (mid_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mid_valid <= 1'b0;
+    end else begin
+      mid_valid <= cap_valid;
+    end
+  end
+
+  always_ff @(posedge mid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mid_top <= '0;
+      mid_bot <= '0;
+      mid_fy <= '0;
+      mid_bin <= '0;
+      mid_first_line <= 1'b0;
+      mid_last_line <= 1'b0;
+      mid_last <= 1'b0;
+      mid_taint <= 1'b0;
+    end else begin
+      mid_top <= row_top;
+      mid_bot <= row_bot;
+      mid_fy <= cap_fy;
+      mid_bin <= cap_bin;
+      mid_first_line <= cap_first_line;
+      mid_last_line <= cap_last_line;
+      mid_last <= cap_last;
+      mid_taint <= cap_taint;
+    end
+  end
+
+  // VERTICAL INTERPOLATION AND ROUNDING
+
+  // The blend stays below 2^24, so rounding to 12.4 never overflows 16 bits.
+  logic signed [18:0] step_vertical;
+  logic [23:0]        blend;
+
+  assign step_vertical = $signed({1'b0, mid_bot}) - $signed({1'b0, mid_top});
+  assign blend = {mid_top, 6'd0} + 24'(step_vertical * $signed({1'b0, mid_fy})) + 24'd128;
+
+  // EDGE 5 REGISTERS
+
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (mid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_valid <= 1'b0;
+      smp_bin_onehot <= '0;
+    end else begin
+      smp_valid <= mid_valid;
+      smp_bin_onehot <= mid_valid ? (64'd1 << mid_bin) : 64'd0;
+    end
+  end
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_value <= '0;
+      smp_bin <= '0;
+      smp_first_line <= 1'b0;
+      smp_last_line <= 1'b0;
+      smp_last <= 1'b0;
+      smp_taint <= 1'b0;
+    end else begin
+      smp_value <= 16'(blend >> 8);
+      smp_bin <= mid_bin;
+      smp_first_line <= mid_first_line;
+      smp_last_line <= mid_last_line;
+      smp_last <= mid_last;
+      smp_taint <= mid_taint;
+    end
+  end
+
+endmodule
