@@ -1,5 +1,3 @@
-"""Caliper entries and the sample path from tile pixels to an edge point."""
-
 from dataclasses import dataclass
 
 COORD_MAX = (1 << 18) - 1

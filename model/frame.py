@@ -1,5 +1,3 @@
-"""Synthetic backlit frames, computed pixel by pixel in integer arithmetic."""
-
 from dataclasses import dataclass
 
 KIND_CIRCLE = 0

@@ -1,5 +1,3 @@
-"""Transaction model of the engine: registers, runs and result words."""
-
 from dataclasses import dataclass, field
 
 from model.caliper import Caliper, Edge, measure
