@@ -250,9 +250,9 @@ Fit engine
 The fit engine takes the edge points of each iteration in caliper order, weights them with Tukey
 weights against the previous fit, accumulates 48-bit moments relative to the reference point
 (REF_X, REF_Y) and solves for a circle or a line on one shared multiplier and divider. It re-places
-each caliper for the next iteration and forms the result body. Its number formats, its registers
-(0x009 to 0x00F), the solve and its cycle counts are given in the fit engine description
-(fit_engine.rst).
+each caliper for the next iteration and forms the result body. Its number formats, the format of
+TUKEY_RECIP, its register FIT_FLOOR (0x009), the solve and its cycle counts are given in the fit
+engine description (fit_engine.rst).
 
 Tile buffer and sample pipeline
 ===============================

@@ -25,10 +25,10 @@ class Registers(unittest.TestCase):
         self.engine.write(ADDR_TUKEY_C, 0xFFFFFFFF)
         self.assertEqual(self.engine.read(ADDR_TUKEY_C), (0xFFFF, STATUS_OK))
         self.engine.write(0x009, 0xFFFFFFFF)
-        self.assertEqual(self.engine.read(0x009), (0xFFFFFFFF, STATUS_OK))
+        self.assertEqual(self.engine.read(0x009), (0xFFFFFF, STATUS_OK))
 
     def test_unmapped(self):
-        for address in (0x010, 0x0FF, ADDR_CALIPER_BASE + 32, 0x3FF):
+        for address in (0x00A, 0x00F, 0x010, 0x0FF, ADDR_CALIPER_BASE + 32, 0x3FF):
             self.assertEqual(self.engine.read(address), (0, STATUS_REFUSED))
             self.assertEqual(self.engine.write(address, 5), STATUS_REFUSED)
 

@@ -70,10 +70,7 @@ class RunRecord:
 
 
 def fit_registers() -> dict[int, tuple[str, int]]:
-    """Fit registers 0x009 to 0x00F: 32 bits each, named by the fit engine where it uses them."""
-    names = {address: name for address, (name, _) in FIT_REGISTERS.items()}
-    return {address: (names.get(address, f"fit_{address:03x}"), 0xFFFFFFFF)
-            for address in range(0x009, 0x010)}
+    return dict(FIT_REGISTERS)
 
 
 class Engine:

@@ -427,7 +427,7 @@ def registers(calipers: int) -> Case:
     for address in (ADDR_ID, ADDR_STATUS):
         case.write(address, 0xFFFFFFFF)
         case.read(address)
-    for address in (0x010, 0x0FF, ADDR_CALIPER_BASE + 2 * calipers,
+    for address in (0x00A, 0x00F, 0x010, 0x0FF, ADDR_CALIPER_BASE + 2 * calipers,
                     ADDR_CALIPER_BASE + 2 * calipers + 1, 0x200, 0x3FF):
         case.write(address, 0x12345678)
         case.read(address)
