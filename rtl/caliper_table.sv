@@ -8,9 +8,9 @@ module caliper_table #(
 
   // RING WRITE AND READ
   input  logic                tbl_we,
-  input  logic [5:0]          tbl_index,   // held one cycle ahead of tbl_we
+  input  logic [5:0]          tbl_index,   // held three cycles ahead of tbl_we
   input  logic                tbl_word,
-  input  logic [31:0]         tbl_wdata,
+  input  logic [31:0]         tbl_wdata,   // held three cycles ahead of tbl_we
   output logic                tbl_refused,
   input  logic [5:0]          tbl_rindex,
   input  logic                tbl_rword,
@@ -26,55 +26,73 @@ module caliper_table #(
 
   logic [63:0] entries [CALIPERS];
 
-  // WORD 0 OF THE ADDRESSED ENTRY
-
-  // The word-0 fields of the entry being written are registered a cycle early, so the legality
-  // check starts from flops and leaves the write cycle for the multiplies and compares.
-  logic [5:0] stored_length_m1;
-  logic [7:0] stored_dx;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stored_length_m1 <= 6'd0;
-      stored_dx <= 8'd0;
-    end else begin
-      stored_length_m1 <= 6'd0;
-      stored_dx <= 8'd0;
-      for (int i = 0; i < CALIPERS; i++) begin
-        if (tbl_index == 6'(i)) begin
-          stored_length_m1 <= entries[i][31:26];
-          stored_dx <= entries[i][25:18];
-        end
-      end
-    end
-  end
-
   // LEGALITY OF WORD 1
 
-  logic [7:0]  dx_magnitude;
-  logic [7:0]  dy_magnitude;
-  logic [3:0]  width_m1;
-  logic [1:0]  polarity;
-  logic [14:0] span_x;
-  logic [14:0] span_y;
-  logic        entry_legal;
-
+  // The check runs over the three cycles before tbl_we while the ring holds the index and data
+  // stable: the fields and magnitudes first, then the spans, then the verdict. The write cycle
+  // only gates the verdict into the entry's clock gate.
   function automatic logic [7:0] magnitude(input logic [7:0] value);
     magnitude = value[7] ? 8'(-value) : value;
   endfunction
 
-  assign dx_magnitude = magnitude(stored_dx);
-  assign dy_magnitude = magnitude(tbl_wdata[25:18]);
-  assign width_m1 = tbl_wdata[29:26];
-  assign polarity = tbl_wdata[31:30];
+  logic [5:0]  selected_length_m1;
+  logic [7:0]  selected_dx;
+  logic [5:0]  length_m1;
+  logic [7:0]  dx_magnitude;
+  logic [7:0]  dy_magnitude;
+  logic [3:0]  width_m1;
+  logic        shape_legal;
+  logic [14:0] span_x;
+  logic [14:0] span_y;
+  logic        shape_legal_q;
+  logic        entry_legal;
 
-  assign span_x = 15'(stored_length_m1) * 15'(dx_magnitude) + 15'(width_m1) * 15'(dy_magnitude);
-  assign span_y = 15'(stored_length_m1) * 15'(dy_magnitude) + 15'(width_m1) * 15'(dx_magnitude);
+  always_comb begin
+    selected_length_m1 = 6'd0;
+    selected_dx = 8'd0;
+    for (int i = 0; i < CALIPERS; i++) begin
+      if (tbl_index == 6'(i)) begin
+        selected_length_m1 = entries[i][31:26];
+        selected_dx = entries[i][25:18];
+      end
+    end
+  end
 
-  assign entry_legal = (stored_length_m1 >= 6'd4)
-                     && (polarity != 2'd3)
-                     && (span_x <= 15'(SPAN_LIMIT))
-                     && (span_y <= 15'(SPAN_LIMIT));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length_m1 <= 6'd0;
+      dx_magnitude <= 8'd0;
+      dy_magnitude <= 8'd0;
+      width_m1 <= 4'd0;
+      shape_legal <= 1'b0;
+    end else begin
+      length_m1 <= selected_length_m1;
+      dx_magnitude <= magnitude(selected_dx);
+      dy_magnitude <= magnitude(tbl_wdata[25:18]);
+      width_m1 <= tbl_wdata[29:26];
+      shape_legal <= (selected_length_m1 >= 6'd4) && (tbl_wdata[31:30] != 2'd3);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      span_x <= 15'd0;
+      span_y <= 15'd0;
+      shape_legal_q <= 1'b0;
+    end else begin
+      span_x <= 15'(length_m1) * 15'(dx_magnitude) + 15'(width_m1) * 15'(dy_magnitude);
+      span_y <= 15'(length_m1) * 15'(dy_magnitude) + 15'(width_m1) * 15'(dx_magnitude);
+      shape_legal_q <= shape_legal;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_legal <= 1'b0;
+    end else begin
+      entry_legal <= shape_legal_q && (span_x <= 15'(SPAN_LIMIT)) && (span_y <= 15'(SPAN_LIMIT));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,38 +104,62 @@ module caliper_table #(
 
   // ENTRIES
 
+  // Each word has its own gate, so a write loads tbl_wdata straight into the word with no hold
+  // multiplexer in front of the entry flops.
   for (genvar i = 0; i < CALIPERS; i++) begin : g_entry
-    logic [63:0] entry_q;
+    logic [31:0] word0_q;
+    logic [31:0] word1_q;
     logic        valid_q;
-    logic        entry_enable;
-    logic        entry_clk;
+    logic        selected;
+    logic        word0_enable;
+    logic        word1_enable;
+    logic        word0_clk;
+    logic        word1_clk;
 
-    assign entry_enable = tbl_we && (tbl_index == 6'(i));
+    assign selected = tbl_we && (tbl_index == 6'(i));
+    assign word0_enable = selected && !tbl_word;
+    assign word1_enable = selected && tbl_word && entry_legal;
 
-    clock_gate u_gate (
+    clock_gate u_gate_word0 (
       .clk         (clk),
-      .enable      (entry_enable),
+      .enable      (word0_enable),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (word0_clk)
     );
 
-    // An illegal word 1 stores nothing and leaves the entry invalid.
-    always_ff @(posedge entry_clk or negedge rst_n) begin
+    clock_gate u_gate_word1 (
+      .clk         (clk),
+      .enable      (word1_enable),
+      .test_enable (scan_en),
+      .gated_clk   (word1_clk)
+    );
+
+    always_ff @(posedge word0_clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_q <= 64'd0;
-        valid_q <= 1'b0;
-      end else if (!tbl_word) begin
-        entry_q[31:0] <= tbl_wdata;
-        valid_q <= 1'b0;
-      end else if (entry_legal) begin
-        entry_q[63:32] <= tbl_wdata;
-        valid_q <= 1'b1;
+        word0_q <= 32'd0;
       end else begin
-        valid_q <= 1'b0;
+        word0_q <= tbl_wdata;
       end
     end
 
-    assign entries[i] = entry_q;
+    always_ff @(posedge word1_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word1_q <= 32'd0;
+      end else begin
+        word1_q <= tbl_wdata;
+      end
+    end
+
+    // An illegal word 1 stores nothing and leaves the entry invalid.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else if (selected) begin
+        valid_q <= tbl_word && entry_legal;
+      end
+    end
+
+    assign entries[i] = {word1_q, word0_q};
     assign tbl_valid[i] = valid_q;
   end
 

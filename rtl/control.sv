@@ -8,8 +8,8 @@ module control #(
   // REGISTER BUS FROM THE RING NODE
   input  logic                reg_valid,
   input  logic                reg_write,
-  input  logic [9:0]          reg_addr,    // held from one cycle before reg_valid to reg_done
-  input  logic [31:0]         reg_wdata,
+  input  logic [9:0]          reg_addr,    // held from three cycles before reg_valid to reg_done
+  input  logic [31:0]         reg_wdata,   // held like reg_addr
   output logic                reg_done,
   output logic [31:0]         reg_rdata,
   output logic [1:0]          reg_status,
