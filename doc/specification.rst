@@ -82,44 +82,11 @@ A run of I iterations (1 to 4) over N calipers proceeds as follows:
 #. After the last iteration the result is sent: one header word, then the fit engine's body words.
 
 A command that is not a RUN, or a RUN while the model is not valid, produces no tile request and
-only a header word with the error format. The model is valid when 1 <= N <= CALIPERS and entries 0
-to N-1 are all valid.
-
-The header's status flags mean:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - Flag
-     - Set when
-   * - fit failed
-     - a solve found fewer points of non-zero weight than the fit needs (3 for a circle, 2 for a
-       line) or a determinant under the floor
-   * - moment saturated
-     - a moment sum saturated in any iteration of the run
-   * - tile stream error
-     - a beat with a stale tag arrived, or tlast was seen on a beat other than the 512th of a tile
-   * - samples saturated
-     - any sample of any caliper in any iteration of the run had its position clamped to the tile
-   * - model invalid
-     - a RUN found the model not valid
-   * - bad command
-     - the command's opcode is not RUN
-
-STATUS[15:8] holds the status flags of the last header sent, error headers included.
-
-Registers
----------
-
-Every read/write register reads back the bits of its fields, and other bits read 0. After
-``rst_n`` every register, every caliper entry and every valid bit is 0, so a RUN right after reset
-reports "model invalid". Writing word 0 of an entry stores it and clears the entry's valid bit.
-Writing word 1 checks the entry formed with the stored word 0. A legal entry is stored and becomes
-valid. An illegal one is refused with status 2, its word 1 is not stored and the entry is left
-invalid. The legality rule is given under `Calipers`_. Every write while the engine is busy is
-refused with status 1, whatever its address, and sets the sticky refused-write flag, which only
-``rst_n`` clears.
+only an error header. The header's status flags, the register statuses and the caliper entry's
+checks are given in the interface specification. A sample counts as saturated for the header when
+its position was clamped to the tile (see `Tile-relative sample`_), and a fit fails when the solve
+finds fewer points of non-zero weight than the fit needs (3 for a circle, 2 for a line) or a
+determinant under FIT_FLOOR.
 
 A frame smaller than 64x64 pixels is outside this specification. The testbench never writes one.
 
@@ -613,9 +580,44 @@ and its lanes along row Y = 0 for X = 94 to 105 are::
 Test plan
 =========
 
-The self-checking testbench (tb/) runs the cases in tests/cases, which the case generator
-(tests/gen_cases.py) writes from the reference model (model/), and compares every register read,
-tile request and result word with them. Its own runs cover what a case file cannot express.
+The self-checking testbench (tb/) is written from this specification and the interface
+specification. It reads the case files in tests/cases, which the case generator
+(tests/gen_cases.py) writes from the reference model (model/), and compares every ring response
+and result word with them. Each case file also has a list of its tile requests in order. A case
+file sets every register and entry that it reads, so the files can run in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case file
+     - Covers
+   * - workload
+     - A circle model of CALIPERS calipers, mostly 64x8, over 4 iterations, then a line model of
+       eight 64x8 calipers facing both ways
+   * - limits
+     - L = 5 and 64, W = 1 and 16 in a 16-caliper model over 2 iterations, a 1-caliper model
+       (which cannot solve), a 2-caliper line and a 3-caliper circle over 4 iterations
+   * - geometry
+     - 64x8 calipers at 0, 45, 90, 180 and 270 degrees and 64x16 at 30 degrees with fractional
+       centres and no saturation, a 64x16 caliper re-placed near 13 degrees with its samples
+       saturated, and a dust edge 33 px off the contour on caliper 0 in iteration 1 with the
+       contour edge found in iteration 2
+   * - profile
+     - Back-to-back 64x16 calipers with edges at bins 2 and 61, a 32-bin caliper after a bright
+       64-bin one, L = 4 refused and L = 5 measured, a 5x1 caliper right after a 64x16 one, an edge
+       before bin 1 with no local maximum, and 64-bin calipers with edges at bin 61 next to the
+       replicated column and row, once with whole-pixel and once with fractional positions
+   * - singular
+     - A 3-caliper circle with one edge missing, an empty frame, and every residual above the
+       Tukey constant, each ending with "fit failed"
+   * - registers
+     - Every register written and read back, read-only and unmapped addresses, every caliper
+       entry, illegal entries refused, commands other than RUN and RUNs with the model not valid
+
+The generator checks that each case shows what it is meant to (for example that the dust edge is
+taken in iteration 1 and the contour edge in iteration 2) and fails otherwise. The testbench's own
+runs add what a case file cannot express:
 
 .. list-table::
    :header-rows: 1
@@ -624,29 +626,19 @@ tile request and result word with them. Its own runs cover what a case file cann
    * - Run
      - Covers
    * - workload
-     - A circle model of CALIPERS calipers, mostly 64x8, over 4 iterations, then a line model. It
-       prints the figures of `Throughput and refit`_ and gives the activity for power.
-   * - limits
-     - L = 5 and 64, W = 1 and 16, a 1-caliper model, 16 calipers, 2 and 4 iterations
-   * - geometry
-     - 64x8 calipers at 0, 45, 90, 180 and 270 degrees and 64x16 at 30 degrees with fractional
-       centres and no saturation, a 64x16 caliper re-placed near 13 degrees with its samples
-       saturated, and a dust outlier 33 px off the contour on caliper 0 in iteration 1 whose
-       contour edge is found in iteration 2
-   * - profile
-     - Back-to-back 64x16 calipers with edges at bins 2 and 61, a 32-bin caliper after a bright
-       64-bin one, L = 4 refused and L = 5 measured, a 5x1 caliper right after a 64x16 one, an edge
-       at the start of a caliper with no local maximum, and 64-bin calipers whose edge lies near
-       the replicated column
-   * - singular
-     - A 3-caliper circle with one edge missing, an empty frame, and every residual above the
-       Tukey constant, each ending with "fit failed" and the previous fit
-   * - registers
-     - Every register written and read back, illegal calipers refused, unmapped and read-only
-       addresses, commands other than RUN and a RUN with the model not valid
-   * - resets
-     - ``rst_n`` alone at beat 200 of a tile with a second request accepted and in the cycle of a
-       tile request handshake, a stale-tag tile, ``ring_rst_n`` alone at each clk offset of a
-       mailbox handshake, both resets together, each at the minimum length and from a random start
-       state, and an access in the first cycle after each reset, each followed by a run compared
-       with the model
+     - The workload case with the figures of `Throughput and refit`_, and the activity for power
+   * - stream_errors
+     - Stale-tag beats, tlast early and late, DMA gaps and tile request stalls
+   * - busy
+     - Result backpressure, a command and ring accesses while a run is in progress
+   * - engine_reset
+     - ``rst_n`` alone at beat 200 of a tile with a second request accepted, in the cycle of a
+       tile request handshake, and a command in the first cycle after reset, each followed by the
+       cases again
+   * - ring_reset
+     - ``ring_rst_n`` alone in mid-frame and at every clk offset of a mailbox handshake, and a
+       frame in the first ring_clk cycle after release
+   * - reset_lengths
+     - Each reset alone and both together at the minimum length of 160 ns, in mid-run
+   * - forwarding
+     - Frames for other nodes and responses forwarded around the ring, then the cases

@@ -413,9 +413,9 @@ def registers(calipers: int) -> Case:
                 "bad commands and an invalid model")
     engine = case.engine
 
-    case.note("identity and status after reset")
+    # Every step reads state that this case has set, so the case can follow any other.
+    case.note("identity")
     case.read(ADDR_ID)
-    case.read(ADDR_STATUS)
 
     case.note("read/write registers: ones, a pattern and zero")
     for address in sorted(engine.registers):
@@ -424,9 +424,9 @@ def registers(calipers: int) -> Case:
             case.read(address)
 
     case.note("read-only and unmapped addresses")
-    for address in (ADDR_ID, ADDR_STATUS):
-        case.write(address, 0xFFFFFFFF)
-        case.read(address)
+    case.write(ADDR_ID, 0xFFFFFFFF)
+    case.read(ADDR_ID)
+    case.write(ADDR_STATUS, 0xFFFFFFFF)
     for address in (0x00A, 0x00F, 0x010, 0x0FF, ADDR_CALIPER_BASE + 2 * calipers,
                     ADDR_CALIPER_BASE + 2 * calipers + 1, 0x200, 0x3FF):
         case.write(address, 0x12345678)
@@ -452,7 +452,6 @@ def registers(calipers: int) -> Case:
         case.write(ADDR_CALIPER_BASE + 2 * index, word0)
         expect(case.write(ADDR_CALIPER_BASE + 2 * index + 1, word1) == 2, "illegal accepted")
         case.read(ADDR_CALIPER_BASE + 2 * index + 1)
-    case.read(ADDR_STATUS)
 
     case.note("commands other than RUN and runs with an invalid model")
     case.frame(shaft(seed=12))
