@@ -1,6 +1,7 @@
 LAYOUT_BUILD ?= $(BUILD)/layout
 LAYOUT_RUN ?= $(LAYOUT_BUILD)/run
 LAYOUT_THREADS ?= 6
+FLOORPLAN_DIR ?= flow
 LAYOUT_RESULTS = $(LAYOUT_RUN)/results/ihp-sg13g2/$(TOP)/base
 LAYOUT_REPORTS = $(LAYOUT_RUN)/reports/ihp-sg13g2/$(TOP)/base
 LAYOUT_SOURCES := $(wildcard flow/*.tcl flow/*.mk flow/*.py)
@@ -73,4 +74,4 @@ place-picture: $(PLACED_DEF)
 # FLOORPLAN AND SCAN CHECK
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
-	    --config flow/config.mk --lef $(PLATFORM_LEFS)
+	    --config flow/config.mk --generated $(FLOORPLAN_DIR) --lef $(PLATFORM_LEFS)
