@@ -1,0 +1,281 @@
+// Tile buffer: two 64x64-pixel tiles in eight pixel-pair banks, read as one 2x2 neighbourhood a cycle.
+module tile_buffer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // write port from the loader, bank b in bit b or field b
+  input  logic [3:0]   wr_slot,
+  input  logic [3:0]   wr_en,
+  input  logic [35:0]  wr_addr,
+  input  logic [127:0] wr_data,
+
+  // read issue from the sequencer
+  input  logic         rd_valid,
+  input  logic         rd_slot,
+  input  logic [5:0]   rd_xi,
+  input  logic [5:0]   rd_yi,
+  input  logic [5:0]   rd_fx,
+  input  logic [5:0]   rd_fy,
+  input  logic [5:0]   rd_bin,
+  input  logic         rd_first_line,
+  input  logic         rd_last_line,
+  input  logic         rd_last,
+  input  logic         rd_taint,
+
+  // read capture to the sampler
+  output logic [255:0] cap_data,
+  output logic         cap_valid,
+  output logic         cap_slot,
+  output logic [5:0]   cap_xi,
+  output logic [5:0]   cap_yi,
+  output logic [5:0]   cap_fx,
+  output logic [5:0]   cap_fy,
+  output logic [5:0]   cap_bin,
+  output logic         cap_first_line,
+  output logic         cap_last_line,
+  output logic         cap_last,
+  output logic         cap_taint
+);
+
+  // NEIGHBOURHOOD ADDRESSES
+
+  // Row parity r holds row yi or yi+1, and pair parity c holds the pair of column xi or xi+1.
+  // At xi = 63 or yi = 63 the neighbour is the pixel itself, so one bank column or row is not read.
+  logic [4:0] row_half [2];
+  logic [3:0] pair_half [2];
+  logic [1:0] row_used;
+  logic [1:0] pair_used;
+  logic [3:0] bank_used;
+
+  assign row_half[0] = rd_yi[5:1] + {4'd0, rd_yi[0]};
+  assign row_half[1] = rd_yi[5:1];
+  assign pair_half[0] = rd_xi[5:2] + {3'd0, rd_xi[1]};
+  assign pair_half[1] = rd_xi[5:2];
+
+  assign row_used[0] = rd_yi != 6'd63;
+  assign row_used[1] = 1'b1;
+  assign pair_used[0] = ~rd_xi[1] | (rd_xi[0] & (rd_xi != 6'd63));
+  assign pair_used[1] = rd_xi[1] | rd_xi[0];
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_used
+    assign bank_used[bank] = row_used[bank / 2] & pair_used[bank % 2];
+  end
+
+  // BANK REGISTERS AND READ CAPTURE
+
+  logic        sram_enable [8];
+  logic        sram_write [8];
+  logic [8:0]  sram_address [8];
+  logic [31:0] sram_write_data [8];
+  logic [31:0] sram_read_data [8];
+
+  for (genvar index = 0; index < 8; index++) begin : g_bank
+    localparam bit TILE = index >= 4;
+    localparam int BANK = index % 4;
+
+    logic        read_hit;
+    logic        write_hit;
+    logic        bank_enable;
+    logic        bank_write;
+    logic [8:0]  bank_address;
+    logic        data_clk;
+    logic [31:0] bank_data;
+    logic        read_done;
+    logic        capture_clk;
+    logic [31:0] capture;
+
+    assign read_hit = rd_valid & (rd_slot == TILE) & bank_used[BANK];
+    assign write_hit = wr_en[BANK] & (wr_slot[BANK] == TILE);
+
+    // A read and a write never meet on one slot. Should they, the read goes ahead.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_enable <= 1'b0;
+        bank_write <= 1'b0;
+        bank_address <= '0;
+        read_done <= 1'b0;
+      end else begin
+        bank_enable <= read_hit | write_hit;
+        bank_write <= write_hit & ~read_hit;
+        bank_address <= read_hit ? {row_half[BANK / 2], pair_half[BANK % 2]} : wr_addr[9*BANK +: 9];
+        read_done <= bank_enable & ~bank_write;
+      end
+    end
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (write_hit),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_data <= '0;
+      end else begin
+        bank_data <= wr_data[32*BANK +: 32];
+      end
+    end
+
+    // Nothing may stand between DOUT and the capture flops, which have about 1.4 ns after the
+    // SRAM's clock-to-output.
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (read_done),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture <= '0;
+      end else begin
+        capture <= sram_read_data[index];
+      end
+    end
+
+    assign sram_enable[index] = bank_enable;
+    assign sram_write[index] = bank_write;
+    assign sram_address[index] = bank_address;
+    assign sram_write_data[index] = bank_data;
+    assign cap_data[32*index +: 32] = capture;
+  end
+
+  // SRAMS
+
+  sram_512x32 u_bank_t0_b0 (
+    .clk        (clk),
+    .enable     (sram_enable[0]),
+    .write      (sram_write[0]),
+    .address    (sram_address[0]),
+    .write_data (sram_write_data[0]),
+    .hold_off   (scan_en),
+    .read_data  (sram_read_data[0])
+  );
+
+  sram_512x32 u_bank_t0_b1 (
+    .clk        (clk),
+    .enable     (sram_enable[1]),
+    .write      (sram_write[1]),
+    .address    (sram_address[1]),
+    .write_data (sram_write_data[1]),
+    .hold_off   (scan_en),
+    .read_data  (sram_read_data[1])
+  );
+
+  sram_512x32 u_bank_t0_b2 (
+    .clk        (clk),
+    .enable     (sram_enable[2]),
+    .write      (sram_write[2]),
+    .address    (sram_address[2]),
+    .write_data (sram_write_data[2]),
+    .hold_off   (scan_en),
+    .read_data  (sram_read_data[2])
+  );
+
+  sram_512x32 u_bank_t0_b3 (
+    .clk        (clk),
+    .enable     (sram_enable[3]),
+    .write      (sram_write[3]),
+    .address    (sram_address[3]),
+    .write_data (sram_write_data[3]),
+    .hold_off   (scan_en),
+    .read_data  (sram_read_data[3])
+  );
+
+  sram_512x32 u_bank_t1_b0 (
+    .clk        (clk),
+    .enable     (sram_enable[4]),
+    .write      (sram_write[4]),
+    .address    (sram_address[4]),
+    .write_data (sram_write_data[4]),
+    .hold_off   (scan_en),
+    .read_data  (sram_read_data[4])
+  );
+
+  sram_512x32 u_bank_t1_b1 (
+    .clk        (clk),
+    .enable     (sram_enable[5]),
+    .write      (sram_write[5]),
+    .address    (sram_address[5]),
+    .write_data (sram_write_data[5]),
+    .hold_off   (scan_en),
+    .read_data  (sram_read_data[5])
+  );
+
+  sram_512x32 u_bank_t1_b2 (
+    .clk        (clk),
+    .enable     (sram_enable[6]),
+    .write      (sram_write[6]),
+    .address    (sram_address[6]),
+    .write_data (sram_write_data[6]),
+    .hold_off   (scan_en),
+    .read_data  (sram_read_data[6])
+  );
+
+  sram_512x32 u_bank_t1_b3 (
+    .clk        (clk),
+    .enable     (sram_enable[7]),
+    .write      (sram_write[7]),
+    .address    (sram_address[7]),
+    .write_data (sram_write_data[7]),
+    .hold_off   (scan_en),
+    .read_data  (sram_read_data[7])
+  );
+
+  // SIDEBAND
+
+  // The sample's fields follow it to the capture edge. Each stage loads only behind a valid sample.
+  localparam int SIDE_WIDTH = 35;
+
+  logic [SIDE_WIDTH-1:0] side_in;
+  logic [2:0]            side_valid;
+  logic [SIDE_WIDTH-1:0] side_stage [3];
+
+  assign side_in = {rd_slot, rd_xi, rd_yi, rd_fx, rd_fy, rd_bin, rd_first_line, rd_last_line, rd_last, rd_taint};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      side_valid <= '0;
+    end else begin
+      side_valid <= {side_valid[1:0], rd_valid};
+    end
+  end
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_side
+    logic                  stage_load;
+    logic [SIDE_WIDTH-1:0] stage_source;
+    logic                  stage_clk;
+    logic [SIDE_WIDTH-1:0] stage_data;
+
+    if (stage == 0) begin : g_first
+      assign stage_load = rd_valid;
+      assign stage_source = side_in;
+    end else begin : g_later
+      assign stage_load = side_valid[stage - 1];
+      assign stage_source = side_stage[stage - 1];
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_data <= '0;
+      end else begin
+        stage_data <= stage_source;
+      end
+    end
+
+    assign side_stage[stage] = stage_data;
+  end
+
+  assign cap_valid = side_valid[2];
+  assign {cap_slot, cap_xi, cap_yi, cap_fx, cap_fy, cap_bin, cap_first_line, cap_last_line, cap_last, cap_taint} = side_stage[2];
+
+endmodule
