@@ -245,8 +245,9 @@ module caliper_sequencer (
   logic [17:0]        context_cx [2];
   logic [17:0]        context_cy [2];
 
-  assign handoff = (setup_state == SETUP_HANDOFF) && (slot_state[load_pointer] == SLOT_FREE) && !load_busy;
+  assign handoff = (setup_state == SETUP_HANDOFF) && (slot_state[load_pointer] == SLOT_FREE) && !load_req;
 
+  // The loader takes load_req in a cycle with load_busy low, so the request is held until then.
   for (genvar s = 0; s < 2; s++) begin : g_context
     logic               context_clk;
     logic signed [20:0] x_q;
@@ -330,7 +331,9 @@ module caliper_sequencer (
     end else begin
       geo_req <= 1'b0;
       iter_start <= 1'b0;
-      load_req <= 1'b0;
+      if (load_req && !load_busy) begin
+        load_req <= 1'b0;
+      end
       if (geo_wait && geo_valid) begin
         geo_wait <= 1'b0;
       end
