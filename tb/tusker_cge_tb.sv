@@ -1,0 +1,566 @@
+`timescale 1ns/1ps
+
+module tusker_cge_tb;
+
+  // BENCH CONSTANTS
+  localparam int     FILL_LATENCY = 9;   // tile's last beat to its first sample issue, in clk cycles
+  localparam real    RING_PERIOD_NS = 40.0;
+  localparam real    RESET_NS = 160.0;   // minimum length of either reset
+  localparam int     ERROR_LIMIT = 10;
+  localparam real    DRIVE_SKEW_NS = 0.1;  // inputs change just after the clock edge that sampled them
+  localparam logic [9:0] ADDR_ID = 10'h000;
+  localparam logic [9:0] ADDR_THRESHOLD = 10'h008;
+
+  // SETTINGS FROM PLUSARGS
+  string  test_name = "cases";
+  string  case_list = "";
+  real    period_ns = 8.51;
+  real    ring_phase_ns = 3.17;
+  longint timeout_us = 3000;
+  longint seed = 1;
+
+  // DUT PORTS
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         ring_clk = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic [127:0] tile_tdata = '0;
+  logic [1:0]   tile_tuser = '0;
+  logic         tile_tvalid = 1'b0;
+  logic         tile_tlast = 1'b0;
+  logic         tile_tready;
+  logic         tile_req_valid;
+  logic [1:0]   tile_req_tag;
+  logic [11:0]  tile_req_x;
+  logic [11:0]  tile_req_y;
+  logic         tile_req_ready = 1'b0;
+  logic         cmd_valid = 1'b0;
+  logic [31:0]  cmd_data = '0;
+  logic         cmd_ready;
+  logic         result_valid;
+  logic [31:0]  result_data;
+  logic         result_last;
+  logic         result_ready = 1'b0;
+  logic         ring_in_valid = 1'b0;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [8:0]   scan_in = '0;
+  logic [8:0]   scan_out;
+
+  tusker_cge dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .tile_tdata     (tile_tdata),
+    .tile_tuser     (tile_tuser),
+    .tile_tvalid    (tile_tvalid),
+    .tile_tlast     (tile_tlast),
+    .tile_tready    (tile_tready),
+    .tile_req_valid (tile_req_valid),
+    .tile_req_tag   (tile_req_tag),
+    .tile_req_x     (tile_req_x),
+    .tile_req_y     (tile_req_y),
+    .tile_req_ready (tile_req_ready),
+    .cmd_valid      (cmd_valid),
+    .cmd_data       (cmd_data),
+    .cmd_ready      (cmd_ready),
+    .result_valid   (result_valid),
+    .result_data    (result_data),
+    .result_last    (result_last),
+    .result_ready   (result_ready),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ERROR COUNT AND RANDOM NUMBERS
+  int          error_count = 0;
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic void report_error(input string text);
+    error_count++;
+    $display("MISMATCH at %0.1f ns: %s", $realtime, text);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: %0d mismatches, stopping", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic int random_percent();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return int'(random_state[47:32] % 100);
+  endfunction
+
+  // CYCLE COUNT
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  `include "synthetic_frame.svh"
+  `include "frame_store_dma.svh"
+  `include "inspection_sequencer.svh"
+  `include "ring_master.svh"
+  `include "case_runner.svh"
+
+  // PORTS QUIET IN RESET
+  always @(negedge clk) begin
+    if (!rst_n && (tile_tready || tile_req_valid || cmd_ready || result_valid)) begin
+      report_error("a clk-domain port accepts or offers a transfer while rst_n is asserted");
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (!ring_rst_n && ring_out_valid) begin
+      report_error("ring_out_valid is high while ring_rst_n is asserted");
+    end
+  end
+
+  // RESETS
+  task automatic engine_reset(input real length_ns);
+    rst_n = 1'b0;
+    if (dma_reset_with_engine) begin
+      fork
+        dma_drop_all();
+      join_none
+    end
+    cmd_valid <= #(DRIVE_SKEW_NS) 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // The ring master shares ring_rst_n and stays silent for 8 ring_clk cycles after it.
+  task automatic ring_reset(input real length_ns);
+    ring_rst_n = 1'b0;
+    ring_in_valid <= #(DRIVE_SKEW_NS) 1'b0;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+    repeat (8) @(posedge ring_clk);
+  endtask
+
+  task automatic both_resets(input real length_ns);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (8) @(posedge ring_clk);
+  endtask
+
+  // Read only the given bits of a register.
+  task automatic ring_read_bits(input logic [9:0] address, input logic [31:0] mask,
+                                input logic [31:0] expected);
+    int status;
+    logic [31:0] data;
+    bit answered;
+    ring_access(1'b0, address, 32'h0, status, data, answered);
+    if (!answered || status != RING_STATUS_OK) begin
+      report_error($sformatf("ring: read %03h answered %0d status %0d", address, answered, status));
+    end else if ((data & mask) !== (expected & mask)) begin
+      report_error($sformatf("ring: read %03h = %08h, expected %08h under mask %08h", address, data, expected, mask));
+    end
+  endtask
+
+  function automatic logic [31:0] model_invalid_header(input logic [7:0] tag);
+    return {4'hF, 4'h0, tag, 8'h00, 2'b00, 6'b01_0000};
+  endfunction
+
+  // CASE LIST
+  string case_paths [$];
+
+  function automatic void split_case_list();
+    string path;
+    path = "";
+    for (int i = 0; i < case_list.len(); i++) begin
+      if (case_list[i] == ",") begin
+        case_paths.push_back(path);
+        path = "";
+      end else begin
+        path = {path, string'(case_list[i])};
+      end
+    end
+    if (path.len() > 0) begin
+      case_paths.push_back(path);
+    end
+  endfunction
+
+  task automatic execute_all_cases();
+    foreach (case_paths[i]) begin
+      execute_case(case_paths[i]);
+    end
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    figures_enabled = 1'b1;
+    execute_all_cases();
+    figures_enabled = 1'b0;
+    print_figures();
+  endtask
+
+  // STREAM FAULTS
+  task automatic test_stream_errors();
+    execute_all_cases();
+
+    stale_beats_next = 37;
+    expect_stream_error = 1'b1;
+    repeat_last_run("stale-tag beats before a tile", 8'hA1);
+
+    early_tlast_next = 300;
+    repeat_last_run("tlast on beat 300", 8'hA2);
+
+    late_tlast_next = 1'b1;
+    repeat_last_run("tlast after beat 512", 8'hA3);
+
+    // the flag is per run, so a clean run after the faults is clean again
+    expect_stream_error = 1'b0;
+    dma_gap_percent = 35;
+    request_stall_percent = 40;
+    dma_latency = 1;
+    repeat_last_run("gaps and request stalls", 8'hA4);
+    dma_gap_percent = 0;
+    request_stall_percent = 0;
+    dma_latency = 8;
+  endtask
+
+  // BUSY ENGINE
+  task automatic test_busy();
+    result_word_t first_words [$];
+    result_word_t second_words [$];
+    logic [31:0] first_expected [$];
+    logic [31:0] second_expected [$];
+    logic [31:0] threshold;
+    longint first_last_cycle;
+
+    backpressure_percent = 50;
+    execute_all_cases();
+    threshold = shadow.exists(ADDR_THRESHOLD) ? shadow[ADDR_THRESHOLD] : 32'h0;
+
+    // a second command waits until the first run's last word is taken
+    wait_dma_idle();
+    set_frame(last_frame);
+    first_expected = last_expected;
+    first_expected[0][23:16] = 8'hB1;
+    second_expected = last_expected;
+    second_expected[0][23:16] = 8'hB2;
+    send_command({last_command[31:8], 8'hB1});
+    fork
+      begin
+        send_command({last_command[31:8], 8'hB2});
+      end
+      begin
+        collect_result(first_words, run_limit_cycles(32, 4));
+        first_last_cycle = result_last_cycle;
+      end
+      begin
+        // a ring write during the run is refused, a read is served
+        repeat (20) @(posedge clk);
+        ring_write(ADDR_THRESHOLD, threshold ^ 32'h0000_0155, RING_STATUS_BUSY);
+        ring_read(ADDR_THRESHOLD, threshold, RING_STATUS_OK);
+        ring_read_bits(ADDR_STATUS, 32'h0000_0005, 32'h0000_0005);
+      end
+    join
+    if (command_accept_cycle <= first_last_cycle) begin
+      report_error($sformatf("second command taken at cycle %0d, before the first result_last at %0d",
+                             command_accept_cycle, first_last_cycle));
+    end
+    compare_result("first of two commands", first_words, first_expected);
+    collect_result(second_words, run_limit_cycles(32, 4));
+    compare_result("command sent while busy", second_words, second_expected);
+    ring_read(ADDR_THRESHOLD, threshold, RING_STATUS_OK);
+    ring_read_bits(ADDR_STATUS, 32'h0000_0007, 32'h0000_0006);
+    backpressure_percent = 0;
+  endtask
+
+  // ENGINE RESET
+  task automatic recover_after_engine_reset(input string label);
+    result_word_t words [$];
+    logic [31:0] expected [$];
+
+    wait_dma_idle();
+    result_queue.delete();
+    ring_read_bits(ADDR_ID, 32'hFFFF_0000, 32'h7C6E_0000);
+    read_back_shadow(1'b1);
+    expected.push_back(model_invalid_header(8'hC0));
+    run_and_check({label, ": run before the model is rewritten"}, {4'h1, 20'h0, 8'hC0}, expected);
+    shadow.delete();
+    execute_all_cases();
+  endtask
+
+  task automatic test_engine_reset();
+    logic [31:0] command;
+    execute_all_cases();
+    command = last_command;
+
+    // mid-tile at beat 200 with a second request accepted; the DMA still owes both tiles
+    dma_reset_with_engine = 1'b0;
+    wait_dma_idle();
+    set_frame(last_frame);
+    send_command({command[31:8], 8'hC1});
+    wait_for_beat(200, 2);
+    engine_reset(RESET_NS);
+    recover_after_engine_reset("rst_n at beat 200");
+
+    // in the cycle of a tile request handshake, before and after its clock edge
+    for (int variant = 0; variant < 3; variant++) begin
+      dma_reset_with_engine = (variant != 2);
+      wait_dma_idle();
+      set_frame(last_frame);
+      request_stall_percent = 100;
+      send_command({command[31:8], 8'hC2 + 8'(variant)});
+      while (!tile_req_valid) begin
+        @(posedge clk);
+      end
+      request_stall_percent = 0;
+      do begin
+        @(negedge clk);
+      end while (!(tile_req_valid && tile_req_ready));
+      if (variant != 0) begin
+        @(posedge clk);
+        #0.1;
+      end
+      engine_reset(RESET_NS);
+      recover_after_engine_reset($sformatf("rst_n at a tile request handshake, variant %0d", variant));
+    end
+    dma_reset_with_engine = 1'b1;
+
+    // a command in the first cycle after rst_n ends
+    rst_n = 1'b0;
+    #(RESET_NS);
+    cmd_valid <= #(DRIVE_SKEW_NS) 1'b1;
+    cmd_data <= #(DRIVE_SKEW_NS) {4'h1, 20'h0, 8'hC7};
+    rst_n = 1'b1;
+    recover_after_first_cycle_command();
+  endtask
+
+  task automatic recover_after_first_cycle_command();
+    result_word_t words [$];
+    logic [31:0] expected [$];
+    do begin
+      @(posedge clk);
+    end while (!(cmd_ready && cmd_valid));
+    cmd_valid <= #(DRIVE_SKEW_NS) 1'b0;
+    collect_result(words, 2000);
+    expected.push_back(model_invalid_header(8'hC7));
+    compare_result("command in the first cycle after rst_n", words, expected);
+    shadow.delete();
+    execute_all_cases();
+  endtask
+
+  // Wait until the DMA streams the given beat with the given number of tiles owed.
+  task automatic wait_for_beat(input int beat, input int owed);
+    longint deadline;
+    deadline = cycle + 200000;
+    while (!(streaming_number >= 0 && streaming_beat >= beat && dma_queue.size() >= owed)) begin
+      if (cycle > deadline) begin
+        report_error($sformatf("never reached beat %0d with %0d tiles owed", beat, owed));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // RING RESET
+  task automatic test_ring_reset();
+    ring_frame_t frame;
+    logic [31:0] threshold;
+    longint handshake_cycles;
+
+    execute_all_cases();
+    threshold = shadow.exists(ADDR_THRESHOLD) ? shadow[ADDR_THRESHOLD] : 32'h0;
+
+    // mid-frame: the cut frame is dropped whole and the model is intact
+    frame = make_frame(8'h00, 1'b1, ADDR_THRESHOLD, threshold ^ 32'h0000_0AAA);
+    fork
+      ring_send(frame);
+      begin
+        repeat (3) @(posedge ring_clk);
+        #(RING_PERIOD_NS * 0.3);
+        ring_reset(RESET_NS);
+      end
+    join
+    expect_no_ring_frames("ring_rst_n in mid-frame");
+    read_back_shadow(1'b0);
+
+    // length of an undisturbed write, frame end to response
+    measure_ring_write(threshold, handshake_cycles);
+
+    // ring_rst_n alone at every clk offset of the handshake
+    for (longint offset = 0; offset <= handshake_cycles + 2; offset++) begin
+      ring_reset_during_write(threshold ^ 32'(offset + 1), offset, threshold);
+    end
+    ring_write(ADDR_THRESHOLD, threshold, RING_STATUS_OK);
+    read_back_shadow(1'b0);
+    ring_read_bits(ADDR_STATUS, 32'h0000_0007, 32'h0000_0002);
+
+    // a frame in the first ring_clk cycle after release is dropped whole
+    ring_rst_n = 1'b0;
+    ring_in_valid <= #(DRIVE_SKEW_NS) 1'b0;
+    #(RESET_NS);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_send(make_frame(8'h00, 1'b1, ADDR_THRESHOLD, 32'h0000_0777));
+    repeat (40) @(posedge ring_clk);
+    expect_no_ring_frames("frame in the first cycle after ring_rst_n");
+    read_back_shadow(1'b0);
+
+    repeat_last_run("run after the ring resets", 8'hD1);
+  endtask
+
+  task automatic expect_no_ring_frames(input string label);
+    repeat (20) @(posedge ring_clk);
+    while (ring_received.size() > 0) begin
+      report_error($sformatf("%s: unexpected ring frame %s", label, frame_text(ring_received.pop_front())));
+    end
+  endtask
+
+  task automatic measure_ring_write(input logic [31:0] value, output longint cycles);
+    longint start;
+    ring_frame_t response;
+    bit received;
+    ring_send(make_frame(8'h00, 1'b1, ADDR_THRESHOLD, value));
+    start = cycle;
+    ring_receive(response, received);
+    cycles = cycle - start;
+    if (!received || response[0] != 8'h80) begin
+      report_error("ring: reference write failed");
+    end
+  endtask
+
+  // Write, then ring_rst_n the given number of clk cycles after the frame ends.
+  task automatic ring_reset_during_write(input logic [31:0] value, input longint offset, input logic [31:0] previous);
+    ring_frame_t response;
+    bit received;
+    int status;
+    logic [31:0] data;
+    bit answered;
+
+    ring_send(make_frame(8'h00, 1'b1, ADDR_THRESHOLD, value));
+    repeat (offset) @(posedge clk);
+    #(period_ns * 0.3);
+    ring_reset(RESET_NS);
+    received = 1'b0;
+    while (ring_received.size() > 0) begin
+      response = ring_received.pop_front();
+      if (received || response[0][7:0] != 8'h80) begin
+        report_error($sformatf("ring reset at offset %0d: unexpected frame %s", offset, frame_text(response)));
+      end
+      received = 1'b1;
+    end
+
+    ring_access(1'b0, ADDR_THRESHOLD, 32'h0, status, data, answered);
+    if (!answered || status != RING_STATUS_OK) begin
+      report_error($sformatf("ring reset at offset %0d: read-back answered %0d status %0d", offset, answered, status));
+    end else if (received && data !== value) begin
+      report_error($sformatf("ring reset at offset %0d: write acknowledged but register holds %08h", offset, data));
+    end else if (data !== value && data !== previous) begin
+      report_error($sformatf("ring reset at offset %0d: register holds %08h, neither %08h nor %08h",
+                             offset, data, previous, value));
+    end
+    ring_read(ADDR_CALIPER, shadow[ADDR_CALIPER], RING_STATUS_OK);
+    ring_read(ADDR_CALIPER + 10'd1, shadow[ADDR_CALIPER + 1], RING_STATUS_OK);
+    ring_read_bits(ADDR_STATUS, 32'h0000_0006, 32'h0000_0002);
+  endtask
+
+  // BOTH RESETS
+  task automatic test_reset_lengths();
+    execute_all_cases();
+
+    // ring_rst_n alone at its minimum length: model intact
+    ring_reset(RESET_NS);
+    read_back_shadow(1'b0);
+    repeat_last_run("after ring_rst_n alone", 8'hE1);
+
+    // rst_n alone at its minimum length: model gone
+    engine_reset(RESET_NS);
+    recover_after_engine_reset("rst_n alone");
+
+    // both together in mid-run
+    wait_dma_idle();
+    set_frame(last_frame);
+    send_command({last_command[31:8], 8'hE2});
+    repeat (700) @(posedge clk);
+    fork
+      engine_reset(RESET_NS);
+      ring_reset(RESET_NS);
+    join
+    recover_after_engine_reset("both resets in mid-run");
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_list));
+    void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("gaps=%d", dma_gap_percent));
+    void'($value$plusargs("backpressure=%d", backpressure_percent));
+    void'($value$plusargs("dma_latency=%d", dma_latency));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    split_case_list();
+    check_frame_examples();
+    $display("test %s, cases %s, clk %0.3f ns, ring_clk phase %0.3f ns, seed %0d",
+             test_name, case_list, period_ns, ring_phase_ns, seed);
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(ring_phase_ns);
+        forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+      end
+      dma_process();
+      begin
+        #(real'(timeout_us) * 1000.0);
+        $display("BENCH FAIL: watchdog after %0d us", timeout_us);
+        $finish;
+      end
+    join_none
+
+    // both resets at their minimum length, first thing
+    #(RESET_NS);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (8) @(posedge ring_clk);
+
+    case (test_name)
+      "workload":      test_workload();
+      "stream_errors": test_stream_errors();
+      "busy":          test_busy();
+      "engine_reset":  test_engine_reset();
+      "ring_reset":    test_ring_reset();
+      "reset_lengths": test_reset_lengths();
+      "forwarding": begin
+        ring_forwarding_check();
+        execute_all_cases();
+      end
+      default:         execute_all_cases();
+    endcase
+
+    repeat (20) @(posedge clk);
+    if (runs_done == 0 && case_paths.size() > 0) begin
+      report_error("no run was executed");
+    end
+    if (error_count == 0) begin
+      $display("%0d runs, %0d tile requests, %0d ring responses", runs_done, request_count, ring_response_count);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d mismatches", error_count);
+    end
+    $finish;
+  end
+
+endmodule
