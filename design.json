@@ -1,6 +1,7 @@
 {
   "top": "tusker_cge",
   "files": [
+    "rtl/fit_entries.sv",
     "rtl/clock_gate.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_sync.sv",
@@ -12,6 +13,12 @@
     "rtl/sampler.sv",
     "rtl/profile.sv",
     "rtl/edge_locator.sv",
+    "rtl/fit_multiplier.sv",
+    "rtl/fit_divider.sv",
+    "rtl/fit_microcode.sv",
+    "rtl/fit_moments.sv",
+    "rtl/fit_store.sv",
+    "rtl/fit_core.sv",
     "rtl/fit_engine.sv",
     "rtl/control.sv",
     "rtl/ring_node.sv",
