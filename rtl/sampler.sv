@@ -61,17 +61,15 @@ module sampler (
 
   // HORIZONTAL INTERPOLATION
 
-  // p0*(64-f) + p1*f is formed as 64*p0 + (p1-p0)*f, one multiplier per row. The result always
-  // lies in 0 to 262080, so 18-bit modular arithmetic is exact.
-  logic signed [12:0] step_top;
-  logic signed [12:0] step_bot;
-  logic [17:0]        row_top;
-  logic [17:0]        row_bot;
+  // Both weights come straight from fx, so the products start as soon as the pixels are steered.
+  // The result always lies in 0 to 262080, so 18-bit arithmetic is exact.
+  logic [6:0]  weight_left;
+  logic [17:0] row_top;
+  logic [17:0] row_bot;
 
-  assign step_top = $signed({1'b0, pixel_01}) - $signed({1'b0, pixel_00});
-  assign step_bot = $signed({1'b0, pixel_11}) - $signed({1'b0, pixel_10});
-  assign row_top = {pixel_00, 6'd0} + 18'(step_top * $signed({1'b0, cap_fx}));
-  assign row_bot = {pixel_10, 6'd0} + 18'(step_bot * $signed({1'b0, cap_fx}));
+  assign weight_left = 7'd64 - {1'b0, cap_fx};
+  assign row_top = pixel_00 * weight_left + pixel_01 * cap_fx;
+  assign row_bot = pixel_10 * weight_left + pixel_11 * cap_fx;
 
   // EDGE 4 REGISTERS
 
