@@ -551,6 +551,7 @@ module tusker_cge #(
     .fit_stop        (fit_stop),
     .geo_req         (geo_req),
     .geo_index       (geo_index),
+    .geo_entry       (seq_entry),
     .geo_valid       (geo_valid),
     .geo_cx          (geo_cx),
     .geo_cy          (geo_cy),
