@@ -152,6 +152,16 @@ module caliper_sequencer (
   logic signed [20:0] relative_x;
   logic signed [20:0] relative_y;
 
+  // One multiplier serves the four products, (L-1)dx, (L-1)dy, (W-1)dx and (W-1)dy in that order.
+  logic [1:0]         product_step;
+  logic [5:0]         product_count;
+  logic signed [7:0]  product_direction;
+  logic signed [14:0] product;
+
+  assign product_count = product_step[1] ? {2'b00, entry_width_m1} : entry_length_m1;
+  assign product_direction = product_step[0] ? entry_dy : entry_dx;
+  assign product = $signed({1'b0, product_count}) * product_direction;
+
   logic signed [15:0] half_extent_x;
   logic signed [15:0] half_extent_y;
   logic [11:0]        limit_x;
@@ -185,10 +195,12 @@ module caliper_sequencer (
     end else begin
       case (setup_state)
         SETUP_PRODUCT: begin
-          length_dx <= $signed({1'b0, entry_length_m1}) * entry_dx;
-          length_dy <= $signed({1'b0, entry_length_m1}) * entry_dy;
-          width_dx <= $signed({1'b0, entry_width_m1}) * entry_dx;
-          width_dy <= $signed({1'b0, entry_width_m1}) * entry_dy;
+          case (product_step)
+            2'd0: length_dx <= product;
+            2'd1: length_dy <= product;
+            2'd2: width_dx <= 12'(product);
+            default: width_dy <= 12'(product);
+          endcase
         end
         SETUP_OFFSET: begin
           extent_x <= 16'(length_dx) - 16'(width_dy);
@@ -315,6 +327,7 @@ module caliper_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_state <= SETUP_IDLE;
+      product_step <= '0;
       caliper <= '0;
       iteration <= '0;
       seq_index <= '0;
@@ -361,7 +374,10 @@ module caliper_sequencer (
           end
         end
         SETUP_PRODUCT: begin
-          setup_state <= SETUP_OFFSET;
+          product_step <= product_step + 2'd1;
+          if (product_step == 2'd3) begin
+            setup_state <= SETUP_OFFSET;
+          end
         end
         SETUP_OFFSET: begin
           setup_state <= SETUP_START;
