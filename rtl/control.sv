@@ -110,8 +110,11 @@ module control #(
   assign write_request = reg_valid && reg_write;
   assign write_accepted = write_request && !busy && addr_writable;
 
-  logic [31:0] config_q;
-  logic [31:0] frame_q;
+  logic        kind_q;
+  logic [1:0]  iterations_q;
+  logic [5:0]  count_q;
+  logic [11:0] frame_w_q;
+  logic [11:0] frame_h_q;
   logic [17:0] ref_x_q;
   logic [17:0] ref_y_q;
   logic [15:0] tukey_c_q;
@@ -125,8 +128,11 @@ module control #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      config_q <= 32'd0;
-      frame_q <= 32'd0;
+      kind_q <= 1'b0;
+      iterations_q <= 2'd0;
+      count_q <= 6'd0;
+      frame_w_q <= 12'd0;
+      frame_h_q <= 12'd0;
       ref_x_q <= 18'd0;
       ref_y_q <= 18'd0;
       tukey_c_q <= 16'd0;
@@ -135,8 +141,15 @@ module control #(
       fit_floor_q <= 24'd0;
     end else if (register_write) begin
       case (reg_addr[3:0])
-        4'h2: config_q <= reg_wdata & 32'h0000_3F31;
-        4'h3: frame_q <= reg_wdata & 32'h0FFF_0FFF;
+        4'h2: begin
+          kind_q <= reg_wdata[0];
+          iterations_q <= reg_wdata[5:4];
+          count_q <= reg_wdata[13:8];
+        end
+        4'h3: begin
+          frame_w_q <= reg_wdata[11:0];
+          frame_h_q <= reg_wdata[27:16];
+        end
         4'h4: ref_x_q <= reg_wdata[17:0];
         4'h5: ref_y_q <= reg_wdata[17:0];
         4'h6: tukey_c_q <= reg_wdata[15:0];
@@ -148,11 +161,11 @@ module control #(
     end
   end
 
-  assign cfg_kind = config_q[0];
-  assign cfg_iterations = config_q[5:4];
-  assign cfg_count = config_q[13:8];
-  assign cfg_frame_w = frame_q[11:0];
-  assign cfg_frame_h = frame_q[27:16];
+  assign cfg_kind = kind_q;
+  assign cfg_iterations = iterations_q;
+  assign cfg_count = count_q;
+  assign cfg_frame_w = frame_w_q;
+  assign cfg_frame_h = frame_h_q;
   assign cfg_ref_x = ref_x_q;
   assign cfg_ref_y = ref_y_q;
   assign cfg_tukey_c = tukey_c_q;
@@ -187,7 +200,7 @@ module control #(
   // STATUS
 
   logic       refused_sticky;
-  logic [7:0] last_status;
+  logic [5:0] last_status;
   logic [5:0] header_flags;
   logic       header_push;
 
@@ -201,9 +214,9 @@ module control #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_status <= 8'd0;
+      last_status <= 6'd0;
     end else if (header_push) begin
-      last_status <= {2'b00, header_flags};
+      last_status <= header_flags;
     end
   end
 
@@ -212,16 +225,15 @@ module control #(
   logic        access_q;
   logic        access_table_q;
   logic [1:0]  access_status_q;
-  logic [31:0] register_data_q;
   logic [31:0] register_data;
 
   always_comb begin
     register_data = 32'd0;
     case (reg_addr[3:0])
       4'h0: register_data = ID_VALUE;
-      4'h1: register_data = {16'd0, last_status, 5'd0, refused_sticky, model_valid, busy};
-      4'h2: register_data = config_q;
-      4'h3: register_data = frame_q;
+      4'h1: register_data = {16'd0, 2'd0, last_status, 5'd0, refused_sticky, model_valid, busy};
+      4'h2: register_data = {18'd0, count_q, 2'd0, iterations_q, 3'd0, kind_q};
+      4'h3: register_data = {4'd0, frame_h_q, 4'd0, frame_w_q};
       4'h4: register_data = {14'd0, ref_x_q};
       4'h5: register_data = {14'd0, ref_y_q};
       4'h6: register_data = {16'd0, tukey_c_q};
@@ -230,6 +242,9 @@ module control #(
       4'h9: register_data = {8'd0, fit_floor_q};
       default: register_data = 32'd0;
     endcase
+    if (!addr_register) begin
+      register_data = 32'd0;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -237,11 +252,9 @@ module control #(
       access_q <= 1'b0;
       access_table_q <= 1'b0;
       access_status_q <= STATUS_OK;
-      register_data_q <= 32'd0;
     end else begin
       access_q <= reg_valid;
       access_table_q <= addr_table;
-      register_data_q <= addr_register ? register_data : 32'd0;
       if (write_request && busy) begin
         access_status_q <= STATUS_BUSY;
       end else if (reg_write ? !addr_writable : !addr_mapped) begin
@@ -260,7 +273,7 @@ module control #(
     end else begin
       reg_done <= access_q;
       if (access_q) begin
-        reg_rdata <= access_table_q ? tbl_rdata : register_data_q;
+        reg_rdata <= access_table_q ? tbl_rdata : register_data;
         reg_status <= tbl_refused ? STATUS_REFUSED : access_status_q;
       end
     end

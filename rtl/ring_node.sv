@@ -177,12 +177,12 @@ module ring_node (
   logic        confirm_abort;
   logic [1:0]  answer_status;
   logic [31:0] answer_rdata;
-  logic        resp_valid;
+  logic        resp_valid;    // held until the response has been sent
   logic [2:0]  resp_status;
-  logic [31:0] resp_data;
+  logic        resp_read_data;
   logic        mailbox_busy;
   logic        ack_event;
-  logic        resp_taken;
+  logic        resp_sent;
   logic [1:0]  resp_status_clk;
   logic [31:0] resp_rdata_clk;
 
@@ -211,9 +211,9 @@ module ring_node (
       answer_rdata <= 32'd0;
       resp_valid <= 1'b0;
       resp_status <= 3'd0;
-      resp_data <= 32'd0;
+      resp_read_data <= 1'b0;
     end else begin
-      if (resp_taken) begin
+      if (resp_sent) begin
         resp_valid <= 1'b0;
       end
 
@@ -225,7 +225,7 @@ module ring_node (
         if (ring_tracking) begin
           resp_valid <= 1'b1;
           resp_status <= RING_ABORTED;
-          resp_data <= rx_frame[47:16];
+          resp_read_data <= 1'b0;
         end else begin
           req_toggle <= !req_toggle;
           pending <= 1'b1;
@@ -237,7 +237,7 @@ module ring_node (
         pending <= 1'b0;
         resp_valid <= 1'b1;
         resp_status <= RING_ABORTED;
-        resp_data <= mb_wdata;
+        resp_read_data <= 1'b0;
       end else if (ack_event) begin
         pending <= 1'b0;
         confirming <= 1'b1;
@@ -259,10 +259,10 @@ module ring_node (
           resp_valid <= 1'b1;
           if (confirm_abort || clk_down) begin
             resp_status <= RING_ABORTED;
-            resp_data <= mb_wdata;
+            resp_read_data <= 1'b0;
           end else begin
             resp_status <= {1'b0, answer_status};
-            resp_data <= mb_write ? mb_wdata : answer_rdata;
+            resp_read_data <= !mb_write;
           end
         end
       end
@@ -273,7 +273,7 @@ module ring_node (
 
   logic        overrun_valid;
   logic [47:0] overrun_body;
-  logic        overrun_taken;
+  logic        overrun_sent;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -282,37 +282,40 @@ module ring_node (
     end else if (rx_own_done && mailbox_busy && !overrun_valid) begin
       overrun_valid <= 1'b1;
       overrun_body <= rx_frame;
-    end else if (overrun_taken) begin
+    end else if (overrun_sent) begin
       overrun_valid <= 1'b0;
     end
   end
 
   // TRANSMIT
 
-  logic [47:0] tx_frame;
+  // The response is read byte by byte from the mailbox or overrun registers, which hold it until
+  // its last byte has left.
   logic [2:0]  tx_count;
   logic        tx_tail;
   logic        tx_start;
+  logic        tx_overrun;
+  logic [31:0] resp_data;
+  logic [55:0] tx_frame;
+  logic [7:0]  tx_byte;
 
   // A response starts only when the input and output are both idle and no frame is being
   // forwarded, so it never joins another frame without the idle cycle between them.
   assign tx_start = (resp_valid || overrun_valid) && !tx_active && !tx_tail
                   && !in_valid_q && !rx_forward && !ring_out_valid;
-  assign resp_taken = tx_start && resp_valid;
-  assign overrun_taken = tx_start && !resp_valid;
+  assign resp_sent = tx_active && !tx_overrun && (tx_count == 3'd6);
+  assign overrun_sent = tx_active && tx_overrun && (tx_count == 3'd6);
   assign tx_guard = tx_active || tx_tail;
 
-  logic [7:0]  tx_header;
-  logic [47:0] tx_load;
+  assign resp_data = resp_read_data ? answer_rdata : mb_wdata;
 
   always_comb begin
-    if (resp_valid) begin
-      tx_header = {5'b10000, resp_status};
-      tx_load = {resp_data, mb_addr[7:0], mb_write, 5'd0, mb_addr[9:8]};
+    if (tx_overrun) begin
+      tx_frame = {overrun_body, 5'b10000, RING_OVERRUN};
     end else begin
-      tx_header = {5'b10000, RING_OVERRUN};
-      tx_load = overrun_body;
+      tx_frame = {resp_data, mb_addr[7:0], mb_write, 5'd0, mb_addr[9:8], 5'b10000, resp_status};
     end
+    tx_byte = tx_frame[8 * tx_count +: 8];
   end
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -320,20 +323,17 @@ module ring_node (
       tx_active <= 1'b0;
       tx_tail <= 1'b0;
       tx_count <= 3'd0;
-      tx_frame <= 48'd0;
+      tx_overrun <= 1'b0;
     end else begin
       tx_tail <= tx_active && (tx_count == 3'd6);
       if (tx_start) begin
         tx_active <= 1'b1;
         tx_count <= 3'd0;
-        tx_frame <= tx_load;
+        tx_overrun <= !resp_valid;
       end else if (tx_active) begin
         tx_count <= tx_count + 3'd1;
         if (tx_count == 3'd6) begin
           tx_active <= 1'b0;
-        end
-        if (tx_count != 3'd0) begin
-          tx_frame <= {8'd0, tx_frame[47:8]};
         end
       end
     end
@@ -341,23 +341,13 @@ module ring_node (
 
   // OUTPUT REGISTERS
 
-  logic [7:0] tx_header_q;
-
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      tx_header_q <= 8'd0;
-    end else if (tx_start) begin
-      tx_header_q <= tx_header;
-    end
-  end
-
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring_out_valid <= 1'b0;
       ring_out_data <= 8'd0;
     end else if (tx_active) begin
       ring_out_valid <= 1'b1;
-      ring_out_data <= (tx_count == 3'd0) ? tx_header_q : tx_frame[7:0];
+      ring_out_data <= tx_byte;
     end else begin
       ring_out_valid <= forward_byte;
       ring_out_data <= forward_byte ? forward_data : 8'd0;
