@@ -12,6 +12,8 @@
   localparam logic [9:0] ADDR_CALIPER = 10'h100;
 
   logic [31:0] case_memory [CASE_WORDS];
+  logic [31:0] tile_memory [CASE_WORDS];  // per RUN step: request count, then (y << 16) | x of each
+  int          tile_pointer;
   string       case_name;
 
   // registers as last written with status 0
@@ -21,6 +23,7 @@
   logic [31:0] last_frame [8];
   logic [31:0] last_command;
   logic [31:0] last_expected [$];
+  logic [31:0] last_tiles [$];
 
   // figures from the workload run
   bit     figures_enabled = 1'b0;
@@ -35,19 +38,46 @@
   bit expect_stream_error = 1'b0;
 
   task automatic load_case(input string path);
+    string tiles_path;
     for (int i = 0; i < CASE_WORDS; i++) begin
       case_memory[i] = 32'h0;
+      tile_memory[i] = 32'h0;
     end
     case_name = path;
     $readmemh(path, case_memory);
+    tiles_path = {path.substr(0, path.len() - 5), ".tiles.hex"};
+    $readmemh(tiles_path, tile_memory);
+    tile_pointer = 0;
   endtask
 
+  // Tile requests of a run against the list from the case file.
+  function automatic void compare_tiles(input string label, input int first_request, input int made,
+                                        input logic [31:0] expected [$]);
+    for (int i = 0; i < made && i < expected.size(); i++) begin
+      tile_request_t request;
+      request = request_log[first_request + i];
+      if ({4'h0, request.y, 4'h0, request.x} !== expected[i]) begin
+        report_error($sformatf("%s: tile request %0d at (%0d, %0d), expected (%0d, %0d)", label, i,
+                               request.x, request.y, expected[i][11:0], expected[i][27:16]));
+      end
+      if (request.tag !== 2'(tags_issued + i)) begin
+        report_error($sformatf("%s: tile request %0d has tag %0d, expected %0d", label, i, request.tag,
+                               2'(tags_issued + i)));
+      end
+    end
+    if (made != expected.size()) begin
+      report_error($sformatf("%s: %0d tile requests, expected %0d", label, made, expected.size()));
+    end
+    tags_issued += made;
+  endfunction
+
   function automatic int run_limit_cycles(input int calipers, input int iterations);
-    return 4000 + calipers * iterations * 2000;
+    return 4000 + calipers * iterations * 3000;
   endfunction
 
   // RUN STEP
-  task automatic run_and_check(input string label, input logic [31:0] command, input logic [31:0] expected [$]);
+  task automatic run_and_check(input string label, input logic [31:0] command, input logic [31:0] expected [$],
+                               input logic [31:0] tiles [$]);
     result_word_t words [$];
     logic [31:0] expected_words [$];
     int first_request;
@@ -69,6 +99,7 @@
     send_command(command);
     collect_result(words, run_limit_cycles(calipers, iterations));
     compare_result(label, words, expected_words);
+    compare_tiles(label, first_request, request_count - first_request, tiles);
     runs_done++;
 
     if (figures_enabled && words.size() > 0) begin
@@ -120,6 +151,7 @@
         OP_RUN: begin
           logic [31:0] command;
           logic [31:0] expected [$];
+          logic [31:0] tiles [$];
           int count;
           command = case_memory[pc];
           count = int'(case_memory[pc+1]);
@@ -127,9 +159,15 @@
             expected.push_back(case_memory[pc+2+i]);
           end
           pc += 2 + count;
-          run_and_check($sformatf("%s step %0d", path, step), command, expected);
+          count = int'(tile_memory[tile_pointer]);
+          for (int i = 0; i < count; i++) begin
+            tiles.push_back(tile_memory[tile_pointer+1+i]);
+          end
+          tile_pointer += 1 + count;
+          run_and_check($sformatf("%s step %0d", path, step), command, expected, tiles);
           last_command = command;
           last_expected = expected;
+          last_tiles = tiles;
         end
 
         OP_IDLE: begin
@@ -163,7 +201,7 @@
     if (expected.size() > 0) begin
       expected[0][23:16] = tag;
     end
-    run_and_check(label, command, expected);
+    run_and_check(label, command, expected, last_tiles);
   endtask
 
   // Read back every register the case wrote, expecting the written value or the reset value.

@@ -11,6 +11,7 @@
   tile_request_t request_log [$];    // every accepted request, in order
   longint        tile_end_cycle [int];
   int            request_count = 0;
+  int            tags_issued = 0;         // requests since rst_n, for the expected tag
 
   int dma_latency = 8;               // request handshake to first beat, 1 to 8 cycles
   int dma_gap_percent = 0;

@@ -60,13 +60,18 @@
     done = 1'b0;
     while (!done) begin
       while (result_queue.size() > 0 && !done) begin
-        words.push_back(result_queue.pop_front());
-        done = words[$].last;
+        result_word_t word;
+        word = result_queue.pop_front();
+        words.push_back(word);
+        done = word.last;
       end
       if (!done) begin
         if (cycle > deadline) begin
-          report_error($sformatf("no result_last within %0d cycles (%0d words so far)", limit_cycles, words.size()));
-          return;
+          // later steps would only fail on the busy engine
+          report_error($sformatf("no result_last within %0d cycles (%0d words so far, %0d tile requests in all, DMA at tile %0d beat %0d with %0d owed)",
+                                 limit_cycles, words.size(), request_count, streaming_number, streaming_beat, dma_queue.size()));
+          $display("BENCH FAIL: run did not finish");
+          $finish;
         end
         @(posedge clk);
       end

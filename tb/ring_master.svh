@@ -8,7 +8,13 @@
 
   typedef logic [6:0][7:0] ring_frame_t;  // byte 0 first
 
+  localparam int RING_RESPONSE_CYCLES = 16;  // request's last byte to the response's first, ring quiet
+
   ring_frame_t ring_received [$];
+  longint      ring_received_start [$];
+  longint      ring_partial_start;
+  longint      ring_last_byte_cycle = 0;
+  longint      ring_frame_start = 0;
   longint      ring_cycle = 0;
   int          ring_byte_count = 0;
   ring_frame_t ring_partial;
@@ -23,10 +29,14 @@
     if (!ring_rst_n) begin
       ring_byte_count = 0;
     end else if (ring_out_valid) begin
+      if (ring_byte_count == 0) begin
+        ring_partial_start = ring_cycle;
+      end
       ring_partial[ring_byte_count] = ring_out_data;
       ring_byte_count++;
       if (ring_byte_count == 7) begin
         ring_received.push_back(ring_partial);
+        ring_received_start.push_back(ring_partial_start);
         if (ring_partial[0][7]) begin
           ring_response_count++;
         end
@@ -65,11 +75,19 @@
       ring_in_valid <= #(DRIVE_SKEW_NS) 1'b1;
       ring_in_data <= #(DRIVE_SKEW_NS) frame[i];
       @(posedge ring_clk);
+      ring_last_byte_cycle = ring_cycle;
     end
     ring_in_valid <= #(DRIVE_SKEW_NS) 1'b0;
     ring_in_data <= #(DRIVE_SKEW_NS) 8'h00;
     @(posedge ring_clk);
   endtask
+
+  function automatic ring_frame_t ring_take();
+    ring_frame_t frame;
+    frame = ring_received.pop_front();
+    ring_frame_start = ring_received_start.pop_front();
+    return frame;
+  endfunction
 
   // Wait for the next frame on ring_out, or time out.
   task automatic ring_receive(output ring_frame_t frame, output bit received, input int limit = RING_RESPONSE_LIMIT);
@@ -80,7 +98,7 @@
       @(posedge ring_clk);
     end
     if (ring_received.size() > 0) begin
-      frame = ring_received.pop_front();
+      frame = ring_take();
       received = 1'b1;
     end
   endtask
@@ -102,6 +120,11 @@
       report_error($sformatf("ring: expected a response to %s, got request %s", frame_text(request), frame_text(response)));
       answered = 1'b0;
       return;
+    end
+    // the monitor sees a byte one edge after the node drives it
+    if (ring_frame_start - 1 - ring_last_byte_cycle > RING_RESPONSE_CYCLES) begin
+      report_error($sformatf("ring: response to %s left %0d ring_clk cycles after the request",
+                             frame_text(request), ring_frame_start - 1 - ring_last_byte_cycle));
     end
     status = int'(response[0][6:0]);
     read_data = {response[6], response[5], response[4], response[3]};

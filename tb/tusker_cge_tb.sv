@@ -131,6 +131,7 @@ module tusker_cge_tb;
   // RESETS
   task automatic engine_reset(input real length_ns);
     rst_n = 1'b0;
+    tags_issued = 0;
     if (dma_reset_with_engine) begin
       fork
         dma_drop_all();
@@ -146,15 +147,6 @@ module tusker_cge_tb;
     ring_rst_n = 1'b0;
     ring_in_valid <= #(DRIVE_SKEW_NS) 1'b0;
     #(length_ns);
-    ring_rst_n = 1'b1;
-    repeat (8) @(posedge ring_clk);
-  endtask
-
-  task automatic both_resets(input real length_ns);
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    #(length_ns);
-    rst_n = 1'b1;
     ring_rst_n = 1'b1;
     repeat (8) @(posedge ring_clk);
   endtask
@@ -243,6 +235,7 @@ module tusker_cge_tb;
     logic [31:0] second_expected [$];
     logic [31:0] threshold;
     longint first_last_cycle;
+    int first_request;
 
     backpressure_percent = 50;
     execute_all_cases();
@@ -255,6 +248,7 @@ module tusker_cge_tb;
     first_expected[0][23:16] = 8'hB1;
     second_expected = last_expected;
     second_expected[0][23:16] = 8'hB2;
+    first_request = request_count;
     send_command({last_command[31:8], 8'hB1});
     fork
       begin
@@ -279,6 +273,9 @@ module tusker_cge_tb;
     compare_result("first of two commands", first_words, first_expected);
     collect_result(second_words, run_limit_cycles(32, 4));
     compare_result("command sent while busy", second_words, second_expected);
+    compare_tiles("first of two commands", first_request, last_tiles.size(), last_tiles);
+    compare_tiles("command sent while busy", first_request + last_tiles.size(),
+                  request_count - first_request - last_tiles.size(), last_tiles);
     ring_read(ADDR_THRESHOLD, threshold, RING_STATUS_OK);
     ring_read_bits(ADDR_STATUS, 32'h0000_0007, 32'h0000_0006);
     backpressure_percent = 0;
@@ -294,7 +291,7 @@ module tusker_cge_tb;
     ring_read_bits(ADDR_ID, 32'hFFFF_0000, 32'h7C6E_0000);
     read_back_shadow(1'b1);
     expected.push_back(model_invalid_header(8'hC0));
-    run_and_check({label, ": run before the model is rewritten"}, {4'h1, 20'h0, 8'hC0}, expected);
+    run_and_check({label, ": run before the model is rewritten"}, {4'h1, 20'h0, 8'hC0}, expected, '{});
     shadow.delete();
     execute_all_cases();
   endtask
@@ -309,6 +306,7 @@ module tusker_cge_tb;
     wait_dma_idle();
     set_frame(last_frame);
     send_command({command[31:8], 8'hC1});
+    ring_write(ADDR_THRESHOLD, 32'h0000_0BAD, RING_STATUS_BUSY);
     wait_for_beat(200, 2);
     engine_reset(RESET_NS);
     recover_after_engine_reset("rst_n at beat 200");
@@ -422,7 +420,9 @@ module tusker_cge_tb;
   task automatic expect_no_ring_frames(input string label);
     repeat (20) @(posedge ring_clk);
     while (ring_received.size() > 0) begin
-      report_error($sformatf("%s: unexpected ring frame %s", label, frame_text(ring_received.pop_front())));
+      ring_frame_t frame;
+      frame = ring_take();
+      report_error($sformatf("%s: unexpected ring frame %s", label, frame_text(frame)));
     end
   endtask
 
@@ -453,7 +453,7 @@ module tusker_cge_tb;
     ring_reset(RESET_NS);
     received = 1'b0;
     while (ring_received.size() > 0) begin
-      response = ring_received.pop_front();
+      response = ring_take();
       if (received || response[0][7:0] != 8'h80) begin
         report_error($sformatf("ring reset at offset %0d: unexpected frame %s", offset, frame_text(response)));
       end
