@@ -345,7 +345,8 @@ changes none of them.
    * - 0x001
      - STATUS
      - RO
-     - [0] busy, [1] model valid, [2] refused write (sticky), [15:8] flags of the last header sent
+     - [0] busy, [1] model valid, [2] refused write (sticky), [13:8] status flags of the last
+       header sent
    * - 0x002
      - CONFIG
      - RW
