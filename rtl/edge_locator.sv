@@ -203,8 +203,8 @@ module edge_locator (
       edge_y <= clamped_y;
     end else if (state == STATE_PREPARE && !held_found) begin
       edge_found <= 1'b0;
-      edge_x <= held_cx;
-      edge_y <= held_cy;
+      edge_x <= '0;
+      edge_y <= '0;
     end
   end
 
