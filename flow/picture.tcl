@@ -4,19 +4,4 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Layers/Metal1" visible false
-gui::set_display_controls "Layers/Metal2" visible false
-gui::set_display_controls "Layers/Metal3" visible false
-gui::set_display_controls "Layers/Metal4" visible false
-if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
-  foreach pattern $::env(IMAGE_HIGHLIGHT) {
-    select -type Inst -name $pattern -highlight 0
-  }
-}
-save_image -width 1600 $::env(IMAGE_FILE)
+save_image -width 800 $::env(IMAGE_FILE)

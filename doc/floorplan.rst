@@ -1,0 +1,228 @@
+=========
+Floorplan
+=========
+
+The block is a rectangle at 1.6:1 with its long side north. The eight SRAMs stand in one row of
+four facing pairs along the south edge, and the logic fills the band above them. Pins sit on the
+edge that faces their peer: the tile stream and the clock on the north edge, the command and result
+ports on the east edge, the ring and the test ports on the west edge.
+
+``flow/floorplan.py`` derives the outline from the synthesized netlist and writes
+``flow/floorplan.mk`` (outline and core), ``flow/macros.tcl`` (SRAM sites and channel blockages)
+and ``flow/slices.tcl`` (sliced register columns). These three files are generated and committed
+with the generator. The outline is frozen at RTL freeze, after which the generator is run again
+only on purpose (``make floorplan-files``).
+
+Outline and core
+================
+
+The outline is sized so that cells and SRAMs fill 53% of the core at the floorplan. The ratio
+applies to the outline, and the core is the outline less a 30 um margin that holds the power ring.
+
+* The cell area is the sum of the netlist's cells, with two corrections that make it the area
+  present at the floorplan: every flip-flop counts at the area of its scan twin, because the
+  flops are swapped in the floorplan step, and buffers are left out, because the floorplan step
+  removes them and placement buffers the nets again.
+* The SRAM area is 8 x 416.64 x 191.34 = 637,759 um2.
+* With outline height H, the outline width is 1.6 H and the core is about (1.6 H - 60)(H - 60).
+  The generator solves that for the needed core area and then steps H up by 0.05 um until the
+  snapped core meets the target.
+* The core origin is snapped up to 30.24 um, the first point above 30 um that lies on the site
+  grid (63 x 0.48 um), on the row grid (8 x 3.78 um) and on both routing grids. The core width and
+  height are whole sites and rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cell area at the floorplan
+     - 1,024,042 um2 (46,793 cells, 10,731 of them flops)
+   * - SRAM area
+     - 637,759 um2
+   * - Core
+     - 2,260.32 x 1,387.26 um, origin at (30.24, 30.24)
+   * - Outline
+     - 2,320.56 x 1,450.35 um
+   * - Utilization at the floorplan
+     - 53.00%
+
+The ring uses 16.5 um of the margin (4.5 um offset, two 5 um rails, 2 um spacing), which leaves
+13.7 um between the ring and the die edge.
+
+SRAM row
+========
+
+The LEF puts every signal pin of RM_IHPSG13_1P_512x32_c2_bm_bist on the bottom edge (Metal2,
+y = 0) in R0. Pair p holds bank p of both tiles:
+
+* tile 0 below, mirrored about x (MX, written FS in DEF), so its pins face north;
+* tile 1 above, in R0, so its pins face south;
+* an 80 um channel between the two pin edges.
+
+A pair is 2 x 191.34 + 80 = 462.68 um tall. Tile 0 stands on the south core edge at y = 30.24 um,
+tile 1 at y = 301.58 um, and the row of SRAMs ends at y = 492.92 um.
+
+The four pairs leave five equal gaps across the core, at both ends and between pairs, of
+(core width - 1,666.56) / 5. The SRAM placement moves each macro by up to 0.48 um to bring its
+pins onto the routing tracks, so the gaps are equal within 1 um. The gaps carry the channel nets
+north to the logic band, since Metal2 and Metal4 are blocked over the SRAMs. With about 75 nets
+leaving each mouth of a channel and the global router's reserve (0.65 on Metal2, 0.15 on Metal4),
+an inner gap carries two channels' mouths and needs about 60 um. The gaps stay at 60 um or more
+while the core is at least 1,966.56 um wide, that is while the cell area at the floorplan is at
+least about 0.62 mm2. Each caliper adds about 8,600 um2 (its table entry and edge-store entry as
+scan flops, plus their logic), so CALIPERS = 16 gives about 0.89 mm2 and gaps of about 100 um.
+Every legal CALIPERS (16 to 48) therefore supports the arrangement. These figures at 16 and 48
+are estimates from the netlist at 32; the floorplan was not built at 16 or 48.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Gap between pairs
+     - 118.75 um at CALIPERS = 32 (placed: 118.3 to 119.2 um)
+   * - Channel rows
+     - 20 rows of 3.78 um (75.6 um)
+
+Channels
+--------
+
+Each channel holds its pair's edge-1 registers (bank address, enable, write, write data) and the
+read capture registers of both SRAMs. ``flow/place_channels.tcl`` finds them by tracing from the
+SRAM pins: the flop that drives each input pin directly or through one gate, and the flop that each
+A_DOUT pin drives. It places every register FIXED in the five channel rows next to its SRAM's pins,
+as close as it can to the x of its pin, tile 0's in the lower five rows and tile 1's in the upper
+five. A_DOUT may drive only 64 fF, which is why the capture flops sit at the pins.
+
+An SRAM has 9 + 1 + 1 + 32 + 32 = 75 such registers, 1,260 um of scan flops over five rows of
+416 um, so its rows are about 61% full. The ten middle rows are left to buffers and the gates in
+front of A_MEN and A_REN. A soft placement blockage covers each channel from pin edge to pin edge,
+so global placement keeps other logic out while repair can still put buffers there.
+
+Logic band
+==========
+
+The units are placed by the placer along the data flow from the pins above. Sliced registers
+are the only cells placed by script. Regions or placement hints are added only where a placement
+picture or a timing path shows a unit pulled out of its area:
+
+* loader under the tile pins, at the north centre;
+* sampler, profile and edge locator in the centre, above the channel mouths;
+* caliper table and sequencer west of centre;
+* ring node and test logic at the west edge;
+* fit engine east of centre;
+* command and result registers at the east edge.
+
+Sliced registers
+================
+
+``flow/place_slices.tcl`` places the columns that ``flow/slices.tcl`` lists as FIXED instances,
+before global placement. The generator finds each array in the netlist by pattern, as the
+register array of its unit with the right number of entries and bits, so the RTL's names need
+not be typed into the flow. Columns are 40 sites (19.2 um) apart, which fits the widest scan flop.
+
+* Profile bins: 64 columns of 20 flops, bit 0 in the lowest row. Four groups of 16 bins stand in a
+  2 x 2 block around a 48 um wide centre column for the accumulate adder and the bin-select tree,
+  with 8 rows between the lower and the upper groups. Bins 0 to 15 are south-west, 16 to 31
+  south-east, 32 to 47 north-west and 48 to 63 north-east. The block is centred on the core and
+  starts 52 rows above the SRAMs, which leaves the rows below it to the sampler.
+* Fit moments: 9 columns of 48 flops, bit 0 in the lowest row, east of the profile block beside
+  the multiplier output.
+
+``scripts/check_floorplan.py`` holds every sliced register to within one row of its site.
+
+Pins
+====
+
+``flow/pins.tcl`` finds the ports by name pattern and spreads each interface along its edge,
+bus bits in index order. North pins are on Metal2 and east and west pins on Metal3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Span
+   * - North
+     - tile_tdata, tile_tuser, tile_tvalid, tile_tlast, tile_tready
+     - 420 um to 40 um west of the centre
+   * - North
+     - clk (at the centre), rst_n (20 um east)
+     -
+   * - North
+     - tile_req_valid, tile_req_tag, tile_req_x, tile_req_y, tile_req_ready
+     - 60 um to 200 um east of the centre
+   * - East
+     - cmd_valid, cmd_data, cmd_ready
+     - 56% to 66% of the height
+   * - East
+     - result_valid, result_data, result_last, result_ready
+     - 70% to 80% of the height
+   * - West
+     - test_mode, scan_en, scan_in, scan_out
+     - 50% to 60% of the height
+   * - West
+     - ring_in_valid, ring_in_data, ring_clk, ring_rst_n, ring_out_valid, ring_out_data
+     - 66% to 76% of the height
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Layer
+     - Width, pitch
+   * - Ring
+     - Metal5 (north and south sides), TopMetal1 (east and west sides)
+     - 5 um rails, 2 um spacing, 4.5 um from the core
+   * - Rails
+     - Metal1, on the rows
+     - 0.44 um
+   * - Straps, north to south
+     - TopMetal1, joined to the rails by via stacks
+     - 2.2 um, 75.6 um pitch
+   * - SRAM straps, east to west
+     - Metal5, over each SRAM only, joined to its Metal4 pins and to TopMetal1
+     - 2.0 um, 12 um pitch, VDD and VSS alternating
+
+The TopMetal1 ring and straps are the block's supply pins. The SRAMs carry VDD!, VDDARRAY! and
+VSS! as upright Metal4 stripes, and VDD! covers only the 38.8 um next to the pin edge, so the
+12 um pitch keeps three VDD straps across it. The logic band has no Metal5 straps, because Metal5
+straps would run beside the Metal1 rails without crossing them and would take Metal5 from the
+signals. Nothing is drawn on TopMetal2, which belongs to the SoC. Signals are routed on Metal2 to
+Metal5.
+
+Clock tree plan
+===============
+
+* ``clk`` enters at the north centre. Its tree is balanced for the flops with a skew target of
+  150 ps and at most 8 sinks a buffer, the Liberty fanout limit.
+* The SRAM clock pins are taken from a higher level of the tree so that they arrive 0.8 to 1.0 ns
+  before the flops at the slow corner, and about half that at the fast corner. The SRAM input
+  hold is 0.85 to 1.0 ns at the slow corner against a scan flop clock-to-Q of about 0.35 ns, so a
+  smaller advance would need hold cells on 352 SRAM pins. The SRAM inputs keep about 6 ns of
+  setup slack, and the read path (clock to A_DOUT 6.45 ns x 1.05) gains the advance.
+* Until the tree is built, the placement timing report gives the SRAM clock pins a latency of
+  -0.9 ns to stand for this advance.
+* ``ring_clk`` has its own small tree at the west edge.
+
+Scan
+====
+
+``flow/scan_swap.tcl`` replaces every flop by its scan twin in the floorplan step, before the
+power grid, with SCE on scan_en and SCD left open. After global placement
+``flow/scan_stitch.tcl`` traces each flop's clock pin back to its port and builds the chains:
+
+* 8 chains on ``clk``, cut from the clk flops as vertical strips of equal flop count and snaking
+  through bands of ten rows, so that neighbours in a chain are neighbours on the die;
+* 1 chain on ``ring_clk`` holding every ring_clk flop, so that no chain mixes the two clocks and
+  none needs a lockup latch;
+* the stages of each synchronizer stay together and in order, so a first stage feeds only its own
+  second stage and no chain ends on a first stage.
+
+Chain i runs from scan_in[i] to scan_out[i]. The clk chains are equal within one flop. The ring_clk
+chain is shorter, since the ring node holds about 300 flops, and it sets no shift time. Placement
+repair gives scan_en its buffer tree.

@@ -1,0 +1,127 @@
+=================
+Integration notes
+=================
+
+Tusker-CGE is delivered as one flat hard macro with its LEF, GDS, netlist, SDC and Liberty views
+for the slow and fast corners. This note lists what the SoC must provide around it. The floorplan
+and the pin order are described in ``doc/floorplan.rst``.
+
+Supply
+======
+
+The block has two supplies, VDD (1.2 V nominal) and VSS. Its supply pins are the TopMetal1 ring
+and the TopMetal1 straps that run north to south across the whole core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin shapes
+     - Layer
+     - Geometry
+   * - Ring, east and west sides
+     - TopMetal1
+     - 5 um wide, 2 um apart, 4.5 um outside the core
+   * - Straps
+     - TopMetal1
+     - 2.2 um wide, one every 75.6 um, VDD and VSS alternating
+   * - Ring, north and south sides
+     - Metal5
+     - 5 um wide (not pins; joined to the TopMetal1 ring)
+
+The SRAMs' VDD!, VDDARRAY! and VSS! pins are joined to VDD and VSS inside the block. The block
+draws nothing on TopMetal2, which is left to the SoC.
+
+Feed from the SoC
+-----------------
+
+We assume that the SoC runs its TopMetal2 VDD and VSS straps east to west over the block and drops
+onto every TopMetal1 strap that each crosses, with a full TopVia2 array at each crossing. Under
+that assumption:
+
+* the SoC's straps of each net must be at most 200 um apart (north to south), so that every
+  TopMetal1 strap is fed at least every 200 um;
+* straps wider than 5 um that run side by side for more than 50 um must keep 5 um between them
+  (the kit's rule TM2.bR), which the SoC checks on its own level.
+
+The specification's limit of 2% static drop a rail is shared between the SoC's grid and the
+block's. Inside the block the drop from a TopMetal1 crossing to a cell is small: a TopMetal1
+strap (0.021 ohm a square, 2.2 um wide) fed every 200 um and loaded by a 75.6 um wide column drops
+well under 1 mV at 50 mW for the whole block, and a Metal1 rail between two straps drops under
+0.1 mV. These figures are estimates from hand calculation. The static drop of the placed and
+routed block has not been analyzed yet, and the power figure will come from the sign-off workload.
+
+Resets
+======
+
+* The frame-store DMA channel and the command and result peer must share ``rst_n`` with the block.
+  An ``rst_n`` of the block alone would leave the DMA owing beats of a tile, which the next run
+  would take as its own. The tile request tags and the loader's stale-tag check are a second
+  line of defence, not a replacement for the shared reset.
+* The ring master and every ring node must share ``ring_rst_n``. After ``ring_rst_n`` is released
+  the master must send nothing for 8 ring_clk cycles, so that every node has left reset and seen
+  an idle cycle before the first frame.
+* Each reset must stay asserted for at least 4 ring_clk cycles (160 ns). Both reset inputs
+  assert asynchronously and are released inside the block through its own synchronizers.
+* While its domain is in reset the block accepts nothing: tile_tready, tile_req_valid,
+  cmd_ready, result_valid and ring_out_valid are low.
+
+Port timing
+===========
+
+Every data input is registered at the edge with no logic in front of its flop, and every valid or
+ready output comes straight from a flop. The budgets below are the time outside the block, counted
+from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Input and output delay outside the block
+   * - Tile stream and tile request
+     - North
+     - clk, 8.51 ns
+     - 5.53 ns (65%)
+   * - Command and result
+     - East
+     - clk, 8.51 ns
+     - 3.83 ns (45%)
+   * - Ring
+     - West
+     - ring_clk, 40 ns
+     - 20 ns (50%)
+   * - Scan inputs and outputs (shift mode)
+     - West
+     - clk and ring_clk at 20 ns
+     - 10 ns
+
+Inputs are characterized with an sg13g2_buf_2 driver and outputs with a 25 fF load. The SoC
+must route the tile stream from the DMA's FIFO to the north pins within the 5.53 ns that the
+budget leaves it.
+
+Scan
+====
+
+The block has full scan with 9 chains, stitched by location after placement. In shift mode
+(test_mode = 1, scan_en = 1) both clocks run at 20 ns from their ports, the clock gates are held
+open, the reset synchronizers are bypassed and the SRAMs are disabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Ports
+     - Length
+   * - 0 to 7
+     - clk
+     - scan_in[0..7] to scan_out[0..7]
+     - 1,303 or 1,304 flops each
+   * - 8
+     - ring_clk
+     - scan_in[8] to scan_out[8]
+     - 303 flops
+
+Every chain is captured and shifted on the rising edge of its clock. No chain mixes the two
+clocks, so the tester can shift clk and ring_clk without a fixed phase between them.
