@@ -47,6 +47,9 @@ applies to the outline, and the core is the outline less a 30 um margin that hol
    * - Utilization at the floorplan
      - 53.00%
 
+``scripts/check_floorplan.py`` reads the floorplan DEF and allows 53% plus or minus one point, which
+covers the tie cells that the floorplan step adds.
+
 The ring uses 16.5 um of the margin (4.5 um offset, two 5 um rails, 2 um spacing), which leaves
 13.7 um between the ring and the die edge.
 
