@@ -14,9 +14,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Functional mode: scan chains and the reset synchronizer bypass are off.
+# Scan chains and the reset synchronizer bypass are off in functional mode.
 set_case_analysis 0 [get_ports test_mode]
-# Functional mode: clock gates follow their enables and the SRAMs are free.
+# Clock gates follow their enables and the SRAMs are free in functional mode.
 set_case_analysis 0 [get_ports scan_en]
 
 # BOUNDARY

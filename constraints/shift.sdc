@@ -15,7 +15,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Scan mode: the reset synchronizers are bypassed and the resets act straight from their ports.
+# The reset synchronizers are bypassed in scan mode, so the resets act straight from their ports.
 set_case_analysis 1 [get_ports test_mode]
 
 # BOUNDARY
