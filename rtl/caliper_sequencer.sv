@@ -321,8 +321,10 @@ module caliper_sequencer (
   // SETUP CONTROL
 
   logic last_caliper;
+  logic run_begin;
 
   assign last_caliper = ({1'b0, caliper} + 7'd1 >= {1'b0, cfg_count});
+  assign run_begin = (setup_state == SETUP_IDLE) && run_start && engine_idle && (cfg_count != 6'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -352,7 +354,7 @@ module caliper_sequencer (
       end
       case (setup_state)
         SETUP_IDLE: begin
-          if (run_start && engine_idle && cfg_count != 6'd0) begin
+          if (run_begin) begin
             setup_state <= SETUP_FETCH;
             caliper <= '0;
             iteration <= '0;
@@ -492,6 +494,11 @@ module caliper_sequencer (
       walk_bin <= '0;
       walk_line <= '0;
     end else if (!walk_ready) begin
+      // A run with an odd number of calipers leaves the walk on slot 1, while loading restarts
+      // at slot 0, so both pointers are set back together.
+      if (run_begin) begin
+        walk_slot <= 1'b0;
+      end
       walk_x <= context_x[walk_slot];
       walk_y <= context_y[walk_slot];
       line_x <= context_x[walk_slot];
