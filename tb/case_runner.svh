@@ -55,14 +55,15 @@
                                         input logic [31:0] expected [$]);
     for (int i = 0; i < made && i < expected.size(); i++) begin
       tile_request_t request;
+      logic [1:0] tag;
       request = request_log[first_request + i];
+      tag = 2'(tags_issued + i);
       if ({4'h0, request.y, 4'h0, request.x} !== expected[i]) begin
         report_error($sformatf("%s: tile request %0d at (%0d, %0d), expected (%0d, %0d)", label, i,
                                request.x, request.y, expected[i][11:0], expected[i][27:16]));
       end
-      if (request.tag !== 2'(tags_issued + i)) begin
-        report_error($sformatf("%s: tile request %0d has tag %0d, expected %0d", label, i, request.tag,
-                               2'(tags_issued + i)));
+      if (request.tag !== tag) begin
+        report_error($sformatf("%s: tile request %0d has tag %0d, expected %0d", label, i, request.tag, tag));
       end
     end
     if (made != expected.size()) begin

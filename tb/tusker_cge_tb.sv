@@ -21,9 +21,9 @@ module tusker_cge_tb;
 
   // DUT PORTS
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic         ring_clk = 1'b0;
-  logic         ring_rst_n = 1'b0;
+  logic         ring_rst_n = 1'b1;
   logic [127:0] tile_tdata = '0;
   logic [1:0]   tile_tuser = '0;
   logic         tile_tvalid = 1'b0;
@@ -87,6 +87,9 @@ module tusker_cge_tb;
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
 
   function automatic void report_error(input string text);
+    if (error_count >= ERROR_LIMIT) begin
+      return;
+    end
     error_count++;
     $display("MISMATCH at %0.1f ns: %s", $realtime, text);
     if (error_count >= ERROR_LIMIT) begin
@@ -118,7 +121,8 @@ module tusker_cge_tb;
   // PORTS QUIET IN RESET
   always @(negedge clk) begin
     if (!rst_n && (tile_tready || tile_req_valid || cmd_ready || result_valid)) begin
-      report_error("a clk-domain port accepts or offers a transfer while rst_n is asserted");
+      report_error($sformatf("rst_n asserted but tile_tready %b, tile_req_valid %b, cmd_ready %b, result_valid %b",
+                             tile_tready, tile_req_valid, cmd_ready, result_valid));
     end
   end
 
@@ -302,6 +306,7 @@ module tusker_cge_tb;
     command = last_command;
 
     // mid-tile at beat 200 with a second request accepted; the DMA still owes both tiles
+    $display("step: rst_n at beat 200 with a refused ring write before it");
     dma_reset_with_engine = 1'b0;
     wait_dma_idle();
     set_frame(last_frame);
@@ -313,6 +318,7 @@ module tusker_cge_tb;
 
     // in the cycle of a tile request handshake, before and after its clock edge
     for (int variant = 0; variant < 3; variant++) begin
+      $display("step: rst_n at a tile request handshake, variant %0d", variant);
       dma_reset_with_engine = (variant != 2);
       wait_dma_idle();
       set_frame(last_frame);
@@ -325,7 +331,9 @@ module tusker_cge_tb;
       do begin
         @(negedge clk);
       end while (!(tile_req_valid && tile_req_ready));
-      if (variant != 0) begin
+      if (variant == 0) begin
+        #1.0;
+      end else begin
         @(posedge clk);
         #0.1;
       end
@@ -335,7 +343,9 @@ module tusker_cge_tb;
     dma_reset_with_engine = 1'b1;
 
     // a command in the first cycle after rst_n ends
+    $display("step: command in the first cycle after rst_n");
     rst_n = 1'b0;
+    tags_issued = 0;
     #(RESET_NS);
     cmd_valid <= #(DRIVE_SKEW_NS) 1'b1;
     cmd_data <= #(DRIVE_SKEW_NS) {4'h1, 20'h0, 8'hC7};
@@ -361,13 +371,14 @@ module tusker_cge_tb;
   task automatic wait_for_beat(input int beat, input int owed);
     longint deadline;
     deadline = cycle + 200000;
-    while (!(streaming_number >= 0 && streaming_beat >= beat && dma_queue.size() >= owed)) begin
+    while (!(streaming_number >= 0 && streaming_beat == beat && dma_queue.size() >= owed)) begin
       if (cycle > deadline) begin
         report_error($sformatf("never reached beat %0d with %0d tiles owed", beat, owed));
         return;
       end
       @(posedge clk);
     end
+    $display("DMA at tile %0d beat %0d with %0d tiles owed, cycle %0d", streaming_number, beat, dma_queue.size(), cycle);
   endtask
 
   // RING RESET
@@ -507,6 +518,7 @@ module tusker_cge_tb;
     void'($value$plusargs("timeout_us=%d", timeout_us));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("gaps=%d", dma_gap_percent));
+    void'($value$plusargs("request_stalls=%d", request_stall_percent));
     void'($value$plusargs("backpressure=%d", backpressure_percent));
     void'($value$plusargs("dma_latency=%d", dma_latency));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -530,7 +542,11 @@ module tusker_cge_tb;
       end
     join_none
 
-    // both resets at their minimum length, first thing
+    // Both resets at their minimum length, first thing. They fall 1 ns in, before any clock edge,
+    // so that the asynchronous resets see an edge and act on a random start state at once.
+    #1.0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     #(RESET_NS);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
