@@ -33,7 +33,27 @@
   "more_resets": [
     {"port": "ring_rst_n", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "tusker_cge_tb",
+    "files": ["tb/tusker_cge_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload +case=tests/cases/workload.hex",
+      "+test=limits +case=tests/cases/limits.hex",
+      "+test=geometry +case=tests/cases/geometry.hex",
+      "+test=profile +case=tests/cases/profile.hex",
+      "+test=singular +case=tests/cases/singular.hex",
+      "+test=forwarding +case=tests/cases/registers.hex",
+      "+test=stream_errors +case=tests/cases/singular.hex +seed=3 +ring_phase_ns=5.3",
+      "+test=busy +case=tests/cases/singular.hex +seed=4 +ring_phase_ns=17.3",
+      "+test=engine_reset +case=tests/cases/singular.hex +seed=5 +ring_phase_ns=11.9 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=ring_reset +case=tests/cases/singular.hex +seed=6 +ring_phase_ns=29.3 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_lengths +case=tests/cases/singular.hex +seed=7 +ring_phase_ns=7.7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=stalls +case=tests/cases/limits.hex,tests/cases/geometry.hex +gaps=25 +request_stalls=30 +backpressure=40 +dma_latency=3 +seed=8 +ring_phase_ns=23.1"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/tusker.py",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
