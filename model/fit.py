@@ -41,6 +41,10 @@ def leading_sign(value):
     return 23 - value.bit_length() if value < (1 << 23) else 0
 
 
+def magnitude_bits(a, b):
+    return (abs(a) | abs(b)).bit_length()
+
+
 def reciprocal(value):
     if value <= 0:
         return WORD_MAX
@@ -165,16 +169,20 @@ class FitEngine:
             return entry.x
         if name == "PY":
             return entry.y
+        if name == "PX4":
+            return entry.x * 4
+        if name == "PY4":
+            return entry.y * 4
         if name == "FOUND":
             return entry.found
         if name == "PLACED":
             return entry.placed
         if name == "NZ":
             return entry.nonzero
-        if name == "MCX":
-            return saturate(self.model[0] - self.ref_x, -REL_MAX, REL_MAX)
-        if name == "MCY":
-            return saturate(self.model[1] - self.ref_y, -REL_MAX, REL_MAX)
+        if name == "MCX4":
+            return saturate(self.model[0] - self.ref_x, -REL_MAX, REL_MAX) * 4
+        if name == "MCY4":
+            return saturate(self.model[1] - self.ref_y, -REL_MAX, REL_MAX) * 4
         if name == "MDX":
             return signed(self.model[2], 8)
         if name == "MDY":
@@ -186,7 +194,7 @@ class FitEngine:
         if name == "RECIP":
             return self.tukey_recip
         if name == "FLOOR":
-            return self.floor
+            return min(self.floor, WORD_MAX)
         if name == "ITER":
             return self.iteration
         if name == "KIND":
@@ -244,6 +252,10 @@ class FitEngine:
                 result = saturate(a + imm)
             elif op == "CLS":
                 result = leading_sign(a)
+            elif op == "NRM":
+                result = magnitude_bits(a, b) - 22
+            elif op == "NRM2":
+                result = -((23 - magnitude_bits(a, b)) >> 1)
             elif op == "IN":
                 result = self.read_port(imm)
             elif op == "OUT":

@@ -4,7 +4,7 @@ import sys
 
 # OPCODES
 OPCODES = [
-    "END", "ADD", "SUB", "MAX", "MIN", "ADDI", "CLS", "IN", "OUT",
+    "END", "ADD", "SUB", "MAX", "MIN", "ADDI", "CLS", "NRM", "NRM2", "IN", "OUT",
     "BZ", "BNZ", "BLTZ", "BGEZ", "JMP", "RCP",
     "MUL", "SHF", "MRD", "MAC", "SEED",
 ]
@@ -13,7 +13,7 @@ BACK_END = {"MUL", "SHF", "MRD", "MAC", "SEED"}
 BRANCHES = {"BZ", "BNZ", "BLTZ", "BGEZ", "JMP"}
 
 # PORTS
-IN_PORTS = ["PX", "PY", "FOUND", "PLACED", "NZ", "MCX", "MCY", "MDX", "MDY",
+IN_PORTS = ["PX", "PY", "PX4", "PY4", "FOUND", "PLACED", "NZ", "MCX4", "MCY4", "MDX", "MDY",
             "REFX", "REFY", "RECIP", "FLOOR", "ITER", "KIND", "MODE"]
 OUT_PORTS = ["NZ", "PLACE", "GEO_C", "GEO_D", "RES0", "RES1", "RES2", "RES3",
              "DIR", "FAIL"]
@@ -23,7 +23,7 @@ OUT_PORT = {name: code for code, name in enumerate(OUT_PORTS)}
 ROUTINES = ["INIT", "EDGE", "SOLVE", "REPLACE", "FINISH"]
 
 REGISTERS = 32
-PERSISTENT = ["CA", "CB", "RAD", "LTY", "RMAX", "RMIN", "NZC", "BND", "Z0", "ZB"]
+PERSISTENT = ["CA", "CB", "RAD", "LTY", "RMAX", "RMIN", "NZC", "BND", "Z0", "ZB", "FITOK"]
 # circle and line never run in the same run, so the line centroid shares CA/CB
 ALIAS = {"LMX": "CA", "LMY": "CB", "LTX": "RAD"}
 
@@ -72,8 +72,11 @@ class Assembler:
                         name = ALIAS.get(name, name)
                         instruction[field] = name
                         if name not in self.names:
-                            first, _ = spans.get(name, (index, index))
-                            spans[name] = (first, index)
+                            first, last = spans.get(name, (index, index))
+                            end = index
+                            if field == "d" and instruction["op"] in BACK_END:
+                                end = index + 3
+                            spans[name] = (first, max(last, end))
             free = list(range(len(self.names), REGISTERS))
             active = []
             mapping = {}
@@ -110,6 +113,16 @@ class Assembler:
         self.entries[name] = len(self.code)
         self.label(name)
 
+    def rename(self, start, stop, suffix):
+        written = set()
+        for instruction in self.code[start:stop]:
+            written |= self.writes(instruction)
+        for instruction in self.code[start:stop]:
+            for field in ("d", "a", "b", "c"):
+                name = instruction[field]
+                if name in written and ALIAS.get(name, name) not in PERSISTENT:
+                    instruction[field] = name + suffix
+
     def tag(self):
         self.label_count += 1
         return "t%d." % self.label_count
@@ -132,6 +145,8 @@ class Assembler:
     def addi(self, d, a, imm): self.emit("ADDI", d, a, imm=imm)
     def ldi(self, d, imm): self.emit("ADDI", d, "R0", imm=imm)
     def cls(self, d, a): self.emit("CLS", d, a)
+    def nrm(self, d, a, b): self.emit("NRM", d, a, b)
+    def nrm2(self, d, a, b="R0"): self.emit("NRM2", d, a, b)
     def neg(self, d, a): self.emit("SUB", d, "R0", a)
     def inp(self, d, port): self.emit("IN", d, port=IN_PORT[port])
     def out(self, port, a, b="R0"): self.emit("OUT", a=a, b=b, port=OUT_PORT[port])
@@ -150,15 +165,124 @@ class Assembler:
     def shf(self, d, a, shift, c="R0"): self.emit("SHF", d, a, c=c, imm=shift)
     def mrd(self, d, moment, shift, c="R0"): self.emit("MRD", d, c=c, imm=shift, moment=moment)
     def mac(self, moment, a, b): self.emit("MAC", a=a, b=b, moment=moment)
-    def seed(self, d, a): self.emit("SEED", d, a)
+    def seed(self, d, a): self.emit("SEED", d, a, imm=17)
+
+    # SCHEDULING
+    def latency(self, op):
+        if op in BACK_END:
+            return 3
+        if op == "RCP":
+            return 27
+        return 1
+
+    def reads(self, instruction):
+        op = instruction["op"]
+        fields = {"ADD": "ab", "SUB": "ab", "MAX": "ab", "MIN": "ab", "ADDI": "a", "CLS": "a",
+                  "NRM": "ab", "NRM2": "ab", "OUT": "ab", "BZ": "a", "BNZ": "a", "BLTZ": "a",
+                  "BGEZ": "a", "RCP": "b", "MUL": "abc", "SHF": "ac", "MRD": "c", "MAC": "ab",
+                  "SEED": "ac"}.get(op, "")
+        return {ALIAS.get(instruction[f], instruction[f]) for f in fields} - {"R0"}
+
+    def writes(self, instruction):
+        if instruction["op"] in ("END", "OUT", "MAC") or instruction["op"] in BRANCHES:
+            return set()
+        return {ALIAS.get(instruction["d"], instruction["d"])} - {"R0"}
+
+    def schedule(self):
+        # list scheduling inside each basic block; the issue order is the program order, so
+        # the model and the datapath see the same sequence
+        starts = set(self.labels.values()) | {0, len(self.code)}
+        for index, instruction in enumerate(self.code):
+            if instruction["op"] in BRANCHES or instruction["op"] == "END":
+                starts.add(index + 1)
+        bounds = sorted(starts)
+        for start, stop in zip(bounds[:-1], bounds[1:]):
+            block = self.code[start:stop]
+            tail = []
+            if block and (block[-1]["op"] in BRANCHES or block[-1]["op"] == "END"):
+                tail = [block.pop()]
+            self.code[start:stop] = self.schedule_block(block) + tail
+
+    def schedule_block(self, block):
+        count = len(block)
+        predecessors = [[] for _ in range(count)]
+        for j in range(count):
+            for i in range(j):
+                a, b = block[i], block[j]
+                wait = None
+                if self.writes(a) & self.reads(b):
+                    wait = self.latency(a["op"])
+                elif self.writes(a) & self.writes(b) or self.reads(a) & self.writes(b):
+                    wait = 1
+                elif {a["op"], b["op"]} & {"MAC", "MRD"} and a["op"] in ("MAC", "MRD") and b["op"] in ("MAC", "MRD"):
+                    wait = 1
+                elif "OUT" in (a["op"], b["op"]) and a["op"] in ("IN", "OUT") and b["op"] in ("IN", "OUT"):
+                    wait = 1
+                elif a["op"] == "RCP" and b["op"] == "RCP":
+                    wait = 27
+                if wait is not None:
+                    predecessors[j].append((i, wait))
+        height = [0] * count
+        for j in reversed(range(count)):
+            height[j] = self.latency(block[j]["op"])
+            for k in range(j + 1, count):
+                for i, wait in predecessors[k]:
+                    if i == j:
+                        height[j] = max(height[j], wait + height[k])
+        issued = {}
+        order = []
+        cycle = 0
+        while len(order) < count:
+            ready = [j for j in range(count) if j not in issued
+                     and all(i in issued and issued[i] + wait <= cycle for i, wait in predecessors[j])]
+            if ready:
+                j = max(ready, key=lambda k: (height[k], -k))
+                issued[j] = cycle
+                order.append(block[j])
+            cycle += 1
+        return order
 
     def resolve(self):
+        self.schedule()
+        self.check_defined()
         self.allocate()
         for instruction in self.code:
             if instruction["op"] in BRANCHES:
                 instruction["imm"] = self.labels[instruction["target"]]
         self.check()
         return self.code
+
+    def check_defined(self):
+        # every path through a routine writes a temporary before it reads it
+        sources = {"ADD": "ab", "SUB": "ab", "MAX": "ab", "MIN": "ab", "ADDI": "a", "CLS": "a",
+                   "NRM": "ab", "NRM2": "ab",
+                   "OUT": "ab", "BZ": "a", "BNZ": "a", "BLTZ": "a", "BGEZ": "a", "RCP": "b",
+                   "MUL": "abc", "SHF": "ac", "MRD": "c", "MAC": "ab", "SEED": "ac"}
+        writers = {"ADD", "SUB", "MAX", "MIN", "ADDI", "CLS", "NRM", "NRM2", "IN", "RCP", "MUL", "SHF",
+                   "MRD", "SEED"}
+        fixed = set(self.names) | set(ALIAS)
+        for name, start in self.entries.items():
+            work = [(start, frozenset(fixed))]
+            seen = set()
+            while work:
+                pc, defined = work.pop()
+                if (pc, defined) in seen:
+                    continue
+                seen.add((pc, defined))
+                instruction = self.code[pc]
+                op = instruction["op"]
+                for field in sources.get(op, ""):
+                    if instruction[field] not in defined:
+                        raise ValueError("%s reads %s before writing it at %d" % (name, instruction[field], pc))
+                if op in writers:
+                    defined = defined | {instruction["d"]}
+                if op == "END":
+                    continue
+                if op in BRANCHES:
+                    work.append((self.labels[instruction["target"]], defined))
+                    if op == "JMP":
+                        continue
+                work.append((pc + 1, defined))
 
     def check(self):
         # one MAC per moment and routine, so a MAC never meets another MAC or MRD of
@@ -178,99 +302,60 @@ class Assembler:
 
 # SUBROUTINES (expanded in line)
 
-def vector(asm, vx, vy, ux, uy, length, exponent):
+def newton(asm, qn, y0, correction):
+    # one Newton step y1 = y0 * correction / 2**21, left for the caller to fold into the
+    # products that need y1, which saves one multiply on the dependent chain
     tag = asm.tag()
-    asm.neg(tag + "vn", vx)
-    asm.max(tag + "vax", vx, tag + "vn")
-    asm.neg(tag + "vn", vy)
-    asm.max(tag + "vay", vy, tag + "vn")
-    asm.max(tag + "vm", tag + "vax", tag + "vay")
-    asm.cls(tag + "vs", tag + "vm")
-    asm.addi(tag + "vs", tag + "vs", -1)
-    asm.neg(tag + "vns", tag + "vs")
-    asm.shf(tag + "vnx", vx, 0, tag + "vns")
-    asm.shf(tag + "vny", vy, 0, tag + "vns")
-    asm.mul(tag + "vqa", tag + "vnx", tag + "vnx", 23)
-    asm.mul(tag + "vqb", tag + "vny", tag + "vny", 23)
-    asm.add(tag + "vq", tag + "vqa", tag + "vqb")
-    asm.cls(tag + "vt", tag + "vq")
-    asm.addi(tag + "vt", tag + "vt", -1)
-    asm.ldi(tag + "vone", 1)
-    asm.min(tag + "vj", tag + "vt", tag + "vone")
-    asm.add(tag + "vj2", tag + "vj", tag + "vj")
-    asm.neg(tag + "vj2", tag + "vj2")
-    asm.shf(tag + "vqn", tag + "vq", 0, tag + "vj2")
-    newton(asm, tag + "vqn", tag + "vy1")
-    asm.neg(tag + "vnj", tag + "vj")
-    asm.mul(ux, tag + "vnx", tag + "vy1", 22, tag + "vnj")
-    asm.mul(uy, tag + "vny", tag + "vy1", 22, tag + "vnj")
-    asm.mul(length, tag + "vqn", tag + "vy1", 23)
-    asm.add(exponent, tag + "vj", tag + "vs")
+    asm.seed(y0, qn)
+    asm.mul(tag + "sq", y0, y0, 22)
+    asm.mul(tag + "qy", qn, tag + "sq", 23)
+    asm.ldi(tag + "three", 3 * ONE_F20)
+    asm.sub(correction, tag + "three", tag + "qy")
 
 
-def newton(asm, qn, y1):
+def vector(asm, vx, vy, ux, uy, length, length_shift=21, units=True):
+    # unit vector of (vx, vy) in 1.22 and |v| * 2**(21 - length_shift) in the units of v
     tag = asm.tag()
-    asm.seed(tag + "ny0", qn)
-    asm.mul(tag + "nsq", tag + "ny0", tag + "ny0", 22)
-    asm.mul(tag + "nqy", qn, tag + "nsq", 23)
-    asm.ldi(tag + "nthree", 3 * ONE_F20)
-    asm.sub(tag + "ntt", tag + "nthree", tag + "nqy")
-    asm.mul(y1, tag + "ny0", tag + "ntt", 21)
-
-
-def square_root(asm, q, root, exponent):
-    tag = asm.tag()
-    asm.cls(tag + "sc", q)
-    asm.addi(tag + "sc", tag + "sc", -1)
-    asm.shf(tag + "sk", tag + "sc", 1)
-    asm.max(exponent, tag + "sk", "R0")
-    asm.add(tag + "sk2", exponent, exponent)
-    asm.neg(tag + "sk2", tag + "sk2")
-    asm.shf(tag + "sqn", q, 0, tag + "sk2")
-    newton(asm, tag + "sqn", tag + "sy1")
-    asm.mul(root, tag + "sqn", tag + "sy1", 23)
+    asm.nrm(tag + "e", vx, vy)
+    asm.shf(tag + "nx", vx, 0, tag + "e")
+    asm.shf(tag + "ny", vy, 0, tag + "e")
+    asm.mul(tag + "qa", tag + "nx", tag + "nx", 23)
+    asm.mul(tag + "qb", tag + "ny", tag + "ny", 23)
+    asm.add(tag + "q", tag + "qa", tag + "qb")
+    asm.nrm2(tag + "mj", tag + "q")
+    asm.add(tag + "mj2", tag + "mj", tag + "mj")
+    asm.shf(tag + "qn", tag + "q", 0, tag + "mj2")
+    newton(asm, tag + "qn", tag + "y0", tag + "tt")
+    if units:
+        asm.mul(tag + "px", tag + "nx", tag + "y0", 22)
+        asm.mul(tag + "py", tag + "ny", tag + "y0", 22)
+    asm.mul(tag + "pl", tag + "qn", tag + "y0", 22)
+    asm.add(tag + "ls", tag + "mj", tag + "e")
+    asm.neg(tag + "ls", tag + "ls")
+    if units:
+        asm.mul(ux, tag + "px", tag + "tt", 21, tag + "mj")
+        asm.mul(uy, tag + "py", tag + "tt", 21, tag + "mj")
+    asm.mul(length, tag + "pl", tag + "tt", length_shift - 1, tag + "ls")
 
 
 def tukey(asm, r, w):
     tag = asm.tag()
-    asm.inp(tag + "trc", "RECIP")
-    asm.mul(tag + "tu", r, tag + "trc", 4)
-    asm.mul(tag + "tu2", tag + "tu", tag + "tu", 20)
-    asm.ldi(tag + "tone", ONE_F20)
-    asm.sub(tag + "tt", tag + "tone", tag + "tu2")
-    asm.max(tag + "tt", tag + "tt", "R0")
-    asm.mul(w, tag + "tt", tag + "tt", 24)
+    asm.inp(tag + "rc", "RECIP")
+    asm.mul(tag + "u", r, tag + "rc", 4)
+    asm.mul(tag + "u2", tag + "u", tag + "u", 20)
+    asm.ldi(tag + "one", ONE_F20)
+    asm.sub(tag + "t", tag + "one", tag + "u2")
+    asm.max(tag + "t", tag + "t", "R0")
+    asm.mul(w, tag + "t", tag + "t", 24)
 
 
-def circle_offset(asm, x, y, dx, dy):
+def line_residual(asm, x4, y4, r, dx, dy):
     tag = asm.tag()
-    asm.shf(tag + "x4", x, -2)
-    asm.shf(tag + "y4", y, -2)
-    asm.sub(dx, tag + "x4", "CA")
-    asm.sub(dy, tag + "y4", "CB")
-
-
-def line_residual(asm, x, y, r, dx, dy):
-    tag = asm.tag()
-    asm.shf(tag + "x4", x, -2)
-    asm.shf(tag + "y4", y, -2)
-    asm.sub(dx, tag + "x4", "LMX")
-    asm.sub(dy, tag + "y4", "LMY")
-    asm.mul(tag + "lra", dy, "LTX", 22)
-    asm.mul(tag + "lrb", dx, "LTY", 22)
-    asm.sub(r, tag + "lra", tag + "lrb")
-
-
-def results_point(asm, px, py):
-    tag = asm.tag()
-    asm.shf(tag + "rpx", px, 2)
-    asm.shf(tag + "rpy", py, 2)
-    asm.inp(tag + "rrx", "REFX")
-    asm.inp(tag + "rry", "REFY")
-    asm.add(tag + "rpx", tag + "rpx", tag + "rrx")
-    asm.add(tag + "rpy", tag + "rpy", tag + "rry")
-    asm.out("RES0", tag + "rpx")
-    asm.out("RES1", tag + "rpy")
+    asm.sub(dx, x4, "LMX")
+    asm.sub(dy, y4, "LMY")
+    asm.mul(tag + "a", dy, "LTX", 22)
+    asm.mul(tag + "b", dx, "LTY", 22)
+    asm.sub(r, tag + "a", tag + "b")
 
 
 def reset_spread(asm):
@@ -278,15 +363,23 @@ def reset_spread(asm):
     asm.ldi("RMIN", WORD_MAX)
 
 
+def spread(asm, nz, r):
+    skip = asm.new_label("spread")
+    asm.bz(nz, skip)
+    asm.max("RMAX", "RMAX", r)
+    asm.min("RMIN", "RMIN", r)
+    asm.label(skip)
+
+
 def sign_to_model(asm, vx, vy):
     tag = asm.tag()
-    asm.inp(tag + "gmx", "MDX")
-    asm.inp(tag + "gmy", "MDY")
-    asm.mul(tag + "gda", vx, tag + "gmx", 8)
-    asm.mul(tag + "gdb", vy, tag + "gmy", 8)
-    asm.add(tag + "gdot", tag + "gda", tag + "gdb")
-    keep = asm.new_label(tag + "keep")
-    asm.bgez(tag + "gdot", keep)
+    asm.inp(tag + "mx", "MDX")
+    asm.inp(tag + "my", "MDY")
+    asm.mul(tag + "da", vx, tag + "mx", 8)
+    asm.mul(tag + "db", vy, tag + "my", 8)
+    asm.add(tag + "dot", tag + "da", tag + "db")
+    keep = asm.new_label("keep")
+    asm.bgez(tag + "dot", keep)
     asm.neg(vx, vx)
     asm.neg(vy, vy)
     asm.label(keep)
@@ -294,17 +387,29 @@ def sign_to_model(asm, vx, vy):
 
 def geo_out(asm, cx4, cy4, ux, uy):
     tag = asm.tag()
-    asm.shf(tag + "gcx", cx4, 2)
-    asm.shf(tag + "gcy", cy4, 2)
-    asm.out("PLACE", tag + "gcx", tag + "gcy")
-    asm.inp(tag + "grx", "REFX")
-    asm.inp(tag + "gry", "REFY")
-    asm.add(tag + "gcx", tag + "gcx", tag + "grx")
-    asm.add(tag + "gcy", tag + "gcy", tag + "gry")
-    asm.out("GEO_C", tag + "gcx", tag + "gcy")
-    asm.shf(tag + "gdx", ux, 16)
-    asm.shf(tag + "gdy", uy, 16)
-    asm.out("GEO_D", tag + "gdx", tag + "gdy")
+    asm.shf(tag + "cx", cx4, 2)
+    asm.shf(tag + "cy", cy4, 2)
+    asm.shf(tag + "dx", ux, 16)
+    asm.shf(tag + "dy", uy, 16)
+    asm.out("PLACE", tag + "cx", tag + "cy")
+    asm.inp(tag + "rx", "REFX")
+    asm.inp(tag + "ry", "REFY")
+    asm.add(tag + "cx", tag + "cx", tag + "rx")
+    asm.add(tag + "cy", tag + "cy", tag + "ry")
+    asm.out("GEO_C", tag + "cx", tag + "cy")
+    asm.out("GEO_D", tag + "dx", tag + "dy")
+
+
+def results_point(asm, px4, py4):
+    tag = asm.tag()
+    asm.shf(tag + "x", px4, 2)
+    asm.shf(tag + "y", py4, 2)
+    asm.inp(tag + "rx", "REFX")
+    asm.inp(tag + "ry", "REFY")
+    asm.add(tag + "x", tag + "x", tag + "rx")
+    asm.add(tag + "y", tag + "y", tag + "ry")
+    asm.out("RES0", tag + "x")
+    asm.out("RES1", tag + "y")
 
 
 # ROUTINES
@@ -312,8 +417,8 @@ def geo_out(asm, cx4, cy4, ux, uy):
 def routine_init(asm):
     asm.entry("INIT")
     reset_spread(asm)
-    asm.ldi("NZC", 0)
-    asm.ldi("BND", 0)
+    for name in ("NZC", "BND", "ZB", "Z0", "FITOK"):
+        asm.ldi(name, 0)
     for port in ("RES0", "RES1", "RES2", "RES3"):
         asm.out(port, "R0")
     asm.end()
@@ -329,50 +434,52 @@ def routine_edge(asm):
     asm.jmp("edge_accumulate")
 
     asm.label("edge_weight")
+    asm.inp("x4", "PX4")
+    asm.inp("y4", "PY4")
     asm.inp("kind", "KIND")
     asm.bnz("kind", "edge_line")
-    circle_offset(asm, "x", "y", "dx", "dy")
-    vector(asm, "dx", "dy", "ux", "uy", "len", "lex")
-    asm.shf("rho", "len", -2, "lex")
+    asm.sub("dx", "x4", "CA")
+    asm.sub("dy", "y4", "CB")
+    vector(asm, "dx", "dy", None, None, "rho", units=False)
     asm.sub("r", "rho", "RAD")
     asm.jmp("edge_tukey")
     asm.label("edge_line")
-    line_residual(asm, "x", "y", "r", "dx", "dy")
+    line_residual(asm, "x4", "y4", "r", "dx", "dy")
     asm.label("edge_tukey")
     tukey(asm, "r", "w")
 
     asm.label("edge_accumulate")
     asm.bz("w", "edge_zero")
-    asm.out("NZ", "w")
+    asm.mul("wx", "w", "x", 16)
+    asm.mul("wy", "w", "y", 16)
     asm.mul("xx", "x", "x", 12)
     asm.mul("yy", "y", "y", 12)
-    asm.add("z", "xx", "yy")
-    asm.bnz("NZC", "edge_offset")
-    asm.add("Z0", "z", "R0")
-    asm.label("edge_offset")
-    asm.addi("NZC", "NZC", 1)
-    asm.sub("z", "z", "Z0")
-    asm.neg("zn", "z")
-    asm.max("zn", "z", "zn")
-    asm.max("ZB", "ZB", "zn")
+    asm.ldi("one", 1)
+    asm.out("NZ", "w")
+    asm.mac(0, "w", "one")
     asm.neg("xn", "x")
     asm.max("ax", "x", "xn")
     asm.neg("yn", "y")
     asm.max("ay", "y", "yn")
     asm.max("BND", "BND", "ax")
     asm.max("BND", "BND", "ay")
-    asm.mul("wx", "w", "x", 16)
-    asm.mul("wy", "w", "y", 16)
-    asm.ldi("one", 1)
-    asm.mac(0, "w", "one")
     asm.mac(1, "wx", "one")
     asm.mac(2, "wy", "one")
     asm.mac(3, "wx", "x")
     asm.mac(4, "wx", "y")
     asm.mac(5, "wy", "y")
+    asm.add("z", "xx", "yy")
+    asm.bnz("NZC", "edge_offset")
+    asm.add("Z0", "z", "R0")
+    asm.label("edge_offset")
+    asm.addi("NZC", "NZC", 1)
+    asm.sub("z", "z", "Z0")
     asm.mac(6, "w", "z")
     asm.mac(7, "wx", "z")
     asm.mac(8, "wy", "z")
+    asm.neg("zn", "z")
+    asm.max("zn", "z", "zn")
+    asm.max("ZB", "ZB", "zn")
     asm.end()
 
     asm.label("edge_zero")
@@ -380,19 +487,7 @@ def routine_edge(asm):
     asm.end()
 
 
-def routine_solve(asm):
-    asm.entry("SOLVE")
-    asm.inp("kind", "KIND")
-    asm.ldi("need", 3)
-    asm.sub("need", "need", "kind")
-    asm.sub("spare", "NZC", "need")
-    asm.cls("b", "BND")
-    asm.cls("bz", "ZB")
-    asm.ldi("NZC", 0)
-    asm.ldi("BND", 0)
-    asm.ldi("ZB", 0)
-    asm.bltz("spare", "solve_fail")
-
+def centred_moments(asm):
     # weight sum
     asm.mrd("m0", 0, 0)
     asm.cls("n0", "m0")
@@ -402,25 +497,23 @@ def routine_solve(asm):
 
     # block exponent from the largest coordinate
     asm.ldi("k23", 23)
-    asm.sub("b", "k23", "b")
-    asm.sub("bz", "k23", "bz")
+    asm.sub("b", "k23", "lb")
+    asm.sub("bz", "k23", "lbz")
     asm.add("b2", "b", "b")
     asm.sub("t1", "b", "n0")
     asm.sub("t2", "b2", "n0")
-
-    # means
     asm.mrd("a1", 1, -15, "t1")
     asm.mrd("a2", 2, -15, "t1")
     asm.mrd("a3", 3, -15, "t2")
     asm.mrd("a4", 4, -15, "t2")
     asm.mrd("a5", 5, -15, "t2")
+
+    # means and centred second moments
     asm.mul("mx", "a1", "rw", 22)
     asm.mul("my", "a2", "rw", 22)
     asm.mul("e3", "a3", "rw", 22)
     asm.mul("e4", "a4", "rw", 22)
     asm.mul("e5", "a5", "rw", 22)
-
-    # centred second moments
     asm.mul("pxx", "mx", "mx", 21)
     asm.mul("pxy", "mx", "my", 21)
     asm.mul("pyy", "my", "my", 21)
@@ -428,13 +521,111 @@ def routine_solve(asm):
     asm.sub("cxy", "e4", "pxy")
     asm.sub("cyy", "e5", "pyy")
 
-    asm.bz("kind", "solve_circle")
+
+def routine_solve(asm):
+    asm.entry("SOLVE")
+    asm.inp("kind", "KIND")
+    asm.ldi("need", 3)
+    asm.sub("need", "need", "kind")
+    asm.sub("spare", "NZC", "need")
+    asm.cls("lb", "BND")
+    asm.cls("lbz", "ZB")
+    asm.ldi("NZC", 0)
+    asm.ldi("BND", 0)
+    asm.ldi("ZB", 0)
+    asm.bltz("spare", "solve_fail")
+    asm.bnz("kind", "solve_line")
+    centred_moments(asm)
+
+    # CIRCLE
+    # z carries its own exponent bz, so the third-order terms keep their precision
+    # when z hardly varies (reference near the centre, narrow arcs)
+    asm.sub("tz0", "bz", "n0")
+    asm.add("tz1", "tz0", "b")
+    asm.mrd("a6", 6, 1, "tz0")
+    asm.mrd("a7", 7, -15, "tz1")
+    asm.mrd("a8", 8, -15, "tz1")
+    asm.mul("mz", "a6", "rw", 22)
+    asm.mul("e7", "a7", "rw", 22)
+    asm.mul("e8", "a8", "rw", 22)
+    asm.mul("pxz", "mx", "mz", 21)
+    asm.mul("pyz", "my", "mz", 21)
+
+    # rescale the second-order terms by 4**g and the third-order terms by 2**h
+    asm.max("sa", "cxx", "cyy")
+    asm.nrm2("sg", "sa", "cxy")
+    asm.sub("cxz", "e7", "pxz")
+    asm.sub("cyz", "e8", "pyz")
+    asm.nrm("sh", "cxz", "cyz")
+    asm.add("sg2", "sg", "sg")
+    asm.addi("sg2", "sg2", 2)
+    asm.min("sg2", "sg2", "R0")
+    asm.shf("sxx", "cxx", 0, "sg2")
+    asm.shf("sxy", "cxy", 0, "sg2")
+    asm.shf("syy", "cyy", 0, "sg2")
+    asm.shf("sxz", "cxz", 0, "sh")
+    asm.shf("syz", "cyz", 0, "sh")
+    asm.inp("flc", "FLOOR")
+    asm.add("fsh", "sg2", "b2")
+    asm.shf("sfl", "flc", -27, "fsh")
+
+    asm.mul("da", "sxx", "syy", 20)
+    asm.mul("db", "sxy", "sxy", 20)
+    asm.mul("fsq", "sfl", "sfl", 20)
+    asm.sub("det", "da", "db")
+    asm.sub("marginc", "fsq", "det")
+    asm.bgez("marginc", "solve_fail")
+
+    asm.cls("nd", "det")
+    asm.neg("nnd", "nd")
+    asm.shf("dn", "det", 0, "nnd")
+    asm.rcp("rd", "dn")
+    asm.mul("naa", "syy", "sxz", 22)
+    asm.mul("nab", "sxy", "syz", 22)
+    asm.mul("nba", "sxx", "syz", 22)
+    asm.mul("nbb", "sxy", "sxz", 22)
+    asm.sub("na", "naa", "nab")
+    asm.sub("nb2", "nba", "nbb")
+
+    # centre shift 10 + 2b + h - nd - 2g - bz, with sg2 = -2g and sh = -h
+    asm.add("cs", "b2", "sg2")
+    asm.sub("cs", "cs", "nd")
+    asm.sub("cs", "cs", "sh")
+    asm.sub("cs", "cs", "bz")
+    asm.mul("ca", "na", "rd", 10, "cs")
+    asm.mul("cb", "nb2", "rd", 10, "cs")
+
+    # radius from R^2 in units of 2**(2b - 19)
+    asm.add("tr", "cxx", "cyy")
+    asm.shf("tr", "tr", 2)
+    asm.sub("dxm", "mx", "ca")
+    asm.sub("dym", "my", "cb")
+    asm.neg("nbc", "b")
+    asm.shf("CA", "ca", 19, "nbc")
+    asm.shf("CB", "cb", 19, "nbc")
+    asm.mul("r2a", "dxm", "dxm", 23)
+    asm.mul("r2b", "dym", "dym", 23)
+    asm.add("r2", "r2a", "r2b")
+    asm.add("r2", "r2", "tr")
+    asm.nrm2("mk", "r2")
+    asm.add("mk2", "mk", "mk")
+    asm.shf("rn", "r2", 0, "mk2")
+    asm.add("rs", "mk", "b")
+    asm.neg("rs", "rs")
+    newton(asm, "rn", "ry0", "rtt")
+    asm.mul("rl", "rn", "ry0", 22)
+    asm.mul("RAD", "rl", "rtt", 39, "rs")
+    asm.ldi("FITOK", 1)
+    reset_spread(asm)
+    asm.end()
 
     # LINE
+    asm.label("solve_line")
+    first = len(asm.code)
+    centred_moments(asm)
     asm.sub("pp", "cxx", "cyy")
     asm.add("qq", "cxy", "cxy")
-    vector(asm, "pp", "qq", "c2", "s2", "hl", "hx")
-    asm.shf("h", "hl", -2, "hx")
+    vector(asm, "pp", "qq", "c2", "s2", "h")
     asm.inp("fl", "FLOOR")
     asm.shf("flu", "fl", -27, "b2")
     asm.sub("margin", "flu", "h")
@@ -449,7 +640,10 @@ def routine_solve(asm):
     asm.add("vx", "s2", "R0")
     asm.sub("vy", "k22", "c2")
     asm.label("solve_direction")
-    vector(asm, "vx", "vy", "LTX", "LTY", "tl", "tx")
+    vector(asm, "vx", "vy", "LTX", "LTY", "tl")
+    asm.neg("nb", "b")
+    asm.shf("LMX", "mx", 19, "nb")
+    asm.shf("LMY", "my", 19, "nb")
     asm.bltz("LTX", "solve_flip")
     asm.bnz("LTX", "solve_keep")
     asm.bgez("LTY", "solve_keep")
@@ -457,117 +651,11 @@ def routine_solve(asm):
     asm.neg("LTX", "LTX")
     asm.neg("LTY", "LTY")
     asm.label("solve_keep")
-
-    asm.neg("nb", "b")
-    asm.shf("LMX", "mx", 19, "nb")
-    asm.shf("LMY", "my", 19, "nb")
-    asm.mul("pna", "LMY", "LTX", 22)
-    asm.mul("pnb", "LMX", "LTY", 22)
-    asm.sub("pn", "pna", "pnb")
-    asm.mul("ppx", "pn", "LTY", 22)
-    asm.mul("ppy", "pn", "LTX", 22)
-    asm.neg("ppx", "ppx")
-    results_point(asm, "ppx", "ppy")
-    asm.shf("dtx", "LTX", 8)
-    asm.shf("dty", "LTY", 8)
-    asm.out("DIR", "dtx", "dty")
+    asm.ldi("FITOK", 1)
     reset_spread(asm)
     asm.end()
 
-    asm.label("solve_circle")
-    # CIRCLE
-    # z carries its own exponent bz, so the third-order terms keep their precision
-    # when z hardly varies (reference near the centre, narrow arcs)
-    asm.sub("tz0", "bz", "n0")
-    asm.add("tz1", "tz0", "b")
-    asm.mrd("a6", 6, 1, "tz0")
-    asm.mrd("a7", 7, -15, "tz1")
-    asm.mrd("a8", 8, -15, "tz1")
-    asm.mul("mz", "a6", "rw", 22)
-    asm.mul("e7", "a7", "rw", 22)
-    asm.mul("e8", "a8", "rw", 22)
-    asm.mul("pxz", "mx", "mz", 21)
-    asm.mul("pyz", "my", "mz", 21)
-    asm.sub("cxz", "e7", "pxz")
-    asm.sub("cyz", "e8", "pyz")
-
-    # rescale the second-order terms by 4**g and the third-order terms by 2**h
-    asm.neg("sa", "cxy")
-    asm.max("sa", "sa", "cxy")
-    asm.max("sa", "sa", "cxx")
-    asm.max("sa", "sa", "cyy")
-    asm.cls("sg", "sa")
-    asm.addi("sg", "sg", -3)
-    asm.shf("sg", "sg", 1)
-    asm.max("sg", "sg", "R0")
-    asm.add("sg2", "sg", "sg")
-    asm.neg("nsg2", "sg2")
-    asm.shf("sxx", "cxx", 0, "nsg2")
-    asm.shf("sxy", "cxy", 0, "nsg2")
-    asm.shf("syy", "cyy", 0, "nsg2")
-    asm.neg("sh", "cxz")
-    asm.max("sh", "sh", "cxz")
-    asm.max("sh", "sh", "cyz")
-    asm.neg("e7", "cyz")
-    asm.max("sh", "sh", "e7")
-    asm.cls("sh", "sh")
-    asm.addi("sh", "sh", -2)
-    asm.max("sh", "sh", "R0")
-    asm.neg("nsh", "sh")
-    asm.shf("sxz", "cxz", 0, "nsh")
-    asm.shf("syz", "cyz", 0, "nsh")
-
-    asm.mul("da", "sxx", "syy", 20)
-    asm.mul("db", "sxy", "sxy", 20)
-    asm.sub("det", "da", "db")
-    # floor in the second-order unit
-    asm.inp("flc", "FLOOR")
-    asm.shf("fluc", "flc", -27, "b2")
-    asm.shf("sfl", "fluc", 0, "nsg2")
-    asm.mul("fsq", "sfl", "sfl", 20)
-    asm.sub("margin", "fsq", "det")
-    asm.bgez("margin", "solve_fail")
-
-    asm.cls("nd", "det")
-    asm.neg("nnd", "nd")
-    asm.shf("dn", "det", 0, "nnd")
-    asm.rcp("rd", "dn")
-    asm.mul("naa", "syy", "sxz", 22)
-    asm.mul("nab", "sxy", "syz", 22)
-    asm.mul("nba", "sxx", "syz", 22)
-    asm.mul("nbb", "sxy", "sxz", 22)
-    asm.sub("na", "naa", "nab")
-    asm.sub("nb2", "nba", "nbb")
-
-    # centre shift 10 + 2b + h - nd - 2g - bz
-    asm.add("cs", "b2", "sh")
-    asm.sub("cs", "cs", "nd")
-    asm.sub("cs", "cs", "sg2")
-    asm.sub("cs", "cs", "bz")
-    asm.mul("ca", "na", "rd", 10, "cs")
-    asm.mul("cb", "nb2", "rd", 10, "cs")
-
-    asm.sub("dxm", "mx", "ca")
-    asm.sub("dym", "my", "cb")
-    asm.mul("r2a", "dxm", "dxm", 23)
-    asm.mul("r2b", "dym", "dym", 23)
-    asm.add("tr", "cxx", "cyy")
-    asm.shf("tr", "tr", 2)
-    asm.add("r2", "r2a", "r2b")
-    asm.add("r2", "r2", "tr")
-    square_root(asm, "r2", "root", "rk")
-    asm.sub("rkb", "rk", "b")
-    asm.shf("RAD", "root", 17, "rkb")
-    asm.neg("nbc", "b")
-    asm.shf("CA", "ca", 19, "nbc")
-    asm.shf("CB", "cb", 19, "nbc")
-
-    results_point(asm, "CA", "CB")
-    asm.shf("dia", "RAD", 1)
-    asm.out("RES2", "dia")
-    reset_spread(asm)
-    asm.end()
-
+    asm.rename(first, len(asm.code), "_line")
     asm.label("solve_fail")
     asm.out("FAIL", "R0")
     asm.end()
@@ -579,29 +667,27 @@ def routine_replace(asm):
     asm.bnz("found", "place_stored")
     asm.inp("placed", "PLACED")
     asm.bnz("placed", "place_stored")
-    asm.inp("x", "MCX")
-    asm.inp("y", "MCY")
+    # the model entry is read no earlier than the fifth instruction, which leaves the
+    # engine two cycles after the request to capture it
+    asm.inp("x4", "MCX4")
+    asm.inp("y4", "MCY4")
     asm.jmp("place_point")
     asm.label("place_stored")
-    asm.inp("x", "PX")
-    asm.inp("y", "PY")
+    asm.inp("x4", "PX4")
+    asm.inp("y4", "PY4")
     asm.label("place_point")
     asm.inp("nz", "NZ")
+    asm.inp("mode", "MODE")
     asm.inp("kind", "KIND")
     asm.bnz("kind", "place_line")
 
     # CIRCLE
-    circle_offset(asm, "x", "y", "dx", "dy")
-    vector(asm, "dx", "dy", "ux", "uy", "len", "lex")
-    asm.shf("rho", "len", -2, "lex")
+    asm.sub("dx", "x4", "CA")
+    asm.sub("dy", "y4", "CB")
+    vector(asm, "dx", "dy", "ux", "uy", "rho")
     asm.sub("r", "rho", "RAD")
-    asm.bz("nz", "place_circle_skip")
-    asm.max("RMAX", "RMAX", "r")
-    asm.min("RMIN", "RMIN", "r")
-    asm.label("place_circle_skip")
-    asm.inp("mode", "MODE")
-    asm.bnz("mode", "place_done")
-    asm.bnz("len", "place_circle_unit")
+    asm.bnz("mode", "place_circle_spread")
+    asm.bnz("rho", "place_circle_unit")
     asm.inp("ux", "MDX")
     asm.inp("uy", "MDY")
     asm.shf("ux", "ux", -16)
@@ -609,33 +695,31 @@ def routine_replace(asm):
     asm.label("place_circle_unit")
     asm.mul("ox", "RAD", "ux", 22)
     asm.mul("oy", "RAD", "uy", 22)
+    sign_to_model(asm, "ux", "uy")
     asm.add("ncx", "CA", "ox")
     asm.add("ncy", "CB", "oy")
-    sign_to_model(asm, "ux", "uy")
     geo_out(asm, "ncx", "ncy", "ux", "uy")
+    asm.label("place_circle_spread")
+    spread(asm, "nz", "r")
     asm.end()
 
     # LINE
     asm.label("place_line")
-    line_residual(asm, "x", "y", "r", "dx", "dy")
-    asm.bz("nz", "place_line_skip")
-    asm.max("RMAX", "RMAX", "r")
-    asm.min("RMIN", "RMIN", "r")
-    asm.label("place_line_skip")
-    asm.inp("mode", "MODE")
-    asm.bnz("mode", "place_done")
+    line_residual(asm, "x4", "y4", "r", "dx", "dy")
+    asm.bnz("mode", "place_line_spread")
     asm.mul("pta", "dx", "LTX", 22)
     asm.mul("ptb", "dy", "LTY", 22)
+    asm.neg("ux", "LTY")
+    asm.add("uy", "LTX", "R0")
+    sign_to_model(asm, "ux", "uy")
     asm.add("pt", "pta", "ptb")
     asm.mul("ox", "pt", "LTX", 22)
     asm.mul("oy", "pt", "LTY", 22)
     asm.add("ncx", "LMX", "ox")
     asm.add("ncy", "LMY", "oy")
-    asm.neg("ux", "LTY")
-    asm.add("uy", "LTX", "R0")
-    sign_to_model(asm, "ux", "uy")
     geo_out(asm, "ncx", "ncy", "ux", "uy")
-    asm.label("place_done")
+    asm.label("place_line_spread")
+    spread(asm, "nz", "r")
     asm.end()
 
 
@@ -645,6 +729,25 @@ def routine_finish(asm):
     asm.max("spread", "spread", "R0")
     asm.shf("spread", "spread", 2)
     asm.out("RES3", "spread")
+    asm.bz("FITOK", "finish_done")
+    asm.inp("kind", "KIND")
+    asm.bnz("kind", "finish_line")
+    results_point(asm, "CA", "CB")
+    asm.shf("dia", "RAD", 1)
+    asm.out("RES2", "dia")
+    asm.end()
+    asm.label("finish_line")
+    asm.mul("pna", "LMY", "LTX", 22)
+    asm.mul("pnb", "LMX", "LTY", 22)
+    asm.sub("pn", "pna", "pnb")
+    asm.mul("ppx", "pn", "LTY", 22)
+    asm.mul("ppy", "pn", "LTX", 22)
+    asm.neg("ppx", "ppx")
+    results_point(asm, "ppx", "ppy")
+    asm.shf("dtx", "LTX", 8)
+    asm.shf("dty", "LTY", 8)
+    asm.out("DIR", "dtx", "dty")
+    asm.label("finish_done")
     asm.end()
 
 
@@ -716,15 +819,17 @@ def describe(instruction):
                                       instruction["c"], instruction["imm"])
 
 
-def write_entries(path, entries):
+def write_entries(path, entries, registers):
     lines = ["// Fit engine routine entry points, generated by model/fit_program.py; do not edit.",
-             "package fit_entries;"]
+             "package fit_entries;",
+             "  localparam int REGISTER_COUNT = %d;" % registers,
+             "  localparam int SEED_FIRST_BASE = %d;" % SEED_BASE[0]]
     for name in ROUTINES:
         lines.append("  localparam logic [8:0] ENTRY_%s = 9'd%d;" % (name, entries[name]))
     for code, name in enumerate(OPCODES):
         lines.append("  localparam logic [4:0] OP_%s = 5'd%d;" % (name, code))
     for code, name in enumerate(IN_PORTS):
-        lines.append("  localparam logic [3:0] IN_%s = 4'd%d;" % (name, code))
+        lines.append("  localparam logic [4:0] IN_%s = 5'd%d;" % (name, code))
     for code, name in enumerate(OUT_PORTS):
         lines.append("  localparam logic [3:0] OUT_%s = 4'd%d;" % (name, code))
     lines.append("endpackage")
@@ -735,6 +840,8 @@ def write_entries(path, entries):
 if __name__ == "__main__":
     root = sys.argv[1] if len(sys.argv) > 1 else "rtl"
     entries = write_sv(root + "/fit_microcode.sv")
-    write_entries(root + "/fit_entries.sv", entries)
     code, _, names = build()
-    print("%d instructions, %d registers" % (len(code), len(names)))
+    used = 1 + max(max(i[f] for f in ("d", "a", "b", "c") if not (f == "d" and i["op"] == "MAC")
+                       and not (f == "b" and i["op"] == "MRD")) for i in code)
+    write_entries(root + "/fit_entries.sv", entries, used)
+    print("%d instructions, %d registers" % (len(code), used))
