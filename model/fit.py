@@ -199,6 +199,8 @@ class FitEngine:
             return self.iteration
         if name == "KIND":
             return self.kind
+        if name == "NEED":
+            return 3 - self.kind
         return self.final_pass
 
     def write_port(self, port, a, b):
@@ -234,7 +236,7 @@ class FitEngine:
             d = instruction["d"]
             a = r[instruction["a"]]
             b = r[instruction["b"]]
-            c = r[instruction["c"]]
+            c = signed(r[instruction["c"]], 8)
             imm = instruction["imm"]
             pc += 1
             result = None
@@ -248,6 +250,8 @@ class FitEngine:
                 result = max(a, b)
             elif op == "MIN":
                 result = min(a, b)
+            elif op == "AMAX":
+                result = saturate(max(a, abs(b)))
             elif op == "ADDI":
                 result = saturate(a + imm)
             elif op == "CLS":

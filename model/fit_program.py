@@ -4,7 +4,7 @@ import sys
 
 # OPCODES
 OPCODES = [
-    "END", "ADD", "SUB", "MAX", "MIN", "ADDI", "CLS", "NRM", "NRM2", "IN", "OUT",
+    "END", "ADD", "SUB", "MAX", "MIN", "AMAX", "ADDI", "CLS", "NRM", "NRM2", "IN", "OUT",
     "BZ", "BNZ", "BLTZ", "BGEZ", "JMP", "RCP",
     "MUL", "SHF", "MRD", "MAC", "SEED",
 ]
@@ -14,7 +14,7 @@ BRANCHES = {"BZ", "BNZ", "BLTZ", "BGEZ", "JMP"}
 
 # PORTS
 IN_PORTS = ["PX", "PY", "PX4", "PY4", "FOUND", "PLACED", "NZ", "MCX4", "MCY4", "MDX", "MDY",
-            "REFX", "REFY", "RECIP", "FLOOR", "ITER", "KIND", "MODE"]
+            "REFX", "REFY", "RECIP", "FLOOR", "ITER", "KIND", "MODE", "NEED"]
 OUT_PORTS = ["NZ", "PLACE", "GEO_C", "GEO_D", "RES0", "RES1", "RES2", "RES3",
              "DIR", "FAIL"]
 IN_PORT = {name: code for code, name in enumerate(IN_PORTS)}
@@ -146,6 +146,7 @@ class Assembler:
     def ldi(self, d, imm): self.emit("ADDI", d, "R0", imm=imm)
     def cls(self, d, a): self.emit("CLS", d, a)
     def nrm(self, d, a, b): self.emit("NRM", d, a, b)
+    def amax(self, d, a, b): self.emit("AMAX", d, a, b)
     def nrm2(self, d, a, b="R0"): self.emit("NRM2", d, a, b)
     def neg(self, d, a): self.emit("SUB", d, "R0", a)
     def inp(self, d, port): self.emit("IN", d, port=IN_PORT[port])
@@ -178,7 +179,7 @@ class Assembler:
     def reads(self, instruction):
         op = instruction["op"]
         fields = {"ADD": "ab", "SUB": "ab", "MAX": "ab", "MIN": "ab", "ADDI": "a", "CLS": "a",
-                  "NRM": "ab", "NRM2": "ab", "OUT": "ab", "BZ": "a", "BNZ": "a", "BLTZ": "a",
+                  "NRM": "ab", "NRM2": "ab", "AMAX": "ab", "OUT": "ab", "BZ": "a", "BNZ": "a", "BLTZ": "a",
                   "BGEZ": "a", "RCP": "b", "MUL": "abc", "SHF": "ac", "MRD": "c", "MAC": "ab",
                   "SEED": "ac"}.get(op, "")
         return {ALIAS.get(instruction[f], instruction[f]) for f in fields} - {"R0"}
@@ -255,10 +256,10 @@ class Assembler:
     def check_defined(self):
         # every path through a routine writes a temporary before it reads it
         sources = {"ADD": "ab", "SUB": "ab", "MAX": "ab", "MIN": "ab", "ADDI": "a", "CLS": "a",
-                   "NRM": "ab", "NRM2": "ab",
+                   "NRM": "ab", "NRM2": "ab", "AMAX": "ab",
                    "OUT": "ab", "BZ": "a", "BNZ": "a", "BLTZ": "a", "BGEZ": "a", "RCP": "b",
                    "MUL": "abc", "SHF": "ac", "MRD": "c", "MAC": "ab", "SEED": "ac"}
-        writers = {"ADD", "SUB", "MAX", "MIN", "ADDI", "CLS", "NRM", "NRM2", "IN", "RCP", "MUL", "SHF",
+        writers = {"ADD", "SUB", "MAX", "MIN", "AMAX", "ADDI", "CLS", "NRM", "NRM2", "IN", "RCP", "MUL", "SHF",
                    "MRD", "SEED"}
         fixed = set(self.names) | set(ALIAS)
         for name, start in self.entries.items():
@@ -457,12 +458,8 @@ def routine_edge(asm):
     asm.ldi("one", 1)
     asm.out("NZ", "w")
     asm.mac(0, "w", "one")
-    asm.neg("xn", "x")
-    asm.max("ax", "x", "xn")
-    asm.neg("yn", "y")
-    asm.max("ay", "y", "yn")
-    asm.max("BND", "BND", "ax")
-    asm.max("BND", "BND", "ay")
+    asm.amax("BND", "BND", "x")
+    asm.amax("BND", "BND", "y")
     asm.mac(1, "wx", "one")
     asm.mac(2, "wy", "one")
     asm.mac(3, "wx", "x")
@@ -477,9 +474,7 @@ def routine_edge(asm):
     asm.mac(6, "w", "z")
     asm.mac(7, "wx", "z")
     asm.mac(8, "wy", "z")
-    asm.neg("zn", "z")
-    asm.max("zn", "z", "zn")
-    asm.max("ZB", "ZB", "zn")
+    asm.amax("ZB", "ZB", "z")
     asm.end()
 
     asm.label("edge_zero")
@@ -496,9 +491,6 @@ def centred_moments(asm):
     asm.rcp("rw", "m0n")
 
     # block exponent from the largest coordinate
-    asm.ldi("k23", 23)
-    asm.sub("b", "k23", "lb")
-    asm.sub("bz", "k23", "lbz")
     asm.add("b2", "b", "b")
     asm.sub("t1", "b", "n0")
     asm.sub("t2", "b2", "n0")
@@ -508,28 +500,34 @@ def centred_moments(asm):
     asm.mrd("a4", 4, -15, "t2")
     asm.mrd("a5", 5, -15, "t2")
 
-    # means and centred second moments
+    # centred second moments times (m0n / 2**22)**2 / 2, which needs no reciprocal; the
+    # factor cancels in the centre and in the direction, so 1/W is waited for only by the
+    # means and the radius
+    asm.mul("q3", "a3", "m0n", 23)
+    asm.mul("q4", "a4", "m0n", 23)
+    asm.mul("q5", "a5", "m0n", 23)
+    asm.mul("p11", "a1", "a1", 22)
+    asm.mul("p12", "a1", "a2", 22)
+    asm.mul("p22", "a2", "a2", 22)
+    asm.sub("cxx", "q3", "p11")
+    asm.sub("cxy", "q4", "p12")
+    asm.sub("cyy", "q5", "p22")
+
+    # means
     asm.mul("mx", "a1", "rw", 22)
     asm.mul("my", "a2", "rw", 22)
-    asm.mul("e3", "a3", "rw", 22)
-    asm.mul("e4", "a4", "rw", 22)
-    asm.mul("e5", "a5", "rw", 22)
-    asm.mul("pxx", "mx", "mx", 21)
-    asm.mul("pxy", "mx", "my", 21)
-    asm.mul("pyy", "my", "my", 21)
-    asm.sub("cxx", "e3", "pxx")
-    asm.sub("cxy", "e4", "pxy")
-    asm.sub("cyy", "e5", "pyy")
 
 
 def routine_solve(asm):
     asm.entry("SOLVE")
     asm.inp("kind", "KIND")
-    asm.ldi("need", 3)
-    asm.sub("need", "need", "kind")
+    asm.inp("need", "NEED")
     asm.sub("spare", "NZC", "need")
     asm.cls("lb", "BND")
     asm.cls("lbz", "ZB")
+    asm.ldi("k23", 23)
+    asm.sub("b", "k23", "lb")
+    asm.sub("bz", "k23", "lbz")
     asm.ldi("NZC", 0)
     asm.ldi("BND", 0)
     asm.ldi("ZB", 0)
@@ -538,6 +536,7 @@ def routine_solve(asm):
     centred_moments(asm)
 
     # CIRCLE
+    asm.add("a35", "a3", "a5")
     # z carries its own exponent bz, so the third-order terms keep their precision
     # when z hardly varies (reference near the centre, narrow arcs)
     asm.sub("tz0", "bz", "n0")
@@ -545,17 +544,16 @@ def routine_solve(asm):
     asm.mrd("a6", 6, 1, "tz0")
     asm.mrd("a7", 7, -15, "tz1")
     asm.mrd("a8", 8, -15, "tz1")
-    asm.mul("mz", "a6", "rw", 22)
-    asm.mul("e7", "a7", "rw", 22)
-    asm.mul("e8", "a8", "rw", 22)
-    asm.mul("pxz", "mx", "mz", 21)
-    asm.mul("pyz", "my", "mz", 21)
+    asm.mul("q7", "a7", "m0n", 23)
+    asm.mul("q8", "a8", "m0n", 23)
+    asm.mul("pxz", "a1", "a6", 22)
+    asm.mul("pyz", "a2", "a6", 22)
 
     # rescale the second-order terms by 4**g and the third-order terms by 2**h
     asm.max("sa", "cxx", "cyy")
     asm.nrm2("sg", "sa", "cxy")
-    asm.sub("cxz", "e7", "pxz")
-    asm.sub("cyz", "e8", "pyz")
+    asm.sub("cxz", "q7", "pxz")
+    asm.sub("cyz", "q8", "pyz")
     asm.nrm("sh", "cxz", "cyz")
     asm.add("sg2", "sg", "sg")
     asm.addi("sg2", "sg2", 2)
@@ -568,6 +566,8 @@ def routine_solve(asm):
     asm.inp("flc", "FLOOR")
     asm.add("fsh", "sg2", "b2")
     asm.shf("sfl", "flc", -27, "fsh")
+    asm.mul("sfl", "sfl", "m0n", 22)
+    asm.mul("sfl", "sfl", "m0n", 23)
 
     asm.mul("da", "sxx", "syy", 20)
     asm.mul("db", "sxy", "sxy", 20)
@@ -596,7 +596,11 @@ def routine_solve(asm):
     asm.mul("cb", "nb2", "rd", 10, "cs")
 
     # radius from R^2 in units of 2**(2b - 19)
-    asm.add("tr", "cxx", "cyy")
+    asm.mul("e35", "a35", "rw", 22)
+    asm.mul("pxx", "mx", "mx", 21)
+    asm.mul("pyy", "my", "my", 21)
+    asm.sub("tr", "e35", "pxx")
+    asm.sub("tr", "tr", "pyy")
     asm.shf("tr", "tr", 2)
     asm.sub("dxm", "mx", "ca")
     asm.sub("dym", "my", "cb")
@@ -628,6 +632,8 @@ def routine_solve(asm):
     vector(asm, "pp", "qq", "c2", "s2", "h")
     asm.inp("fl", "FLOOR")
     asm.shf("flu", "fl", -27, "b2")
+    asm.mul("flu", "flu", "m0n", 22)
+    asm.mul("flu", "flu", "m0n", 23)
     asm.sub("margin", "flu", "h")
     asm.bgez("margin", "solve_fail")
 

@@ -78,11 +78,12 @@ module fit_core
   logic [REGISTER_COUNT-1:0] pending;
   logic signed [23:0] value_a;
   logic signed [23:0] value_b;
-  logic signed [23:0] value_c;
+  logic signed [7:0]  value_c;
 
   assign value_a = (32'(field_a) < REGISTER_COUNT) ? register_q[field_a] : '0;
   assign value_b = (32'(field_b) < REGISTER_COUNT) ? register_q[field_b] : '0;
-  assign value_c = (32'(field_c) < REGISTER_COUNT) ? register_q[field_c] : '0;
+  // shift amounts are small, so only the low byte of the shift register is read
+  assign value_c = (32'(field_c) < REGISTER_COUNT) ? 8'(register_q[field_c]) : '0;
 
   function automatic logic is_pending(input logic [REGISTER_COUNT-1:0] flags, input logic [4:0] index);
     return (32'(index) < REGISTER_COUNT) ? flags[index] : 1'b0;
@@ -110,7 +111,7 @@ module fit_core
     writes_back = 1'b0;
     back_end = 1'b0;
     case (op)
-      OP_ADD, OP_SUB, OP_MAX, OP_MIN, OP_NRM, OP_NRM2: begin
+      OP_ADD, OP_SUB, OP_MAX, OP_MIN, OP_AMAX, OP_NRM, OP_NRM2: begin
         uses_a = 1'b1;
         uses_b = 1'b1;
         writes_alu = 1'b1;
@@ -240,6 +241,11 @@ module fit_core
   assign absolute_b = value_b[23] ? 24'(-value_b) : value_b;
   assign both = absolute_a | absolute_b;
 
+  // |b| for AMAX, with |-2^23| saturated
+  logic signed [23:0] magnitude_b;
+
+  assign magnitude_b = absolute_b[23] ? 24'sh7FFFFF : absolute_b;
+
   always_comb begin
     length = 5'd0;
     for (int i = 0; i < 24; i++) begin
@@ -259,6 +265,7 @@ module fit_core
       OP_SUB: alu_result = saturate25(difference_ab);
       OP_MAX: alu_result = difference_ab[24] ? value_b : value_a;
       OP_MIN: alu_result = difference_ab[24] ? value_a : value_b;
+      OP_AMAX: alu_result = (value_a < magnitude_b) ? magnitude_b : value_a;
       OP_ADDI: alu_result = saturate25(sum_immediate);
       OP_CLS: alu_result = {19'd0, leading};
       OP_NRM: alu_result = {{18{length_shift[5]}}, length_shift};
@@ -287,7 +294,7 @@ module fit_core
   logic               seed_low;
   logic [47:0]        selected_moment;
 
-  assign shift_sum = {immediate[23], immediate} + {value_c[23], value_c};
+  assign shift_sum = {immediate[23], immediate} + {{17{value_c[7]}}, value_c};
 
   always_comb begin
     if (shift_sum < -25'sd24) begin
@@ -399,20 +406,31 @@ module fit_core
   assign alu_index = divider_done ? divider_index : field_d;
   assign alu_value = divider_done ? divider_quotient : alu_result;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int r = 0; r < REGISTER_COUNT; r++) begin
-        register_q[r] <= '0;
-      end
-    end else begin
-      for (int r = 1; r < REGISTER_COUNT; r++) begin
-        if (multiplier_write && multiplier_index == 5'(r)) begin
-          register_q[r] <= multiplier_value;
-        end else if (alu_write && alu_index == 5'(r)) begin
-          register_q[r] <= alu_value;
-        end
+  assign register_q[0] = '0;
+
+  for (genvar r = 1; r < REGISTER_COUNT; r++) begin : g_register
+    logic               from_multiplier;
+    logic               gated_clk;
+    logic signed [23:0] value_q;
+
+    assign from_multiplier = multiplier_write && multiplier_index == 5'(r);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (from_multiplier || (alu_write && alu_index == 5'(r))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value_q <= '0;
+      end else begin
+        value_q <= from_multiplier ? multiplier_value : alu_value;
       end
     end
+
+    assign register_q[r] = value_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

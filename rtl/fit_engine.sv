@@ -123,6 +123,7 @@ module fit_engine
   } task_t;
 
   logic        core_start;
+  logic        core_start_q;
   logic [8:0]  core_entry;
   logic        core_busy;
   logic        core_done;
@@ -193,8 +194,6 @@ module fit_engine
       end
     end
   end
-
-  logic core_start_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -310,6 +309,7 @@ module fit_engine
       IN_ITER: in_value = {22'd0, iteration_q};
       IN_KIND: in_value = {23'd0, cfg_kind};
       IN_MODE: in_value = {23'd0, task_q == TASK_FINAL};
+      IN_NEED: in_value = cfg_kind ? 24'd2 : 24'd3;
       default: in_value = '0;
     endcase
   end

@@ -39,8 +39,10 @@ module fit_multiplier (
 
   assign a_wide = {a_q[23], a_q};
 
+  // Each row is 26 bits with its sign bit inverted; the constant 0x555556000000 stands for the
+  // sign extensions of all twelve rows and shares the correction row, whose bits lie below 2^23.
   always_comb begin
-    correction = '0;
+    correction = 48'h555556000000;
     for (int i = 0; i < 12; i++) begin
       if (i == 0) begin
         booth_group[i] = {b_q[1:0], 1'b0};
@@ -56,7 +58,7 @@ module fit_multiplier (
       if (booth_negate[i]) begin
         booth_select[i] = ~booth_select[i];
       end
-      booth_row[i] = {{23{booth_select[i][24]}}, booth_select[i]} << (2 * i);
+      booth_row[i] = {22'd0, ~booth_select[i][24], booth_select[i]} << (2 * i);
       correction[2 * i] = booth_negate[i];
     end
   end

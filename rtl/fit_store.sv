@@ -23,90 +23,96 @@ module fit_store #(
   output logic               nonzero
 );
 
+  // SHARED WRITE DATA
+  logic               point_write;
+  logic signed [17:0] write_x;
+  logic signed [17:0] write_y;
+  logic [2:0]         write_flags;    // found, placed, nonzero
+  logic [2:0]         read_flags;
+
+  assign point_write = place_write || (edge_write && edge_found);
+  assign write_x = place_write ? place_x : edge_x;
+  assign write_y = place_write ? place_y : edge_y;
+
+  always_comb begin
+    if (clear) begin
+      write_flags = 3'b000;
+    end else if (place_write) begin
+      write_flags = 3'b010;
+    end else if (edge_write) begin
+      write_flags = {edge_found, read_flags[1] && !edge_found, 1'b0};
+    end else begin
+      write_flags = {read_flags[2:1], weight_nonzero};
+    end
+  end
+
+  // ENTRIES
   logic signed [17:0] entry_x [CALIPERS];
   logic signed [17:0] entry_y [CALIPERS];
-  logic               entry_found [CALIPERS];
-  logic               entry_placed [CALIPERS];
-  logic               entry_nonzero [CALIPERS];
+  logic [2:0]         entry_flags [CALIPERS];
 
   for (genvar i = 0; i < CALIPERS; i++) begin : g_entry
     logic               selected;
-    logic               enable;
-    logic               gated_clk;
+    logic               point_clk;
+    logic               flag_clk;
     logic signed [17:0] x_q;
     logic signed [17:0] y_q;
-    logic               found_q;
-    logic               placed_q;
-    logic               nonzero_q;
+    logic [2:0]         flags_q;
 
     assign selected = (index == 6'(i));
-    assign enable = clear || (selected && (edge_write || place_write || weight_write));
 
-    clock_gate u_gate (
+    // The point has a gate of its own, so a flag write needs no hold path on 36 bits.
+    clock_gate u_point_gate (
       .clk         (clk),
-      .enable      (enable),
+      .enable      (selected && point_write),
       .test_enable (scan_en),
-      .gated_clk   (gated_clk)
+      .gated_clk   (point_clk)
     );
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    clock_gate u_flag_gate (
+      .clk         (clk),
+      .enable      (clear || (selected && (edge_write || place_write || weight_write))),
+      .test_enable (scan_en),
+      .gated_clk   (flag_clk)
+    );
+
+    always_ff @(posedge point_clk or negedge rst_n) begin
       if (!rst_n) begin
         x_q <= '0;
         y_q <= '0;
-      end else if (selected && place_write) begin
-        x_q <= place_x;
-        y_q <= place_y;
-      end else if (selected && edge_write && edge_found) begin
-        x_q <= edge_x;
-        y_q <= edge_y;
+      end else begin
+        x_q <= write_x;
+        y_q <= write_y;
       end
     end
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    // A clear reaches every entry, so its flags come from the shared value only then.
+    always_ff @(posedge flag_clk or negedge rst_n) begin
       if (!rst_n) begin
-        found_q <= 1'b0;
-        placed_q <= 1'b0;
-        nonzero_q <= 1'b0;
-      end else if (clear) begin
-        found_q <= 1'b0;
-        placed_q <= 1'b0;
-        nonzero_q <= 1'b0;
-      end else if (selected && place_write) begin
-        found_q <= 1'b0;
-        placed_q <= 1'b1;
-        nonzero_q <= 1'b0;
-      end else if (selected && edge_write) begin
-        found_q <= edge_found;
-        placed_q <= placed_q && !edge_found;
-        nonzero_q <= 1'b0;
-      end else if (selected && weight_write) begin
-        nonzero_q <= weight_nonzero;
+        flags_q <= '0;
+      end else begin
+        flags_q <= clear ? 3'b000 : write_flags;
       end
     end
 
     assign entry_x[i] = x_q;
     assign entry_y[i] = y_q;
-    assign entry_found[i] = found_q;
-    assign entry_placed[i] = placed_q;
-    assign entry_nonzero[i] = nonzero_q;
+    assign entry_flags[i] = flags_q;
   end
 
   // READ PORT
-  always_comb begin
-    point_x = '0;
-    point_y = '0;
-    found = 1'b0;
-    placed = 1'b0;
-    nonzero = 1'b0;
-    for (int i = 0; i < CALIPERS; i++) begin
-      if (index == 6'(i)) begin
-        point_x = entry_x[i];
-        point_y = entry_y[i];
-        found = entry_found[i];
-        placed = entry_placed[i];
-        nonzero = entry_nonzero[i];
-      end
-    end
-  end
+  localparam int INDEX_BITS = (CALIPERS > 32) ? 6 : (CALIPERS > 16) ? 5 : 4;
+
+  logic                  in_range;
+  logic [INDEX_BITS-1:0] read_index;
+
+  assign in_range = (32'(index) < CALIPERS);
+  assign read_index = index[INDEX_BITS-1:0];
+  assign point_x = in_range ? entry_x[read_index] : '0;
+  assign point_y = in_range ? entry_y[read_index] : '0;
+  assign read_flags = in_range ? entry_flags[read_index] : '0;
+  assign found = read_flags[2];
+  assign placed = read_flags[1];
+  assign nonzero = read_flags[0];
 
 endmodule
