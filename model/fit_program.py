@@ -251,6 +251,7 @@ class Assembler:
             if instruction["op"] in BRANCHES:
                 instruction["imm"] = self.labels[instruction["target"]]
         self.check()
+        self.check_entry_read()
         return self.code
 
     def check_defined(self):
@@ -284,6 +285,15 @@ class Assembler:
                     if op == "JMP":
                         continue
                 work.append((pc + 1, defined))
+
+    def check_entry_read(self):
+        # the engine captures the model entry two cycles after geo_req and starts the routine
+        # at once, so no path may read it among the first four instructions
+        start = self.entries["REPLACE"]
+        for index, instruction in enumerate(self.code):
+            if instruction["op"] == "IN" and IN_PORTS[instruction["imm"]] in ("MCX4", "MCY4", "MDX", "MDY"):
+                if start <= index < start + 4:
+                    raise ValueError("model entry read at REPLACE+%d" % (index - start))
 
     def check(self):
         # one MAC per moment and routine, so a MAC never meets another MAC or MRD of
