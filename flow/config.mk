@@ -50,4 +50,7 @@ export FASTROUTE_TCL = $(LAYOUT_DIR)/fastroute.tcl
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# LATER STAGES
+include $(LAYOUT_DIR)/cts.mk
+include $(LAYOUT_DIR)/route.mk

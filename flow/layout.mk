@@ -4,18 +4,27 @@ LAYOUT_THREADS ?= 6
 FLOORPLAN_DIR ?= flow
 LAYOUT_RESULTS = $(LAYOUT_RUN)/results/ihp-sg13g2/$(TOP)/base
 LAYOUT_REPORTS = $(LAYOUT_RUN)/reports/ihp-sg13g2/$(TOP)/base
-LAYOUT_SOURCES := $(wildcard flow/*.tcl flow/*.mk flow/*.py)
+# Each stage hashes only the settings and scripts that it reads
+CTS_SOURCES := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_SOURCES := flow/route.mk $(wildcard flow/post_*_route.tcl)
+FINAL_SOURCES := $(wildcard flow/*_final.tcl)
+REPORT_SOURCES := flow/layout.mk flow/check_place.tcl flow/picture.tcl $(wildcard flow/report_*.tcl)
+LAYOUT_SOURCES := $(filter-out $(CTS_SOURCES) $(ROUTE_SOURCES) $(FINAL_SOURCES) $(REPORT_SOURCES), \
+    $(wildcard flow/*.tcl flow/*.mk flow/*.py))
 PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
     $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
 # The flow scripts run on the router, and every stage writes its database and DEF.
-LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT_RUN)) \
+# layout_flow RUN_FOLDER: the flow's make with its work folder
+layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $1) \
     SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
-    OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(LAYOUT_THREADS)
+    OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(LAYOUT_THREADS) ROUTER_CTS_OPTIONS="$(ROUTER_CTS_OPTIONS)"
+LAYOUT_FLOW = $(call layout_flow,$(LAYOUT_RUN))
 
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
+PLACED_DB = $(LAYOUT_RESULTS)/3_place.odb
 PLACED_NETLIST = $(LAYOUT_RESULTS)/3_place.v
 FLOORPLAN_DEF = $(LAYOUT_RESULTS)/2_floorplan.def
 
@@ -23,7 +32,7 @@ FLOORPLAN_DEF = $(LAYOUT_RESULTS)/2_floorplan.def
 EQ_NETLIST = $(PLACED_NETLIST)
 EARLY_INPUT = $(PLACED_DEF)
 
-.PHONY: floorplan-files place-picture
+.PHONY: floorplan-files place-picture cts grt route gds final views sram-clock
 
 # FLOORPLAN FILES
 # Run by hand when the netlist changes at RTL freeze; the outputs are committed.
@@ -39,7 +48,7 @@ place: $(LAYOUT_BUILD)/place.pass
 $(LAYOUT_BUILD)/place.sha256: $(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_SOURCES) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version))
 
-$(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_BUILD)/place.sha256
+$(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_DB) &: $(LAYOUT_BUILD)/place.sha256
 	rm -rf $(LAYOUT_RUN)
 	mkdir -p $(LAYOUT_RUN)
 	$(LAYOUT_FLOW) place > $(LAYOUT_RUN)/flow.log 2>&1 || { tail -n 40 $(LAYOUT_RUN)/flow.log; exit 1; }
@@ -50,28 +59,156 @@ $(LAYOUT_BUILD)/place.pass: $(PLACED_DEF) $(PLACED_NETLIST)
 	LIB_FILES="$(STD_LIB) $(SRAM_LIB)" LEF_FILES="$(PLATFORM_LEFS)" DEF_FILE=$(PLACED_DEF) SDC_FILE=$(FUNC_SDC) \
 	    $(ROUTER_EXE) -exit -threads $(LAYOUT_THREADS) flow/check_place.tcl > $(LAYOUT_BUILD)/check_place.log 2>&1 \
 	    || { grep -E '^FAIL|Error' $(LAYOUT_BUILD)/check_place.log; exit 1; }
-	$(call time_corner,slow,$(STD_LIB) $(SRAM_LIB),$(PLACED_DEF))
-	$(call time_corner,fast,$(STD_FAST_LIB) $(SRAM_FAST_LIB),$(PLACED_DEF))
+	$(call time_corner,slow,$(PLACED_DEF),$(LAYOUT_BUILD)/timing)
+	$(call time_corner,fast,$(PLACED_DEF),$(LAYOUT_BUILD)/timing)
 	cat $(LAYOUT_BUILD)/timing/summary_slow.txt $(LAYOUT_BUILD)/timing/summary_fast.txt
 	touch $@
 
 STD_FAST_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_FAST_LIB = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+CORNER_LIBS_slow = $(STD_LIB) $(SRAM_LIB)
+CORNER_LIBS_fast = $(STD_FAST_LIB) $(SRAM_FAST_LIB)
 
-# time_corner CORNER LIBS DEF
+# time_corner CORNER DESIGN REPORT_DIR [SPEF]: one corner a session, as sign-off reads it. After
+# the placement the clocks are ideal, later they are propagated.
 define time_corner
-CORNER=$1 LIB_FILES="$2" LEF_FILES="$(PLATFORM_LEFS)" DEF_FILE=$3 SDC_FILE=$(FUNC_SDC) \
-REPORT_DIR=$(LAYOUT_BUILD)/timing \
-    $(ROUTER_EXE) -exit -threads $(LAYOUT_THREADS) flow/report_timing.tcl > $(LAYOUT_BUILD)/timing_$1.log 2>&1 \
-    || { tail -n 30 $(LAYOUT_BUILD)/timing_$1.log; exit 1; }
+@mkdir -p $3
+CORNER=$1 LIB_FILES="$(CORNER_LIBS_$1)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$2 SDC_FILE=$(FUNC_SDC) \
+CLOCK_TREE_BUILT=$(if $(findstring /3_place,$2),0,1) SPEF_FILE=$4 REPORT_DIR=$3 \
+    $(ROUTER_EXE) -exit -threads $(LAYOUT_THREADS) flow/report_timing.tcl > $3/timing_$1.log 2>&1 \
+    || { tail -n 30 $3/timing_$1.log; exit 1; }
+endef
+
+# sram_clock CORNER DESIGN REPORT_DIR [SPEF]: SRAM clock advance and SRAM input hold, fails when
+# either is out of its range
+define sram_clock
+@mkdir -p $3
+CORNER=$1 LIB_FILES="$(CORNER_LIBS_$1)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$2 SDC_FILE=$(FUNC_SDC) \
+SPEF_FILE=$4 REPORT_DIR=$3 \
+    $(ROUTER_EXE) -exit -threads $(LAYOUT_THREADS) flow/report_sram_clock.tcl > $3/sram_clock_$1.log 2>&1 \
+    || { tail -n 30 $3/sram_clock_$1.log; exit 1; }
+endef
+
+# picture DEF PNG
+define picture
+QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_LEFS)" DEF_FILE=$1 IMAGE_FILE=$(abspath $2) \
+    openroad -exit flow/picture.tcl > $(basename $2)_picture.log 2>&1
+endef
+
+# stage_inputs FROM_RESULTS TO_RUN FILES: a stage starts in a fresh folder from copies of the
+# results that it reads
+define stage_inputs
+rm -rf $2
+mkdir -p $2/results/ihp-sg13g2/$(TOP)/base
+cp $(addprefix $1/,$3) $2/results/ihp-sg13g2/$(TOP)/base/
 endef
 
 place-picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_LEFS)" DEF_FILE=$(PLACED_DEF) \
-	IMAGE_FILE=$(abspath $(LAYOUT_BUILD))/place.png \
-	    openroad -exit flow/picture.tcl > $(LAYOUT_BUILD)/picture.log 2>&1
+	$(call picture,$(PLACED_DEF),$(LAYOUT_BUILD)/place.png)
 
 # FLOORPLAN AND SCAN CHECK
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
 	    --config flow/config.mk --generated $(FLOORPLAN_DIR) --lef $(PLATFORM_LEFS)
+
+# CLOCK TREE
+CTS_RUN = $(LAYOUT_BUILD)/cts
+CTS_RESULTS = $(CTS_RUN)/results/ihp-sg13g2/$(TOP)/base
+CTS_DB = $(CTS_RESULTS)/4_cts.odb
+CTS_DEF = $(CTS_RESULTS)/4_cts.def
+
+cts: $(LAYOUT_BUILD)/cts.pass
+
+$(LAYOUT_BUILD)/cts.sha256: $(PLACED_DB) $(FUNC_SDC) flow/config.mk $(CTS_SOURCES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version) $(ROUTER_CTS_OPTIONS))
+
+$(CTS_DB) $(CTS_DEF) &: $(LAYOUT_BUILD)/cts.sha256
+	$(call stage_inputs,$(LAYOUT_RESULTS),$(CTS_RUN),3_place.odb 3_place.sdc)
+	$(call layout_flow,$(CTS_RUN)) do-cts > $(CTS_RUN)/flow.log 2>&1 || { tail -n 40 $(CTS_RUN)/flow.log; exit 1; }
+
+$(LAYOUT_BUILD)/cts.pass: $(CTS_DB) $(CTS_DEF)
+	rm -f $@
+	$(call time_corner,slow,$(CTS_DB),$(CTS_RUN)/timing)
+	$(call time_corner,fast,$(CTS_DB),$(CTS_RUN)/timing)
+	cat $(CTS_RUN)/timing/summary_slow.txt $(CTS_RUN)/timing/summary_fast.txt
+	$(call sram_clock,slow,$(CTS_DB),$(CTS_RUN)/timing)
+	$(call sram_clock,fast,$(CTS_DB),$(CTS_RUN)/timing)
+	cat $(CTS_RUN)/timing/sram_clock_summary_slow.txt $(CTS_RUN)/timing/sram_clock_summary_fast.txt
+	touch $@
+
+# SRAM clock check on any database or DEF with a clock tree: make sram-clock SRAM_CLOCK_DESIGN=...
+SRAM_CLOCK_DESIGN ?= $(CTS_DB)
+SRAM_CLOCK_DIR ?= $(LAYOUT_BUILD)/sram-clock
+sram-clock:
+	$(call sram_clock,slow,$(SRAM_CLOCK_DESIGN),$(SRAM_CLOCK_DIR))
+	$(call sram_clock,fast,$(SRAM_CLOCK_DESIGN),$(SRAM_CLOCK_DIR))
+	cat $(SRAM_CLOCK_DIR)/sram_clock_summary_slow.txt $(SRAM_CLOCK_DIR)/sram_clock_summary_fast.txt
+
+# ROUTING
+ROUTE_RUN = $(LAYOUT_BUILD)/route
+ROUTE_RESULTS = $(ROUTE_RUN)/results/ihp-sg13g2/$(TOP)/base
+ROUTE_REPORTS = $(ROUTE_RUN)/reports/ihp-sg13g2/$(TOP)/base
+GRT_DB = $(ROUTE_RESULTS)/5_1_grt.odb
+ROUTED_DB = $(ROUTE_RESULTS)/5_route.odb
+ROUTED_DEF = $(ROUTE_RESULTS)/5_3_fillcell.def
+
+grt: $(GRT_DB)
+
+$(LAYOUT_BUILD)/grt.sha256: $(CTS_DB) flow/config.mk flow/fastroute.tcl $(ROUTE_SOURCES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version))
+
+# Global routing stops with an error on overflow, so a database here has none.
+$(GRT_DB): $(LAYOUT_BUILD)/grt.sha256
+	$(call stage_inputs,$(CTS_RESULTS),$(ROUTE_RUN),4_cts.odb 4_cts.sdc)
+	$(call layout_flow,$(ROUTE_RUN)) do-5_1_grt > $(ROUTE_RUN)/grt.log 2>&1 || { tail -n 40 $(ROUTE_RUN)/grt.log; exit 1; }
+	grep -E 'GRT-0096|GRT-0097|Total overflow|overflow' $(ROUTE_RUN)/grt.log | tail -n 5 || true
+	cat $(ROUTE_REPORTS)/5_1_grt_summary.txt
+
+route: $(LAYOUT_BUILD)/route.pass
+
+$(LAYOUT_BUILD)/route.sha256: $(GRT_DB) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^))
+
+$(ROUTED_DB) $(ROUTED_DEF) &: $(LAYOUT_BUILD)/route.sha256
+	rm -f $(ROUTED_DB) $(ROUTED_DEF)
+	$(call layout_flow,$(ROUTE_RUN)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    > $(ROUTE_RUN)/route.log 2>&1 || { tail -n 40 $(ROUTE_RUN)/route.log; exit 1; }
+
+$(LAYOUT_BUILD)/route.pass: $(ROUTED_DEF)
+	rm -f $@
+	grep -E 'Total number of violations|antenna violations|Found [0-9]+ net violations' $(ROUTE_RUN)/route.log | tail -n 6
+	$(call time_corner,slow,$(ROUTED_DEF),$(ROUTE_RUN)/timing)
+	$(call time_corner,fast,$(ROUTED_DEF),$(ROUTE_RUN)/timing)
+	cat $(ROUTE_RUN)/timing/summary_slow.txt $(ROUTE_RUN)/timing/summary_fast.txt
+	touch $@
+
+# FINAL DATABASE, EXTRACTION AND GDS
+# Sign-off reads the DEF and the GDS from the fixed names below.
+FINAL_RUN = $(LAYOUT_BUILD)/final
+FINAL_RESULTS = $(FINAL_RUN)/results/ihp-sg13g2/$(TOP)/base
+FINAL_DEF = $(FINAL_RUN)/$(TOP).def
+FINAL_GDS = $(FINAL_RUN)/$(TOP).gds
+FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
+
+gds final: $(LAYOUT_BUILD)/final.pass
+
+$(LAYOUT_BUILD)/final.sha256: $(ROUTED_DB) $(FINAL_SOURCES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version))
+
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_SPEF) &: $(LAYOUT_BUILD)/final.sha256
+	$(call stage_inputs,$(ROUTE_RESULTS),$(FINAL_RUN),5_route.odb 5_route.sdc)
+	$(call layout_flow,$(FINAL_RUN)) do-finish > $(FINAL_RUN)/finish.log 2>&1 || { tail -n 40 $(FINAL_RUN)/finish.log; exit 1; }
+	$(call layout_flow,$(FINAL_RUN)) do-gds > $(FINAL_RUN)/gds.log 2>&1 || { tail -n 40 $(FINAL_RUN)/gds.log; exit 1; }
+	cp $(FINAL_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_GDS)
+
+$(LAYOUT_BUILD)/final.pass: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_SPEF)
+	rm -f $@
+	$(call time_corner,slow,$(FINAL_DEF),$(FINAL_RUN)/timing,$(FINAL_SPEF))
+	$(call time_corner,fast,$(FINAL_DEF),$(FINAL_RUN)/timing,$(FINAL_SPEF))
+	cat $(FINAL_RUN)/timing/summary_slow.txt $(FINAL_RUN)/timing/summary_fast.txt
+	$(call sram_clock,slow,$(FINAL_DEF),$(FINAL_RUN)/timing,$(FINAL_SPEF))
+	$(call sram_clock,fast,$(FINAL_DEF),$(FINAL_RUN)/timing,$(FINAL_SPEF))
+	cat $(FINAL_RUN)/timing/sram_clock_summary_slow.txt $(FINAL_RUN)/timing/sram_clock_summary_fast.txt
+	$(call picture,$(FINAL_DEF),$(FINAL_RUN)/$(TOP).png)
+	touch $@

@@ -22,7 +22,9 @@ proc ports_by_pattern {patterns} {
   return $found
 }
 
-# Spread ports evenly along an edge between two coordinates (um), snapped to the track pitch
+# Spread ports evenly along an edge between two coordinates (um), snapped to the track pitch.
+# A pin's location is the centre of its shape, so each pin stands half its length inside the
+# edge to keep the whole shape within the die.
 proc place_along {edge ports from to} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -36,15 +38,15 @@ proc place_along {edge ports from to} {
     switch $edge {
       north {
         set x [expr {round($position / 0.48) * 0.48}]
-        place_pin -pin_name $port -layer Metal2 -location [list $x $die_height] -pin_size {0.2 1.0}
+        place_pin -pin_name $port -layer Metal2 -location [list $x [expr {$die_height - 0.5}]] -pin_size {0.2 1.0}
       }
       east {
         set y [expr {round($position / 0.42) * 0.42}]
-        place_pin -pin_name $port -layer Metal3 -location [list $die_width $y] -pin_size {1.0 0.2}
+        place_pin -pin_name $port -layer Metal3 -location [list [expr {$die_width - 0.5}] $y] -pin_size {1.0 0.2}
       }
       west {
         set y [expr {round($position / 0.42) * 0.42}]
-        place_pin -pin_name $port -layer Metal3 -location [list 0 $y] -pin_size {1.0 0.2}
+        place_pin -pin_name $port -layer Metal3 -location [list 0.5 $y] -pin_size {1.0 0.2}
       }
     }
     incr index

@@ -6,16 +6,29 @@ foreach lib $::env(LIB_FILES) {
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-read_def $::env(DEF_FILE)
+# A database keeps the clock nets' layer choice, which a DEF loses, so stage reports before
+# routing read the database.
+if {[file extension $::env(LAYOUT_FILE)] eq ".odb"} {
+  read_db $::env(LAYOUT_FILE)
+} else {
+  read_def $::env(LAYOUT_FILE)
+}
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
-# The clock tree will clock the SRAMs 0.9 ns ahead of the flops. Clocks are still ideal here,
-# so that advance is given as a latency on the SRAM clock pins to read the SRAM paths fairly.
-set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"]
-set_clock_latency -0.9 [get_pins -of_objects $srams -filter "name == A_CLK"]
+# The clock tree will clock the SRAMs 0.9 ns ahead of the flops. Before the tree the clocks are
+# ideal, so that advance is given as a latency on the SRAM clock pins to read the SRAM paths fairly.
+if {!$::clock_tree_built} {
+  set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"]
+  set_clock_latency -0.9 [get_pins -of_objects $srams -filter "name == A_CLK"]
+}
 
-estimate_parasitics -placement
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  estimate_parasitics -placement
+}
 
 set out $::env(REPORT_DIR)
 file mkdir $out
@@ -31,3 +44,6 @@ report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 \
   -fields {slew cap fanout input_pin} -digits 3 > $out/setup_$corner.rpt
 report_checks -path_delay min -group_path_count 20 -digits 3 > $out/hold_$corner.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_$corner.rpt
+if {$::clock_tree_built} {
+  report_clock_skew > $out/skew_$corner.rpt
+}

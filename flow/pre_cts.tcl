@@ -1,0 +1,9 @@
+# SRAM CLOCK ADVANCE
+# The SRAM clock pins must see the clock 0.9 ns before the flops, so that the SRAM input hold
+# (up to 1.0 ns at the slow corner) is covered without hold cells. The latency is given here
+# for the tree to build as skew.
+set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"]
+if {[llength $srams] != 8} {
+  error "found [llength $srams] SRAMs, expected 8"
+}
+set_clock_latency -0.9 [get_pins -of_objects $srams -filter "name == A_CLK"]
