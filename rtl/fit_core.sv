@@ -255,9 +255,9 @@ module fit_core
     end
   end
 
-  assign spare_bits = 6'sd23 - $signed({1'b0, length});
+  assign spare_bits = 6'sd23 - signed'({1'b0, length});
   assign half_shift = -(spare_bits >>> 1);
-  assign length_shift = $signed({1'b0, length}) - 6'sd22;
+  assign length_shift = signed'({1'b0, length}) - 6'sd22;
 
   always_comb begin
     case (op)

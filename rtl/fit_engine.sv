@@ -55,7 +55,7 @@ module fit_engine
   // NARROWING
   function automatic logic signed [17:0] relative(input logic [17:0] value, input logic [17:0] origin);
     logic signed [18:0] difference;
-    difference = $signed({1'b0, value}) - $signed({1'b0, origin});
+    difference = signed'({1'b0, value}) - signed'({1'b0, origin});
     if (difference > 19'sd131071) begin
       return 18'sd131071;
     end
@@ -67,7 +67,7 @@ module fit_engine
 
   function automatic logic out_of_range(input logic [17:0] value, input logic [17:0] origin);
     logic signed [18:0] difference;
-    difference = $signed({1'b0, value}) - $signed({1'b0, origin});
+    difference = signed'({1'b0, value}) - signed'({1'b0, origin});
     return difference > 19'sd131071 || difference < -19'sd131071;
   endfunction
 

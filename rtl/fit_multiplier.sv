@@ -225,7 +225,7 @@ module fit_multiplier (
 
   assign high_sum = sum2_q + carry2_q + {23'd0, low_carry2_q};
   assign total = {high_sum, low2_q};
-  assign shifted = $signed({total, 24'd0}) >>> shift2_q;
+  assign shifted = signed'({total, 24'd0}) >>> shift2_q;
   assign fits = (&shifted[71:23]) | ~(|shifted[71:23]);
 
   always_comb begin
