@@ -11,3 +11,12 @@ TOOL_VERSIONS = $(shell $(SYNTHESIS) --version; $(ROUTER) -version; $(EQUIVALENC
 # Clock tree options of the router beyond OpenROAD's: skew bounded to 150 ps, and the clock
 # latency that the flow sets on the SRAM clock pins built as real skew.
 ROUTER_CTS_OPTIONS := -max_skew 0.15 -latency_as_skew
+
+# Parasitics setup for every layout stage and report, with the router's estimates held to the
+# extraction rules. Without it the clock tree was built on slower wires than extraction found,
+# and 0.2 ns of the SRAM clock advance and the hold margin were lost after routing.
+ROUTER_PARASITICS_TCL := $(CURDIR)/tools/parasitics.tcl
+
+# Timing repair of the routed design on extracted parasitics, sourced by the flow's hook after
+# detailed routing
+ROUTER_ROUTED_REPAIR_TCL := $(CURDIR)/tools/routed_repair.tcl
