@@ -8,7 +8,7 @@ LAYOUT_REPORTS = $(LAYOUT_RUN)/reports/ihp-sg13g2/$(TOP)/base
 CTS_SOURCES := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_SOURCES := flow/route.mk $(wildcard flow/post_*_route.tcl)
 FINAL_SOURCES := $(wildcard flow/*_final.tcl)
-REPORT_SOURCES := flow/layout.mk flow/check_place.tcl flow/picture.tcl $(wildcard flow/report_*.tcl)
+REPORT_SOURCES := flow/layout.mk flow/check_place.tcl flow/picture.tcl flow/write_views.tcl $(wildcard flow/report_*.tcl)
 LAYOUT_SOURCES := $(filter-out $(CTS_SOURCES) $(ROUTE_SOURCES) $(FINAL_SOURCES) $(REPORT_SOURCES), \
     $(wildcard flow/*.tcl flow/*.mk flow/*.py))
 PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -20,7 +20,8 @@ PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $1) \
     SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
-    OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(LAYOUT_THREADS) ROUTER_CTS_OPTIONS="$(ROUTER_CTS_OPTIONS)"
+    OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(LAYOUT_THREADS) ROUTER_CTS_OPTIONS="$(ROUTER_CTS_OPTIONS)" \
+    LAYER_PARASITICS_FILE=$(ROUTER_PARASITICS_TCL) ROUTED_REPAIR_TCL=$(ROUTER_ROUTED_REPAIR_TCL)
 LAYOUT_FLOW = $(call layout_flow,$(LAYOUT_RUN))
 
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
@@ -45,14 +46,14 @@ floorplan-files: $(SYNTH_NETLIST)
 # PLACEMENT
 place: $(LAYOUT_BUILD)/place.pass
 
-$(LAYOUT_BUILD)/place.sha256: $(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_SOURCES) FORCE
+$(LAYOUT_BUILD)/place.sha256: $(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_SOURCES) $(ROUTER_PARASITICS_TCL) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version))
 
 $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_DB) &: $(LAYOUT_BUILD)/place.sha256
 	rm -rf $(LAYOUT_RUN)
 	mkdir -p $(LAYOUT_RUN)
 	$(LAYOUT_FLOW) place > $(LAYOUT_RUN)/flow.log 2>&1 || { tail -n 40 $(LAYOUT_RUN)/flow.log; exit 1; }
-	grep -E '^scan:|^channels:|^slices:' $(LAYOUT_RUN)/flow.log
+	grep -E '^scan:|^channels:|^slices:|^unchain:|^ports:' $(LAYOUT_RUN)/flow.log
 
 $(LAYOUT_BUILD)/place.pass: $(PLACED_DEF) $(PLACED_NETLIST)
 	rm -f $@
@@ -69,22 +70,26 @@ SRAM_FAST_LIB = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32
 CORNER_LIBS_slow = $(STD_LIB) $(SRAM_LIB)
 CORNER_LIBS_fast = $(STD_FAST_LIB) $(SRAM_FAST_LIB)
 
-# time_corner CORNER DESIGN REPORT_DIR [SPEF]: one corner a session, as sign-off reads it. After
-# the placement the clocks are ideal, later they are propagated.
+# Reports set up wire values as the flow does
+REPORT_RC = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 LAYER_PARASITICS_FILE=$(ROUTER_PARASITICS_TCL)
+
+# time_corner CORNER DESIGN REPORT_DIR [PARASITICS]: one corner a session, as sign-off reads it.
+# After the placement the clocks are ideal, later they are propagated. PARASITICS is empty for
+# placement estimates, "extract" on a routed database, or a SPEF file.
 define time_corner
 @mkdir -p $3
 CORNER=$1 LIB_FILES="$(CORNER_LIBS_$1)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$2 SDC_FILE=$(FUNC_SDC) \
-CLOCK_TREE_BUILT=$(if $(findstring /3_place,$2),0,1) SPEF_FILE=$4 REPORT_DIR=$3 \
+CLOCK_TREE_BUILT=$(if $(findstring /3_place,$2),0,1) PARASITICS=$4 REPORT_DIR=$3 $(REPORT_RC) \
     $(ROUTER_EXE) -exit -threads $(LAYOUT_THREADS) flow/report_timing.tcl > $3/timing_$1.log 2>&1 \
     || { tail -n 30 $3/timing_$1.log; exit 1; }
 endef
 
-# sram_clock CORNER DESIGN REPORT_DIR [SPEF]: SRAM clock advance and SRAM input hold, fails when
+# sram_clock CORNER DESIGN REPORT_DIR [PARASITICS]: SRAM clock advance and SRAM input hold, fails when
 # either is out of its range
 define sram_clock
 @mkdir -p $3
 CORNER=$1 LIB_FILES="$(CORNER_LIBS_$1)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$2 SDC_FILE=$(FUNC_SDC) \
-SPEF_FILE=$4 REPORT_DIR=$3 \
+PARASITICS=$4 REPORT_DIR=$3 $(REPORT_RC) \
     $(ROUTER_EXE) -exit -threads $(LAYOUT_THREADS) flow/report_sram_clock.tcl > $3/sram_clock_$1.log 2>&1 \
     || { tail -n 30 $3/sram_clock_$1.log; exit 1; }
 endef
@@ -166,7 +171,7 @@ $(GRT_DB): $(LAYOUT_BUILD)/grt.sha256
 
 route: $(LAYOUT_BUILD)/route.pass
 
-$(LAYOUT_BUILD)/route.sha256: $(GRT_DB) FORCE
+$(LAYOUT_BUILD)/route.sha256: $(GRT_DB) $(ROUTER_ROUTED_REPAIR_TCL) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 
 $(ROUTED_DB) $(ROUTED_DEF) &: $(LAYOUT_BUILD)/route.sha256
@@ -174,12 +179,15 @@ $(ROUTED_DB) $(ROUTED_DEF) &: $(LAYOUT_BUILD)/route.sha256
 	$(call layout_flow,$(ROUTE_RUN)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    > $(ROUTE_RUN)/route.log 2>&1 || { tail -n 40 $(ROUTE_RUN)/route.log; exit 1; }
 
-$(LAYOUT_BUILD)/route.pass: $(ROUTED_DEF)
+$(LAYOUT_BUILD)/route.pass: $(ROUTED_DB) $(ROUTED_DEF)
 	rm -f $@
 	grep -E 'Total number of violations|antenna violations|Found [0-9]+ net violations' $(ROUTE_RUN)/route.log | tail -n 6
-	$(call time_corner,slow,$(ROUTED_DEF),$(ROUTE_RUN)/timing)
-	$(call time_corner,fast,$(ROUTED_DEF),$(ROUTE_RUN)/timing)
+	$(call time_corner,slow,$(ROUTED_DB),$(ROUTE_RUN)/timing,extract)
+	$(call time_corner,fast,$(ROUTED_DB),$(ROUTE_RUN)/timing,extract)
 	cat $(ROUTE_RUN)/timing/summary_slow.txt $(ROUTE_RUN)/timing/summary_fast.txt
+	$(call sram_clock,slow,$(ROUTED_DB),$(ROUTE_RUN)/timing,extract)
+	$(call sram_clock,fast,$(ROUTED_DB),$(ROUTE_RUN)/timing,extract)
+	cat $(ROUTE_RUN)/timing/sram_clock_summary_slow.txt $(ROUTE_RUN)/timing/sram_clock_summary_fast.txt
 	touch $@
 
 # FINAL DATABASE, EXTRACTION AND GDS
@@ -212,3 +220,29 @@ $(LAYOUT_BUILD)/final.pass: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_SPEF)
 	cat $(FINAL_RUN)/timing/sram_clock_summary_slow.txt $(FINAL_RUN)/timing/sram_clock_summary_fast.txt
 	$(call picture,$(FINAL_DEF),$(FINAL_RUN)/$(TOP).png)
 	touch $@
+
+# HAND-OFF VIEWS
+VIEW_DIR = $(LAYOUT_BUILD)/views
+VIEW_SDC = $(VIEW_DIR)/func_views.sdc
+
+views: $(VIEW_DIR)/done
+
+$(VIEW_DIR)/done: $(LAYOUT_BUILD)/final.pass flow/write_views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
+	sed '/set_driving_cell/d' $(FUNC_SDC) > $(VIEW_SDC)
+	$(call write_view,slow)
+	$(call write_view,fast)
+	cp $(FINAL_RESULTS)/6_final.v $(VIEW_DIR)/$(TOP).v
+	cp $(FINAL_SPEF) $(VIEW_DIR)/$(TOP).spef
+	cp $(FINAL_GDS) $(FINAL_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_DIR)/
+	ls $(VIEW_DIR)
+	touch $@
+
+# write_view CORNER
+define write_view
+CORNER=$1 LIB_FILES="$(CORNER_LIBS_$1)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$(FINAL_DEF) \
+SDC_FILE=$(VIEW_SDC) SPEF_FILE=$(FINAL_SPEF) VIEW_DIR=$(VIEW_DIR) \
+    $(ROUTER_EXE) -exit -threads $(LAYOUT_THREADS) flow/write_views.tcl > $(VIEW_DIR)/views_$1.log 2>&1 \
+    || { tail -n 30 $(VIEW_DIR)/views_$1.log; exit 1; }
+endef

@@ -16,9 +16,22 @@ if {[file extension $::env(LAYOUT_FILE)] eq ".odb"} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
-  read_spef $::env(SPEF_FILE)
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+# PARASITICS: empty for placement estimates, "extract" for a routed database, or a SPEF file
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : ""}]
+if {$parasitics eq "extract"} {
+  # The timer sees extracted wires only once they come back through a SPEF file
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  file mkdir $::env(REPORT_DIR)
+  write_spef $::env(REPORT_DIR)/extracted_$::env(CORNER).spef
+  read_spef $::env(REPORT_DIR)/extracted_$::env(CORNER).spef
+} elseif {$parasitics ne ""} {
+  read_spef $parasitics
 } else {
   estimate_parasitics -placement
 }

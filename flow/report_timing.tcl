@@ -15,7 +15,11 @@ if {[file extension $::env(LAYOUT_FILE)] eq ".odb"} {
 }
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 read_sdc $::env(SDC_FILE)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
 
 # The clock tree will clock the SRAMs 0.9 ns ahead of the flops. Before the tree the clocks are
 # ideal, so that advance is given as a latency on the SRAM clock pins to read the SRAM paths fairly.
@@ -24,8 +28,17 @@ if {!$::clock_tree_built} {
   set_clock_latency -0.9 [get_pins -of_objects $srams -filter "name == A_CLK"]
 }
 
-if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
-  read_spef $::env(SPEF_FILE)
+# PARASITICS: empty for placement estimates, "extract" for a routed database, or a SPEF file
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : ""}]
+if {$parasitics eq "extract"} {
+  # The timer sees extracted wires only once they come back through a SPEF file
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  file mkdir $::env(REPORT_DIR)
+  write_spef $::env(REPORT_DIR)/extracted_$::env(CORNER).spef
+  read_spef $::env(REPORT_DIR)/extracted_$::env(CORNER).spef
+} elseif {$parasitics ne ""} {
+  read_spef $parasitics
 } else {
   estimate_parasitics -placement
 }
