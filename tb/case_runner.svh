@@ -187,13 +187,14 @@
         break;
       end
     end
-    $display("case %s: %0d steps", path, step);
+    note($sformatf("case %s: %0d steps", path, step));
   endtask
 
   // Repeat the last frame and run of the case, with the model as it stands.
   task automatic repeat_last_run(input string label, input logic [7:0] tag);
     logic [31:0] command;
     logic [31:0] expected [$];
+    note(label);
     wait_dma_idle();
     set_frame(last_frame);
     command = last_command;
@@ -209,6 +210,14 @@
   task automatic read_back_shadow(input bit after_engine_reset);
     foreach (shadow[address]) begin
       ring_read(10'(address), after_engine_reset ? 32'h0 : shadow[address], RING_STATUS_OK);
+    end
+  endtask
+
+  // Write every register back as the case left it, in address order, so that word 0 of an entry
+  // goes before its word 1.
+  task automatic restore_shadow();
+    foreach (shadow[address]) begin
+      ring_write(10'(address), shadow[address], RING_STATUS_OK);
     end
   endtask
 

@@ -98,6 +98,10 @@ module tusker_cge_tb;
     end
   endfunction
 
+  function automatic void note(input string text);
+    $display("%0.1f us: %s", $realtime / 1000.0, text);
+  endfunction
+
   function automatic int random_percent();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 7;
@@ -287,7 +291,6 @@ module tusker_cge_tb;
 
   // ENGINE RESET
   task automatic recover_after_engine_reset(input string label);
-    result_word_t words [$];
     logic [31:0] expected [$];
 
     wait_dma_idle();
@@ -296,8 +299,8 @@ module tusker_cge_tb;
     read_back_shadow(1'b1);
     expected.push_back(model_invalid_header(8'hC0));
     run_and_check({label, ": run before the model is rewritten"}, {4'h1, 20'h0, 8'hC0}, expected, '{});
-    shadow.delete();
-    execute_all_cases();
+    restore_shadow();
+    repeat_last_run({label, ": run after the model is rewritten"}, 8'hC8);
   endtask
 
   task automatic test_engine_reset();
@@ -306,7 +309,7 @@ module tusker_cge_tb;
     command = last_command;
 
     // mid-tile at beat 200 with a second request accepted; the DMA still owes both tiles
-    $display("step: rst_n at beat 200 with a refused ring write before it");
+    note("rst_n at beat 200 with a refused ring write before it");
     dma_reset_with_engine = 1'b0;
     wait_dma_idle();
     set_frame(last_frame);
@@ -318,7 +321,7 @@ module tusker_cge_tb;
 
     // in the cycle of a tile request handshake, before and after its clock edge
     for (int variant = 0; variant < 3; variant++) begin
-      $display("step: rst_n at a tile request handshake, variant %0d", variant);
+      note($sformatf("rst_n at a tile request handshake, variant %0d", variant));
       dma_reset_with_engine = (variant != 2);
       wait_dma_idle();
       set_frame(last_frame);
@@ -343,17 +346,17 @@ module tusker_cge_tb;
     dma_reset_with_engine = 1'b1;
 
     // a command in the first cycle after rst_n ends
-    $display("step: command in the first cycle after rst_n");
+    note("command in the first cycle after rst_n");
     rst_n = 1'b0;
     tags_issued = 0;
     #(RESET_NS);
     cmd_valid <= #(DRIVE_SKEW_NS) 1'b1;
     cmd_data <= #(DRIVE_SKEW_NS) {4'h1, 20'h0, 8'hC7};
     rst_n = 1'b1;
-    recover_after_first_cycle_command();
+    recover_after_first_cycle_command("command in the first cycle after rst_n");
   endtask
 
-  task automatic recover_after_first_cycle_command();
+  task automatic recover_after_first_cycle_command(input string label);
     result_word_t words [$];
     logic [31:0] expected [$];
     do begin
@@ -362,9 +365,9 @@ module tusker_cge_tb;
     cmd_valid <= #(DRIVE_SKEW_NS) 1'b0;
     collect_result(words, 2000);
     expected.push_back(model_invalid_header(8'hC7));
-    compare_result("command in the first cycle after rst_n", words, expected);
-    shadow.delete();
-    execute_all_cases();
+    compare_result(label, words, expected);
+    restore_shadow();
+    repeat_last_run({label, ": run after the model is rewritten"}, 8'hC8);
   endtask
 
   // Wait until the DMA streams the given beat with the given number of tiles owed.
@@ -378,14 +381,13 @@ module tusker_cge_tb;
       end
       @(posedge clk);
     end
-    $display("DMA at tile %0d beat %0d with %0d tiles owed, cycle %0d", streaming_number, beat, dma_queue.size(), cycle);
+    note($sformatf("DMA at tile %0d beat %0d with %0d tiles owed", streaming_number, beat, dma_queue.size()));
   endtask
 
   // RING RESET
   task automatic test_ring_reset();
     ring_frame_t frame;
     logic [31:0] threshold;
-    longint handshake_cycles;
 
     execute_all_cases();
     threshold = shadow.exists(ADDR_THRESHOLD) ? shadow[ADDR_THRESHOLD] : 32'h0;
@@ -403,13 +405,8 @@ module tusker_cge_tb;
     expect_no_ring_frames("ring_rst_n in mid-frame");
     read_back_shadow(1'b0);
 
-    // length of an undisturbed write, frame end to response
-    measure_ring_write(threshold, handshake_cycles);
-
     // ring_rst_n alone at every clk offset of the handshake
-    for (longint offset = 0; offset <= handshake_cycles + 2; offset++) begin
-      ring_reset_during_write(threshold ^ 32'(offset + 1), offset, threshold);
-    end
+    sweep_mailbox(RESET_RING, threshold);
     ring_write(ADDR_THRESHOLD, threshold, RING_STATUS_OK);
     read_back_shadow(1'b0);
     ring_read_bits(ADDR_STATUS, 32'h0000_0007, 32'h0000_0002);
@@ -426,6 +423,16 @@ module tusker_cge_tb;
     read_back_shadow(1'b0);
 
     repeat_last_run("run after the ring resets", 8'hD1);
+
+    // a run goes on through ring_rst_n and sends its result
+    fork
+      repeat_last_run("ring_rst_n during a run", 8'hD2);
+      begin
+        repeat (400) @(posedge clk);
+        ring_reset(RESET_NS);
+      end
+    join
+    read_back_shadow(1'b0);
   endtask
 
   task automatic expect_no_ring_frames(input string label);
@@ -450,39 +457,97 @@ module tusker_cge_tb;
     end
   endtask
 
-  // Write, then ring_rst_n the given number of clk cycles after the frame ends.
-  task automatic ring_reset_during_write(input logic [31:0] value, input longint offset, input logic [31:0] previous);
+  // Write, then reset the given number of clk cycles after the frame ends: the ring side (1),
+  // the clk side (2) or both (3).
+  localparam int RESET_RING = 1;
+  localparam int RESET_ENGINE = 2;
+  localparam int RESET_BOTH = 3;
+
+  int sweep_answered = 0;
+  int sweep_written = 0;
+
+  task automatic reset_during_write(input int domains, input logic [31:0] value, input longint offset,
+                                    input logic [31:0] previous);
     ring_frame_t response;
     bit received;
     int status;
     logic [31:0] data;
     bit answered;
+    string label;
 
+    label = $sformatf("reset %0d at clk offset %0d of a write", domains, offset);
     ring_send(make_frame(8'h00, 1'b1, ADDR_THRESHOLD, value));
     repeat (offset) @(posedge clk);
     #(period_ns * 0.3);
-    ring_reset(RESET_NS);
-    received = 1'b0;
-    while (ring_received.size() > 0) begin
-      response = ring_take();
-      if (received || response[0][7:0] != 8'h80) begin
-        report_error($sformatf("ring reset at offset %0d: unexpected frame %s", offset, frame_text(response)));
+    case (domains)
+      RESET_RING:   ring_reset(RESET_NS);
+      RESET_ENGINE: engine_reset(RESET_NS);
+      default: begin
+        fork
+          engine_reset(RESET_NS);
+          ring_reset(RESET_NS);
+        join
       end
-      received = 1'b1;
-    end
+    endcase
 
+    // the clk side alone answers every access, with status 0 or 3
+    if (domains == RESET_ENGINE) begin
+      ring_receive(response, received);
+      if (!received) begin
+        report_error({label, ": no response"});
+      end
+    end else begin
+      received = ring_received.size() > 0;
+      if (received) begin
+        response = ring_take();
+      end
+    end
+    if (received && (response[0] != 8'h80 && !(domains == RESET_ENGINE && response[0] == 8'h83))) begin
+      report_error($sformatf("%s: response %s", label, frame_text(response)));
+    end
+    if (ring_received.size() > 0) begin
+      report_error($sformatf("%s: %0d extra frames", label, ring_received.size()));
+      ring_received.delete();
+      ring_received_start.delete();
+    end
+    sweep_answered += received;
+
+    // the write ran once or not at all, and rst_n leaves the reset value
     ring_access(1'b0, ADDR_THRESHOLD, 32'h0, status, data, answered);
     if (!answered || status != RING_STATUS_OK) begin
-      report_error($sformatf("ring reset at offset %0d: read-back answered %0d status %0d", offset, answered, status));
-    end else if (received && data !== value) begin
-      report_error($sformatf("ring reset at offset %0d: write acknowledged but register holds %08h", offset, data));
-    end else if (data !== value && data !== previous) begin
-      report_error($sformatf("ring reset at offset %0d: register holds %08h, neither %08h nor %08h",
-                             offset, data, previous, value));
+      report_error($sformatf("%s: read-back answered %0d status %0d", label, answered, status));
+    end else if (domains != RESET_RING && data !== 32'h0) begin
+      report_error($sformatf("%s: register holds %08h after rst_n", label, data));
+    end else if (domains == RESET_RING && received && data !== value) begin
+      report_error($sformatf("%s: write acknowledged but register holds %08h", label, data));
+    end else if (domains == RESET_RING && data !== value && data !== previous) begin
+      report_error($sformatf("%s: register holds %08h, neither %08h nor %08h", label, data, previous, value));
     end
-    ring_read(ADDR_CALIPER, shadow[ADDR_CALIPER], RING_STATUS_OK);
-    ring_read(ADDR_CALIPER + 10'd1, shadow[ADDR_CALIPER + 1], RING_STATUS_OK);
-    ring_read_bits(ADDR_STATUS, 32'h0000_0006, 32'h0000_0002);
+    sweep_written += (data === value);
+
+    if (domains == RESET_RING) begin
+      ring_read(ADDR_CALIPER, shadow[ADDR_CALIPER], RING_STATUS_OK);
+      ring_read(ADDR_CALIPER + 10'd1, shadow[ADDR_CALIPER + 1], RING_STATUS_OK);
+      ring_read_bits(ADDR_STATUS, 32'h0000_0006, 32'h0000_0002);
+    end else begin
+      ring_read_bits(ADDR_STATUS, 32'h0000_0007, 32'h0000_0000);
+    end
+  endtask
+
+  // Sweep a reset over every clk cycle of a mailbox write, and a little past its response.
+  task automatic sweep_mailbox(input int domains, input logic [31:0] previous);
+    longint handshake_cycles;
+    measure_ring_write(previous, handshake_cycles);
+    sweep_answered = 0;
+    sweep_written = 0;
+    for (longint offset = 0; offset <= handshake_cycles + 2; offset++) begin
+      if (offset > 0 && domains != RESET_RING) begin
+        ring_write(ADDR_THRESHOLD, previous, RING_STATUS_OK);
+      end
+      reset_during_write(domains, previous ^ 32'(offset + 1), offset, domains == RESET_RING ? previous : 32'h0);
+    end
+    note($sformatf("reset %0d swept over %0d clk offsets of a write: %0d answered, %0d written",
+                   domains, handshake_cycles + 3, sweep_answered, sweep_written));
   endtask
 
   // BOTH RESETS
@@ -508,6 +573,11 @@ module tusker_cge_tb;
       ring_reset(RESET_NS);
     join
     recover_after_engine_reset("both resets in mid-run");
+
+    // rst_n alone and both resets at every clk offset of a mailbox write
+    sweep_mailbox(RESET_ENGINE, 32'h0000_0123);
+    sweep_mailbox(RESET_BOTH, 32'h0000_0123);
+    recover_after_engine_reset("mailbox reset sweeps");
   endtask
 
   // MAIN SEQUENCE
