@@ -1,5 +1,6 @@
 TOP := tusker_cge
-CALIPERS ?= 32
+# The design's own default, so that synthesis, cases and the bench agree.
+CALIPERS ?= $(shell sed -n 's/^ *parameter int CALIPERS = \([0-9]*\).*/\1/p' rtl/tusker_cge.sv)
 THREADS ?= 4
 
 # FOLDERS

@@ -1,6 +1,6 @@
 // Tusker-CGE caliper edge-gauging engine, top level.
 module tusker_cge #(
-  parameter int CALIPERS = 32
+  parameter int CALIPERS = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

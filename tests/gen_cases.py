@@ -491,7 +491,7 @@ CASES = {
 
 def main() -> int:
     parser = argparse.ArgumentParser(description="Write the case files from the reference model.")
-    parser.add_argument("--calipers", type=int, default=32, help="CALIPERS of the design")
+    parser.add_argument("--calipers", type=int, default=16, help="CALIPERS of the design")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--only", nargs="*", help="case names to write")
     arguments = parser.parse_args()
