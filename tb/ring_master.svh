@@ -187,3 +187,38 @@
       report_error($sformatf("ring: response frame forwarded as %s, expected %s", received ? frame_text(seen) : "nothing", frame_text(frame)));
     end
   endtask
+
+  // A second request while the first is pending is dropped and answered with status 4. The two
+  // responses may leave in either order.
+  task automatic ring_overrun_check(input logic [31:0] id);
+    ring_frame_t first;
+    ring_frame_t second;
+    ring_frame_t seen;
+    ring_frame_t expected_first;
+    ring_frame_t expected_second;
+    bit received;
+    bit first_seen;
+    bit second_seen;
+
+    first = make_frame(8'h00, 1'b0, 10'h000, 32'h0);
+    second = make_frame(8'h00, 1'b0, 10'h001, 32'h0BAD_F00D);
+    expected_first = make_frame(8'h80, 1'b0, 10'h000, id);
+    expected_second = make_frame(8'h80 | 8'(RING_STATUS_OVERRUN), 1'b0, 10'h001, 32'h0BAD_F00D);
+    ring_send(first);
+    ring_send(second);
+    first_seen = 1'b0;
+    second_seen = 1'b0;
+    repeat (2) begin
+      ring_receive(seen, received);
+      if (!received) begin
+        report_error("ring overrun: a response is missing");
+      end else if (seen == expected_first && !first_seen) begin
+        first_seen = 1'b1;
+      end else if (seen == expected_second && !second_seen) begin
+        second_seen = 1'b1;
+      end else begin
+        report_error($sformatf("ring overrun: response %s, expected %s and %s", frame_text(seen),
+                               frame_text(expected_first), frame_text(expected_second)));
+      end
+    end
+  endtask

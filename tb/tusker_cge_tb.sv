@@ -464,10 +464,11 @@ module tusker_cge_tb;
   localparam int RESET_BOTH = 3;
 
   int sweep_answered = 0;
+  int sweep_aborted = 0;
   int sweep_written = 0;
 
-  task automatic reset_during_write(input int domains, input logic [31:0] value, input longint offset,
-                                    input logic [31:0] previous);
+  task automatic reset_during_access(input int domains, input bit read_access, input logic [31:0] value,
+                                     input longint offset, input logic [31:0] previous);
     ring_frame_t response;
     bit received;
     int status;
@@ -475,8 +476,8 @@ module tusker_cge_tb;
     bit answered;
     string label;
 
-    label = $sformatf("reset %0d at clk offset %0d of a write", domains, offset);
-    ring_send(make_frame(8'h00, 1'b1, ADDR_THRESHOLD, value));
+    label = $sformatf("reset %0d at clk offset %0d of a %s", domains, offset, read_access ? "read" : "write");
+    ring_send(make_frame(8'h00, !read_access, ADDR_THRESHOLD, value));
     repeat (offset) @(posedge clk);
     #(period_ns * 0.3);
     case (domains)
@@ -502,8 +503,15 @@ module tusker_cge_tb;
         response = ring_take();
       end
     end
-    if (received && (response[0] != 8'h80 && !(domains == RESET_ENGINE && response[0] == 8'h83))) begin
-      report_error($sformatf("%s: response %s", label, frame_text(response)));
+    // an aborted access returns the request's data, a read that was done returns the register
+    if (received) begin
+      logic [31:0] data_expected;
+      data_expected = (read_access && response[0] == 8'h80) ? previous : value;
+      if ((response[0] != 8'h80 && !(domains == RESET_ENGINE && response[0] == 8'h83))
+          || response != make_frame(response[0], !read_access, ADDR_THRESHOLD, data_expected)) begin
+        report_error($sformatf("%s: response %s", label, frame_text(response)));
+      end
+      sweep_aborted += (response[0] == 8'h83);
     end
     if (ring_received.size() > 0) begin
       report_error($sformatf("%s: %0d extra frames", label, ring_received.size()));
@@ -539,15 +547,18 @@ module tusker_cge_tb;
     longint handshake_cycles;
     measure_ring_write(previous, handshake_cycles);
     sweep_answered = 0;
+    sweep_aborted = 0;
     sweep_written = 0;
     for (longint offset = 0; offset <= handshake_cycles + 2; offset++) begin
+      bit read_access;
       if (offset > 0 && domains != RESET_RING) begin
         ring_write(ADDR_THRESHOLD, previous, RING_STATUS_OK);
       end
-      reset_during_write(domains, previous ^ 32'(offset + 1), offset, domains == RESET_RING ? previous : 32'h0);
+      read_access = (domains != RESET_RING) && offset[0];
+      reset_during_access(domains, read_access, previous ^ 32'(offset + 1), offset, previous);
     end
-    note($sformatf("reset %0d swept over %0d clk offsets of a write: %0d answered, %0d written",
-                   domains, handshake_cycles + 3, sweep_answered, sweep_written));
+    note($sformatf("reset %0d swept over %0d clk offsets of an access: %0d answered, %0d aborted, %0d written",
+                   domains, handshake_cycles + 3, sweep_answered, sweep_aborted, sweep_written));
   endtask
 
   // BOTH RESETS
@@ -574,10 +585,66 @@ module tusker_cge_tb;
     join
     recover_after_engine_reset("both resets in mid-run");
 
-    // rst_n alone and both resets at every clk offset of a mailbox write
+    // a request for this node while the clk domain is held in reset is aborted
+    note("ring read while rst_n is held");
+    rst_n = 1'b0;
+    tags_issued = 0;
+    begin
+      ring_frame_t response;
+      bit received;
+      ring_send(make_frame(8'h00, 1'b0, ADDR_THRESHOLD, 32'h5A5A_1234));
+      ring_receive(response, received);
+      if (!received || response != make_frame(8'h83, 1'b0, ADDR_THRESHOLD, 32'h5A5A_1234)) begin
+        report_error($sformatf("ring read in rst_n answered %s", received ? frame_text(response) : "nothing"));
+      end
+    end
+    rst_n = 1'b1;
+
+    // rst_n alone and both resets at every clk offset of a mailbox access
     sweep_mailbox(RESET_ENGINE, 32'h0000_0123);
     sweep_mailbox(RESET_BOTH, 32'h0000_0123);
     recover_after_engine_reset("mailbox reset sweeps");
+  endtask
+
+  // RING AND TABLE
+  task automatic test_forwarding();
+    int status;
+    logic [31:0] id;
+    bit answered;
+
+    ring_forwarding_check();
+    execute_all_cases();
+
+    ring_access(1'b0, ADDR_ID, 32'h0, status, id, answered);
+    note("second request while one is pending");
+    ring_overrun_check(id);
+    note("valid bit of every caliper entry");
+    valid_bit_walk(int'(id[15:0]));
+  endtask
+
+  // Every entry is written legal, then word 0 of each in turn must clear the model's valid state
+  // and word 1 must restore it.
+  task automatic valid_bit_walk(input int calipers);
+    logic [31:0] word0;
+    logic [31:0] word1;
+
+    for (int i = 0; i < calipers; i++) begin
+      word0 = {6'd63, 8'd64, 18'(32'h8000 + 64 * i)};
+      word1 = {2'd0, 4'd7, 8'd0, 18'(32'h8000 + 32 * i)};
+      ring_write(ADDR_CALIPER + 10'(2 * i), word0, RING_STATUS_OK);
+      ring_write(ADDR_CALIPER + 10'(2 * i + 1), word1, RING_STATUS_OK);
+    end
+    ring_write(ADDR_CONFIG, 32'(calipers) << 8, RING_STATUS_OK);
+    ring_read_bits(ADDR_STATUS, 32'h0000_0003, 32'h0000_0002);
+
+    for (int i = 0; i < calipers; i++) begin
+      word0 = {6'd63, 8'd64, 18'(32'h8000 + 64 * i)};
+      word1 = {2'd0, 4'd7, 8'd0, 18'(32'h8000 + 32 * i)};
+      ring_write(ADDR_CALIPER + 10'(2 * i), word0, RING_STATUS_OK);
+      ring_read_bits(ADDR_STATUS, 32'h0000_0003, 32'h0000_0000);
+      ring_write(ADDR_CALIPER + 10'(2 * i + 1), word1, RING_STATUS_OK);
+      ring_read_bits(ADDR_STATUS, 32'h0000_0003, 32'h0000_0002);
+    end
   endtask
 
   // MAIN SEQUENCE
@@ -629,10 +696,7 @@ module tusker_cge_tb;
       "engine_reset":  test_engine_reset();
       "ring_reset":    test_ring_reset();
       "reset_lengths": test_reset_lengths();
-      "forwarding": begin
-        ring_forwarding_check();
-        execute_all_cases();
-      end
+      "forwarding": test_forwarding();
       default:         execute_all_cases();
     endcase
 
