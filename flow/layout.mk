@@ -53,7 +53,7 @@ $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_DB) &: $(LAYOUT_BUILD)/place.sha256
 	rm -rf $(LAYOUT_RUN)
 	mkdir -p $(LAYOUT_RUN)
 	$(LAYOUT_FLOW) place > $(LAYOUT_RUN)/flow.log 2>&1 || { tail -n 40 $(LAYOUT_RUN)/flow.log; exit 1; }
-	grep -E '^scan:|^channels:|^slices:|^unchain:|^ports:' $(LAYOUT_RUN)/flow.log
+	grep -E '^scan:|^channels:|^slices:|^trees:|^ports:' $(LAYOUT_RUN)/flow.log
 
 $(LAYOUT_BUILD)/place.pass: $(PLACED_DEF) $(PLACED_NETLIST)
 	rm -f $@
@@ -94,9 +94,10 @@ PARASITICS=$4 REPORT_DIR=$3 $(REPORT_RC) \
     || { tail -n 30 $3/sram_clock_$1.log; exit 1; }
 endef
 
-# picture DEF PNG
+# picture DEF PNG, small enough to commit with a run record
+PICTURE_WIDTH ?= 480
 define picture
-QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_LEFS)" DEF_FILE=$1 IMAGE_FILE=$(abspath $2) \
+QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_LEFS)" DEF_FILE=$1 IMAGE_FILE=$(abspath $2) IMAGE_WIDTH=$(PICTURE_WIDTH) \
     openroad -exit flow/picture.tcl > $(basename $2)_picture.log 2>&1
 endef
 

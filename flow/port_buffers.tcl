@@ -1,26 +1,63 @@
-# Puts a buffer on every input port that still drives logic directly: the scan inputs, which are
-# wired only by the stitch, and the ports under case analysis, which the flow's port buffering
-# skips. Sign-off wants a buffer or a pad at every port that switches.
+# Puts a buffer on every port that still meets logic directly: the scan ports, which are wired
+# only by the stitch, the ports under case analysis, which the flow's port buffering skips, and
+# the ports whose repeaters were just removed. Sign-off wants a buffer or a pad at every port that
+# switches.
 set block [ord::get_db_block]
+set db [ord::get_db]
+set buffer_master [$db findMaster sg13g2_buf_2]
+set core [$block getCoreArea]
+
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# INPUTS
 set added 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk ring_clk}} {
     continue
   }
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getName] in {clk ring_clk}} {
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
     continue
   }
   set loads [$net getITerms]
-  if {[llength $loads] == 0} {
-    continue
-  }
-  set first_master [[[lindex $loads 0] getInst] getMaster]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [$first_master getName]]} {
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
     continue
   }
   insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_buffer \
     -net_name port_buffer_net
   incr added
 }
-puts "ports: $added input ports buffered"
+
+# OUTPUTS
+# A new buffer drives the port alone and starts at the core edge beside the port, for
+# legalization to move.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} {
+    continue
+  }
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
+  set port_net [odb::dbNet_create $block port_buffer_net_$name]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  lassign [$bterm getFirstPinLocation] ok x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+global_connect
+puts "ports: $added ports buffered"
