@@ -5,7 +5,17 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster sg13g2_buf_2]
-set core [$block getCoreArea]
+
+# A new buffer starts at the core edge beside its port, for legalization to move
+proc place_beside_port {buffer bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$buffer getMaster]
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
 
 proc is_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
@@ -25,14 +35,21 @@ foreach bterm [$block getBTerms] {
   if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
     continue
   }
-  insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_buffer \
-    -net_name port_buffer_net
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
+  set load_net [odb::dbNet_create $block port_buffer_net_$name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $load_net
+  place_beside_port $buffer $bterm
   incr added
 }
 
 # OUTPUTS
-# A new buffer drives the port alone and starts at the core edge beside the port, for
-# legalization to move.
+# A new buffer drives the port alone
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
     continue
@@ -52,11 +69,7 @@ foreach bterm [$block getBTerms] {
   $bterm connect $port_net
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
-  lassign [$bterm getFirstPinLocation] ok x y
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  place_beside_port $buffer $bterm
   incr added
 }
 global_connect

@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set ::tree_master [[ord::get_db] findMaster sg13g2_buf_4]
 set ::tree_fanout 8
 set ::tree_count 0
+set ::tree_nets {}
 
 proc is_repeater {inst} {
   return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
@@ -96,6 +97,7 @@ proc build_tree {net loads prefix} {
     set branch [odb::dbNet_create $block ${prefix}_net_$index]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
+    lappend ::tree_nets $branch
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr count [expr {1 + [build_tree $branch $group $prefix]}]
@@ -158,6 +160,11 @@ dict for {name root} $roots {
   incr added [build_tree $root $loads tree_[regsub -all {[^A-Za-z0-9]} $name _]]
   incr removed [llength $repeaters]
   incr rebuilt
+}
+# Later repairs may size the tree's buffers but must not restructure the tree. The root nets stay
+# free, because a port buffer may still be put in front of them.
+foreach net $::tree_nets {
+  set_dont_touch [get_nets [$net getName]]
 }
 global_connect
 puts "trees: $rebuilt reset and scan enable nets rebuilt, $removed repeaters removed, $added buffers added"
