@@ -198,19 +198,43 @@ straps would run beside the Metal1 rails without crossing them and would take Me
 signals. Nothing is drawn on TopMetal2, which belongs to the SoC. Signals are routed on Metal2 to
 Metal5.
 
-Clock tree plan
-===============
+Clock tree
+==========
 
 * ``clk`` enters at the north centre. Its tree is balanced for the flops with a skew target of
-  150 ps and at most 8 sinks a buffer, the Liberty fanout limit.
-* The SRAM clock pins are taken from a higher level of the tree so that they arrive 0.8 to 1.0 ns
-  before the flops at the slow corner, and about half that at the fast corner. The SRAM input
-  hold is 0.85 to 1.0 ns at the slow corner against a scan flop clock-to-Q of about 0.35 ns, so a
-  smaller advance would need hold cells on 352 SRAM pins. The SRAM inputs keep about 6 ns of
-  setup slack, and the read path (clock to A_DOUT 6.45 ns x 1.05) gains the advance.
+  150 ps and at most 8 sinks a buffer, the Liberty fanout limit (``flow/cts.mk``). No buffer
+  distance is set, because a distance of 160 um grew the tree to 40 levels and 4 ns of latency.
+* The SRAM clock pins arrive 0.8 to 1.0 ns before the flops at the slow corner, and about half
+  that at the fast corner. ``flow/pre_cts.tcl`` gives the eight A_CLK pins a latency of
+  -0.9 ns, which the tree builder builds as skew by taking them from a higher level, and then
+  removes. The SRAM input hold is 0.85 to 1.0 ns at the slow corner against a scan flop
+  clock-to-Q of about 0.35 ns, so a smaller advance would need hold cells on 352 SRAM pins. The
+  SRAM inputs keep about 6 ns of setup slack, and the read path (clock to A_DOUT 6.45 ns x 1.05)
+  gains the advance.
 * Until the tree is built, the placement timing report gives the SRAM clock pins a latency of
   -0.9 ns to stand for this advance.
 * ``ring_clk`` has its own small tree at the west edge.
+* After the tree, ``flow/post_cts.tcl`` reads the functional SDC again with propagated clocks,
+  so that the port budgets count from the mean clock arrival of the built tree, and then
+  repairs setup and hold at the slow and fast corners with a hold margin of 0.1 ns.
+
+``flow/report_sram_clock.tcl`` measures the advance at every A_CLK and the hold slack at every
+SRAM input, one corner a session, and fails when the slow-corner advance leaves 0.8 to 1.0 ns or
+an SRAM input misses hold. ``make cts`` and ``make final`` run it.
+
+Reset and scan enable trees
+===========================
+
+The reset nets and scan_en each reach about 10,500 pins. Timing-driven placement leaves chains of
+trial buffers on them, and repair for capacitance strings its buffers in chains as well.
+``flow/rebuild_trees.tcl`` removes every repeater behind the RESET_B and SCE pins after global
+placement and builds each net as a tree by location: the loads are halved along the longer side
+until each group holds at most 8, with a buffer at the centre of each group. The tree's nets are
+kept from later restructuring (dont_touch), while their buffers can still be sized. scan_en
+reaches its flops in about 3.2 ns at the slow corner.
+
+``flow/port_buffers.tcl`` then puts a buffer on every port that still meets logic directly, which
+covers the scan ports and the ports under case analysis.
 
 Scan
 ====
@@ -227,5 +251,4 @@ power grid, with SCE on scan_en and SCD left open. After global placement
   second stage and no chain ends on a first stage.
 
 Chain i runs from scan_in[i] to scan_out[i]. The clk chains are equal within one flop. The ring_clk
-chain is shorter, since the ring node holds about 300 flops, and it sets no shift time. Placement
-repair gives scan_en its buffer tree.
+chain is shorter, since the ring node holds about 220 flops, and it sets no shift time.

@@ -6,6 +6,35 @@ Tusker-CGE is delivered as one flat hard macro with its LEF, GDS, netlist, SDC a
 for the slow and fast corners. This note lists what the SoC must provide around it. The floorplan
 and the pin order are described in ``doc/floorplan.rst``.
 
+Views
+=====
+
+``make views`` writes the hand-off views of the final layout into ``build/layout/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``tusker_cge.gds``, ``tusker_cge.def``
+     - Final layout, SRAMs merged into the GDS
+   * - ``tusker_cge.lef``
+     - Abstract with pins, obstructions on the occupied layers and the TopMetal1 supply pins
+   * - ``tusker_cge_slow.lib``, ``tusker_cge_fast.lib``
+     - Timing models, each written in a session with that corner alone
+   * - ``tusker_cge.v``
+     - Routed netlist without fill cells
+   * - ``tusker_cge.spef``
+     - Parasitics of the routed layout, nominal extraction
+   * - ``func.sdc``, ``shift.sdc``
+     - Constraints of the two modes
+
+The timing models are written from the functional SDC with its set_driving_cell lines taken out,
+because a driver from the slow library would otherwise be counted into every arc of both models.
+They include the block's own clock tree latency and no source latency. Path exceptions that
+name ``-through`` or ``-to`` points are not carried into the models, so the models can be
+tighter than the block on the paths that those exceptions cover.
+
 Supply
 ======
 
@@ -117,11 +146,11 @@ open, the reset synchronizers are bypassed and the SRAMs are disabled.
    * - 0 to 7
      - clk
      - scan_in[0..7] to scan_out[0..7]
-     - 1,303 or 1,304 flops each
+     - 1,284 or 1,285 flops each
    * - 8
      - ring_clk
      - scan_in[8] to scan_out[8]
-     - 303 flops
+     - 217 flops
 
 Every chain is captured and shifted on the rising edge of its clock. No chain mixes the two
 clocks, so the tester can shift clk and ring_clk without a fixed phase between them.
