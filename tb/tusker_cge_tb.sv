@@ -616,7 +616,9 @@ module tusker_cge_tb;
     execute_all_cases();
 
     ring_access(1'b0, ADDR_ID, 32'h0, status, id, answered);
+    // twice, because the second overrun needs the first one's response to have cleared
     note("second request while one is pending");
+    ring_overrun_check(id);
     ring_overrun_check(id);
     note("valid bit of every caliper entry");
     valid_bit_walk(int'(id[15:0]));
