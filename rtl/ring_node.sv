@@ -297,6 +297,7 @@ module ring_node (
   logic        tx_overrun;
   logic [31:0] resp_data;
   logic [55:0] tx_frame;
+  logic [63:0] tx_padded;  // count 7 selects zeros, never past the frame
   logic [7:0]  tx_byte;
 
   // A response starts only when the input and output are both idle and no frame is being
@@ -315,7 +316,8 @@ module ring_node (
     end else begin
       tx_frame = {resp_data, mb_addr[7:0], mb_write, 5'd0, mb_addr[9:8], 5'b10000, resp_status};
     end
-    tx_byte = tx_frame[8 * tx_count +: 8];
+    tx_padded = {8'd0, tx_frame};
+    tx_byte = tx_padded[8 * tx_count +: 8];
   end
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
