@@ -353,15 +353,19 @@ module tusker_cge_tb;
     cmd_valid <= #(DRIVE_SKEW_NS) 1'b1;
     cmd_data <= #(DRIVE_SKEW_NS) {4'h1, 20'h0, 8'hC7};
     rst_n = 1'b1;
-    recover_after_first_cycle_command("command in the first cycle after rst_n");
+    recover_after_first_cycle_command("command in the first cycle after rst_n", cycle);
   endtask
 
-  task automatic recover_after_first_cycle_command(input string label);
+  // The reset synchronizer holds the port off for the first two clock edges after release.
+  task automatic recover_after_first_cycle_command(input string label, input longint release_cycle);
     result_word_t words [$];
     logic [31:0] expected [$];
     do begin
       @(posedge clk);
     end while (!(cmd_ready && cmd_valid));
+    if (cycle - release_cycle < 2) begin
+      report_error($sformatf("%s: taken on clock edge %0d after release", label, cycle - release_cycle));
+    end
     cmd_valid <= #(DRIVE_SKEW_NS) 1'b0;
     collect_result(words, 2000);
     expected.push_back(model_invalid_header(8'hC7));
