@@ -37,15 +37,15 @@ applies to the outline, and the core is the outline less a 30 um margin that hol
    * - Quantity
      - Value
    * - Cell area at the floorplan
-     - 1,024,042 um2 (46,793 cells, 10,731 of them flops)
+     - 835,177 um2 (37,653 cells, 8,782 of them flops)
    * - SRAM area
      - 637,759 um2
    * - Core
-     - 2,260.32 x 1,387.26 um, origin at (30.24, 30.24)
+     - 2,128.80 x 1,307.88 um, origin at (30.24, 30.24)
    * - Outline
-     - 2,320.56 x 1,450.35 um
+     - 2,189.04 x 1,368.15 um
    * - Utilization at the floorplan
-     - 53.00%
+     - 52.90%
 
 ``scripts/check_floorplan.py`` reads the floorplan DEF and allows 53% plus or minus one point, which
 covers the tie cells that the floorplan step adds.
@@ -73,10 +73,9 @@ north to the logic band, since Metal2 and Metal4 are blocked over the SRAMs. Wit
 leaving each mouth of a channel and the global router's reserve (0.65 on Metal2, 0.15 on Metal4),
 an inner gap carries two channels' mouths and needs about 60 um. The gaps stay at 60 um or more
 while the core is at least 1,966.56 um wide, that is while the cell area at the floorplan is at
-least about 0.62 mm2. Each caliper adds about 8,600 um2 (its table entry and edge-store entry as
-scan flops, plus their logic), so CALIPERS = 16 gives about 0.89 mm2 and gaps of about 100 um.
-Every legal CALIPERS (16 to 48) therefore supports the arrangement. These figures at 16 and 48
-are estimates from the netlist at 32; the floorplan was not built at 16 or 48.
+least about 0.62 mm2. The floorplan was built at CALIPERS = 32 (1.02 mm2 of cells, gaps of
+118.75 um) and at 16 (0.84 mm2, gaps of 92.45 um). More calipers only widen the core, so every
+legal CALIPERS (16 to 48) supports the arrangement. The floorplan was not built at 48.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +83,7 @@ are estimates from the netlist at 32; the floorplan was not built at 16 or 48.
    * - Quantity
      - Value
    * - Gap between pairs
-     - 118.75 um at CALIPERS = 32 (placed: 118.3 to 119.2 um)
+     - 92.45 um at CALIPERS = 16 (placed: 92.16 to 92.64 um)
    * - Channel rows
      - 20 rows of 3.78 um (75.6 um)
 

@@ -146,7 +146,7 @@ open, the reset synchronizers are bypassed and the SRAMs are disabled.
    * - 0 to 7
      - clk
      - scan_in[0..7] to scan_out[0..7]
-     - 1,284 or 1,285 flops each
+     - 1,070 or 1,071 flops each
    * - 8
      - ring_clk
      - scan_in[8] to scan_out[8]
