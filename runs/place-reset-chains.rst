@@ -65,3 +65,10 @@ Not checked
 
 The reset trees have not been through clock tree synthesis, routing or extraction. Removal of
 the reset is checked only at the fast corner's placement estimate (met).
+
+Later change
+============
+
+``flow/unchain_resets.tcl`` was replaced by ``flow/rebuild_trees.tcl``, which also handles
+scan_en and inverter pairs and builds the trees itself, because placement repair strung the
+rebuilt nets in chains again (see the record of the first routed netlist).
