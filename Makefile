@@ -120,3 +120,16 @@ check:
 	test $$failed -eq 0
 
 FORCE:
+
+# PROJECT CHECKS ON THE LAYOUT
+# Each fails when an input is missing.
+
+.PHONY: slices-check
+
+# need FILES
+need = @for file in $1; do test -f "$$file" || { echo "missing $$file"; exit 1; }; done
+
+slices-check:
+	$(call need,$(FINAL_DEF) $(FLOORPLAN_DIR)/slices.tcl $(FLOORPLAN_DIR)/floorplan.mk)
+	python3 scripts/check_slices.py --def $(FINAL_DEF) --slices $(FLOORPLAN_DIR)/slices.tcl \
+	    --floorplan $(FLOORPLAN_DIR)/floorplan.mk
