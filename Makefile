@@ -123,11 +123,29 @@ FORCE:
 
 # PROJECT CHECKS ON THE LAYOUT
 # Each fails when an input is missing.
+include tools/simulation.mk
 
-.PHONY: slices-check
+SCRIPTS_DIR ?= $(BUILD)/scripts
+FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
+STITCH_LOG = $(LAYOUT_RUN)/flow.log
+CELL_MODELS := $(addprefix $(KIT)/,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v)
+
+.PHONY: scan-sim slices-check
 
 # need FILES
 need = @for file in $1; do test -f "$$file" || { echo "missing $$file"; exit 1; }; done
+
+scan-sim:
+	$(call need,$(FINAL_NETLIST) $(STITCH_LOG) $(CELL_MODELS))
+	@mkdir -p $(SCRIPTS_DIR)/scan
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --report $(STITCH_LOG) \
+	    --plusargs $(SCRIPTS_DIR)/scan/chains.f
+	@printf '%s\n' $(CELL_MODELS) $(FINAL_NETLIST) scripts/scan_shift_tb.sv > $(SCRIPTS_DIR)/scan/files.f
+	$(call simulate,$(SCRIPTS_DIR)/scan/files.f,scan_shift_tb,$(SCRIPTS_DIR)/scan/shift.log,\
+	    $(SIMULATION_NETLIST_OPTIONS) -f $(SCRIPTS_DIR)/scan/chains.f) || { tail -n 20 $(SCRIPTS_DIR)/scan/shift.log; exit 1; }
+	@grep '^chain' $(SCRIPTS_DIR)/scan/shift.log
+	@grep 'SCAN PASS' $(SCRIPTS_DIR)/scan/shift.log
 
 slices-check:
 	$(call need,$(FINAL_DEF) $(FLOORPLAN_DIR)/slices.tcl $(FLOORPLAN_DIR)/floorplan.mk)
