@@ -131,7 +131,7 @@ STITCH_LOG = $(LAYOUT_RUN)/flow.log
 CELL_MODELS := $(addprefix $(KIT)/,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v)
 
-.PHONY: scan-sim slices-check
+.PHONY: scan-sim reset-xcheck slices-check
 
 # need FILES
 need = @for file in $1; do test -f "$$file" || { echo "missing $$file"; exit 1; }; done
@@ -146,6 +146,21 @@ scan-sim:
 	    $(SIMULATION_NETLIST_OPTIONS) -f $(SCRIPTS_DIR)/scan/chains.f) || { tail -n 20 $(SCRIPTS_DIR)/scan/shift.log; exit 1; }
 	@grep '^chain' $(SCRIPTS_DIR)/scan/shift.log
 	@grep 'SCAN PASS' $(SCRIPTS_DIR)/scan/shift.log
+
+# reset_xcheck NAME OPTIONS DESIGN_FILES
+define reset_xcheck
+@printf '%s\n' $3 scripts/reset_xcheck_tb.sv > $(SCRIPTS_DIR)/reset/$1.f
+$(call simulate,$(SCRIPTS_DIR)/reset/$1.f,reset_xcheck_tb,$(SCRIPTS_DIR)/reset/$1.log,$2) \
+    || { tail -n 20 $(SCRIPTS_DIR)/reset/$1.log; exit 1; }
+@grep 'XCHECK PASS' $(SCRIPTS_DIR)/reset/$1.log | sed 's/^/$1: /'
+endef
+
+reset-xcheck:
+	$(call need,$(RTL) $(SYNTH_NETLIST) $(FINAL_NETLIST) $(CELL_MODELS))
+	@mkdir -p $(SCRIPTS_DIR)/reset
+	$(call reset_xcheck,rtl,$(SIMULATION_RTL_OPTIONS),$(CELL_MODELS) $(RTL))
+	$(call reset_xcheck,synthesis,$(SIMULATION_NETLIST_OPTIONS),$(CELL_MODELS) $(SYNTH_NETLIST))
+	$(call reset_xcheck,final,$(SIMULATION_NETLIST_OPTIONS),$(CELL_MODELS) $(FINAL_NETLIST))
 
 slices-check:
 	$(call need,$(FINAL_DEF) $(FLOORPLAN_DIR)/slices.tcl $(FLOORPLAN_DIR)/floorplan.mk)
