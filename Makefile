@@ -152,7 +152,7 @@ define reset_xcheck
 @printf '%s\n' $3 scripts/reset_xcheck_tb.sv > $(SCRIPTS_DIR)/reset/$1.f
 $(call simulate,$(SCRIPTS_DIR)/reset/$1.f,reset_xcheck_tb,$(SCRIPTS_DIR)/reset/$1.log,$2) \
     || { tail -n 20 $(SCRIPTS_DIR)/reset/$1.log; exit 1; }
-@grep 'XCHECK PASS' $(SCRIPTS_DIR)/reset/$1.log | sed 's/^/$1: /'
+@grep -H 'XCHECK PASS' $(SCRIPTS_DIR)/reset/$1.log
 endef
 
 reset-xcheck:
