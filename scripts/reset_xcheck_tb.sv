@@ -26,7 +26,7 @@ module reset_xcheck_tb;
   logic [8:0]   scan_out;
 
   // CLOCKS
-  // ring_clk starts a quarter period late, so its edges fall between those of clk
+  // ring_clk is offset from clk, since the two are asynchronous
   always #(CLK_PERIOD_NS / 2) clk = ~clk;
   initial begin
     #(RING_PERIOD_NS / 4);
