@@ -54,8 +54,8 @@ Units
 
 Clock gates, synchronizers, reset synchronizers and SRAMs are used only through their wrappers
 (``clock_gate``, ``synchronizer``, ``reset_sync`` and ``sram_512x32``). The parameter CALIPERS sets
-the number of caliper entries and edge-store entries. It is 32 by default and may be set from 16
-to 48.
+the number of caliper entries and edge-store entries. It may be set from 16 to 48 and is 16, the
+setting that comes nearest the planned size of about 31,000 cells (see `Size`_).
 
 Ports, the register map, the command and result words and the ring frames are specified in the
 interface specification (interface.rst). This document gives the function behind them.
@@ -293,7 +293,9 @@ the following quantities, each in clk cycles:
        testbench's DMA model)
    * - FILL_LATENCY
      - From a tile's last beat to the first sample issue of its caliper, with the sampler idle.
-       It includes the 8-cycle stash drain and is fixed by the loader and sequencer design.
+       It includes the 8-cycle stash drain and is fixed by the loader and sequencer design at
+       10 cycles: ``slot_full`` rises 9 edges after the edge that takes the last beat, and the
+       sequencer's first read issue follows one edge later.
    * - Q
      - From a slot's release to the next tile request handshake for that slot, with tile_req_ready
        high
@@ -577,6 +579,83 @@ and its lanes along row Y = 0 for X = 94 to 105 are::
    words: 00000401 00001900 00000000 2000376d 012c0ed8 00000000 00000000 01000100
    lanes: 312c 212c 012c 912c 3216 050c f802 caf7 4ded 3ed8 4ed8 1ed8
 
+Size
+====
+
+We counted cells at the first synthesis of the whole design and again after the fit engine's last
+change. Logic cells are counted as the sign-off size check counts them, without buffers and tie
+cells, with flip-flops and clock gates included. The synthesis script keeps every register the RTL
+names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Unit
+     - First synthesis, CALIPERS = 32
+     - Current RTL, CALIPERS = 16
+     - Plan
+   * - u_fit
+     - 22,450
+     - 16,798
+     - 12,000
+   * - u_model
+     - 6,700
+     - 3,791
+     - 4,000
+   * - u_sequencer
+     - 3,775
+     - 3,812
+     - 1,000
+   * - u_profile
+     - 3,614
+     - 3,622
+     - 5,500
+   * - u_edge
+     - 2,367
+     - 2,249
+     - 2,000
+   * - u_sampler
+     - 2,268
+     - 2,249
+     - 2,500
+   * - u_loader
+     - 1,776
+     - 1,759
+     - 2,500
+   * - u_control
+     - 1,431
+     - 1,200
+     - 500
+   * - u_ring
+     - 1,300
+     - 1,101
+     - 500
+   * - u_tiles
+     - 909
+     - 913
+     - 1,000
+   * - top and reset synchronizers
+     - 191
+     - 157
+     -
+   * - Total
+     - 46,791
+     - 37,651
+     - 31,000
+
+With the current RTL the total is 37,651 at CALIPERS = 16, 39,881 at 24, 41,875 at 32 and
+45,951 at 48, about 260 cells a caliper. CALIPERS is therefore set to 16, the legal setting nearest
+the plan. The design is still about 6,700 cells (21%) over the plan's 31,000, and nothing was
+padded or cut to change that. Most of the excess is in three units:
+
+* the fit engine (+4,800): the microprogram ROM of 443 words, the 31-entry register file and the
+  shared multiplier with its operand normalization are larger than planned;
+* the sequencer (+2,800): the library has no enable flip-flop, so every held register of the
+  caliper setup needs a hold multiplexer;
+* control and the ring node (+1,300): the register file, the command and result skid registers
+  and the mailbox's held words on both sides of the crossing.
+
 Test plan
 =========
 
@@ -642,3 +721,8 @@ runs add what a case file cannot express:
      - Each reset alone and both together at the minimum length of 160 ns, in mid-run
    * - forwarding
      - Frames for other nodes and responses forwarded around the ring, then the cases
+   * - stalls
+     - The geometry case with DMA gaps, tile request stalls, result backpressure and a DMA
+       first-beat latency of 3 cycles
+   * - limits, geometry, profile, singular
+     - Each case file alone, at the testbench's default timing

@@ -3,7 +3,7 @@
 module tusker_cge_tb;
 
   // BENCH CONSTANTS
-  localparam int     FILL_LATENCY = 9;   // tile's last beat to its first sample issue, in clk cycles
+  localparam int     FILL_LATENCY = 10;  // tile's last beat to its first sample issue, in clk cycles
   localparam real    RING_PERIOD_NS = 40.0;
   localparam real    RESET_NS = 160.0;   // minimum length of either reset
   localparam int     ERROR_LIMIT = 10;
