@@ -32,7 +32,7 @@ EQ_NETLIST = $(SYNTH_NETLIST)
 EARLY_INPUT = $(SYNTH_NETLIST)
 
 # CI
-CI_SIGNOFF := lock,design,bench
+CI_SIGNOFF := lock,design,bench,coverage,mutants
 CHECK_STEPS := signoff synth place eq early floorplan
 
 .PHONY: all cases bench synth place floorplan-check eq early check FORCE
