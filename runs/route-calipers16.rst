@@ -145,6 +145,13 @@ Open items
   shift SDC (the 10 ns input delay on scan_en falls under the 8.51 ns crossing bound between clk
   and ring_clk), described in the record of the first routed netlist. No layout change can meet
   it.
-* Not run on this layout: DRC, LVS, power, IR drop, the routed netlist's equivalence check and
-  the rest of the sign-off set. The routing, antenna, placement, macro, grid and DRC checks of
-  sign-off were started after this record.
+* ``signoff run signoff/tusker_cge.toml --only routing,antenna,placement,macros,grid,drc``:
+  routing (0 router markers, no opens or shorts), antenna, placement, macros and grid passed.
+  Of the DRC decks, the front-end and back-end rules and four of the six extra-rule parts are
+  clean. The wells rules report 520 NW.b1 markers (PWell under 1.8 um between NWells of different
+  nets), every one on an NWell strip inside the four tile-1 SRAMs (R0) between y = 347.02 and
+  492.92 um, and none in the mirrored tile-0 SRAMs. No cell and no supply via lies inside those
+  SRAMs beyond the Metal4 to Metal5 vias, which are the same in both orientations. The cause is
+  not found yet. Two extra-rule parts were still running when this was written.
+* Not run on this layout: LVS, power, IR drop, the routed netlist's equivalence check and the rest
+  of the sign-off set.
