@@ -80,10 +80,13 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # CLOCK CROSSINGS
 # The mailbox toggles, the held mailbox data and the reset flags cross between the two clocks.
 # Their delay is bounded to one functional clk period so that the synchronizers see the data settled.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The bound runs from register to register. scan_en carries a delay against each clock, and its view
+# against the other clock stays under that clock's 20 ns setup check, because its 10 ns tester delay
+# alone is over the crossing bound.
+set_max_delay 8.51 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
 # Hold is not checked between asynchronous clocks because the synchronizers absorb any arrival.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound in the other direction.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 8.51 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
 # Hold is not checked between asynchronous clocks because the synchronizers absorb any arrival.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
