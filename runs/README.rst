@@ -1,0 +1,71 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. Figures are the worst of the slow
+corner for setup and of both corners for hold, in ns. Placement figures use ideal clocks with the
+SRAM clock advance as a pin latency; routed figures are the sign-off command's own extraction and
+timing in functional mode. DRC counts are the router's checker unless the KLayout deck is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 8 10 10 8 9 12 14
+
+   * - Run (record)
+     - Commit
+     - CALIPERS
+     - Stage
+     - Setup WNS / TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Die (um), utilization
+   * - place-first-netlist
+     - 4f4bffc
+     - 32
+     - placed
+     - -1.099 / -28.6
+     - +0.093
+     - 0.099 (placement)
+     - not run
+     - 2320.56 x 1450.35, 53.0%
+   * - place-reset-chains
+     - b47d724
+     - 32
+     - placed (trials)
+     - -0.888 / -19.3
+     - not read
+     - not read
+     - not run
+     - 2320.56 x 1450.35
+   * - route-first-netlist
+     - ec33284
+     - 32
+     - routed
+     - +0.708 / 0
+     - +0.058
+     - 0
+     - 0
+     - 2320.56 x 1450.35, 57% after routing
+   * - route-calipers16
+     - 9a66e55
+     - 16
+     - routed, GDS
+     - +0.827 / 0
+     - +0.069
+     - 0
+     - 0; KLayout deck 520 (NW.b1)
+     - 2189.04 x 1368.15, 52.9% at the floorplan, 57% after routing
+   * - project-scripts
+     - 09a9105
+     - 16
+     - final layout
+     - not timed
+     - not timed
+     -
+     -
+     - scan shift, reset check and slice sites pass
+
+The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
+engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the
+CALIPERS = 16 netlist reads +0.398 ns at the slow corner (route-calipers16), so the goal is met
+there, and no later run misses setup in functional mode.
