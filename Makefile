@@ -166,3 +166,25 @@ slices-check:
 	$(call need,$(FINAL_DEF) $(FLOORPLAN_DIR)/slices.tcl $(FLOORPLAN_DIR)/floorplan.mk)
 	python3 scripts/check_slices.py --def $(FINAL_DEF) --slices $(FLOORPLAN_DIR)/slices.tcl \
 	    --floorplan $(FLOORPLAN_DIR)/floorplan.mk
+
+# FULL SIGN-OFF
+# From the sources to GDS and the hand-off views, then the sign-off command's whole run and the
+# project's own checks. Every step runs, and the target fails if any of them failed.
+SIGNOFF_DIR ?= $(BUILD)/signoff-full
+SIGNOFF_STEPS := floorplan-check sram-clock scan-sim reset-xcheck slices-check
+
+.PHONY: signoff
+signoff: final views
+	@mkdir -p $(SIGNOFF_DIR)
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/run > $(SIGNOFF_DIR)/run.log 2>&1; \
+	tail -n 3 $(SIGNOFF_DIR)/run.log; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/run.log || failed=$$((failed + 1)); \
+	for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
+	        echo "PASS $$step"; \
+	    else \
+	        echo "FAIL $$step"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	test $$failed -eq 0
