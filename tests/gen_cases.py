@@ -96,9 +96,10 @@ class Case:
     # MODEL SET-UP
     def configure(self, kind: int, iterations: int, count: int,
                   threshold: int = 16000, tukey_px: int = TUKEY_C_PX,
-                  reference: tuple[int, int] = (SHAFT_X, SHAFT_Y)) -> None:
+                  reference: tuple[int, int] = (SHAFT_X, SHAFT_Y),
+                  frame: tuple[int, int] = (FRAME_SIZE, FRAME_SIZE)) -> None:
         self.write(ADDR_CONFIG, kind | (iterations - 1) << 4 | count << 8)
-        self.write(ADDR_FRAME, FRAME_SIZE | FRAME_SIZE << 16)
+        self.write(ADDR_FRAME, frame[0] | frame[1] << 16)
         self.write(ADDR_REF_X, reference[0])
         self.write(ADDR_REF_Y, reference[1])
         self.tukey(64 * tukey_px)
@@ -210,8 +211,8 @@ def workload(calipers: int) -> Case:
 
 
 def limits(calipers: int) -> Case:
-    case = Case("limits", calipers, "L = 5 and 64, W = 1 and 16, 1, 2, 3 and 16 calipers, "
-                "2 and 4 iterations")
+    case = Case("limits", calipers, "L = 5 and 64, W = 1 and 16, 1 to 16 calipers, 2 to 4 "
+                "iterations, an unplaced caliper, frame borders")
     case.frame(shaft(seed=3))
 
     case.note("16 calipers of L 5 to 64 and W 1 to 16, 2 iterations")
@@ -242,7 +243,91 @@ def limits(calipers: int) -> Case:
     case.load([radial(10), radial(130), radial(250)])
     record = case.run(0x24)
     expect(not record.words[0] & 1, "3-caliper circle failed")
+
+    case.note("a caliper near the shaft centre that never finds its edge, 3 iterations")
+    # Re-placed on the contour it faces outward and looks for a falling edge, so iterations 2 and
+    # 3 start from its previous re-placed centre.
+    model = [radial(angle) for angle in (15, 75, 140, 200, 260, 320)]
+    model.append(Caliper(SHAFT_X + 64 * 12, SHAFT_Y + 64 * 9, *direction(45), 64, 8,
+                         POLARITY_FALLING))
+    case.configure(KIND_CIRCLE, 3, len(model))
+    case.load(model)
+    record = case.run(0x25)
+    expect(not record.words[0] & 1, "circle with an unplaced caliper failed")
+    centres = set()
+    for iteration in range(3):
+        item = caliper_edge(record, iteration, 6)
+        expect(not item.edge.found, f"centre caliper found an edge in iteration {iteration + 1}")
+        centres.add((item.caliper.cx, item.caliper.cy))
+    expect(len(centres) > 1, "centre caliper was never re-placed")
+
+    borders(case)
     return case
+
+
+def border_tiles(record, frame: tuple[int, int]) -> tuple[set, set]:
+    """Tile origins that sit on each border, and calipers whose box leaves the frame."""
+    sides = set()
+    crossing = set()
+    for item in record.calipers:
+        x, y = item.origin
+        sides |= {name for name, hit in (("left", x == 0), ("top", y == 0),
+                                         ("right", x == frame[0] - 64),
+                                         ("bottom", y == frame[1] - 64)) if hit}
+        corners = [item.caliper.position(i, j) for i in (0, item.caliper.length - 1)
+                   for j in (0, item.caliper.width - 1)]
+        low_x = min(cx for cx, _ in corners) >> 6
+        low_y = min(cy for _, cy in corners) >> 6
+        crossing |= {name for name, hit in (("left", low_x < 0), ("top", low_y < 0),
+                                            ("right", low_x > frame[0] - 64),
+                                            ("bottom", low_y > frame[1] - 64)) if hit}
+    return sides, crossing
+
+
+def borders(case: Case) -> None:
+    """Calipers whose boxes touch or cross each frame border."""
+    case.note("shaft 30 px from the left and right and 20 px from the top and bottom borders")
+    frame = (720, 700)
+    centre = (64 * 360 + 21, 64 * 350 + 13)
+    radius = 64 * 330
+    case.frame(shaft(seed=14, origin_x=centre[0], origin_y=centre[1], radius=radius,
+                     width=frame[0], height=frame[1]))
+    crossing = [radial(angle, centre=centre, radius=radius) for angle in (0, 90, 180, 270)]
+    touching = [
+        Caliper(32 * 63, centre[1] + 64 * 3, 64, 0, 64, 8, POLARITY_EITHER),
+        Caliper(64 * (frame[0] - 64) + 32 * 63, centre[1] - 64 * 5, 64, 0, 64, 8, POLARITY_EITHER),
+        Caliper(centre[0] - 64 * 4, 32 * 63, 0, 64, 64, 8, POLARITY_EITHER),
+        Caliper(centre[0] + 64 * 6, 64 * (frame[1] - 64) + 32 * 63, 0, 64, 64, 8, POLARITY_EITHER),
+    ]
+    corner = [Caliper(64 * 20, 64 * 12, 45, 45, 64, 8, POLARITY_EITHER)]
+    model = crossing + touching + corner
+    case.configure(KIND_CIRCLE, 2, len(model), reference=centre, frame=frame)
+    case.load(model)
+    record = case.run(0x26)
+    sides, crossed = border_tiles(record, frame)
+    expect(sides == {"left", "top", "right", "bottom"}, f"tiles on borders {sorted(sides)}")
+    expect(crossed == {"left", "top", "right", "bottom"}, f"boxes across borders {sorted(crossed)}")
+    expect(not record.words[0] & 1, "border circle failed")
+    expect(record.words[0] & 0x8, "samples past the frame not flagged")
+    for index in range(8):
+        expect(caliper_edge(record, 0, index).edge.found, f"border caliper {index} lost its edge")
+
+    case.note("a shaft in the far corner of a 4095 x 4095 frame, far from the fit reference")
+    # Edge points more than 2048 px from the reference are clamped and set the moment flag. The
+    # clamped points do not solve, so this run also ends with fit failed.
+    frame = (4095, 4095)
+    centre = (64 * 3900 + 7, 64 * 3905 + 40)
+    radius = 64 * 180
+    case.frame(shaft(seed=15, origin_x=centre[0], origin_y=centre[1], radius=radius,
+                     width=frame[0], height=frame[1]))
+    model = [radial(angle, centre=centre, radius=radius) for angle in (0, 45, 90, 180, 270)]
+    case.configure(KIND_CIRCLE, 1, len(model), frame=frame)
+    case.load(model)
+    record = case.run(0x27)
+    sides, crossed = border_tiles(record, frame)
+    expect({"right", "bottom"} <= sides and {"right", "bottom"} <= crossed,
+           f"far corner tiles on {sorted(sides)}, boxes across {sorted(crossed)}")
+    expect(record.words[0] & 0x2, "clamped edge points did not set the moment flag")
 
 
 def geometry(calipers: int) -> Case:
@@ -302,8 +387,8 @@ def step_caliper(edge_x: int, bin_index: int, row: float, length: int = 64, widt
 
 
 def profile_ends(calipers: int) -> Case:
-    case = Case("profile", calipers, "profile ends, short calipers, no local maximum and the "
-                "replicated column")
+    case = Case("profile", calipers, "profile ends, short calipers, no local maximum, the "
+                "replicated column and weak peaks")
     edge_x = 400
     case.frame(edge_line(64 * edge_x, 0, 0, blur=2))
 
@@ -367,6 +452,22 @@ def profile_ends(calipers: int) -> Case:
     record = case.run(0x43)
     expect(caliper_edge(record, 0, 0).edge.y == 64 * edge_y, "replicated-row edge moved")
     expect(not caliper_edge(record, 0, 1).edge.found, "tainted edge reported")
+
+    case.note("weak, lopsided peaks: a faint blurred edge seen by single-line calipers")
+    # Peaks of a few hundred with a low curvature make the low bits of every g value move the
+    # sub-pixel offset.
+    faint = edge_line(64 * edge_x, 0, 0, blur=12, noise=4, seed=13)
+    faint.background, faint.foreground = 700, 500
+    case.frame(faint)
+    model = [step_caliper(edge_x + index % 3 - 1, 30, 60.5 + 40 * index, width=1)
+             for index in range(10)]
+    case.configure(KIND_LINE, 1, len(model), threshold=100, reference=(64 * edge_x, 64 * 300))
+    case.load(model)
+    record = case.run(0x44)
+    expect(all(item.edge.found for item in record.calipers), "faint edge missed")
+    curvatures = [2 * item.edge.gradient[item.edge.peak] - item.edge.gradient[item.edge.peak - 1]
+                  - item.edge.gradient[item.edge.peak + 1] for item in record.calipers]
+    expect(max(curvatures) < 1024, f"peaks too sharp: {curvatures}")
     return case
 
 
