@@ -189,8 +189,8 @@
   endtask
 
   // A second request while the first is pending is dropped and answered with status 4. The two
-  // responses may leave in either order.
-  task automatic ring_overrun_check(input logic [31:0] id);
+  // responses may leave in either order, and first_answered tells which left first.
+  task automatic ring_overrun_check(input logic [31:0] id, input int gap = 0, output bit first_answered);
     ring_frame_t first;
     ring_frame_t second;
     ring_frame_t seen;
@@ -205,20 +205,47 @@
     expected_first = make_frame(8'h80, 1'b0, 10'h000, id);
     expected_second = make_frame(8'h80 | 8'(RING_STATUS_OVERRUN), 1'b0, 10'h001, 32'h0BAD_F00D);
     ring_send(first);
+    repeat (gap) @(posedge ring_clk);
     ring_send(second);
     first_seen = 1'b0;
     second_seen = 1'b0;
+    first_answered = 1'b0;
     repeat (2) begin
       ring_receive(seen, received);
       if (!received) begin
-        report_error("ring overrun: a response is missing");
+        report_error($sformatf("ring overrun: a response is missing with %0d idle cycles between the requests", gap + 1));
       end else if (seen == expected_first && !first_seen) begin
         first_seen = 1'b1;
+        first_answered = !second_seen;
       end else if (seen == expected_second && !second_seen) begin
         second_seen = 1'b1;
       end else begin
         report_error($sformatf("ring overrun: response %s, expected %s and %s", frame_text(seen),
                                frame_text(expected_first), frame_text(expected_second)));
       end
+    end
+  endtask
+
+  // Move the second request later, cycle by cycle, until it ends just before the first one's
+  // response would leave. Late in the sweep the response is ready before the second request has
+  // ended, so the status-4 response must wait behind it.
+  task automatic ring_overrun_sweep(input logic [31:0] id);
+    int status;
+    logic [31:0] data;
+    bit answered;
+    bit first_answered;
+    int latency;
+    int held = 0;
+
+    ring_access(1'b0, 10'h000, 32'h0, status, data, answered);
+    latency = int'(ring_frame_start - 1 - ring_last_byte_cycle);
+    for (int gap = 0; gap + 8 < latency; gap++) begin
+      ring_overrun_check(id, gap, first_answered);
+      held += first_answered;
+    end
+    note($sformatf("overrun swept over %0d gaps, response %0d cycles after a request, status-4 response second in %0d",
+                   latency - 8, latency, held));
+    if (held == 0) begin
+      report_error("ring overrun: the status-4 response never had to wait behind the first response");
     end
   endtask

@@ -615,6 +615,7 @@ module tusker_cge_tb;
     int status;
     logic [31:0] id;
     bit answered;
+    bit first_answered;
 
     ring_forwarding_check();
     execute_all_cases();
@@ -622,8 +623,9 @@ module tusker_cge_tb;
     ring_access(1'b0, ADDR_ID, 32'h0, status, id, answered);
     // twice, because the second overrun needs the first one's response to have cleared
     note("second request while one is pending");
-    ring_overrun_check(id);
-    ring_overrun_check(id);
+    ring_overrun_check(id, 0, first_answered);
+    ring_overrun_check(id, 0, first_answered);
+    ring_overrun_sweep(id);
     note("valid bit of every caliper entry");
     valid_bit_walk(int'(id[15:0]));
   endtask
