@@ -472,8 +472,8 @@ def profile_ends(calipers: int) -> Case:
 
 
 def singular(calipers: int) -> Case:
-    case = Case("singular", calipers, "fits that must fail: a missing edge, an empty frame and "
-                "every residual above c")
+    case = Case("singular", calipers, "fits that must fail: a missing edge, a saturated "
+                "determinant floor, an empty frame and every residual above c")
     case.frame(shaft(seed=9))
 
     case.note("3-caliper circle with one edge missing")
@@ -481,6 +481,13 @@ def singular(calipers: int) -> Case:
     case.load([radial(0), radial(120), radial(240, offset_px=100)])
     record = case.run(0x51)
     expect(record.words[0] & 1, "missing edge did not fail the fit")
+
+    case.note("a good 3-caliper circle against a determinant floor of 2^23, which saturates")
+    case.configure(KIND_CIRCLE, 1, 3)
+    case.write(ADDR_FIT_FLOOR, 1 << 23)
+    case.load([radial(0), radial(120), radial(240)])
+    record = case.run(0x54)
+    expect(record.words[0] & 1, "saturated floor did not fail the fit")
 
     case.note("empty frame")
     case.frame(shaft(seed=10, foreground=3800))
