@@ -261,6 +261,15 @@ def limits(calipers: int) -> Case:
         centres.add((item.caliper.cx, item.caliper.cy))
     expect(len(centres) > 1, "centre caliper was never re-placed")
 
+    case.note("16 calipers over 2 iterations, with the reference half a pixel off the shaft centre")
+    # The iteration-1 edges are the same as with the reference on the centre, and every stored
+    # point relative to the reference has bit 5 flipped, so each entry re-places from both values.
+    model = [radial(360 * index / calipers + 4, offset_px=3 * math.sin(index))
+             for index in range(calipers)]
+    case.configure(KIND_CIRCLE, 2, calipers, reference=(SHAFT_X + 32, SHAFT_Y + 32))
+    case.load(model)
+    case.run(0x28)
+
     borders(case)
     return case
 
@@ -548,6 +557,21 @@ def registers(calipers: int) -> Case:
             case.write(ADDR_CALIPER_BASE + 2 * index + word, value)
     for address in range(ADDR_CALIPER_BASE, ADDR_CALIPER_BASE + 2 * calipers):
         case.read(address)
+
+    case.note("every entry just inside and just past the span limit on each axis, for L - 1 = 61 "
+              "and 58")
+    for index in range(calipers):
+        base = ADDR_CALIPER_BASE + 2 * index
+        for length_m1, legal, illegal in ((61, 8, 9), (58, 21, 22)):
+            centre = 64 * 500 + index
+            for across, status in ((legal, 0), (illegal, 2)):
+                case.write(base, Caliper(centre, centre, 64, 0, length_m1 + 1, 16, 0).words()[0])
+                word1 = Caliper(centre, centre, 64, across, length_m1 + 1, 16, 0).words()[1]
+                expect(case.write(base + 1, word1) == status, f"x span limit at entry {index}")
+            for along, status in ((legal, 0), (illegal, 2)):
+                case.write(base, Caliper(centre, centre, along, 64, length_m1 + 1, 16, 0).words()[0])
+                word1 = Caliper(centre, centre, along, 64, length_m1 + 1, 16, 0).words()[1]
+                expect(case.write(base + 1, word1) == status, f"y span limit at entry {index}")
 
     case.note("illegal entries refused, the stored word 1 kept")
     illegal = [Caliper(64 * 500, 64 * 500, 64, 0, 4, 1, POLARITY_RISING),
