@@ -53,7 +53,7 @@ $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_DB) &: $(LAYOUT_BUILD)/place.sha256
 	rm -rf $(LAYOUT_RUN)
 	mkdir -p $(LAYOUT_RUN)
 	$(LAYOUT_FLOW) place > $(LAYOUT_RUN)/flow.log 2>&1 || { tail -n 40 $(LAYOUT_RUN)/flow.log; exit 1; }
-	grep -E '^scan:|^channels:|^slices:|^trees:|^ports:' $(LAYOUT_RUN)/flow.log
+	grep -E '^scan:|^sram edges:|^channels:|^slices:|^trees:|^ports:' $(LAYOUT_RUN)/flow.log
 
 $(LAYOUT_BUILD)/place.pass: $(PLACED_DEF) $(PLACED_NETLIST)
 	rm -f $@

@@ -1,2 +1,3 @@
+source $::env(LAYOUT_DIR)/sram_edge.tcl
 source $::env(LAYOUT_DIR)/place_channels.tcl
 source $::env(LAYOUT_DIR)/place_slices.tcl

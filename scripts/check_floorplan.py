@@ -11,6 +11,7 @@ UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
 CHANNEL = 80.0
 GAP_TOLERANCE = 1.0
+EDGE_BAND = 4.0  # um above the array edge of each R0 SRAM, flow/sram_edge.tcl
 CHAIN_BALANCE = 0.10
 CLK_CHAINS = 8
 SRAM_MASTER = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -197,7 +198,24 @@ def check_keepouts(placed, sizes):
             missing.append(str(bank))
     if missing:
         return False, f"no soft blockage over the channel of bank {', '.join(missing)}"
-    return True, "a soft blockage covers each of the 4 channels"
+
+    # No cell in the band above the array edge of each R0 SRAM
+    intruders = []
+    for bank in range(4):
+        ax, ay, *_ = srams[(1, bank)]
+        left, right = ax - EDGE_BAND, ax + width + EDGE_BAND
+        bottom, top = ay + height, ay + height + EDGE_BAND
+        for name, (master, _, x, y, _) in placed.components.items():
+            if x is None or master == SRAM_MASTER or master not in sizes:
+                continue
+            cell_width, cell_height = sizes[master]
+            if x < right and x + cell_width > left and y < top and y + cell_height > bottom:
+                intruders.append(f"{name} at ({x:.2f}, {y:.2f})")
+    if intruders:
+        return False, (f"{len(intruders)} cells within {EDGE_BAND} um of an R0 array edge, "
+                       f"first {intruders[0]}")
+    return True, (f"a soft blockage covers each of the 4 channels, "
+                  f"no cell within {EDGE_BAND} um of an R0 array edge")
 
 
 def check_pins(placed):
