@@ -676,7 +676,14 @@ file sets every register and entry that it reads, so the files can run in any or
        eight 64x8 calipers facing both ways
    * - limits
      - L = 5 and 64, W = 1 and 16 in a 16-caliper model over 2 iterations, a 1-caliper model
-       (which cannot solve), a 2-caliper line and a 3-caliper circle over 4 iterations
+       (which cannot solve), a 2-caliper line and a 3-caliper circle over 4 iterations. A caliper
+       near the shaft centre that never finds its edge over 3 iterations, so that its later
+       re-placements start from its previous re-placed centre. The 16-caliper circle over 2
+       iterations with the fit reference half a pixel off, so that each stored point is
+       re-placed from both values of its bit 5. Calipers whose boxes touch each
+       border of a 720 x 700 frame, cross each border and cross a corner, and a shaft in the far
+       corner of a 4095 x 4095 frame whose edge points lie more than 2048 px from the fit
+       reference
    * - geometry
      - 64x8 calipers at 0, 45, 90, 180 and 270 degrees and 64x16 at 30 degrees with fractional
        centres and no saturation, a 64x16 caliper re-placed near 13 degrees with its samples
@@ -685,14 +692,18 @@ file sets every register and entry that it reads, so the files can run in any or
    * - profile
      - Back-to-back 64x16 calipers with edges at bins 2 and 61, a 32-bin caliper after a bright
        64-bin one, L = 4 refused and L = 5 measured, a 5x1 caliper right after a 64x16 one, an edge
-       before bin 1 with no local maximum, and 64-bin calipers with edges at bin 61 next to the
-       replicated column and row, once with whole-pixel and once with fractional positions
+       before bin 1 with no local maximum, 64-bin calipers with edges at bin 61 next to the
+       replicated column and row, once with whole-pixel and once with fractional positions, and
+       single-line calipers across a faint blurred edge, whose weak, lopsided peaks move the
+       low bits of the sub-pixel offset
    * - singular
-     - A 3-caliper circle with one edge missing, an empty frame, and every residual above the
-       Tukey constant, each ending with "fit failed"
+     - A 3-caliper circle with one edge missing, a good circle against a determinant floor of
+       2^23 (which saturates), an empty frame, and every residual above the Tukey constant, each
+       ending with "fit failed"
    * - registers
      - Every register written and read back, read-only and unmapped addresses, every caliper
-       entry, illegal entries refused, commands other than RUN and RUNs with the model not valid
+       entry, every entry just inside and just past the span limit on each axis, illegal entries
+       refused, commands other than RUN and RUNs with the model not valid
 
 The generator checks that each case shows what it is meant to (for example that the dust edge is
 taken in iteration 1 and the contour edge in iteration 2) and fails otherwise. The testbench's own
@@ -720,9 +731,35 @@ runs add what a case file cannot express:
    * - reset_lengths
      - Each reset alone and both together at the minimum length of 160 ns, in mid-run
    * - forwarding
-     - Frames for other nodes and responses forwarded around the ring, then the cases
+     - Frames for other nodes and responses forwarded around the ring, then the cases, a second
+       request while one is pending (twice), and that second request moved one ring_clk cycle
+       later at a time until the first response is ready before it ends, so the status-4
+       response waits behind it
    * - stalls
      - The geometry case with DMA gaps, tile request stalls, result backpressure and a DMA
        first-beat latency of 3 cycles
    * - limits, geometry, profile, singular
      - Each case file alone, at the testbench's default timing
+
+Coverage and mutants
+--------------------
+
+Sign-off counts line and branch coverage over all runs and draws mutants from the RTL. A mutant
+that survives gets a better test, and the RTL is never changed to remove one. A few points can't
+be reached through the ports, or only with inputs that this specification excludes:
+
+* The edge-point clamp of the edge locator (both arms that clamp). A peak needs bins k-2 to k+2
+  untainted, so bins k-1 and k+1 lie inside the tile, and the edge point lies between them. With a
+  unit direction every edge point is therefore at least 1 px inside the frame, and never near 0
+  or 2^18 - 1.
+* The divider's guard against a negative divisor. The solve checks that the weight sum and the
+  determinant are positive and normalizes both into [2^22, 2^23) before it divides, so bit 23 of
+  the divisor is never set.
+* A frame narrower or lower than 64 px. The specification excludes it, so the limit of the tile
+  origin for such a frame is not tested.
+* The word counter reset of the fit engine's result stream. The counter wraps to 0 on the same
+  edge that ends the stream, and nothing else writes it, so the reset at the start of a stream
+  can't change an output.
+
+runs/verification.rst records the runs, the figures and the disposition of every survivor.
+

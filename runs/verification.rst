@@ -1,0 +1,151 @@
+==========================================
+Verification: coverage holes and survivors
+==========================================
+
+The bench passed with 98.9% of lines and 97.4% of branches covered, but no case placed a caliper
+near a frame border, so the tile-origin clamp of the sequencer was never reached. The mutant run at
+seed 1 left five survivors. We added cases to the generator and one bench sweep, and reran the CI
+set (``signoff run signoff/tusker_cge.toml --only lock,design,bench,coverage,mutants``) and the
+mutant draw at seed 2 (``--only mutants --seed 2``). No RTL or model file was changed.
+
+What was added
+==============
+
+* limits: calipers whose boxes touch each border of a 720 x 700 frame (box corner at 0 or at the
+  frame size less 64), cross each border and cross a corner, over 2 iterations. A shaft in the far
+  corner of a 4095 x 4095 frame, whose edge points lie more than 2048 px from the fit reference and
+  are clamped (moment flag, fit failed). A caliper near the shaft centre that faces outward and
+  looks for a falling edge, so it never finds one in 3 iterations and is re-placed from its own
+  previous re-placed centre. The 16-caliper circle again with the reference moved by half a pixel,
+  which flips bit 5 of every stored relative point.
+* profile: ten single-line calipers across a faint edge (700 against 500, blur 12, noise 4,
+  threshold 100). Their peaks are a few hundred with curvatures below 1,024, so the low bits of
+  g move the sub-pixel offset.
+* singular: a good 3-caliper circle against a determinant floor of 2^23, which saturates and
+  fails the fit.
+* registers: every entry just inside and just past the span limit on each axis, for L - 1 = 61
+  and 58.
+* forwarding run: the second request of an overrun moved one ring_clk cycle later at a time, up to
+  the point where it still ends before the first response would leave. With a response latency of
+  12 cycles that is 4 gaps, and in 3 of them the first response is ready before the second request
+  ends, so the status-4 response waits behind it. The bench fails if no gap reaches that state.
+
+The generator checks each of these (for example that the tile origins sit on all four borders and
+that the boxes cross all four). Before committing, each new test was run against a copy of the RTL
+with the survivor's change put in by hand, in a build of our own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in the copy
+     - Run
+     - Result
+   * - place_write dropped from point_write (fit_store)
+     - limits
+     - fail: word 0 10250780, expected 10250680; tile request 20 at (249, 661), expected (724, 657)
+   * - held_b bit 2 inverted (edge_locator)
+     - profile
+     - fail: word 4 00000209, expected 00000208
+   * - overrun_valid not held (ring_node)
+     - forwarding
+     - fail: a response is missing with 2, 3 and 4 idle cycles between the requests
+   * - none
+     - all 12 runs
+     - pass, 14 s in all on our build
+
+The two seed-2 survivors that got tests were first tried on the model (with bit 5 of entry 8's y
+forced to 0, the new limits run makes different tile requests) and then by the seed-2 draw again,
+which catches both.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (first bench's last runs)
+     - After (0d5faba)
+   * - Lines covered
+     - 98.92% (2,193 of 2,217)
+     - 99.55% (2,208 of 2,218)
+   * - Branches covered
+     - 97.39% (1,194 of 1,226)
+     - 98.21% (1,204 of 1,226)
+   * - Mutants, seed 1, all
+     - 27 of 30
+     - 29 of 30
+   * - Mutants, seed 1, control
+     - 18 of 20
+     - 19 of 20
+   * - Mutants, seed 2, all
+     - 27 of 30 (at 64697eb)
+     - 29 of 30
+   * - Mutants, seed 2, control
+     - 20 of 20 (at 64697eb)
+     - 20 of 20
+   * - Bench runs together (sign-off's rtl_simulation_s)
+     - not read
+     - 19.3 s
+
+The bench figures did not move: caliper_cycles 537, refit_cycles 218 for 8 calipers,
+first_tile_cycles 530. The CI set took 3 min 38 s at 897e462 with the command free to use the
+machine, and 6 min 40 s at 0d5faba when we held it to three cores.
+
+Survivors
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Seed, number
+     - Change
+     - Disposition
+   * - 1, 14
+     - fit_store.sv:33, place_write stuck at 0 in point_write
+     - Caught by the unplaced caliper in limits.
+   * - 1, 23
+     - edge_locator.sv:68, held_b[2] inverted
+     - Caught by the faint edge in profile.
+   * - 1, 31
+     - caliper_sequencer.sv:174, frame width at least 64 stuck at 1
+     - Stays. It changes the tile-origin limit only for a frame narrower than 64 px, which the
+       specification excludes.
+   * - 1, 95
+     - ring_node.sv:286, overrun_valid not held
+     - Caught by the overrun sweep in forwarding.
+   * - 1, 106
+     - fit_engine.sv:449, TASK_FINISH case match stuck at 0 for word_q
+     - Stays, with no observable effect. word_q wraps from 3 to 0 on the edge that ends the
+       stream, and only rst_n writes it otherwise, so it is already 0 when the next stream
+       starts. A result after a fit-failed result and results under backpressure are both in
+       the bench (singular, busy, stalls) and pass with the mutant.
+   * - 2, 2
+     - fit_store.sv:79, entry 8 y_q[5] stuck at 0
+     - Caught by the circle refitted with the reference half a pixel away (limits). In the model,
+       forcing that bit to 0 changed none of the earlier runs.
+   * - 2, 11
+     - caliper_table.sv:54, bit 1 of selected_length_m1 stuck at 1 in the entry select
+     - Caught by the span-limit entries (registers). The illegal entries of the case all had
+       L - 1 with bit 1 set, so the stuck bit changed no verdict.
+   * - 2, 17
+     - fit_divider.sv:50, divisor[23] stuck at 0 in the overflow test
+     - Stays. The solve normalizes the weight sum and the determinant into [2^22, 2^23) after
+       checking that both are positive, so bit 23 of the divisor is never set.
+
+Still uncovered
+===============
+
+Ten lines and 23 branches stay uncovered. Among them are the edge locator's edge-point clamp
+(edge_locator.sv:192 and 193), which the border cases were meant to reach. A peak needs bins k-2
+to k+2 free of saturated and replicated samples, so the edge point lies between two bins inside
+the tile, at least 1 px inside the frame for a unit direction. No input reaches either arm. The
+others are default arms of case statements, the scan bypass of reset_sync, microcode words and
+seed-table entries that no fit reads, and the fit core's guards on register numbers. The
+specification's test plan lists the points that can't be reached.
+
+The bench's check that the overrun sweep reaches a waiting status-4 response was seen to fail on a
+copy of the bench whose sweep stops 4 cycles early ("the status-4 response never had to wait
+behind the first response"). The mutant runs were held to three cores, and the gate-level runs
+(gatesim) were not part of this work.
