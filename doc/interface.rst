@@ -587,7 +587,9 @@ buffer. Where an order is free, the table says so.
      - Dropped and answered with status 4. The two responses may leave in either order. A third
        request while the status-4 response still waits is dropped with no response.
    * - Frame arriving while this node sends a response
-     - Dropped whole. The master's one-request rule keeps this from happening.
+     - A frame for another node, or a response, is dropped whole. A request for this node counts
+       as a request while one is pending and is answered with status 4. The master's one-request
+       rule keeps both from happening.
    * - ``rst_n`` alone while idle
      - Registers, entries and valid bits return to 0. The ring goes on forwarding.
    * - ``rst_n`` alone during a run
