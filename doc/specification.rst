@@ -656,6 +656,26 @@ padded or cut to change that. Most of the excess is in three units:
 * control and the ring node (+1,300): the register file, the command and result skid registers
   and the mailbox's held words on both sides of the crossing.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit cc77b6d (CALIPERS = 16). From then on an RTL change needs a reason from a
+report, a review finding or a failing test. At the freeze every bench run passes, the runs together
+cover 99.5% of the RTL's lines and 98.2% of its branches, and the mutant draws pass.
+
+The outline is frozen with it. The floorplan generator (``flow/floorplan.py``) run on the synthesized
+netlist of the frozen RTL gives the same outline as the layout runs use:
+
+* cells at the floorplan 835,041 um2 (37,615 cells without buffers, the 8,782 flip-flops counted at
+  their scan twins' area) and SRAMs 637,759 um2, 1,472,800 um2 in all;
+* at 53% this needs a core of about 2,778,900 um2; with the core about 60 um narrower and shorter
+  than the outline (the ring margin, with the core origin snapped to 30.24 um) and the outline's
+  width 1.6 times its height, the generator steps the height up to 1,368.15 um;
+* outline 2,189.04 x 1,368.15 um (1.6:1, long side north), 2,994,935 um2; core 2,128.80 x
+  1,307.88 um, so cells and SRAMs fill 52.9% of it.
+
+The die area of 2,994,935 um2 can join the limits as a goal (die_area_um2).
+
 Test plan
 =========
 
