@@ -102,6 +102,20 @@ An SRAM has 9 + 1 + 1 + 32 + 32 = 75 such registers, 1,260 um of scan flops over
 front of A_MEN and A_REN. A soft placement blockage covers each channel from pin edge to pin edge,
 so global placement keeps other logic out while repair can still put buffers there.
 
+Array edge
+----------
+
+The bit-line array of each SRAM lies along its edge away from the pins, which in R0 faces the
+logic band. Sign-off checks the kit's SRAM as a black box: it keeps the SRAM's well shapes within
+3 um of another well, without the taps and metal that tie them. With cells in the row against
+that edge, every bit-line NWell of the four tile-1 SRAMs was kept as a floating shape, and each
+pair of neighbours broke NW.b1 (1.66 um of PWell between NWells of different nets, 520 markers).
+The mirrored tile-0 SRAMs face the core edge with their arrays and had none.
+
+``flow/sram_edge.tcl`` therefore cuts the rows and places a hard blockage 4 um deep above each
+R0 SRAM, 4 um wider than the macro on both sides. The nearest row then starts 6.04 um above the
+array edge, out of reach of the black box, and the band costs one row of 424.64 um an SRAM.
+
 Logic band
 ==========
 

@@ -52,7 +52,7 @@ and the TopMetal1 straps that run north to south across the whole core.
      - 5 um wide, 2 um apart, 4.5 um outside the core
    * - Straps
      - TopMetal1
-     - 2.2 um wide, one every 75.6 um, VDD and VSS alternating
+     - 2.2 um wide, VDD and VSS alternating every 37.8 um (75.6 um between straps of one net)
    * - Ring, north and south sides
      - Metal5
      - 5 um wide (not pins; joined to the TopMetal1 ring)
@@ -76,8 +76,41 @@ The specification's limit of 2% static drop a rail is shared between the SoC's g
 block's. Inside the block the drop from a TopMetal1 crossing to a cell is small: a TopMetal1
 strap (0.021 ohm a square, 2.2 um wide) fed every 200 um and loaded by a 75.6 um wide column drops
 well under 1 mV at 50 mW for the whole block, and a Metal1 rail between two straps drops under
-0.1 mV. These figures are estimates from hand calculation. The static drop of the placed and
-routed block has not been analyzed yet, and the power figure will come from the sign-off workload.
+0.1 mV.
+
+Static drop
+-----------
+
+Sign-off analyzes the block's own drop with ideal supplies at the crossings of that assumed SoC
+grid. The SoC straps are taken 200 um apart for each net, VDD at y = 84 + 200k um (k = 0 to 6)
+and VSS at y = 184 + 200k um (k = 0 to 5), offset so that the two nets alternate every 100 um.
+Each crossing with a TopMetal1 strap of the same net is a feed point: VDD straps at
+x = 81.64 + 75.6i um and VSS straps at x = 43.84 + 75.6i um (i = 0 to 27), 196 points on VDD
+and 168 on VSS. The SoC may place its straps differently as long as each net is fed at least every
+200 um.
+
+With these feeds the final layout drops at most 1.16 mV on VDD (0.10% of 1.2 V) and 1.47 mV on
+VSS (0.12%), at 47.1 mW from the sign-off workload at the typical corner. The block therefore
+leaves about 1.9% of the 2% limit to the SoC's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Worst VDD drop
+     - Worst VSS drop
+   * - SRAM supply pins
+     - 0.44 mV
+     - 0.91 mV
+   * - Cells beside and between the SRAMs (y below 493 um)
+     - 1.16 mV
+     - 1.47 mV
+   * - Logic band
+     - 0.77 mV
+     - 0.67 mV
+
+The worst points are cells in the gaps between the SRAM pairs, at x = 617 and 1132 um and
+y = 363 to 427 um. Among the SRAMs, t1_b1 has the largest drop at its pins (VSS).
 
 Resets
 ======

@@ -64,6 +64,15 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      -
      -
      - scan shift, reset check and slice sites pass
+   * - drc-sram-edge
+     - 005432f
+     - 16
+     - routed, GDS
+     - +0.221 / 0 (flow's report)
+     - +0.063
+     - 0
+     - 0; KLayout deck 0 (extra rules not run)
+     - 2189.04 x 1368.15, 52.9% at the floorplan
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the
