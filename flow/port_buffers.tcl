@@ -1,7 +1,8 @@
 # Puts a buffer on every port that still meets logic directly: the scan ports, which are wired
 # only by the stitch, the ports under case analysis, which the flow's port buffering skips, and
 # the ports whose repeaters were just removed. Sign-off wants a buffer or a pad at every port that
-# switches.
+# switches. Repair at the clock tree removed the buffer of ring_rst_n, which drives only three
+# loads, so every port buffer is marked dont_touch.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster sg13g2_buf_2]
@@ -44,6 +45,7 @@ foreach bterm [$block getBTerms] {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $load_net
+  $buffer setDoNotTouch 1
   place_beside_port $buffer $bterm
   incr added
 }
@@ -69,6 +71,7 @@ foreach bterm [$block getBTerms] {
   $bterm connect $port_net
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
+  $buffer setDoNotTouch 1
   place_beside_port $buffer $bterm
   incr added
 }
