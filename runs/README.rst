@@ -73,6 +73,15 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - 0
      - 0; KLayout deck 0 (extra rules not run)
      - 2189.04 x 1368.15, 52.9% at the floorplan
+   * - signoff-layout-groups
+     - 3a1dd7e
+     - 16
+     - routed, GDS
+     - +0.277 / 0 (flow's report)
+     - +0.062
+     - 0
+     - 0
+     - 2189.04 x 1368.15, 52.9% at the floorplan
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the
