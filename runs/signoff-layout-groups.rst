@@ -86,7 +86,7 @@ node after the new synthesis. The port buffers are now marked dont_touch (commit
 the rebuilt layout ring_rst_n drives its port buffer alone, the flow's reports read +0.277 ns
 setup and +0.182 ns hold at the slow corner and +0.062 ns hold at the fast corner, and the router
 reports no violation. That rebuilt layout is the final one, and sign-off's electrical group
-passes on it (19 of 19 items).
+passes on it (19 of 19 items), as do drc (main rules, no marker) and lvs (10 of 10 items).
 
 Not run
 =======
