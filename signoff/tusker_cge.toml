@@ -139,3 +139,9 @@ sources.VSS = [
 # finished after 30 minutes on one core each.
 [decks]
 extra_rules = false
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]", "cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[16]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]"]
+reason = "command bits 27 to 8 are ignored by the interface specification: a command is its opcode [31:28] and run tag [7:0]"
