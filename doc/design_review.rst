@@ -86,7 +86,7 @@ plan and the requirements gave cases 12 to 16, which are handled the same way.
        nets had to leave through the inner gaps.
      - medium
      - The pairs leave five equal gaps derived from the frozen core width.
-     - Floorplan and global route at CALIPERS 16, 32 and 48 (not run yet).
+     - Floorplan, global and detailed route at CALIPERS 16, 32 and 48 (runs/calipers-sweep.rst).
    * - 11
      - Metal5 straps east to west ran beside the Metal1 rails and never crossed them.
      - low
