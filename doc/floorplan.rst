@@ -73,9 +73,10 @@ north to the logic band, since Metal2 and Metal4 are blocked over the SRAMs. Wit
 leaving each mouth of a channel and the global router's reserve (0.65 on Metal2, 0.15 on Metal4),
 an inner gap carries two channels' mouths and needs about 60 um. The gaps stay at 60 um or more
 while the core is at least 1,966.56 um wide, that is while the cell area at the floorplan is at
-least about 0.62 mm2. The floorplan was built at CALIPERS = 32 (1.02 mm2 of cells, gaps of
-118.75 um) and at 16 (0.84 mm2, gaps of 92.45 um). More calipers only widen the core, so every
-legal CALIPERS (16 to 48) supports the arrangement. The floorplan was not built at 48.
+least about 0.62 mm2. On the frozen RTL the floorplan gives gaps of 92.45 um at CALIPERS = 16,
+110.59 um at 32 and 128.74 um at 48, and all three route with no overflow and no detailed-routing
+violation (runs/calipers-sweep.rst). More calipers only widen the core, so every legal CALIPERS
+(16 to 48) supports the arrangement, and 16 is the smallest.
 
 .. list-table::
    :header-rows: 1
