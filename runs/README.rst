@@ -82,6 +82,24 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - 0
      - 0
      - 2189.04 x 1368.15, 52.9% at the floorplan
+   * - calipers-sweep
+     - 49d7e24
+     - 16, 32, 48
+     - routed (study)
+     - positive at both corners (flow's report)
+     - positive
+     - 0 at each
+     - 0 at each
+     - gaps 92.45, 110.59, 128.74 um
+   * - signoff-full
+     - 41d9178
+     - 16
+     - final, whole sign-off
+     - +0.483 / 0
+     - +0.059
+     - 0
+     - 0; KLayout main rules 0
+     - 2189.04 x 1368.15, 57.4% after routing; SIGNOFF PASS
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the
