@@ -37,28 +37,30 @@ plan and the requirements gave cases 12 to 16, which are handled the same way.
      - high
      - The DMA and the command peer share ``rst_n``; every request carries a 2-bit tag that the DMA
        returns on ``tile_tuser``; the loader drops stale beats and flags a ``tlast`` off beat 512.
-     - Bench runs for resets and tile-stream errors (see the specification's test plan).
+     - Bench runs engine_reset (rst_n at beat 200 with the next request accepted, and in the cycle
+       of a tile request handshake) and stream_errors (stale tag, early and late tlast).
    * - 4
      - A one-domain reset cleared one side of the mailbox handshake, so the other side saw a new
        request (a write of zeros to caliper 0) or replayed the last one.
      - high
      - Each side tracks the other's toggle while the other is in reset and for four cycles after its
        own reset, and a pending transaction ends with an error status. See also case 12.
-     - Bench run sweeping ``ring_rst_n`` and ``rst_n`` over every cycle of a mailbox transaction.
+     - Bench runs ring_reset, engine_reset and reset_lengths, which sweep each reset alone and both
+       together over every clk cycle of a mailbox write.
    * - 5
      - With the tile origin at floor(center) - 32, every axis-aligned 64-bin caliper saturated, and a
        caliper that locked onto dust was re-placed outside its own tile.
      - medium
      - The origin comes from the caliper's sample bounding box, the ring refuses a caliper whose box
        exceeds 63 px, and every tile is requested on the caliper's actual position.
-     - Geometry and outlier cases of the bench.
+     - Bench run geometry (and stalls, which repeats it under DMA gaps and backpressure).
    * - 6
      - A 0.3 ns SRAM clock advance left -0.34 ns of hold on the SRAM inputs at the slow corner, and
        -0.13 ns at the fast one, on 352 pins.
      - medium
      - An advance of 0.8 to 1.0 ns at the slow corner, with hold cells in the channels as the fallback.
-     - Timing after the clock tree at slow and fast with the hold slack at every SRAM input (not run
-       yet).
+     - ``make sram-clock`` on the final layout: advance 0.848 to 0.880 ns at slow, hold at the 352
+       SRAM inputs +0.188 ns (slow) and +0.080 ns (fast), no hold cells (runs/signoff-full.rst).
    * - 7
      - A circle of 3 calipers with one edge missing, an empty frame, or every residual above the Tukey
        constant left a singular system, and the divider's all-ones result moved every caliper to a
@@ -66,21 +68,23 @@ plan and the requirements gave cases 12 to 16, which are handled the same way.
      - medium
      - The solve checks the count of points with non-zero weight and a determinant floor, and ends the
        run with a fit-failed status and the previous fit.
-     - Singular-fit cases of the bench.
+     - Bench run singular.
    * - 8
      - With the early tile request, a 1-caliper model could not load its next tile within
        250 + 24 cycles.
      - medium
      - The refit is measured from the last sample to the tile request of the first re-placed caliper,
        and the unhidden tile load is reported on its own.
-     - Refit cases of the bench (1, 16 and CALIPERS calipers, 2 and 4 iterations).
+     - Bench runs limits and workload (16 calipers over 4 iterations, a 2-caliper line and a
+       3-caliper circle). A 1-caliper model cannot solve at all (a fit needs 2 or 3 points), so it
+       ends with fit failed, which limits checks.
    * - 9
      - The next caliper's first line overwrote bins 0 to 4 before the peak at bin 2 was read, a short
        caliper read a stale bin of a longer one, and L of 2 to 4 could never give a peak.
      - medium
      - The peak search covers bins 2 to L-3 and keeps d[k-1], d[k] and d[k+1] of the running peak,
        and L runs from 5 to 64.
-     - Profile-end cases of the bench.
+     - Bench run profile.
    * - 10
      - Four pairs with fixed 80 um gaps were 1,906.56 um wide, so at CALIPERS = 16 the outer channels'
        nets had to leave through the inner gaps.
@@ -91,7 +95,8 @@ plan and the requirements gave cases 12 to 16, which are handled the same way.
      - Metal5 straps east to west ran beside the Metal1 rails and never crossed them.
      - low
      - TopMetal1 straps reach the rails through via stacks, and Metal5 straps stand only over the SRAMs.
-     - IR drop run with the drop map (not run yet).
+     - IR drop in the sign-off with the drop map read for the SRAM rows and the logic band
+       (runs/signoff-layout-groups.rst, runs/signoff-full.rst).
    * - 12
      - Both mailbox flops of the clk side were cleared by ``ring_rst_n``; with reset-tree skew one
        cleared before a clock edge and the other after it, and their XOR was a new request.
@@ -99,28 +104,29 @@ plan and the requirements gave cases 12 to 16, which are handled the same way.
      - Each side's flops are reset only by their own reset. The other reset is synchronized in two
        stages and used as a synchronous clear, while the request passes three, so the clear blocks
        the strobe at least one cycle before the cleared toggle arrives.
-     - Mailbox reset sweep of the bench; crossings check of the sign-off.
+     - Bench runs ring_reset and engine_reset (mailbox reset sweeps); crossings check of the
+       sign-off.
    * - 13
      - A 5x1 caliper after a 64x16 one delivered its peak while the previous edge was still in the
        edge locator and the fit engine, and one edge point was lost.
      - medium
      - Peak, edge locator and fit engine pass results by valid and ready, and the sequencer starts a
        caliper's last line only when the peak register is free.
-     - Short-after-long case of the bench.
+     - Bench run profile (a 5x1 caliper right after a 64x16 one).
    * - 14
      - An edge at the start of a caliper (g = 400, 200, 100) was accepted at bin 2 although it is not
        a local maximum, giving a false sub-pixel offset of +1.5 or a division by zero.
      - medium
      - A bin becomes the peak only if its filtered derivative is at least that of both neighbours
        and greater than one of them; otherwise no edge is reported.
-     - No-local-maximum case of the bench.
+     - Bench run profile (an edge before bin 1 with no local maximum).
    * - 15
      - The repeated pixel past the tile's last column shifted the sub-pixel result of a 64-bin
        caliper at x = 100.5 by -6/64 px with no status.
      - medium
      - Samples that use a repeated or saturated pixel taint their bin, and the peak search stays
        three bins away from a tainted bin.
-     - Replicated-column case of the bench.
+     - Bench run profile (edges at bin 61 beside the replicated column and row).
    * - 16
      - A ring frame cut by ``ring_rst_n`` resumed in mid-packet after release, and its payload was
        decoded as a header.
@@ -128,4 +134,4 @@ plan and the requirements gave cases 12 to 16, which are handled the same way.
      - After its reset the node ignores ring input until it sees an idle cycle, so a cut frame is
        dropped whole. The master and every node share ``ring_rst_n`` and the master waits 8 ring_clk
        cycles after release (integration notes).
-     - Ring reset run of the bench.
+     - Bench run ring_reset (a frame cut by ``ring_rst_n``).
