@@ -93,3 +93,12 @@ Not covered
   each net). Nothing is drawn on TopMetal2, so the kit's TM2.bR spacing rule has nothing to hold.
 * The constraints set no slew limit on clock paths, so no clock-slew script is needed beyond the
   sign-off's own clock-pin slew.
+
+Rebuild from a clean checkout
+=============================
+
+On a fresh clone of main at c8e1c33, ``make check`` (6 passed, 0 failed) and then ``make signoff``
+rebuilt synthesis, placement, the clock tree, routing, the final layout and the views, and ran the
+whole sign-off and the project's checks in 12.5 minutes. The sign-off ended in ``SIGNOFF PASS
+tusker_cge: 30 passed``, with every recorded figure within 2% of runs/signoff.csv (record 20 of
+20), and all five project checks passed.

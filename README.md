@@ -46,6 +46,8 @@ Closed:
 - The RTL is frozen at cc77b6d with CALIPERS = 16 and the outline above (see the specification's
   "RTL freeze" section). Every later RTL change needs a reason from a report, a review finding or a
   failing test.
+- `make signoff` on a clean clone of main (c8e1c33) rebuilt the block to GDS and gave SIGNOFF PASS
+  with every figure within 2% of runs/signoff.csv.
 - One complete sign-off run of every group, both modes and three corners gave SIGNOFF PASS, and the
   project's own checks (floorplan and scan, SRAM clock, scan shift, reset from an unknown state,
   sliced registers) pass on the same layout. `signoff/pending` is not needed, because nothing fails.
