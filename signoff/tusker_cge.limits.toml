@@ -87,3 +87,19 @@ max = 540
 figure = "refit_overhead_cycles"
 value = "bench_refit_cycles - 24 * bench_refit_calipers"
 max = 250
+
+# OUTLINE
+# Frozen at RTL freeze: 2,189.04 x 1,368.15 um, 1.6:1 with the long side north, 53% at the floorplan.
+[[goal]]
+figure = "die_area_um2"
+max = 2994936
+
+[[goal]]
+figure = "die_width_um"
+min = 2189.03
+max = 2189.05
+
+[[goal]]
+figure = "die_height_um"
+min = 1368.14
+max = 1368.16
