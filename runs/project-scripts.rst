@@ -31,8 +31,11 @@ Checks
 ``make slices-check``
    ``scripts/check_slices.py`` reads the 73 columns of ``flow/slices.tcl`` and the core origin of
    ``flow/floorplan.mk``, and finds each of the 1,712 registers (64 bins of 20 bits, nine moments
-   of 48 bits) in the final DEF. A register fails when it is missing or more than one row height
-   (3.78 um) from its site in x or in y.
+   of 48 bits) in the final DEF. A register fails when it is missing, more than 0.001 um from its
+   site in x or in y, or not FIXED. The first version allowed one row height (3.78 um). It was
+   tightened once the final layout showed every register exactly on its site, and it was seen to
+   fail on two hand-edited copies of the final DEF (one register set PLACED, one moved by one
+   site).
 
 Results
 =======

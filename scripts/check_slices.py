@@ -5,8 +5,8 @@ import sys
 from pathlib import Path
 
 COLUMN = re.compile(r"^\s*\{(\S+) (\d+) \{(\S*)\} (\d+) (\S+) (\d+)\}", re.M)
-COMPONENT = re.compile(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", re.M)
-TOLERANCE_ROWS = 1.0
+COMPONENT = re.compile(r"^\s*- (\S+) \S+ .*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", re.M)
+TOLERANCE_UM = 0.001
 
 
 def read_columns(path):
@@ -36,9 +36,9 @@ def read_def(path):
     start = text.index("\nCOMPONENTS ")
     end = text.index("\nEND COMPONENTS", start)
     places = {}
-    for name, x, y in COMPONENT.findall(text, start, end):
+    for name, status, x, y in COMPONENT.findall(text, start, end):
         register = name.replace("\\", "").split("$")[0]
-        places.setdefault(register, []).append((int(x) / units, int(y) / units))
+        places.setdefault(register, []).append((status, int(x) / units, int(y) / units))
     return row_height, places
 
 
@@ -68,22 +68,25 @@ def main():
             if len(found) != 1:
                 problems.append(f"{name} is placed {len(found)} times")
                 continue
-            place_x, place_y = found[0]
+            status, place_x, place_y = found[0]
             site_y = core_y + (row + bit) * row_height
-            distance = round(max(abs(place_y - site_y), abs(place_x - x)) / row_height, 3)
+            distance = round(max(abs(place_y - site_y), abs(place_x - x)), 3)
             registers += 1
             if distance > worst[0]:
                 worst = (distance, name)
-            if distance > TOLERANCE_ROWS:
-                problems.append(f"{name} at ({place_x:.2f}, {place_y:.2f}) um, {distance:.2f} rows "
+            if distance > TOLERANCE_UM:
+                problems.append(f"{name} at ({place_x:.2f}, {place_y:.2f}) um, {distance:.3f} um "
                                 f"from its site ({x:.2f}, {site_y:.2f})")
+            if status != "FIXED":
+                problems.append(f"{name} is {status}, not FIXED")
 
     for problem in problems[:10]:
         print(f"FAIL {problem}")
     if len(problems) > 10:
         print(f"FAIL and {len(problems) - 10} more")
-    print(f"{registers} registers in {len(columns)} columns, worst {worst[0]:.2f} rows from its site"
-          f"{' (' + worst[1] + ')' if worst[1] else ''}, tolerance {TOLERANCE_ROWS:.0f} row")
+    print(f"{registers} registers in {len(columns)} columns, worst {worst[0]:.3f} um from its site"
+          f"{' (' + worst[1] + ')' if worst[1] else ''}, tolerance {TOLERANCE_UM} um, all FIXED"
+          if not problems else f"{registers} registers in {len(columns)} columns")
     print("SLICES FAIL" if problems else "SLICES PASS")
     return 1 if problems else 0
 
