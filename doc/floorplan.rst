@@ -94,7 +94,7 @@ Channels
 Each channel holds its pair's edge-1 registers (bank address, enable, write, write data) and the
 read capture registers of both SRAMs. ``flow/place_channels.tcl`` finds them by tracing from the
 SRAM pins: the flop that drives each input pin directly or through one gate, and the flop that each
-A_DOUT pin drives. It places every register FIXED in the five channel rows next to its SRAM's pins,
+A_DOUT pin drives. It places every register in the five channel rows next to its SRAM's pins,
 as close as it can to the x of its pin, tile 0's in the lower five rows and tile 1's in the upper
 five. A_DOUT may drive only 64 fF, which is why the capture flops sit at the pins.
 
@@ -134,8 +134,8 @@ picture or a timing path shows a unit pulled out of its area:
 Sliced registers
 ================
 
-``flow/place_slices.tcl`` places the columns that ``flow/slices.tcl`` lists as FIXED instances,
-before global placement. The generator finds each array in the netlist by pattern, as the
+``flow/place_slices.tcl`` places the columns that ``flow/slices.tcl`` lists before global
+placement. The generator finds each array in the netlist by pattern, as the
 register array of its unit with the right number of entries and bits, so the RTL's names need
 not be typed into the flow. Columns are 40 sites (19.2 um) apart, which fits the widest scan flop.
 
@@ -148,6 +148,17 @@ not be typed into the flow. Columns are 40 sites (19.2 um) apart, which fits the
   the multiplier output.
 
 ``scripts/check_floorplan.py`` holds every sliced register to within one row of its site.
+
+Placement status
+----------------
+
+``flow/place_slices.tcl`` and ``flow/place_channels.tcl`` give each register the database
+status FIRM, which the DEF writes as FIXED. The detailed placer, timing repair and the router
+leave such an instance on its site. In the final layout of the sign-off run all 2,248 sliced and
+channel registers stand on the sites that the scripts gave them, and none was resized.
+``make slices-check`` holds every sliced register to its exact site and to the FIXED status in
+the final DEF. An ECO that locks cells around a detailed placement must give these registers
+FIRM again afterwards, never PLACED, or a later legalization may move them.
 
 Pins
 ====

@@ -152,6 +152,7 @@ foreach sram [$block getInsts] {
       set inst [lindex $item 0]
       $inst setOrient [dict get $row_orient $y]
       $inst setLocation [expr {[$core xMin] + $site * $site_width}] $y
+      # FIRM is DEF's FIXED: placement, repair and routing leave it on its site
       $inst setPlacementStatus FIRM
       incr placed
     }

@@ -37,6 +37,7 @@ foreach column $slice_columns {
     }
     $inst setOrient [dict get $row_orient $y_dbu]
     $inst setLocation $x_dbu $y_dbu
+    # FIRM is DEF's FIXED: placement, repair and routing leave it on its site
     $inst setPlacementStatus FIRM
     incr placed
   }
