@@ -430,10 +430,17 @@ Modes, scan and clock gating
      - test_mode = 1, both clocks at 20 ns from their ports, scan_en timed as an input, every clock
        gate open through its test enable, reset synchronizers bypassed and SRAM enables held off
 
-The design has full scan in 9 chains: 8 on ``clk`` and 1 on ``ring_clk``, balanced within 10%.
-They are stitched by location after the first global placement, on scan_in[8:0] and scan_out[8:0].
-No chain ends on the first stage of a synchronizer. In the RTL scan_out is tied low and scan_in is
-unused.
+The design has full scan in 9 chains on scan_in[8:0] and scan_out[8:0], stitched by location after
+the first global placement. Chains 0 to 7 hold the 8,565 ``clk`` flops, 1,070 or 1,071 each, and
+chain 8 holds all 217 ``ring_clk`` flops. The clk chains are balanced within 0.1%. Chain 8 is a
+fifth of their length, so the nine chains are not balanced with each other, and a shift takes as
+many cycles as the longest chain (1,071).
+
+No chain mixes the two clocks. They are asynchronous, so a chain that crossed from one to the other
+would need a lockup latch and a fixed phase between clk and ring_clk on the tester. Moving about
+850 clk flops into chain 8 would shorten the longest chain by less than 10% (from 1,071 to about
+976), which is not worth that constraint. No chain ends on the first stage of a synchronizer. In
+the RTL scan_out is tied low and scan_in is unused.
 
 Every clock gate is a ``clock_gate`` whose test enable is scan_en. Gates are placed only where a
 register group has a real enable: each profile bin, each caliper entry, each edge-store entry, each
@@ -655,6 +662,13 @@ padded or cut to change that. Most of the excess is in three units:
   caliper setup needs a hold multiplexer;
 * control and the ring node (+1,300): the register file, the command and result skid registers
   and the mailbox's held words on both sides of the crossing.
+
+The planned size of this specification is therefore corrected to the count measured at
+CALIPERS = 16: 37,613 logic cells, as the sign-off run counts them on the synthesized netlist of
+the frozen RTL (39,569 synthesized cells with buffers and tie cells). The unit table above was
+counted per unit on an earlier synthesis and is 38 cells (0.1%) higher. The limits' cells figure
+of 62,000 is not a planned size. It sets the ceiling of the sign-off size check, which allows 1.5
+times it (93,000 synthesized cells).
 
 RTL freeze
 ==========
