@@ -187,3 +187,20 @@ open, the reset synchronizers are bypassed and the SRAMs are disabled.
 
 Every chain is captured and shifted on the rising edge of its clock. No chain mixes the two
 clocks, so the tester can shift clk and ring_clk without a fixed phase between them.
+
+SRAM test
+=========
+
+The eight SRAM arrays have no test access from outside the block. Each macro's BIST port is tied
+off inside the block (A_BIST_EN and every other A_BIST input at 0), and no block port brings it
+out, so an SoC memory BIST can't reach the arrays.
+
+Scan does not reach the arrays either. In shift mode the SRAM enables are held off, and the chains
+hold only the registers around each SRAM: its address, write data and enable registers and its
+read capture register. In a capture cycle (test_mode = 1, scan_en = 0) the SRAMs work as in
+functional mode, so a sequential pattern could write and read them through the chains, but no
+such pattern has been generated for this block.
+
+The arrays, their decoders and sense amplifiers are therefore exercised only by functional runs,
+a tile load followed by caliper runs with known edges, and a stuck bit is seen only where it moves
+an edge. Production test of the arrays needs their BIST ports brought out to the SoC.
