@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import tomllib
 import sys
 
 GATE = "ANTENNAGATEAREA"
@@ -265,7 +266,14 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="final layout DEF")
     parser.add_argument("--cell-lef", nargs="+", required=True, help="LEFs of every cell on a port net")
     parser.add_argument("--out", required=True, help="LEF to write")
+    parser.add_argument("--allow", required=True,
+                        help="sign-off configuration whose unread_input entry lists the lawful unread inputs")
     args = parser.parse_args()
+
+    # Lawful unread inputs
+    with open(args.allow, "rb") as handle:
+        entries = tomllib.load(handle).get("allow", [])
+    allowed = {name for entry in entries if entry.get("what") == "unread_input" for name in entry["names"]}
 
     # Sums from the layout
     components, ports, nets = read_def(args.layout)
@@ -327,6 +335,10 @@ def main():
         inputs += direction == "INPUT"
         outputs += direction == "OUTPUT"
 
+    # An input that loses its last load looks unread, so only the listed ones may be
+    for name in sorted(set(unread) ^ allowed):
+        errors.append(f"{name}: {'unread but not listed' if name in unread else 'listed but read'}")
+
     # Ports left out of the abstract
     for name, port in sorted(ports.items()):
         if name not in seen and port.get("USE") not in ("POWER", "GROUND"):
@@ -355,7 +367,7 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (InputError, OSError, ValueError) as error:
+    except (InputError, OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"error: {error}", file=sys.stderr)
         print("antenna: FAIL", file=sys.stderr)
         sys.exit(1)

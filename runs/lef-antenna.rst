@@ -14,7 +14,7 @@ on the port in the layer-free form. It is meant for the views step:
    python3 flow/lef_antenna.py --abstract IN.lef --def FINAL.def \
        --cell-lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
        $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
-       --out OUT.lef
+       --out OUT.lef --allow signoff/tusker_cge.toml
 
 Every other line of the abstract is copied as it is. Where a cell pin carries layered figures (the
 SRAM's A_BIST_EN has 1.43 on Metal2 and 27.5275 on Metal3), the largest is taken, because they
@@ -25,7 +25,9 @@ output without a diffusion area, or when a port, net, component or cell pin cann
 also fails when the DEF holds fewer COMPONENTS, PINS or NETS entries than its section headers
 declare, when the abstract and the DEF disagree on a pin's direction, and when the abstract
 already carries a layered figure that differs from the sum. An input whose net reaches no instance
-pin is the one input allowed without a gate. It is listed and counted, and gets no figure.
+pin is the one input allowed without a gate, and only when the sign-off configuration lists it as
+an unread input (``--allow``). It is listed and counted, and gets no figure. An unread input that
+is not listed, or a listed one that is read, fails the run.
 
 What the abstract held
 ======================
@@ -180,9 +182,10 @@ Open items
 ==========
 
 * With an abstract that has no figures of its own, a port whose only load is removed from its net
-  looks like an unread input. That copy with the DEF of the second bad case passed with 21 unread
-  inputs. The count is printed, and the views step should compare it with the 20 that sign-off
-  allows.
+  looks like an unread input. That copy with the DEF of the second bad case first passed with 21
+  unread inputs. The script now compares the unread inputs with the sign-off configuration's list
+  and fails on any difference. Given a copy of that configuration without ``cmd_data[27]``, it
+  exits 1 with ``cmd_data[27]: unread but not listed``.
 * ANTENNAMAXAREACAR, ANTENNAMAXSIDEAREACAR and ANTENNAMAXCUTCAR are copied from the abstract and
   not recomputed.
 * The LEF was read back by the router only. No SoC tool has read it, and the views step does not
