@@ -167,11 +167,18 @@ slices-check:
 	python3 scripts/check_slices.py --def $(FINAL_DEF) --slices $(FLOORPLAN_DIR)/slices.tcl \
 	    --floorplan $(FLOORPLAN_DIR)/floorplan.mk
 
+.PHONY: clock-gating
+clock-gating:
+	$(call need,$(FINAL_NETLIST) $(STD_LIB) $(SRAM_LIB))
+	@mkdir -p $(BUILD)/gating
+	python3 scripts/clock_gating.py --netlist $(FINAL_NETLIST) --liberty $(STD_LIB) $(SRAM_LIB) \
+	    --report $(BUILD)/gating/clock_gating.txt
+
 # FULL SIGN-OFF
 # From the sources to GDS and the hand-off views, then the sign-off command's whole run and the
 # project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_DIR ?= $(BUILD)/signoff-full
-SIGNOFF_STEPS := floorplan-check sram-clock scan-sim reset-xcheck slices-check
+SIGNOFF_STEPS := floorplan-check sram-clock scan-sim reset-xcheck slices-check clock-gating
 
 .PHONY: signoff
 signoff: final views
