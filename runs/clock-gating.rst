@@ -147,7 +147,7 @@ the loader's beat register, the sampler's one-hot bin and the caliper table's re
 Registers with an enable and no gate
 ====================================
 
-The enables and reasons below were read from rtl/*.sv and tools/synth.tcl. The synthesis script
+The enables and reasons below were read from ``rtl/*.sv`` and ``tools/synth.tcl``. The synthesis script
 infers no gates, so every gate in the netlist is a ``clock_gate`` instance of the RTL. Five
 modules have no such instance at all: control, ring_node, fit_engine, fit_divider and
 fit_multiplier.
