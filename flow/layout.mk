@@ -223,27 +223,85 @@ $(LAYOUT_BUILD)/final.pass: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_SPEF)
 	touch $@
 
 # HAND-OFF VIEWS
-VIEW_DIR = $(LAYOUT_BUILD)/views
+# The views' scripts sit in flow/views, outside the placement's sources.
+VIEW_DIR ?= $(LAYOUT_BUILD)/views
+VIEW_THREADS ?= 4
+VIEW_SCRIPTS := flow/write_views.tcl $(wildcard flow/views/*)
 VIEW_SDC = $(VIEW_DIR)/func_views.sdc
+VIEW_CHECK = $(VIEW_DIR)/check
+VIEW_TOP := $(TOP)_top
+
+# Sign-off times the slow corner at maximum and the fast one at minimum RC: the flow's extraction
+# rules with the capacitance scaled by these factors and the resistance as extracted.
+RC_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+RC_SCALE_slow := 1.12
+RC_SCALE_fast := 0.88
+
+# A port group's worst slack through the model may differ from the block's by this much (ns).
+VIEW_SLACK_BOUND := 0.03
 
 views: $(VIEW_DIR)/done
 
-$(VIEW_DIR)/done: $(LAYOUT_BUILD)/final.pass flow/write_views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEW_DIR)/done: $(LAYOUT_BUILD)/final.pass $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC)
 	rm -rf $(VIEW_DIR)
-	mkdir -p $(VIEW_DIR)
+	mkdir -p $(VIEW_CHECK)
+	LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$(FINAL_DEF) RULES_FILE=$(RC_RULES) SPEF_FILE=$(VIEW_DIR)/extracted.spef \
+	    $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/views/extract_corner.tcl > $(VIEW_DIR)/extract.log 2>&1 \
+	    || { tail -n 30 $(VIEW_DIR)/extract.log; exit 1; }
+	python3 flow/views/scale_spef.py --factor $(RC_SCALE_slow) $(VIEW_DIR)/extracted.spef $(VIEW_DIR)/$(TOP)_slow.spef
+	python3 flow/views/scale_spef.py --factor $(RC_SCALE_fast) $(VIEW_DIR)/extracted.spef $(VIEW_DIR)/$(TOP)_fast.spef
+	rm $(VIEW_DIR)/extracted.spef
 	sed '/set_driving_cell/d' $(FUNC_SDC) > $(VIEW_SDC)
 	$(call write_view,slow)
 	$(call write_view,fast)
+	$(call handoff_sdc,func,slow,$(FUNC_SDC))
+	$(call handoff_sdc,func,fast,$(FUNC_SDC))
+	$(call handoff_sdc,shift,slow,$(SHIFT_SDC))
+	$(call handoff_sdc,shift,fast,$(SHIFT_SDC))
+	python3 flow/views/view_top.py --netlist $(FINAL_RESULTS)/6_final.v --block $(TOP) --top $(VIEW_TOP) \
+	    --out $(VIEW_CHECK)/$(VIEW_TOP).v
+	$(call check_view,block,slow)
+	$(call check_view,block,fast)
+	$(call check_view,model,slow)
+	$(call check_view,model,fast)
+	python3 flow/views/compare_views.py --check-dir $(VIEW_CHECK) --corner slow --corner fast \
+	    --bound $(VIEW_SLACK_BOUND) --hold-free resets --latency-free resets \
+	    --crpr-free tile_out --crpr-free result_out --crpr-free scan_out --crpr-free ring_out \
+	    --handoff-log $(VIEW_DIR)/handoff_func_slow.log --handoff-log $(VIEW_DIR)/handoff_func_fast.log \
+	    --log $(VIEW_CHECK)/model_slow.log --log $(VIEW_CHECK)/model_fast.log > $(VIEW_CHECK)/ports.txt \
+	    || { cat $(VIEW_CHECK)/ports.txt; exit 1; }
+	cat $(VIEW_CHECK)/ports.txt
+	cp $(VIEW_DIR)/$(TOP)_abstract.lef $(VIEW_DIR)/$(TOP).lef
 	cp $(FINAL_RESULTS)/6_final.v $(VIEW_DIR)/$(TOP).v
-	cp $(FINAL_SPEF) $(VIEW_DIR)/$(TOP).spef
-	cp $(FINAL_GDS) $(FINAL_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_DIR)/
+	cp $(FINAL_GDS) $(FINAL_DEF) $(VIEW_DIR)/
 	ls $(VIEW_DIR)
 	touch $@
 
-# write_view CORNER
+# write_view CORNER: timing model of one corner from its own parasitics; the slow session
+# also writes the abstract
 define write_view
 CORNER=$1 LIB_FILES="$(CORNER_LIBS_$1)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$(FINAL_DEF) \
-SDC_FILE=$(VIEW_SDC) SPEF_FILE=$(FINAL_SPEF) VIEW_DIR=$(VIEW_DIR) \
-    $(ROUTER_EXE) -exit -threads $(LAYOUT_THREADS) flow/write_views.tcl > $(VIEW_DIR)/views_$1.log 2>&1 \
+SDC_FILE=$(VIEW_SDC) SPEF_FILE=$(VIEW_DIR)/$(TOP)_$1.spef VIEW_DIR=$(VIEW_DIR) \
+    $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/write_views.tcl > $(VIEW_DIR)/views_$1.log 2>&1 \
     || { tail -n 30 $(VIEW_DIR)/views_$1.log; exit 1; }
+endef
+
+# handoff_sdc MODE CORNER SDC
+define handoff_sdc
+CORNER=$2 MODE=$1 LIB_FILES="$(CORNER_LIBS_$2)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$(FINAL_DEF) \
+SDC_FILE=$3 SPEF_FILE=$(VIEW_DIR)/$(TOP)_$2.spef HANDOFF_FILE=$(VIEW_DIR)/$(TOP)_$1_$2.sdc \
+    $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/views/handoff_sdc.tcl > $(VIEW_DIR)/handoff_$1_$2.log 2>&1 \
+    || { tail -n 30 $(VIEW_DIR)/handoff_$1_$2.log; exit 1; }
+grep '^handoff:' $(VIEW_DIR)/handoff_$1_$2.log
+endef
+
+# check_view ROLE CORNER: port group slack of the block, or of the corner's model as a cell under
+# the hand-off SDCs
+define check_view
+CORNER=$2 ROLE=$1 CHECK_DIR=$(VIEW_CHECK) LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$(FINAL_DEF) \
+LIB_FILES="$(CORNER_LIBS_$2)" SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(VIEW_DIR)/$(TOP)_$2.spef \
+MODEL_LIB=$(VIEW_DIR)/$(TOP)_$2.lib TOP_NETLIST=$(VIEW_CHECK)/$(VIEW_TOP).v TOP=$(VIEW_TOP) \
+HANDOFF_SDC=$(VIEW_DIR)/$(TOP)_@MODE@_$2.sdc \
+    $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/views/check_views.tcl > $(VIEW_CHECK)/$1_$2.log 2>&1 \
+    || { tail -n 30 $(VIEW_CHECK)/$1_$2.log; exit 1; }
 endef

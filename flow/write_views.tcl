@@ -21,5 +21,5 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name tusker_cge_$corner $out/tusker_cge_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/tusker_cge.lef
+  write_abstract_lef -bloat_occupied_layers $out/tusker_cge_abstract.lef
 }

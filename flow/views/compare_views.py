@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import sys
+
+
+def read_groups(path):
+    with open(path) as table:
+        return {row["group"]: row for row in csv.DictReader(table)}
+
+
+def sdc_warnings(path):
+    found = []
+    reading = None
+    with open(path) as log:
+        for line in log:
+            if line.startswith("views: reading "):
+                reading = line.split(None, 2)[2].strip()
+            elif line.startswith("views: read "):
+                reading = None
+            elif reading and ("WARNING" in line or "ERROR" in line):
+                found.append(f"{reading}: {line.strip()}")
+    return found
+
+
+def clock_spread(paths):
+    spread = {}
+    for path in paths:
+        with open(path) as log:
+            for line in log:
+                words = line.split()
+                if line.startswith("handoff:") and "early" in words and "late" in words:
+                    corner = words[2]
+                    value = float(words[words.index("late") + 1]) - float(words[words.index("early") + 1])
+                    spread[corner] = max(spread.get(corner, 0.0), value)
+    return spread
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Port group slack of the views as a cell against the block")
+    parser.add_argument("--check-dir", required=True, help="folder with block_CORNER.csv and model_CORNER.csv")
+    parser.add_argument("--corner", action="append", required=True)
+    parser.add_argument("--bound", type=float, required=True, help="largest difference allowed, in ns")
+    parser.add_argument("--hold-free", action="append", default=[], help="group whose hold the SDC leaves unchecked")
+    parser.add_argument("--latency-free", action="append", default=[],
+                        help="group whose setup bound ignores clock latency, which the model folds into its arcs")
+    parser.add_argument("--crpr-free", action="append", default=[],
+                        help="output group that the block times with a common clock path credit")
+    parser.add_argument("--handoff-log", action="append", default=[],
+                        help="hand-off session log, read for the early and late reference arrivals")
+    parser.add_argument("--log", action="append", default=[], help="model session log, searched for SDC warnings")
+    args = parser.parse_args()
+
+    faults = []
+    spread = clock_spread(args.handoff_log)
+    for log in args.log:
+        faults += sdc_warnings(log)
+
+    print(f"{'corner':6} {'group':10} {'check':5} {'block':>8} {'model':>8} {'diff':>7}")
+    for corner in args.corner:
+        block = read_groups(f"{args.check_dir}/block_{corner}.csv")
+        model = read_groups(f"{args.check_dir}/model_{corner}.csv")
+        if set(block) != set(model) or not block:
+            faults.append(f"{corner}: the block and the model report different groups")
+            continue
+        for group in block:
+            for check, column in (("setup", "setup_ns"), ("hold", "hold_ns")):
+                ours, theirs = block[group][column], model[group][column]
+                if check == "hold" and group in args.hold_free:
+                    if ours != "none" or theirs != "none":
+                        faults.append(f"{corner} {group}: hold is checked ({ours}, {theirs}) though the SDC leaves it free")
+                    print(f"{corner:6} {group:10} {check:5} {ours:>8} {theirs:>8} {'free':>7}")
+                    continue
+                if ours == "none" or theirs == "none":
+                    faults.append(f"{corner} {group} {check}: no path (block {ours}, model {theirs})")
+                    print(f"{corner:6} {group:10} {check:5} {ours:>8} {theirs:>8} {'':>7}")
+                    continue
+                difference = float(theirs) - float(ours)
+                print(f"{corner:6} {group:10} {check:5} {ours:>8} {theirs:>8} {difference:+7.3f}")
+                if check == "setup" and group in args.latency_free:
+                    if difference < -args.bound:
+                        faults.append(f"{corner} {group} {check}: model {theirs} ns below block {ours} ns")
+                    continue
+                if group in args.crpr_free:
+                    if corner not in spread:
+                        faults.append(f"{corner}: no reference arrivals in the hand-off logs")
+                    elif not -spread[corner] - args.bound <= difference <= args.bound:
+                        faults.append(f"{corner} {group} {check}: model {theirs} ns against block {ours} ns, "
+                                      f"outside -{spread[corner]:.3f} - {args.bound} to +{args.bound} ns")
+                    continue
+                if abs(difference) > args.bound:
+                    faults.append(f"{corner} {group} {check}: model {theirs} ns against block {ours} ns, over {args.bound} ns")
+
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        return 1
+    print(f"views match the block within {args.bound} ns at {', '.join(args.corner)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
