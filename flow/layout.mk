@@ -238,6 +238,10 @@ RC_SCALE_slow := 1.12
 RC_SCALE_fast := 0.88
 
 # A port group's worst slack through the model may differ from the block's by this much (ns).
+# Inputs came within 25 ps. Outputs may also read lower by the reference register's late less
+# early arrival, because the block credits the clock path that the launching register shares
+# with the reference register and the model can't. Reset recovery reads higher through the model,
+# which folds the clock latency that the reset bound ignores into its arcs.
 VIEW_SLACK_BOUND := 0.03
 
 views: $(VIEW_DIR)/done

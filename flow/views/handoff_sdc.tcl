@@ -125,16 +125,19 @@ proc delay_words {command words} {
 }
 
 proc record {command args} {
-  foreach word $args {
-    if {[lsearch -exact $::inner_queries [lindex [split [string trimleft $word {[}]] 0]] >= 0
-        && [string match {\[*} $word]} {
-      set ::left_out $command
-      return
-    }
-  }
   set note ""
   if {$command in {set_input_delay set_output_delay}} {
     lassign [delay_words $command $args] note args
+  }
+  foreach word $args {
+    if {[lsearch -exact $::inner_queries [lindex [split [string trimleft $word {[}]] 0]] >= 0
+        && [string match {\[*} $word]} {
+      if {$command ni {set_max_delay set_min_delay set_false_path set_multicycle_path}} {
+        error "handoff: $command names objects inside the block, which the hand-off SDC can't carry"
+      }
+      set ::left_out $command
+      return
+    }
   }
   set text [join [concat $command [lmap word $args {word_text $word}]]]
   set ::lines [concat $::lines $::comments]
