@@ -9,31 +9,46 @@ and the pin order are described in ``doc/floorplan.rst``.
 Views
 =====
 
-``make views`` writes the hand-off views of the final layout into ``build/layout/views``.
+``make views`` writes the hand-off views of the final layout into ``build/layout/views`` (set
+``VIEW_DIR`` to write them elsewhere). The SoC reads the files below.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
-   * - ``tusker_cge.gds``, ``tusker_cge.def``
-     - Final layout, SRAMs merged into the GDS
    * - ``tusker_cge.lef``
      - Abstract with pins, obstructions on the occupied layers and the TopMetal1 supply pins
-   * - ``tusker_cge_slow.lib``, ``tusker_cge_fast.lib``
-     - Timing models, each written in a session with that corner alone
+   * - ``tusker_cge.gds``, ``tusker_cge.def``
+     - Final layout, SRAMs merged into the GDS
    * - ``tusker_cge.v``
      - Routed netlist without fill cells
-   * - ``tusker_cge.spef``
-     - Parasitics of the routed layout, nominal extraction
-   * - ``func.sdc``, ``shift.sdc``
-     - Constraints of the two modes
+   * - ``tusker_cge_slow.lib``, ``tusker_cge_fast.lib``
+     - Timing models, each written in a session with that corner alone, from that corner's SPEF
+   * - ``tusker_cge_slow.spef``, ``tusker_cge_fast.spef``
+     - Parasitics at maximum RC (slow) and minimum RC (fast)
+   * - ``tusker_cge_func_slow.sdc``, ``tusker_cge_func_fast.sdc``, ``tusker_cge_shift_slow.sdc``,
+       ``tusker_cge_shift_fast.sdc``
+     - Hand-off constraints of each mode and corner, plain SDC with no sourced file and no inner
+       names
+
+The two SPEFs come from one extraction of the final layout with the flow's rules for the kit
+(``rcx_patterns.rules``). The capacitance is scaled by 1.12 for the slow corner and by 0.88 for
+the fast one, and the resistance is kept, which is how sign-off times the two corners. The
+project's own ``constraints/func.sdc`` and ``constraints/shift.sdc`` are not handed off, because
+they source the sign-off command's helper and name an inner register as their reference point.
 
 The timing models are written from the functional SDC with its set_driving_cell lines taken out,
 because a driver from the slow library would otherwise be counted into every arc of both models.
-They include the block's own clock tree latency and no source latency. Path exceptions that
-name ``-through`` or ``-to`` points are not carried into the models, so the models can be
-tighter than the block on the paths that those exceptions cover.
+They include the block's own clock tree latency and no source latency. Their delay arcs carry no
+derate, so the SoC applies its own 5% to them. Path exceptions that name ``-through`` or ``-to``
+points are not carried into the models, so the models can be tighter than the block on the paths
+that those exceptions cover.
+
+The views step reads each model back as the one cell of a small top and times it with the
+hand-off SDCs. The step fails when a hand-off SDC gives a warning as it is read, when a port group
+has no path, or when a group's worst slack differs from the block's own by more than the bound
+given in ``flow/layout.mk``.
 
 Supply
 ======
@@ -153,6 +168,10 @@ from the mean clock arrival at the block's registers.
      - West
      - ring_clk, 40 ns
      - 20 ns (50%)
+   * - Scan inputs and outputs (functional mode)
+     - West
+     - clk, 8.51 ns
+     - 4.255 ns (50%)
    * - Scan inputs and outputs (shift mode)
      - West
      - clk and ring_clk at 20 ns
@@ -161,6 +180,45 @@ from the mean clock arrival at the block's registers.
 Inputs are characterized with an sg13g2_buf_2 driver and outputs with a 25 fF load. The SoC
 must route the tile stream from the DMA's FIFO to the north pins within the 5.53 ns that the
 budget leaves it.
+
+The hand-off SDCs count every port delay from the clock port, so each budget is moved by the clock
+arrival inside the block. That arrival is taken at the register nearest the mean arrival, late or
+early as the block's own timing with its 5% derates reads it. Each delay carries a comment that
+names both numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay
+     - Value in the hand-off SDC
+   * - Input, -max
+     - budget plus the late arrival
+   * - Input, -min
+     - 0 plus the early arrival
+   * - Output, -max
+     - budget minus the early arrival
+   * - Output, -min
+     - 0 minus the late arrival
+
+The arrivals on the final layout are listed below (ns, from ``make views`` on that layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow: early, mean, late
+     - Fast: early, mean, late
+   * - clk
+     - 1.603, 1.712, 1.820
+     - 0.705, 0.768, 0.831
+   * - ring_clk
+     - 0.505, 0.559, 0.612
+     - 0.221, 0.246, 0.272
+
+The reset bound (8.51 ns from rst_n and ring_rst_n, clock latency ignored) is kept as it is. The
+models fold the clock latency of the reset synchronizers into their recovery arcs, so the reset
+slack that the SoC sees through a model is higher than the block's by about that latency (0.97 ns
+slow, 0.41 ns fast), and the SoC must keep that much of the reported reset slack in hand.
 
 Scan
 ====
