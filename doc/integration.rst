@@ -18,7 +18,8 @@ Views
    * - File
      - Content
    * - ``tusker_cge.lef``
-     - Abstract with pins, obstructions on the occupied layers and the TopMetal1 supply pins
+     - Abstract with pins, obstructions on the occupied layers, the TopMetal1 supply pins and
+       the antenna figures of every signal pin
    * - ``tusker_cge.gds``, ``tusker_cge.def``
      - Final layout, SRAMs merged into the GDS
    * - ``tusker_cge.v``
@@ -37,6 +38,13 @@ The two SPEFs come from one extraction of the final layout with the flow's rules
 the fast one, and the resistance is kept, which is how sign-off times the two corners. The
 project's own ``constraints/func.sdc`` and ``constraints/shift.sdc`` are not handed off, because
 they source the sign-off command's helper and name an inner register as their reference point.
+
+Each signal pin of the LEF carries the gate area (ANTENNAGATEAREA) and the diffusion area
+(ANTENNADIFFAREA) of the cell pins that its net reaches inside the block, normally one port
+buffer, in the layer-free form beside the router's own figures, which name the top layer of the
+inner wire. ``flow/views/lef_antenna.py`` sums them from the final DEF and the cell LEFs and fails
+on a read input without a gate area or an output without a diffusion area. The 20 unread inputs
+(cmd_data[27:8]) reach no gate and carry no figure.
 
 The timing models are written from the functional SDC with its set_driving_cell lines taken out,
 because a driver from the slow library would otherwise be counted into every arc of both models.

@@ -246,7 +246,7 @@ VIEW_SLACK_BOUND := 0.03
 
 views: $(VIEW_DIR)/done
 
-$(VIEW_DIR)/done: $(LAYOUT_BUILD)/final.pass $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEW_DIR)/done: $(LAYOUT_BUILD)/final.pass $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_CONFIG)
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_CHECK)
 	LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$(FINAL_DEF) RULES_FILE=$(RC_RULES) SPEF_FILE=$(VIEW_DIR)/extracted.spef \
@@ -275,7 +275,8 @@ $(VIEW_DIR)/done: $(LAYOUT_BUILD)/final.pass $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT
 	    --log $(VIEW_CHECK)/model_slow.log --log $(VIEW_CHECK)/model_fast.log > $(VIEW_CHECK)/ports.txt \
 	    || { cat $(VIEW_CHECK)/ports.txt; exit 1; }
 	cat $(VIEW_CHECK)/ports.txt
-	cp $(VIEW_DIR)/$(TOP)_abstract.lef $(VIEW_DIR)/$(TOP).lef
+	python3 flow/views/lef_antenna.py --abstract $(VIEW_DIR)/$(TOP)_abstract.lef --def $(FINAL_DEF) \
+	    --cell-lef $(wordlist 2,3,$(PLATFORM_LEFS)) --allow $(SIGNOFF_CONFIG) --out $(VIEW_DIR)/$(TOP).lef
 	cp $(FINAL_RESULTS)/6_final.v $(VIEW_DIR)/$(TOP).v
 	cp $(FINAL_GDS) $(FINAL_DEF) $(VIEW_DIR)/
 	ls $(VIEW_DIR)

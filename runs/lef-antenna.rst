@@ -5,13 +5,13 @@ Antenna figures in the hand-off LEF
 The SoC's router and antenna check see the block only through its abstract LEF. A pin without
 ANTENNAGATEAREA is read as an input that no gate loads, and a pin without ANTENNADIFFAREA as an
 output with no diffusion behind it, so the SoC's check cannot protect the wires that end on the
-block. ``flow/lef_antenna.py`` reads the final DEF, finds every instance pin on each signal port's
+block. ``flow/views/lef_antenna.py`` reads the final DEF, finds every instance pin on each signal port's
 net, sums the gate and diffusion areas of those cell pins from the cell LEFs and writes both sums
 on the port in the layer-free form. It is meant for the views step:
 
 .. code-block:: text
 
-   python3 flow/lef_antenna.py --abstract IN.lef --def FINAL.def \
+   python3 flow/views/lef_antenna.py --abstract IN.lef --def FINAL.def \
        --cell-lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
        $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
        --out OUT.lef --allow signoff/tusker_cge.toml
