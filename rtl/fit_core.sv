@@ -56,18 +56,31 @@ module fit_core
 
   assign fetch_pc = start ? entry : next_pc;
 
+  // finish and issue never meet, because one needs OP_END and the other any other opcode.
+  logic fetch_clk;
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (start || issue),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      pc <= '0;
-      instruction <= '0;
     end else if (start) begin
       running <= 1'b1;
-      pc <= fetch_pc;
-      instruction <= fetched;
     end else if (finish) begin
       running <= 1'b0;
-    end else if (issue) begin
+    end
+  end
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pc <= '0;
+      instruction <= '0;
+    end else begin
       pc <= fetch_pc;
       instruction <= fetched;
     end
@@ -357,6 +370,7 @@ module fit_core
   fit_multiplier u_multiplier (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .issue        (issue && back_end),
     .operand_a    (operand_a),
     .operand_b    (operand_b),
@@ -377,6 +391,7 @@ module fit_core
   fit_divider u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (issue && op == OP_RCP),
     .divisor     (value_b),
     .destination (field_d),

@@ -2,6 +2,7 @@
 module fit_divider (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [23:0] divisor,
   input  logic [4:0]  destination,
@@ -32,24 +33,55 @@ module fit_divider (
   assign difference = {1'b0, doubled} - {2'b00, divisor_q};
   assign final_step = active && step == 5'd0;
 
+  logic operand_clk;
+  logic step_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (start || active),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      step <= '0;
-      remainder <= '0;
-      divisor_q <= '0;
-      quotient_bits <= '0;
-      overflow <= 1'b0;
-      destination_q <= '0;
     end else if (start) begin
       active <= 1'b1;
-      step <= 5'd24;
-      remainder <= FIRST_REMAINDER;
+    end else if (final_step) begin
+      active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divisor_q <= '0;
+      overflow <= 1'b0;
+      destination_q <= '0;
+    end else begin
       divisor_q <= divisor;
-      quotient_bits <= '0;
       overflow <= divisor[23] || divisor <= 24'h100000;
       destination_q <= destination;
-    end else if (active) begin
+    end
+  end
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+      remainder <= '0;
+      quotient_bits <= '0;
+    end else if (start) begin
+      step <= 5'd24;
+      remainder <= FIRST_REMAINDER;
+      quotient_bits <= '0;
+    end else begin
       if (!difference[25]) begin
         remainder <= difference[23:0];
       end else begin
@@ -57,9 +89,6 @@ module fit_divider (
       end
       quotient_bits <= {quotient_bits[22:0], !difference[25]};
       step <= step - 5'd1;
-      if (final_step) begin
-        active <= 1'b0;
-      end
     end
   end
 
@@ -72,17 +101,31 @@ module fit_divider (
   assign too_large = overflow || last_bits[24] || (&last_bits[23:0]);
   assign rounded = last_bits[24:1] + {23'd0, last_bits[0]};
 
+  // RESULT
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (final_step),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
+    end else begin
+      done <= final_step;
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       done_index <= '0;
       quotient <= '0;
     end else begin
-      done <= final_step;
-      if (final_step) begin
-        done_index <= destination_q;
-        quotient <= too_large ? 24'h7FFFFF : rounded;
-      end
+      done_index <= destination_q;
+      quotient <= too_large ? 24'h7FFFFF : rounded;
     end
   end
 

@@ -316,35 +316,73 @@ module fit_engine
 
   // OUTPUT PORTS
   logic [31:0] result_q [4];
+  logic        geo_center_clk;
+  logic        geo_direction_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_geo_center_gate (
+    .clk         (clk),
+    .enable      (out_strobe && out_select == OUT_GEO_C),
+    .test_enable (scan_en),
+    .gated_clk   (geo_center_clk)
+  );
+
+  clock_gate u_geo_direction_gate (
+    .clk         (clk),
+    .enable      (out_strobe && out_select == OUT_GEO_D),
+    .test_enable (scan_en),
+    .gated_clk   (geo_direction_clk)
+  );
+
+  always_ff @(posedge geo_center_clk or negedge rst_n) begin
     if (!rst_n) begin
       geo_cx <= '0;
       geo_cy <= '0;
+    end else begin
+      geo_cx <= clamp_frame(out_a);
+      geo_cy <= clamp_frame(out_b);
+    end
+  end
+
+  always_ff @(posedge geo_direction_clk or negedge rst_n) begin
+    if (!rst_n) begin
       geo_dx <= '0;
       geo_dy <= '0;
-      for (int k = 0; k < 4; k++) begin
-        result_q[k] <= '0;
-      end
-    end else if (out_strobe) begin
-      case (out_select)
-        OUT_GEO_C: begin
-          geo_cx <= clamp_frame(out_a);
-          geo_cy <= clamp_frame(out_b);
-        end
-        OUT_GEO_D: begin
-          geo_dx <= clamp_direction(out_a);
-          geo_dy <= clamp_direction(out_b);
-        end
-        OUT_RES0: result_q[0] <= {{8{out_a[23]}}, out_a};
-        OUT_RES1: result_q[1] <= {{8{out_a[23]}}, out_a};
-        OUT_RES2: result_q[2] <= {{8{out_a[23]}}, out_a};
-        OUT_RES3: result_q[3] <= {{8{out_a[23]}}, out_a};
-        OUT_DIR: result_q[2] <= {clamp_half(out_a), clamp_half(out_b)};
-        default: begin
-        end
-      endcase
+    end else begin
+      geo_dx <= clamp_direction(out_a);
+      geo_dy <= clamp_direction(out_b);
     end
+  end
+
+  // Word 2 is written by OUT_RES2 and by OUT_DIR, so its gate opens for either.
+  for (genvar k = 0; k < 4; k++) begin : g_result
+    logic        word_write;
+    logic        word_clk;
+    logic [31:0] value_q;
+
+    if (k == 2) begin : g_shared
+      assign word_write = out_strobe && (out_select == OUT_RES2 || out_select == OUT_DIR);
+    end else begin : g_single
+      assign word_write = out_strobe && out_select == OUT_RES0 + 4'(k);
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_write),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value_q <= '0;
+      end else if (k == 2 && out_select == OUT_DIR) begin
+        value_q <= {clamp_half(out_a), clamp_half(out_b)};
+      end else begin
+        value_q <= {{8{out_a[23]}}, out_a};
+      end
+    end
+
+    assign result_q[k] = value_q;
   end
 
   // RUN SEQUENCE
@@ -361,7 +399,6 @@ module fit_engine
       iteration_q <= '0;
       failed_q <= 1'b0;
       saturated_q <= 1'b0;
-      found_q <= '0;
       fit_ready <= 1'b0;
       fit_stop <= 1'b0;
       geo_valid <= 1'b0;
@@ -398,14 +435,12 @@ module fit_engine
       if (iter_start) begin
         iteration_q <= iter_number;
         edges_seen <= '0;
-        found_q <= '0;
         fit_ready <= 1'b0;
       end
 
       if (edge_fire) begin
         if (edge_found) begin
           edge_pending <= 1'b1;
-          found_q <= found_q + 8'd1;
           if (edge_clamped) begin
             saturated_q <= 1'b1;
           end
@@ -475,7 +510,6 @@ module fit_engine
         iteration_q <= '0;
         failed_q <= 1'b0;
         saturated_q <= 1'b0;
-        found_q <= '0;
         fit_ready <= 1'b0;
         fit_stop <= 1'b0;
         moment_clear <= 1'b1;
@@ -484,19 +518,52 @@ module fit_engine
     end
   end
 
+  // FOUND COUNT
+  // A found edge in the cycle of iter_start still counts, and run_start overrides both.
+  logic found_clear;
+  logic found_count;
+  logic found_clk;
+
+  assign found_clear = run_start || iter_start;
+  assign found_count = edge_fire && edge_found;
+
+  clock_gate u_found_gate (
+    .clk         (clk),
+    .enable      (found_clear || found_count),
+    .test_enable (scan_en),
+    .gated_clk   (found_clk)
+  );
+
+  always_ff @(posedge found_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      found_q <= '0;
+    end else if (run_start) begin
+      found_q <= '0;
+    end else if (found_count) begin
+      found_q <= found_q + 8'd1;
+    end else begin
+      found_q <= '0;
+    end
+  end
+
   // GEOMETRY REQUESTS
   // The model entry of geo_index reaches geo_entry two cycles after the request, because the
   // sequencer addresses the caliper table in the same cycle and the table answers a cycle later.
   // The routine starts at once and reads the entry no earlier than its fifth instruction.
+  logic entry_clk;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (geo_delay[1]),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       geo_delay <= '0;
       geo_pending <= 1'b0;
       geo_index_q <= '0;
-      entry_cx_q <= '0;
-      entry_cy_q <= '0;
-      entry_dx_q <= '0;
-      entry_dy_q <= '0;
     end else begin
       geo_delay <= {geo_delay[0], geo_req};
       if (geo_req) begin
@@ -505,12 +572,20 @@ module fit_engine
       end else if (core_start && next_task == TASK_REPLACE) begin
         geo_pending <= 1'b0;
       end
-      if (geo_delay[1]) begin
-        entry_cx_q <= geo_entry[17:0];
-        entry_dx_q <= geo_entry[25:18];
-        entry_cy_q <= geo_entry[49:32];
-        entry_dy_q <= geo_entry[57:50];
-      end
+    end
+  end
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_cx_q <= '0;
+      entry_cy_q <= '0;
+      entry_dx_q <= '0;
+      entry_dy_q <= '0;
+    end else begin
+      entry_cx_q <= geo_entry[17:0];
+      entry_dx_q <= geo_entry[25:18];
+      entry_cy_q <= geo_entry[49:32];
+      entry_dy_q <= geo_entry[57:50];
     end
   end
 

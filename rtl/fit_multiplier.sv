@@ -2,6 +2,7 @@
 module fit_multiplier (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               issue,
   input  logic signed [23:0] operand_a,
   input  logic signed [23:0] operand_b,
@@ -127,6 +128,14 @@ module fit_multiplier (
   logic        negative1_q;
   logic [4:0]  destination1_q;
   logic        to_moment1_q;
+  logic        stage1_clk;
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,7 +145,7 @@ module fit_multiplier (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum1_q <= '0;
       carry1_q <= '0;
@@ -144,7 +153,7 @@ module fit_multiplier (
       negative1_q <= 1'b0;
       destination1_q <= '0;
       to_moment1_q <= 1'b0;
-    end else if (issue) begin
+    end else begin
       sum1_q <= tree_sum;
       carry1_q <= tree_carry;
       shift1_q <= shift;
@@ -185,6 +194,7 @@ module fit_multiplier (
   logic [6:0]  shift2_q;
   logic [4:0]  destination2_q;
   logic        to_moment2_q;
+  logic        stage2_clk;
 
   assign low_sum = {1'b0, rounded_sum[23:0]} + {1'b0, rounded_carry[23:0]};
 
@@ -196,7 +206,14 @@ module fit_multiplier (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
     if (!rst_n) begin
       low2_q <= '0;
       low_carry2_q <= 1'b0;
@@ -205,7 +222,7 @@ module fit_multiplier (
       shift2_q <= '0;
       destination2_q <= '0;
       to_moment2_q <= 1'b0;
-    end else if (stage1_valid) begin
+    end else begin
       low2_q <= low_sum[23:0];
       low_carry2_q <= low_sum[24];
       sum2_q <= rounded_sum[47:24];
