@@ -113,18 +113,32 @@ module caliper_sequencer (
   end
 
   // Later iterations take the position and direction from the fit engine.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic entry_from_table;
+  logic entry_from_fit;
+  logic entry_clk;
+
+  assign entry_from_table = (setup_state == SETUP_ENTRY) && (iteration == 2'd0);
+  assign entry_from_fit = geo_wait && geo_valid;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_from_table || entry_from_fit),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_cx <= '0;
       entry_cy <= '0;
       entry_dx <= '0;
       entry_dy <= '0;
-    end else if (setup_state == SETUP_ENTRY && iteration == 2'd0) begin
+    end else if (entry_from_table) begin
       entry_cx <= seq_entry[17:0];
       entry_dx <= seq_entry[25:18];
       entry_cy <= seq_entry[49:32];
       entry_dy <= seq_entry[57:50];
-    end else if (geo_wait && geo_valid) begin
+    end else begin
       entry_cx <= geo_cx;
       entry_cy <= geo_cy;
       entry_dx <= geo_dx;
@@ -174,71 +188,175 @@ module caliper_sequencer (
   assign limit_x = (cfg_frame_w >= 12'd64) ? cfg_frame_w - 12'd64 : 12'd0;
   assign limit_y = (cfg_frame_h >= 12'd64) ? cfg_frame_h - 12'd64 : 12'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate per setup step
+  logic length_dx_clk;
+  logic length_dy_clk;
+  logic width_dx_clk;
+  logic width_dy_clk;
+  logic offset_clk;
+  logic start_clk;
+  logic box_clk;
+  logic origin_clk;
+  logic relative_clk;
+
+  clock_gate u_length_dx_gate (
+    .clk         (clk),
+    .enable      ((setup_state == SETUP_PRODUCT) && (product_step == 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (length_dx_clk)
+  );
+
+  clock_gate u_length_dy_gate (
+    .clk         (clk),
+    .enable      ((setup_state == SETUP_PRODUCT) && (product_step == 2'd1)),
+    .test_enable (scan_en),
+    .gated_clk   (length_dy_clk)
+  );
+
+  clock_gate u_width_dx_gate (
+    .clk         (clk),
+    .enable      ((setup_state == SETUP_PRODUCT) && (product_step == 2'd2)),
+    .test_enable (scan_en),
+    .gated_clk   (width_dx_clk)
+  );
+
+  clock_gate u_width_dy_gate (
+    .clk         (clk),
+    .enable      ((setup_state == SETUP_PRODUCT) && (product_step == 2'd3)),
+    .test_enable (scan_en),
+    .gated_clk   (width_dy_clk)
+  );
+
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (setup_state == SETUP_OFFSET),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (setup_state == SETUP_START),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  clock_gate u_box_gate (
+    .clk         (clk),
+    .enable      (setup_state == SETUP_BOX),
+    .test_enable (scan_en),
+    .gated_clk   (box_clk)
+  );
+
+  clock_gate u_origin_gate (
+    .clk         (clk),
+    .enable      (setup_state == SETUP_ORIGIN),
+    .test_enable (scan_en),
+    .gated_clk   (origin_clk)
+  );
+
+  clock_gate u_relative_gate (
+    .clk         (clk),
+    .enable      (setup_state == SETUP_RELATIVE),
+    .test_enable (scan_en),
+    .gated_clk   (relative_clk)
+  );
+
+  always_ff @(posedge length_dx_clk or negedge rst_n) begin
     if (!rst_n) begin
       length_dx <= '0;
+    end else begin
+      length_dx <= product;
+    end
+  end
+
+  always_ff @(posedge length_dy_clk or negedge rst_n) begin
+    if (!rst_n) begin
       length_dy <= '0;
+    end else begin
+      length_dy <= product;
+    end
+  end
+
+  always_ff @(posedge width_dx_clk or negedge rst_n) begin
+    if (!rst_n) begin
       width_dx <= '0;
+    end else begin
+      width_dx <= 12'(product);
+    end
+  end
+
+  always_ff @(posedge width_dy_clk or negedge rst_n) begin
+    if (!rst_n) begin
       width_dy <= '0;
+    end else begin
+      width_dy <= 12'(product);
+    end
+  end
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
       extent_x <= '0;
       extent_y <= '0;
       corner_x <= '0;
       corner_y <= '0;
+    end else begin
+      extent_x <= 16'(length_dx) - 16'(width_dy);
+      extent_y <= 16'(length_dy) + 16'(width_dx);
+      corner_x <= (length_dx[14] ? 16'(length_dx) : 16'sd0) + (width_dy[11] ? 16'sd0 : -16'(width_dy));
+      corner_y <= (length_dy[14] ? 16'(length_dy) : 16'sd0) + (width_dx[11] ? 16'(width_dx) : 16'sd0);
+    end
+  end
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
       start_x <= '0;
       start_y <= '0;
+    end else begin
+      start_x <= $signed({3'b000, entry_cx}) - 21'(half_extent_x);
+      start_y <= $signed({3'b000, entry_cy}) - 21'(half_extent_y);
+    end
+  end
+
+  always_ff @(posedge box_clk or negedge rst_n) begin
+    if (!rst_n) begin
       box_pixel_x <= '0;
       box_pixel_y <= '0;
+    end else begin
+      box_pixel_x <= 15'((start_x + 21'(corner_x)) >>> 6);
+      box_pixel_y <= 15'((start_y + 21'(corner_y)) >>> 6);
+    end
+  end
+
+  always_ff @(posedge origin_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tile_x <= '0;
       tile_y <= '0;
+    end else begin
+      if (box_pixel_x[14]) begin
+        tile_x <= 12'd0;
+      end else if (box_pixel_x > $signed({3'b000, limit_x})) begin
+        tile_x <= limit_x;
+      end else begin
+        tile_x <= box_pixel_x[11:0];
+      end
+      if (box_pixel_y[14]) begin
+        tile_y <= 12'd0;
+      end else if (box_pixel_y > $signed({3'b000, limit_y})) begin
+        tile_y <= limit_y;
+      end else begin
+        tile_y <= box_pixel_y[11:0];
+      end
+    end
+  end
+
+  always_ff @(posedge relative_clk or negedge rst_n) begin
+    if (!rst_n) begin
       relative_x <= '0;
       relative_y <= '0;
     end else begin
-      case (setup_state)
-        SETUP_PRODUCT: begin
-          case (product_step)
-            2'd0: length_dx <= product;
-            2'd1: length_dy <= product;
-            2'd2: width_dx <= 12'(product);
-            default: width_dy <= 12'(product);
-          endcase
-        end
-        SETUP_OFFSET: begin
-          extent_x <= 16'(length_dx) - 16'(width_dy);
-          extent_y <= 16'(length_dy) + 16'(width_dx);
-          corner_x <= (length_dx[14] ? 16'(length_dx) : 16'sd0) + (width_dy[11] ? 16'sd0 : -16'(width_dy));
-          corner_y <= (length_dy[14] ? 16'(length_dy) : 16'sd0) + (width_dx[11] ? 16'(width_dx) : 16'sd0);
-        end
-        SETUP_START: begin
-          start_x <= $signed({3'b000, entry_cx}) - 21'(half_extent_x);
-          start_y <= $signed({3'b000, entry_cy}) - 21'(half_extent_y);
-        end
-        SETUP_BOX: begin
-          box_pixel_x <= 15'((start_x + 21'(corner_x)) >>> 6);
-          box_pixel_y <= 15'((start_y + 21'(corner_y)) >>> 6);
-        end
-        SETUP_ORIGIN: begin
-          if (box_pixel_x[14]) begin
-            tile_x <= 12'd0;
-          end else if (box_pixel_x > $signed({3'b000, limit_x})) begin
-            tile_x <= limit_x;
-          end else begin
-            tile_x <= box_pixel_x[11:0];
-          end
-          if (box_pixel_y[14]) begin
-            tile_y <= 12'd0;
-          end else if (box_pixel_y > $signed({3'b000, limit_y})) begin
-            tile_y <= limit_y;
-          end else begin
-            tile_y <= box_pixel_y[11:0];
-          end
-        end
-        SETUP_RELATIVE: begin
-          relative_x <= start_x - $signed({3'b000, tile_x, 6'd0});
-          relative_y <= start_y - $signed({3'b000, tile_y, 6'd0});
-        end
-        default: begin
-        end
-      endcase
+      relative_x <= start_x - $signed({3'b000, tile_x, 6'd0});
+      relative_y <= start_y - $signed({3'b000, tile_y, 6'd0});
     end
   end
 
@@ -340,8 +458,6 @@ module caliper_sequencer (
       iter_number <= '0;
       load_req <= 1'b0;
       load_slot <= 1'b0;
-      load_x <= '0;
-      load_y <= '0;
       load_pointer <= 1'b0;
     end else begin
       geo_req <= 1'b0;
@@ -400,8 +516,6 @@ module caliper_sequencer (
           if (handoff) begin
             load_req <= 1'b1;
             load_slot <= load_pointer;
-            load_x <= tile_x;
-            load_y <= tile_y;
             load_pointer <= !load_pointer;
             if (!last_caliper) begin
               setup_state <= SETUP_FETCH;
@@ -438,6 +552,25 @@ module caliper_sequencer (
           setup_state <= SETUP_IDLE;
         end
       endcase
+    end
+  end
+
+  logic load_clk;
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (handoff),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_x <= '0;
+      load_y <= '0;
+    end else begin
+      load_x <= tile_x;
+      load_y <= tile_y;
     end
   end
 
@@ -707,18 +840,34 @@ module caliper_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_guard <= '0;
+    end else if (issue && last_line && line_start) begin
+      peak_guard <= 3'd6;
+    end else if (peak_guard != 3'd0) begin
+      peak_guard <= peak_guard - 3'd1;
+    end
+  end
+
+  logic sat_clear;
+  logic sat_step;
+  logic sat_clk;
+
+  assign sat_clear = run_start && engine_idle;
+  assign sat_step = issue && sample_saturated && (sat_count != 16'hFFFF);
+
+  clock_gate u_sat_gate (
+    .clk         (clk),
+    .enable      (sat_clear || sat_step),
+    .test_enable (scan_en),
+    .gated_clk   (sat_clk)
+  );
+
+  always_ff @(posedge sat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sat_count <= '0;
+    end else if (sat_clear) begin
       sat_count <= '0;
     end else begin
-      if (issue && last_line && line_start) begin
-        peak_guard <= 3'd6;
-      end else if (peak_guard != 3'd0) begin
-        peak_guard <= peak_guard - 3'd1;
-      end
-      if (run_start && engine_idle) begin
-        sat_count <= '0;
-      end else if (issue && sample_saturated && sat_count != 16'hFFFF) begin
-        sat_count <= sat_count + 16'd1;
-      end
+      sat_count <= sat_count + 16'd1;
     end
   end
 
