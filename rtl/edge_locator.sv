@@ -118,26 +118,54 @@ module edge_locator (
 
   assign fits = ({2'b00, remainder} >= divisor);
 
+  logic divide_clk;
+  logic remainder_clk;
+
+  clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (state == STATE_PREPARE || state == STATE_DIVIDE),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
+  clock_gate u_remainder_gate (
+    .clk         (clk),
+    .enable      (state == STATE_PREPARE || (state == STATE_DIVIDE && fits)),
+    .test_enable (scan_en),
+    .gated_clk   (remainder_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      remainder <= '0;
+      negative <= 1'b0;
+    end else if (state == STATE_PREPARE) begin
+      negative <= (spread > 22'sd0);
+    end
+  end
+
+  always_ff @(posedge divide_clk or negedge rst_n) begin
+    if (!rst_n) begin
       divisor <= '0;
       quotient <= '0;
       step <= '0;
-      negative <= 1'b0;
     end else if (state == STATE_PREPARE) begin
-      remainder <= {spread_magnitude, 6'd0};
       divisor <= {curvature, 6'd0};
       quotient <= '0;
       step <= 3'd6;
-      negative <= (spread > 22'sd0);
-    end else if (state == STATE_DIVIDE) begin
-      if (fits) begin
-        remainder <= 27'(remainder - divisor);
-      end
+    end else begin
       quotient <= {quotient[5:0], fits};
       divisor <= divisor >> 1;
       step <= step - 3'd1;
+    end
+  end
+
+  always_ff @(posedge remainder_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= '0;
+    end else if (state == STATE_PREPARE) begin
+      remainder <= {spread_magnitude, 6'd0};
+    end else begin
+      remainder <= 27'(remainder - divisor);
     end
   end
 
@@ -155,19 +183,38 @@ module edge_locator (
   assign offset = negative ? -$signed({1'b0, offset_magnitude}) : $signed({1'b0, offset_magnitude});
   assign along = $signed({2'b00, held_k, 6'd0}) + 14'(offset) - $signed({3'b000, held_length_m1, 5'd0});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic along_clk;
+  logic shift_clk;
+
+  clock_gate u_along_gate (
+    .clk         (clk),
+    .enable      (state == STATE_OFFSET),
+    .test_enable (scan_en),
+    .gated_clk   (along_clk)
+  );
+
+  clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (state == STATE_PROJECT),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge along_clk or negedge rst_n) begin
     if (!rst_n) begin
       along_q <= '0;
+    end else begin
+      along_q <= along;
+    end
+  end
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
       shift_x <= '0;
       shift_y <= '0;
     end else begin
-      if (state == STATE_OFFSET) begin
-        along_q <= along;
-      end
-      if (state == STATE_PROJECT) begin
-        shift_x <= along_q * held_dx;
-        shift_y <= along_q * held_dy;
-      end
+      shift_x <= along_q * held_dx;
+      shift_y <= along_q * held_dy;
     end
   end
 
@@ -192,7 +239,16 @@ module edge_locator (
   assign clamped_x = point_x[20] ? 18'd0 : (|point_x[19:18] ? 18'h3FFFF : point_x[17:0]);
   assign clamped_y = point_y[20] ? 18'd0 : (|point_y[19:18] ? 18'h3FFFF : point_y[17:0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic point_clk;
+
+  clock_gate u_point_gate (
+    .clk         (clk),
+    .enable      (state == STATE_POINT || (state == STATE_PREPARE && !held_found)),
+    .test_enable (scan_en),
+    .gated_clk   (point_clk)
+  );
+
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_found <= 1'b0;
       edge_x <= '0;
@@ -201,7 +257,7 @@ module edge_locator (
       edge_found <= 1'b1;
       edge_x <= clamped_x;
       edge_y <= clamped_y;
-    end else if (state == STATE_PREPARE && !held_found) begin
+    end else begin
       edge_found <= 1'b0;
       edge_x <= '0;
       edge_y <= '0;
