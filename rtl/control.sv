@@ -4,6 +4,7 @@ module control #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // REGISTER BUS FROM THE RING NODE
   input  logic                reg_valid,
@@ -131,33 +132,81 @@ module control #(
       kind_q <= 1'b0;
       iterations_q <= 2'd0;
       count_q <= 6'd0;
+    end else if (register_write && reg_addr[3:0] == 4'h2) begin
+      kind_q <= reg_wdata[0];
+      iterations_q <= reg_wdata[5:4];
+      count_q <= reg_wdata[13:8];
+    end
+  end
+
+  // These gates also open in reset, because the registers are read back and a reset that is low
+  // from power-up gives their flops no edge in simulation.
+  logic [9:3] register_clk;
+
+  for (genvar a = 3; a <= 9; a++) begin : g_register_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((register_write && reg_addr[3:0] == 4'(a)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (register_clk[a])
+    );
+  end
+
+  always_ff @(posedge register_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
       frame_w_q <= 12'd0;
       frame_h_q <= 12'd0;
+    end else begin
+      frame_w_q <= reg_wdata[11:0];
+      frame_h_q <= reg_wdata[27:16];
+    end
+  end
+
+  always_ff @(posedge register_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
       ref_x_q <= 18'd0;
+    end else begin
+      ref_x_q <= reg_wdata[17:0];
+    end
+  end
+
+  always_ff @(posedge register_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
       ref_y_q <= 18'd0;
+    end else begin
+      ref_y_q <= reg_wdata[17:0];
+    end
+  end
+
+  always_ff @(posedge register_clk[6] or negedge rst_n) begin
+    if (!rst_n) begin
       tukey_c_q <= 16'd0;
+    end else begin
+      tukey_c_q <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge register_clk[7] or negedge rst_n) begin
+    if (!rst_n) begin
       tukey_recip_q <= 16'd0;
+    end else begin
+      tukey_recip_q <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge register_clk[8] or negedge rst_n) begin
+    if (!rst_n) begin
       threshold_q <= 20'd0;
+    end else begin
+      threshold_q <= reg_wdata[19:0];
+    end
+  end
+
+  always_ff @(posedge register_clk[9] or negedge rst_n) begin
+    if (!rst_n) begin
       fit_floor_q <= 24'd0;
-    end else if (register_write) begin
-      case (reg_addr[3:0])
-        4'h2: begin
-          kind_q <= reg_wdata[0];
-          iterations_q <= reg_wdata[5:4];
-          count_q <= reg_wdata[13:8];
-        end
-        4'h3: begin
-          frame_w_q <= reg_wdata[11:0];
-          frame_h_q <= reg_wdata[27:16];
-        end
-        4'h4: ref_x_q <= reg_wdata[17:0];
-        4'h5: ref_y_q <= reg_wdata[17:0];
-        4'h6: tukey_c_q <= reg_wdata[15:0];
-        4'h7: tukey_recip_q <= reg_wdata[15:0];
-        4'h8: threshold_q <= reg_wdata[19:0];
-        4'h9: fit_floor_q <= reg_wdata[23:0];
-        default: ;
-      endcase
+    end else begin
+      fit_floor_q <= reg_wdata[23:0];
     end
   end
 
@@ -265,17 +314,30 @@ module control #(
     end
   end
 
+  logic answer_clk;
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (access_q),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_done <= 1'b0;
+    end else begin
+      reg_done <= access_q;
+    end
+  end
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       reg_rdata <= 32'd0;
       reg_status <= STATUS_OK;
     end else begin
-      reg_done <= access_q;
-      if (access_q) begin
-        reg_rdata <= access_table_q ? tbl_rdata : register_data;
-        reg_status <= tbl_refused ? STATUS_REFUSED : access_status_q;
-      end
+      reg_rdata <= access_table_q ? tbl_rdata : register_data;
+      reg_status <= tbl_refused ? STATUS_REFUSED : access_status_q;
     end
   end
 
@@ -326,19 +388,37 @@ module control #(
 
   assign result_taken_last = result_valid && result_last && result_ready;
 
+  logic command_load;
+  logic command_clk;
+
+  assign command_load = (state == STATE_IDLE) && cmd_taken;
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_load),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_tag <= 8'd0;
+      bad_command <= 1'b0;
+    end else begin
+      run_tag <= cmd_tag_q;
+      bad_command <= (cmd_opcode_q != OPCODE_RUN);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
-      run_tag <= 8'd0;
-      bad_command <= 1'b0;
       run_start <= 1'b0;
     end else begin
       run_start <= 1'b0;
       case (state)
         STATE_IDLE: begin
-          if (cmd_taken) begin
-            run_tag <= cmd_tag_q;
-            bad_command <= (cmd_opcode_q != OPCODE_RUN);
+          if (command_load) begin
             state <= STATE_CHECK;
           end
         end
@@ -425,14 +505,24 @@ module control #(
   assign push_ready = !skid_valid;
   assign output_advance = !result_valid || result_ready;
 
+  logic skid_load;
+  logic skid_clk;
+
+  assign skid_load = !output_advance && push_valid;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
       result_data <= 32'd0;
       result_last <= 1'b0;
       skid_valid <= 1'b0;
-      skid_data <= 32'd0;
-      skid_last <= 1'b0;
     end else if (output_advance) begin
       if (skid_valid) begin
         result_valid <= 1'b1;
@@ -446,6 +536,14 @@ module control #(
       end
     end else if (push_valid) begin
       skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= 32'd0;
+      skid_last <= 1'b0;
+    end else begin
       skid_data <= push_data;
       skid_last <= push_last;
     end

@@ -2,6 +2,7 @@
 module ring_node (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ring_clk,
   input  logic        ring_rst_n,
 
@@ -428,26 +429,64 @@ module ring_node (
     end
   end
 
+  // The request gate opens only behind the synchronized toggle, which keeps the mailbox words a
+  // qualified crossing.
+  logic request_load;
+  logic response_load;
+  logic request_clk;
+  logic response_clk;
+
+  assign request_load = (mailbox_state == MAILBOX_IDLE) && req_event;
+  assign response_load = (mailbox_state == MAILBOX_ACCESS) && reg_done;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_load),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_write <= 1'b0;
+      reg_addr <= 10'd0;
+      reg_wdata <= 32'd0;
+    end else begin
+      reg_write <= mb_write;
+      reg_addr <= mb_addr;
+      reg_wdata <= mb_wdata;
+    end
+  end
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resp_status_clk <= 2'd0;
+      resp_rdata_clk <= 32'd0;
+    end else begin
+      resp_status_clk <= reg_status;
+      resp_rdata_clk <= reg_rdata;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mailbox_state <= MAILBOX_IDLE;
       hold_count <= 2'd0;
       access_abort <= 1'b0;
       reg_valid <= 1'b0;
-      reg_write <= 1'b0;
-      reg_addr <= 10'd0;
-      reg_wdata <= 32'd0;
       ack_toggle <= 1'b0;
-      resp_status_clk <= 2'd0;
-      resp_rdata_clk <= 32'd0;
     end else begin
       reg_valid <= 1'b0;
       case (mailbox_state)
         MAILBOX_IDLE: begin
           if (req_event) begin
-            reg_write <= mb_write;
-            reg_addr <= mb_addr;
-            reg_wdata <= mb_wdata;
             hold_count <= CONFIRM_CYCLES;
             mailbox_state <= MAILBOX_CONFIRM;
           end
@@ -468,8 +507,6 @@ module ring_node (
             access_abort <= 1'b1;
           end
           if (reg_done) begin
-            resp_status_clk <= reg_status;
-            resp_rdata_clk <= reg_rdata;
             if (!access_abort && !ring_down) begin
               ack_toggle <= !ack_toggle;
             end

@@ -229,6 +229,7 @@ module tusker_cge #(
   ring_node u_ring (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .scan_en        (scan_en),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n_sync),
     .ring_in_valid  (ring_in_valid),
@@ -249,6 +250,7 @@ module tusker_cge #(
   ) u_control (
     .clk               (clk),
     .rst_n             (rst_n_sync),
+    .scan_en           (scan_en),
     .reg_valid         (reg_valid),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
