@@ -115,19 +115,32 @@ module tile_loader (
 
   // The valid flop takes tile_req_ready through one gate, because it must fall in the cycle after
   // the handshake. This is the only pin of the stream interfaces that does not feed a flop directly.
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_req_valid <= 1'b0;
+    end else begin
+      tile_req_valid <= launch | (tile_req_valid & ~tile_req_ready);
+    end
+  end
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tile_req_tag <= '0;
       tile_req_x <= '0;
       tile_req_y <= '0;
     end else begin
-      tile_req_valid <= launch | (tile_req_valid & ~tile_req_ready);
-      if (launch) begin
-        tile_req_tag <= next_tag;
-        tile_req_x <= load_x;
-        tile_req_y <= load_y;
-      end
+      tile_req_tag <= next_tag;
+      tile_req_x <= load_x;
+      tile_req_y <= load_y;
     end
   end
 
@@ -141,15 +154,30 @@ module tile_loader (
   assign beat_match = beat_taken & (queue_count != 2'd0) & head_issued & (beat_tag == head_tag);
   assign tile_done = beat_match & (beat_count == 9'd511);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The count gates also open in reset. A reset that is already low at power-up gives the flops
+  // no edge to act on, so without a clock they would keep a random start count in simulation.
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_match || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_count <= '0;
+    end else begin
+      beat_count <= beat_count + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       stale_beats <= 1'b0;
       tlast_error <= 1'b0;
     end else begin
-      if (beat_match) begin
-        beat_count <= beat_count + 9'd1;
-      end
       stale_beats <= (stale_beats & ~run_start) | (beat_taken & ~beat_match);
       tlast_error <= (tlast_error & ~run_start) | (beat_match & (beat_last != tile_done));
     end
@@ -173,14 +201,27 @@ module tile_loader (
   assign push_mask = {7'd0, beat_match} << beat_count[2:0];
   assign drain_mask = {7'd0, drain} << drain_entry;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic drain_clk;
+
+  clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (drain || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_count <= '0;
+    end else begin
+      drain_count <= drain_count + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       stash_valid <= '0;
     end else begin
-      if (drain) begin
-        drain_count <= drain_count + 9'd1;
-      end
       stash_valid <= (stash_valid & ~drain_mask) | push_mask;
     end
   end
