@@ -345,3 +345,183 @@ Not checked
   taken as independent. It is not proven reachable from reset.
 * The ring_clk registers (189 flops in u_ring with an enable) were counted but not listed, because
   the specification names no gate on ring_clk.
+
+After the gates
+===============
+
+Every register group of the findings table was put behind a ``clock_gate`` in the RTL at 1de7350
+(commits 11d45bb to 1de7350). The gate's enable is the group's load condition, and the registers
+load on every gated edge with no hold branch left. A group whose bits load under different
+conditions got one gate for each, so the sequencer's setup arithmetic has nine gates, the result
+words four and the configuration registers seven. Control and the ring node took
+scan_en as a new port. Narrow fields that sat in the same block with the same load condition
+joined the gate (36 flops, such as the divider's destination_q, done_index, overflow and step, the
+edge locator's quotient and step, and tile_req_tag).
+
+We rebuilt synthesis to GDS with ``make final views`` and ran ``make clock-gating`` on the new
+final netlist. It ended with:
+
+.. code-block:: text
+
+   clock gating: 7716 of 8565 clk flops behind a gate (90.1%), 329 with an enable and no gate in 91 registers, 520 free-running
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 14 14 14
+
+   * - Unit
+     - Flops
+     - Gated before
+     - Gated after
+     - Before
+     - After
+   * - u_control
+     - 287
+     - 0
+     - 212
+     - 0.0%
+     - 73.9%
+   * - u_edge
+     - 299
+     - 134
+     - 295
+     - 44.8%
+     - 98.7%
+   * - u_fit
+     - 2,466
+     - 1,776
+     - 2,382
+     - 72.0%
+     - 96.6%
+   * - u_loader
+     - 895
+     - 688
+     - 732
+     - 76.9%
+     - 81.8%
+   * - u_ring (clk)
+     - 93
+     - 0
+     - 77
+     - 0.0%
+     - 82.8%
+   * - u_sequencer
+     - 836
+     - 325
+     - 673
+     - 38.9%
+     - 80.5%
+   * - clk total
+     - 8,565
+     - 6,268
+     - 7,716
+     - 73.2%
+     - 90.1%
+
+The other units did not change. The 1,448 new gated flops are the 1,412 of the findings and the 36
+narrow ones. The 329 flops that still hold without a gate are the ones under "Other registers",
+apart from the narrow fields that joined a gate. The sequencer's entry_length_m1, entry_width_m1
+and entry_polarity stay as they were, because they load in SETUP_ENTRY of every iteration while
+the entry loads only in iteration 0 or on a geometry answer.
+
+Gates that also open in reset
+-----------------------------
+
+The first bench run after the change failed ring_reset and reset_lengths, the two runs that start
+from a random state (``+verilator+rand+reset+2``):
+
+.. code-block:: text
+
+   MISMATCH at 33644.3 ns: tests/cases/singular.hex step 15: result word 0 is 10510205, expected 10510201
+
+The extra bit is the stream error flag. The loader's beat count had started at 383 and was never
+cleared. The synchronized reset rst_n_sync comes from a flop, and when that flop starts at 0 the
+reset has no falling edge in simulation. A free-running flop still clears on its first clock edge
+in reset, but a gated flop whose gate stays closed keeps its random start value. The old RTL passed
+with seeds 1 to 8 of that run, and the changed RTL failed with seeds 3, 6 and 7.
+
+The gates of the beat count and the drain count, which are used from reset on, now also open while
+rst_n is low. The configuration registers are read back over the ring, so their seven gates do the
+same. Every other new group is written before it is read. With this change ring_reset,
+reset_lengths and engine_reset passed with seeds 1 to 10, and ``make bench`` passed. In silicon
+the reset clears every flop without a clock, so the extra term costs one OR gate for each of these
+nine gates and changes no value.
+
+Sign-off
+========
+
+``make bench`` passed with lines 99.6% and branches 98.3% covered and 96.7% of all mutants and
+95.0% of control mutants caught (survivors 11 and 102). ``make synth eq`` passed both proofs.
+``make signoff`` on the new layout took 11 minutes, and the sign-off command ended with:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tusker_cge (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks all passed (floorplan-check, sram-clock, scan-sim, reset-xcheck,
+slices-check, clock-gating). The only failure is the record check, which compares the run's main
+figures with runs/signoff.csv, written before the gates:
+
+.. code-block:: text
+
+   fail power_mw: 37.991, recorded as 47.099 (within 0.942)
+   fail setup_slack_ns: 0.79018, recorded as 0.48267 (within 0.17)
+   fail synth_cells: 36812, recorded as 39569 (within 791)
+
+Six figures are outside the record's tolerance (cell area, excepted endpoints, power, setup
+slack, synthesized cells and wire length). runs/signoff.csv has to be recorded
+again from this layout before the sign-off can pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (signoff-full)
+     - After
+   * - Setup slack, func: slow, typical, fast
+     - +0.483, +1.932, +2.209 ns
+     - +0.790, +1.824, +2.193 ns
+   * - Hold slack, func: slow, typical, fast
+     - +0.253, +0.163, +0.059 ns
+     - +0.291, +0.140, +0.045 ns
+   * - Setup slack, shift: slow, typical, fast
+     - +4.267, +5.960, +6.897 ns
+     - +3.654, +5.567, +6.639 ns
+   * - Clock skew, latency at slow, clock-pin slew at typical
+     - 131 ps, 1.71 ns, 77 ps
+     - 159 ps, 1.74 ns, 77 ps
+   * - Port registers from the mean clock arrival
+     - 66 ps
+     - 83 ps
+   * - Power on the workload run
+     - 47.1 mW (macros 19.3, clock 8.5)
+     - 38.0 mW (macros 19.3, clock 5.7)
+   * - Static drop, VDD and VSS
+     - 0.093%, 0.126%
+     - 0.082%, 0.076%
+   * - Synthesized cells, logic cells
+     - 39,569, 37,613
+     - 36,812, 35,056
+   * - Cell area, utilization after routing
+     - 959,466 um², 57.4%
+     - 930,530 um², 56.3%
+   * - DRC markers, LVS faults, router violations
+     - 0, 0, 0
+     - 0, 0, 0
+
+The flow's own summaries of the same layout gave a setup WNS of +0.665 ns at slow and +2.062 ns at
+fast, a hold WNS of +0.227 ns and +0.044 ns, and an SRAM clock advance of 0.903 to 0.916 ns at slow
+and 0.390 to 0.417 ns at fast. The shift-mode setup figure is the recovery check from rst_n, and
+the worst plain setup check in shift mode now ends at the enable of a configuration register gate
+(rst_n to ``u_control.g_register_gate[9].u_gate.u_cell/GATE``, +4.691 ns at slow).
+
+Power fell by 9.1 mW, 2.8 mW of it in the clock network. The clock skew of 159 ps is over the
+150 ps that the clock tree builder was asked for. The sign-off sets no bound on skew, and the hold
+slack stayed positive at every corner.
+
+Not checked
+-----------
+
+* The equality of the new RTL with the old was shown by the bench and by simulation only.
+  Synthesis and layout were proved equal to the new RTL.
+* The register groups on ring_clk were left without gates, as before.
