@@ -522,6 +522,8 @@ slack stayed positive at every corner.
 Not checked
 -----------
 
-* The equality of the new RTL with the old was shown by the bench and by simulation only.
-  Synthesis and layout were proved equal to the new RTL.
+* The equality of the new RTL with the old was shown by the bench only. A proof of the new
+  synthesized netlist against the old RTL, with the clock gates read as enables and both resets
+  named, ended without an answer after 15 minutes (no relation found between the registers, and
+  no differing run). Synthesis and layout were proved equal to the new RTL.
 * The register groups on ring_clk were left without gates, as before.
