@@ -442,9 +442,69 @@ would need a lockup latch and a fixed phase between clk and ring_clk on the test
 976), which is not worth that constraint. No chain ends on the first stage of a synchronizer. In
 the RTL scan_out is tied low and scan_in is unused.
 
-Every clock gate is a ``clock_gate`` whose test enable is scan_en. Gates are placed only where a
-register group has a real enable: each profile bin, each caliper entry, each edge-store entry, each
-moment, the loader's stash, each SRAM's read capture register and the pipeline stages' enables.
+Every clock gate is a ``clock_gate`` whose test enable is scan_en, and synthesis infers none.
+A gate is placed wherever a register group of 8 bits or more loads under one enable: each profile
+bin, each caliper entry, each edge-store entry, each moment, the loader's stash, each SRAM's read
+capture register, the multiplier's two pipeline stages, the divider, the fit engine's instruction,
+result words, geometry answer and model entry, each setup step of the sequencer, the edge
+locator's divider and point registers, the configuration registers, the command and result
+words and the clk side of the mailbox. The gate's enable is the group's load condition, so the
+group has no hold multiplexer. The gates of the loader's beat and drain counts and of the seven
+configuration registers also open while rst_n is low, so that a register which starts from an
+unknown state in simulation is cleared like a free-running one.
+
+``make clock-gating`` counts the gated flops on the final netlist. In the sign-off layout (run
+record clock-gating) 7,716 of the 8,565 clk flops (90.1%) are behind a gate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - Unit
+     - clk flops
+     - Gated
+   * - u_profile
+     - 1,695
+     - 99.7%
+   * - u_edge
+     - 299
+     - 98.7%
+   * - u_fit
+     - 2,466
+     - 96.6%
+   * - u_model
+     - 1,196
+     - 85.6%
+   * - u_tiles
+     - 652
+     - 84.8%
+   * - u_ring (clk side)
+     - 93
+     - 82.8%
+   * - u_loader
+     - 895
+     - 81.8%
+   * - u_sequencer
+     - 836
+     - 80.5%
+   * - u_control
+     - 287
+     - 73.9%
+   * - u_sampler
+     - 144
+     - 54.2%
+   * - u_reset_clk
+     - 2
+     - 0%
+   * - Total
+     - 8,565
+     - 90.1%
+
+The 520 free-running flops load on every cycle (synchronizers, valid pipelines, the SRAM address
+and enable registers, the sampler's bin select). The 329 flops that still hold without a gate are
+narrow registers (state machines, counters and flags), registers whose enable is high whenever the
+unit is idle, and registers with a different enable on each bit. Each is listed with its reason in
+the clock gating record. The 217 ring_clk flops have no gate.
 
 Floorplan, clock tree and power
 ===============================
@@ -600,7 +660,7 @@ names.
 
    * - Unit
      - First synthesis, CALIPERS = 32
-     - Current RTL, CALIPERS = 16
+     - Before the gates, CALIPERS = 16
      - Plan
    * - u_fit
      - 22,450
@@ -651,10 +711,10 @@ names.
      - 37,651
      - 31,000
 
-With the current RTL the total is 37,651 at CALIPERS = 16, 39,881 at 24, 41,875 at 32 and
+Before the clock gates the total was 37,651 at CALIPERS = 16, 39,881 at 24, 41,875 at 32 and
 45,951 at 48, about 260 cells a caliper. CALIPERS is therefore set to 16, the legal setting nearest
-the plan. The design is still about 6,700 cells (21%) over the plan's 31,000, and nothing was
-padded or cut to change that. Most of the excess is in three units:
+the plan. The design was then about 6,700 cells (21%) over the plan's 31,000, and nothing was
+padded or cut to change that. Most of the excess was in three units:
 
 * the fit engine (+4,800): the microprogram ROM of 443 words, the 31-entry register file and the
   shared multiplier with its operand normalization are larger than planned;
@@ -663,12 +723,15 @@ padded or cut to change that. Most of the excess is in three units:
 * control and the ring node (+1,300): the register file, the command and result skid registers
   and the mailbox's held words on both sides of the crossing.
 
+The clock gates added after the RTL freeze (see `RTL freeze`_) removed the hold multiplexers of
+1,448 flops. The sign-off run of the gated RTL counts 35,056 logic cells (36,812 synthesized cells
+with buffers and tie cells), 13% over the plan, against 37,613 before the gates. The unit table
+above was counted before the gates and was not counted again by unit.
+
 The planned size of this specification is therefore corrected to the count measured at
-CALIPERS = 16: 37,613 logic cells, as the sign-off run counts them on the synthesized netlist of
-the frozen RTL (39,569 synthesized cells with buffers and tie cells). The unit table above was
-counted per unit on an earlier synthesis and is 38 cells (0.1%) higher. The limits' cells figure
-of 62,000 is not a planned size. It sets the ceiling of the sign-off size check, which allows 1.5
-times it (93,000 synthesized cells).
+CALIPERS = 16 on the RTL as it stands: 35,056 logic cells. The limits' cells figure of 62,000 is
+not a planned size. It sets the ceiling of the sign-off size check, which allows 1.5 times it
+(93,000 synthesized cells).
 
 RTL freeze
 ==========
@@ -688,7 +751,16 @@ netlist of the frozen RTL gives the same outline as the layout runs use:
 * outline 2,189.04 x 1,368.15 um (1.6:1, long side north), 2,994,935 um2; core 2,128.80 x
   1,307.88 um, so cells and SRAMs fill 52.9% of it.
 
-The die area of 2,994,935 um2 can join the limits as a goal (die_area_um2).
+The die area of 2,994,935 um2 joins the limits as a goal (die_area_um2), with the die's width and
+height.
+
+The RTL changed once after the freeze. The clock gating count on the final netlist (run record
+clock-gating) found 1,412 flops in register groups that load under one enable without a gate,
+against the requirement of clock gating throughout. Commits 11d45bb to 1de7350 put those groups
+behind gates and change no register's value on any cycle. Every bench run passes on the new RTL,
+coverage is 99.6% of lines and 98.3% of branches, and the mutant draws pass. The outline stays
+frozen: the gated netlist fills 52.1% of the same core at the floorplan, within the 53% +- 1 that
+the floorplan check allows. The RTL is frozen again at 1de7350.
 
 Test plan
 =========
