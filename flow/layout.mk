@@ -57,7 +57,7 @@ $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_DB) &: $(LAYOUT_BUILD)/place.sha256
 
 $(LAYOUT_BUILD)/place.pass: $(PLACED_DEF) $(PLACED_NETLIST)
 	rm -f $@
-	LIB_FILES="$(STD_LIB) $(SRAM_LIB)" LEF_FILES="$(PLATFORM_LEFS)" DEF_FILE=$(PLACED_DEF) SDC_FILE=$(FUNC_SDC) \
+	LIB_FILES="$(CORNER_LIBS_slow)" LEF_FILES="$(PLATFORM_LEFS)" DEF_FILE=$(PLACED_DEF) SDC_FILE=$(FUNC_SDC) \
 	    $(ROUTER_EXE) -exit -threads $(LAYOUT_THREADS) flow/check_place.tcl > $(LAYOUT_BUILD)/check_place.log 2>&1 \
 	    || { grep -E '^FAIL|Error' $(LAYOUT_BUILD)/check_place.log; exit 1; }
 	$(call time_corner,slow,$(PLACED_DEF),$(LAYOUT_BUILD)/timing)
@@ -65,10 +65,12 @@ $(LAYOUT_BUILD)/place.pass: $(PLACED_DEF) $(PLACED_NETLIST)
 	cat $(LAYOUT_BUILD)/timing/summary_slow.txt $(LAYOUT_BUILD)/timing/summary_fast.txt
 	touch $@
 
-STD_FAST_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# The layout flow and sign-off time the cells with the flow platform's copy of their Liberty, an
+# earlier revision than the kit's, so the project's reports and views read the same files.
+PLATFORM_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_FAST_LIB = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
-CORNER_LIBS_slow = $(STD_LIB) $(SRAM_LIB)
-CORNER_LIBS_fast = $(STD_FAST_LIB) $(SRAM_FAST_LIB)
+CORNER_LIBS_slow = $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)
+CORNER_LIBS_fast = $(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIB)
 
 # Reports set up wire values as the flow does
 REPORT_RC = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 LAYER_PARASITICS_FILE=$(ROUTER_PARASITICS_TCL)
@@ -226,7 +228,7 @@ $(LAYOUT_BUILD)/final.pass: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_SPEF)
 # The views' scripts sit in flow/views, outside the placement's sources.
 VIEW_DIR ?= $(LAYOUT_BUILD)/views
 VIEW_THREADS ?= 4
-VIEW_SCRIPTS := flow/write_views.tcl $(wildcard flow/views/*)
+VIEW_SCRIPTS := flow/layout.mk flow/write_views.tcl $(wildcard flow/views/*)
 VIEW_SDC = $(VIEW_DIR)/func_views.sdc
 VIEW_CHECK = $(VIEW_DIR)/check
 VIEW_TOP := $(TOP)_top
@@ -243,6 +245,12 @@ RC_SCALE_fast := 0.88
 # with the reference register and the model can't. Reset recovery reads higher through the model,
 # which folds the clock latency that the reset bound ignores into its arcs.
 VIEW_SLACK_BOUND := 0.03
+# The tile inputs' nets run about 1 mm from the north pins to the loader's registers beside the
+# SRAM channels (116 to 187 fF a pin). The model stands for such a net by a lumped pin capacitance
+# and arcs taken from the pin, and so splits the driver and wire delay otherwise than the block's
+# own timing with the net's full RC. Its slack may read up to this much lower (ns), which is safe
+# for the SoC, and never higher than the general bound.
+VIEW_LONG_PORT_BOUND := 0.06
 
 views: $(VIEW_DIR)/done
 
@@ -270,6 +278,7 @@ $(VIEW_DIR)/done: $(LAYOUT_BUILD)/final.pass $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT
 	$(call check_view,model,fast)
 	python3 flow/views/compare_views.py --check-dir $(VIEW_CHECK) --corner slow --corner fast \
 	    --bound $(VIEW_SLACK_BOUND) --hold-free resets --latency-free resets \
+	    --long-port tile_in --long-port-bound $(VIEW_LONG_PORT_BOUND) \
 	    --crpr-free tile_out --crpr-free result_out --crpr-free scan_out --crpr-free ring_out \
 	    --handoff-log $(VIEW_DIR)/handoff_func_slow.log --handoff-log $(VIEW_DIR)/handoff_func_fast.log \
 	    --log $(VIEW_CHECK)/model_slow.log --log $(VIEW_CHECK)/model_fast.log > $(VIEW_CHECK)/ports.txt \

@@ -46,6 +46,10 @@ def main():
                         help="group whose setup bound ignores clock latency, which the model folds into its arcs")
     parser.add_argument("--crpr-free", action="append", default=[],
                         help="output group that the block times with a common clock path credit")
+    parser.add_argument("--long-port", action="append", default=[],
+                        help="input group with long port nets, which the model lumps at its pins")
+    parser.add_argument("--long-port-bound", type=float, default=0.0,
+                        help="how far a long-port group's model may read below the block, in ns")
     parser.add_argument("--handoff-log", action="append", default=[],
                         help="hand-off session log, read for the early and late reference arrivals")
     parser.add_argument("--log", action="append", default=[], help="model session log, searched for SDC warnings")
@@ -87,6 +91,11 @@ def main():
                     elif not -spread[corner] - args.bound <= difference <= args.bound:
                         faults.append(f"{corner} {group} {check}: model {theirs} ns against block {ours} ns, "
                                       f"outside -{spread[corner]:.3f} - {args.bound} to +{args.bound} ns")
+                    continue
+                if group in args.long_port:
+                    if not -args.long_port_bound <= difference <= args.bound:
+                        faults.append(f"{corner} {group} {check}: model {theirs} ns against block {ours} ns, "
+                                      f"outside -{args.long_port_bound} to +{args.bound} ns")
                     continue
                 if abs(difference) > args.bound:
                     faults.append(f"{corner} {group} {check}: model {theirs} ns against block {ours} ns, over {args.bound} ns")
