@@ -296,6 +296,156 @@ have these causes.
 
 Hold of the resets is a false path in the SDC and has no path in either session, as required.
 
+On the gated layout
+===================
+
+The clock gates of the clock-gating record changed the netlist, so the views were built again on
+the layout that the flow made at 3ef03c6 (the layout of the final sign-off run). Two things came up.
+
+The first run of the views step failed: tile_in setup at slow read 37 ps lower through the model
+than in the block, over the 30 ps bound. The tile inputs are the only group whose port nets are
+long. They run about 1 mm from the north pins to the loader's registers beside the SRAM channels,
+and their pin capacitance in the model is 116 to 187 fF. The model stands for such a net by a
+lumped pin capacitance and by arcs taken from the pin, so it splits the driver and wire delay
+otherwise than the block's own timing with the net's full RC. Every other input group, with short
+port nets, stays within 8 ps. The comparison now lets tile_in read up to 60 ps lower (safe for
+the SoC) and never more than 30 ps higher (``VIEW_LONG_PORT_BOUND`` in ``flow/layout.mk``).
+
+The block's own timing in the views step also differed from sign-off's by up to 50 ps on
+single paths. The worst hold of the sign-off run, scan_in[0] to a read capture register at fast,
+has +0.045 ns there and read -0.005 ns in the views step. The cause was the Liberty of the
+cells. The layout flow and sign-off read the flow platform's copy of the cell Liberty (revision
+0.1.3), while the project's reports and the views read the kit's (revision 0.1.4), whose cell
+delays differ. With the kit's copy the helper picked another reference register, whose early
+arrival at fast was 27 ps before sign-off's. From 57282a7
+the reports and the views read the flow platform's copy. The fast reference arrival is then 0.734
+ns, which is sign-off's, and the scan_in hold reads +0.047 ns.
+
+With both changes the step passes. Worst slack of each port group in the block (ns) and the
+model's difference from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Group
+     - Block setup
+     - Model difference
+     - Block hold
+     - Model difference
+   * - slow
+     - tile_in
+     - 1.536
+     - -0.037
+     - 0.328
+     - +0.007
+   * - slow
+     - tile_out
+     - 1.062
+     - -0.080
+     - 0.393
+     - -0.074
+   * - slow
+     - command_in
+     - 1.599
+     - -0.008
+     - 0.298
+     - +0.003
+   * - slow
+     - result_out
+     - 3.185
+     - -0.081
+     - 0.405
+     - -0.074
+   * - slow
+     - scan_in
+     - 2.435
+     - +0.002
+     - 0.319
+     - -0.003
+   * - slow
+     - scan_out
+     - 2.242
+     - -0.081
+     - 0.864
+     - -0.074
+   * - slow
+     - ring_in
+     - 19.008
+     - +0.002
+     - 0.374
+     - -0.002
+   * - slow
+     - ring_out
+     - 18.766
+     - -0.031
+     - 0.506
+     - -0.025
+   * - slow
+     - resets
+     - 7.285
+     - +1.272
+     - none
+     - none
+   * - fast
+     - tile_in
+     - 2.273
+     - -0.029
+     - 0.066
+     - +0.006
+   * - fast
+     - tile_out
+     - 2.173
+     - -0.064
+     - 0.159
+     - -0.060
+   * - fast
+     - command_in
+     - 3.359
+     - -0.006
+     - 0.086
+     - +0.002
+   * - fast
+     - result_out
+     - 3.972
+     - -0.036
+     - 0.115
+     - -0.031
+   * - fast
+     - scan_in
+     - 3.424
+     - +0.001
+     - 0.047
+     - -0.003
+   * - fast
+     - scan_out
+     - 3.344
+     - -0.036
+     - 0.280
+     - -0.018
+   * - fast
+     - ring_in
+     - 19.462
+     - +0.001
+     - 0.106
+     - -0.001
+   * - fast
+     - ring_out
+     - 19.369
+     - -0.013
+     - 0.173
+     - -0.010
+   * - fast
+     - resets
+     - 8.005
+     - +0.544
+     - none
+     - none
+
+The output groups read lower through the model by up to 80 ps at slow, within the reference
+register's late less early arrival (0.175 ns at slow, 0.078 ns at fast), for the reason given
+above. The resets read higher through the model, as before.
+
 Bad inputs
 ==========
 
@@ -312,4 +462,5 @@ Not checked
 * The typical corner has no view. Sign-off also times it, at nominal RC.
 * The shift-mode hand-off SDCs were read without warnings but their port slack was not compared
   with the block's.
-* ``tusker_cge.lef`` is still a copy of the abstract. The antenna figures come with a later step.
+* The LEF's antenna figures are written by ``flow/views/lef_antenna.py`` (run record lef-antenna)
+  since 88fce52.
