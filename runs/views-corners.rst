@@ -316,7 +316,7 @@ single paths. The worst hold of the sign-off run, scan_in[0] to a read capture r
 has +0.045 ns there and read -0.005 ns in the views step. The cause was the Liberty of the
 cells. The layout flow and sign-off read the flow platform's copy of the cell Liberty (revision
 0.1.3), while the project's reports and the views read the kit's (revision 0.1.4), whose cell
-delays differ. With the kit's copy the helper picked another reference register, whose early
+delays differ. With the kit's copy the SDC's mean-arrival procedure picked another reference register, whose early
 arrival at fast was 27 ps before sign-off's. From 57282a7
 the reports and the views read the flow platform's copy. The fast reference arrival is then 0.734
 ns, which is sign-off's, and the scan_in hold reads +0.047 ns.
