@@ -100,6 +100,42 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - 0
      - 0; KLayout main rules 0
      - 2189.04 x 1368.15, 57.4% after routing; SIGNOFF PASS
+   * - lef-antenna
+     - 0c4cdcc
+     - 16
+     - hand-off LEF
+     - not timed
+     - not timed
+     -
+     -
+     - 252 pins with gate or diffusion areas, 20 unread inputs
+   * - clock-gating
+     - 3a1dd7e, 1de7350
+     - 16
+     - final, whole sign-off
+     - +0.483 / 0, then +0.790 / 0
+     - +0.059, then +0.045
+     - 0
+     - 0
+     - 73.2%, then 90.1% of clk flops gated; 47.1, then 38.0 mW
+   * - views-corners
+     - 64faf50, 3c8b698
+     - 16
+     - hand-off views
+     - model within 0.03 ns of the block, tile inputs and outputs aside
+     - same
+     -
+     -
+     - Liberty and SPEF at each RC corner, plain SDC per mode and corner
+   * - signoff-final
+     - 3ef03c6
+     - 16
+     - clean clone, make signoff
+     - +0.790 / 0
+     - +0.045
+     - 0
+     - 0; KLayout main rules 0
+     - 2189.04 x 1368.15, 52.1% at the floorplan, 56.3% after routing; SIGNOFF PASS
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the

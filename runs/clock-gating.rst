@@ -484,7 +484,7 @@ again from this layout before the sign-off can pass.
    * - Hold slack, func: slow, typical, fast
      - +0.253, +0.163, +0.059 ns
      - +0.291, +0.140, +0.045 ns
-   * - Setup slack, shift: slow, typical, fast
+   * - Setup and recovery slack, shift: slow, typical, fast
      - +4.267, +5.960, +6.897 ns
      - +3.654, +5.567, +6.639 ns
    * - Clock skew, latency at slow, clock-pin slew at typical
