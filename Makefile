@@ -178,7 +178,7 @@ clock-gating:
 # From the sources to GDS and the hand-off views, then the sign-off command's whole run and the
 # project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_DIR ?= $(BUILD)/signoff-full
-SIGNOFF_STEPS := floorplan-check sram-clock scan-sim reset-xcheck slices-check clock-gating
+SIGNOFF_STEPS := floorplan-check sram-clock-final scan-sim reset-xcheck slices-check clock-gating
 
 .PHONY: signoff
 signoff: final views

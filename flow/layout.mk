@@ -319,3 +319,11 @@ HANDOFF_SDC=$(VIEW_DIR)/$(TOP)_@MODE@_$2.sdc \
     $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/views/check_views.tcl > $(VIEW_CHECK)/$1_$2.log 2>&1 \
     || { tail -n 30 $(VIEW_CHECK)/$1_$2.log; exit 1; }
 endef
+
+# SRAM CLOCK ON THE FINAL LAYOUT
+# The SRAM clock check on the final layout, with the parasitics of each RC corner from the views step
+.PHONY: sram-clock-final
+sram-clock-final: $(VIEW_DIR)/done
+	$(call sram_clock,slow,$(FINAL_DEF),$(SRAM_CLOCK_DIR)/final,$(VIEW_DIR)/$(TOP)_slow.spef)
+	$(call sram_clock,fast,$(FINAL_DEF),$(SRAM_CLOCK_DIR)/final,$(VIEW_DIR)/$(TOP)_fast.spef)
+	cat $(SRAM_CLOCK_DIR)/final/sram_clock_summary_slow.txt $(SRAM_CLOCK_DIR)/final/sram_clock_summary_fast.txt
