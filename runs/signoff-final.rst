@@ -93,17 +93,30 @@ Project checks
 
    PASS utilization: 52.13% of a 2128.80 x 1307.88 um core (target 53 +- 1)
    PASS scan chains: 9 chains of 1071, 1070, 1071, 1071, 1070, 1071, 1070, 1071, 217 flops, clk chains within 0.1%
-   slow SRAM clock advance 0.897 to 0.928 ns
-   fast SRAM clock advance 0.397 to 0.416 ns
+   slow SRAM clock advance 0.897 to 0.928 ns (clock tree database)
+   fast SRAM clock advance 0.397 to 0.416 ns (clock tree database)
    SCAN PASS: 9 chains, 1171 shifts at 20.0 ns
    XCHECK PASS: both resets held 160 ns, every output known for 500 clk cycles after
    1712 registers in 73 columns, worst 0.000 um from its site, tolerance 0.001 um, all FIXED
    clock gating: 7716 of 8565 clk flops behind a gate (90.1%), 329 with an enable and no gate in 91 registers, 520 free-running
 
-The SRAM clock check of ``make signoff`` reads the clock tree database before routing. The final
-layout's report in the same run (``make final``, with the flow's extraction) gives 0.903 to 0.916
-ns at slow and 0.387 to 0.414 ns at fast, and a hold of +0.273 ns (slow) and +0.122 ns (fast) at
-the 352 SRAM inputs.
+The SRAM clock check of ``make signoff`` at 3ef03c6 read the clock tree database before routing.
+From 048a40b it reads the final layout with the SPEF of each RC corner from the views step
+(``make sram-clock-final``). Run on the same final layout, it gives:
+
+.. code-block:: text
+
+   slow mean flop clock arrival 1.740 ns
+   slow SRAM clock advance 0.964 to 0.985 ns
+   slow SRAM input hold WNS 0.323 ns over 352 pins
+   fast mean flop clock arrival 0.773 ns
+   fast SRAM clock advance 0.411 to 0.441 ns
+   fast SRAM input hold WNS 0.139 ns over 352 pins
+
+Its mean flop arrivals equal sign-off's (1.739 and 0.773 ns). The advance at slow is within the
+specification's 0.8 to 1.0 ns, 15 ps from its upper end. The flow's own report on its nominal
+extraction, which has too little wire resistance (run record views-corners), gave 0.903 to 0.916
+ns.
 
 The views step of the same run ended with:
 

@@ -6,7 +6,7 @@ finds one sub-pixel edge point per caliper and fits a circle or a line through t
 weights, up to four iterations, re-placing the calipers on the fitted contour between them. It is one
 flat hard macro in IHP SG13G2 at 117.5 MHz (8.51 ns) with eight 512x32 SRAMs, set to CALIPERS = 16.
 
-![Final layout, CALIPERS = 16](runs/signoff-full.png)
+![Final layout, CALIPERS = 16](runs/signoff-final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports, registers and words
 are in [doc/interface.rst](doc/interface.rst), the fit engine in
@@ -17,40 +17,46 @@ are in [doc/interface.rst](doc/interface.rst), the fit engine in
 
 ## Targets and results
 
-The figures come from the complete sign-off run of the frozen RTL (cc77b6d) on the layout built at
-3a1dd7e with the configuration at 41d9178 ([runs/signoff-full.rst](runs/signoff-full.rst)), which
-ended in **SIGNOFF PASS**, unless the last column names another run.
+The figures come from `make signoff` on a clean clone of 3ef03c6 (the gated RTL, frozen at
+1de7350), which rebuilt the block from the sources to GDS and the hand-off views and ended in
+**SIGNOFF PASS** with every project check passing ([runs/signoff-final.rst](runs/signoff-final.rst)),
+unless the last column names another run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk 117.5 MHz (8.51 ns) at slow, 1.08 V, 125 C, 5% OCV, 255 ps setup uncertainty | setup slack +0.483 ns (slow), +1.932 (typical), +2.209 (fast) | signoff-full |
-| Hold met at slow and fast, 50 ps uncertainty | +0.253 ns (slow), +0.059 ns (fast) | signoff-full |
-| ring_clk 25 MHz, asynchronous; crossings by listed schemes | crossings 9 of 9, constrained 19 of 19 | signoff-full |
-| Scan shift at 50 MHz (mode `shift`) | setup +4.267 ns, hold +0.059 ns; 9 chains (8 x 1,070 or 1,071 on clk, 217 on ring_clk) shift without a wrong bit | signoff-full, `make scan-sim` |
-| Port budgets: tile 5.53 ns, command and result 3.83 ns, ring 20 ns, from the mean clock arrival | sdc 23 of 23; port registers within 66 ps of the mean arrival (limit 300) | signoff-full |
-| SRAM clock 0.8 to 1.0 ns ahead of the flops at slow | 0.848 to 0.880 ns (0.357 to 0.393 at fast); hold at the 352 SRAM inputs +0.188 ns slow, +0.080 ns fast | `make sram-clock` on the same layout |
-| Outline 1.6:1, long side north, 53% at the floorplan, frozen at RTL freeze | 2,189.04 x 1,368.15 um (1.6000), 52.9% | `make floorplan-check` |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 empty | routing 6 of 6, nothing above Metal5 for signals or on TopMetal2 | signoff-full |
-| Static IR drop at most 2% a rail | 0.093% VDD, 0.126% VSS (SoC feed assumed in the integration notes) | signoff-full |
-| Sliced profile bins and moments within one row of their sites after routing | all 1,712 on their sites (0.00 rows) | `make slices-check` |
-| 64x8 caliper at most 540 cycles | 537 | signoff-full (bench) |
-| Refit at most 250 + 24 per caliper | 218 cycles for 8 calipers (overhead 26) | signoff-full (bench) |
-| About 31,000 cells; CALIPERS 16 to 48 | 37,613 logic cells at CALIPERS = 16 (21% over, nothing padded or cut) | signoff-full |
-| DRC and LVS with no waiver | 0 markers (main rules), LVS 10 of 10 | signoff-full |
-| Coverage 90% of lines and branches; mutants | 99.5% lines, 98.2% branches; mutants 29 of 30 and 19 of 20 | signoff-full |
+| clk 117.5 MHz (8.51 ns) at slow, 1.08 V, 125 C, 5% OCV, 255 ps setup uncertainty | setup slack +0.790 ns (slow), +1.824 (typical), +2.193 (fast) | signoff-final |
+| Hold met at slow and fast, 50 ps uncertainty | +0.291 ns (slow), +0.045 ns (fast) | signoff-final |
+| ring_clk 25 MHz, asynchronous; crossings by listed schemes | crossings 9 of 9, constrained 19 of 19 | signoff-final |
+| Scan shift at 50 MHz (mode `shift`) | setup and recovery +3.654 ns, hold +0.045 ns; 9 chains (8 x 1,070 or 1,071 on clk, 217 on ring_clk) shift without a wrong bit | signoff-final, `make scan-sim` |
+| Port budgets: tile 5.53 ns, command and result 3.83 ns, ring 20 ns, from the mean clock arrival | sdc 23 of 23; port registers within 68 ps of the mean arrival (limit 500) | signoff-final |
+| SRAM clock 0.8 to 1.0 ns ahead of the flops at slow | 0.964 to 0.985 ns (0.411 to 0.441 at fast); hold at the 352 SRAM inputs +0.323 ns slow, +0.139 ns fast | `make sram-clock-final` at 048a40b on the same final layout |
+| Clock gating throughout | 7,716 of 8,565 clk flops (90.1%) behind a gate; the ring_clk flops have none | `make clock-gating` in the same run |
+| Outline 1.6:1, long side north, 53% at the floorplan, frozen at RTL freeze | 2,189.04 x 1,368.15 um (1.6000), 52.1%; the outline goals of the limits pass | signoff-final, `make floorplan-check` |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 empty | routing 6 of 6, nothing above Metal5 for signals or on TopMetal2 | signoff-final |
+| Static IR drop at most 2% a rail | 0.082% VDD, 0.076% VSS (SoC feed assumed in the integration notes) | signoff-final |
+| Sliced profile bins and moments on their sites after routing | all 1,712 on their sites and FIXED | `make slices-check` |
+| 64x8 caliper at most 540 cycles | 537 | signoff-final (bench) |
+| Refit at most 250 + 24 per caliper | 218 cycles for 8 calipers (overhead 26) | signoff-final (bench) |
+| About 31,000 cells; CALIPERS 16 to 48 | 35,056 logic cells at CALIPERS = 16 (13% over, nothing padded or cut); 36,812 synthesized, against the size check's ceiling of 93,000 (1.5 times the limits' 62,000) | signoff-final |
+| DRC and LVS with no waiver | 0 markers (main rules), LVS 10 of 10; extra rules: @EXTRA@ | signoff-final, drc-extra-rules |
+| Coverage 90% of lines and branches; mutants | 99.6% lines, 98.3% branches; mutants 29 of 30 and 19 of 20 | signoff-final |
+| Power on the workload run (typical corner) | 38.0 mW (macros 19.3, clock 5.7) | signoff-final |
 
 ## Closed and open
 
 Closed:
 
-- The RTL is frozen at cc77b6d with CALIPERS = 16 and the outline above (see the specification's
-  "RTL freeze" section). Every later RTL change needs a reason from a report, a review finding or a
-  failing test.
-- `make signoff` on a clean clone of main (c8e1c33) rebuilt the block to GDS and gave SIGNOFF PASS
-  with every figure within 2% of runs/signoff.csv.
-- One complete sign-off run of every group, both modes and three corners gave SIGNOFF PASS, and the
-  project's own checks (floorplan and scan, SRAM clock, scan shift, reset from an unknown state,
-  sliced registers) pass on the same layout. `signoff/pending` is not needed, because nothing fails.
+- `make signoff` on a clean clone gave SIGNOFF PASS with the outline goals in, and the project's
+  own checks (floorplan and scan, SRAM clock, scan shift, reset from an unknown state, sliced
+  registers, clock gating) pass on the same layout. `signoff/pending` is not needed, because
+  nothing fails.
+- The RTL was frozen at cc77b6d and changed once after, for the clock gates (run record
+  clock-gating). It is frozen again at 1de7350 with CALIPERS = 16 and the same outline (the
+  specification's "RTL freeze" section).
+- Hand-off views: each Liberty model is written from its own RC corner's SPEF and read back as a
+  cell against the block's own timing, the hand-off SDCs are plain SDC with numbers, and the LEF
+  carries the antenna figures of every signal pin
+  ([runs/views-corners.rst](runs/views-corners.rst), [runs/lef-antenna.rst](runs/lef-antenna.rst)).
 - Every finding of the plan's review and of its second reading has a test or run
   ([doc/design_review.rst](doc/design_review.rst)).
 - The floorplan routes without overflow at CALIPERS 16, 32 and 48
@@ -58,16 +64,21 @@ Closed:
 
 Open:
 
-- The design is 37,613 logic cells against the planned 31,000, mostly in the fit engine, the
-  sequencer and the register ports (the specification's "Size" section). The locked limits give
-  62,000 as the planned size, twice the requirements' figure.
-- The kit's extra DRC rules were not run (`[decks] extra_rules = false`, as at a release of this
-  size), because two of their parts ran past 30 minutes.
-- The ring_clk scan chain holds the 217 ring_clk flops and the eight clk chains 1,070 or 1,071, so
-  the chains are balanced within 10% among the clk chains only. Balancing all nine would mix the
-  clocks in one chain.
+- The design is 35,056 logic cells against the planned 31,000, mostly in the fit engine and the
+  sequencer (the specification's "Size" section, which corrects the planned size to this count).
+- @EXTRA_OPEN@
+- The 217 ring_clk flops have no clock gate, and 329 clk flops still hold under an enable without
+  one (narrow registers, enables high whenever idle, per-bit enables), as listed in
+  [runs/clock-gating.rst](runs/clock-gating.rst).
+- Scan chains: the eight clk chains hold 1,070 or 1,071 flops and the ring_clk chain 217, so the
+  nine chains are not balanced with each other and a shift takes 1,071 cycles. The specification
+  gives the reason for not mixing the clocks.
+- The SRAM arrays have no test access: their BIST ports are tied off inside the block and scan
+  stops at the registers around them (integration notes, "SRAM test").
 - The IR drop rests on the SoC's TopMetal2 feed as assumed in the integration notes, and power on
   the typical corner and the workload run.
+- The views were read back by the router's own timer only, with no typical-corner view, and the
+  shift-mode hand-off SDCs were not compared port by port.
 - Mutant survivors without a test are listed with their reasons in
   [runs/verification.rst](runs/verification.rst).
 
@@ -86,6 +97,6 @@ every result and is never committed.
 |---|---|
 | `make check` | The test command (CI, about 5 minutes): lock, design, bench, coverage and mutants in the sign-off; synthesis; the flow through global placement with its constraint and supply checks; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check. Ends with `N passed, N failed`. |
 | `make cases` | Regenerates `tests/cases` from the reference model (`model/`). |
-| `make synth`, `make place`, `make cts`, `make route`, `make final`, `make views` | The flow stage by stage. Each stage reruns only when the content of its inputs changes. `make views` writes GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC into `build/layout/views`. |
-| `make scan-sim`, `make reset-xcheck`, `make slices-check`, `make sram-clock` | The project's own checks on the final layout: a shift through every scan chain, no unknown output after both resets, the sliced registers on their sites, and the SRAM clock advance with the hold at every SRAM input. |
+| `make synth`, `make place`, `make cts`, `make route`, `make final`, `make views` | The flow stage by stage. Each stage reruns only when the content of its inputs changes. `make views` writes the GDS, DEF, LEF with antenna figures, slow and fast Liberty and SPEF, netlist and a plain SDC for each mode and corner into `build/layout/views`, and reads each model back against the block. |
+| `make scan-sim`, `make reset-xcheck`, `make slices-check`, `make sram-clock`, `make clock-gating` | The project's own checks on the final layout: a shift through every scan chain, no unknown output after both resets, the sliced registers on their sites, the SRAM clock advance with the hold at every SRAM input, and the share of clk flops behind a clock gate. |
 | `make signoff` | Everything from a clean checkout to GDS, the whole sign-off run and the project's own checks. |
