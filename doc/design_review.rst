@@ -59,8 +59,8 @@ plan and the requirements gave cases 12 to 16, which are handled the same way.
        -0.13 ns at the fast one, on 352 pins.
      - medium
      - An advance of 0.8 to 1.0 ns at the slow corner, with hold cells in the channels as the fallback.
-     - ``make sram-clock`` on the final layout: advance 0.848 to 0.880 ns at slow, hold at the 352
-       SRAM inputs +0.188 ns (slow) and +0.080 ns (fast), no hold cells (runs/signoff-full.rst).
+     - ``make sram-clock-final`` on the final layout: advance 0.964 to 0.985 ns at slow, hold at the
+       352 SRAM inputs +0.323 ns (slow) and +0.139 ns (fast), no hold cells (runs/signoff-final.rst).
    * - 7
      - A circle of 3 calipers with one edge missing, an empty frame, or every residual above the Tukey
        constant left a singular system, and the divider's all-ones result moved every caliper to a

@@ -224,8 +224,8 @@ signals. Nothing is drawn on TopMetal2, which belongs to the SoC. Signals are ro
 Metal5.
 
 With the SoC's feed assumed in ``doc/integration.rst``, the static drop of the final layout is
-1.16 mV on VDD and 1.47 mV on VSS. Both the SRAM pins (at most 0.91 mV) and the logic band (at most
-0.77 mV) are well inside the limit, so the Metal5 straps over the SRAMs and the TopMetal1 via
+0.99 mV on VDD and 0.92 mV on VSS. Both the SRAM pins (at most 0.47 mV) and the logic band (at most
+0.81 mV) are well inside the limit, so the Metal5 straps over the SRAMs and the TopMetal1 via
 stacks over the logic band both carry their rails' current.
 
 Clock tree

@@ -112,9 +112,9 @@ x = 81.64 + 75.6i um and VSS straps at x = 43.84 + 75.6i um (i = 0 to 27), 196 p
 and 168 on VSS. The SoC may place its straps differently as long as each net is fed at least every
 200 um.
 
-With these feeds the final layout drops at most 1.16 mV on VDD (0.10% of 1.2 V) and 1.47 mV on
-VSS (0.12%), at 47.1 mW from the sign-off workload at the typical corner. The block therefore
-leaves about 1.9% of the 2% limit to the SoC's grid.
+With these feeds the final layout drops at most 0.99 mV on VDD (0.08% of 1.2 V) and 0.92 mV on
+VSS (0.08%), at 38.0 mW from the sign-off workload at the typical corner (run record
+signoff-final). The block therefore leaves about 1.9% of the 2% limit to the SoC's grid.
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +123,17 @@ leaves about 1.9% of the 2% limit to the SoC's grid.
      - Worst VDD drop
      - Worst VSS drop
    * - SRAM supply pins
-     - 0.44 mV
-     - 0.91 mV
+     - 0.46 mV
+     - 0.47 mV
    * - Cells beside and between the SRAMs (y below 493 um)
-     - 1.16 mV
-     - 1.47 mV
+     - 0.99 mV
+     - 0.92 mV
    * - Logic band
-     - 0.77 mV
-     - 0.67 mV
+     - 0.81 mV
+     - 0.79 mV
 
-The worst points are cells in the gaps between the SRAM pairs, at x = 617 and 1132 um and
-y = 363 to 427 um. Among the SRAMs, t1_b1 has the largest drop at its pins (VSS).
+The worst points are cells in the gaps between the SRAM pairs, at x = 619 and 1135 um and
+y = 420 to 476 um. Among the SRAMs, t0_b0 has the largest drop at its pins (VSS).
 
 Resets
 ======
