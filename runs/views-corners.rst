@@ -25,7 +25,12 @@ The views had two faults.
   sign-off times the slow corner at maximum RC and the fast corner at minimum RC. That SPEF was
   also extracted from the flow's database, and its resistance is far below sign-off's (42 ohm
   against 114 on result_data[0]). Extracting the DEF with the LEF alone gives sign-off's
-  resistance. We did not trace which setting in the database lowers it.
+  resistance. The flow's wire values (the platform's ``setRC.tcl``, sourced for every stage) set
+  the via resistances in the database to 2 ohm a cut (0.4 and 0.22 ohm on the top vias), a tenth
+  of the technology LEF's 20 ohm, and the flow's extraction after routing takes them from there.
+  The flow's own routed repair and its final report therefore see too little resistance on nets
+  with many vias. Sign-off extracts with the LEF's values and passes, so the layout was left as
+  it is.
 
 Fix
 ===

@@ -80,6 +80,13 @@ Open:
   the typical corner and the workload run.
 - The views were read back by the router's own timer only, with no typical-corner view, and the
   shift-mode hand-off SDCs were not compared port by port.
+- The flow's extraction after routing takes the platform's via resistances, a tenth of the
+  technology LEF's, so the flow's routed repair and its own final report see too little wire
+  resistance (run record views-corners). Sign-off, the views and the SRAM clock check extract
+  with the LEF's values.
+- The tile inputs' nets run about 1 mm from the north pins to the loader's registers beside the
+  SRAM channels, so their pins load the SoC's driver with 116 to 187 fF (the timing models give
+  each pin's capacitance). Sign-off times them with the budgets' driver and passes.
 - Mutant survivors without a test are listed with their reasons in
   [runs/verification.rst](runs/verification.rst).
 
