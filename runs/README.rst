@@ -136,6 +136,15 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - 0
      - 0; KLayout main rules 0
      - 2189.04 x 1368.15, 52.1% at the floorplan, 56.3% after routing; SIGNOFF PASS
+   * - drc-extra-rules
+     - 57282a7
+     - 16
+     - final GDS, drc alone
+     - not timed
+     - not timed
+     -
+     - KLayout main and extra rules (862) 0
+     - same layout as signoff-final
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the

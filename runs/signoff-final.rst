@@ -129,5 +129,5 @@ Not covered by this run
 =======================
 
 * The kit's extra DRC rules (``[decks] extra_rules = false``). They ran once on this layout with a
-  configuration of their own (run record drc-extra-rules).
+  configuration of their own and found no marker (run record drc-extra-rules).
 * The views were read back by the router's timer only.

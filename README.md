@@ -38,7 +38,7 @@ unless the last column names another run.
 | 64x8 caliper at most 540 cycles | 537 | signoff-final (bench) |
 | Refit at most 250 + 24 per caliper | 218 cycles for 8 calipers (overhead 26) | signoff-final (bench) |
 | About 31,000 cells; CALIPERS 16 to 48 | 35,056 logic cells at CALIPERS = 16 (13% over, nothing padded or cut); 36,812 synthesized, against the size check's ceiling of 93,000 (1.5 times the limits' 62,000) | signoff-final |
-| DRC and LVS with no waiver | 0 markers (main rules), LVS 10 of 10; extra rules still running (see Open) | signoff-final, drc-extra-rules |
+| DRC and LVS with no waiver | 0 markers (main rules), LVS 10 of 10; extra rules (862 rules) 0 markers | signoff-final, drc-extra-rules |
 | Coverage 90% of lines and branches; mutants | 99.6% lines, 98.3% branches; mutants 29 of 30 and 19 of 20 | signoff-final |
 | Power on the workload run (typical corner) | 38.0 mW (macros 19.3, clock 5.7) | signoff-final |
 
@@ -53,6 +53,10 @@ Closed:
 - The RTL was frozen at cc77b6d and changed once after, for the clock gates (run record
   clock-gating). It is frozen again at 1de7350 with CALIPERS = 16 and the same outline (the
   specification's "RTL freeze" section).
+- The kit's extra DRC rules ran once on the final layout with their own configuration
+  (`signoff/tusker_cge_extra_rules.toml`) and found no marker in 87 minutes
+  ([runs/drc-extra-rules.rst](runs/drc-extra-rules.rst)). The main configuration keeps them out,
+  as at a release of this size.
 - Hand-off views: each Liberty model is written from its own RC corner's SPEF and read back as a
   cell against the block's own timing, the hand-off SDCs are plain SDC with numbers, and the LEF
   carries the antenna figures of every signal pin
@@ -66,8 +70,6 @@ Open:
 
 - The design is 35,056 logic cells against the planned 31,000, mostly in the fit engine and the
   sequencer (the specification's "Size" section, which corrects the planned size to this count).
-- The kit's extra DRC rules are running on the final layout with their own configuration
-  (`signoff/tusker_cge_extra_rules.toml`). They had not finished when this was written.
 - The 217 ring_clk flops have no clock gate, and 329 clk flops still hold under an enable without
   one (narrow registers, enables high whenever idle, per-bit enables), as listed in
   [runs/clock-gating.rst](runs/clock-gating.rst).
