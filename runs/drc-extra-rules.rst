@@ -10,7 +10,7 @@ after 30 minutes. We ran drc once with them, from a configuration used for that 
 
 .. code-block:: text
 
-   signoff run signoff/tusker_cge_extra_rules.toml --only drc --out build/lead/extra-drc2
+   signoff run signoff/tusker_cge_extra_rules.toml --only drc --out build/extra-drc
 
 The layout was the final one of the gated RTL, built by the flow at 57282a7. Its DEF is the same
 file, byte for byte (SHA-256 fc5881b5...), as the one of the final sign-off run from a clean clone
