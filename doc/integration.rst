@@ -2,9 +2,10 @@
 Integration notes
 =================
 
-Tusker-CGE is delivered as one flat hard macro with its LEF, GDS, netlist, SDC and Liberty views
-for the slow and fast corners. This note lists what the SoC must provide around it. The floorplan
-and the pin order are described in ``doc/floorplan.rst``.
+Release 1.0 of Tusker-CGE is one flat hard macro of 2,189.04 x 1,368.15 um in IHP SG13G2. The
+eight SRAMs stand in a row along the south edge and the logic fills the band above them. The block
+runs ``clk`` at 117.5 MHz (8.51 ns) and ``ring_clk`` at 25 MHz (40 ns). These notes give what the
+SoC needs to place, feed, time and check the block from its hand-off views alone.
 
 Views
 =====
@@ -39,12 +40,23 @@ the fast one, and the resistance is kept, which is how sign-off times the two co
 project's own ``constraints/func.sdc`` and ``constraints/shift.sdc`` are not handed off, because
 they source the sign-off command's helper and name an inner register as their reference point.
 
-Each signal pin of the LEF carries the gate area (ANTENNAGATEAREA) and the diffusion area
-(ANTENNADIFFAREA) of the cell pins that its net reaches inside the block, normally one port
-buffer, in the layer-free form beside the router's own figures, which name the top layer of the
-inner wire. ``flow/views/lef_antenna.py`` sums them from the final DEF and the cell LEFs and fails
-on a read input without a gate area or an output without a diffusion area. The 20 unread inputs
-(cmd_data[27:8]) reach no gate and carry no figure.
+The views cover two corners. Sign-off also times a typical corner at nominal RC, which has no view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Parasitics
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - maximum RC
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - minimum RC
 
 The timing models are written from the functional SDC with its set_driving_cell lines taken out,
 because a driver from the slow library would otherwise be counted into every arc of both models.
@@ -56,32 +68,177 @@ that those exceptions cover.
 The views step reads each model back as the one cell of a small top and times it with the
 hand-off SDCs. The step fails when a hand-off SDC gives a warning as it is read, when a port group
 has no path, or when a group's worst slack differs from the block's own by more than the bound
-given in ``flow/layout.mk``.
+given in ``flow/layout.mk``. On the final layout a model reads every input group within 37 ps of
+the block and at most 7 ps higher. It reads every output group up to 81 ps lower, because a model
+has no reference register and can't take the clock reconvergence credit that the block's own
+timing takes (run record views-corners). Both differences are on the safe side for the SoC.
+
+Pins
+====
+
+Every signal pin is one rectangle on the block's edge, on Metal2 along the north edge and on
+Metal3 along the east and west edges. The south edge, behind the SRAMs, has no pins. The figures
+below are read from the LEF that ``make views`` writes on the final layout. Coordinates are pin
+centres in um, in the block's own frame with its lower-left corner at (0, 0). A pin shape is
+0.2 um wide along the edge and reaches 1.0 um in from it, so the centres of the north pins lie at
+y = 1,367.65 um, those of the east pins at x = 2,188.54 um and those of the west pins at
+x = 0.50 um.
+
+Each interface is spread evenly over its span, and every pin is snapped to the nearest routing
+track, 0.48 um apart on Metal2 and 0.42 um on Metal3. Where a table gives two pitches, the snapping
+mixes them along the span. Bus bits lie in index order with bit 0 first, so the index rises
+eastward on the north edge and northward on the east and west edges.
+
+North edge
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports, west to east
+     - Layer
+     - Centres, x (um)
+     - Pitch (um)
+     - Pin shape, x by y (um)
+   * - Tile stream (133 pins)
+     - tile_tdata[0] to [127], tile_tuser[0] and [1], tile_tvalid, tile_tlast, tile_tready
+     - Metal2
+     - 674.40 to 1,054.56
+     - 2.88
+     - 0.2 x 1.0
+   * - Clock
+     - clk
+     - Metal2
+     - 1,094.40
+     -
+     - 0.2 x 1.0
+   * - Reset
+     - rst_n
+     - Metal2
+     - 1,114.56
+     -
+     - 0.2 x 1.0
+   * - Tile request (28 pins)
+     - tile_req_valid, tile_req_tag[0] and [1], tile_req_x[0] to [11], tile_req_y[0] to [11],
+       tile_req_ready
+     - Metal2
+     - 1,154.40 to 1,294.56
+     - 4.80 or 5.28
+     - 0.2 x 1.0
+
+East edge
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports, south to north
+     - Layer
+     - Centres, y (um)
+     - Pitch (um)
+     - Pin shape, x by y (um)
+   * - Command (34 pins)
+     - cmd_valid, cmd_data[0] to [31], cmd_ready
+     - Metal3
+     - 766.08 to 903.00
+     - 3.78 or 4.20
+     - 1.0 x 0.2
+   * - Result (35 pins)
+     - result_valid, result_data[0] to [31], result_last, result_ready
+     - Metal3
+     - 957.60 to 1,094.52
+     - 3.78 or 4.20
+     - 1.0 x 0.2
+
+West edge
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports, south to north
+     - Layer
+     - Centres, y (um)
+     - Pitch (um)
+     - Pin shape, x by y (um)
+   * - Test mode and scan enable
+     - test_mode, scan_en
+     - Metal3
+     - 684.18 to 691.32
+     - 7.14
+     - 1.0 x 0.2
+   * - Scan inputs
+     - scan_in[0] to [8]
+     - Metal3
+     - 698.46 to 756.00
+     - 7.14 or 7.56
+     - 1.0 x 0.2
+   * - Scan outputs
+     - scan_out[0] to [8]
+     - Metal3
+     - 763.14 to 821.10
+     - 7.14 or 7.56
+     - 1.0 x 0.2
+   * - Ring input
+     - ring_in_valid, ring_in_data[0] to [7]
+     - Metal3
+     - 903.00 to 960.54
+     - 7.14 or 7.56
+     - 1.0 x 0.2
+   * - Ring clock
+     - ring_clk
+     - Metal3
+     - 967.68
+     -
+     - 1.0 x 0.2
+   * - Ring reset
+     - ring_rst_n
+     - Metal3
+     - 974.82
+     -
+     - 1.0 x 0.2
+   * - Ring output
+     - ring_out_valid, ring_out_data[0] to [7]
+     - Metal3
+     - 982.38 to 1,039.92
+     - 7.14 or 7.56
+     - 1.0 x 0.2
 
 Supply
 ======
 
 The block has two supplies, VDD (1.2 V nominal) and VSS. Its supply pins are the TopMetal1 ring
-and the TopMetal1 straps that run north to south across the whole core.
+on the west and east sides and the TopMetal1 straps that run north to south across the whole
+core. The ring's rails are 5 um wide and 2 um apart, and the inner one lies 4.5 um outside the
+core.
 
 .. list-table::
    :header-rows: 1
 
    * - Pin shapes
      - Layer
-     - Geometry
-   * - Ring, east and west sides
+     - Geometry (um)
+   * - Straps, VDD
      - TopMetal1
-     - 5 um wide, 2 um apart, 4.5 um outside the core
-   * - Straps
+     - 2.2 wide, centred at x = 81.64 + 75.6i (i = 0 to 27), from y = 13.74 to 1,354.62
+   * - Straps, VSS
      - TopMetal1
-     - 2.2 um wide, VDD and VSS alternating every 37.8 um (75.6 um between straps of one net)
+     - 2.2 wide, centred at x = 43.84 + 75.6i (i = 0 to 27), from y = 13.74 to 1,354.62
+   * - Ring, VDD (outer rail)
+     - TopMetal1
+     - x = 13.74 to 18.74 and 2,170.54 to 2,175.54, from y = 13.74 to 1,354.62
+   * - Ring, VSS (inner rail)
+     - TopMetal1
+     - x = 20.74 to 25.74 and 2,163.54 to 2,168.54, from y = 20.74 to 1,347.62
    * - Ring, north and south sides
      - Metal5
-     - 5 um wide (not pins; joined to the TopMetal1 ring)
+     - 5 wide (not pins, joined to the TopMetal1 ring)
 
-The SRAMs' VDD!, VDDARRAY! and VSS! pins are joined to VDD and VSS inside the block. The block
-draws nothing on TopMetal2, which is left to the SoC.
+VDD and VSS straps alternate every 37.8 um. The SRAMs' VDD!, VDDARRAY! and VSS! pins are joined to
+VDD and VSS inside the block. The block draws nothing on TopMetal2, which is left to the SoC.
 
 Feed from the SoC
 -----------------
@@ -92,8 +249,9 @@ that assumption:
 
 * the SoC's straps of each net must be at most 200 um apart (north to south), so that every
   TopMetal1 strap is fed at least every 200 um;
-* straps wider than 5 um that run side by side for more than 50 um must keep 5 um between them
-  (the kit's rule TM2.bR), which the SoC checks on its own level.
+* where either of two TopMetal2 lines is wider than 5 um and they run side by side for more than
+  50 um, they must be at least 5 um apart (the kit's rule TM2.bR), which the SoC checks on its own
+  level.
 
 The specification's limit of 2% static drop a rail is shared between the SoC's grid and the
 block's. Inside the block the drop from a TopMetal1 crossing to a cell is small: a TopMetal1
@@ -107,10 +265,8 @@ Static drop
 Sign-off analyzes the block's own drop with ideal supplies at the crossings of that assumed SoC
 grid. The SoC straps are taken 200 um apart for each net, VDD at y = 84 + 200k um (k = 0 to 6)
 and VSS at y = 184 + 200k um (k = 0 to 5), offset so that the two nets alternate every 100 um.
-Each crossing with a TopMetal1 strap of the same net is a feed point: VDD straps at
-x = 81.64 + 75.6i um and VSS straps at x = 43.84 + 75.6i um (i = 0 to 27), 196 points on VDD
-and 168 on VSS. The SoC may place its straps differently as long as each net is fed at least every
-200 um.
+Each crossing with a TopMetal1 strap of the same net is a feed point, 196 on VDD and 168 on VSS.
+The SoC may place its straps differently as long as each net is fed at least every 200 um.
 
 With these feeds the final layout drops at most 0.99 mV on VDD (0.08% of 1.2 V) and 0.92 mV on
 VSS (0.08%), at 38.0 mW from the sign-off workload at the typical corner (run record
@@ -148,46 +304,64 @@ Resets
 * Each reset must stay asserted for at least 4 ring_clk cycles (160 ns). Both reset inputs
   assert asynchronously and are released inside the block through its own synchronizers.
 * While its domain is in reset the block accepts nothing: tile_tready, tile_req_valid,
-  cmd_ready, result_valid and ring_out_valid are low.
+  cmd_ready, result_valid and ring_out_valid are low. They stay low after the release until the
+  domain's synchronizer lets go, 2 cycles of its clock later.
 
 Port timing
 ===========
 
 Every data input is registered at the edge with no logic in front of its flop, and every valid or
-ready output comes straight from a flop. The budgets below are the time outside the block, counted
-from the mean clock arrival at the block's registers.
+ready output comes straight from a flop. The budgets below are the input and output delays outside
+the block, counted from the mean clock arrival at the block's registers. In shift mode both
+clocks run at 20 ns.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
+   * - Ports
      - Edge
      - Clock
-     - Input and output delay outside the block
+     - Functional mode
+     - Shift mode
    * - Tile stream and tile request
      - North
-     - clk, 8.51 ns
-     - 5.53 ns (65%)
+     - clk
+     - 5.53 ns (65% of 8.51 ns)
+     - 5.53 ns
    * - Command and result
      - East
-     - clk, 8.51 ns
+     - clk
      - 3.83 ns (45%)
+     - 3.83 ns
    * - Ring
      - West
-     - ring_clk, 40 ns
-     - 20 ns (50%)
-   * - Scan inputs and outputs (functional mode)
-     - West
-     - clk, 8.51 ns
-     - 4.255 ns (50%)
-   * - Scan inputs and outputs (shift mode)
-     - West
-     - clk and ring_clk at 20 ns
+     - ring_clk
+     - 20 ns (50% of 40 ns)
      - 10 ns
+   * - scan_in[7:0], scan_out[7:0]
+     - West
+     - clk
+     - 4.255 ns (50%)
+     - 10 ns
+   * - scan_in[8], scan_out[8]
+     - West
+     - ring_clk
+     - 20 ns (50%)
+     - 10 ns
+   * - scan_en
+     - West
+     - clk and ring_clk
+     - held at 0
+     - 10 ns against each clock
+   * - test_mode
+     - West
+     -
+     - held at 0
+     - held at 1
 
-Inputs are characterized with an sg13g2_buf_2 driver and outputs with a 25 fF load. The SoC
-must route the tile stream from the DMA's FIFO to the north pins within the 5.53 ns that the
-budget leaves it.
+The budgets were characterized with an sg13g2_buf_2 driving every input, the clocks and resets
+included, and a 25 fF load on every output. The SoC must route the tile stream from the DMA's FIFO
+to the north pins within the 5.53 ns that the budget leaves it.
 
 The hand-off SDCs count every port delay from the clock port, so each budget is moved by the clock
 arrival inside the block. That arrival is taken at the register nearest the mean arrival, late or
@@ -208,7 +382,8 @@ names both numbers.
    * - Output, -min
      - 0 minus the late arrival
 
-The arrivals on the final layout are listed below (ns, from ``make views`` on that layout).
+The arrivals on the final layout are listed below (ns, from ``make views`` on that layout, as the
+hand-off SDCs' comments give them). They are the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -217,23 +392,48 @@ The arrivals on the final layout are listed below (ns, from ``make views`` on th
      - Slow: early, mean, late
      - Fast: early, mean, late
    * - clk
-     - 1.603, 1.712, 1.820
-     - 0.705, 0.768, 0.831
+     - 1.653, 1.740, 1.828
+     - 0.734, 0.773, 0.812
    * - ring_clk
-     - 0.505, 0.559, 0.612
-     - 0.221, 0.246, 0.272
+     - 0.505, 0.532, 0.558
+     - 0.215, 0.227, 0.238
 
-The reset bound (8.51 ns from rst_n and ring_rst_n, clock latency ignored) is kept as it is. The
-models fold the clock latency of the reset synchronizers into their recovery arcs, so the reset
-slack that the SoC sees through a model is higher than the block's by about that latency (0.97 ns
-slow, 0.41 ns fast), and the SoC must keep that much of the reported reset slack in hand.
+Both resets are bounded by 8.51 ns from rst_n and ring_rst_n with the clock latency ignored, in
+both modes, and their removal is not checked at the pins. The models fold the clock latency of
+the reset synchronizers into their recovery arcs, so the reset slack that the SoC sees through a
+model is higher than the block's by about that latency. On the final layout the difference is
+1.27 ns at slow and 0.54 ns at fast (run record views-corners), and the SoC must keep that much of
+the reported reset slack in hand.
 
 Scan
 ====
 
-The block has full scan with 9 chains, stitched by location after placement. In shift mode
-(test_mode = 1, scan_en = 1) both clocks run at 20 ns from their ports, the clock gates are held
-open, the reset synchronizers are bypassed and the SRAMs are disabled.
+The block has full scan with 9 chains, stitched by location after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Block
+   * - Functional
+     - 0
+     - 0
+     - Clock gates follow their enables, the reset synchronizers act and the SRAMs are free
+   * - Shift
+     - 1
+     - 1
+     - Both clocks at 20 ns from their ports, the clock gates held open, the reset synchronizers
+       bypassed and the SRAM enables held off
+   * - Capture
+     - 1
+     - 0
+     - The flops and the SRAMs work as in functional mode, with the reset synchronizers bypassed
+
+In functional operation the SoC must hold test_mode and scan_en low, because the block is timed
+only with both at 0. In shift mode the tester must hold rst_n and ring_rst_n still while the clocks
+run, because with the synchronizers bypassed the resets reach every flop straight from their pins.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +452,12 @@ open, the reset synchronizers are bypassed and the SRAMs are disabled.
      - 217 flops
 
 Every chain is captured and shifted on the rising edge of its clock. No chain mixes the two
-clocks, so the tester can shift clk and ring_clk without a fixed phase between them.
+clocks, so the tester can shift clk and ring_clk without a fixed phase between them. A load takes
+1,071 shift cycles. ``make scan-sim`` shifted every chain of the final netlist at 20 ns, 1,171
+shifts without a wrong bit (run record signoff-final).
+
+The chains exist only in the netlist. The RTL ties scan_out low and leaves scan_in unread, so an
+SoC simulation on the RTL sees no chain.
 
 SRAM test
 =========
@@ -270,3 +475,143 @@ such pattern has been generated for this block.
 The arrays, their decoders and sense amplifiers are therefore exercised only by functional runs,
 a tile load followed by caliper runs with known edges, and a stuck bit is seen only where it moves
 an edge. Production test of the arrays needs their BIST ports brought out to the SoC.
+
+Checks at the SoC level
+=======================
+
+The block's sign-off covers what lies inside its outline. The checks below need the block in
+place, and the SoC runs them on its own level.
+
+Antenna at the block's pins
+---------------------------
+
+Each signal pin of the LEF carries the gate area (ANTENNAGATEAREA) and the diffusion area
+(ANTENNADIFFAREA) of the cell pins that its net reaches inside the block. These figures are in
+the layer-free form. The router's own figures stand beside them with a LAYER that names the top
+layer of the inner wire, not the pin's layer. The SoC's antenna check must use the layer-free
+figures for every SoC net that reaches a block pin. ``flow/views/lef_antenna.py`` sums them from
+the final DEF and the cell LEFs, and fails on a read input without a gate area or an output
+without a diffusion area (run record lef-antenna).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Net inside the block
+     - Gate area (um2)
+     - Diffusion area (um2)
+   * - 91 inputs (86 bits of tile_tdata, cmd_valid, cmd_data[4:2] and result_ready)
+     - port buffer and antenna diode
+     - 0.1807
+     - 2.0154
+   * - 65 other inputs
+     - port buffer
+     - 0.1807
+     -
+   * - rst_n, ring_rst_n, test_mode, scan_en, scan_in[8:0]
+     - port buffer
+     - 0.2132
+     -
+   * - clk
+     - root buffer of its tree
+     - 0.7254
+     -
+   * - ring_clk
+     - root buffer of its tree
+     - 0.9672
+     -
+   * - 72 outputs
+     - port buffer
+     -
+     - 0.7086
+   * - scan_out[8:0]
+     - port buffer
+     -
+     - 0.7068
+   * - cmd_data[27:8]
+     - none (unread)
+     -
+     -
+
+The 20 unread inputs carry no figure, so only the SoC's own gates count on their nets. The
+cumulative ratios in the LEF (ANTENNAMAXAREACAR, ANTENNAMAXSIDEAREACAR and ANTENNAMAXCUTCAR) are
+the router's and were not recomputed.
+
+Obstructions and spacing
+------------------------
+
+The LEF obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1 over the whole outline,
+from (0, 0) to (2,189.04, 1,368.15), with the pin shapes inside the obstruction. The block's
+signals use Metal1 to Metal5 and its grid uses Metal5 and TopMetal1, so TopMetal2 is the only
+layer that the SoC may route over the block. The SoC reaches each signal pin from outside the
+outline on the pin's own layer, and the supply only through TopVia2 onto the TopMetal1 supply
+pins.
+
+The SoC's wires near the block's edge and pins must keep the kit's spacing to the obstruction and
+to the pin shapes. The obstruction is one shape as large as the block, so the technology LEF's
+wide-metal spacing of 0.60 um on Metal1 to Metal5 applies to a wire that runs beside it for more
+than 10 um. Shorter runs and the pin shapes need the kit's minimum spacing, 0.18 um on Metal1 and
+0.21 um on Metal2 to Metal5. TopMetal1 needs 1.64 um.
+
+The SoC's TopMetal2 straps over the block keep the spacing of rule TM2.bR between themselves
+(`Feed from the SoC`_). The block has no TopMetal2 of its own, so the SoC's check is the only one.
+
+IR drop
+-------
+
+The SoC checks that its own grid, from the supply pads to the TopVia2 arrays on the block's
+straps, drops no more than the share of the 2% limit that the block leaves (`Static drop`_). A
+grid that feeds a TopMetal1 strap less often than every 200 um needs the block's drop analyzed
+again with the SoC's own feed points.
+
+DRC and LVS
+-----------
+
+The block passed LVS, and DRC with no marker on the kit's main rules (590 rules) and on its extra
+rules (862 rules), with each SRAM taken as the kit's black box in DRC (run records signoff-final
+and drc-extra-rules). The SoC must run DRC and LVS on its merged GDS, with the block's GDS and its
+SRAMs in place. That run is the first check of:
+
+* the block's edge against the SoC's wires, and the SoC's TopMetal2 and TopVia2 over the block;
+* the inside of the SRAMs, which the block's checks treat as black boxes;
+* metal density over the block's area, which the block's DRC did not check because the block
+  carries no fill.
+
+Open items
+==========
+
+These items are open in release 1.0. None of them fails the block's sign-off.
+
+* Size. The block has 35,056 logic cells against the planned 31,000, 13% over, mostly in the fit
+  engine and the sequencer (specification, "Size", and run record signoff-final).
+* Clock gating. 7,716 of the 8,565 clk flops (90.1%) are behind a gate. 329 clk flops hold under
+  an enable without one, and the 217 ring_clk flops have none (run record clock-gating).
+* Equivalence across the clock gates. The gated RTL was shown equal to the RTL before the gates by
+  the bench only. A proof of the gated netlist against the RTL before the gates ended without an
+  answer after 15 minutes. Synthesis and layout are proved equal to the gated RTL (run record
+  clock-gating).
+* Mutant survivors. Sign-off caught 29 of 30 mutants of all kinds and 19 of 20 control mutants.
+  Both survivors stay. The frame width check stuck at 1 (caliper_sequencer.sv:188) matters only
+  for a frame narrower than 64 px, which the specification excludes, and the word counter match
+  stuck at 0 (fit_engine.sv:484) has no observable effect (run records signoff-final and
+  verification).
+* SRAM test. The arrays have no test access (`SRAM test`_).
+* Scan balance. A load takes 1,071 shift cycles, set by the clk chains, while the ring_clk chain
+  holds 217 flops.
+* SRAM clock advance. At slow the SRAM clock pins arrive 0.964 to 0.985 ns ahead of the flops,
+  inside the specification's 0.8 to 1.0 ns but 15 ps under its upper end
+  (``make sram-clock-final`` at 048a40b on the final layout, run record signoff-final).
+* Via resistance in the flow's extraction. The layout flow's extraction after routing takes the
+  flow platform's via resistances, a tenth of the technology LEF's, so the flow's routed repair and
+  its own final report see too little wire resistance. Sign-off, the views and the SRAM clock check
+  extract with the LEF's values (run record views-corners).
+* Tile input pin load. The tile_tdata nets run about 1 mm from the north pins to the loader's
+  registers beside the SRAM channels (run record views-corners). The slow timing model of the
+  final layout gives these pins 78 to 187 fF, and the fast one 62 to 148 fF. Sign-off times them
+  with the budgets' driver and passes.
+* Views. The models and the hand-off SDCs were read back by the router's timer only, and no SoC
+  tool has read the LEF. The typical corner has no view. The shift-mode hand-off SDCs were read
+  without a warning, but their port slack was not compared with the block's (run records
+  views-corners and lef-antenna).
+* Supply feed. The block's drop rests on the SoC feed assumed above and on the power of the
+  workload run at the typical corner.
