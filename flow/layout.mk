@@ -225,13 +225,21 @@ $(LAYOUT_BUILD)/final.pass: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_SPEF)
 	touch $@
 
 # HAND-OFF VIEWS
-# The views' scripts sit in flow/views, outside the placement's sources.
+# The views' scripts sit in flow/views, outside the placement's sources. VIEW_DIR holds the
+# hand-off files alone, VIEW_WORK the logs and the read-back checks.
 VIEW_DIR ?= $(LAYOUT_BUILD)/views
+VIEW_WORK ?= $(LAYOUT_BUILD)/views-work
 VIEW_THREADS ?= 4
-VIEW_SCRIPTS := flow/layout.mk flow/write_views.tcl $(wildcard flow/views/*)
-VIEW_SDC = $(VIEW_DIR)/func_views.sdc
-VIEW_CHECK = $(VIEW_DIR)/check
+VIEW_SCRIPTS := flow/layout.mk flow/write_views.tcl $(wildcard flow/views/*) flow/place_slices.tcl \
+    $(FLOORPLAN_DIR)/slices.tcl scripts/check_slices.py
+VIEW_SDC = $(VIEW_WORK)/func_views.sdc
+VIEW_CHECK = $(VIEW_WORK)/check
 VIEW_TOP := $(TOP)_top
+RELEASE ?= release 1.0
+RELEASE_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo -modified)
+
+# Fill cells of the final layout, which hold no devices and stay out of the netlists
+FILL_MASTERS := sg13g2_fill_1 sg13g2_fill_2
 
 # Sign-off times the slow corner at maximum and the fast one at minimum RC: the flow's extraction
 # rules with the capacitance scaled by these factors and the resistance as extracted.
@@ -252,17 +260,34 @@ VIEW_SLACK_BOUND := 0.03
 # for the SoC, and never higher than the general bound.
 VIEW_LONG_PORT_BOUND := 0.06
 
-views: $(VIEW_DIR)/done
+# INTEGRATION READ-BACK
+# A wrapper puts a kit register at every port, placed on the hand-off budgets, and is timed from
+# the kit and the views folder alone: with the block's LEF and Liberty (model), and with its
+# netlist and SPEF (flat). The wrapper's registers differ from the hand-off SDC's ports only by
+# their drivers' 5% derate, so the model reads within this much of the model's own read-back (ns).
+INTEGRATION_BOUND := 0.01
+INTEGRATION_DIR = $(VIEW_WORK)/integration
+INTEGRATION_TOP := $(TOP)_wrapper
+KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+KIT_LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+KIT_SRAM_LEF := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+# The flat session reads the block's SPEF under the wrapper, whose own nets have none, and the
+# SPEF's port nodes meet the wrapper's drivers without a resistor between them. Those two
+# messages are expected there and no other.
+FLAT_WARNINGS := STA-3192 STA-3366
 
-$(VIEW_DIR)/done: $(LAYOUT_BUILD)/final.pass $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_CONFIG)
-	rm -rf $(VIEW_DIR)
-	mkdir -p $(VIEW_CHECK)
-	LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$(FINAL_DEF) RULES_FILE=$(RC_RULES) SPEF_FILE=$(VIEW_DIR)/extracted.spef \
-	    $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/views/extract_corner.tcl > $(VIEW_DIR)/extract.log 2>&1 \
-	    || { tail -n 30 $(VIEW_DIR)/extract.log; exit 1; }
-	python3 flow/views/scale_spef.py --factor $(RC_SCALE_slow) $(VIEW_DIR)/extracted.spef $(VIEW_DIR)/$(TOP)_slow.spef
-	python3 flow/views/scale_spef.py --factor $(RC_SCALE_fast) $(VIEW_DIR)/extracted.spef $(VIEW_DIR)/$(TOP)_fast.spef
-	rm $(VIEW_DIR)/extracted.spef
+views: $(VIEW_WORK)/done
+
+$(VIEW_WORK)/done: $(LAYOUT_BUILD)/final.pass $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_CONFIG)
+	rm -rf $(VIEW_DIR) $(VIEW_WORK)
+	mkdir -p $(VIEW_DIR) $(VIEW_CHECK) $(INTEGRATION_DIR)
+	LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$(FINAL_DEF) RULES_FILE=$(RC_RULES) SPEF_FILE=$(VIEW_WORK)/extracted.spef \
+	    $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/views/extract_corner.tcl > $(VIEW_WORK)/extract.log 2>&1 \
+	    || { tail -n 30 $(VIEW_WORK)/extract.log; exit 1; }
+	python3 flow/views/scale_spef.py --factor $(RC_SCALE_slow) $(VIEW_WORK)/extracted.spef $(VIEW_DIR)/$(TOP)_slow.spef
+	python3 flow/views/scale_spef.py --factor $(RC_SCALE_fast) $(VIEW_WORK)/extracted.spef $(VIEW_DIR)/$(TOP)_fast.spef
+	rm $(VIEW_WORK)/extracted.spef
 	sed '/set_driving_cell/d' $(FUNC_SDC) > $(VIEW_SDC)
 	$(call write_view,slow)
 	$(call write_view,fast)
@@ -280,33 +305,78 @@ $(VIEW_DIR)/done: $(LAYOUT_BUILD)/final.pass $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT
 	    --bound $(VIEW_SLACK_BOUND) --hold-free resets --latency-free resets \
 	    --long-port tile_in --long-port-bound $(VIEW_LONG_PORT_BOUND) \
 	    --crpr-free tile_out --crpr-free result_out --crpr-free scan_out --crpr-free ring_out \
-	    --handoff-log $(VIEW_DIR)/handoff_func_slow.log --handoff-log $(VIEW_DIR)/handoff_func_fast.log \
+	    --handoff-log $(VIEW_WORK)/handoff_func_slow.log --handoff-log $(VIEW_WORK)/handoff_func_fast.log \
 	    --log $(VIEW_CHECK)/model_slow.log --log $(VIEW_CHECK)/model_fast.log > $(VIEW_CHECK)/ports.txt \
 	    || { cat $(VIEW_CHECK)/ports.txt; exit 1; }
 	cat $(VIEW_CHECK)/ports.txt
-	python3 flow/views/lef_antenna.py --abstract $(VIEW_DIR)/$(TOP)_abstract.lef --def $(FINAL_DEF) \
+	python3 flow/views/lef_antenna.py --abstract $(VIEW_WORK)/$(TOP)_abstract.lef --def $(FINAL_DEF) \
 	    --cell-lef $(wordlist 2,3,$(PLATFORM_LEFS)) --allow $(SIGNOFF_CONFIG) --out $(VIEW_DIR)/$(TOP).lef
-	cp $(FINAL_RESULTS)/6_final.v $(VIEW_DIR)/$(TOP).v
+	python3 flow/views/check_netlists.py --def $(FINAL_DEF) $(addprefix --lef ,$(wordlist 2,3,$(PLATFORM_LEFS))) \
+	    --netlist $(VIEW_DIR)/$(TOP).v --supply-netlist $(VIEW_DIR)/$(TOP)_pwr.v $(addprefix --fill ,$(FILL_MASTERS))
 	cp $(FINAL_GDS) $(FINAL_DEF) $(VIEW_DIR)/
-	ls $(VIEW_DIR)
+	cp flow/place_slices.tcl $(FLOORPLAN_DIR)/slices.tcl $(VIEW_DIR)/
+	python3 scripts/check_slices.py --def $(FINAL_DEF) --slices $(FLOORPLAN_DIR)/slices.tcl \
+	    --floorplan $(FLOORPLAN_DIR)/floorplan.mk --table $(VIEW_DIR)/$(TOP)_slice_sites.csv
+	python3 flow/views/wrapper.py --lef $(VIEW_DIR)/$(TOP).lef --block $(TOP) --top $(INTEGRATION_TOP) \
+	    --sdc slow=$(VIEW_DIR)/$(TOP)_func_slow.sdc --sdc fast=$(VIEW_DIR)/$(TOP)_func_fast.sdc \
+	    --wrapper-port clk --wrapper-port ring_clk --wrapper-port test_mode --wrapper-port scan_en \
+	    --reset-clock rst_n=clk --reset-clock ring_rst_n=ring_clk --out $(INTEGRATION_DIR)
+	$(call integrate,model,slow)
+	$(call integrate,model,fast)
+	$(call integrate,flat,slow)
+	$(call integrate,flat,fast)
+	cp $(VIEW_CHECK)/model_slow.csv $(VIEW_CHECK)/model_fast.csv $(VIEW_CHECK)/block_slow.csv \
+	    $(VIEW_CHECK)/block_fast.csv $(INTEGRATION_DIR)/
+	python3 flow/views/compare_views.py --check-dir $(INTEGRATION_DIR) --corner slow --corner fast \
+	    --reference model --candidate wrapper_model --bound $(INTEGRATION_BOUND) --hold-free resets \
+	    --session-log $(INTEGRATION_DIR)/model_slow.log --session-log $(INTEGRATION_DIR)/model_fast.log \
+	    > $(INTEGRATION_DIR)/ports_model.txt || { cat $(INTEGRATION_DIR)/ports_model.txt; exit 1; }
+	cat $(INTEGRATION_DIR)/ports_model.txt
+	python3 flow/views/compare_views.py --check-dir $(INTEGRATION_DIR) --corner slow --corner fast \
+	    --reference block --candidate wrapper_model --bound $(VIEW_SLACK_BOUND) --hold-free resets \
+	    --latency-free resets --long-port tile_in --long-port-bound $(VIEW_LONG_PORT_BOUND) \
+	    --crpr-free tile_out --crpr-free result_out --crpr-free scan_out --crpr-free ring_out \
+	    --handoff-log $(VIEW_WORK)/handoff_func_slow.log --handoff-log $(VIEW_WORK)/handoff_func_fast.log \
+	    > $(INTEGRATION_DIR)/ports_model_block.txt || { cat $(INTEGRATION_DIR)/ports_model_block.txt; exit 1; }
+	cat $(INTEGRATION_DIR)/ports_model_block.txt
+	python3 flow/views/compare_views.py --check-dir $(INTEGRATION_DIR) --corner slow --corner fast \
+	    --reference block --candidate wrapper_flat --bound $(VIEW_SLACK_BOUND) --hold-free resets \
+	    $(foreach group,tile_in tile_out command_in result_out scan_in scan_out ring_in ring_out,--crpr-free $(group)) \
+	    --handoff-log $(VIEW_WORK)/handoff_func_slow.log --handoff-log $(VIEW_WORK)/handoff_func_fast.log \
+	    --session-log $(INTEGRATION_DIR)/flat_slow.log --session-log $(INTEGRATION_DIR)/flat_fast.log \
+	    $(addprefix --allow-warning ,$(FLAT_WARNINGS)) \
+	    > $(INTEGRATION_DIR)/ports_flat.txt || { cat $(INTEGRATION_DIR)/ports_flat.txt; exit 1; }
+	cat $(INTEGRATION_DIR)/ports_flat.txt
+	python3 flow/views/contents.py --dir $(VIEW_DIR) --release "$(RELEASE), commit $(RELEASE_COMMIT)"
 	touch $@
+
+# integrate STYLE CORNER: the wrapper timed in a session of its own
+define integrate
+CORNER=$2 STYLE=$1 VIEW_DIR=$(VIEW_DIR) WORK_DIR=$(INTEGRATION_DIR) TOP=$(INTEGRATION_TOP) \
+KIT_LEFS="$(KIT_LEFS) $(if $(filter flat,$1),$(KIT_SRAM_LEF))" \
+KIT_LIBS="$(KIT_LIBS_$2) $(if $(filter flat,$1),$(lastword $(CORNER_LIBS_$2)))" \
+    $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/views/integrate.tcl > $(INTEGRATION_DIR)/$1_$2.log 2>&1 \
+    || { tail -n 30 $(INTEGRATION_DIR)/$1_$2.log; exit 1; }
+mv $(INTEGRATION_DIR)/$1_$2.csv $(INTEGRATION_DIR)/wrapper_$1_$2.csv
+endef
 
 # write_view CORNER: timing model of one corner from its own parasitics; the slow session
 # also writes the abstract
 define write_view
 CORNER=$1 LIB_FILES="$(CORNER_LIBS_$1)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$(FINAL_DEF) \
-SDC_FILE=$(VIEW_SDC) SPEF_FILE=$(VIEW_DIR)/$(TOP)_$1.spef VIEW_DIR=$(VIEW_DIR) \
-    $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/write_views.tcl > $(VIEW_DIR)/views_$1.log 2>&1 \
-    || { tail -n 30 $(VIEW_DIR)/views_$1.log; exit 1; }
+SDC_FILE=$(VIEW_SDC) SPEF_FILE=$(VIEW_DIR)/$(TOP)_$1.spef VIEW_DIR=$(VIEW_DIR) WORK_DIR=$(VIEW_WORK) \
+FILL_MASTERS="$(FILL_MASTERS)" \
+    $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/write_views.tcl > $(VIEW_WORK)/views_$1.log 2>&1 \
+    || { tail -n 30 $(VIEW_WORK)/views_$1.log; exit 1; }
 endef
 
 # handoff_sdc MODE CORNER SDC
 define handoff_sdc
 CORNER=$2 MODE=$1 LIB_FILES="$(CORNER_LIBS_$2)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$(FINAL_DEF) \
 SDC_FILE=$3 SPEF_FILE=$(VIEW_DIR)/$(TOP)_$2.spef HANDOFF_FILE=$(VIEW_DIR)/$(TOP)_$1_$2.sdc \
-    $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/views/handoff_sdc.tcl > $(VIEW_DIR)/handoff_$1_$2.log 2>&1 \
-    || { tail -n 30 $(VIEW_DIR)/handoff_$1_$2.log; exit 1; }
-grep '^handoff:' $(VIEW_DIR)/handoff_$1_$2.log
+    $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/views/handoff_sdc.tcl > $(VIEW_WORK)/handoff_$1_$2.log 2>&1 \
+    || { tail -n 30 $(VIEW_WORK)/handoff_$1_$2.log; exit 1; }
+grep '^handoff:' $(VIEW_WORK)/handoff_$1_$2.log
 endef
 
 # check_view ROLE CORNER: port group slack of the block, or of the corner's model as a cell under
@@ -323,7 +393,7 @@ endef
 # SRAM CLOCK ON THE FINAL LAYOUT
 # The SRAM clock check on the final layout, with the parasitics of each RC corner from the views step
 .PHONY: sram-clock-final
-sram-clock-final: $(VIEW_DIR)/done
+sram-clock-final: $(VIEW_WORK)/done
 	$(call sram_clock,slow,$(FINAL_DEF),$(SRAM_CLOCK_DIR)/final,$(VIEW_DIR)/$(TOP)_slow.spef)
 	$(call sram_clock,fast,$(FINAL_DEF),$(SRAM_CLOCK_DIR)/final,$(VIEW_DIR)/$(TOP)_fast.spef)
 	cat $(SRAM_CLOCK_DIR)/final/sram_clock_summary_slow.txt $(SRAM_CLOCK_DIR)/final/sram_clock_summary_fast.txt

@@ -21,5 +21,9 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name tusker_cge_$corner $out/tusker_cge_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/tusker_cge_abstract.lef
+  write_abstract_lef -bloat_occupied_layers $::env(WORK_DIR)/tusker_cge_abstract.lef
+
+  # Fill cells hold no devices, so both netlists leave them out and keep the antenna diodes
+  write_verilog -remove_cells $::env(FILL_MASTERS) $out/tusker_cge.v
+  write_verilog -include_pwr_gnd -remove_cells $::env(FILL_MASTERS) $out/tusker_cge_pwr.v
 }

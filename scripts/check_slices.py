@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 COLUMN = re.compile(r"^\s*\{(\S+) (\d+) \{(\S*)\} (\d+) (\S+) (\d+)\}", re.M)
-COMPONENT = re.compile(r"^\s*- (\S+) \S+ .*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", re.M)
+COMPONENT = re.compile(r"^\s*- (\S+) \S+ .*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", re.M)
 TOLERANCE_UM = 0.001
 
 
@@ -36,9 +36,9 @@ def read_def(path):
     start = text.index("\nCOMPONENTS ")
     end = text.index("\nEND COMPONENTS", start)
     places = {}
-    for name, status, x, y in COMPONENT.findall(text, start, end):
+    for name, status, x, y, orientation in COMPONENT.findall(text, start, end):
         register = name.replace("\\", "").split("$")[0]
-        places.setdefault(register, []).append((status, int(x) / units, int(y) / units))
+        places.setdefault(register, []).append((status, int(x) / units, int(y) / units, orientation))
     return row_height, places
 
 
@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--slices", required=True, help="generated slice columns (slices.tcl)")
     parser.add_argument("--floorplan", required=True, help="generated floorplan settings with CORE_AREA")
+    parser.add_argument("--table", help="CSV of every sliced register's site, written when all pass")
     args = parser.parse_args()
 
     try:
@@ -61,6 +62,7 @@ def main():
     registers = 0
     worst = (0.0, "")
     problems = []
+    sites = ["register,x_um,y_um,orientation,status"]
     for prefix, index, middle, bits, x, row in columns:
         for bit in range(bits):
             name = f"{prefix}[{index}]{middle}[{bit}]"
@@ -68,8 +70,9 @@ def main():
             if len(found) != 1:
                 problems.append(f"{name} is placed {len(found)} times")
                 continue
-            status, place_x, place_y = found[0]
+            status, place_x, place_y, orientation = found[0]
             site_y = core_y + (row + bit) * row_height
+            sites.append(f"{name},{x:.3f},{site_y:.3f},{orientation},{status}")
             distance = round(max(abs(place_y - site_y), abs(place_x - x)), 3)
             registers += 1
             if distance > worst[0]:
@@ -87,6 +90,9 @@ def main():
     print(f"{registers} registers in {len(columns)} columns, worst {worst[0]:.3f} um from its site"
           f"{' (' + worst[1] + ')' if worst[1] else ''}, tolerance {TOLERANCE_UM} um, all FIXED"
           if not problems else f"{registers} registers in {len(columns)} columns")
+    if args.table and not problems:
+        Path(args.table).write_text("\n".join(sites) + "\n")
+        print(f"wrote {args.table}")
     print("SLICES FAIL" if problems else "SLICES PASS")
     return 1 if problems else 0
 

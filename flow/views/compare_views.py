@@ -23,6 +23,15 @@ def sdc_warnings(path):
     return found
 
 
+def session_warnings(path, allowed):
+    found = []
+    with open(path) as log:
+        for line in log:
+            if ("WARNING" in line or "ERROR" in line) and not any(f" {code}]" in line for code in allowed):
+                found.append(f"{path}: {line.strip()}")
+    return found
+
+
 def clock_spread(paths):
     spread = {}
     for path in paths:
@@ -39,6 +48,8 @@ def clock_spread(paths):
 def main():
     parser = argparse.ArgumentParser(description="Port group slack of the views as a cell against the block")
     parser.add_argument("--check-dir", required=True, help="folder with block_CORNER.csv and model_CORNER.csv")
+    parser.add_argument("--reference", default="block", help="name of the reference tables (NAME_CORNER.csv)")
+    parser.add_argument("--candidate", default="model", help="name of the tables held to the reference")
     parser.add_argument("--corner", action="append", required=True)
     parser.add_argument("--bound", type=float, required=True, help="largest difference allowed, in ns")
     parser.add_argument("--hold-free", action="append", default=[], help="group whose hold the SDC leaves unchecked")
@@ -53,19 +64,24 @@ def main():
     parser.add_argument("--handoff-log", action="append", default=[],
                         help="hand-off session log, read for the early and late reference arrivals")
     parser.add_argument("--log", action="append", default=[], help="model session log, searched for SDC warnings")
+    parser.add_argument("--session-log", action="append", default=[], help="session log that may hold no warning")
+    parser.add_argument("--allow-warning", action="append", default=[], help="message code that a session log may hold")
     args = parser.parse_args()
 
     faults = []
     spread = clock_spread(args.handoff_log)
     for log in args.log:
         faults += sdc_warnings(log)
+    for log in args.session_log:
+        faults += session_warnings(log, args.allow_warning)
 
-    print(f"{'corner':6} {'group':10} {'check':5} {'block':>8} {'model':>8} {'diff':>7}")
+    first, second = args.reference[:8], args.candidate[:8]
+    print(f"{'corner':6} {'group':10} {'check':5} {first:>8} {second:>8} {'diff':>7}")
     for corner in args.corner:
-        block = read_groups(f"{args.check_dir}/block_{corner}.csv")
-        model = read_groups(f"{args.check_dir}/model_{corner}.csv")
+        block = read_groups(f"{args.check_dir}/{args.reference}_{corner}.csv")
+        model = read_groups(f"{args.check_dir}/{args.candidate}_{corner}.csv")
         if set(block) != set(model) or not block:
-            faults.append(f"{corner}: the block and the model report different groups")
+            faults.append(f"{corner}: {args.reference} and {args.candidate} report different groups")
             continue
         for group in block:
             for check, column in (("setup", "setup_ns"), ("hold", "hold_ns")):
@@ -76,35 +92,35 @@ def main():
                     print(f"{corner:6} {group:10} {check:5} {ours:>8} {theirs:>8} {'free':>7}")
                     continue
                 if ours == "none" or theirs == "none":
-                    faults.append(f"{corner} {group} {check}: no path (block {ours}, model {theirs})")
+                    faults.append(f"{corner} {group} {check}: no path ({args.reference} {ours}, {args.candidate} {theirs})")
                     print(f"{corner:6} {group:10} {check:5} {ours:>8} {theirs:>8} {'':>7}")
                     continue
                 difference = float(theirs) - float(ours)
                 print(f"{corner:6} {group:10} {check:5} {ours:>8} {theirs:>8} {difference:+7.3f}")
                 if check == "setup" and group in args.latency_free:
                     if difference < -args.bound:
-                        faults.append(f"{corner} {group} {check}: model {theirs} ns below block {ours} ns")
+                        faults.append(f"{corner} {group} {check}: {args.candidate} {theirs} ns below {args.reference} {ours} ns")
                     continue
                 if group in args.crpr_free:
                     if corner not in spread:
                         faults.append(f"{corner}: no reference arrivals in the hand-off logs")
                     elif not -spread[corner] - args.bound <= difference <= args.bound:
-                        faults.append(f"{corner} {group} {check}: model {theirs} ns against block {ours} ns, "
+                        faults.append(f"{corner} {group} {check}: {args.candidate} {theirs} ns against {args.reference} {ours} ns, "
                                       f"outside -{spread[corner]:.3f} - {args.bound} to +{args.bound} ns")
                     continue
                 if group in args.long_port:
                     if not -args.long_port_bound <= difference <= args.bound:
-                        faults.append(f"{corner} {group} {check}: model {theirs} ns against block {ours} ns, "
+                        faults.append(f"{corner} {group} {check}: {args.candidate} {theirs} ns against {args.reference} {ours} ns, "
                                       f"outside -{args.long_port_bound} to +{args.bound} ns")
                     continue
                 if abs(difference) > args.bound:
-                    faults.append(f"{corner} {group} {check}: model {theirs} ns against block {ours} ns, over {args.bound} ns")
+                    faults.append(f"{corner} {group} {check}: {args.candidate} {theirs} ns against {args.reference} {ours} ns, over {args.bound} ns")
 
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
         return 1
-    print(f"views match the block within {args.bound} ns at {', '.join(args.corner)}")
+    print(f"{args.candidate} matches {args.reference} within {args.bound} ns at {', '.join(args.corner)}")
     return 0
 
 
