@@ -195,3 +195,15 @@ signoff: final views
 	    fi; \
 	done; \
 	test $$failed -eq 0
+
+# RELEASE SIGN-OFF
+# The sign-off command's release bars on the layout and views that make signoff built: nothing may
+# stand on a pending list.
+RELEASE_DIR ?= $(BUILD)/release
+
+.PHONY: release
+release: final views
+	@mkdir -p $(RELEASE_DIR)
+	signoff run $(SIGNOFF_CONFIG) --release --out $(RELEASE_DIR)/run > $(RELEASE_DIR)/run.log 2>&1; \
+	tail -n 3 $(RELEASE_DIR)/run.log; \
+	grep -q '^SIGNOFF PASS' $(RELEASE_DIR)/run.log

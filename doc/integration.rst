@@ -11,7 +11,9 @@ Views
 =====
 
 ``make views`` writes the hand-off views of the final layout into ``build/layout/views`` (set
-``VIEW_DIR`` to write them elsewhere). The SoC reads the files below.
+``VIEW_DIR`` to write them elsewhere), and nothing else. ``CONTENTS.txt`` in that folder lists
+every file with its corner and names the release and commit that built it. The step fails when a
+listed file is missing or empty, or when the folder holds a file that is not listed.
 
 .. list-table::
    :header-rows: 1
@@ -19,12 +21,14 @@ Views
    * - File
      - Content
    * - ``tusker_cge.lef``
-     - Abstract with pins, obstructions on the occupied layers, the TopMetal1 supply pins and
-       the antenna figures of every signal pin
+     - Abstract with pins, an obstruction over the whole outline on Metal1 to TopMetal1, the
+       TopMetal1 supply pins and the antenna figures of every signal pin
    * - ``tusker_cge.gds``, ``tusker_cge.def``
      - Final layout, SRAMs merged into the GDS
    * - ``tusker_cge.v``
-     - Routed netlist without fill cells
+     - Routed netlist with the antenna diodes, without fill cells
+   * - ``tusker_cge_pwr.v``
+     - The same netlist with VDD and VSS connected on every cell, for LVS at the SoC
    * - ``tusker_cge_slow.lib``, ``tusker_cge_fast.lib``
      - Timing models, each written in a session with that corner alone, from that corner's SPEF
    * - ``tusker_cge_slow.spef``, ``tusker_cge_fast.spef``
@@ -33,6 +37,16 @@ Views
        ``tusker_cge_shift_fast.sdc``
      - Hand-off constraints of each mode and corner, plain SDC with no sourced file and no inner
        names
+   * - ``place_slices.tcl``, ``slices.tcl``
+     - Slice placement script and its column table, as the floorplan step runs them
+   * - ``tusker_cge_slice_sites.csv``
+     - Site, orientation and placement status of each of the 1,712 sliced registers in the final
+       layout
+
+Both netlists hold the 91 antenna diodes (sg13g2_antennanp), which the SPEFs name, and leave out
+the fill cells (sg13g2_fill_1 and sg13g2_fill_2), which hold no devices. The views step holds both
+netlists to the final DEF instance by instance and fails on a supply pin that is not on VDD or
+VSS.
 
 The two SPEFs come from one extraction of the final layout with the flow's rules for the kit
 (``rcx_patterns.rules``). The capacitance is scaled by 1.12 for the slow corner and by 0.88 for
@@ -72,6 +86,33 @@ given in ``flow/layout.mk``. On the final layout a model reads every input group
 the block and at most 7 ps higher. It reads every output group up to 81 ps lower, because a model
 has no reference register and can't take the clock reconvergence credit that the block's own
 timing takes (run record views-corners). Both differences are on the safe side for the SoC.
+
+Reading the views in a wrapper
+------------------------------
+
+The views step then reads the views as an SoC would, from the kit and the views folder alone.
+``flow/views/wrapper.py`` writes a wrapper that instantiates the block with a kit register
+(sg13g2_dfrbp_1) at every data and reset port and an sg13g2_buf_2 in front of every input, and
+brings out only the clocks, test_mode and scan_en. Each register carries its port's budget from
+the functional hand-off SDC: a launching register's clock-to-output is annotated by SDF with the
+input delay less the driver's delay at no load, which the budget already holds, and a capturing
+register's setup and hold checks with the output delay. ``flow/views/integrate.tcl`` then times
+the wrapper in one session a corner, in two ways:
+
+* model, with the kit's cell LEF and Liberty, the block's LEF and the corner's timing model;
+* flat, with the kit's cell and SRAM views, the block's netlist and the corner's SPEF.
+
+The step fails on any warning in a model session, or when a port group's worst slack differs
+from the model's own read-back by more than 10 ps, or from the block's own timing by more than
+the bounds above. A flat session may warn only that the wrapper's nets have no parasitics and
+that the SPEF's port nodes meet the wrapper's drivers without a resistor. The flat wrapper reads
+up to the reference register's late less early arrival below the block on every group, because
+its budgets count from a fixed arrival and so take no clock reconvergence credit.
+
+On the final layout the wrapper loaded with no unresolved cell, pin or constraint, and its port
+slack through the models came within 7 ps of the models' own read-back at both corners (run record
+views-integration). The shift mode is not timed in the wrapper, because its SDC times scan_en
+against both clocks, which one register can't launch.
 
 Pins
 ====
@@ -609,9 +650,10 @@ These items are open in release 1.0. None of them fails the block's sign-off.
   registers beside the SRAM channels (run record views-corners). The slow timing model of the
   final layout gives these pins 78 to 187 fF, and the fast one 62 to 148 fF. Sign-off times them
   with the budgets' driver and passes.
-* Views. The models and the hand-off SDCs were read back by the router's timer only, and no SoC
-  tool has read the LEF. The typical corner has no view. The shift-mode hand-off SDCs were read
-  without a warning, but their port slack was not compared with the block's (run records
-  views-corners and lef-antenna).
+* Views. The models, the LEF, the netlists and the hand-off SDCs were read back by the router's
+  own reader and timer only, in the wrapper sessions above, and by no other SoC tool. The
+  typical corner has no view. The shift-mode hand-off SDCs were read without a warning, but
+  their port slack was not compared with the block's and the wrapper is timed in functional mode
+  only (run records views-corners, views-integration and lef-antenna).
 * Supply feed. The block's drop rests on the SoC feed assumed above and on the power of the
   workload run at the typical corner.

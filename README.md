@@ -87,13 +87,13 @@ Open:
   resistance (run record views-corners). Sign-off, the views and the SRAM clock check extract
   with the LEF's values.
 - The tile inputs' nets run about 1 mm from the north pins to the loader's registers beside the
-  SRAM channels, so their pins load the SoC's driver with 116 to 187 fF (the timing models give
-  each pin's capacitance). Sign-off times them with the budgets' driver and passes.
+  SRAM channels, so their pins load the SoC's driver with 78 to 187 fF in the slow model (the
+  timing models give each pin's capacitance). Sign-off times them with the budgets' driver and passes.
 - Mutant survivors without a test are listed with their reasons in
   [runs/verification.rst](runs/verification.rst).
 
-The design is flat, so there is no timing across a hierarchy to check, and the IR-drop limit is not
-shared between levels.
+The design is flat, so there is no timing across a hierarchy inside it. At the SoC the 2% IR-drop
+limit is shared between the SoC's grid and the block (integration notes, "Static drop").
 
 ## Build and test
 
@@ -107,6 +107,7 @@ every result and is never committed.
 |---|---|
 | `make check` | The test command (CI, about 5 minutes): lock, design, bench, coverage and mutants in the sign-off; synthesis; the flow through global placement with its constraint and supply checks; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check. Ends with `N passed, N failed`. |
 | `make cases` | Regenerates `tests/cases` from the reference model (`model/`). |
-| `make synth`, `make place`, `make cts`, `make route`, `make final`, `make views` | The flow stage by stage. Each stage reruns only when the content of its inputs changes. `make views` writes the GDS, DEF, LEF with antenna figures, slow and fast Liberty and SPEF, netlist and a plain SDC for each mode and corner into `build/layout/views`, and reads each model back against the block. |
+| `make synth`, `make place`, `make cts`, `make route`, `make final`, `make views` | The flow stage by stage. Each stage reruns only when the content of its inputs changes. `make views` writes the GDS, DEF, LEF with antenna figures, slow and fast Liberty and SPEF, the netlist with and without supplies, a plain SDC for each mode and corner and the slice placement script with its sites into `build/layout/views`, listed in its `CONTENTS.txt`, and reads the models back against the block, alone and in a wrapper with registers at the ports. |
 | `make scan-sim`, `make reset-xcheck`, `make slices-check`, `make sram-clock`, `make clock-gating` | The project's own checks on the final layout: a shift through every scan chain, no unknown output after both resets, the sliced registers on their sites, the SRAM clock advance with the hold at every SRAM input, and the share of clk flops behind a clock gate. |
 | `make signoff` | Everything from a clean checkout to GDS, the whole sign-off run and the project's own checks. |
+| `make release` | The sign-off command's release run (`--release`) on the same layout and views. |
