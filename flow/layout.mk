@@ -254,10 +254,10 @@ RC_SCALE_fast := 0.88
 # which folds the clock latency that the reset bound ignores into its arcs.
 VIEW_SLACK_BOUND := 0.03
 # The tile inputs' nets run about 1 mm from the north pins to the loader's registers beside the
-# SRAM channels (78 to 187 fF a pin in the slow model). The model stands for such a net by a lumped pin capacitance
-# and arcs taken from the pin, and so splits the driver and wire delay otherwise than the block's
-# own timing with the net's full RC. Its slack may read up to this much lower (ns), which is safe
-# for the SoC, and never higher than the general bound.
+# SRAM channels (78 to 187 fF a pin in the slow model). The model stands for such a net by a
+# lumped pin capacitance and arcs taken from the pin, and so splits the driver and wire delay
+# otherwise than the block's own timing with the net's full RC. Its slack may read up to this
+# much lower (ns), which is safe for the SoC, and never higher than the general bound.
 VIEW_LONG_PORT_BOUND := 0.06
 
 # INTEGRATION READ-BACK
