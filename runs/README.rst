@@ -145,6 +145,15 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      -
      - KLayout main and extra rules (862) 0
      - same layout as signoff-final
+   * - views-integration
+     - 92a6c7f
+     - 16
+     - hand-off views in a wrapper
+     - wrapper within 7 ps of the model's read-back
+     - same
+     -
+     -
+     - same layout as signoff-final; kit and views folder only
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the
