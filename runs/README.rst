@@ -154,6 +154,15 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      -
      -
      - same layout as signoff-final; kit and views folder only
+   * - release-1.0
+     - 92a6c7f
+     - 16
+     - clean clone, make signoff and make release
+     - +0.790 / 0
+     - +0.045
+     - 0
+     - 0; KLayout main rules 0
+     - same layout as signoff-final; SIGNOFF PASS twice, release bars in the second
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the

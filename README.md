@@ -6,7 +6,11 @@ finds one sub-pixel edge point per caliper and fits a circle or a line through t
 weights, up to four iterations, re-placing the calipers on the fitted contour between them. It is one
 flat hard macro in IHP SG13G2 at 117.5 MHz (8.51 ns) with eight 512x32 SRAMs, set to CALIPERS = 16.
 
-![Final layout, CALIPERS = 16](runs/signoff-final.png)
+**Release 1.0** is commit 92a6c7f. It is signed off: `make signoff` and `make release` on a clean
+clone of that commit both ended in SIGNOFF PASS, and the hand-off views are built by `make views`
+([runs/release-1.0.rst](runs/release-1.0.rst)).
+
+![Final layout of release 1.0, CALIPERS = 16](runs/signoff-final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports, registers and words
 are in [doc/interface.rst](doc/interface.rst), the fit engine in
@@ -17,39 +21,43 @@ are in [doc/interface.rst](doc/interface.rst), the fit engine in
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean clone of 3ef03c6 (the gated RTL, frozen at
-1de7350), which rebuilt the block from the sources to GDS and the hand-off views and ended in
-**SIGNOFF PASS** with every project check passing ([runs/signoff-final.rst](runs/signoff-final.rst)),
-unless the last column names another run.
+The figures come from `make signoff` on a clean clone of 92a6c7f, the release commit (the gated
+RTL, frozen at 1de7350), which rebuilt the block from the sources to GDS and the hand-off views and
+ended in **SIGNOFF PASS** with every project check passing, and from `make release` on the same
+build, which also ended in **SIGNOFF PASS** ([runs/release-1.0.rst](runs/release-1.0.rst)). The
+layout is the one of run record signoff-final (the same DEF, byte for byte). A run named in the
+last column is the exception.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk 117.5 MHz (8.51 ns) at slow, 1.08 V, 125 C, 5% OCV, 255 ps setup uncertainty | setup slack +0.790 ns (slow), +1.824 (typical), +2.193 (fast) | signoff-final |
-| Hold met at slow and fast, 50 ps uncertainty | +0.291 ns (slow), +0.045 ns (fast) | signoff-final |
-| ring_clk 25 MHz, asynchronous; crossings by listed schemes | crossings 9 of 9, constrained 19 of 19 | signoff-final |
-| Scan shift at 50 MHz (mode `shift`) | setup and recovery +3.654 ns, hold +0.045 ns; 9 chains (8 x 1,070 or 1,071 on clk, 217 on ring_clk) shift without a wrong bit | signoff-final, `make scan-sim` |
-| Port budgets: tile 5.53 ns, command and result 3.83 ns, ring 20 ns, from the mean clock arrival | sdc 23 of 23; port registers within 68 ps of the mean arrival (limit 500) | signoff-final |
-| SRAM clock 0.8 to 1.0 ns ahead of the flops at slow | 0.964 to 0.985 ns (0.411 to 0.441 at fast); hold at the 352 SRAM inputs +0.323 ns slow, +0.139 ns fast | `make sram-clock-final` at 048a40b on the same final layout |
-| Clock gating throughout | 7,716 of 8,565 clk flops (90.1%) behind a gate; the ring_clk flops have none | `make clock-gating` in the same run |
-| Outline 1.6:1, long side north, 53% at the floorplan, frozen at RTL freeze | 2,189.04 x 1,368.15 um (1.6000), 52.1%; the outline goals of the limits pass | signoff-final, `make floorplan-check` |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 empty | routing 6 of 6, nothing above Metal5 for signals or on TopMetal2 | signoff-final |
-| Static IR drop at most 2% a rail | 0.082% VDD, 0.076% VSS (SoC feed assumed in the integration notes) | signoff-final |
-| Sliced profile bins and moments on their sites after routing | all 1,712 on their sites and FIXED | `make slices-check` |
-| 64x8 caliper at most 540 cycles | 537 | signoff-final (bench) |
-| Refit at most 250 + 24 per caliper | 218 cycles for 8 calipers (overhead 26) | signoff-final (bench) |
-| About 31,000 cells; CALIPERS 16 to 48 | 35,056 logic cells at CALIPERS = 16 (13% over, nothing padded or cut); 36,812 synthesized, against the size check's ceiling of 93,000 (1.5 times the limits' 62,000) | signoff-final |
-| DRC and LVS with no waiver | 0 markers (main rules), LVS 10 of 10; extra rules (862 rules) 0 markers | signoff-final, drc-extra-rules |
-| Coverage 90% of lines and branches; mutants | 99.6% lines, 98.3% branches; mutants 29 of 30 and 19 of 20 | signoff-final |
-| Power on the workload run (typical corner) | 38.0 mW (macros 19.3, clock 5.7) | signoff-final |
+| clk 117.5 MHz (8.51 ns) at slow, 1.08 V, 125 C, 5% OCV, 255 ps setup uncertainty | setup slack +0.790 ns (slow), +1.824 (typical), +2.193 (fast) | release-1.0 |
+| Hold met at slow and fast, 50 ps uncertainty | +0.291 ns (slow), +0.045 ns (fast) | release-1.0 |
+| ring_clk 25 MHz, asynchronous; crossings by listed schemes | crossings 9 of 9, constrained 19 of 19 | release-1.0 |
+| Scan shift at 50 MHz (mode `shift`) | setup and recovery +3.654 ns, hold +0.045 ns; 9 chains (8 x 1,070 or 1,071 on clk, 217 on ring_clk) shift without a wrong bit | release-1.0, `make scan-sim` |
+| Port budgets: tile 5.53 ns, command and result 3.83 ns, ring 20 ns, from the mean clock arrival | sdc 23 of 23; port registers within 68 ps of the mean arrival (limit 500) | release-1.0 |
+| SRAM clock 0.8 to 1.0 ns ahead of the flops at slow | 0.964 to 0.985 ns (0.411 to 0.441 at fast); hold at the 352 SRAM inputs +0.323 ns slow, +0.139 ns fast | release-1.0, `make sram-clock-final` |
+| Clock gating throughout | 7,716 of 8,565 clk flops (90.1%) behind a gate; the ring_clk flops have none | release-1.0, `make clock-gating` |
+| Outline 1.6:1, long side north, 53% at the floorplan, frozen at RTL freeze | 2,189.04 x 1,368.15 um (1.6000), 52.1%; the outline goals of the limits pass | release-1.0, `make floorplan-check` |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 empty | routing 6 of 6, nothing above Metal5 for signals or on TopMetal2 | release-1.0 |
+| Static IR drop at most 2% a rail | 0.082% VDD, 0.076% VSS (SoC feed assumed in the integration notes) | release-1.0 |
+| Sliced profile bins and moments on their sites after routing | all 1,712 on their sites and FIXED | release-1.0, `make slices-check` |
+| 64x8 caliper at most 540 cycles | 537 | release-1.0 (bench) |
+| Refit at most 250 + 24 per caliper | 218 cycles for 8 calipers (overhead 26) | release-1.0 (bench) |
+| About 31,000 cells; CALIPERS 16 to 48 | 35,056 logic cells at CALIPERS = 16 (13% over, nothing padded or cut); 36,812 synthesized, against the size check's ceiling of 93,000 (1.5 times the limits' 62,000) | release-1.0 |
+| DRC and LVS with no waiver | 0 markers (main rules), LVS 10 of 10; extra rules (862 rules) 0 markers | release-1.0, drc-extra-rules |
+| Coverage 90% of lines and branches; mutants | 99.6% lines, 98.3% branches; mutants 29 of 30 and 19 of 20 | release-1.0 |
+| Power on the workload run (typical corner) | 38.0 mW (macros 19.3, clock 5.7) | release-1.0 |
+| Deliverables: GDS, LEF, netlist, constraints, Liberty at slow and fast, slice-placement script | 16 files from `make views`, listed in `CONTENTS.txt`; read from the kit and the views alone in a wrapper with registers at the ports, within 7 ps of the models' read-back | release-1.0, views-integration |
 
 ## Closed and open
 
 Closed:
 
-- `make signoff` on a clean clone gave SIGNOFF PASS with the outline goals in, and the project's
-  own checks (floorplan and scan, SRAM clock, scan shift, reset from an unknown state, sliced
-  registers, clock gating) pass on the same layout. `signoff/pending` is not needed, because
-  nothing fails.
+- Release 1.0 (92a6c7f): `make signoff` on a clean clone gave SIGNOFF PASS with the outline goals
+  in, the project's own checks (floorplan and scan, SRAM clock, scan shift, reset from an unknown
+  state, sliced registers, clock gating) pass on the same layout, and `make release` (the
+  sign-off's release bars) gave SIGNOFF PASS too. `signoff/pending` is not needed, because nothing
+  fails.
 - The RTL was frozen at cc77b6d and changed once after, for the clock gates (run record
   clock-gating). It is frozen again at 1de7350 with CALIPERS = 16 and the same outline (the
   specification's "RTL freeze" section).
@@ -58,9 +66,13 @@ Closed:
   ([runs/drc-extra-rules.rst](runs/drc-extra-rules.rst)). The main configuration keeps them out,
   as at a release of this size.
 - Hand-off views: each Liberty model is written from its own RC corner's SPEF and read back as a
-  cell against the block's own timing, the hand-off SDCs are plain SDC with numbers, and the LEF
-  carries the antenna figures of every signal pin
-  ([runs/views-corners.rst](runs/views-corners.rst), [runs/lef-antenna.rst](runs/lef-antenna.rst)).
+  cell against the block's own timing, the hand-off SDCs are plain SDC with numbers, the LEF
+  carries the antenna figures of every signal pin, both netlists match the final DEF, and a
+  wrapper with kit registers at the ports on the budgets reads the views from the kit and the
+  views folder alone, through the models and flat through the netlist and SPEF
+  ([runs/views-corners.rst](runs/views-corners.rst), [runs/lef-antenna.rst](runs/lef-antenna.rst),
+  [runs/views-integration.rst](runs/views-integration.rst)). The integration notes cover the
+  views, pins, supply, resets, budgets, scan and the checks that the SoC runs at its level.
 - Every finding of the plan's review and of its second reading has a test or run
   ([doc/design_review.rst](doc/design_review.rst)).
 - The floorplan routes without overflow at CALIPERS 16, 32 and 48
@@ -80,8 +92,9 @@ Open:
   stops at the registers around them (integration notes, "SRAM test").
 - The IR drop rests on the SoC's TopMetal2 feed as assumed in the integration notes, and power on
   the typical corner and the workload run.
-- The views were read back by the router's own timer only, with no typical-corner view, and the
-  shift-mode hand-off SDCs were not compared port by port.
+- The views were read back by the router's own reader and timer only, with no typical-corner
+  view. The shift-mode hand-off SDCs were not compared port by port, and the wrapper is timed in
+  functional mode only. No LVS tool has read the supply netlist.
 - The flow's extraction after routing takes the platform's via resistances, a tenth of the
   technology LEF's, so the flow's routed repair and its own final report see too little wire
   resistance (run record views-corners). Sign-off, the views and the SRAM clock check extract
