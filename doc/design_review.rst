@@ -135,3 +135,61 @@ plan and the requirements gave cases 12 to 16, which are handled the same way.
        dropped whole. The master and every node share ``ring_rst_n`` and the master waits 8 ring_clk
        cycles after release (integration notes).
      - Bench run ring_reset (a frame cut by ``ring_rst_n``).
+
+Memory test (release 1.1)
+-------------------------
+
+The plan's section for release 1.1, the memory test made as an ECO on the release 1.0 layout, was
+reviewed in the same way against the requirements and the released design's documents and
+reports. It gave cases 17 to 21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - With each macro's A_BIST_CLK on its A_CLK net, the 1.0 leaf buffer that drives A_CLK of six
+       macros would drive 12 clock pins, over the Liberty fanout limit of 8.
+     - high
+     - A new buffer on that leaf's parent net (4 loads in 1.0) takes three macros with both clock
+       pins, so each macro's two clock pins stay on one net.
+     - The sign-off's electrical check on the ECO layout; the SRAM clock check extended to
+       A_BIST_CLK.
+   * - 18
+     - Registering the 77-bit BIST stream in four channels takes 308 flops, while the channels' clock
+       leaves have about 11 free slots and the die about 130.
+     - high
+     - Data and mask travel as one even and one odd bit value, about 19 flops a pair, and the ECO
+       adds clock buffers on nets with spare fanout, built to the channel leaves' latency.
+     - Fanout and port-register skew in the sign-off, SRAM input hold at the fast corner, and the
+       added clock cells listed in the ECO's frozen exceptions.
+   * - 19
+     - A ring write reaching the register file in the cycle a command is taken is carried out, so a
+       test start and a RUN in that cycle would both be accepted, and the run's tiles would meet
+       arrays held by the test.
+     - medium
+     - The command wins. A start is refused with status 1 when a command is taken in the same
+       cycle, and cmd_ready is low from the cycle after the start reaches the register file.
+     - Extra bench run sweeping a start across every cycle around a RUN command, each followed by
+       a run exact against the model.
+   * - 20
+     - New registers at 0x00A would break the 1.0 registers case, which writes 0x00A, 0x00F, 0x010
+       and 0x0FF and expects them refused, and could start a test in its middle.
+     - medium
+     - The registers sit at 0x020 to 0x023, which that case does not probe.
+     - The 1.0 registers case unchanged and passing, and a new case that probes the rest of the
+       unmapped range.
+   * - 21
+     - Every clk flop resets asynchronously, so ``rst_n`` between two operations would clear
+       A_BIST_EN one cycle after an operation, which the datasheet forbids, and the Liberty gives
+       A_BIST_EN no timing check.
+     - medium
+     - A_BIST_MEN and A_MEN clear asynchronously, and A_BIST_EN falls at the second clk edge after
+       ``rst_n``, from flops without a reset.
+     - ``rst_n`` and ``ring_rst_n`` alone at several points of a test, with the rule asserted on
+       every macro in every run and the next run exact against the model.

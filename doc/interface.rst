@@ -379,6 +379,22 @@ changes none of them.
      - FIT_FLOOR
      - RW
      - [23:0] determinant floor of the solve (fit engine specification)
+   * - 0x020
+     - MBIST_CONTROL
+     - RW
+     - Memory test control, release 1.1 (see `Memory test registers`_)
+   * - 0x021
+     - MBIST_STATUS
+     - RO
+     - Memory test status, release 1.1
+   * - 0x022
+     - MBIST_FAIL_WHERE
+     - RO
+     - First failure: array, element, background and address, release 1.1
+   * - 0x023
+     - MBIST_FAIL_BITS
+     - RO
+     - First failure: failing bits, release 1.1
    * - 0x100 + 2i
      - CAL_i word 0
      - RW
@@ -406,11 +422,91 @@ Every access ends with one of three statuses, which the ring response carries.
      - Write refused because the engine is busy. Nothing changed
    * - 2
      - Refused: unmapped address (read or write), write to ID or STATUS, or an illegal caliper entry.
-       A refused read returns 0. Addresses 0x00A to 0x0FF and 0x100 + 2 x CALIPERS and above are
-       unmapped
+       A refused read returns 0. Addresses 0x00A to 0x01F, 0x024 to 0x0FF and 0x100 + 2 x CALIPERS
+       and above are unmapped (in release 1.0, 0x020 to 0x023 too)
 
 A write while busy gets status 1 whatever its address. Reads are always allowed and never change
 anything.
+
+Memory test registers
+=====================
+
+Release 1.1 adds four registers for the memory test (specification, Memory test). They read their
+reset values after ``rst_n``, and ``ring_rst_n`` changes none of them. Reads always end with status
+0. Writes to MBIST_STATUS, MBIST_FAIL_WHERE and MBIST_FAIL_BITS are refused with status 2, as for
+ID and STATUS.
+
+.. list-table:: MBIST_CONTROL (0x020), reset value 0x0000FF0E
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - start
+     - Write 1 to start a test with the settings written in the same word. Reads 0
+   * - [1]
+     - solid
+     - Run the March with the solid background
+   * - [2]
+     - checkerboard
+     - Run the March with the checkerboard background
+   * - [3]
+     - mask pass
+     - Run the masked-write pass M6
+   * - [15:8]
+     - arrays
+     - Bit 8 + a selects array a. Arrays outside the mask are not operated, keep their contents and
+       are never reported
+
+.. list-table:: MBIST_STATUS (0x021), read-only, reset value 0
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - running
+     - A test is running
+   * - [1]
+     - done
+     - The last test has ended. Cleared by the next accepted start and by ``rst_n``
+   * - [2]
+     - fail
+     - Some array read wrong in the last test
+   * - [15:8]
+     - array fail
+     - Bit 8 + a: array a read wrong at least once in the last test
+
+.. list-table:: MBIST_FAIL_WHERE (0x022), read-only, reset value 0
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - recorded
+     - A failing read is recorded in this register and in MBIST_FAIL_BITS
+   * - [3:1]
+     - array
+     - Array of the first failing read (the lowest, if several failed on that read)
+   * - [4]
+     - background
+     - 0 solid, 1 checkerboard (0 in M6)
+   * - [7:5]
+     - element
+     - 1 to 5 for M1 to M5, 6 for M6
+   * - [24:16]
+     - address
+     - Address of the first failing read
+
+MBIST_FAIL_BITS (0x023, read-only, reset value 0) holds the read word XOR the expected word of the
+first failing read. An accepted start clears done, fail, the array flags and both failure
+registers. A start with no pass or no array selected is accepted and ends at once with done set and
+no failure.
 
 Caliper entry
 =============
@@ -609,6 +705,23 @@ buffer. Where an order is free, the table says so.
      - The run goes on and its result is sent.
    * - Both resets together
      - Both domains return to reset and nothing is pending after release.
+   * - Write to MBIST_CONTROL while a command is being processed or a test is running
+     - Refused with status 1, nothing changes. STATUS[2] is set if the engine was busy.
+   * - Start written while a tile is loading
+     - Refused with status 1, nothing changes.
+   * - Start reaching the register file in the cycle a command is taken at the command port
+     - The command wins. The start is refused with status 1 and the run goes ahead. A command
+       offered in any later cycle waits at the port: cmd_ready is low from the cycle after the start
+       reaches the register file until the start is refused or the test ends.
+   * - Command while a test runs
+     - Waits at the port with cmd_ready low and is taken after the test ends.
+   * - Ring access to another register or a caliper entry while a test runs
+     - Done as when idle.
+   * - ``rst_n`` alone during a test
+     - The test ends. Its registers return to reset values, and the arrays keep partial test data,
+       which no run reads.
+   * - ``ring_rst_n`` alone during a test
+     - The test runs to its end and its result can be read after the ring is back.
    * - Access in the first cycle after a reset ends
      - The port is still held off until its ``reset_sync`` releases, 2 cycles of its clock later.
        A ring request that follows the master's 8-cycle pause is answered normally.

@@ -26,7 +26,7 @@ Units
    * - u_tiles
      - tile_buffer
      - Eight ``sram_512x32`` banks (two tiles of four banks), bank address and enable registers,
-       read capture
+       read capture, and from release 1.1 the memory test ``u_mbist`` (see `Memory test`_)
    * - u_model
      - caliper_table
      - CALIPERS entries of 64 bits in flip-flops, written over the ring while the engine is idle
@@ -505,6 +505,143 @@ and enable registers, the sampler's bin select). The 329 flops that still hold w
 narrow registers (state machines, counters and flags), registers whose enable is high whenever the
 unit is idle, and registers with a different enable on each bit. Each is listed with its reason in
 the clock gating record. The 217 ring_clk flops have no gate.
+
+Memory test
+===========
+
+Release 1.0 ties the BIST ports of the eight SRAM macros off, so the arrays have no production
+test and no self-test in the field. Release 1.1 adds an at-speed memory built-in self-test, made as
+an ECO on the release 1.0 layout. The unit ``u_mbist`` (module ``sram_bist``) sits inside
+``u_tiles`` on ``clk``. It drives each macro's own BIST inputs (A_BIST_EN, A_BIST_MEN, A_BIST_WEN,
+A_BIST_REN, A_BIST_ADDR, A_BIST_DIN and A_BIST_BM), so the functional pins keep their 1.0 logic and
+timing, and it reads through the 1.0 read capture registers.
+
+A test is started over the ring and reported in four registers (interface specification, Memory
+test registers). The arrays are numbered 0 to 3 for tile 0, banks 0 to 3 (``u_bank_t0_b0`` to
+``u_bank_t0_b3``), and 4 to 7 for tile 1, banks 0 to 3.
+
+Algorithm
+---------
+
+We run March C-, which finds stuck-at, transition, address decoder and the usual coupling faults
+between cells. D0 is the background word and D1 its complement. The address runs from 0 to 511
+(up) or from 511 to 0 (down).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Element
+     - Order
+     - Operations at each address
+   * - M0
+     - up
+     - write D0
+   * - M1
+     - up
+     - read D0, write D1
+   * - M2
+     - up
+     - read D1, write D0
+   * - M3
+     - down
+     - read D0, write D1
+   * - M4
+     - down
+     - read D1, write D0
+   * - M5
+     - up
+     - read D0
+
+The March runs first with the solid background (D0 = 0x00000000) and then with the checkerboard
+background, in which D0 at address a is 0x55555555 for odd a and 0xAAAAAAAA for even a, so that
+neighbouring bits and neighbouring addresses always hold opposite values. A third pass, M6, tests
+the bit mask. At each address, upwards, it writes 0x00000000 with every mask bit set, then
+0xFFFFFFFF with the mask P(a), and reads P(a) back, where P(a) is 0xAAAAAAAA for odd a and
+0x55555555 for even a. Every mask bit is therefore clear at half of the addresses, and a mask bit
+that does not mask shows as a 1 where a 0 was expected. The March shows that every mask bit passes
+a write, since it always writes with the full mask.
+
+Each pass can be selected on its own, and so can each array. The selected arrays run in parallel
+from one broadcast stream, one operation per clk cycle with no gap between elements or passes. A
+full test is 2 x 10 x 512 + 3 x 512 = 11,776 operations. With the start, the enable set-up and the
+read latency it takes about 11,800 clk cycles, 0.1 ms at 117.5 MHz. The testbench prints the exact
+count as the figure mbist_cycles.
+
+Stream and compare
+------------------
+
+The controller in the logic band sends the operation one cycle ahead to a register set in each
+SRAM channel, beside the 1.0 bank registers. Each of the four sets holds the address, the write
+and read enables, A_BIST_EN and A_BIST_MEN of its two arrays, and one value for the even and one
+for the odd bits of the data and of the mask, since every word of the test is made of those two
+values. Gates in the channel fan the two values out to the 32 data and 32 mask pins of both
+macros, so each macro's BIST pins see short channel nets and the same clock advance as its
+functional pins. A_BIST_CLK and A_CLK of a macro are one net, because the Liberty times A_DOUT
+from A_CLK alone.
+
+Read data come back through the 1.0 capture registers, whose clock gate also opens for a test
+read, so the ECO adds no load on A_DOUT. One cycle after capture each array's word is compared
+with the expected word, delayed by the fixed read latency, and the result is registered. A test
+does not stop at a failure. Each array has a fail flag that collects every failing read, and the
+first failing read is kept with its array, element, background, address and failing bits (the
+read word XOR the expected word). When several arrays fail on the same read, the lowest array
+number is kept.
+
+The BIST enable rule
+--------------------
+
+The macro's datasheet forbids an operation in the cycle before and the cycle after A_BIST_EN
+changes, and its Liberty gives A_BIST_EN no timing check. We keep that rule by construction:
+
+* The controller raises A_BIST_EN one idle cycle before its first operation and lowers it one idle
+  cycle after its last.
+* The functional A_MEN of every macro is held low from one cycle before A_BIST_EN rises to one
+  cycle after it falls, by a gate in the SRAM wrapper. The engine is idle during a test anyway,
+  since no command can be taken.
+* On ``rst_n``, A_BIST_MEN and A_MEN clear at once with the asynchronous reset, but A_BIST_EN comes
+  from flops without a reset that follow the controller, and falls at the second clk edge after
+  ``rst_n`` asserts, 17 ns or less, well inside the 160 ns minimum reset.
+* In mode shift scan_en holds A_BIST_EN and A_BIST_MEN low, as it holds the functional enables.
+
+The testbench asserts the rule on every macro in every run, resets in the middle of a test
+included.
+
+Starting and stopping
+---------------------
+
+A test starts on a write of MBIST_CONTROL with bit 0 set. The write is carried out one cycle after
+it reaches the register file, and it is refused with status 1 while the engine is busy or a test
+is running, and, for a start, while a tile is loading or when a command is taken at the command
+port in the same cycle. The command wins that race, because cmd_ready is already low in the cycle
+after the write reaches the register file. From an accepted start to the end of the test cmd_ready
+stays low, so no command is taken and no tile is requested. Ring accesses to the other registers
+and the caliper table go on as usual. The outcome of every pair of requests that can meet is in
+the interface specification (Requests that meet).
+
+``rst_n`` aborts a test and returns the test registers to their reset values. ``ring_rst_n`` alone
+does not touch the test, which runs to its end. After a test the arrays hold test data. A run never
+reads data that it did not load, because every caliper's tile is requested and loaded afresh, so
+the next run needs nothing cleared and is exact against the model.
+
+Reading a failure
+-----------------
+
+A test with no failure ends with MBIST_STATUS done set and fail clear. With fail set, the per-array
+flags name every array that read wrong at least once, and MBIST_FAIL_WHERE and MBIST_FAIL_BITS
+locate the first failing read. One failing bit at one address points to a cell, the same bit at
+many addresses to a column or, when only M6 fails, to a mask bit, and many bits at one address to a
+row or the decoder. The element and background of each injected fault class, as the testbench
+reads them, are listed in the test plan. The arrays have no redundancy, so a production test
+rejects any failure. In the field, a failing test means that results from tiles held in that array
+can't be trusted.
+
+Power in the test
+-----------------
+
+The test keeps every selected array busy in every cycle, far more than a run, which reads at most
+four arrays a cycle. Its power at the typical corner and the static drop at that activity are
+recorded in run record release-1.1.
 
 Floorplan, clock tree and power
 ===============================
