@@ -1,0 +1,378 @@
+source [file dirname [info script]]/common.tcl
+# The SRAM clock advance is held at the slow corner, so this session times that corner alone
+foreach lib $::env(LIB_FILES_SLOW) {
+  read_liberty $lib
+}
+read_db $::env(ECO_INPUT)
+eco_read_patch
+eco_read_start_map
+eco_read_start_nets
+eco_read_constraints
+set block [eco_block]
+set db [ord::get_db]
+
+# Rising clk arrival at a pin, midway between early and late
+proc rise_arrival {pin} {
+  with_output_to_variable text {report_arrival -digits 6 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [rise_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::eco_sram_master} {
+    lappend srams $inst
+  }
+}
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+set sram_clock_pins [lmap sram $srams {set pin "[$sram getName]/A_CLK"}]
+
+proc sram_arrivals {} {
+  estimate_parasitics -placement
+  return [lmap pin $::sram_clock_pins {rise_arrival $pin}]
+}
+
+set clock_cells {}
+proc add_clock_cell {name master xy input output} {
+  set inst [odb::dbInst_create [eco_block] [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create [eco_block] $output]
+  $net setSigType CLOCK
+  eco_reconnect [$inst findITerm A] $input
+  [$inst findITerm X] connect $net
+  $inst setLocation {*}$xy
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# SPLIT OF OVERLOADED SRAM CLOCK NETS
+# With A_BIST_CLK on it, an SRAM clock net can carry more pins than the fanout limit. Half of its
+# SRAMs, taken in x order and with both of their pins, move to a new buffer of the driver's
+# master on the driver's own input net, so that both halves stand at the same level of the tree.
+set split_nets {}
+foreach sram $srams {
+  set net [[$sram findITerm A_CLK] getNet]
+  if {[eco_load_count $net] > $::eco_fanout && $net ni $split_nets} {
+    lappend split_nets $net
+  }
+}
+
+# Release 1.0 arrivals, with the added BIST clock pins off the nets for the measurement
+set added {}
+foreach net $split_nets {
+  set before [dict get $::eco_start_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    if {"[$inst getName]/[[$iterm getMTerm] getName]@$x,$y" ni $before} {
+      lappend added $iterm $net
+    }
+  }
+}
+foreach {iterm net} $added {
+  $iterm disconnect
+}
+set flop_pins {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set inst [[eco_block] findInst [get_full_name [$pin instance]]]
+  if {[eco_is_start $inst] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend flop_pins [get_full_name $pin]
+  }
+}
+set base [sram_arrivals]
+set base_mean [mean_arrival $flop_pins]
+foreach {iterm net} $added {
+  $iterm connect $net
+}
+
+set split_index 0
+foreach net $split_nets {
+  set driver [eco_driver $net]
+  set leaf [$driver getInst]
+  set parent [[$leaf findITerm A] getNet]
+  if {[eco_load_count $parent] >= $::eco_fanout} {
+    error "[$parent getName] has no free load for a second SRAM clock buffer"
+  }
+
+  # The SRAMs in x order, in two halves
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    dict lappend groups [[$iterm getInst] getName] $iterm
+  }
+  set order [lsort -command {apply {{a b} {
+    set xa [lindex [[[eco_block] findInst $a] getLocation] 0]
+    set xb [lindex [[[eco_block] findInst $b] getLocation] 0]
+    expr {$xa < $xb ? -1 : ($xa > $xb ? 1 : [string compare $a $b])}
+  }}} [dict keys $groups]]
+  set half [expr {[llength $order] / 2}]
+  set halves [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]]
+  set centres {}
+  foreach names $halves {
+    set xs {}
+    set ys {}
+    foreach name $names {
+      foreach iterm [dict get $groups $name] {
+        lassign [eco_pin_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    lappend centres [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+  }
+  set name "[$leaf getName]_split_$split_index"
+  set output "[$net getName]_split_$split_index"
+  set buffer [add_clock_cell $name [[$leaf getMaster] getName] [$leaf getLocation] $parent $output]
+  set output_net [[$buffer findITerm X] getNet]
+
+  # Latency: which half moves, and the master and place on the way from the parent driver to
+  # that half, whose SRAM arrivals come nearest to those of release 1.0, shifted by the change of
+  # the flops' mean arrival
+  set parent_xy [[[eco_driver $parent] getInst] getLocation]
+  set drift [expr {[mean_arrival $flop_pins] - $base_mean}]
+  set best ""
+  foreach moving {0 1} {
+    foreach half {0 1} {
+      foreach sram_name [lindex $halves $half] {
+        foreach iterm [dict get $groups $sram_name] {
+          eco_reconnect $iterm [expr {$half == $moving ? $output_net : $net}]
+        }
+      }
+    }
+    set centre [lindex $centres $moving]
+    foreach master $::env(ECO_CLOCK_MASTERS) {
+      $buffer swapMaster [$db findMaster $master]
+      foreach share {0.0 0.25 0.5 0.75 1.0} {
+        set xy [list [expr {round([lindex $parent_xy 0] + $share * ([lindex $centre 0] - [lindex $parent_xy 0]))}] \
+          [expr {round([lindex $parent_xy 1] + $share * ([lindex $centre 1] - [lindex $parent_xy 1]))}]]
+        $buffer setLocation {*}$xy
+        set gap 0.0
+        foreach arrival [sram_arrivals] target $base {
+          set gap [expr {max($gap, abs($arrival - $target - $drift))}]
+        }
+        if {$best eq "" || $gap < [lindex $best 0]} {
+          set best [list $gap $master $xy $moving]
+        }
+      }
+    }
+  }
+  set moving [lindex $best 3]
+  foreach half {0 1} {
+    foreach sram_name [lindex $halves $half] {
+      foreach iterm [dict get $groups $sram_name] {
+        eco_reconnect $iterm [expr {$half == $moving ? $output_net : $net}]
+      }
+    }
+  }
+  lassign $best gap master xy
+  $buffer swapMaster [$db findMaster $master]
+  dict set ::eco_where $name $xy
+  $buffer setPlacementStatus NONE
+  lappend clock_cells $buffer
+  eco_note "[$net getName]: [llength [lindex $halves $moving]] SRAMs moved to $name ($master), [format %.3f $gap] ns from their 1.0 arrival"
+  incr split_index
+}
+
+# CLOCK OF THE NEW REGISTERS AND GATES
+# The patch's clock loads, in groups of at most 8 by location, each under a new leaf buffer.
+# The buffer hangs on the parent net of the nearest leaf buffer whose parent has a free load,
+# with the master that brings its sinks nearest to that leaf's own sinks.
+proc split_loads {loads parts} {
+  if {$parts == 1 || [llength $loads] < 2} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] [expr {$parts / 2}]] \
+    [split_loads [lrange $sorted $half end] [expr {$parts / 2}]]]
+}
+
+proc groups_of {loads} {
+  set parts 1
+  while {$parts * $::eco_fanout < [llength $loads]} {
+    set parts [expr {$parts * 2}]
+  }
+  set groups {}
+  foreach group [split_loads $loads $parts] {
+    if {[llength $group] > $::eco_fanout} {
+      set groups [concat $groups [groups_of $group]]
+    } elseif {[llength $group]} {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
+# Leaf buffers of release 1.0: clock buffers that drive flop clock pins
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![eco_is_start $inst] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks "[[$iterm getInst] getName]/CLK"
+    }
+  }
+  if {[llength $sinks]} {
+    lappend leaves [list $inst $sinks]
+  }
+}
+
+set loads {}
+dict for {key clock} $::eco_clock_loads {
+  if {$clock ne "clk"} {
+    error "clock load $key is on $clock; only clk loads are hung here"
+  }
+  set slash [string last / $key]
+  set iterm [eco_find_iterm [eco_find_inst [string range $key 0 [expr {$slash - 1}]]] [string range $key [expr {$slash + 1}] end]]
+  lassign [eco_pin_xy $iterm] x y
+  lappend loads [list $iterm $x $y]
+}
+set loads [lsort -command {apply {{a b} {string compare [[[lindex $a 0] getInst] getName] [[[lindex $b 0] getInst] getName]}}} $loads]
+
+set leaf_index 0
+foreach group [groups_of $loads] {
+  set xs [lmap load $group {lindex $load 1}]
+  set ys [lmap load $group {lindex $load 2}]
+  set centre [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+  set nearest ""
+  foreach entry $leaves {
+    lassign $entry leaf sinks
+    set parent [[$leaf findITerm A] getNet]
+    if {[eco_load_count $parent] >= $::eco_fanout} {
+      continue
+    }
+    set distance [eco_distance $centre [$leaf getLocation]]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $leaf $sinks $parent]
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf buffer has a parent with a free load"
+  }
+  lassign $nearest distance leaf sinks parent
+
+  set name "clkbuf_eco_leaf_$leaf_index"
+  set buffer [add_clock_cell $name [[$leaf getMaster] getName] $centre $parent "clknet_eco_leaf_$leaf_index"]
+  foreach load $group {
+    eco_reconnect [lindex $load 0] [[$buffer findITerm X] getNet]
+  }
+  set new_sinks [lmap load $group {set pin "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}]
+
+  set best ""
+  foreach master $::env(ECO_CLOCK_MASTERS) {
+    $buffer swapMaster [$db findMaster $master]
+    estimate_parasitics -placement
+    set gap [expr {abs([mean_arrival $new_sinks] - [mean_arrival $sinks])}]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $master]
+    }
+  }
+  lassign $best gap master
+  $buffer swapMaster [$db findMaster $master]
+  dict set ::eco_where $name $centre
+  $buffer setPlacementStatus NONE
+  lappend clock_cells $buffer
+  eco_note "$name ($master) on [$parent getName] drives [llength $group] sinks, [format %.3f $gap] ns from the sinks of [$leaf getName]"
+  incr leaf_index
+}
+
+# GATED CLOCKS
+# A new clock gate with more than 8 sinks drives them through buffers, one per group
+set gate_index 0
+dict for {key clock} $::eco_clock_loads {
+  set inst [eco_find_inst [string range $key 0 [expr {[string last / $key] - 1}]]]
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    continue
+  }
+  set net [$gated getNet]
+  $net setSigType CLOCK
+  if {[eco_load_count $net] <= $::eco_fanout} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [eco_pin_xy $iterm] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  foreach group [groups_of $sinks] {
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    set centre [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    set name "clkbuf_eco_gate_$gate_index"
+    set buffer [add_clock_cell $name $::env(ECO_GATE_BUFFER) $centre $net "clknet_eco_gate_$gate_index"]
+    foreach load $group {
+      eco_reconnect [lindex $load 0] [[$buffer findITerm X] getNet]
+    }
+    dict set ::eco_where $name $centre
+    $buffer setPlacementStatus NONE
+    lappend clock_cells $buffer
+    eco_note "$name ($::env(ECO_GATE_BUFFER)) under [$inst getName] drives [llength $group] sinks"
+    incr gate_index
+  }
+}
+
+# Every clock net within the fanout limit
+set crowded {}
+foreach net [$block getNets] {
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    if {![$iterm isOutputSignal] && ([$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK A_CLK A_BIST_CLK})} {
+      set clocked 1
+      break
+    }
+  }
+  if {$clocked && [eco_load_count $net] > $::eco_fanout} {
+    lappend crowded "[$net getName] ([eco_load_count $net])"
+  }
+}
+if {[llength $crowded]} {
+  error "clock nets over $::eco_fanout loads: [join $crowded {, }]"
+}
+
+# PLACEMENT AND FIGURES
+eco_legalize $clock_cells
+eco_check_start
+estimate_parasitics -placement
+set mean [mean_arrival $flop_pins]
+set stream [open [file dirname $::env(ECO_OUTPUT)]/clock_cells.csv w]
+puts $stream "name,master,x,y,input,output,sinks"
+foreach inst $clock_cells {
+  lassign [$inst getLocation] x y
+  set output [[$inst findITerm X] getNet]
+  puts $stream [join [list [$inst getName] [[$inst getMaster] getName] [eco_um $x] [eco_um $y] \
+    [[[$inst findITerm A] getNet] getName] [$output getName] [eco_load_count $output]] ,]
+  puts "clock: added [$inst getName] [[$inst getMaster] getName] at [eco_um $x] [eco_um $y] on [[[$inst findITerm A] getNet] getName], [eco_load_count $output] sinks"
+}
+close $stream
+foreach sram $srams arrival [sram_arrivals] target $base {
+  eco_note "[$sram getName] estimated advance [format %.3f [expr {$mean - $arrival}]] ns (release 1.0 [format %.3f [expr {$base_mean - $target}]] ns)"
+}
+eco_write
