@@ -434,7 +434,7 @@ Memory test registers
 Release 1.1 adds four registers for the memory test (specification, Memory test). They read their
 reset values after ``rst_n``, and ``ring_rst_n`` changes none of them. Reads always end with status
 0. Writes to MBIST_STATUS, MBIST_FAIL_WHERE and MBIST_FAIL_BITS are refused with status 2, as for
-ID and STATUS.
+ID and STATUS, or with status 1 while the engine is busy, as every write then is.
 
 .. list-table:: MBIST_CONTROL (0x020), reset value 0x0000FF0E
    :header-rows: 1
@@ -504,7 +504,8 @@ ID and STATUS.
      - Address of the first failing read
 
 MBIST_FAIL_BITS (0x023, read-only, reset value 0) holds the read word XOR the expected word of the
-first failing read. An accepted start clears done, fail, the array flags and both failure
+first failing read. The test compares bits [11:0] and [27:16] only, which hold the pixels, so bits
+[15:12] and [31:28] read 0. An accepted start clears done, fail, the array flags and both failure
 registers. A start with no pass or no array selected is accepted and ends at once with done set and
 no failure.
 
@@ -710,9 +711,10 @@ buffer. Where an order is free, the table says so.
    * - Start written while a tile is loading
      - Refused with status 1, nothing changes.
    * - Start reaching the register file in the cycle a command is taken at the command port
-     - The command wins. The start is refused with status 1 and the run goes ahead. A command
-       offered in any later cycle waits at the port: cmd_ready is low from the cycle after the start
-       reaches the register file until the start is refused or the test ends.
+     - The command wins. The start is refused with status 1 and the run goes ahead. cmd_ready is
+       low from the cycle after the ring node puts the start on the register bus (up to four cycles
+       before it reaches the register file) until the start is refused or the test ends, and a
+       command offered meanwhile waits at the port.
    * - Command while a test runs
      - Waits at the port with cmd_ready low and is taken after the test ends.
    * - Ring access to another register or a caliper entry while a test runs

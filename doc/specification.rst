@@ -582,7 +582,12 @@ from A_CLK alone.
 
 Read data come back through the 1.0 capture registers, whose clock gate also opens for a test
 read, so the ECO adds no load on A_DOUT. One cycle after capture each array's word is compared
-with the expected word, delayed by the fixed read latency, and the result is registered. A test
+with the expected word, delayed by the fixed read latency, and the result is registered. The
+compare covers the 24 bits that the engine reads, [11:0] and [27:16], which hold the two 12-bit
+pixels of a word. The top four bits of each 16-bit lane are written like the others, so a fault
+that couples from them into a read bit is still found, but the design never reads them and
+release 1.0 has no capture registers for them. A fault in those bits can't change a result, and a
+test that rejected it would only cost yield. A test
 does not stop at a failure. Each array has a fail flag that collects every failing read, and the
 first failing read is kept with its array, element, background, address and failing bits (the
 read word XOR the expected word). When several arrays fail on the same read, the lowest array
@@ -613,8 +618,9 @@ Starting and stopping
 A test starts on a write of MBIST_CONTROL with bit 0 set. The write is carried out one cycle after
 it reaches the register file, and it is refused with status 1 while the engine is busy or a test
 is running, and, for a start, while a tile is loading or when a command is taken at the command
-port in the same cycle. The command wins that race, because cmd_ready is already low in the cycle
-after the write reaches the register file. From an accepted start to the end of the test cmd_ready
+port in the same cycle. The command wins that race. The ring node puts an access on the register
+bus four cycles before it strobes it, so cmd_ready goes low while a start waits on the bus, before
+the write reaches the register file, and no command can be taken once the start has been decided. From an accepted start to the end of the test cmd_ready
 stays low, so no command is taken and no tile is requested. Ring accesses to the other registers
 and the caliper table go on as usual. The outcome of every pair of requests that can meet is in
 the interface specification (Requests that meet).
