@@ -50,6 +50,9 @@ endef
 include tools/tools.mk
 -include flow/layout.mk
 include tools/stages.mk
+include eco/eco1.mk
+include tools/eco.mk
+-include flow/eco/eco.mk
 
 ifeq ($(wildcard flow/layout.mk),)
 place floorplan-check:
