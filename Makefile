@@ -53,6 +53,7 @@ include tools/stages.mk
 include eco/eco1.mk
 include tools/eco.mk
 -include flow/eco/eco.mk
+include eco/eco1-signoff.mk
 
 ifeq ($(wildcard flow/layout.mk),)
 place floorplan-check:
