@@ -186,36 +186,67 @@ foreach net $split_nets {
 }
 
 # CLOCK OF THE NEW REGISTERS AND GATES
-# The patch's clock loads, in groups of at most 8 by location, each under a new leaf buffer.
-# The buffer hangs on the parent net of the nearest leaf buffer whose parent has a free load,
-# with the master that brings its sinks nearest to that leaf's own sinks.
-proc split_loads {loads parts} {
-  if {$parts == 1 || [llength $loads] < 2} {
-    return [list $loads]
+# Groups by location: swept along the longer side and then across, each closed at ECO_CLOCK_SPAN
+# um or at an even share of the fanout limit
+proc sweep {loads axis} {
+  set span [expr {$::env(ECO_CLOCK_SPAN) * [eco_dbu]}]
+  set parts [expr {([llength $loads] + $::eco_fanout - 1) / $::eco_fanout}]
+  set size [expr {([llength $loads] + $parts - 1) / $parts}]
+  set groups {}
+  set group {}
+  foreach load [lsort -integer -index $axis $loads] {
+    if {[llength $group] && ([llength $group] == $size || [lindex $load $axis] - [lindex $group 0 $axis] > $span)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
   }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] [expr {$parts / 2}]] \
-    [split_loads [lrange $sorted $half end] [expr {$parts / 2}]]]
+  lappend groups $group
+  return $groups
 }
 
 proc groups_of {loads} {
-  set parts 1
-  while {$parts * $::eco_fanout < [llength $loads]} {
-    set parts [expr {$parts * 2}]
-  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set groups {}
-  foreach group [split_loads $loads $parts] {
-    if {[llength $group] > $::eco_fanout} {
-      set groups [concat $groups [groups_of $group]]
-    } elseif {[llength $group]} {
-      lappend groups $group
-    }
+  foreach group [sweep $loads $along] {
+    set groups [concat $groups [sweep $group [expr {3 - $along}]]]
   }
   return $groups
+}
+
+proc centre_of {group} {
+  set xs [lmap load $group {lindex $load 1}]
+  set ys [lmap load $group {lindex $load 2}]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+proc sink_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+  }
+  return $worst
+}
+
+# Flop clock pins under a clock net, through buffers and gates
+proc flop_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
+      lappend sinks "[$inst getName]/CLK"
+    } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      set sinks [concat $sinks [flop_sinks [$output getNet]]]
+    }
+  }
+  return $sinks
 }
 
 # Leaf buffers of release 1.0: clock buffers that drive flop clock pins
@@ -239,32 +270,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-set loads {}
-dict for {key clock} $::eco_clock_loads {
-  if {$clock ne "clk"} {
-    error "clock load $key is on $clock; only clk loads are hung here"
-  }
-  set slash [string last / $key]
-  set iterm [eco_find_iterm [eco_find_inst [string range $key 0 [expr {$slash - 1}]]] [string range $key [expr {$slash + 1}] end]]
-  lassign [eco_pin_xy $iterm] x y
-  lappend loads [list $iterm $x $y]
-}
-set loads [lsort -command {apply {{a b} {string compare [[[lindex $a 0] getInst] getName] [[[lindex $b 0] getInst] getName]}}} $loads]
-
-set leaf_index 0
-foreach group [groups_of $loads] {
-  set xs [lmap load $group {lindex $load 1}]
-  set ys [lmap load $group {lindex $load 2}]
-  set centre [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+# Nearest leaf whose input net has a free load
+proc nearest_leaf {xy} {
   set nearest ""
-  foreach entry $leaves {
+  foreach entry $::leaves {
     lassign $entry leaf sinks
     set parent [[$leaf findITerm A] getNet]
     if {[eco_load_count $parent] >= $::eco_fanout} {
       continue
     }
-    set distance [eco_distance $centre [$leaf getLocation]]
+    set distance [eco_distance $xy [$leaf getLocation]]
     if {$nearest eq "" || $distance < [lindex $nearest 0]} {
       set nearest [list $distance $leaf $sinks $parent]
     }
@@ -272,43 +287,37 @@ foreach group [groups_of $loads] {
   if {$nearest eq ""} {
     error "no leaf buffer has a parent with a free load"
   }
-  lassign $nearest distance leaf sinks parent
-
-  set name "clkbuf_eco_leaf_$leaf_index"
-  set buffer [add_clock_cell $name [[$leaf getMaster] getName] $centre $parent "clknet_eco_leaf_$leaf_index"]
-  foreach load $group {
-    eco_reconnect [lindex $load 0] [[$buffer findITerm X] getNet]
-  }
-  set new_sinks [lmap load $group {set pin "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}]
-
-  set best ""
-  foreach master $::env(ECO_CLOCK_MASTERS) {
-    $buffer swapMaster [$db findMaster $master]
-    estimate_parasitics -placement
-    set gap [expr {abs([mean_arrival $new_sinks] - [mean_arrival $sinks])}]
-    if {$best eq "" || $gap < [lindex $best 0]} {
-      set best [list $gap $master]
-    }
-  }
-  lassign $best gap master
-  $buffer swapMaster [$db findMaster $master]
-  dict set ::eco_where $name $centre
-  $buffer setPlacementStatus NONE
-  lappend clock_cells $buffer
-  eco_note "$name ($master) on [$parent getName] drives [llength $group] sinks, [format %.3f $gap] ns from the sinks of [$leaf getName]"
-  incr leaf_index
+  return [lrange $nearest 1 end]
 }
 
-# GATED CLOCKS
-# A new clock gate with more than 8 sinks drives them through buffers, one per group
-set gate_index 0
+set flop_loads {}
+set gate_loads {}
 dict for {key clock} $::eco_clock_loads {
-  set inst [eco_find_inst [string range $key 0 [expr {[string last / $key] - 1}]]]
-  set gated [$inst findITerm GCLK]
-  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+  if {$clock ne "clk"} {
+    error "clock load $key is on $clock; only clk loads are hung here"
+  }
+  set slash [string last / $key]
+  set inst [eco_find_inst [string range $key 0 [expr {$slash - 1}]]]
+  set iterm [eco_find_iterm $inst [string range $key [expr {$slash + 1}] end]]
+  lassign [eco_pin_xy $iterm] x y
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    lappend gate_loads [list $iterm $x $y]
+  } else {
+    lappend flop_loads [list $iterm $x $y]
+  }
+}
+set by_name {apply {{a b} {string compare [[[lindex $a 0] getInst] getName] [[[lindex $b 0] getInst] getName]}}}
+set flop_loads [lsort -command $by_name $flop_loads]
+set gate_loads [lsort -command $by_name $gate_loads]
+
+# Under each new gate with more than 8 sinks, a buffer for each group
+set gate_index 0
+foreach load $gate_loads {
+  set gate [[lindex $load 0] getInst]
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
     continue
   }
-  set net [$gated getNet]
   $net setSigType CLOCK
   if {[eco_load_count $net] <= $::eco_fanout} {
     continue
@@ -321,21 +330,92 @@ dict for {key clock} $::eco_clock_loads {
     }
   }
   foreach group [groups_of $sinks] {
-    set xs [lmap load $group {lindex $load 1}]
-    set ys [lmap load $group {lindex $load 2}]
-    set centre [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    set centre [centre_of $group]
     set name "clkbuf_eco_gate_$gate_index"
     set buffer [add_clock_cell $name $::env(ECO_GATE_BUFFER) $centre $net "clknet_eco_gate_$gate_index"]
-    foreach load $group {
-      eco_reconnect [lindex $load 0] [[$buffer findITerm X] getNet]
+    foreach sink $group {
+      eco_reconnect [lindex $sink 0] [[$buffer findITerm X] getNet]
     }
     dict set ::eco_where $name $centre
     $buffer setPlacementStatus NONE
     lappend clock_cells $buffer
-    eco_note "$name ($::env(ECO_GATE_BUFFER)) under [$inst getName] drives [llength $group] sinks"
+    eco_note "$name ($::env(ECO_GATE_BUFFER)) under [$gate getName] drives [llength $group] sinks"
     incr gate_index
   }
+}
+
+# Flops: a new leaf buffer for each group, on the input net of the nearest leaf, of the master
+# whose sinks come nearest to that leaf's own sinks and stay under ECO_CLOCK_SLEW ns of slew
+set leaf_index 0
+if {[llength $flop_loads]} {
+  set groups [groups_of $flop_loads]
+} else {
+  set groups {}
+}
+foreach group $groups {
+  set centre [centre_of $group]
+  lassign [nearest_leaf $centre] leaf sinks parent
+  set name "clkbuf_eco_leaf_$leaf_index"
+  set buffer [add_clock_cell $name [[$leaf getMaster] getName] $centre $parent "clknet_eco_leaf_$leaf_index"]
+  foreach load $group {
+    eco_reconnect [lindex $load 0] [[$buffer findITerm X] getNet]
+  }
+  set new_sinks [lmap load $group {set pin "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}]
+
+  set best ""
+  foreach master $::env(ECO_CLOCK_MASTERS) {
+    $buffer swapMaster [$db findMaster $master]
+    estimate_parasitics -placement
+    set gap [expr {abs([mean_arrival $new_sinks] - [mean_arrival $sinks])}]
+    set slew [sink_slew $new_sinks]
+    set rank [expr {$slew > $::env(ECO_CLOCK_SLEW) ? $gap + 1.0 : $gap}]
+    if {$best eq "" || $rank < [lindex $best 0]} {
+      set best [list $rank $master $gap $slew]
+    }
+  }
+  lassign $best rank master gap slew
+  $buffer swapMaster [$db findMaster $master]
+  dict set ::eco_where $name $centre
+  $buffer setPlacementStatus NONE
+  lappend clock_cells $buffer
+  eco_note "$name ($master) on [$parent getName] drives [llength $group] sinks,\
+    [format %.3f $gap] ns from the sinks of [$leaf getName], slew [format %.3f $slew] ns"
+  incr leaf_index
+}
+
+# Gates: the clock pin on the net, from the nearest leaf's own net up the tree, that brings the
+# gate's sinks nearest to that leaf's sinks
+foreach load $gate_loads {
+  lassign $load iterm x y
+  set gate [$iterm getInst]
+  lassign [nearest_leaf [list $x $y]] leaf sinks parent
+  set candidates [list [[$leaf findITerm X] getNet]]
+  set net $parent
+  while {$net ne "NULL" && [eco_driver $net] ne ""} {
+    lappend candidates $net
+    set input [[[eco_driver $net] getInst] findITerm A]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  set gated [flop_sinks [[$gate findITerm GCLK] getNet]]
+  set target [mean_arrival $sinks]
+  set best ""
+  foreach net $candidates {
+    if {[eco_load_count $net] >= $::eco_fanout} {
+      continue
+    }
+    eco_reconnect $iterm $net
+    estimate_parasitics -placement
+    set gap [expr {abs([mean_arrival $gated] - $target)}]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $net]
+    }
+  }
+  if {$best eq ""} {
+    error "no clock net near [$gate getName] has a free load"
+  }
+  lassign $best gap net
+  eco_reconnect $iterm $net
+  eco_note "[$gate getName] on [$net getName], its sinks [format %.3f $gap] ns from the sinks of [$leaf getName]"
 }
 
 # Every clock net within the fanout limit

@@ -23,6 +23,10 @@ ECO_CHAIN_SPREAD := 4
 ECO_BAND_UNITS := u_tiles.u_mbist*
 ECO_CLOCK_MASTERS := sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 ECO_GATE_BUFFER := sg13g2_buf_8
+# New clock sinks go in groups of at most 8 within this span (um), and their leaf buffers keep
+# the sinks' slew under the 99th percentile of release 1.0 (ns, slow corner, placement estimate)
+ECO_CLOCK_SPAN := 160
+ECO_CLOCK_SLEW := 0.11
 # 40 islands of 13 cells: 520 spares, 1.5% of the 35,056 logic cells
 ECO_SPARE_COLUMNS := 8
 ECO_SPARE_ROWS := 5
@@ -37,6 +41,7 @@ ECO_ENV = ECO_START_INSTS=$(ECO_LAYOUT)/1_unfill/start_insts.txt ECO_START_NETS=
     ECO_PATCH_TCL=$(ECO_PATCH_TCL) SCAN_FLOP_MAP="$(ECO_SCAN_MAP)" SCAN_CHAINS_CLK=$(ECO_SCAN_CHAINS) \
     FILL_CELLS="$(ECO_FILL)" ECO_CLASS_REACH=$(ECO_CLASS_REACH) ECO_CHAIN_SPREAD=$(ECO_CHAIN_SPREAD) \
     ECO_BAND_UNITS="$(ECO_BAND_UNITS)" ECO_CLOCK_MASTERS="$(ECO_CLOCK_MASTERS)" ECO_GATE_BUFFER=$(ECO_GATE_BUFFER) \
+    ECO_CLOCK_SPAN=$(ECO_CLOCK_SPAN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
     ECO_SPARE_COLUMNS=$(ECO_SPARE_COLUMNS) ECO_SPARE_ROWS=$(ECO_SPARE_ROWS) ECO_SPARE_CELLS="$(ECO_SPARE_CELLS)" \
     ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_DIODE=$(ECO_DIODE) \
     ECO_FASTROUTE_TCL=flow/fastroute.tcl TECH_LEF=$(firstword $(PLATFORM_LEFS)) SDC_FILE=$(FUNC_SDC) \
@@ -111,8 +116,8 @@ $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) &: $(ECO_LAYOUT)/final.sha256
 # Timing at each corner from the final DEF extracted with the technology LEF's resistance and the
 # capacitance scaled per corner, as sign-off and the views read it
 ECO_REPORTS = $(ECO_FINAL_RUN)/reports
-ECO_REPORT_SOURCES := flow/eco/report_sram_clock.tcl flow/eco/cell_changes.py flow/eco/picture.py \
-    flow/views/extract_corner.tcl flow/views/scale_spef.py flow/report_timing.tcl
+ECO_REPORT_SOURCES := flow/eco/eco.mk flow/eco/report_sram_clock.tcl flow/eco/cell_changes.py flow/eco/picture.py \
+    flow/views/extract_corner.tcl flow/views/scale_spef.py flow/report_timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 # eco_sram_clock CORNER: SRAM clock advance at A_CLK and A_BIST_CLK, and SRAM input hold
 define eco_sram_clock
@@ -120,6 +125,15 @@ CORNER=$1 LIB_FILES="$(CORNER_LIBS_$1)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE
 PARASITICS=$(ECO_REPORTS)/$(TOP)_$1.spef REPORT_DIR=$(ECO_REPORTS) $(REPORT_RC) \
     $(ROUTER_EXE) -exit -threads $(ECO_THREADS) flow/eco/report_sram_clock.tcl > $(ECO_REPORTS)/sram_clock_$1.log 2>&1 \
     || { tail -n 30 $(ECO_REPORTS)/sram_clock_$1.log; exit 1; }
+endef
+
+# eco_shift_timing CORNER: the scan shift mode, which times the new links of the chains
+define eco_shift_timing
+@mkdir -p $(ECO_REPORTS)/shift
+CORNER=$1 LIB_FILES="$(CORNER_LIBS_$1)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$(ECO_FINAL_DEF) SDC_FILE=$(SHIFT_SDC) \
+CLOCK_TREE_BUILT=1 PARASITICS=$(ECO_REPORTS)/$(TOP)_$1.spef REPORT_DIR=$(ECO_REPORTS)/shift $(REPORT_RC) \
+    $(ROUTER_EXE) -exit -threads $(ECO_THREADS) flow/report_timing.tcl > $(ECO_REPORTS)/shift/timing_$1.log 2>&1 \
+    || { tail -n 30 $(ECO_REPORTS)/shift/timing_$1.log; exit 1; }
 endef
 
 $(ECO_LAYOUT)/eco.pass: LAYOUT_THREADS = $(ECO_THREADS)
@@ -136,6 +150,9 @@ $(ECO_LAYOUT)/eco.pass: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_PATCH_JSON) $(EC
 	$(call time_corner,slow,$(ECO_FINAL_DEF),$(ECO_REPORTS),$(ECO_REPORTS)/$(TOP)_slow.spef)
 	$(call time_corner,fast,$(ECO_FINAL_DEF),$(ECO_REPORTS),$(ECO_REPORTS)/$(TOP)_fast.spef)
 	cat $(ECO_REPORTS)/summary_slow.txt $(ECO_REPORTS)/summary_fast.txt
+	$(call eco_shift_timing,slow)
+	$(call eco_shift_timing,fast)
+	cat $(ECO_REPORTS)/shift/summary_slow.txt $(ECO_REPORTS)/shift/summary_fast.txt
 	$(call eco_sram_clock,slow)
 	$(call eco_sram_clock,fast)
 	cat $(ECO_REPORTS)/sram_clock_summary_slow.txt $(ECO_REPORTS)/sram_clock_summary_fast.txt

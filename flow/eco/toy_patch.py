@@ -80,7 +80,7 @@ def main():
 
     def cell(name, master, role, unit, **pins):
         for net in pins.values():
-            if isinstance(net, str) and net.startswith(("u_tiles.u_bist", "u_tiles.u_mbist")):
+            if isinstance(net, str) and (net.startswith(("u_tiles.u_bist", "u_tiles.u_mbist")) or ".bist_" in net):
                 new_nets.add(net)
         cells.append({"name": name, "master": master, "pins": pins, "role": role, "unit": unit})
 
@@ -171,12 +171,13 @@ def main():
     register(c + "status_reg", unit, c + "status_next", c + "status")
     register(c + "spare_mode_reg", unit, {"class": "c4"}, c + "spare_mode")
 
-    # Functional enables held off while the test runs (gates at 1.0 points)
+    # Functional enables held off while the test runs, by gates at 1.0 points in the bank units
     cell(c + "run_inv", "sg13g2_inv_1", "logic", unit, A=c + "run", Y=c + "functional")
-    for tile, sram in enumerate(SRAMS):
-        cell(c + f"enable_and_{tile}", "sg13g2_and2_1", "logic", unit,
-             A=netlist.pins[sram]["A_MEN"], B=c + "functional", X=c + f"memory_enable_{tile}")
-        reconnect.append({"inst": sram, "pin": "A_MEN", "net": c + f"memory_enable_{tile}"})
+    for sram in SRAMS:
+        bank = sram.rsplit(".", 1)[0]
+        cell(bank + ".bist_enable_and", "sg13g2_and2_1", "logic", bank,
+             A=netlist.pins[sram]["A_MEN"], B=c + "functional", X=bank + ".bist_memory_enable")
+        reconnect.append({"inst": sram, "pin": "A_MEN", "net": bank + ".bist_memory_enable"})
 
     reset_net = netlist.pins[anchor]["RESET_B"]
     scan_net = netlist.pins[anchor]["SCE"]
