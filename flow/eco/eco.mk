@@ -30,6 +30,7 @@ ECO_CLOCK_SLEW := 0.11
 # 40 islands of 13 cells: 520 spares, 1.5% of the 35,056 logic cells
 ECO_SPARE_COLUMNS := 8
 ECO_SPARE_ROWS := 5
+ECO_SPARE_SHIFT := 60
 ECO_SPARE_CELLS := sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 \
     sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 2
 ECO_HOLD_MARGIN := 0.1
@@ -42,7 +43,7 @@ ECO_ENV = ECO_START_INSTS=$(ECO_LAYOUT)/1_unfill/start_insts.txt ECO_START_NETS=
     FILL_CELLS="$(ECO_FILL)" ECO_CLASS_REACH=$(ECO_CLASS_REACH) ECO_CHAIN_SPREAD=$(ECO_CHAIN_SPREAD) \
     ECO_BAND_UNITS="$(ECO_BAND_UNITS)" ECO_CLOCK_MASTERS="$(ECO_CLOCK_MASTERS)" ECO_GATE_BUFFER=$(ECO_GATE_BUFFER) \
     ECO_CLOCK_SPAN=$(ECO_CLOCK_SPAN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-    ECO_SPARE_COLUMNS=$(ECO_SPARE_COLUMNS) ECO_SPARE_ROWS=$(ECO_SPARE_ROWS) ECO_SPARE_CELLS="$(ECO_SPARE_CELLS)" \
+    ECO_SPARE_COLUMNS=$(ECO_SPARE_COLUMNS) ECO_SPARE_ROWS=$(ECO_SPARE_ROWS) ECO_SPARE_SHIFT=$(ECO_SPARE_SHIFT) ECO_SPARE_CELLS="$(ECO_SPARE_CELLS)" \
     ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_DIODE=$(ECO_DIODE) \
     ECO_FASTROUTE_TCL=flow/fastroute.tcl TECH_LEF=$(firstword $(PLATFORM_LEFS)) SDC_FILE=$(FUNC_SDC) \
     LIB_FILES_SLOW="$(CORNER_LIBS_slow)" LIB_FILES_FAST="$(CORNER_LIBS_fast)" $(REPORT_RC)

@@ -18,14 +18,74 @@ set rows $::env(ECO_SPARE_ROWS)
 set width [expr {[$core xMax] - [$core xMin]}]
 set height [expr {[$core yMax] - $bottom}]
 
+# WIRES OVER THE ROWS
+# Metal1 and Metal2 shapes and first vias of the routed nets, counted in bins of one row by 10 um.
+# A spare's pins need room there, and the detailed router moves the wires that it meets.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bin_width [expr {10 * [eco_dbu]}]
+set crowd [dict create]
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [[$wire getBBox] yMax] < $bottom} {
+    continue
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    set layer [expr {[$shape isVia] ? [[[$shape getTechVia] getBottomLayer] getName] : [[$shape getTechLayer] getName]}]
+    if {$layer ni {Metal1 Metal2}} {
+      continue
+    }
+    set row [expr {([$shape yMin] + [$shape yMax]) / 2 / $row_height}]
+    for {set bin [expr {[$shape xMin] / $bin_width}]} {$bin <= [$shape xMax] / $bin_width} {incr bin} {
+      dict incr crowd "$row,$bin"
+    }
+  }
+}
+
+# Shapes over an island of WIDTH at XY, two rows high
+proc crowding {xy width} {
+  lassign $xy x y
+  set count 0
+  set row [expr {$y / $::row_height}]
+  for {set bin [expr {($x - $width / 2) / $::bin_width}]} {$bin <= ($x + $width / 2) / $::bin_width} {incr bin} {
+    foreach key [list "$row,$bin" "[expr {$row + 1}],$bin"] {
+      if {[dict exists $::crowd $key]} {
+        incr count [dict get $::crowd $key]
+      }
+    }
+  }
+  return $count
+}
+
 # ISLANDS
+# Each island stands at the least crowded place within ECO_SPARE_SHIFT um of its grid point.
 # Every input is held low: the flops stay in reset with their clock and scan enable off.
+set island_width 0
+foreach {master count} $::env(ECO_SPARE_CELLS) {
+  set island_width [expr {$island_width + $count * [[$db findMaster $master] getWidth]}]
+}
+set island_width [expr {$island_width / 2}]
+set shift [expr {$::env(ECO_SPARE_SHIFT) * [eco_dbu]}]
+set step [expr {2 * $bin_width}]
 set spares {}
 set island_cells {}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {round([$core xMin] + ($column + 0.5) * $width / $columns)}]
-    set y [expr {round($bottom + ($row + 0.5) * $height / $rows)}]
+    set grid_x [expr {round([$core xMin] + ($column + 0.5) * $width / $columns)}]
+    set grid_y [expr {round($bottom + ($row + 0.5) * $height / $rows)}]
+    set best ""
+    for {set dx -$shift} {$dx <= $shift} {incr dx $step} {
+      for {set dy -$shift} {$dy <= $shift} {incr dy [expr {2 * $row_height}]} {
+        set xy [list [expr {$grid_x + $dx}] [expr {$grid_y + $dy}]]
+        set score [crowding $xy $island_width]
+        if {$best eq "" || $score < [lindex $best 0]} {
+          set best [list $score {*}$xy]
+        }
+      }
+    }
+    lassign $best score x y
     set prefix "spare_${column}_${row}"
     set inputs {}
     set offset 0
