@@ -90,6 +90,8 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
 }
 set base [sram_arrivals]
 set base_mean [mean_arrival $flop_pins]
+set sample_pins [lmap {pin a b c d e f g} $flop_pins {set pin}]
+set sample_mean [mean_arrival $sample_pins]
 foreach {iterm net} $added {
   $iterm connect $net
 }
@@ -137,11 +139,11 @@ foreach net $split_nets {
   set buffer [add_clock_cell $name [[$leaf getMaster] getName] [$leaf getLocation] $parent $output]
   set output_net [[$buffer findITerm X] getNet]
 
-  # Latency: which half moves, and the master and place on the way from the parent driver to
-  # that half, whose SRAM arrivals come nearest to those of release 1.0, shifted by the change of
-  # the flops' mean arrival
+  # Latency: which half moves, and the master and place, beside the old leaf or on the way from
+  # the parent driver to that half, whose SRAM advances come nearest to those of release 1.0. The
+  # flops' mean arrival, which every 8th flop stands for here, moves with the new load on the
+  # parent net.
   set parent_xy [[[eco_driver $parent] getInst] getLocation]
-  set drift [expr {[mean_arrival $flop_pins] - $base_mean}]
   set best ""
   foreach moving {0 1} {
     foreach half {0 1} {
@@ -152,18 +154,24 @@ foreach net $split_nets {
       }
     }
     set centre [lindex $centres $moving]
+    set places [list [$leaf getLocation]]
+    foreach share {0.0 0.25 0.5 0.75 1.0} {
+      lappend places [list [expr {round([lindex $parent_xy 0] + $share * ([lindex $centre 0] - [lindex $parent_xy 0]))}] \
+        [expr {round([lindex $parent_xy 1] + $share * ([lindex $centre 1] - [lindex $parent_xy 1]))}]]
+    }
     foreach master $::env(ECO_CLOCK_MASTERS) {
       $buffer swapMaster [$db findMaster $master]
-      foreach share {0.0 0.25 0.5 0.75 1.0} {
-        set xy [list [expr {round([lindex $parent_xy 0] + $share * ([lindex $centre 0] - [lindex $parent_xy 0]))}] \
-          [expr {round([lindex $parent_xy 1] + $share * ([lindex $centre 1] - [lindex $parent_xy 1]))}]]
+      foreach xy $places {
         $buffer setLocation {*}$xy
+        set arrivals [sram_arrivals]
+        set drift [expr {[mean_arrival $sample_pins] - $sample_mean}]
         set gap 0.0
-        foreach arrival [sram_arrivals] target $base {
+        foreach arrival $arrivals target $base {
           set gap [expr {max($gap, abs($arrival - $target - $drift))}]
         }
-        if {$best eq "" || $gap < [lindex $best 0]} {
-          set best [list $gap $master $xy $moving]
+        set cost $gap
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $master $xy $moving $gap $drift]
         }
       }
     }
@@ -176,12 +184,13 @@ foreach net $split_nets {
       }
     }
   }
-  lassign $best gap master xy
+  lassign $best cost master xy moving gap drift
   $buffer swapMaster [$db findMaster $master]
   dict set ::eco_where $name $xy
   $buffer setPlacementStatus NONE
   lappend clock_cells $buffer
-  eco_note "[$net getName]: [llength [lindex $halves $moving]] SRAMs moved to $name ($master), [format %.3f $gap] ns from their 1.0 arrival"
+  eco_note "[$net getName]: [llength [lindex $halves $moving]] SRAMs moved to $name ($master),\
+    [format %.3f $gap] ns from their 1.0 advance, flops' mean arrival [format %+.3f $drift] ns"
   incr split_index
 }
 
@@ -416,6 +425,52 @@ foreach load $gate_loads {
   lassign $best gap net
   eco_reconnect $iterm $net
   eco_note "[$gate getName] on [$net getName], its sinks [format %.3f $gap] ns from the sinks of [$leaf getName]"
+}
+
+# New flops on a clock net of release 1.0, such as the output of a 1.0 clock gate, go under a
+# buffer of their own where they would crowd it, with the nearest 1.0 sinks that must make room
+set crowd_index 0
+foreach net [$block getNets] {
+  if {![dict exists $::eco_start_nets [$net getName]] || [eco_load_count $net] <= $::eco_fanout} {
+    continue
+  }
+  set added {}
+  set kept {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [eco_pin_xy $iterm] x y
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![eco_is_start [$iterm getInst]]} {
+      lappend added [list $iterm $x $y]
+    } else {
+      lappend kept [list $iterm $x $y]
+    }
+  }
+  if {![llength $added]} {
+    continue
+  }
+  set centre [centre_of $added]
+  set room [expr {[llength $kept] + 1 - $::eco_fanout}]
+  if {$room > 0} {
+    set near [lsort -integer -index 0 [lmap load $kept {list [eco_distance $centre [lrange $load 1 2]] $load}]]
+    foreach entry [lrange $near 0 [expr {$room - 1}]] {
+      lappend added [lindex $entry 1]
+    }
+  }
+  if {[llength $added] > $::eco_fanout} {
+    continue
+  }
+  set name "clkbuf_eco_crowd_$crowd_index"
+  set buffer [add_clock_cell $name $::env(ECO_GATE_BUFFER) $centre $net "clknet_eco_crowd_$crowd_index"]
+  foreach load $added {
+    eco_reconnect [lindex $load 0] [[$buffer findITerm X] getNet]
+  }
+  dict set ::eco_where $name $centre
+  $buffer setPlacementStatus NONE
+  lappend clock_cells $buffer
+  eco_note "$name ($::env(ECO_GATE_BUFFER)) takes [llength $added] sinks off [$net getName], [expr {max($room, 0)}] of them from release 1.0"
+  incr crowd_index
 }
 
 # Every clock net within the fanout limit

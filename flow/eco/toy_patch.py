@@ -141,6 +141,9 @@ def main():
     register(p + "done_reg", unit, carry, p + "done")
     register(p + "hold_reg_0", unit, p + "done", p + "hold_0")
     register(p + "hold_reg_1", unit, p + "hold_0", p + "hold_1")
+    # One more register on a full clock net behind a clock gate of release 1.0
+    gated = netlist.pins[anchor]["CLK"]
+    register(p + "hold_reg_2", unit, p + "hold_1", p + "hold_2", clock=gated)
 
     # Pattern and compare
     cell(p + "pattern_inv", "sg13g2_inv_1", "logic", unit, A=p + "pattern", Y=p + "pattern_next")
