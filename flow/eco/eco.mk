@@ -59,8 +59,11 @@ eco-toy-patch: $(ECO_TOY_PATCH)
 $(ECO_TOY_PATCH): flow/eco/toy_patch.py | $(LAYOUT_BUILD)/final.pass
 	python3 flow/eco/toy_patch.py --netlist $(FINAL_RESULTS)/6_final.v --out $@
 
-$(ECO_PATCH_TCL): $(ECO_PATCH_JSON) flow/eco/patch_tcl.py
-	@mkdir -p $(dir $@)
+# The stamp names the patch file too, so that a change to another patch reruns the stages
+$(ECO_LAYOUT)/patch.sha256: $(ECO_PATCH_JSON) flow/eco/patch_tcl.py FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^))
+
+$(ECO_PATCH_TCL): $(ECO_LAYOUT)/patch.sha256
 	python3 flow/eco/patch_tcl.py $(ECO_PATCH_JSON) $@
 
 # STAGES
