@@ -9,7 +9,7 @@ foreach name [dict get $::patch new_nets] {
   if {[$block findNet $name] ne "NULL"} {
     error "new net $name is already in the database"
   }
-  odb::dbNet_create $block $name
+  odb::dbNet_create $block [eco_db_name $name]
 }
 set class_pins {}
 set new_cells {}
@@ -22,7 +22,7 @@ foreach cell [dict get $::patch cells] {
   if {[$block findInst $name] ne "NULL"} {
     error "new cell $name is already in the database"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [eco_db_name $name]]
   lappend new_cells $inst
   dict for {pin value} [dict get $cell pins] {
     if {[dict exists $::eco_clock_loads $name/$pin]} {
@@ -87,7 +87,8 @@ eco_note "[expr {[llength $class_pins] / 2}] class pins connected, $::eco_class_
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {[$iterm getNet] eq "NULL" && [$iterm isInputSignal] && ![dict exists $::eco_clock_loads [$inst getName]/$pin]} {
+    set key "[string map {\\ ""} [$inst getName]]/$pin"
+    if {[$iterm getNet] eq "NULL" && [$iterm isInputSignal] && ![dict exists $::eco_clock_loads $key]} {
       error "[$inst getName]/$pin is open"
     }
   }

@@ -57,15 +57,22 @@ def net_digests(text):
     return digests
 
 
+def plain(name):
+    """A name without the escapes of its brackets, as the patch gives it."""
+    return name.replace("\\", "")
+
+
 def kind_of(name, master, patch_cells, fill):
     if master in fill:
         return "fill"
-    if name in patch_cells:
-        return "patch " + patch_cells[name]
+    if plain(name) in patch_cells:
+        return "patch " + patch_cells[plain(name)]
     if name.startswith("spare_"):
         return "spare tie" if "_tie_" in name else "spare"
     if name.startswith("clkbuf_"):
         return "clock"
+    if "_clone_" in name:
+        return "clock gate clone"
     if name.startswith("eco_tie_"):
         return "class tie"
     if name.startswith("eco_tree_"):
@@ -87,8 +94,8 @@ def main():
     args = parser.parse_args()
 
     patch = json.loads(Path(args.patch).read_text())
-    patch_cells = {cell["name"]: cell["role"] for cell in patch["cells"]}
-    patch_removed = set(patch["remove"])
+    patch_cells = {plain(cell["name"]): cell["role"] for cell in patch["cells"]}
+    patch_removed = {plain(name) for name in patch["remove"]}
     before_header, before = sections(args.before)
     after_header, after = sections(args.after)
     old = components(before["COMPONENTS"])
@@ -106,9 +113,9 @@ def main():
     removed = {name: cell for name, cell in removed.items() if cell[0] not in fill}
     counts = Counter(kind_of(name, cell[0], patch_cells, fill) for name, cell in added.items())
     by_master = Counter((kind_of(name, cell[0], patch_cells, fill), cell[0]) for name, cell in added.items())
-    gone = Counter((name in patch_removed, cell[0]) for name, cell in removed.items())
+    gone = Counter((plain(name) in patch_removed, cell[0]) for name, cell in removed.items())
     for name, cell in removed.items():
-        if name not in patch_removed:
+        if plain(name) not in patch_removed:
             problems.append(f"{name} ({cell[0]}) was removed but is not on the patch's list")
 
     moved = 0

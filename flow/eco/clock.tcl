@@ -47,14 +47,16 @@ proc add_clock_cell {name master xy input output} {
   set inst [odb::dbInst_create [eco_block] [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create [eco_block] $output]
   $net setSigType CLOCK
-  eco_reconnect [$inst findITerm A] $input
+  if {$input ne ""} {
+    eco_reconnect [$inst findITerm A] $input
+  }
   [$inst findITerm X] connect $net
   $inst setLocation {*}$xy
   $inst setPlacementStatus PLACED
   return $inst
 }
 
-# SPLIT OF OVERLOADED SRAM CLOCK NETS
+# SRAM CLOCK NETS
 # With A_BIST_CLK on it, an SRAM clock net can carry more pins than the fanout limit. Half of its
 # SRAMs, taken in x order and with both of their pins, move to a new buffer of the driver's
 # master on the driver's own input net, so that both halves stand at the same level of the tree.
@@ -96,6 +98,285 @@ foreach {iterm net} $added {
   $iterm connect $net
 }
 
+# CLOCK OF THE NEW REGISTERS AND GATES
+# Groups by location: swept along the longer side and then across, each closed at ECO_CLOCK_SPAN
+# um or at an even share of the fanout limit
+proc sweep {loads axis span} {
+  set parts [expr {([llength $loads] + $::eco_fanout - 1) / $::eco_fanout}]
+  set size [expr {([llength $loads] + $parts - 1) / $parts}]
+  set groups {}
+  set group {}
+  foreach load [lsort -integer -index $axis $loads] {
+    if {[llength $group] && ([llength $group] == $size || [lindex $load $axis] - [lindex $group 0 $axis] > $span)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  return $groups
+}
+
+proc groups_of {loads {span ""}} {
+  if {$span eq ""} {
+    set span [expr {$::env(ECO_CLOCK_SPAN) * [eco_dbu]}]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set groups {}
+  foreach group [sweep $loads $along $span] {
+    set groups [concat $groups [sweep $group [expr {3 - $along}] $span]]
+  }
+  return $groups
+}
+
+proc centre_of {group} {
+  set xs [lmap load $group {lindex $load 1}]
+  set ys [lmap load $group {lindex $load 2}]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+proc sink_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+  }
+  return $worst
+}
+
+# Flop clock pins under a clock net, through buffers and gates
+proc flop_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
+      lappend sinks "[$inst getName]/CLK"
+    } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      set sinks [concat $sinks [flop_sinks [$output getNet]]]
+    }
+  }
+  return $sinks
+}
+
+# Leaf buffers of release 1.0: clock buffers that drive flop clock pins
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![eco_is_start $inst] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks "[[$iterm getInst] getName]/CLK"
+    }
+  }
+  if {[llength $sinks]} {
+    lappend leaves [list $inst $sinks]
+  }
+}
+
+# Leaves by distance whose input net has a free load
+proc leaves_near {xy} {
+  set found {}
+  foreach entry $::leaves {
+    lassign $entry leaf sinks
+    set parent [[$leaf findITerm A] getNet]
+    if {[eco_load_count $parent] < $::eco_fanout} {
+      lappend found [list [eco_distance $xy [$leaf getLocation]] $leaf $sinks $parent]
+    }
+  }
+  if {![llength $found]} {
+    error "no leaf buffer has a parent with a free load"
+  }
+  return [lmap entry [lsort -real -index 0 $found] {lrange $entry 1 end}]
+}
+
+set flop_loads {}
+set gate_loads {}
+dict for {key clock} $::eco_clock_loads {
+  if {$clock ne "clk"} {
+    error "clock load $key is on $clock; only clk loads are hung here"
+  }
+  set slash [string last / $key]
+  set inst [eco_find_inst [string range $key 0 [expr {$slash - 1}]]]
+  set iterm [eco_find_iterm $inst [string range $key [expr {$slash + 1}] end]]
+  lassign [eco_pin_xy $iterm] x y
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    lappend gate_loads [list $iterm $x $y]
+  } else {
+    lappend flop_loads [list $iterm $x $y]
+  }
+}
+set by_name {apply {{a b} {string compare [[[lindex $a 0] getInst] getName] [[[lindex $b 0] getInst] getName]}}}
+set flop_loads [lsort -command $by_name $flop_loads]
+set gate_loads [lsort -command $by_name $gate_loads]
+
+# GATE CLONES
+# A new gate with more than 8 sinks keeps the first group and a clone of it takes each other
+# group, with the same enable, so that no gate needs a tree of its own below it
+set ::eco_class_constant [dict create]
+set ::eco_class_nets [dict create scan_en [eco_scan_enable_nets]]
+set clones {}
+foreach load $gate_loads {
+  set gate [[lindex $load 0] getInst]
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  $net setSigType CLOCK
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [eco_pin_xy $iterm] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] <= $::eco_fanout} {
+    continue
+  }
+  set groups [groups_of $sinks]
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    set name "[$gate getName]_clone_$index"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    set output [odb::dbNet_create $block "[$net getName]_clone_$index"]
+    $output setSigType CLOCK
+    [$clone findITerm GCLK] connect $output
+    eco_reconnect [$clone findITerm GATE] [[$gate findITerm GATE] getNet]
+    foreach sink $group {
+      eco_reconnect [lindex $sink 0] $output
+    }
+    set centre [centre_of $group]
+    dict set ::eco_where $name $centre
+    eco_connect_class [$clone findITerm SCE] scan_en
+    lappend clones [list [$clone findITerm CLK] {*}$centre]
+    lappend clock_cells $clone
+  }
+  eco_note "[$gate getName]: [llength $sinks] sinks in [llength $groups] groups, [expr {[llength $groups] - 1}] clones"
+}
+set gate_loads [concat $gate_loads $clones]
+
+# SUBTREE OF THE NEW SINKS
+# The new flops and gates get a tree of their own: a buffer for each group of sinks, and levels
+# of buffers above them, each level's groups 2.5 times as wide, until at most ECO_CLOCK_HOOKS
+# remain. Few hooks keep the 1.0 tree as it was: with a new leaf buffer on a 1.0 net for each
+# group, the flops' mean arrival rose by 0.1 ns and pushed the SRAM advance over 1.0 ns.
+set sinks [concat $flop_loads $gate_loads]
+set level 0
+set tree_index 0
+set span [expr {$::env(ECO_CLOCK_SPAN) * [eco_dbu]}]
+while {$level == 0 || ([llength $sinks] > $::env(ECO_CLOCK_HOOKS) && $level < 4)} {
+  set master [expr {$level ? "sg13g2_buf_16" : $::env(ECO_CLOCK_LEAF_MASTER)}]
+  set inputs {}
+  foreach group [groups_of $sinks $span] {
+    set centre [centre_of $group]
+    set name "clkbuf_eco_${level}_$tree_index"
+    set buffer [add_clock_cell $name $master $centre "" "clknet_eco_${level}_$tree_index"]
+    foreach load $group {
+      eco_reconnect [lindex $load 0] [[$buffer findITerm X] getNet]
+    }
+    lappend inputs [list [$buffer findITerm A] {*}$centre]
+    lappend clock_cells $buffer
+    incr tree_index
+  }
+  eco_note "level $level of the new subtree: [llength $inputs] buffers ($master)"
+  set sinks $inputs
+  set span [expr {$span * 2.5}]
+  incr level
+}
+
+# Release 1.0 arrival of every leaf's sinks, against which each hook's disturbance counts
+estimate_parasitics -placement
+set leaf_base [dict create]
+foreach entry $leaves {
+  dict set leaf_base [lindex $entry 0] [mean_arrival [lindex $entry 1]]
+}
+set hook_mean [mean_arrival $sample_pins]
+
+# Hooks: each candidate net from the nearest leaves up the tree while it feeds at most
+# ECO_CLOCK_HOOK_FLOPS flops, with the top buffer at the centre of its sinks or beside the net's
+# driver, so that the long wire is the subtree's own. They are ranked by how far the hooked sinks
+# come from that leaf's sinks, with a penalty where any of the nearest leaves' sinks moves by
+# more than ECO_CLOCK_DISTURB from its 1.0 arrival, or the flops' mean arrival (every 8th flop)
+# by more than a tenth of that.
+set feeds [dict create]
+proc feeds {net} {
+  if {![dict exists $::feeds $net]} {
+    dict set ::feeds $net [llength [flop_sinks $net]]
+  }
+  return [dict get $::feeds $net]
+}
+foreach top $sinks {
+  lassign $top iterm x y
+  set buffer [$iterm getInst]
+  set below [flop_sinks [[$buffer findITerm X] getNet]]
+  set near [lrange [leaves_near [list $x $y]] 0 3]
+  set best ""
+  set seen {}
+  foreach candidate $near {
+    lassign $candidate leaf leaf_sinks parent
+    set net [[$leaf findITerm X] getNet]
+    while {$net ne "NULL" && [eco_driver $net] ne "" && [feeds $net] <= $::env(ECO_CLOCK_HOOK_FLOPS)} {
+      set driver [[eco_driver $net] getInst]
+      if {$net ni $seen && [eco_load_count $net] < $::eco_fanout} {
+        lappend seen $net
+        foreach xy [list [list $x $y] [$driver getLocation]] {
+          $buffer setLocation {*}$xy
+          eco_reconnect $iterm $net
+          estimate_parasitics -placement
+          set gap [expr {abs([mean_arrival $below] - [mean_arrival $leaf_sinks])}]
+          set shift 0.0
+          foreach other $near {
+            set shift [expr {max($shift, [mean_arrival [lindex $other 1]] - [dict get $leaf_base [lindex $other 0]])}]
+          }
+          set drift [expr {[mean_arrival $sample_pins] - $hook_mean}]
+          set rank [expr {$gap + ($shift > $::env(ECO_CLOCK_DISTURB) || $drift > $::env(ECO_CLOCK_DISTURB) / 10.0 ? 2.0 + $shift : 0)}]
+          if {$best eq "" || $rank < [lindex $best 0]} {
+            set best [list $rank $net $xy $gap $shift $leaf]
+          }
+          $iterm disconnect
+        }
+      }
+      set input [$driver findITerm A]
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+  }
+  if {$best eq ""} {
+    error "no clock net near [$buffer getName] has a free load"
+  }
+  lassign $best rank net xy gap shift leaf
+  $buffer setLocation {*}$xy
+  eco_reconnect $iterm $net
+  estimate_parasitics -placement
+  set hook_mean [mean_arrival $sample_pins]
+  eco_note "[$buffer getName] on [$net getName] with [llength $below] flops: [format %.3f $gap] ns from\
+    the sinks of [$leaf getName], the nearest 1.0 leaves [format %+.3f $shift] ns at most"
+}
+set slew [sink_slew [concat {*}[lmap top $sinks {flop_sinks [[[[lindex $top 0] getInst] findITerm X] getNet]}]]]
+eco_note "new sinks' clock slew [format %.3f $slew] ns at most (1.0's 99th percentile [format %.3f $::env(ECO_CLOCK_SLEW)] ns)"
+foreach inst $clock_cells {
+  if {[eco_is_placed $inst]} {
+    dict set ::eco_where [$inst getName] [$inst getLocation]
+    $inst setPlacementStatus NONE
+  }
+}
+
+# SRAM CLOCK AFTER THE CHANGE
+# The split comes last, so that its buffer answers the flops' mean arrival as every other change
+# left it. An SRAM clock net whose SRAMs would still stand more than ECO_SRAM_ADVANCE_SLACK ns
+# further ahead than in release 1.0 gets a buffer of its own in front of its SRAM pins, of the
+# master and place that bring them nearest to their 1.0 advance; a later SRAM clock costs SRAM
+# input hold, an earlier one leaves the 0.8 to 1.0 ns window that 1.0 left 15 ps of.
 set split_index 0
 foreach net $split_nets {
   set driver [eco_driver $net]
@@ -194,237 +475,68 @@ foreach net $split_nets {
   incr split_index
 }
 
-# CLOCK OF THE NEW REGISTERS AND GATES
-# Groups by location: swept along the longer side and then across, each closed at ECO_CLOCK_SPAN
-# um or at an even share of the fanout limit
-proc sweep {loads axis} {
-  set span [expr {$::env(ECO_CLOCK_SPAN) * [eco_dbu]}]
-  set parts [expr {([llength $loads] + $::eco_fanout - 1) / $::eco_fanout}]
-  set size [expr {([llength $loads] + $parts - 1) / $parts}]
-  set groups {}
-  set group {}
-  foreach load [lsort -integer -index $axis $loads] {
-    if {[llength $group] && ([llength $group] == $size || [lindex $load $axis] - [lindex $group 0 $axis] > $span)} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $load
-  }
-  lappend groups $group
-  return $groups
-}
-
-proc groups_of {loads} {
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set groups {}
-  foreach group [sweep $loads $along] {
-    set groups [concat $groups [sweep $group [expr {3 - $along}]]]
-  }
-  return $groups
-}
-
-proc centre_of {group} {
-  set xs [lmap load $group {lindex $load 1}]
-  set ys [lmap load $group {lindex $load 2}]
-  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
-}
-
-proc sink_slew {pins} {
-  set worst 0.0
-  foreach pin $pins {
-    set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
-  }
-  return $worst
-}
-
-# Flop clock pins under a clock net, through buffers and gates
-proc flop_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
-    if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
-      lappend sinks "[$inst getName]/CLK"
-    } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      set sinks [concat $sinks [flop_sinks [$output getNet]]]
-    }
-  }
-  return $sinks
-}
-
-# Leaf buffers of release 1.0: clock buffers that drive flop clock pins
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![eco_is_start $inst] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-      lappend sinks "[[$iterm getInst] getName]/CLK"
-    }
-  }
-  if {[llength $sinks]} {
-    lappend leaves [list $inst $sinks]
+set tune_index 0
+set drift [expr {[mean_arrival $sample_pins] - $sample_mean}]
+set clock_nets {}
+foreach sram $srams {
+  set net [[$sram findITerm A_CLK] getNet]
+  if {$net ni $clock_nets} {
+    lappend clock_nets $net
   }
 }
-
-# Nearest leaf whose input net has a free load
-proc nearest_leaf {xy} {
-  set nearest ""
-  foreach entry $::leaves {
-    lassign $entry leaf sinks
-    set parent [[$leaf findITerm A] getNet]
-    if {[eco_load_count $parent] >= $::eco_fanout} {
-      continue
-    }
-    set distance [eco_distance $xy [$leaf getLocation]]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $leaf $sinks $parent]
-    }
-  }
-  if {$nearest eq ""} {
-    error "no leaf buffer has a parent with a free load"
-  }
-  return [lrange $nearest 1 end]
-}
-
-set flop_loads {}
-set gate_loads {}
-dict for {key clock} $::eco_clock_loads {
-  if {$clock ne "clk"} {
-    error "clock load $key is on $clock; only clk loads are hung here"
-  }
-  set slash [string last / $key]
-  set inst [eco_find_inst [string range $key 0 [expr {$slash - 1}]]]
-  set iterm [eco_find_iterm $inst [string range $key [expr {$slash + 1}] end]]
-  lassign [eco_pin_xy $iterm] x y
-  if {[$inst findITerm GCLK] ne "NULL"} {
-    lappend gate_loads [list $iterm $x $y]
-  } else {
-    lappend flop_loads [list $iterm $x $y]
-  }
-}
-set by_name {apply {{a b} {string compare [[[lindex $a 0] getInst] getName] [[[lindex $b 0] getInst] getName]}}}
-set flop_loads [lsort -command $by_name $flop_loads]
-set gate_loads [lsort -command $by_name $gate_loads]
-
-# Under each new gate with more than 8 sinks, a buffer for each group
-set gate_index 0
-foreach load $gate_loads {
-  set gate [[lindex $load 0] getInst]
-  set net [[$gate findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  $net setSigType CLOCK
-  if {[eco_load_count $net] <= $::eco_fanout} {
-    continue
-  }
-  set sinks {}
+foreach net $clock_nets {
+  set pins {}
+  set macros {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
-      lassign [eco_pin_xy $iterm] x y
-      lappend sinks [list $iterm $x $y]
+      lappend pins $iterm
+      if {[[$iterm getMTerm] getName] eq "A_CLK"} {
+        lappend macros [lsearch -exact $srams [$iterm getInst]]
+      }
     }
   }
-  foreach group [groups_of $sinks] {
-    set centre [centre_of $group]
-    set name "clkbuf_eco_gate_$gate_index"
-    set buffer [add_clock_cell $name $::env(ECO_GATE_BUFFER) $centre $net "clknet_eco_gate_$gate_index"]
-    foreach sink $group {
-      eco_reconnect [lindex $sink 0] [[$buffer findITerm X] getNet]
-    }
-    dict set ::eco_where $name $centre
-    $buffer setPlacementStatus NONE
-    lappend clock_cells $buffer
-    eco_note "$name ($::env(ECO_GATE_BUFFER)) under [$gate getName] drives [llength $group] sinks"
-    incr gate_index
+  set arrivals [sram_arrivals]
+  set early 0.0
+  foreach index $macros {
+    set early [expr {max($early, [lindex $base $index] + $drift - [lindex $arrivals $index])}]
   }
-}
-
-# Flops: a new leaf buffer for each group, on the input net of the nearest leaf, of the master
-# whose sinks come nearest to that leaf's own sinks and stay under ECO_CLOCK_SLEW ns of slew
-set leaf_index 0
-if {[llength $flop_loads]} {
-  set groups [groups_of $flop_loads]
-} else {
-  set groups {}
-}
-foreach group $groups {
-  set centre [centre_of $group]
-  lassign [nearest_leaf $centre] leaf sinks parent
-  set name "clkbuf_eco_leaf_$leaf_index"
-  set buffer [add_clock_cell $name [[$leaf getMaster] getName] $centre $parent "clknet_eco_leaf_$leaf_index"]
-  foreach load $group {
-    eco_reconnect [lindex $load 0] [[$buffer findITerm X] getNet]
+  if {$early <= $::env(ECO_SRAM_ADVANCE_SLACK)} {
+    continue
   }
-  set new_sinks [lmap load $group {set pin "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}]
-
+  set driver [[eco_driver $net] getInst]
+  set name "clkbuf_eco_sram_$tune_index"
+  set buffer [add_clock_cell $name sg13g2_buf_16 [$driver getLocation] $net "clknet_eco_sram_$tune_index"]
+  foreach iterm $pins {
+    eco_reconnect $iterm [[$buffer findITerm X] getNet]
+  }
+  set xs [lmap iterm $pins {lindex [eco_pin_xy $iterm] 0}]
+  set ys [lmap iterm $pins {lindex [eco_pin_xy $iterm] 1}]
+  set centre [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
   set best ""
   foreach master $::env(ECO_CLOCK_MASTERS) {
     $buffer swapMaster [$db findMaster $master]
-    estimate_parasitics -placement
-    set gap [expr {abs([mean_arrival $new_sinks] - [mean_arrival $sinks])}]
-    set slew [sink_slew $new_sinks]
-    set rank [expr {$slew > $::env(ECO_CLOCK_SLEW) ? $gap + 1.0 : $gap}]
-    if {$best eq "" || $rank < [lindex $best 0]} {
-      set best [list $rank $master $gap $slew]
+    foreach xy [list [$driver getLocation] $centre] {
+      $buffer setLocation {*}$xy
+      set gap 0.0
+      foreach arrival [sram_arrivals] target $base index [lsearch -all $srams *] {
+        if {$index in $macros} {
+          set gap [expr {max($gap, abs($arrival - $target - $drift))}]
+        }
+      }
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap $master $xy]
+      }
     }
   }
-  lassign $best rank master gap slew
+  lassign $best gap master xy
   $buffer swapMaster [$db findMaster $master]
-  dict set ::eco_where $name $centre
+  dict set ::eco_where $name $xy
   $buffer setPlacementStatus NONE
   lappend clock_cells $buffer
-  eco_note "$name ($master) on [$parent getName] drives [llength $group] sinks,\
-    [format %.3f $gap] ns from the sinks of [$leaf getName], slew [format %.3f $slew] ns"
-  incr leaf_index
-}
-
-# Gates: the clock pin on the net, from the nearest leaf's own net up the tree, that brings the
-# gate's sinks nearest to that leaf's sinks
-foreach load $gate_loads {
-  lassign $load iterm x y
-  set gate [$iterm getInst]
-  lassign [nearest_leaf [list $x $y]] leaf sinks parent
-  set candidates [list [[$leaf findITerm X] getNet]]
-  set net $parent
-  while {$net ne "NULL" && [eco_driver $net] ne ""} {
-    lappend candidates $net
-    set input [[[eco_driver $net] getInst] findITerm A]
-    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-  }
-  set gated [flop_sinks [[$gate findITerm GCLK] getNet]]
-  set target [mean_arrival $sinks]
-  set best ""
-  foreach net $candidates {
-    if {[eco_load_count $net] >= $::eco_fanout} {
-      continue
-    }
-    eco_reconnect $iterm $net
-    estimate_parasitics -placement
-    set gap [expr {abs([mean_arrival $gated] - $target)}]
-    if {$best eq "" || $gap < [lindex $best 0]} {
-      set best [list $gap $net]
-    }
-  }
-  if {$best eq ""} {
-    error "no clock net near [$gate getName] has a free load"
-  }
-  lassign $best gap net
-  eco_reconnect $iterm $net
-  eco_note "[$gate getName] on [$net getName], its sinks [format %.3f $gap] ns from the sinks of [$leaf getName]"
+  eco_note "[$net getName]: its SRAMs were [format %.3f $early] ns further ahead than in 1.0,\
+    $name ($master) brings them within [format %.3f $gap] ns"
+  incr tune_index
 }
 
 # New flops on a clock net of release 1.0, such as the output of a 1.0 clock gate, go under a
@@ -501,10 +613,13 @@ set stream [open [file dirname $::env(ECO_OUTPUT)]/clock_cells.csv w]
 puts $stream "name,master,x,y,input,output,sinks"
 foreach inst $clock_cells {
   lassign [$inst getLocation] x y
-  set output [[$inst findITerm X] getNet]
+  set gate [expr {[$inst findITerm GCLK] ne "NULL"}]
+  set input [[$inst findITerm [expr {$gate ? "CLK" : "A"}]] getNet]
+  set output [[$inst findITerm [expr {$gate ? "GCLK" : "X"}]] getNet]
   puts $stream [join [list [$inst getName] [[$inst getMaster] getName] [eco_um $x] [eco_um $y] \
-    [[[$inst findITerm A] getNet] getName] [$output getName] [eco_load_count $output]] ,]
-  puts "clock: added [$inst getName] [[$inst getMaster] getName] at [eco_um $x] [eco_um $y] on [[[$inst findITerm A] getNet] getName], [eco_load_count $output] sinks"
+    [$input getName] [$output getName] [eco_load_count $output]] ,]
+  puts "clock: added [$inst getName] [[$inst getMaster] getName] at [eco_um $x] [eco_um $y] on [$input getName],\
+    [eco_load_count $output] sinks"
 }
 close $stream
 foreach sram $srams arrival [sram_arrivals] target $base {

@@ -73,6 +73,22 @@ proc eco_write_start_map {folder} {
     puts $stream [list [$net getName] {*}[eco_net_pins $net]]
   }
   close $stream
+  set stream [open $folder/start_wires.txt w]
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      puts $stream [list [$net getName] [[$net getWire] getLength]]
+    }
+  }
+  close $stream
+}
+
+proc eco_read_start_wires {} {
+  set ::eco_start_wires [dict create]
+  set stream [open $::env(ECO_START_WIRES)]
+  while {[gets $stream line] >= 0} {
+    dict set ::eco_start_wires {*}$line
+  }
+  close $stream
 }
 
 proc eco_read_start_map {} {
@@ -129,6 +145,12 @@ proc eco_load_count {net} {
     }
   }
   return [expr {$count + [llength [$net getBTerms]]}]
+}
+
+# Database form of a name: brackets escaped, as release 1.0 writes them, so that the netlist
+# keeps each name whole and does not read a bracket as a bit of a bus
+proc eco_db_name {name} {
+  return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
 }
 
 proc eco_find_inst {name} {
@@ -306,14 +328,24 @@ proc eco_read_classes {} {
 set ::eco_class_buffers 0
 set ::eco_ties 0
 
+# First index at which both the cell and the net name are free, as earlier stages used some
+proc eco_free_index {cell_prefix net_prefix} {
+  set index 0
+  while {[[eco_block] findInst $cell_prefix$index] ne "NULL" || [[eco_block] findNet $net_prefix$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
 proc eco_connect_class {iterm id} {
   set block [eco_block]
   set xy [eco_pin_xy $iterm]
   if {[dict exists $::eco_class_constant $id]} {
     set high [expr {[dict get $::eco_class_constant $id] ? 1 : 0}]
     set master [[ord::get_db] findMaster [expr {$high ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
-    set tie [odb::dbInst_create $block $master "eco_tie_$::eco_ties"]
-    set net [odb::dbNet_create $block "eco_tie_net_$::eco_ties"]
+    set index [eco_free_index eco_tie_ eco_tie_net_]
+    set tie [odb::dbInst_create $block $master "eco_tie_$index"]
+    set net [odb::dbNet_create $block "eco_tie_net_$index"]
     [$tie findITerm [expr {$high ? "L_HI" : "L_LO"}]] connect $net
     eco_reconnect $iterm $net
     dict set ::eco_where [$tie getName] $xy
@@ -340,8 +372,9 @@ proc eco_connect_class {iterm id} {
     error "class $id has no net with a free load"
   }
   if {$best_distance > $reach} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_tree_master] "eco_tree_buffer_$::eco_class_buffers"]
-    set net [odb::dbNet_create $block "eco_tree_net_$::eco_class_buffers"]
+    set index [eco_free_index eco_tree_buffer_ eco_tree_net_]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_tree_master] "eco_tree_buffer_$index"]
+    set net [odb::dbNet_create $block "eco_tree_net_$index"]
     eco_reconnect [$buffer findITerm A] $best
     [$buffer findITerm X] connect $net
     dict set ::eco_where [$buffer getName] $xy
@@ -351,6 +384,23 @@ proc eco_connect_class {iterm id} {
   }
   eco_reconnect $iterm $best
   return $best
+}
+
+# Nets of the buffer tree behind the scan_en port, its own net left out
+proc eco_scan_enable_nets {} {
+  set nets {}
+  set pending [[[eco_block] findBTerm scan_en] getNet]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return [lrange $nets 1 end]
 }
 
 # PATCH
@@ -364,6 +414,62 @@ proc eco_read_patch {} {
 
 proc eco_is_class {value} {
   return [expr {[llength $value] == 2 && [lindex $value 0] eq "class"}]
+}
+
+# REPAIR BOUNDS
+# Only nets that the change made or touched may take buffers, and after routing also those that
+# the router laid anew around the new wires, some of them longer than the capacitance limit
+# allows. Those include the reset and scan enable tree nets that took class pins, which release
+# 1.0 marked dont_touch. Every cell of release 1.0, every other net and the clock nets are
+# dont_touch for a repair. The marks to put back afterwards are returned, as object and mark.
+proc eco_hold_for_repair {} {
+  set marks {}
+  set touched 0
+  foreach net [[eco_block] getNets] {
+    set name [$net getName]
+    set open [expr {![dict exists $::eco_start_nets $name] || [dict get $::eco_start_nets $name] ne [eco_net_pins $net]}]
+    if {!$open && [info exists ::eco_start_wires] && [dict exists $::eco_start_wires $name] && [$net getWire] ne "NULL"} {
+      set open [expr {[[$net getWire] getLength] != [dict get $::eco_start_wires $name]}]
+    }
+    if {[info exists ::eco_force_open] && [dict exists $::eco_force_open [string map {\\ ""} $name]]} {
+      set open 1
+    }
+    set open [expr {$open && [$net getSigType] eq "SIGNAL"}]
+    if {$open != ![$net isDoNotTouch]} {
+      lappend marks $net [$net isDoNotTouch]
+      $net setDoNotTouch [expr {!$open}]
+    }
+    incr touched $open
+  }
+  foreach inst [[eco_block] getInsts] {
+    if {[eco_is_start $inst] && ![$inst isDoNotTouch]} {
+      lappend marks $inst 0
+      $inst setDoNotTouch 1
+    }
+  }
+  eco_note "$touched new or touched signal nets are open to repair"
+  return $marks
+}
+
+proc eco_figures {when} {
+  foreach corner {slow fast} {
+    eco_note "$when: $corner setup WNS [format %.3f [sta::worst_slack -max -scene $corner]] ns,\
+      hold WNS [format %.3f [sta::worst_slack -min -scene $corner]] ns"
+  }
+  eco_note "$when: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance,\
+    [sta::max_fanout_violation_count] fanout violations"
+}
+
+# Placed cells LOCKED, since a repair's own legalization shifts the neighbours of its buffers
+proc eco_lock_placed {} {
+  set locked {}
+  foreach inst [[eco_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
 }
 
 # LEGALIZATION

@@ -19,32 +19,59 @@ ECO_FILL := $(shell sed -n 's/^export FILL_CELLS = //p' flow/route.mk)
 ECO_CLASS_REACH := 100
 # A clk chain takes a new flop while it is fewer than this many flops over the shortest one
 ECO_CHAIN_SPREAD := 4
-# Units whose cells belong in the logic band, however their neighbours lie
-ECO_BAND_UNITS := u_tiles.u_mbist*
+# Registers and clock gates that belong in the logic band, however their neighbours lie (the BIST
+# controller), and those of the channels among them
+ECO_BAND_CELLS := u_tiles.u_mbist.*
+ECO_CHANNEL_CELLS := u_tiles.u_mbist.g_pair*
 ECO_CLOCK_MASTERS := sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 ECO_GATE_BUFFER := sg13g2_buf_8
 # New clock sinks go in groups of at most 8 within this span (um), and their leaf buffers keep
 # the sinks' slew under the 99th percentile of release 1.0 (ns, slow corner, placement estimate)
 ECO_CLOCK_SPAN := 160
 ECO_CLOCK_SLEW := 0.11
+# The new sinks' subtree hangs on at most this many 1.0 nets, each of which may make the sinks
+# of the 1.0 leaves beside it this much later (ns)
+ECO_CLOCK_HOOKS := 12
+ECO_CLOCK_HOOK_FLOPS := 200
+ECO_CLOCK_DISTURB := 0.01
+ECO_CLOCK_LEAF_MASTER := sg13g2_buf_8
+ECO_SRAM_ADVANCE_SLACK := 0.01
+# After routing, an SRAM clock net further ahead than this (ns, extracted slow corner) is slowed
+ECO_SRAM_ADVANCE_MAX := 0.99
 # 40 islands of 13 cells: 520 spares, 1.5% of the 35,056 logic cells
 ECO_SPARE_COLUMNS := 8
 ECO_SPARE_ROWS := 5
 ECO_SPARE_SHIFT := 60
 ECO_SPARE_CELLS := sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 \
     sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 2
+# Repair before routing aims this far past the period and hold (ns): the routed repair reached
+# only 0.28 ns of its 0.4 ns, from 0.16 ns at global route
+ECO_SETUP_MARGIN := 0.3
 ECO_HOLD_MARGIN := 0.1
+# Slew and capacitance kept this many percent under their limits, for sign-off's slow corner
+# takes 12% more capacitance than the extraction
+ECO_LIMIT_MARGIN := 15
+# Routed repair, where the tool settings have one, with its own margins (ns). It extracts at
+# nominal capacitance: with 0.05 ns the BIST patch missed setup by 0.3 ns at the slow corner, and
+# sign-off found hold misses of up to 0.09 ns at fast between BIST subtrees that it had passed.
+ECO_ROUTED_REPAIR_TCL := $(wildcard tools/eco_routed_repair.tcl)
+ECO_ROUTED_SETUP_MARGIN := 0.4
+ECO_ROUTED_HOLD_MARGIN := 0.2
 ECO_ANTENNA_ROUNDS := 3
 ECO_DIODE := sg13g2_antennanp
 
 ECO_ENV = ECO_START_INSTS=$(ECO_LAYOUT)/1_unfill/start_insts.txt ECO_START_NETS=$(ECO_LAYOUT)/1_unfill/start_nets.txt \
-    ECO_START_FILL=$(ECO_LAYOUT)/1_unfill/start_fill.txt \
+    ECO_START_FILL=$(ECO_LAYOUT)/1_unfill/start_fill.txt ECO_START_WIRES=$(ECO_LAYOUT)/1_unfill/start_wires.txt \
     ECO_PATCH_TCL=$(ECO_PATCH_TCL) SCAN_FLOP_MAP="$(ECO_SCAN_MAP)" SCAN_CHAINS_CLK=$(ECO_SCAN_CHAINS) \
     FILL_CELLS="$(ECO_FILL)" ECO_CLASS_REACH=$(ECO_CLASS_REACH) ECO_CHAIN_SPREAD=$(ECO_CHAIN_SPREAD) \
-    ECO_BAND_UNITS="$(ECO_BAND_UNITS)" ECO_CLOCK_MASTERS="$(ECO_CLOCK_MASTERS)" ECO_GATE_BUFFER=$(ECO_GATE_BUFFER) \
-    ECO_CLOCK_SPAN=$(ECO_CLOCK_SPAN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+    ECO_BAND_CELLS="$(ECO_BAND_CELLS)" ECO_CHANNEL_CELLS="$(ECO_CHANNEL_CELLS)" ECO_CLOCK_MASTERS="$(ECO_CLOCK_MASTERS)" ECO_GATE_BUFFER=$(ECO_GATE_BUFFER) \
+    ECO_CLOCK_SPAN=$(ECO_CLOCK_SPAN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_DISTURB=$(ECO_CLOCK_DISTURB) \
+    ECO_CLOCK_HOOKS=$(ECO_CLOCK_HOOKS) ECO_CLOCK_HOOK_FLOPS=$(ECO_CLOCK_HOOK_FLOPS) ECO_CLOCK_LEAF_MASTER=$(ECO_CLOCK_LEAF_MASTER) \
+    ECO_SRAM_ADVANCE_SLACK=$(ECO_SRAM_ADVANCE_SLACK) ECO_SRAM_ADVANCE_MAX=$(ECO_SRAM_ADVANCE_MAX) \
+    ECO_SCALE_SPEF=flow/views/scale_spef.py ECO_RC_SCALE_SLOW=$(RC_SCALE_slow) \
     ECO_SPARE_COLUMNS=$(ECO_SPARE_COLUMNS) ECO_SPARE_ROWS=$(ECO_SPARE_ROWS) ECO_SPARE_SHIFT=$(ECO_SPARE_SHIFT) ECO_SPARE_CELLS="$(ECO_SPARE_CELLS)" \
-    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_DIODE=$(ECO_DIODE) \
+    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_ROUTED_REPAIR_TCL="$(ECO_ROUTED_REPAIR_TCL)" \
+    ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_ROUTED_HOLD_MARGIN=$(ECO_ROUTED_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_DIODE=$(ECO_DIODE) \
     ECO_FASTROUTE_TCL=flow/fastroute.tcl TECH_LEF=$(firstword $(PLATFORM_LEFS)) SDC_FILE=$(FUNC_SDC) \
     LIB_FILES_SLOW="$(CORNER_LIBS_slow)" LIB_FILES_FAST="$(CORNER_LIBS_fast)" $(REPORT_RC)
 
@@ -89,7 +116,8 @@ $(eval $(call eco_stage,4_place,place.tcl,$(ECO_LAYOUT)/3_scan/$(TOP).odb,$(ECO_
 $(eval $(call eco_stage,5_clock,clock.tcl,$(ECO_LAYOUT)/4_place/$(TOP).odb,$(ECO_THREADS),$(ECO_PATCH_TCL) $(FUNC_SDC) $(ROUTER_PARASITICS_TCL)))
 $(eval $(call eco_stage,6_spares,spares.tcl,$(ECO_LAYOUT)/5_clock/$(TOP).odb,$(ECO_THREADS)))
 $(eval $(call eco_stage,7_repair,repair.tcl,$(ECO_LAYOUT)/6_spares/$(TOP).odb,$(ECO_THREADS),$(FUNC_SDC) $(ROUTER_PARASITICS_TCL) flow/fastroute.tcl))
-$(eval $(call eco_stage,8_route,route.tcl,$(ECO_LAYOUT)/7_repair/$(TOP).odb,$(ECO_ROUTE_THREADS),flow/fastroute.tcl))
+$(eval $(call eco_stage,8_route,route.tcl,$(ECO_LAYOUT)/7_repair/$(TOP).odb,$(ECO_ROUTE_THREADS),flow/fastroute.tcl \
+    $(FUNC_SDC) $(ROUTER_PARASITICS_TCL) $(ECO_ROUTED_REPAIR_TCL) flow/views/scale_spef.py))
 $(eval $(call eco_stage,9_fill,fill.tcl,$(ECO_LAYOUT)/8_route/$(TOP).odb,$(ECO_THREADS),flow/route.mk))
 
 # FINAL DATABASE, DEF AND GDS

@@ -34,7 +34,7 @@ def macro_sizes(lefs):
 def group(kind):
     if kind.startswith("patch"):
         return "patch"
-    if kind == "clock":
+    if kind.startswith("clock"):
         return "clock"
     if kind.startswith("spare"):
         return "spare"

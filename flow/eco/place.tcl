@@ -12,8 +12,9 @@ foreach inst [$block getInsts] {
 }
 eco_estimate $new_cells
 
-# LOGIC BAND UNITS
-# The controller's neighbours can lie over the SRAM row, so its cells start above the row
+# LOGIC BAND
+# The controller's neighbours can lie over the SRAM row, so its registers and clock gates start
+# above the row. The channel registers and the logic follow their neighbours.
 set band_bottom 0
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
@@ -22,13 +23,21 @@ foreach blockage [$block getBlockages] {
 }
 set band_cells 0
 foreach cell [dict get $::patch cells] {
-  set name [dict get $cell name]
-  set unit [dict get $cell unit]
+  set plain [dict get $cell name]
+  set name [eco_db_name $plain]
   if {![dict exists $::eco_where $name]} {
     continue
   }
-  foreach pattern $::env(ECO_BAND_UNITS) {
-    if {[string match $pattern $unit]} {
+  if {[dict get $cell role] ni {register clock_gate}} {
+    continue
+  }
+  foreach pattern $::env(ECO_CHANNEL_CELLS) {
+    if {[string match $pattern $plain]} {
+      set plain ""
+    }
+  }
+  foreach pattern $::env(ECO_BAND_CELLS) {
+    if {$plain ne "" && [string match $pattern $plain]} {
       lassign [dict get $::eco_where $name] x y
       dict set ::eco_where $name [list $x [expr {max($y, $band_bottom)}]]
       incr band_cells
@@ -36,7 +45,7 @@ foreach cell [dict get $::patch cells] {
     }
   }
 }
-eco_note "$band_cells cells of the logic band units start at y >= [eco_um $band_bottom] um"
+eco_note "$band_cells controller cells start at y >= [eco_um $band_bottom] um"
 
 # PLACEMENT
 eco_legalize $new_cells

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+eco_read_libraries
 read_db $::env(ECO_INPUT)
 source $::env(ECO_FASTROUTE_TCL)
 eco_read_start_map
@@ -67,6 +68,145 @@ while {$antennas && $round < $::env(ECO_ANTENNA_ROUNDS)} {
   }
   set antennas [route_nets $folder $round]
 }
+# REPAIR ON EXTRACTED WIRES
+# The tool settings name the routed repair, where the router has one. It extracts with the
+# technology LEF's via resistance, and the database gets the platform's values back after it.
+proc routed_repair {folder} {
+  set block [eco_block]
+  set held [eco_hold_for_repair]
+  set locked [eco_lock_placed]
+  set before [llength [$block getInsts]]
+  eco_lef_via_resistance
+  source $::env(ECO_ROUTED_REPAIR_TCL)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach {object mark} $held {
+    $object setDoNotTouch $mark
+  }
+  source $::env(LAYER_PARASITICS_FILE)
+  eco_note "routed repair added [expr {[llength [$block getInsts]] - $before}] cells"
+  check_placement
+  set antennas [check_antennas -report_file $folder/antenna_repaired.rpt]
+  if {$antennas} {
+    error "$antennas antenna violations after the routed repair"
+  }
+}
+
+eco_read_constraints
+eco_read_start_wires
+set_max_fanout $::eco_fanout [current_design]
+if {$::env(ECO_ROUTED_REPAIR_TCL) ne ""} {
+  routed_repair $folder
+}
+
+# SRAM CLOCK TRIM
+# New wires beside the clock tree add coupling and new pins, and on the BIST patch they made the
+# 1.0 flops' clock 55 ps later, which no estimate before routing showed. The SRAM advance is
+# measured here as the report measures it, on the extracted slow corner. An SRAM clock net that
+# stands more than ECO_SRAM_ADVANCE_MAX ns ahead gets a slower buffer of its own: a smaller master
+# where the buffer is new, or a new stage in front of its SRAM pins where the driver is 1.0's.
+proc slow_parasitics {folder} {
+  eco_lef_via_resistance
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $folder/trim.spef
+  exec python3 $::env(ECO_SCALE_SPEF) --factor $::env(ECO_RC_SCALE_SLOW) $folder/trim.spef $folder/trim_slow.spef
+  read_spef -corner slow $folder/trim_slow.spef
+  source $::env(LAYER_PARASITICS_FILE)
+}
+
+proc slow_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+set masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set trim_index 0
+for {set round 1} {$round <= 3} {incr round} {
+  slow_parasitics $folder
+  set mean [mean_clock_arrival clk slow]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::eco_sram_master} {
+      set advance [expr {$mean - [slow_arrival [$inst getName]/A_CLK]}]
+      set net [[$inst findITerm A_CLK] getNet]
+      if {![dict exists $nets $net] || $advance > [dict get $nets $net]} {
+        dict set nets $net $advance
+      }
+    }
+  }
+  set changed {}
+  dict for {net advance} $nets {
+    if {$advance <= $::env(ECO_SRAM_ADVANCE_MAX)} {
+      continue
+    }
+    set driver [[eco_driver $net] getInst]
+    set master [[$driver getMaster] getName]
+    if {![eco_is_start $driver] && [lsearch -exact $masters $master] < [llength $masters] - 1} {
+      set smaller [lindex $masters [expr {[lsearch -exact $masters $master] + 1}]]
+      $driver swapMaster [[ord::get_db] findMaster $smaller]
+      eco_note "round $round: [$net getName] [format %.3f $advance] ns ahead, [$driver getName] now $smaller"
+      lappend changed $net [[$driver findITerm A] getNet]
+    } elseif {[eco_is_start $driver]} {
+      set name "clkbuf_eco_trim_$trim_index"
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+      set output [odb::dbNet_create $block "clknet_eco_trim_$trim_index"]
+      $output setSigType CLOCK
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          eco_reconnect $iterm $output
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      dict set ::eco_where $name [$driver getLocation]
+      eco_legalize [list $buffer]
+      eco_note "round $round: [$net getName] [format %.3f $advance] ns ahead, $name (sg13g2_buf_16) in front of its SRAMs"
+      lappend changed $net $output
+      incr trim_index
+    }
+  }
+  if {![llength $changed]} {
+    break
+  }
+  global_route -start_incremental
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  route_nets $folder trim_$round
+}
+
+# LIMITS AT THE SLOW CORNER
+# New wires beside nets of release 1.0 add coupling: one 1.0 net that kept its route went from
+# 240 to 298 fF. Nets over a capacitance or slew limit at the slow corner are opened to a
+# second round of the routed repair, whoever owns them.
+slow_parasitics $folder
+set ::eco_force_open [dict create]
+foreach check {-max_capacitance -max_slew} {
+  with_output_to_variable text {report_check_types $check -violators -scene slow}
+  foreach line [split $text "\n"] {
+    if {[string match *VIOLATED* $line]} {
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {[llength $pin]} {
+        dict set ::eco_force_open [get_full_name [get_nets -of_objects $pin]] 1
+      }
+    }
+  }
+}
+if {[dict size $::eco_force_open]} {
+  eco_note "[dict size $::eco_force_open] nets over a limit at the slow corner: [dict keys $::eco_force_open]"
+  if {$::env(ECO_ROUTED_REPAIR_TCL) ne ""} {
+    routed_repair $folder
+  }
+}
+file delete $folder/trim.spef $folder/trim_slow.spef
+
 eco_check_start
 if {[detailed_route_num_drvs]} {
   error "[detailed_route_num_drvs] routing violations are left"

@@ -61,20 +61,8 @@ eco_estimate $unplaced
 
 # SCAN ENABLE
 # On the buffer tree behind the scan_en port, as a class of its own
-set nets {}
-set pending [[$block findBTerm scan_en] getNet]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  lappend nets $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend pending [[$inst findITerm X] getNet]
-    }
-  }
-}
 set ::eco_class_constant [dict create]
-set ::eco_class_nets [dict create scan_en [lrange $nets 1 end]]
+set ::eco_class_nets [dict create scan_en [eco_scan_enable_nets]]
 set enables 0
 foreach flop $new_flops {
   set iterm [$flop findITerm SCE]
@@ -157,14 +145,14 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 
 proc flop_clock {flop} {
-  set name [$flop getName]
+  set name [string map {\\ ""} [$flop getName]]
   if {[dict exists $::eco_clock_loads $name/CLK]} {
     return [dict get $::eco_clock_loads $name/CLK]
   }
   # Behind a new clock gate: the gate's own clock
   set net [[$flop findITerm CLK] getNet]
   if {$net ne "NULL" && [eco_driver $net] ne ""} {
-    set gate [[[eco_driver $net] getInst] getName]
+    set gate [string map {\\ ""} [[[eco_driver $net] getInst] getName]]
     if {[dict exists $::eco_clock_loads $gate/CLK]} {
       return [dict get $::eco_clock_loads $gate/CLK]
     }

@@ -80,7 +80,7 @@ def main():
 
     def cell(name, master, role, unit, **pins):
         for net in pins.values():
-            if isinstance(net, str) and (net.startswith(("u_tiles.u_bist", "u_tiles.u_mbist")) or ".bist_" in net):
+            if isinstance(net, str) and (net.startswith("u_tiles.u_mbist") or ".bist_" in net):
                 new_nets.add(net)
         cells.append({"name": name, "master": master, "pins": pins, "role": role, "unit": unit})
 
@@ -107,7 +107,7 @@ def main():
             remove.append(netlist.drivers[netlist.pins[sram]["A_BIST_CLK"]])
 
     # CHANNEL UNIT OF ONE PAIR
-    unit = f"u_tiles.u_bist_pair{PAIR}"
+    unit = f"u_tiles.u_mbist.g_pair[{PAIR}]"
     p = unit + "."
     control = "u_tiles.u_mbist."
     register(p + "enable_reg", unit, control + "run", p + "enable")
