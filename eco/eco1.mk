@@ -33,7 +33,7 @@ $(ECO_SRC)/rtl.done: $(ECO_SRC)/rtl.sha256
 	$(call patch_copy,rtl,$(ECO_RTL_PATCH))
 	touch $@
 
-$(ECO_SRC)/bench.sha256: $(sort $(wildcard tb/* tests/* tests/cases/*)) $(ECO_BENCH_PATCHES) FORCE
+$(ECO_SRC)/bench.sha256: $(sort $(wildcard tb/* tests/*.py tests/cases/*)) $(ECO_BENCH_PATCHES) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 
 $(ECO_SRC)/bench.done: $(ECO_SRC)/bench.sha256

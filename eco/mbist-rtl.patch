@@ -1,6 +1,6 @@
 diff -ruN a/rtl/control.sv b/rtl/control.sv
---- a/rtl/control.sv	2026-12-25 11:10:06.177062842 +0000
-+++ b/rtl/control.sv	2026-12-25 11:10:06.184668819 +0000
+--- a/rtl/control.sv	2026-12-25 12:55:57.276515254 +0000
++++ b/rtl/control.sv	2026-12-25 12:55:57.282449405 +0000
 @@ -15,6 +15,15 @@
    output logic [31:0]         reg_rdata,
    output logic [1:0]          reg_status,
@@ -55,8 +55,8 @@ diff -ruN a/rtl/control.sv b/rtl/control.sv
    end
  
 diff -ruN a/rtl/sram_512x32.sv b/rtl/sram_512x32.sv
---- a/rtl/sram_512x32.sv	2026-12-25 11:10:06.178060783 +0000
-+++ b/rtl/sram_512x32.sv	2026-12-25 11:10:06.184545909 +0000
+--- a/rtl/sram_512x32.sv	2026-12-25 12:55:57.277359207 +0000
++++ b/rtl/sram_512x32.sv	2026-12-25 12:55:57.282284777 +0000
 @@ -1,4 +1,4 @@
 -// Single-port 512x32 SRAM macro with its unused test inputs tied.
 +// Single-port 512x32 SRAM macro with its BIST port driven by the memory test.
@@ -119,8 +119,8 @@ diff -ruN a/rtl/sram_512x32.sv b/rtl/sram_512x32.sv
  endmodule
 diff -ruN a/rtl/sram_bist.sv b/rtl/sram_bist.sv
 --- a/rtl/sram_bist.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/sram_bist.sv	2026-12-25 11:10:06.185069661 +0000
-@@ -0,0 +1,726 @@
++++ b/rtl/sram_bist.sv	2026-12-25 12:55:57.282831092 +0000
+@@ -0,0 +1,727 @@
 +// Memory test: March C- and a masked-write pass on the eight tile buffer SRAMs.
 +module sram_bist (
 +  input  logic         clk,
@@ -197,8 +197,9 @@ diff -ruN a/rtl/sram_bist.sv b/rtl/sram_bist.sv
 +
 +  // The ring node loads a request's fields four cycles before reg_valid, so a start can hold
 +  // cmd_ready low from the edge at which reg_valid rises. The fields stay on the bus after the
-+  // access, so a start that has been seen only holds off commands that are not yet waiting.
-+  // A request cut short by a ring reset never raises reg_valid and counts as seen after six cycles.
++  // access, so once the start has been seen it holds cmd_ready only in its own reg_valid cycle,
++  // and the running test holds it after that. A request cut short by a ring reset never raises
++  // reg_valid and counts as seen after six cycles.
 +  logic       test_access;
 +  logic       control_access;
 +  logic       start_request;
@@ -221,7 +222,7 @@ diff -ruN a/rtl/sram_bist.sv b/rtl/sram_bist.sv
 +      start_wait <= 3'd0;
 +    end else begin
 +      start_seen <= start_seen_next;
-+      start_yield <= start_seen_next && command_valid;
++      start_yield <= start_seen_next;
 +      start_wait <= (start_request && !start_seen) ? start_wait + 3'd1 : 3'd0;
 +    end
 +  end
@@ -848,8 +849,8 @@ diff -ruN a/rtl/sram_bist.sv b/rtl/sram_bist.sv
 +
 +endmodule
 diff -ruN a/rtl/tile_buffer.sv b/rtl/tile_buffer.sv
---- a/rtl/tile_buffer.sv	2026-12-25 11:10:06.178165931 +0000
-+++ b/rtl/tile_buffer.sv	2026-12-25 11:10:06.184822768 +0000
+--- a/rtl/tile_buffer.sv	2026-12-25 12:55:57.277476537 +0000
++++ b/rtl/tile_buffer.sv	2026-12-25 12:55:57.282650813 +0000
 @@ -35,7 +35,25 @@
    output logic         cap_first_line,
    output logic         cap_last_line,
@@ -1162,8 +1163,8 @@ diff -ruN a/rtl/tile_buffer.sv b/rtl/tile_buffer.sv
  
    // SIDEBAND
 diff -ruN a/rtl/tusker_cge.sv b/rtl/tusker_cge.sv
---- a/rtl/tusker_cge.sv	2026-12-25 11:10:06.178299501 +0000
-+++ b/rtl/tusker_cge.sv	2026-12-25 11:10:06.184950678 +0000
+--- a/rtl/tusker_cge.sv	2026-12-25 12:55:57.277660763 +0000
++++ b/rtl/tusker_cge.sv	2026-12-25 12:55:57.282781158 +0000
 @@ -80,6 +80,16 @@
    logic [31:0] reg_rdata;
    logic [1:0]  reg_status;

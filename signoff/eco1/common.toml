@@ -138,3 +138,20 @@ extra_rules = false
 what = "unread_input"
 names = ["cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]", "cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[16]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]"]
 reason = "command bits 27 to 8 are ignored by the interface specification: a command is its opcode [31:28] and run tag [7:0]"
+
+# MEMORY TEST BENCH
+# The main bench keeps release 1.0's twelve runs, and its workload run ends with a memory test.
+# The memory test's own runs are a second bench of the same top.
+[[extra_bench]]
+top = "tusker_cge_mbist_tb"
+files = ["build/eco1/src/tb/tusker_cge_mbist_tb.sv"]
+inc = ["build/eco1/src/tb"]
+plusargs = [
+  "+test=clean +case=build/eco1/src/tests/cases/memtest.hex",
+  "+test=faults +case=build/eco1/src/tests/cases/memtest.hex +seed=11 +ring_phase_ns=9.1",
+  "+test=registers +case=build/eco1/src/tests/cases/memtest.hex +seed=12 +ring_phase_ns=27.4",
+  "+test=race +case=build/eco1/src/tests/cases/memtest.hex +seed=13 +ring_phase_ns=13.7",
+  "+test=engine_reset +case=build/eco1/src/tests/cases/memtest.hex +seed=14 +ring_phase_ns=21.1 +verilator+rand+reset+2 +verilator+seed+14",
+  "+test=ring_reset +case=build/eco1/src/tests/cases/memtest.hex +seed=15 +ring_phase_ns=33.9 +verilator+rand+reset+2 +verilator+seed+15",
+  "+test=unmapped +case=build/eco1/src/tests/cases/unmapped.hex +seed=16 +ring_phase_ns=5.9",
+]
