@@ -8,6 +8,8 @@ ECO_BENCH_PATCHES := eco/mbist-tb.patch eco/mbist-tests.patch
 ECO_DESIGN := eco/design.json
 ECO_CONFIG := signoff/$(TOP)-eco1.toml
 ECO_SIGNOFF_FILES := $(ECO_CONFIG) signoff/$(TOP).limits.toml $(ECO_DESIGN)
+ECO_SYNTH_DIR ?= $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_RTL = $(shell python3 -c 'import json; print(*json.load(open("$(ECO_DESIGN)"))["files"])')
 
 .PHONY: eco-sources eco-bench eco-synth eco-patch

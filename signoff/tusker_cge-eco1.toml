@@ -19,14 +19,14 @@ to_ns = "mbist_start_ns"
 start = "build/layout/final/tusker_cge.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = ["u_tiles.u_bank_t*.u_macro_*", "u_tiles.u_bank_t*._045__*", "u_tiles.u_bank_t*._046__*",
-  "u_control._0679_", "u_control._0707_", "u_control._0759_", "u_control._0775_",
-  "u_control._0783_", "u_control._0809_", "u_control._0816_", "u_control._0824_",
-  "u_control._0832_", "u_control._0840_", "u_control._0848_", "u_control._0862_",
-  "u_control._0880_", "u_control._0886_", "u_control._0891_", "u_control._0896_",
-  "u_control._0914_", "u_control._0916_", "u_control._0924_", "u_control._1246_"]
-reason = """The memory test replaces the 624 tie cells on the SRAMs' BIST inputs with its own drivers, and 20 \
+  "u_control._0679_", "u_control._0707_", "u_control._0759_", "u_control._0783_",
+  "u_control._0794_", "u_control._0809_", "u_control._0816_", "u_control._0824_",
+  "u_control._0832_", "u_control._0840_", "u_control._0862_", "u_control._0868_",
+  "u_control._0880_", "u_control._0886_", "u_control._0896_", "u_control._0924_",
+  "u_control._1246_"]
+reason = """The memory test replaces the 624 tie cells on the SRAMs' BIST inputs with its own drivers, and 17 \
 cells of the control unit's read data and status logic drive nothing once the patch is in, so all \
-644 are removed. Fill cells are taken out and put back around the new cells, and new clock tree \
+641 are removed. Fill cells are taken out and put back around the new cells, and new clock tree \
 buffers and clock gate clones stand in free sites; no cell of release 1.0 moves."""
 
 # TARGETS OF THE ECO
