@@ -258,6 +258,7 @@ foreach load $gate_loads {
     }
     set centre [centre_of $group]
     dict set ::eco_where $name $centre
+    $clone setLocation {*}$centre
     eco_connect_class [$clone findITerm SCE] scan_en
     lappend clones [list [$clone findITerm CLK] {*}$centre]
     lappend clock_cells $clone
@@ -266,16 +267,59 @@ foreach load $gate_loads {
 }
 set gate_loads [concat $gate_loads $clones]
 
+# A gate drives its group through a buffer, and both stand at the group's centre: the gate cell
+# is weak, and a clone driving eight flops 160 um apart had a clock slew of 1.1 ns where
+# sign-off allows 150 ps, while a gate left with the controller put its flops 1.2 ns late.
+set gate_index 0
+foreach load $gate_loads {
+  set gate [[lindex $load 0] getInst]
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [eco_pin_xy $iterm] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set centre [centre_of $sinks]
+  dict set ::eco_where [$gate getName] $centre
+  $gate setLocation {*}$centre
+  $gate setPlacementStatus NONE
+  if {$gate ni $clock_cells} {
+    lappend clock_cells $gate
+  }
+  set name "clkbuf_eco_gate_$gate_index"
+  set buffer [add_clock_cell $name $::env(ECO_GATE_BUFFER) $centre $net "clknet_eco_gate_$gate_index"]
+  foreach sink $sinks {
+    eco_reconnect [lindex $sink 0] [[$buffer findITerm X] getNet]
+  }
+  lappend clock_cells $buffer
+  incr gate_index
+}
+eco_note "$gate_index gates drive their groups through a buffer ($::env(ECO_GATE_BUFFER))"
+set gate_loads [lmap load $gate_loads {list [lindex $load 0] {*}[dict get $::eco_where [[[lindex $load 0] getInst] getName]]}]
+
 # SUBTREE OF THE NEW SINKS
 # The new flops and gates get a tree of their own: a buffer for each group of sinks, and levels
 # of buffers above them, each level's groups 2.5 times as wide, until at most ECO_CLOCK_HOOKS
 # remain. Few hooks keep the 1.0 tree as it was: with a new leaf buffer on a 1.0 net for each
 # group, the flops' mean arrival rose by 0.1 ns and pushed the SRAM advance over 1.0 ns.
-set sinks [concat $flop_loads $gate_loads]
+# The gates, which drive their flops through a gate and a buffer, join one level up, so that
+# gated and free flops stand at about the same depth.
+set sinks $flop_loads
 set level 0
 set tree_index 0
 set span [expr {$::env(ECO_CLOCK_SPAN) * [eco_dbu]}]
 while {$level == 0 || ([llength $sinks] > $::env(ECO_CLOCK_HOOKS) && $level < 4)} {
+  if {$level == 1} {
+    set sinks [concat $sinks $gate_loads]
+  }
+  if {![llength $sinks]} {
+    break
+  }
   set master [expr {$level ? "sg13g2_buf_16" : $::env(ECO_CLOCK_LEAF_MASTER)}]
   set inputs {}
   foreach group [groups_of $sinks $span] {

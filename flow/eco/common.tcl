@@ -431,9 +431,6 @@ proc eco_hold_for_repair {} {
     if {!$open && [info exists ::eco_start_wires] && [dict exists $::eco_start_wires $name] && [$net getWire] ne "NULL"} {
       set open [expr {[[$net getWire] getLength] != [dict get $::eco_start_wires $name]}]
     }
-    if {[info exists ::eco_force_open] && [dict exists $::eco_force_open [string map {\\ ""} $name]]} {
-      set open 1
-    }
     set open [expr {$open && [$net getSigType] eq "SIGNAL"}]
     if {$open != ![$net isDoNotTouch]} {
       lappend marks $net [$net isDoNotTouch]

@@ -32,7 +32,7 @@ ECO_CLOCK_SLEW := 0.11
 # The new sinks' subtree hangs on at most this many 1.0 nets, each of which may make the sinks
 # of the 1.0 leaves beside it this much later (ns)
 ECO_CLOCK_HOOKS := 12
-ECO_CLOCK_HOOK_FLOPS := 200
+ECO_CLOCK_HOOK_FLOPS := 1500
 ECO_CLOCK_DISTURB := 0.01
 ECO_CLOCK_LEAF_MASTER := sg13g2_buf_8
 ECO_SRAM_ADVANCE_SLACK := 0.01
@@ -51,11 +51,12 @@ ECO_HOLD_MARGIN := 0.1
 # Slew and capacitance kept this many percent under their limits, for sign-off's slow corner
 # takes 12% more capacitance than the extraction
 ECO_LIMIT_MARGIN := 15
+ECO_LIMIT_BUFFER := sg13g2_buf_4
 # Routed repair, where the tool settings have one, with its own margins (ns). It extracts at
 # nominal capacitance: with 0.05 ns the BIST patch missed setup by 0.3 ns at the slow corner, and
 # sign-off found hold misses of up to 0.09 ns at fast between BIST subtrees that it had passed.
 ECO_ROUTED_REPAIR_TCL := $(wildcard tools/eco_routed_repair.tcl)
-ECO_ROUTED_SETUP_MARGIN := 0.4
+ECO_ROUTED_SETUP_MARGIN := 0.6
 ECO_ROUTED_HOLD_MARGIN := 0.2
 ECO_ANTENNA_ROUNDS := 3
 ECO_DIODE := sg13g2_antennanp
@@ -70,7 +71,7 @@ ECO_ENV = ECO_START_INSTS=$(ECO_LAYOUT)/1_unfill/start_insts.txt ECO_START_NETS=
     ECO_SRAM_ADVANCE_SLACK=$(ECO_SRAM_ADVANCE_SLACK) ECO_SRAM_ADVANCE_MAX=$(ECO_SRAM_ADVANCE_MAX) \
     ECO_SCALE_SPEF=flow/views/scale_spef.py ECO_RC_SCALE_SLOW=$(RC_SCALE_slow) \
     ECO_SPARE_COLUMNS=$(ECO_SPARE_COLUMNS) ECO_SPARE_ROWS=$(ECO_SPARE_ROWS) ECO_SPARE_SHIFT=$(ECO_SPARE_SHIFT) ECO_SPARE_CELLS="$(ECO_SPARE_CELLS)" \
-    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_ROUTED_REPAIR_TCL="$(ECO_ROUTED_REPAIR_TCL)" \
+    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_LIMIT_BUFFER=$(ECO_LIMIT_BUFFER) ECO_ROUTED_REPAIR_TCL="$(ECO_ROUTED_REPAIR_TCL)" \
     ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_ROUTED_HOLD_MARGIN=$(ECO_ROUTED_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_DIODE=$(ECO_DIODE) \
     ECO_FASTROUTE_TCL=flow/fastroute.tcl TECH_LEF=$(firstword $(PLATFORM_LEFS)) SDC_FILE=$(FUNC_SDC) \
     LIB_FILES_SLOW="$(CORNER_LIBS_slow)" LIB_FILES_FAST="$(CORNER_LIBS_fast)" $(REPORT_RC)

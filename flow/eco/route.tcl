@@ -184,26 +184,72 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # LIMITS AT THE SLOW CORNER
 # New wires beside nets of release 1.0 add coupling: one 1.0 net that kept its route went from
-# 240 to 298 fF. Nets over a capacitance or slew limit at the slow corner are opened to a
-# second round of the routed repair, whoever owns them.
+# 240 to 301 fF at the slow corner, over the limit of 300, and the routed repair, which extracts
+# at nominal capacitance, saw no breach. A net over a capacitance or slew limit at the slow
+# corner gets a buffer at the centre of its farther half of loads.
 slow_parasitics $folder
-set ::eco_force_open [dict create]
+set over [dict create]
 foreach check {-max_capacitance -max_slew} {
   with_output_to_variable text {report_check_types $check -violators -scene slow}
   foreach line [split $text "\n"] {
     if {[string match *VIOLATED* $line]} {
       set pin [get_pins -quiet [lindex $line 0]]
       if {[llength $pin]} {
-        dict set ::eco_force_open [get_full_name [get_nets -of_objects $pin]] 1
+        dict set over [get_full_name [get_nets -of_objects $pin]] 1
       }
     }
   }
 }
-if {[dict size $::eco_force_open]} {
-  eco_note "[dict size $::eco_force_open] nets over a limit at the slow corner: [dict keys $::eco_force_open]"
-  if {$::env(ECO_ROUTED_REPAIR_TCL) ne ""} {
-    routed_repair $folder
+set split 0
+set changed {}
+foreach name [dict keys $over] {
+  set net [$block findNet $name]
+  set driver [eco_driver $net]
+  if {$net eq "NULL" || $driver eq "" || [$net getSigType] ne "SIGNAL"} {
+    continue
   }
+  set from [eco_pin_xy $driver]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [list [eco_distance $from [eco_pin_xy $iterm]] $iterm]
+    }
+  }
+  if {[llength $loads] < 2} {
+    set far [lmap load $loads {lindex $load 1}]
+  } else {
+    set far [lmap load [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end] {lindex $load 1}]
+  }
+  set xs [lmap iterm $far {lindex [eco_pin_xy $iterm] 0}]
+  set ys [lmap iterm $far {lindex [eco_pin_xy $iterm] 1}]
+  set xy [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / [eco_dbu]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / [eco_dbu]}]]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set before [lmap inst [$block getInsts] {if {![string match eco_limit_buffer* [$inst getName]]} continue; set inst}]
+  insert_buffer -buffer_cell $::env(ECO_LIMIT_BUFFER) -load_pins [lmap iterm $far {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] -location $xy \
+    -buffer_name eco_limit_buffer -net_name eco_limit_net
+  $net setDoNotTouch $held
+  foreach inst [$block getInsts] {
+    if {[string match eco_limit_buffer* [$inst getName]] && $inst ni $before} {
+      set buffer $inst
+    }
+  }
+  eco_legalize [list $buffer]
+  lappend changed $net [[$buffer findITerm X] getNet]
+  eco_note "[$net getName] over a limit at the slow corner: [$buffer getName] takes [llength $far] of its loads"
+  incr split
+}
+if {$split} {
+  global_route -start_incremental
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  route_nets $folder limits
 }
 file delete $folder/trim.spef $folder/trim_slow.spef
 
