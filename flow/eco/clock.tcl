@@ -131,6 +131,14 @@ proc groups_of {loads {span ""}} {
   return $groups
 }
 
+proc output_net {inst} {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm X]
+  }
+  return [$output getNet]
+}
+
 proc centre_of {group} {
   set xs [lmap load $group {lindex $load 1}]
   set ys [lmap load $group {lindex $load 2}]
@@ -313,7 +321,7 @@ set sinks $flop_loads
 set level 0
 set tree_index 0
 set span [expr {$::env(ECO_CLOCK_SPAN) * [eco_dbu]}]
-while {$level == 0 || ([llength $sinks] > $::env(ECO_CLOCK_HOOKS) && $level < 4)} {
+while {$level == 0 || ([llength $sinks] + ($level == 1 ? [llength $gate_loads] : 0) > $::env(ECO_CLOCK_HOOKS) && $level < 4)} {
   if {$level == 1} {
     set sinks [concat $sinks $gate_loads]
   }
@@ -337,6 +345,11 @@ while {$level == 0 || ([llength $sinks] > $::env(ECO_CLOCK_HOOKS) && $level < 4)
   set sinks $inputs
   set span [expr {$span * 2.5}]
   incr level
+}
+
+# Gates that no level took hang on the tree themselves
+if {$level <= 1} {
+  set sinks [concat $sinks $gate_loads]
 }
 
 # Release 1.0 arrival of every leaf's sinks, against which each hook's disturbance counts
@@ -363,7 +376,8 @@ proc feeds {net} {
 foreach top $sinks {
   lassign $top iterm x y
   set buffer [$iterm getInst]
-  set below [flop_sinks [[$buffer findITerm X] getNet]]
+  set below [flop_sinks [output_net $buffer]]
+  set places [list [list $x $y]]
   set near [lrange [leaves_near [list $x $y]] 0 3]
   set best ""
   set seen {}
@@ -374,7 +388,7 @@ foreach top $sinks {
       set driver [[eco_driver $net] getInst]
       if {$net ni $seen && [eco_load_count $net] < $::eco_fanout} {
         lappend seen $net
-        foreach xy [list [list $x $y] [$driver getLocation]] {
+        foreach xy [concat $places [expr {[$buffer findITerm GCLK] eq "NULL" ? [list [$driver getLocation]] : {}}]] {
           $buffer setLocation {*}$xy
           eco_reconnect $iterm $net
           estimate_parasitics -placement
@@ -406,7 +420,7 @@ foreach top $sinks {
   eco_note "[$buffer getName] on [$net getName] with [llength $below] flops: [format %.3f $gap] ns from\
     the sinks of [$leaf getName], the nearest 1.0 leaves [format %+.3f $shift] ns at most"
 }
-set slew [sink_slew [concat {*}[lmap top $sinks {flop_sinks [[[[lindex $top 0] getInst] findITerm X] getNet]}]]]
+set slew [sink_slew [concat {*}[lmap top $sinks {flop_sinks [output_net [[lindex $top 0] getInst]]}]]]
 eco_note "new sinks' clock slew [format %.3f $slew] ns at most (1.0's 99th percentile [format %.3f $::env(ECO_CLOCK_SLEW)] ns)"
 foreach inst $clock_cells {
   if {[eco_is_placed $inst]} {
