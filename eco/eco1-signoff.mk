@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS OF RELEASE 1.1
 # The frozen views step runs on the ECO's final layout, with the 1.0 layout's own stage marked as
-# done, and the spare cell table joins the folder's list.
+# done, and the spare cell table joins the folder's list. The views read the lawful unread inputs
+# from the file that holds the configuration's [[allow]] entries.
 ECO_VIEW_DIR = $(ECO_LAYOUT)/views
 ECO_VIEW_WORK = $(ECO_LAYOUT)/views-work
 RELEASE_1_0_VIEWS = $(VIEW_DIR)
@@ -8,12 +9,12 @@ RELEASE_1_0_VIEWS = $(VIEW_DIR)
 .PHONY: eco-views
 eco-views: $(ECO_LAYOUT)/views.pass
 
-$(ECO_LAYOUT)/views.pass: $(ECO_LAYOUT)/eco.pass $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(ECO_CONFIG) \
+$(ECO_LAYOUT)/views.pass: $(ECO_LAYOUT)/eco.pass $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) signoff/eco1/common.toml \
     flow/eco/views_contents.py flow/eco/compare_releases.py | $(VIEW_WORK)/done
 	rm -f $@ $(ECO_VIEW_WORK)/done
 	$(MAKE) --no-print-directory -o $(LAYOUT_BUILD)/final.pass views FINAL_RUN=$(ECO_FINAL_RUN) \
 	    FINAL_RESULTS=$(ECO_FINAL_RESULTS) VIEW_DIR=$(ECO_VIEW_DIR) VIEW_WORK=$(ECO_VIEW_WORK) \
-	    SIGNOFF_CONFIG=$(ECO_CONFIG) RELEASE="release 1.1"
+	    SIGNOFF_CONFIG=signoff/eco1/common.toml RELEASE="release 1.1"
 	cp $(ECO_FINAL_RUN)/spare_cells.csv $(ECO_VIEW_DIR)/$(TOP)_spare_cells.csv
 	python3 flow/eco/views_contents.py --dir $(ECO_VIEW_DIR) --release "release 1.1, commit $(RELEASE_COMMIT)"
 	python3 flow/eco/compare_releases.py --before $(RELEASE_1_0_VIEWS) --after $(ECO_VIEW_DIR) --top $(TOP) \
