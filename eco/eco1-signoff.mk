@@ -33,9 +33,11 @@ eco-reset-xcheck: $(ECO_LAYOUT)/eco.pass
 eco-slices-check: $(ECO_LAYOUT)/eco.pass
 	$(MAKE) --no-print-directory slices-check FINAL_DEF=$(ECO_FINAL_DEF)
 
+# The spare flops, whose clock pins are tied until a metal change uses them, are left out.
 eco-clock-gating: $(ECO_LAYOUT)/eco.pass
 	@mkdir -p $(ECO_BUILD)/gating
-	python3 scripts/clock_gating.py --netlist $(ECO_FINAL_NETLIST) --liberty $(STD_LIB) $(SRAM_LIB) \
+	python3 flow/eco/strip_spares.py $(ECO_FINAL_NETLIST) $(ECO_BUILD)/gating/netlist.v
+	python3 scripts/clock_gating.py --netlist $(ECO_BUILD)/gating/netlist.v --liberty $(STD_LIB) $(SRAM_LIB) \
 	    --report $(ECO_BUILD)/gating/clock_gating.txt
 
 # The ECO's report stage measures the SRAM clock at A_CLK and A_BIST_CLK with each corner's SPEF.
