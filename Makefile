@@ -33,7 +33,7 @@ EARLY_INPUT = $(SYNTH_NETLIST)
 
 # CI
 CI_SIGNOFF := lock,design,bench,coverage,mutants
-CHECK_STEPS := signoff synth place eq early floorplan
+CHECK_STEPS := signoff synth place eq early floorplan eco-synth eco-bench
 
 .PHONY: all cases bench synth place floorplan-check eq early check FORCE
 .PHONY: $(addprefix check-,$(CHECK_STEPS))
@@ -107,6 +107,8 @@ check-place: place
 check-eq: eq
 check-early: early
 check-floorplan: floorplan-check
+check-eco-synth: eco-synth
+check-eco-bench: eco-bench
 
 check:
 	@mkdir -p $(CHECK_DIR)
@@ -180,12 +182,19 @@ clock-gating:
 
 # FULL SIGN-OFF
 # From the sources to GDS and the hand-off views, then the sign-off command's whole run and the
-# project's own checks. Every step runs, and the target fails if any of them failed.
+# project's own checks, for release 1.0 and then for the release 1.1 ECO on its layout. Every step
+# runs, and the target fails if any of them failed.
 SIGNOFF_DIR ?= $(BUILD)/signoff-full
 SIGNOFF_STEPS := floorplan-check sram-clock-final scan-sim reset-xcheck slices-check clock-gating
 
-.PHONY: signoff
-signoff: final views
+.PHONY: signoff signoff-1.0
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory signoff-eco1 || failed=$$((failed + 1)); \
+	test $$failed -eq 0
+
+signoff-1.0: final views
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/run > $(SIGNOFF_DIR)/run.log 2>&1; \
@@ -202,11 +211,13 @@ signoff: final views
 
 # RELEASE SIGN-OFF
 # The sign-off command's release bars on the layout and views that make signoff built: nothing may
-# stand on a pending list.
+# stand on a pending list. make release runs them on the latest release, 1.1.
 RELEASE_DIR ?= $(BUILD)/release
 
-.PHONY: release
-release: final views
+.PHONY: release release-1.0
+release: release-eco1
+
+release-1.0: final views
 	@mkdir -p $(RELEASE_DIR)
 	signoff run $(SIGNOFF_CONFIG) --release --out $(RELEASE_DIR)/run > $(RELEASE_DIR)/run.log 2>&1; \
 	tail -n 3 $(RELEASE_DIR)/run.log; \

@@ -67,8 +67,8 @@ PATCH_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C
 
 eco-patch: $(ECO_PATCH)
 
-$(ECO_PATCH_DIR)/inputs.sha256: $(RELEASE_NETLIST) $(ECO_SYNTH_NETLIST) flow/eco/patch_netlist.py FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^))
+$(ECO_PATCH_DIR)/inputs.sha256: $(ECO_SYNTH_NETLIST) flow/eco/patch_netlist.py FORCE | $(LAYOUT_BUILD)/final.pass
+	$(call stamp,$@,$(RELEASE_NETLIST) $(filter-out FORCE,$^))
 
 $(ECO_PATCH): $(ECO_PATCH_DIR)/inputs.sha256
 	rm -f $@
