@@ -2,7 +2,9 @@
 Integration notes
 =================
 
-Release 1.0 of Tusker-CGE is one flat hard macro of 2,189.04 x 1,368.15 um in IHP SG13G2. The
+Releases 1.0 and 1.1 of Tusker-CGE are one flat hard macro of 2,189.04 x 1,368.15 um in IHP SG13G2.
+Release 1.1 is release 1.0 with a memory test of the SRAMs added as an ECO, with the same outline,
+pins and supply grid (`Changes from release 1.0`_). The
 eight SRAMs stand in a row along the south edge and the logic fills the band above them. The block
 runs ``clk`` at 117.5 MHz (8.51 ns) and ``ring_clk`` at 25 MHz (40 ns). These notes give what the
 SoC needs to place, feed, time and check the block from its hand-off views alone.
@@ -10,8 +12,10 @@ SoC needs to place, feed, time and check the block from its hand-off views alone
 Views
 =====
 
-``make views`` writes the hand-off views of the final layout into ``build/layout/views`` (set
-``VIEW_DIR`` to write them elsewhere), and nothing else. ``CONTENTS.txt`` in that folder lists
+``make views`` writes the hand-off views of the release 1.0 layout into ``build/layout/views`` (set
+``VIEW_DIR`` to write them elsewhere), and nothing else. ``make eco-views`` writes those of release
+1.1 into ``build/eco1/layout/views`` by the same steps, adds the spare cell table and compares the
+pins and timing models with release 1.0's. ``CONTENTS.txt`` in that folder lists
 every file with its corner and names the release and commit that built it. The step fails when a
 listed file is missing or empty, or when the folder holds a file that is not listed.
 
@@ -497,25 +501,85 @@ clocks, so the tester can shift clk and ring_clk without a fixed phase between t
 1,071 shift cycles. ``make scan-sim`` shifted every chain of the final netlist at 20 ns, 1,171
 shifts without a wrong bit (run record signoff-final).
 
+In release 1.1 the memory test's 318 flops joined the nearest clk chains, which hold 1,108 to
+1,112 flops each, so a load takes 1,112 shift cycles. ``make eco-scan-sim`` shifted every chain of
+the 1.1 netlist, 1,212 shifts without a wrong bit. The 80 spare flops are on no chain.
+
 The chains exist only in the netlist. The RTL ties scan_out low and leaves scan_in unread, so an
 SoC simulation on the RTL sees no chain.
 
-SRAM test
-=========
+Memory test
+===========
 
-The eight SRAM arrays have no test access from outside the block. Each macro's BIST port is tied
-off inside the block (A_BIST_EN and every other A_BIST input at 0), and no block port brings it
-out, so an SoC memory BIST can't reach the arrays.
+Release 1.0 has no test access to the eight SRAM arrays: their BIST ports are tied off inside the
+block and scan stops at the registers around them. Release 1.1 adds a memory built-in self-test
+that the SoC starts over the ring (specification, "Memory test", and interface specification,
+"Memory test registers"). It runs March C- with a solid and a checkerboard background and then a
+masked-write pass, on all eight arrays at once, at the functional clock.
 
-Scan does not reach the arrays either. In shift mode the SRAM enables are held off, and the chains
-hold only the registers around each SRAM: its address, write data and enable registers and its
-read capture register. In a capture cycle (test_mode = 1, scan_en = 0) the SRAMs work as in
-functional mode, so a sequential pattern could write and read them through the chains, but no
-such pattern has been generated for this block.
+A test from the ring master:
 
-The arrays, their decoders and sense amplifiers are therefore exercised only by functional runs,
-a tile load followed by caliper runs with known edges, and a stuck bit is seen only where it moves
-an edge. Production test of the arrays needs their BIST ports brought out to the SoC.
+#. Write MBIST_CONTROL (0x020) with 0x0000FF0F: all passes, all arrays, start. The response has
+   status 0 when the test started. Status 1 means the engine was busy, a tile was loading or a
+   command was taken in the same cycle: nothing changed, and the write can be sent again later.
+#. Read MBIST_STATUS (0x021) until done (bit 1) is set. A full test takes 11,782 clk cycles,
+   100.3 us at 117.5 MHz. A ring access takes about 1.5 us, so a first read after
+   110 us normally finds the test done.
+#. With fail (bit 2) clear the arrays passed. Otherwise bits 15 to 8 name the failing arrays, and
+   MBIST_FAIL_WHERE (0x022) and MBIST_FAIL_BITS (0x023) give the first failing read: array,
+   element, background, address and the failing bits.
+
+While a test runs, cmd_ready is low and a command waits at the port, no tile is requested, and the
+ring can read and write every other register and caliper entry. ``rst_n`` aborts a test, and
+``ring_rst_n`` alone does not. After a test the arrays hold test data, which no run reads, so the
+next RUN needs no preparation.
+
+The test compares the 24 bits of each word that the engine reads, the two 12-bit pixels. The top
+four bits of each 16-bit lane are written with the test patterns but not read, since the design
+never reads them. The arrays have no redundancy, so a production test rejects any failure. A
+failure reported in the field means that results from tiles in that array can't be trusted.
+
+Power in the test. All selected arrays are read or written in every cycle, which a run never does.
+At the typical corner the block draws 48.1 mW during a full test, against 40.1 mW on
+the functional workload, and the static drop at that activity is 1.83 mV (0.15%) on VDD and
+1.26 mV (0.11%) on VSS with the feed of "Feed from the SoC", inside the 2% a rail (run record
+release-1.1).
+
+Scan does not reach the arrays. In shift mode the SRAM enables, the functional and the BIST ones,
+are held off, and the chains hold only the registers around each SRAM. In a capture cycle
+(test_mode = 1, scan_en = 0) the SRAMs work as in functional mode.
+
+Spare cells
+===========
+
+Release 1.1 places 520 spare cells for later metal-only changes, in 40 islands on
+a regular grid over the logic band: inverters, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, buffers and
+resettable scan flops. Their inputs are tied off and they are FIXED. Their outputs drive nothing.
+``tusker_cge_spare_cells.csv`` in the views lists each one with its cell and location. A
+metal-only change reconnects spare inputs from their tie cells to the nets it needs and takes the
+output to its load, with no change below Metal1. A spare scan flop is on no chain and its clock
+input is tied, so a change that uses one must also give it a clock.
+
+Changes from release 1.0
+========================
+
+* Pins, pin order, pin shapes, the outline and the supply pins are those of release 1.0 (the
+  LEF comparison in run record release-1.1).
+* The timing models keep every pin and arc. The routing that the ECO added near the middle of the
+  SRAM row runs beside the tile input nets, so their pins load the SoC's driver more (up to
+  205 fF at slow, 162 fF at fast, against 187 and 148 fF in 1.0), and their setup requirement at
+  the pin grew, by up to 0.95 ns on tile_tdata[20] and tile_tdata[56] at slow. Sign-off still
+  meets the 5.53 ns tile budget with the budgets' driver. The antenna figures of those two pins
+  changed in the LEF.
+* The memory test registers at 0x020 to 0x023 answer with status 0 where release 1.0 refused
+  them as unmapped (status 2).
+* cmd_ready also stays low while a memory test runs, and while a start waits on the ring node's
+  register bus.
+* Scan chains: the 318 new flops joined the nearest clk chains, which now hold 1,108 to 1,112
+  flops each. A load takes 1,112 shift cycles. The ring_clk chain is unchanged at 217.
+* Power on the functional workload: 40.1 mW at the typical corner (release 1.0: 38.0 mW). The
+  static drop on the workload grew to 1.99 mV (0.17%) on VDD and 1.19 mV (0.10%) on VSS, at the
+  middle of the SRAM row, where most of the new cells stand.
 
 Checks at the SoC level
 =======================
@@ -621,7 +685,16 @@ SRAMs in place. That run is the first check of:
 Open items
 ==========
 
-These items are open in release 1.0. None of them fails the block's sign-off.
+These items are open in release 1.0 and, where marked, in release 1.1. None of them fails the
+block's sign-off.
+
+* Release 1.1 size. The ECO added 3,873 cells to the layout against the plan's 1,000 to 1,500:
+  1,136 of the memory test itself, 1,923 buffers and delay cells from timing and electrical repair
+  (long nets from the controller to the channels, the fanout of the stream's data and mask
+  values, and hold), 116 clock cells, 17 buffers on the reset and scan enable trees, one antenna
+  diode, and 680 spare and tie cells (run record eco1-layout).
+* Release 1.1 clock gating. 7,929 of the 8,883 clk flops (89.3%) are behind a gate, against 90.1%
+  in release 1.0.
 
 * Size. The block has 35,056 logic cells against the planned 31,000, 13% over, mostly in the fit
   engine and the sequencer (specification, "Size", and run record signoff-final).
@@ -636,7 +709,8 @@ These items are open in release 1.0. None of them fails the block's sign-off.
   for a frame narrower than 64 px, which the specification excludes, and the word counter match
   stuck at 0 (fit_engine.sv:484) has no observable effect (run records signoff-final and
   verification).
-* SRAM test. The arrays have no test access (`SRAM test`_).
+* SRAM test. In release 1.0 the arrays have no test access. Release 1.1 adds the memory test
+  (`Memory test`_), which compares the 24 bits of each word that the engine reads.
 * Scan balance. A load takes 1,071 shift cycles, set by the clk chains, while the ring_clk chain
   holds 217 flops.
 * SRAM clock advance. At slow the SRAM clock pins arrive 0.964 to 0.985 ns ahead of the flops,
@@ -648,8 +722,9 @@ These items are open in release 1.0. None of them fails the block's sign-off.
   extract with the LEF's values (run record views-corners).
 * Tile input pin load. The tile_tdata nets run about 1 mm from the north pins to the loader's
   registers beside the SRAM channels (run record views-corners). The slow timing model of the
-  final layout gives these pins 78 to 187 fF, and the fast one 62 to 148 fF. Sign-off times them
-  with the budgets' driver and passes.
+  release 1.0 layout gives these pins 78 to 187 fF, and the fast one 62 to 148 fF. In release 1.1
+  the new wires beside them raise this to at most 205 fF and 162 fF. Sign-off times them with the
+  budgets' driver and passes.
 * Views. The models, the LEF, the netlists and the hand-off SDCs were read back by the router's
   own reader and timer only, in the wrapper sessions above, and by no other SoC tool. The
   typical corner has no view. The shift-mode hand-off SDCs were read without a warning, but
