@@ -436,6 +436,9 @@ chain 8 holds all 217 ``ring_clk`` flops. The clk chains are balanced within 0.1
 fifth of their length, so the nine chains are not balanced with each other, and a shift takes as
 many cycles as the longest chain (1,071).
 
+In release 1.1 the memory test's 318 flops joined the nearest clk chains, which hold 1,108 to
+1,112 flops each, so a shift takes 1,112 cycles. The 80 spare flops are on no chain.
+
 No chain mixes the two clocks. They are asynchronous, so a chain that crossed from one to the other
 would need a lockup latch and a fixed phase between clk and ring_clk on the tester. Moving about
 850 clk flops into chain 8 would shorten the longest chain by less than 10% (from 1,071 to about
@@ -565,8 +568,7 @@ a write, since it always writes with the full mask.
 Each pass can be selected on its own, and so can each array. The selected arrays run in parallel
 from one broadcast stream, one operation per clk cycle with no gap between elements or passes. A
 full test is 2 x 10 x 512 + 3 x 512 = 11,776 operations. With the start, the enable set-up and the
-read latency it takes about 11,800 clk cycles, 0.1 ms at 117.5 MHz. The testbench prints the exact
-count as the figure mbist_cycles.
+read latency it takes 11,782 clk cycles from the accepted start to done, 100.3 us at 117.5 MHz.
 
 Stream and compare
 ------------------
@@ -989,6 +991,108 @@ runs add what a case file cannot express:
        first-beat latency of 3 cycles
    * - limits, geometry, profile, singular
      - Each case file alone, at the testbench's default timing
+
+Memory test runs
+----------------
+
+Release 1.1 adds the memory test to the testbench. The workload run ends with a full test of every
+array, after its 1.0 checks, and prints the test's length as mbist_cycles, counted at the command
+port from the cycle cmd_ready is held off to the cycle it rises again (11,787, five more than the
+11,782 from the accepted start to done). Every other 1.0 run is unchanged. The bench's own model of
+the SRAM macro, which behaves as the kit's, asserts on every macro in every run that A_MEN and
+A_BIST_MEN are low at the clock edges on either side of a change of A_BIST_EN, and that no write
+asks for read data. A second bench of the same top (``tusker_cge_mbist_tb``) has these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Covers
+   * - clean
+     - A full test on every array and on chosen passes and arrays, the count and spacing of the
+       operations on each macro, and a measurement run exact against the model afterwards
+   * - faults
+     - One fault in each array in turn, each with its report computed by the bench's own
+       reference of the algorithm, then one stuck bit per array in every bit position
+   * - registers
+     - Reset values, read-only refusals, every settings field, starts with no pass or no array, the
+       array mask, two arrays failing on one read, and the report kept until the next start
+   * - race
+     - Writes and a command during a test, writes during a tile load, a start after a run's last
+       tile, and a start and a settings write swept across every cycle around a RUN command, each
+       followed by a measurement run exact against the model
+   * - engine_reset
+     - ``rst_n`` alone at 160 ns at several points of a test, A_BIST_EN low by the third edge, no
+       operation after the reset, then a measurement run
+   * - ring_reset
+     - ``ring_rst_n`` alone at several points of a test, which runs to its end, then a measurement
+       run
+   * - unmapped
+     - The unmapped case file (reads and writes of 0x00A to 0x01F, 0x024 to 0x0FF and past the
+       caliper table, each refused with status 2)
+
+The faults run places these faults. Each is reported with the array, element, background, address
+and failing bits below, as the bench's reference computes them from the specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 14 12 10 12
+
+   * - Array
+     - Fault
+     - Passes run
+     - Element
+     - Address
+     - Failing bits
+   * - 0
+     - Bit 5 of word 0x0A3 stuck at 0
+     - solid
+     - M2, solid
+     - 0x0A3
+     - 0x00000020
+   * - 1
+     - Bit 18 of word 0x15C stuck at 1
+     - checkerboard, M6
+     - M1, checkerboard
+     - 0x15C
+     - 0x00040000
+   * - 2
+     - Bit 27 of word 0x1F0 cannot rise
+     - checkerboard
+     - M3, checkerboard
+     - 0x1F0
+     - 0x08000000
+   * - 3
+     - Bit 0 of word 0x067 cannot fall
+     - all
+     - M3, solid
+     - 0x067
+     - 0x00000001
+   * - 4
+     - A rise of bit 12 (not read) inverts bit 11 of its word 0x122
+     - checkerboard
+     - M2, checkerboard
+     - 0x122
+     - 0x00000800
+   * - 5
+     - A rise of bit 9 of word 0x0C8 inverts bit 9 of word 0x0C7
+     - solid, M6
+     - M2, solid
+     - 0x0C7
+     - 0x00000200
+   * - 6
+     - Accesses to 0x011 also reach 0x1EE (decoder)
+     - checkerboard
+     - M4, checkerboard
+     - 0x1EE
+     - 0x0FFF0FFF
+   * - 7
+     - Mask bit 26 does not mask
+     - M6
+     - M6
+     - 0x001
+     - 0x04000000
 
 Coverage and mutants
 --------------------
