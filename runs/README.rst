@@ -163,6 +163,15 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - 0
      - 0; KLayout main rules 0
      - same layout as signoff-final; SIGNOFF PASS twice, release bars in the second
+   * - eco1-layout
+     - f087ddb
+     - 16
+     - ECO on the 1.0 final database, whole sign-off
+     - +0.439 / 0
+     - +0.046
+     - 0 at the end (about 700 tracks before rerouting)
+     - 0; KLayout main rules 0
+     - same outline; 3,873 cells added, 641 removed, none moved; 36,261 logic cells synthesized
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the

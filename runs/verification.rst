@@ -149,3 +149,29 @@ The bench's check that the overrun sweep reaches a waiting status-4 response was
 copy of the bench whose sweep stops 4 cycles early ("the status-4 response never had to wait
 behind the first response"). The mutant runs were held to three cores, and the gate-level runs
 (gatesim) were not part of this work.
+
+Release 1.1: the memory test
+============================
+
+The memory test's bench (``eco/mbist-tb.patch``) was written from the specification by someone
+other than its RTL's author, and run with ``make eco-bench`` (``signoff run
+signoff/tusker_cge-eco1.toml --only lock,design,bench,coverage,mutants``) on the patched sources.
+Three faults were found and fixed on the way:
+
+* RTL: after a test, cmd_ready stayed low until a command was offered, because the start's decode
+  on the ring node's register bus held it off while the start's fields stayed on the bus. The
+  workload run caught it (``cmd_ready still low 12176 cycles after the hold-off``). Once a start
+  has been seen it now holds cmd_ready only in its own access cycle (76d64ad).
+* Bench: the fault run still placed three faults in bits 12 to 15 and 28 to 31 of a word and
+  expected them reported, after the specification had limited the compare to the 24 pixel bits.
+  The bench's reference now compares those bits only, and the three faults moved to read bits
+  (one of them a coupling from an unread bit into a read bit).
+* A new mutant survived: ``.A_REN(~write)`` with ``write`` stuck at 0, so every write also asks for
+  read data. The kit's model then drives A_DOUT with the written word, which no capture register
+  takes, so no output changed. The bench's SRAM model now asserts that no write has the read
+  enable high, judged from the first edge with the enable low, and catches it.
+
+Result: 29 of 30 mutants over all modules and 18 of 20 control mutants caught. The two survivors are
+those of release 1.0 above (``caliper_sequencer.sv:188``, ``fit_engine.sv:484``). Coverage over
+all runs of both benches is 99.2% of lines and 98.1% of branches by the main bench alone, and no
+line or branch of ``sram_bist`` is left unreached.
