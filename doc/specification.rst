@@ -1070,10 +1070,10 @@ and failing bits below, as the bench's reference computes them from the specific
      - 0x067
      - 0x00000001
    * - 4
-     - A rise of bit 12 (not read) inverts bit 11 of its word 0x122
+     - A rise of bit 12 (not compared) inverts bit 11 of its word 0x123
      - checkerboard
-     - M2, checkerboard
-     - 0x122
+     - M1, checkerboard
+     - 0x123
      - 0x00000800
    * - 5
      - A rise of bit 9 of word 0x0C8 inverts bit 9 of word 0x0C7

@@ -164,8 +164,9 @@ Three faults were found and fixed on the way:
   has been seen it now holds cmd_ready only in its own access cycle (76d64ad).
 * Bench: the fault run still placed three faults in bits 12 to 15 and 28 to 31 of a word and
   expected them reported, after the specification had limited the compare to the 24 pixel bits.
-  The bench's reference now compares those bits only, and the three faults moved to read bits
-  (one of them a coupling from an unread bit into a read bit).
+  The bench's reference now compares those bits only, and the three faults moved to compared bits
+  (one of them a coupling from a bit that is not compared into one that is). The sweep of one
+  stuck bit per array over every bit position expects no report where the bit is not compared.
 * A new mutant survived: ``.A_REN(~write)`` with ``write`` stuck at 0, so every write also asks for
   read data. The kit's model then drives A_DOUT with the written word, which no capture register
   takes, so no output changed. The bench's SRAM model now asserts that no write has the read
