@@ -49,7 +49,7 @@ ECO_SIGNOFF_DIR ?= $(ECO_BUILD)/signoff-full
 ECO_SIGNOFF_STEPS := eco-patch-eq eco-sram-clock eco-scan-sim eco-reset-xcheck eco-slices-check eco-clock-gating
 
 .PHONY: signoff-eco1 release-eco1
-signoff-eco1: $(ECO_LAYOUT)/eco.pass $(ECO_LAYOUT)/views.pass
+signoff-eco1: $(ECO_SRC)/rtl.done $(ECO_SRC)/bench.done $(ECO_LAYOUT)/eco.pass $(ECO_LAYOUT)/views.pass
 	@mkdir -p $(ECO_SIGNOFF_DIR)
 	@failed=0; \
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_DIR)/run > $(ECO_SIGNOFF_DIR)/run.log 2>&1; \
@@ -66,7 +66,7 @@ signoff-eco1: $(ECO_LAYOUT)/eco.pass $(ECO_LAYOUT)/views.pass
 
 ECO_RELEASE_DIR ?= $(ECO_BUILD)/release
 
-release-eco1: $(ECO_LAYOUT)/eco.pass $(ECO_LAYOUT)/views.pass
+release-eco1: $(ECO_SRC)/rtl.done $(ECO_SRC)/bench.done $(ECO_LAYOUT)/eco.pass $(ECO_LAYOUT)/views.pass
 	@mkdir -p $(ECO_RELEASE_DIR)
 	signoff run $(ECO_CONFIG) --release --out $(ECO_RELEASE_DIR)/run > $(ECO_RELEASE_DIR)/run.log 2>&1; \
 	tail -n 3 $(ECO_RELEASE_DIR)/run.log; \
