@@ -171,7 +171,16 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - +0.046
      - 0 at the end (about 700 tracks before rerouting)
      - 0; KLayout main rules 0
-     - same outline; 3,873 cells added, 641 removed, none moved; 36,261 logic cells synthesized
+     - same outline; 3,872 cells added, 641 removed, none moved; 36,261 logic cells synthesized
+   * - release-1.1
+     - f50077f, 6fa0a95
+     - 16
+     - clean clone, make signoff, make signoff-eco1 and make release
+     - +0.439 / 0
+     - +0.046
+     - 0
+     - 0; KLayout main rules 0
+     - same layout as eco1-layout; release 1.0 rebuilt byte for byte; SIGNOFF PASS on both configurations
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the

@@ -95,9 +95,9 @@ rows of ``runs/signoff.csv`` (``--record``). The 1.0 column is that release's re
    * - SRAM input hold, slow / fast (ns)
      - +0.323 / +0.139 (352 pins)
      - +0.279 / +0.105 (960 pins)
-   * - Cells added, removed, moved
+   * - Cells added, removed, moved (sign-off's frozen check)
      -
-     - 3,873, 641, 0
+     - 3,872, 641, 0
    * - Power on the workload, typical (mW)
      - 37.99
      - 40.15 (the part before the memory test)
@@ -111,7 +111,7 @@ rows of ``runs/signoff.csv`` (``--record``). The 1.0 column is that release's re
      - 1,070 or 1,071 flops
      - 1,108 to 1,112 flops
 
-The added cells are 1,136 of the patch, 1,923 repair buffers and delay cells (229 of them delay
+The ECO's own cell report lists 3,873 added cells: 1,136 of the patch, 1,923 repair buffers and delay cells (229 of them delay
 cells for hold), 83 clock buffers, 33 clock gate clones, 17 buffers on the reset and scan enable
 trees, one antenna diode, and 520 spare cells with 160 tie cells. The plan's estimate was 1,000 to
 1,500 cells. Most of the excess is repair on the long nets from the controller to the channels and

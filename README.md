@@ -6,11 +6,16 @@ finds one sub-pixel edge point per caliper and fits a circle or a line through t
 weights, up to four iterations, re-placing the calipers on the fitted contour between them. It is one
 flat hard macro in IHP SG13G2 at 117.5 MHz (8.51 ns) with eight 512x32 SRAMs, set to CALIPERS = 16.
 
-**Release 1.0** is commit 92a6c7f. It is signed off: `make signoff` and `make release` on a clean
-clone of that commit both ended in SIGNOFF PASS, and the hand-off views are built by `make views`
-([runs/release-1.0.rst](runs/release-1.0.rst)).
+**Release 1.1** is commit 6fa0a95: release 1.0 with an at-speed memory built-in self-test of the
+eight SRAM arrays, added as an ECO on the release 1.0 routed database (the memory test section of
+the specification). It is signed off: on a clean clone `make signoff` rebuilt and signed off
+release 1.0 and built the ECO, whose sign-off then passed with `make signoff-eco1` after a missing
+make prerequisite was fixed, and `make release` on the same build ended in SIGNOFF PASS on the
+ECO's configuration ([runs/release-1.1.rst](runs/release-1.1.rst)). **Release 1.0** is commit 92a6c7f
+([runs/release-1.0.rst](runs/release-1.0.rst)); its RTL, bench and layout scripts are unchanged
+in main, and `make` still rebuilds its final DEF byte for byte.
 
-![Final layout of release 1.0, CALIPERS = 16](runs/signoff-final.png)
+![Layout of release 1.1: the memory test in red, new clock cells in blue, spare cells in green, repair buffers in yellow](runs/eco1-layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports, registers and words
 are in [doc/interface.rst](doc/interface.rst), the fit engine in
@@ -21,38 +26,54 @@ are in [doc/interface.rst](doc/interface.rst), the fit engine in
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean clone of 92a6c7f, the release commit (the gated
-RTL, frozen at 1de7350), which rebuilt the block from the sources to GDS and the hand-off views and
-ended in **SIGNOFF PASS** with every project check passing, and from `make release` on the same
-build, which also ended in **SIGNOFF PASS** ([runs/release-1.0.rst](runs/release-1.0.rst)). The
-layout is the one of run record signoff-final (the same DEF, byte for byte). A run named in the
-last column is the exception.
+The release 1.1 column comes from the clean clone of the release record
+([runs/release-1.1.rst](runs/release-1.1.rst)): `make signoff` rebuilt release 1.0 from the sources
+to GDS and the ECO from the 1.0 database, and `make signoff-eco1` at 6fa0a95 ran the sign-off
+command's whole run on `signoff/tusker_cge-eco1.toml` with the project's own checks on the ECO
+layout. The memory test's power and drop come from `signoff/tusker_cge-eco1-mbist.toml` on the
+same layout. The release 1.0 column is that release's record. A run named in the last column is the exception.
 
-| Target (specification) | Measured | Run |
-|---|---|---|
-| clk 117.5 MHz (8.51 ns) at slow, 1.08 V, 125 C, 5% OCV, 255 ps setup uncertainty | setup slack +0.790 ns (slow), +1.824 (typical), +2.193 (fast) | release-1.0 |
-| Hold met at slow and fast, 50 ps uncertainty | +0.291 ns (slow), +0.045 ns (fast) | release-1.0 |
-| ring_clk 25 MHz, asynchronous; crossings by listed schemes | crossings 9 of 9, constrained 19 of 19 | release-1.0 |
-| Scan shift at 50 MHz (mode `shift`) | setup and recovery +3.654 ns, hold +0.045 ns; 9 chains (8 x 1,070 or 1,071 on clk, 217 on ring_clk) shift without a wrong bit | release-1.0, `make scan-sim` |
-| Port budgets: tile 5.53 ns, command and result 3.83 ns, ring 20 ns, from the mean clock arrival | sdc 23 of 23; port registers within 68 ps of the mean arrival (limit 500) | release-1.0 |
-| SRAM clock 0.8 to 1.0 ns ahead of the flops at slow | 0.964 to 0.985 ns (0.411 to 0.441 at fast); hold at the 352 SRAM inputs +0.323 ns slow, +0.139 ns fast | release-1.0, `make sram-clock-final` |
-| Clock gating throughout | 7,716 of 8,565 clk flops (90.1%) behind a gate; the ring_clk flops have none | release-1.0, `make clock-gating` |
-| Outline 1.6:1, long side north, 53% at the floorplan, frozen at RTL freeze | 2,189.04 x 1,368.15 um (1.6000), 52.1%; the outline goals of the limits pass | release-1.0, `make floorplan-check` |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 empty | routing 6 of 6, nothing above Metal5 for signals or on TopMetal2 | release-1.0 |
-| Static IR drop at most 2% a rail | 0.082% VDD, 0.076% VSS (SoC feed assumed in the integration notes) | release-1.0 |
-| Sliced profile bins and moments on their sites after routing | all 1,712 on their sites and FIXED | release-1.0, `make slices-check` |
-| 64x8 caliper at most 540 cycles | 537 | release-1.0 (bench) |
-| Refit at most 250 + 24 per caliper | 218 cycles for 8 calipers (overhead 26) | release-1.0 (bench) |
-| About 31,000 cells; CALIPERS 16 to 48 | 35,056 logic cells at CALIPERS = 16 (13% over, nothing padded or cut); 36,812 synthesized, against the size check's ceiling of 93,000 (1.5 times the limits' 62,000) | release-1.0 |
-| DRC and LVS with no waiver | 0 markers (main rules), LVS 10 of 10; extra rules (862 rules) 0 markers | release-1.0, drc-extra-rules |
-| Coverage 90% of lines and branches; mutants | 99.6% lines, 98.3% branches; mutants 29 of 30 and 19 of 20 | release-1.0 |
-| Power on the workload run (typical corner) | 38.0 mW (macros 19.3, clock 5.7) | release-1.0 |
-| Deliverables: GDS, LEF, netlist, constraints, Liberty at slow and fast, slice-placement script | 16 files from `make views`, listed in `CONTENTS.txt`; read from the kit and the views alone in a wrapper with registers at the ports, within 7 ps of the models' read-back | release-1.0, views-integration |
+| Target (specification) | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|
+| clk 117.5 MHz (8.51 ns) at slow, 1.08 V, 125 C, 5% OCV, 255 ps setup uncertainty | setup slack +0.439 ns (slow), +1.663 (typical), +2.036 (fast) | +0.790, +1.824, +2.193 | |
+| Hold met at slow and fast, 50 ps uncertainty | +0.270 ns (slow), +0.046 ns (fast) | +0.291, +0.045 | |
+| ring_clk 25 MHz, asynchronous; crossings by listed schemes | crossings 9 of 9, constrained 19 of 19 | same | |
+| Scan shift at 50 MHz (mode `shift`) | setup +2.416 ns, hold +0.046 ns; 8 clk chains of 1,108 to 1,112 and the ring_clk chain of 217 shift without a wrong bit | setup +3.654, hold +0.045; 1,070 or 1,071 and 217 | `make eco-scan-sim` |
+| Port budgets: tile 5.53 ns, command and result 3.83 ns, ring 20 ns, from the mean clock arrival | sdc 23 of 23, clocks 16 of 16 | same | |
+| SRAM clock 0.8 to 1.0 ns ahead of the flops at slow | 0.887 to 0.982 ns at A_CLK and A_BIST_CLK (0.383 to 0.419 at fast); hold at the 960 SRAM inputs +0.279 ns slow, +0.105 ns fast | 0.964 to 0.985 (0.411 to 0.441); +0.323, +0.139 at 352 inputs | `make eco-sram-clock` |
+| Clock gating throughout | 7,929 of 8,883 clk flops (89.3%); the ring_clk flops have none | 7,716 of 8,565 (90.1%) | `make eco-clock-gating` |
+| Outline 1.6:1, long side north, 53% at the floorplan, frozen at RTL freeze | 2,189.04 x 1,368.15 um, pins, pin order and outline equal to 1.0 (frozen 5 of 5) | 2,189.04 x 1,368.15 um, 52.1% | |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 empty | routing 6 of 6 | same | |
+| Static IR drop at most 2% a rail | workload 0.17% VDD, 0.10% VSS; memory test 0.15% VDD, 0.11% VSS | 0.082%, 0.076% | tusker_cge-eco1-mbist |
+| Sliced profile bins and moments on their sites after routing | all 1,712 on their sites and FIXED | same | `make eco-slices-check` |
+| 64x8 caliper at most 540 cycles | 537 | 537 | bench |
+| Refit at most 250 + 24 per caliper | 218 cycles for 8 calipers (overhead 26) | same | bench |
+| Memory test (ECO goal: about 11,800 cycles) | 11,782 cycles from the accepted start, 11,787 at the command port (100.3 us) | none | bench |
+| ECO: no 1.0 cell moved | 0 moved; 3,872 added, 641 removed as listed in the frozen table | | |
+| About 31,000 cells; CALIPERS 16 to 48 | 36,261 logic cells synthesized at CALIPERS = 16 (38,097 cells), 1,058 of them in the memory test | 35,056 (36,812) | |
+| DRC and LVS with no waiver | 0 markers (main rules), LVS 10 of 10 | same; extra rules 0 markers | |
+| Coverage 90% of lines and branches; mutants | 99.2% lines, 98.1% branches, sram_bist fully reached; mutants 29 of 30 and 18 of 20 | 99.6%, 98.3%; 29 of 30, 19 of 20 | |
+| Power (typical corner) | 40.1 mW on the workload, 48.1 mW during a memory test | 38.0 mW | |
+| Deliverables: GDS, LEF, netlist, constraints, Liberty at slow and fast, slice-placement script | 17 files from `make eco-views` (the 1.0 set and the spare cell table); LEF pins equal to 1.0's | 16 files from `make views` | |
 
 ## Closed and open
 
 Closed:
 
+- Release 1.1 (6fa0a95): on a clean clone `make signoff` signed off release 1.0 and `make signoff-eco1` the ECO
+  (`signoff/tusker_cge-eco1.toml`, SIGNOFF PASS), with the project's checks on the ECO layout (the
+  patch's proof, SRAM clock at A_CLK and A_BIST_CLK, scan shift through the new chain lengths,
+  reset from an unknown state, sliced registers, clock gating), and `make release` gave SIGNOFF
+  PASS on the ECO configuration with the release bars
+  ([runs/release-1.1.rst](runs/release-1.1.rst)). The frozen table holds pins, pin order, outline
+  and placement to release 1.0: no 1.0 cell moved, and the 641 removed cells (BIST tie cells and
+  cells left without a load) are listed with their reason.
+- The memory test: specification and registers ([doc/specification.rst](doc/specification.rst),
+  "Memory test"; [doc/interface.rst](doc/interface.rst), "Memory test registers"), review cases 17
+  to 21 with their tests ([doc/design_review.rst](doc/design_review.rst)), the RTL, bench and cases
+  as patches in `eco/` on copies of the frozen sources, the netlist patch proved equal to the
+  resynthesized RTL, each fault class reported with its array, element, address and bits, and the
+  BIST enable rule asserted on every macro in every run.
 - Release 1.0 (92a6c7f): `make signoff` on a clean clone gave SIGNOFF PASS with the outline goals
   in, the project's own checks (floorplan and scan, SRAM clock, scan shift, reset from an unknown
   state, sliced registers, clock gating) pass on the same layout, and `make release` (the
@@ -80,16 +101,28 @@ Closed:
 
 Open:
 
-- The design is 35,056 logic cells against the planned 31,000, mostly in the fit engine and the
-  sequencer (the specification's "Size" section, which corrects the planned size to this count).
+- Release 1.1 added 3,872 cells to the layout (the ECO's own report lists 3,873) against the plan's 1,000 to 1,500: 1,136 of the
+  memory test, 1,923 repair buffers and delay cells (long nets from the controller, which stands
+  in the north-west of the logic band, to the channels, and the fanout of the stream's data and
+  mask values), 134 clock and tree cells and 680 spare and tie cells
+  ([runs/eco1-layout.rst](runs/eco1-layout.rst)). 897 nets of release 1.0 were rerouted with the
+  same pins, and the signal wire grew from 2.87 to 3.55 m.
+- Release 1.1 compares the 24 bits of each word that the engine reads; the top four bits of each
+  16-bit lane are written but not compared (specification, "Memory test").
+- In release 1.1 the tile input pins load the SoC's driver with up to 205 fF (slow model), and the
+  setup requirement at tile_tdata[20] and [56] grew by up to 0.95 ns; the tile budget is still met.
+- The design is 35,056 logic cells in release 1.0 (36,261 in 1.1) against the planned 31,000,
+  mostly in the fit engine and the sequencer (the specification's "Size" section, which corrects
+  the planned size to this count).
 - The 217 ring_clk flops have no clock gate, and 329 clk flops still hold under an enable without
   one (narrow registers, enables high whenever idle, per-bit enables), as listed in
   [runs/clock-gating.rst](runs/clock-gating.rst).
-- Scan chains: the eight clk chains hold 1,070 or 1,071 flops and the ring_clk chain 217, so the
-  nine chains are not balanced with each other and a shift takes 1,071 cycles. The specification
+- Scan chains: the eight clk chains hold 1,070 or 1,071 flops (1,108 to 1,112 in 1.1) and the
+  ring_clk chain 217, so the nine chains are not balanced with each other. The specification
   gives the reason for not mixing the clocks.
-- The SRAM arrays have no test access: their BIST ports are tied off inside the block and scan
-  stops at the registers around them (integration notes, "SRAM test").
+- In release 1.0 the SRAM arrays have no test access; release 1.1 adds the memory test.
+- A_BIST_EN has no timing check in the SRAM's Liberty, so the memory test's enable path is untimed;
+  the bench asserts the idle cycles around its changes.
 - The IR drop rests on the SoC's TopMetal2 feed as assumed in the integration notes, and power on
   the typical corner and the workload run.
 - The views were read back by the router's own reader and timer only, with no typical-corner
@@ -118,9 +151,11 @@ every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command (CI, about 5 minutes): lock, design, bench, coverage and mutants in the sign-off; synthesis; the flow through global placement with its constraint and supply checks; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check. Ends with `N passed, N failed`. |
+| `make check` | The test command (CI, about 10 minutes): lock, design, bench, coverage and mutants in the sign-off; synthesis; the flow through global placement with its constraint and supply checks; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check; then the release 1.1 sources patched, synthesized, and run through the bench, coverage and mutants of `signoff/tusker_cge-eco1.toml`. Ends with `N passed, N failed`. |
 | `make cases` | Regenerates `tests/cases` from the reference model (`model/`). |
 | `make synth`, `make place`, `make cts`, `make route`, `make final`, `make views` | The flow stage by stage. Each stage reruns only when the content of its inputs changes. `make views` writes the GDS, DEF, LEF with antenna figures, slow and fast Liberty and SPEF, the netlist with and without supplies, a plain SDC for each mode and corner and the slice placement script with its sites into `build/layout/views`, listed in its `CONTENTS.txt`, and reads the models back against the block, alone and in a wrapper with registers at the ports. |
 | `make scan-sim`, `make reset-xcheck`, `make slices-check`, `make sram-clock`, `make clock-gating` | The project's own checks on the final layout: a shift through every scan chain, no unknown output after both resets, the sliced registers on their sites, the SRAM clock advance with the hold at every SRAM input, and the share of clk flops behind a clock gate. |
-| `make signoff` | Everything from a clean checkout to GDS, the whole sign-off run and the project's own checks. |
-| `make release` | The sign-off command's release run (`--release`) on the same layout and views. |
+| `make eco-sources`, `make eco-synth`, `make eco-patch`, `make eco-patch-eq`, `make eco`, `make eco-views` | Release 1.1: copies of `rtl/`, `tb/` and `tests/` with the patches in `eco/`, the frozen synthesis of the patched RTL, the netlist patch against the 1.0 final netlist and its proof, the ECO's layout stages on the 1.0 final database (`flow/eco`), and the 1.1 hand-off views with their comparison to 1.0's, in `build/eco1`. |
+| `make eco-scan-sim`, `make eco-reset-xcheck`, `make eco-slices-check`, `make eco-sram-clock`, `make eco-clock-gating` | The project's own checks on the release 1.1 layout; the SRAM clock check also measures A_BIST_CLK. |
+| `make signoff` | Everything from a clean checkout to GDS for release 1.0 and then for the 1.1 ECO: the whole sign-off run of each configuration and the project's own checks (`make signoff-1.0`, `make signoff-eco1` do one). |
+| `make release` | The sign-off command's release run (`--release`) on the release 1.1 layout and views (`make release-1.0` for release 1.0). |
