@@ -83,7 +83,7 @@ Figures
        moved
    * - Netlist patch
      - 1,136 cells, 675 pins reconnected, 641 cells removed; proved equal to the resynthesized 1.1
-       RTL (eqcheck EQUIVALENT); sign-off's equiv 6 of 6 and rtl 7 of 7
+       RTL (equivalence proof: EQUIVALENT); sign-off's equiv 6 of 6 and rtl 7 of 7
    * - Static IR drop, workload
      - 1.99 mV (0.17%) on VDD, 1.19 mV (0.10%) on VSS
    * - Power, workload before the memory test, typical
