@@ -16,6 +16,37 @@ final database on 4 threads (8 for routing).
 Release 1.0 cells in grey, the memory test's own cells in red, added clock cells in blue, spare
 cells in green and repair buffers in yellow.
 
+Synthesis
+=========
+
+``make eco-synth`` ran the frozen synthesis script on the patched RTL. Logic cells (flops included,
+buffers and ties apart) by unit, from ``units.txt`` of the two syntheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0
+     - Release 1.1
+   * - u_tiles (memory test: 1,058 of them, 318 flops)
+     - 906
+     - 1,996
+   * - u_fit
+     - 15,581
+     - 15,658
+   * - u_model, u_sequencer, u_profile, u_sampler, u_edge, u_loader
+     - 16,696
+     - 16,710
+   * - u_control, u_ring, resets, top
+     - 1,873
+     - 1,897
+   * - Total
+     - 35,056
+     - 36,261
+
+Only u_tiles, u_control and the top changed in the RTL. The other units move by tens of cells
+because the script optimizes across units before it groups the cells back into them.
+
 Stages
 ======
 
