@@ -209,6 +209,18 @@ signoff-1.0: final views
 	done; \
 	test $$failed -eq 0
 
+# EXTRA DRC RULES
+# The kit's extra DRC rules, which the main configurations leave out as at a release of this size,
+# in a drc run of their own on the final layout (about 90 minutes; not part of make signoff).
+EXTRA_DRC_DIR ?= $(BUILD)/extra-drc
+
+.PHONY: extra-drc
+extra-drc: final
+	@mkdir -p $(EXTRA_DRC_DIR)
+	signoff run signoff/tusker_cge_extra_rules.toml --only drc --out $(EXTRA_DRC_DIR)/run \
+	    > $(EXTRA_DRC_DIR)/run.log 2>&1; tail -n 3 $(EXTRA_DRC_DIR)/run.log; \
+	grep -q '^SIGNOFF PASS' $(EXTRA_DRC_DIR)/run.log
+
 # RELEASE SIGN-OFF
 # The sign-off command's release bars on the layout and views that make signoff built: nothing may
 # stand on a pending list. make release runs them on the latest release, 1.1.

@@ -71,3 +71,13 @@ release-eco1: $(ECO_SRC)/rtl.done $(ECO_SRC)/bench.done $(ECO_LAYOUT)/eco.pass $
 	signoff run $(ECO_CONFIG) --release --out $(ECO_RELEASE_DIR)/run > $(ECO_RELEASE_DIR)/run.log 2>&1; \
 	tail -n 3 $(ECO_RELEASE_DIR)/run.log; \
 	grep -q '^SIGNOFF PASS' $(ECO_RELEASE_DIR)/run.log
+
+# The kit's extra DRC rules on the ECO layout, in a drc run of their own (not part of make signoff)
+ECO_EXTRA_DRC_DIR ?= $(ECO_BUILD)/extra-drc
+
+.PHONY: extra-drc-eco1
+extra-drc-eco1: $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT)/eco.pass
+	@mkdir -p $(ECO_EXTRA_DRC_DIR)
+	signoff run signoff/tusker_cge-eco1-extra-rules.toml --only drc --out $(ECO_EXTRA_DRC_DIR)/run \
+	    > $(ECO_EXTRA_DRC_DIR)/run.log 2>&1; tail -n 3 $(ECO_EXTRA_DRC_DIR)/run.log; \
+	grep -q '^SIGNOFF PASS' $(ECO_EXTRA_DRC_DIR)/run.log
