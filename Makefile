@@ -211,7 +211,8 @@ signoff-1.0: final views
 
 # EXTRA DRC RULES
 # The kit's extra DRC rules, which the main configurations leave out as at a release of this size,
-# in a drc run of their own on the final layout (about 90 minutes; not part of make signoff).
+# in a drc run of their own on the final layout (about 90 minutes; not part of make signoff). A run
+# with --only ends in SIGNOFF PARTIAL by design, so the target asks for drc's own PASS line.
 EXTRA_DRC_DIR ?= $(BUILD)/extra-drc
 
 .PHONY: extra-drc
@@ -219,7 +220,7 @@ extra-drc: final
 	@mkdir -p $(EXTRA_DRC_DIR)
 	signoff run signoff/tusker_cge_extra_rules.toml --only drc --out $(EXTRA_DRC_DIR)/run \
 	    > $(EXTRA_DRC_DIR)/run.log 2>&1; tail -n 3 $(EXTRA_DRC_DIR)/run.log; \
-	grep -q '^SIGNOFF PASS' $(EXTRA_DRC_DIR)/run.log
+	grep -q '^PASS  drc ' $(EXTRA_DRC_DIR)/run.log
 
 # RELEASE SIGN-OFF
 # The sign-off command's release bars on the layout and views that make signoff built: nothing may

@@ -80,4 +80,4 @@ extra-drc-eco1: $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT)/eco.pass
 	@mkdir -p $(ECO_EXTRA_DRC_DIR)
 	signoff run signoff/tusker_cge-eco1-extra-rules.toml --only drc --out $(ECO_EXTRA_DRC_DIR)/run \
 	    > $(ECO_EXTRA_DRC_DIR)/run.log 2>&1; tail -n 3 $(ECO_EXTRA_DRC_DIR)/run.log; \
-	grep -q '^SIGNOFF PASS' $(ECO_EXTRA_DRC_DIR)/run.log
+	grep -q '^PASS  drc ' $(ECO_EXTRA_DRC_DIR)/run.log
