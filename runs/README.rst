@@ -181,6 +181,15 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - 0
      - 0; KLayout main rules 0
      - same layout as eco1-layout; release 1.0 rebuilt byte for byte; SIGNOFF PASS on both configurations
+   * - drc-extra-rules (release 1.1 layout)
+     - d52df23
+     - 16
+     - ECO final GDS, drc alone
+     - not timed
+     - not timed
+     -
+     - KLayout main and extra rules (862) 0
+     - same layout as eco1-layout and release-1.1
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the

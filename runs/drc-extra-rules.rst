@@ -61,3 +61,49 @@ Not checked
 
 * The inside of the SRAM macros, which the kit supplies as black boxes.
 * Density, which needs fill that the block does not carry.
+
+Release 1.1 layout
+==================
+
+The same rules ran once on the ECO layout of release 1.1 (run record eco1-layout; final DEF sha256
+96f0dc2f..., the same file as in run record release-1.1), from a drc-only configuration of its own
+(``signoff/tusker_cge-eco1-extra-rules.toml``, committed in d52df23: the same locked limits, no
+extra_rules line, patience 12). ``make extra-drc-eco1`` runs the same command into
+``build/eco1/extra-drc/run``; the run recorded here wrote to ``build/eco1/extra-drc``:
+
+.. code-block:: text
+
+   signoff run signoff/tusker_cge-eco1-extra-rules.toml --only drc --out build/eco1/extra-drc
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5777 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL tusker_cge-eco1-extra-rules (not signed off): 1 passed; not run: ...
+
+SIGNOFF PARTIAL is the verdict of any run with ``--only``; the drc check is the one that ran. It
+read 862 rules and found no marker, and the GDS held every shape and cell of the database. Each
+part's log ends with 0 errors; the KLayout time of each part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+     - Markers
+   * - Main rules (front end, back end, wells)
+     - 5 to 6 min each
+     - 0
+   * - Extra parts 1, 2, 3 and 5
+     - 7 to 12 min
+     - 0
+   * - Extra part 0 (front-end rules)
+     - 82 min
+     - 0
+   * - Extra part 4 (latch-up)
+     - 93 min
+     - 0
+
+Parts 0 and 4 took 8 and 9 minutes longer than on the release 1.0 layout; the ECO layout has
+3,872 cells added, 641 removed and 0.68 m more signal wire (run record eco1-layout). The same two items as above were not checked.

@@ -157,4 +157,6 @@ Not run
 
 * A_BIST_EN has no timing check in the SRAM's Liberty, so its path is untimed. The controller
   keeps the idle cycles around its changes, which the bench asserts.
-* The extra DRC rules of the kit were left out, as in the release 1.0 run.
+* The extra DRC rules of the kit were left out of this record's sign-off, as in the release 1.0
+  run. They ran later on the same DEF in a drc run of their own and found no marker (run record
+  drc-extra-rules, "Release 1.1 layout").

@@ -176,8 +176,9 @@ CI (``make check``) on a clean clone of f50077f with an empty HOME: 8 passed, 0 
 Not run
 =======
 
-* The kit's extra DRC rules are left out of both runs, as at release 1.0. They did not run on the
-  ECO layout.
+* The kit's extra DRC rules are left out of both runs, as at release 1.0. They ran later on the
+  same ECO DEF (sha256 96f0dc2f...) in a drc run of their own, 862 rules, 0 markers, 96 minutes
+  (run record drc-extra-rules, "Release 1.1 layout"; ``make extra-drc-eco1``).
 * The SRAMs are black boxes in DRC and LVS, and metal density was not checked.
 * A_BIST_EN has no timing check in the SRAM's Liberty. The controller keeps an idle cycle on each
   side of its changes, which the bench asserts on every macro.
