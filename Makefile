@@ -54,6 +54,9 @@ include eco/eco1.mk
 include tools/eco.mk
 -include flow/eco/eco.mk
 include eco/eco1-signoff.mk
+include eco/eco2.mk
+-include flow/eco2/eco2.mk
+include tools/eco2.mk
 
 ifeq ($(wildcard flow/layout.mk),)
 place floorplan-check:

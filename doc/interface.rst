@@ -344,9 +344,9 @@ changes none of them.
      - 0x7C6E0000 + CALIPERS
    * - 0x001
      - STATUS
-     - RO
-     - [0] busy, [1] model valid, [2] refused write (sticky), [13:8] status flags of the last
-       header sent
+     - RW
+     - [0] busy, [1] model valid, [2] refused write (sticky, write 1 to clear), [13:8] status flags
+       of the last header sent, [31:24] revision (read-only)
    * - 0x002
      - CONFIG
      - RW
@@ -406,7 +406,26 @@ changes none of them.
 
 STATUS[0] is high from the cycle after a command is taken until its last result word is accepted.
 STATUS[1] is high when 1 <= N <= CALIPERS and entries 0 to N-1 are valid. STATUS[2] is set by any
-write refused because the engine is busy and is cleared only by ``rst_n``.
+write refused because the engine is busy. It is cleared by ``rst_n`` and by a write to STATUS with
+bit 2 of the data at 1. Such a write ends with status 0 and changes no other bit, and a write with
+bit 2 at 0 changes nothing. While a command is being processed a STATUS write is refused with status
+1 like any other write, and so sets STATUS[2] itself. STATUS[31:24] holds the revision of the design
+and ignores writes. ID stays 0x7C6E0000 + CALIPERS in every release, because programs take CALIPERS
+from ID[15:0].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Release
+     - STATUS[31:24]
+     - STATUS write while idle
+   * - 1.0, 1.1
+     - 0x00
+     - Refused with status 2. Only ``rst_n`` clears STATUS[2]
+   * - 1.2
+     - 0x12
+     - Done with status 0. Bit 2 at 1 clears STATUS[2]
 
 Every access ends with one of three statuses, which the ring response carries.
 
@@ -421,7 +440,8 @@ Every access ends with one of three statuses, which the ring response carries.
    * - 1
      - Write refused because the engine is busy. Nothing changed
    * - 2
-     - Refused: unmapped address (read or write), write to ID or STATUS, or an illegal caliper entry.
+     - Refused: unmapped address (read or write), write to a read-only register, or an illegal
+       caliper entry.
        A refused read returns 0. Addresses 0x00A to 0x01F, 0x024 to 0x0FF and 0x100 + 2 x CALIPERS
        and above are unmapped (in release 1.0, 0x020 to 0x023 too)
 
@@ -434,7 +454,7 @@ Memory test registers
 Release 1.1 adds four registers for the memory test (specification, Memory test). They read their
 reset values after ``rst_n``, and ``ring_rst_n`` changes none of them. Reads always end with status
 0. Writes to MBIST_STATUS, MBIST_FAIL_WHERE and MBIST_FAIL_BITS are refused with status 2, as for
-ID and STATUS, or with status 1 while the engine is busy, as every write then is.
+ID, or with status 1 while the engine is busy, as every write then is.
 
 .. list-table:: MBIST_CONTROL (0x020), reset value 0x0000FF0E
    :header-rows: 1
@@ -664,6 +684,18 @@ buffer. Where an order is free, the table says so.
      - Refused with status 1, nothing changes, STATUS[2] is set.
    * - Ring write reaching the register file in the cycle a command is taken
      - The write is done and the command sees it. A write in any later cycle is refused.
+   * - STATUS write while a command is being processed (1.2)
+     - Refused with status 1. STATUS[2] is set, whatever bit 2 of the data is, so the flag can't
+       be cleared while a command runs.
+   * - STATUS write reaching the register file in the cycle a command is taken (1.2)
+     - Done as when idle: status 0, and bit 2 at 1 clears STATUS[2]. STATUS[0] rises in the next
+       cycle as usual.
+   * - STATUS write while a memory test runs (1.2)
+     - Done as when idle. The test goes on.
+   * - STATUS write as the first access after ``rst_n`` (1.2)
+     - Done with status 0. STATUS[2] is already 0 and stays 0.
+   * - STATUS write as the first access after ``ring_rst_n`` alone (1.2)
+     - Done with status 0. ``ring_rst_n`` left STATUS[2] as it was, and bit 2 at 1 now clears it.
    * - Ring read during a run
      - Done with status 0. It returns the current value, and STATUS shows busy.
    * - Command while busy
