@@ -33,7 +33,7 @@ EARLY_INPUT = $(SYNTH_NETLIST)
 
 # CI
 CI_SIGNOFF := lock,design,bench,coverage,mutants
-CHECK_STEPS := signoff synth place eq early floorplan eco-synth eco-bench
+CHECK_STEPS := signoff synth place eq early floorplan eco-synth eco-bench eco2-synth eco2-change eco2-bench
 
 .PHONY: all cases bench synth place floorplan-check eq early check FORCE
 .PHONY: $(addprefix check-,$(CHECK_STEPS))
@@ -57,6 +57,7 @@ include eco/eco1-signoff.mk
 include eco/eco2.mk
 -include flow/eco2/eco2.mk
 include tools/eco2.mk
+include eco/eco2-signoff.mk
 
 ifeq ($(wildcard flow/layout.mk),)
 place floorplan-check:
@@ -112,6 +113,9 @@ check-early: early
 check-floorplan: floorplan-check
 check-eco-synth: eco-synth
 check-eco-bench: eco-bench
+check-eco2-synth: eco2-synth
+check-eco2-change: eco2-change
+check-eco2-bench: eco2-bench
 
 check:
 	@mkdir -p $(CHECK_DIR)
@@ -185,8 +189,8 @@ clock-gating:
 
 # FULL SIGN-OFF
 # From the sources to GDS and the hand-off views, then the sign-off command's whole run and the
-# project's own checks, for release 1.0 and then for the release 1.1 ECO on its layout. Every step
-# runs, and the target fails if any of them failed.
+# project's own checks, for release 1.0, then for the release 1.1 ECO on its layout and the release
+# 1.2 metal-only ECO on 1.1's. Every step runs, and the target fails if any of them failed.
 SIGNOFF_DIR ?= $(BUILD)/signoff-full
 SIGNOFF_STEPS := floorplan-check sram-clock-final scan-sim reset-xcheck slices-check clock-gating
 
@@ -195,6 +199,7 @@ signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-1.0 || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory signoff-eco1 || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory signoff-eco2 || failed=$$((failed + 1)); \
 	test $$failed -eq 0
 
 signoff-1.0: final views
@@ -227,11 +232,11 @@ extra-drc: final
 
 # RELEASE SIGN-OFF
 # The sign-off command's release bars on the layout and views that make signoff built: nothing may
-# stand on a pending list. make release runs them on the latest release, 1.1.
+# stand on a pending list. make release runs them on the latest release, 1.2.
 RELEASE_DIR ?= $(BUILD)/release
 
 .PHONY: release release-1.0
-release: release-eco1
+release: release-eco2
 
 release-1.0: final views
 	@mkdir -p $(RELEASE_DIR)

@@ -18,3 +18,30 @@ to_ns = "mbist_start_ns"
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 11800
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The 18 nets of release 1.1 whose pins change and the 13 new nets of the mapping list, and room for
+# 9 neighbours that run over the spares in use and may be moved to reach their pins
+[[goal]]
+figure = "nets_rerouted"
+max = 40
+
+# METAL-ONLY ECO AGAINST RELEASE 1.1
+[frozen]
+start = "build/eco1/layout/final/tusker_cge.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
