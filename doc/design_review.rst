@@ -193,3 +193,49 @@ reports. It gave cases 17 to 21.
        ``rst_n``, from flops without a reset.
      - ``rst_n`` and ``ring_rst_n`` alone at several points of a test, with the rule asserted on
        every macro in every run and the next run exact against the model.
+
+STATUS clear and revision (release 1.2)
+---------------------------------------
+
+The plan's section for release 1.2, the STATUS change made as a metal-only ECO on the spares of
+release 1.1, was reviewed in the same way. It gave cases 22 to 24. The review also recomputed the
+spare budget (about 20 gates, most of them NOR2, within four islands), the load of the longest new
+net (about 120 fF against the slow Liberty's 0.3 pF) and the need for a decode of all 10 address
+bits, since a partial one would also answer at 0x020 or 0x100; none of these gave a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - A revision in ID[15:8] would make ID read 0x7C6E1210. The testbench and any driver take
+       CALIPERS from ID[15:0], so the walk over the caliper entries would run to entry 4,624 and
+       get status 2 at entry 16 (address 0x120, unmapped with CALIPERS = 16).
+     - high
+     - ID stays 0x7C6E0000 + CALIPERS, and the revision is STATUS[31:24] (0x12), which reuses the
+       STATUS read decode.
+     - The 1.0 runs unchanged with their ID reads, and a read of STATUS[31:24] in the 1.2 bench.
+   * - 23
+     - The plan had a refused STATUS write set STATUS[2] "like every refused write", but in 1.1 only
+       a write refused because a command is being processed sets it. A write to MBIST_CONTROL
+       during a test and a start refused against a command answer status 1 and leave it, and no
+       status 2 refusal sets it.
+     - medium
+     - Only a write refused because the engine is busy sets the flag. A STATUS write during a
+       memory test or in the cycle a command is taken is done as when idle.
+     - The 1.1 race run unchanged, and 1.2 runs that clear the flag during a test, in the cycle a
+       command is taken and while a command runs (status 1, flag still set).
+   * - 24
+     - The registers case is written by the reference model, which answers a STATUS write with
+       status 2. With only the RTL, bench and cases patched, that case would have to be edited by
+       hand and would no longer match the model bit for bit.
+     - medium
+     - The model joins the patched copies, and the copy's cases are all written again from the
+       patched model by make.
+     - The patched model's own unit tests and the regenerated registers case, run by the 1.2
+       bench.

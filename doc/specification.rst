@@ -651,6 +651,34 @@ The test keeps every selected array busy in every cycle, far more than a run, wh
 four arrays a cycle. Its power at the typical corner and the static drop at that activity are
 recorded in run record release-1.1.
 
+Releases
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Release
+     - Change
+   * - 1.0
+     - The design as specified here, without the memory test. The BIST ports of the SRAMs are tied
+       off.
+   * - 1.1
+     - The memory test (`Memory test`_), made as an ECO on the 1.0 layout: new cells in free sites,
+       no 1.0 cell moved. It also placed 40 islands of spare cells for later metal-only changes.
+   * - 1.2
+     - STATUS[2] becomes write-1-to-clear, and STATUS[31:24] reads the revision 0x12 (interface
+       specification, Register map). Made as a metal-only ECO on the 1.1 spares: no cell is added,
+       removed, resized or moved, and only wires and vias from Metal1 to Metal5 change.
+
+Release 1.2 answers two costs to software. In 1.0 and 1.1 only ``rst_n`` clears the refused-write
+flag, and ``rst_n`` also clears CONFIG, FRAME, the Tukey and threshold registers and every caliper
+entry, so a program had to load the whole model again to clear one flag. No register carried a
+revision either, so a program told 1.1 from 1.0 only by probing 0x020 and could not tell a later
+release at all. The revision sits in STATUS rather than ID, because programs and the testbench take
+CALIPERS from ID[15:0]. A STATUS write while a command is being processed is still refused with
+status 1 and sets the flag, so the flag can't be cleared under a running command.
+
 Floorplan, clock tree and power
 ===============================
 
