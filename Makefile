@@ -33,7 +33,8 @@ EARLY_INPUT = $(SYNTH_NETLIST)
 
 # CI
 CI_SIGNOFF := lock,design,bench,coverage,mutants
-CHECK_STEPS := signoff synth place eq early floorplan eco-synth eco-bench eco2-synth eco2-change eco2-bench
+CHECK_STEPS := signoff synth place eq early floorplan eco-synth eco-bench eco2-synth eco2-change eco2-bench \
+    eco2-control-mutants
 
 .PHONY: all cases bench synth place floorplan-check eq early check FORCE
 .PHONY: $(addprefix check-,$(CHECK_STEPS))
@@ -116,6 +117,7 @@ check-eco-bench: eco-bench
 check-eco2-synth: eco2-synth
 check-eco2-change: eco2-change
 check-eco2-bench: eco2-bench
+check-eco2-control-mutants: eco2-control-mutants
 
 check:
 	@mkdir -p $(CHECK_DIR)

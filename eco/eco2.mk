@@ -69,3 +69,24 @@ $(ECO2_BENCH_DIR)/pass: $(ECO2_BENCH_DIR)/inputs.sha256
 	rm -f $@
 	signoff run $(ECO2_CONFIG) --only $(CI_SIGNOFF) --out $(ECO2_BENCH_DIR)/run
 	touch $@
+
+# MUTANTS IN THE CONTROL UNIT
+# The release's change is in the control unit, where the whole draw of a configuration of its own
+# falls. Its seed is held, because another draw can land on 1.0 logic that no short run reaches.
+ECO2_CONTROL_CONFIG := signoff/$(TOP)-eco2-control.toml
+ECO2_CONTROL_SEED := 5
+ECO2_CONTROL_DIR ?= $(ECO2_BUILD)/mutants-control
+
+.PHONY: eco2-control-mutants
+eco2-control-mutants: $(ECO2_CONTROL_DIR)/pass
+
+$(ECO2_CONTROL_DIR)/inputs.sha256: $(ECO2_SRC)/rtl.done $(ECO2_SRC)/cases.done $(ECO2_SRC)/rtl.sha256 \
+    $(ECO2_SRC)/bench.sha256 $(ECO2_SIGNOFF_FILES) $(ECO2_CONTROL_CONFIG) FORCE
+	$(call stamp,$@,$(filter-out FORCE %.done,$^),seed $(ECO2_CONTROL_SEED))
+
+$(ECO2_CONTROL_DIR)/pass: $(ECO2_CONTROL_DIR)/inputs.sha256
+	rm -f $@
+	signoff run $(ECO2_CONTROL_CONFIG) --only mutants --seed $(ECO2_CONTROL_SEED) --out $(ECO2_CONTROL_DIR)/run \
+	    > $(ECO2_CONTROL_DIR)/run.log 2>&1; tail -n 3 $(ECO2_CONTROL_DIR)/run.log
+	grep -q '^PASS  mutants ' $(ECO2_CONTROL_DIR)/run.log
+	touch $@
