@@ -2,9 +2,10 @@
 Integration notes
 =================
 
-Releases 1.0 and 1.1 of Tusker-CGE are one flat hard macro of 2,189.04 x 1,368.15 um in IHP SG13G2.
-Release 1.1 is release 1.0 with a memory test of the SRAMs added as an ECO, with the same outline,
-pins and supply grid (`Changes from release 1.0`_). The
+Releases 1.0, 1.1 and 1.2 of Tusker-CGE are one flat hard macro of 2,189.04 x 1,368.15 um in IHP
+SG13G2. Release 1.1 is release 1.0 with a memory test of the SRAMs added as an ECO, with the same
+outline, pins and supply grid (`Changes from release 1.0`_). Release 1.2 changes two STATUS bits'
+behaviour by a metal-only ECO on the spare cells of 1.1 (`Changes from release 1.1`_). The
 eight SRAMs stand in a row along the south edge and the logic fills the band above them. The block
 runs ``clk`` at 117.5 MHz (8.51 ns) and ``ring_clk`` at 25 MHz (40 ns). These notes give what the
 SoC needs to place, feed, time and check the block from its hand-off views alone.
@@ -15,7 +16,9 @@ Views
 ``make views`` writes the hand-off views of the release 1.0 layout into ``build/layout/views`` (set
 ``VIEW_DIR`` to write them elsewhere), and nothing else. ``make eco-views`` writes those of release
 1.1 into ``build/eco1/layout/views`` by the same steps, adds the spare cell table and compares the
-pins and timing models with release 1.0's. ``CONTENTS.txt`` in that folder lists
+pins and timing models with release 1.0's. ``make eco2-views`` does the same for release 1.2 into
+``build/eco2/layout/views``, against 1.1's, with the spares in use marked in the table.
+``CONTENTS.txt`` in each folder lists
 every file with its corner and names the release and commit that built it. The step fails when a
 listed file is missing or empty, or when the folder holds a file that is not listed.
 
@@ -580,6 +583,48 @@ Changes from release 1.0
 * Power on the functional workload: 40.1 mW at the typical corner (release 1.0: 38.0 mW). The
   static drop on the workload grew to 1.99 mV (0.17%) on VDD and 1.19 mV (0.10%) on VSS, at the
   middle of the SRAM row, where most of the new cells stand.
+
+Changes from release 1.1
+========================
+
+Release 1.2 is a metal-only change: every cell of 1.1, the spares, ties and fill included, has the
+same master, place and orientation, and only wires and vias from Metal1 to Metal5 differ (run
+record release-1.2).
+
+* STATUS is writable (interface specification, Register map). Software clears the refused-write
+  flag by writing STATUS with bit 2 set while no command is being processed. The write ends with
+  status 0 and changes no other bit. A write that ends with status 1 found a command running,
+  and the flag is then set, so software repeats the write once the result's last word has been
+  taken. Writes with bit 2 at 0 change nothing.
+* STATUS[31:24] holds the revision: 0x12 in release 1.2. It reads 0 in 1.0 and 1.1, which
+  software tells apart by reading 0x020 (status 0 in 1.1, status 2 in 1.0). ID is unchanged.
+* Mask layers: the XOR of the 1.1 and 1.2 GDS files differs on Metal2, Metal3, Metal4 and Metal5
+  and on Via1 to Via4 only. Activ, poly, contacts, the implants, Metal1 and the top metals are
+  unchanged, so the 1.1 masks of those layers are reused.
+* Spares: 13 of the 520 are in use, in the islands at column 1 row 3, column 2 row 2 and column 3
+  row 3 (the table below). 507 are left: 77 inverters, 77 NAND2, 77 NOR2, 39 AOI21, 39 OAI21, 38
+  MUX2, 40 XOR2, 40 buffers and 80 scan flops.
+* Pins, pin order, pin shapes, the outline and the supply pins are those of 1.1, and the timing
+  models keep every pin and arc. Pin capacitances moved by 0.1 fF at most and the scan_in[4]
+  constraints by up to 3 ps, from the rerouted nets' coupling (``views-compare.txt``).
+
+.. list-table:: Spare cells in use in release 1.2
+   :header-rows: 1
+
+   * - Island
+     - Cells
+     - Function
+   * - spare_1_3 (389 to 455 um, 1,055 um), beside the register bus
+     - 2 INV, 2 NAND2, 2 NOR2, MUX2, OAI21
+     - Decode of address 0x001 from the existing decodes of bits 9 to 4 and 3 to 1, and the
+       revision bits 25 and 28 ORed into the read data
+   * - spare_2_2 (636 to 648 um, 949 um)
+     - INV, AOI21, NAND2, NOR2
+     - A STATUS write is no longer refused, and the clear term for a write to STATUS while idle
+       with bit 2 set
+   * - spare_3_3 (997 um, 1,092 um), beside the flag's register
+     - MUX2
+     - The refused-write flag's next state, cleared by that term
 
 Checks at the SoC level
 =======================

@@ -38,3 +38,24 @@ tusker_cge-eco1,setup_slack_ns,0.438911
 tusker_cge-eco1,synth_cells,38097
 tusker_cge-eco1,timed_endpoints,66633
 tusker_cge-eco1,wire_length_um,3.55388e+06
+tusker_cge-eco2,bench_caliper_cycles,537
+tusker_cge-eco2,bench_first_tile_cycles,530
+tusker_cge-eco2,bench_mbist_cycles,11787
+tusker_cge-eco2,bench_mbist_end_ns,574140
+tusker_cge-eco2,bench_mbist_start_ns,473833
+tusker_cge-eco2,bench_refit_calipers,8
+tusker_cge-eco2,bench_refit_cycles,218
+tusker_cge-eco2,cell_area_um2,988873
+tusker_cge-eco2,core_area_um2,2.78421e+06
+tusker_cge-eco2,die_area_um2,2.99494e+06
+tusker_cge-eco2,excepted_endpoints,28027
+tusker_cge-eco2,exceptions,15
+tusker_cge-eco2,hold_slack_ns,0.046468
+tusker_cge-eco2,max_delays_ns,8.51
+tusker_cge-eco2,period_ns,8.51
+tusker_cge-eco2,power_mw,40.1477
+tusker_cge-eco2,refit_overhead_cycles,26
+tusker_cge-eco2,setup_slack_ns,0.438945
+tusker_cge-eco2,synth_cells,38044
+tusker_cge-eco2,timed_endpoints,66633
+tusker_cge-eco2,wire_length_um,3.55623e+06
