@@ -14,8 +14,10 @@ ECO2_ROUTE_THREADS := 8
 eco2: $(ECO2_LAYOUT)/eco.pass
 
 # CONNECT THE SPARES
-$(ECO2_LAYOUT)/1_connect.sha256: $(ECO2_START_DB) $(ECO2_SPARE_MAP) flow/eco2/connect.tcl flow/eco/common.tcl FORCE \
-    | $(ECO_FINAL_DEF)
+# The 1.1 final database comes with its final DEF and GDS.
+$(ECO2_START_DB): $(ECO_FINAL_DEF) ;
+
+$(ECO2_LAYOUT)/1_connect.sha256: $(ECO2_START_DB) $(ECO2_SPARE_MAP) flow/eco2/connect.tcl flow/eco/common.tcl FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version))
 
 $(ECO2_LAYOUT)/1_connect/$(TOP).def: $(ECO2_LAYOUT)/1_connect.sha256
