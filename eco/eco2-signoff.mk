@@ -78,3 +78,13 @@ release-eco2: $(ECO2_SRC)/rtl.done $(ECO2_SRC)/cases.done $(ECO2_LAYOUT)/eco.pas
 	signoff run $(ECO2_CONFIG) --release --out $(ECO2_RELEASE_DIR)/run > $(ECO2_RELEASE_DIR)/run.log 2>&1; \
 	tail -n 3 $(ECO2_RELEASE_DIR)/run.log; \
 	grep -q '^SIGNOFF PASS' $(ECO2_RELEASE_DIR)/run.log
+
+# The kit's extra DRC rules on the 1.2 layout, in a drc run of their own (not part of make signoff)
+ECO2_EXTRA_DRC_DIR ?= $(ECO2_BUILD)/extra-drc
+
+.PHONY: extra-drc-eco2
+extra-drc-eco2: $(ECO2_SYNTH_NETLIST) $(ECO2_LAYOUT)/eco.pass
+	@mkdir -p $(ECO2_EXTRA_DRC_DIR)
+	signoff run signoff/tusker_cge-eco2-extra-rules.toml --only drc --out $(ECO2_EXTRA_DRC_DIR)/run \
+	    > $(ECO2_EXTRA_DRC_DIR)/run.log 2>&1; tail -n 3 $(ECO2_EXTRA_DRC_DIR)/run.log; \
+	grep -q '^PASS  drc ' $(ECO2_EXTRA_DRC_DIR)/run.log

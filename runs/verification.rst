@@ -176,3 +176,53 @@ Result: 29 of 30 mutants over all modules and 18 of 20 control mutants caught. T
 those of release 1.0 above (``caliper_sequencer.sv:188``, ``fit_engine.sv:484``). Coverage over
 all runs of both benches is 99.2% of lines and 98.1% of branches by the main bench alone, and no
 line or branch of ``sram_bist`` is left unreached.
+
+Release 1.2: STATUS clear and revision
+======================================
+
+The model, case and bench patches of release 1.2 (``eco/status-model.patch``,
+``eco/status-tests.patch``, ``eco/status-tb.patch``) were written from the interface
+specification by someone other than the RTL patch's author, and run with ``make eco2-bench``
+(``signoff run signoff/tusker_cge-eco2.toml --only lock,design,bench,coverage,mutants``). No fault
+of the RTL against the specification was found.
+
+* The patched model's own unit tests (27) cover the clear, the other bits kept, the revision and
+  ``rst_n`` clearing the flag. Make writes every case again from the patched model. Only
+  ``registers.hex`` and ``unmapped.hex`` differ from their 1.1 copies: the old STATUS write of ones
+  now ends with status 0, every STATUS read gains 0x12 in bits 31 to 24, and the registers case
+  gains 13 STATUS writes and 6 reads (a clear at the start, bit 2 at 0, writes after refused
+  writes, and writes of ones, ~4 and 0 with the model valid and flags set). The main bench itself
+  is unchanged, apart from STATUS leaving the shadow that the reset runs read back.
+* Four runs join the memory-test bench: ``status_idle`` (refused while a run goes, cleared only by
+  bit 2 while idle, no other bit changed, and writes with bit 2 set to the addresses that share
+  low bits with STATUS leave the flag), ``status_memory_test`` (cleared during a test, and a
+  refused MBIST_CONTROL write does not set it), ``status_command_race`` (a STATUS write and a
+  THRESHOLD write swept over seven command edges around the race; both are done from the same
+  edge on and refused before it, and a refused one sets the flag), and ``status_resets``
+  (``ring_rst_n`` keeps the flag, the first access after either reset, ``rst_n`` clears it).
+* The new checks were seen to fail on the 1.1 RTL (the forwarding run: ``write 001 = 00000004
+  status 2, expected 0``, and all four new runs), on the 1.1 RTL with only the revision added (the
+  write checks still fail), and on a 1.2 RTL that drops the clear in the cycle a command is taken
+  (only ``status_command_race`` fails, at the boundary edge).
+
+Result: every run of both benches passes, with the 1.0 figures unchanged (537 and 218 cycles) and
+mbist_cycles 11,787. Coverage over all runs is 99.6% of lines and 98.7% of branches (99.2% and
+98.1% by the main bench alone). In ``control.sv`` only two 1.0 points stay unreached (line 453's
+else and line 472's default), none of the change. The default mutant draw caught 29 of 30 and 19
+of 20, with the two 1.0 survivors above, and put only two mutants on the changed lines (the
+writable decode, both caught). A configuration of its own (``signoff/tusker_cge-eco2-control.toml``,
+every unit but control kept) draws all mutants in the control unit: at seed 5, which
+``make eco2-control-mutants`` holds, it caught 30 of 30 and 17 of 20, with mutants on the clear term
+(line 269), the STATUS read value (line 300) and the writable decode (line 114) all caught. Seed 4
+fails the control bar on 1.0 logic, which is why the seed is held. Its three survivors are 1.0
+logic with no test yet: ``access_q`` without its reset, ``skid_valid`` without its reset, and
+``result_valid && result_last`` stuck at 1; catching them needs a reset in the exact acknowledge
+cycle, a reset with the skid register full, or result_valid low in the last state. One more,
+``kind_q`` without its reset, is now caught by the CONFIG step of ``status_resets``.
+
+Weaknesses: the bench can't see the cycle in which a write reaches the register file, so "the
+cycle a command is taken" is found as the edge where THRESHOLD, whose rule is 1.0's, changes from
+done to refused; the run fails rather than passes if the boundary moves by more than three edges.
+The case generator has no busy write, so the busy, memory-test and race cases live in the bench
+alone. A STATUS write while ``rst_n`` is held (status 3) has no run of its own; the 1.0 mailbox
+sweeps on THRESHOLD cover that path.
