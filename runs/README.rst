@@ -190,6 +190,15 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      -
      - KLayout main and extra rules (862) 0
      - same layout as eco1-layout and release-1.1
+   * - eco2-layout
+     - b9cf93d
+     - 16
+     - metal-only ECO on the 1.1 final database, whole sign-off
+     - +0.439 / 0
+     - +0.046
+     - 0 (touched nets alone)
+     - 0; KLayout main rules 0
+     - same outline and cells as 1.1; 13 spares used, 32 nets rerouted, Metal2 to Metal5 and Via1 to Via4 changed
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the

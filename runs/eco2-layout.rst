@@ -1,6 +1,6 @@
-============================================================
+==============================================================
 ECO layout of release 1.2: STATUS clear and revision on spares
-============================================================
+==============================================================
 
 Release 1.2 went into the release 1.1 final database as a metal-only functional ECO (``make eco2``,
 stages in ``flow/eco2``): 13 spare cells of 1.1 took the change, no cell was added, removed,
