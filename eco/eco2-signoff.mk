@@ -51,12 +51,15 @@ eco2-sram-clock: $(ECO2_LAYOUT)/eco.pass
 	cat $(ECO2_REPORTS)/sram_clock_summary_slow.txt $(ECO2_REPORTS)/sram_clock_summary_fast.txt
 
 # FULL SIGN-OFF OF RELEASE 1.2
+# The layout starts from the 1.1 database and never reads the 1.2 netlist, which sign-off compares
+# with the layout's: the targets make it themselves.
 ECO2_SIGNOFF_DIR ?= $(ECO2_BUILD)/signoff-full
 ECO2_SIGNOFF_STEPS := eco2-change eco2-map-eq eco2-sram-clock eco2-scan-sim eco2-reset-xcheck eco2-slices-check \
     eco2-clock-gating
 
 .PHONY: signoff-eco2 release-eco2
-signoff-eco2: $(ECO2_SRC)/rtl.done $(ECO2_SRC)/cases.done $(ECO2_LAYOUT)/eco.pass $(ECO2_LAYOUT)/views.pass
+signoff-eco2: $(ECO2_SRC)/rtl.done $(ECO2_SRC)/cases.done $(ECO2_SYNTH_NETLIST) $(ECO2_LAYOUT)/eco.pass \
+    $(ECO2_LAYOUT)/views.pass
 	@mkdir -p $(ECO2_SIGNOFF_DIR)
 	@failed=0; \
 	signoff run $(ECO2_CONFIG) --out $(ECO2_SIGNOFF_DIR)/run > $(ECO2_SIGNOFF_DIR)/run.log 2>&1; \
@@ -73,7 +76,8 @@ signoff-eco2: $(ECO2_SRC)/rtl.done $(ECO2_SRC)/cases.done $(ECO2_LAYOUT)/eco.pas
 
 ECO2_RELEASE_DIR ?= $(ECO2_BUILD)/release
 
-release-eco2: $(ECO2_SRC)/rtl.done $(ECO2_SRC)/cases.done $(ECO2_LAYOUT)/eco.pass $(ECO2_LAYOUT)/views.pass
+release-eco2: $(ECO2_SRC)/rtl.done $(ECO2_SRC)/cases.done $(ECO2_SYNTH_NETLIST) $(ECO2_LAYOUT)/eco.pass \
+    $(ECO2_LAYOUT)/views.pass
 	@mkdir -p $(ECO2_RELEASE_DIR)
 	signoff run $(ECO2_CONFIG) --release --out $(ECO2_RELEASE_DIR)/run > $(ECO2_RELEASE_DIR)/run.log 2>&1; \
 	tail -n 3 $(ECO2_RELEASE_DIR)/run.log; \
