@@ -199,6 +199,15 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - 0 (touched nets alone)
      - 0; KLayout main rules 0
      - same outline and cells as 1.1; 13 spares used, 32 nets rerouted, Metal2 to Metal5 and Via1 to Via4 changed
+   * - release-1.2
+     - 2d54de2, c1ed908
+     - 16
+     - clean clone, make signoff, make signoff-eco2 and make release
+     - +0.439 / 0
+     - +0.046
+     - 0
+     - 0; KLayout main rules 0
+     - same layout as eco2-layout; releases 1.0 and 1.1 rebuilt byte for byte; SIGNOFF PASS on all three configurations
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the
