@@ -602,11 +602,11 @@ record release-1.2).
   and on Via1 to Via4 only. Activ, poly, contacts, the implants, Metal1 and the top metals are
   unchanged, so the 1.1 masks of those layers are reused.
 * Spares: 13 of the 520 are in use, in the islands at column 1 row 3, column 2 row 2 and column 3
-  row 3 (the table below). 507 are left: 77 inverters, 77 NAND2, 77 NOR2, 39 AOI21, 39 OAI21, 38
+  row 3 (the table below). 507 are left: 76 inverters, 77 NAND2, 78 NOR2, 39 AOI21, 38 OAI21, 39
   MUX2, 40 XOR2, 40 buffers and 80 scan flops.
 * Pins, pin order, pin shapes, the outline and the supply pins are those of 1.1, and the timing
-  models keep every pin and arc. Pin capacitances moved by 0.1 fF at most and the scan_in[4]
-  constraints by up to 3 ps, from the rerouted nets' coupling (``views-compare.txt``).
+  models keep every pin and arc. Pin capacitances moved by 0.3 fF at most and the scan_in[4]
+  constraints by up to 3.6 ps, from the rerouted nets' coupling (``views-compare.txt``).
 
 .. list-table:: Spare cells in use in release 1.2
    :header-rows: 1
@@ -614,14 +614,14 @@ record release-1.2).
    * - Island
      - Cells
      - Function
-   * - spare_1_3 (389 to 455 um, 1,055 um), beside the register bus
-     - 2 INV, 2 NAND2, 2 NOR2, MUX2, OAI21
+   * - spare_1_3 (389 to 402 um, 1,055 um), beside the register bus
+     - 2 INV, 2 NAND2, NOR2, OAI21
      - Decode of address 0x001 from the existing decodes of bits 9 to 4 and 3 to 1, and the
-       revision bits 25 and 28 ORed into the read data
+       revision bit 28 ORed into the read data
    * - spare_2_2 (636 to 648 um, 949 um)
-     - INV, AOI21, NAND2, NOR2
-     - A STATUS write is no longer refused, and the clear term for a write to STATUS while idle
-       with bit 2 set
+     - 2 INV, AOI21, OAI21, NAND2, NOR2
+     - The revision bit 25, a STATUS write no longer refused, and the clear term for a write to
+       STATUS while idle with bit 2 set
    * - spare_3_3 (997 um, 1,092 um), beside the flag's register
      - MUX2
      - The refused-write flag's next state, cleared by that term

@@ -50,12 +50,12 @@ tusker_cge-eco2,core_area_um2,2.78421e+06
 tusker_cge-eco2,die_area_um2,2.99494e+06
 tusker_cge-eco2,excepted_endpoints,28027
 tusker_cge-eco2,exceptions,15
-tusker_cge-eco2,hold_slack_ns,0.046468
+tusker_cge-eco2,hold_slack_ns,0.046516
 tusker_cge-eco2,max_delays_ns,8.51
 tusker_cge-eco2,period_ns,8.51
 tusker_cge-eco2,power_mw,40.1477
 tusker_cge-eco2,refit_overhead_cycles,26
-tusker_cge-eco2,setup_slack_ns,0.438945
+tusker_cge-eco2,setup_slack_ns,0.438962
 tusker_cge-eco2,synth_cells,38044
 tusker_cge-eco2,timed_endpoints,66633
-tusker_cge-eco2,wire_length_um,3.55623e+06
+tusker_cge-eco2,wire_length_um,3.55697e+06

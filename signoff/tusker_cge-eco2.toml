@@ -35,8 +35,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The 18 nets of release 1.1 whose pins change and the 13 new nets of the mapping list, and room for
-# 9 neighbours that run over the spares in use and may be moved to reach their pins
+# The nets of release 1.1 whose pins change (17 with the mapping list) and its 13 new nets. The
+# route holds every other wire, and the report stage fails if one moved.
 [[goal]]
 figure = "nets_rerouted"
 max = 40

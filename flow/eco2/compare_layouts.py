@@ -16,6 +16,8 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--nets", required=True, help="file for the names of the changed and new nets")
+    parser.add_argument("--touched", help="nets that the change may rewire: any other net of the start must "
+                        "keep its wiring")
     args = parser.parse_args()
 
     before = Path(args.before).read_text()
@@ -53,6 +55,14 @@ def main():
     print(f"nets: {len(nets_after)}, {len(changed)} of the start changed, {len(added)} new, {len(removed)} removed")
     if removed:
         failures.append("nets removed")
+    if args.touched:
+        touched = {line.split()[0] for line in Path(args.touched).read_text().splitlines() if line.strip()}
+        moved = sorted(set(changed) - touched)
+        print(f"nets of the start changed beyond the touched ones: {len(moved)}")
+        for name in moved:
+            print(f"  {name}")
+        if moved:
+            failures.append("wiring of untouched nets changed")
     if failures:
         print(f"FAIL: {', '.join(failures)}")
         sys.exit(1)

@@ -121,7 +121,8 @@ $(ECO2_LAYOUT)/eco.pass: $(ECO2_FINAL_DEF) $(ECO2_FINAL_GDS) $(ECO2_REPORT_SOURC
 	$(call eco2_report,fast,flow/eco2/report_changed.tcl,$(FUNC_SDC),$(ECO2_REPORTS))
 	cat $(ECO2_REPORTS)/changed_slow.txt $(ECO2_REPORTS)/changed_fast.txt
 	python3 flow/eco2/compare_layouts.py --before $(ECO_FINAL_DEF) --after $(ECO2_FINAL_DEF) \
-	    --nets $(ECO2_REPORTS)/changed_nets.txt > $(ECO2_REPORTS)/layouts.txt || { cat $(ECO2_REPORTS)/layouts.txt; exit 1; }
+	    --nets $(ECO2_REPORTS)/changed_nets.txt --touched $(ECO2_LAYOUT)/1_connect/touched_nets.txt \
+	    > $(ECO2_REPORTS)/layouts.txt || { cat $(ECO2_REPORTS)/layouts.txt; exit 1; }
 	cat $(ECO2_REPORTS)/layouts.txt
 	python3 flow/eco2/mask_layers.py --before $(ECO_FINAL_GDS) --after $(ECO2_FINAL_GDS) \
 	    --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --threads $(ECO2_THREADS) \

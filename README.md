@@ -9,7 +9,8 @@ flat hard macro in IHP SG13G2 at 117.5 MHz (8.51 ns) with eight 512x32 SRAMs, se
 **Release 1.2** is commit c1ed908: release 1.1 with STATUS[2] (refused write) made write-1-to-clear
 and a read-only revision in STATUS[31:24] (0x12), made as a metal-only ECO on the spare cells of
 the release 1.1 routed database. No cell was added, removed, resized or moved; 13 spares took the
-change, 32 nets were routed, and only Metal2 to Metal5 and Via1 to Via4 differ from 1.1's GDS. Its
+change, only the 30 nets that it touches were routed, and only Metal2 to Metal5 and Via1 to Via4
+differ from 1.1's GDS. Its
 whole sign-off gave SIGNOFF PASS on a clean clone, after a missing make prerequisite (the 1.2
 netlist, which the metal-only layout never reads) was fixed in c1ed908, and `make release` passed
 on the 1.2 configuration ([runs/eco2-layout.rst](runs/eco2-layout.rst),
@@ -64,7 +65,7 @@ same layout. The release 1.0 column is that release's record. A run named in the
 | 64x8 caliper at most 540 cycles | 537 | 537 | 537 | bench |
 | Refit at most 250 + 24 per caliper | 218 cycles for 8 calipers (overhead 26) | 218 cycles for 8 calipers (overhead 26) | same | bench |
 | Memory test (ECO goal: about 11,800 cycles) | 11,787 at the command port | 11,782 cycles from the accepted start, 11,787 at the command port (100.3 us) | none | bench |
-| ECO: no 1.0 cell moved | metal-only: 0 cells added, removed, moved or resized; 13 spares used; 32 nets rerouted (goal at most 40) | 0 moved; 3,872 added, 641 removed as listed in the frozen table | | |
+| ECO: no 1.0 cell moved | metal-only: 0 cells added, removed, moved or resized; 13 spares used; 30 nets rerouted (goal at most 40), every other wire kept | 0 moved; 3,872 added, 641 removed as listed in the frozen table | | |
 | About 31,000 cells; CALIPERS 16 to 48 | 36,249 logic cells resynthesized (38,044 cells); the layout keeps 1.1's cells | 36,261 logic cells synthesized at CALIPERS = 16 (38,097 cells), 1,058 of them in the memory test | 35,056 (36,812) | |
 | DRC and LVS with no waiver | 0 markers (main rules), LVS 10 of 10 | 0 markers (main rules), LVS 10 of 10; extra rules 0 markers | same; extra rules 0 markers | extra rules: drc-extra-rules |
 | Coverage 90% of lines and branches; mutants | 99.6% lines, 98.7% branches (99.2%, 98.1% by the main bench); mutants 29 of 30 and 19 of 20, control draw 30 of 30 and 17 of 20 | 99.2% lines, 98.1% branches, sram_bist fully reached; mutants 29 of 30 and 18 of 20 | 99.6%, 98.3%; 29 of 30, 19 of 20 | |
@@ -138,7 +139,7 @@ Open:
 - The release 1.2 views' `CONTENTS.txt` names the commit at which the release clone built them,
   2d54de2; c1ed908 changed only a make prerequisite of the sign-off targets, so the views are
   those of the release commit.
-- In release 1.2 the new net eco2_refused_clear (501 um, driven by a NOR2) has a slew of 1.37 ns
+- In release 1.2 the new net eco2_refused_clear (501 um, driven by a NOR2) has a slew of 1.36 ns
   at slow, against the Liberty limit of 2.51 ns; the path has +3.0 ns of setup slack.
 - Release 1.1 added 3,872 cells to the layout (the ECO's own report lists 3,873) against the plan's 1,000 to 1,500: 1,136 of the
   memory test, 1,923 repair buffers and delay cells (long nets from the controller, which stands
