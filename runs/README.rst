@@ -191,18 +191,18 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - KLayout main and extra rules (862) 0
      - same layout as eco1-layout and release-1.1
    * - eco2-layout
-     - b9cf93d
+     - b9cf93d, 9cefd77
      - 16
-     - metal-only ECO on the 1.1 final database, whole sign-off
+     - metal-only ECO on the 1.1 final database, whole sign-off (tries 2 and 3)
      - +0.439 / 0
      - +0.046
      - 0 (touched nets alone)
      - 0; KLayout main rules 0
-     - same outline and cells as 1.1; 13 spares used, 32 nets rerouted, Metal2 to Metal5 and Via1 to Via4 changed
+     - same outline and cells as 1.1; 13 spares used; try 2 moved an untouched net (32 rerouted), try 3 only the 30 touched ones; Metal2 to Metal5 and Via1 to Via4 changed
    * - release-1.2
-     - 2d54de2, c1ed908
+     - 9cefd77
      - 16
-     - clean clone, make signoff, make signoff-eco2 and make release
+     - clean clone, make signoff and make release
      - +0.439 / 0
      - +0.046
      - 0

@@ -6,15 +6,13 @@ finds one sub-pixel edge point per caliper and fits a circle or a line through t
 weights, up to four iterations, re-placing the calipers on the fitted contour between them. It is one
 flat hard macro in IHP SG13G2 at 117.5 MHz (8.51 ns) with eight 512x32 SRAMs, set to CALIPERS = 16.
 
-**Release 1.2** is commit c1ed908: release 1.1 with STATUS[2] (refused write) made write-1-to-clear
+**Release 1.2** is commit 9cefd77: release 1.1 with STATUS[2] (refused write) made write-1-to-clear
 and a read-only revision in STATUS[31:24] (0x12), made as a metal-only ECO on the spare cells of
 the release 1.1 routed database. No cell was added, removed, resized or moved; 13 spares took the
 change, only the 30 nets that it touches were routed, and only Metal2 to Metal5 and Via1 to Via4
-differ from 1.1's GDS. Its
-whole sign-off gave SIGNOFF PASS on a clean clone, after a missing make prerequisite (the 1.2
-netlist, which the metal-only layout never reads) was fixed in c1ed908, and `make release` passed
-on the 1.2 configuration ([runs/eco2-layout.rst](runs/eco2-layout.rst),
-[runs/release-1.2.rst](runs/release-1.2.rst)).
+differ from 1.1's GDS. On a clean clone `make signoff` rebuilt and signed off releases 1.0, 1.1
+and 1.2, and `make release` gave SIGNOFF PASS on the 1.2 configuration
+([runs/eco2-layout.rst](runs/eco2-layout.rst), [runs/release-1.2.rst](runs/release-1.2.rst)).
 
 **Release 1.1** is commit 6fa0a95: release 1.0 with an at-speed memory built-in self-test of the
 eight SRAM arrays, added as an ECO on the release 1.0 routed database (the memory test section of
@@ -38,9 +36,8 @@ are in [doc/interface.rst](doc/interface.rst), the fit engine in
 
 The release 1.2 column comes from the clean clone of its release record
 ([runs/release-1.2.rst](runs/release-1.2.rst)): `make signoff` rebuilt releases 1.0 and 1.1 and
-the metal-only ECO on 1.1's database, and `make signoff-eco2` at c1ed908 ran the sign-off
-command's whole run on `signoff/tusker_cge-eco2.toml` with the project's own checks on the 1.2
-layout. The memory test's
+the metal-only ECO on 1.1's database at 9cefd77, and ran the sign-off command's whole run on
+`signoff/tusker_cge-eco2.toml` with the project's own checks on the 1.2 layout. The memory test's
 power and drop come from `signoff/tusker_cge-eco2-mbist.toml`, and the control-only mutant draw
 from `make eco2-control-mutants`. The release 1.1 column comes from the clean clone of the release record
 ([runs/release-1.1.rst](runs/release-1.1.rst)): `make signoff` rebuilt release 1.0 from the sources
@@ -76,7 +73,7 @@ same layout. The release 1.0 column is that release's record. A run named in the
 
 Closed:
 
-- Release 1.2 (c1ed908): STATUS[2] write-1-to-clear and the revision in STATUS[31:24], specified in
+- Release 1.2 (9cefd77): STATUS[2] write-1-to-clear and the revision in STATUS[31:24], specified in
   [doc/interface.rst](doc/interface.rst) (register map, the release table and four new rows of
   "Requests that meet") with review cases 22 to 24 and their tests; RTL, model, bench and case
   changes are patches in `eco/` applied after the 1.1 ones, and the cases are written again from
@@ -136,9 +133,6 @@ Open:
   cycle a command is taken" by comparison with THRESHOLD's 1.0 rule, as it can't see the register
   file's cycle, and the case generator has no busy write, so those cases live in the bench alone.
   A STATUS write while `rst_n` is held has no run of its own ([runs/verification.rst](runs/verification.rst)).
-- The release 1.2 views' `CONTENTS.txt` names the commit at which the release clone built them,
-  2d54de2; c1ed908 changed only a make prerequisite of the sign-off targets, so the views are
-  those of the release commit.
 - In release 1.2 the new net eco2_refused_clear (501 um, driven by a NOR2) has a slew of 1.36 ns
   at slow, against the Liberty limit of 2.51 ns; the path has +3.0 ns of setup slack.
 - Release 1.1 added 3,872 cells to the layout (the ECO's own report lists 3,873) against the plan's 1,000 to 1,500: 1,136 of the
