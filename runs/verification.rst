@@ -208,7 +208,8 @@ of the RTL against the specification was found.
 Result: every run of both benches passes, with the 1.0 figures unchanged (537 and 218 cycles) and
 mbist_cycles 11,787. Coverage over all runs is 99.6% of lines and 98.7% of branches (99.2% and
 98.1% by the main bench alone). In ``control.sv`` only two 1.0 points stay unreached (line 453's
-else and line 472's default), none of the change. The default mutant draw caught 29 of 30 and 19
+else and line 472's default), none of the change; counted from the simulator's coverage points of
+that file (our own count, not a sign-off figure), that is 50 of 51 lines and 63 of 64 branches. The default mutant draw caught 29 of 30 and 19
 of 20, with the two 1.0 survivors above, and put only two mutants on the changed lines (the
 writable decode, both caught). A configuration of its own (``signoff/tusker_cge-eco2-control.toml``,
 every unit but control kept) draws all mutants in the control unit: at seed 5, which
