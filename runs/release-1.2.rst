@@ -136,5 +136,6 @@ Not run, or run elsewhere
 * The gate-level runs take the main bench, whose workload holds one full memory test, not the
   memory-test bench with its STATUS runs; those run on RTL only.
 * CI (``.ci/run``, ``make check``) on clean clones with an empty HOME: 12 passed, 0 failed, in
-  17 min 0 s at 5a6ac37 and 16 min 55 s at 427317f, with the 1.2 synthesis, change list, bench and
-  control mutant draw in it; @CI_FINAL@
+  17 min 0 s at 5a6ac37, 16 min 55 s at 427317f and 13 min 38 s at 5130d1a (after the release
+  commit, with the final mapping list), with the 1.2 synthesis, change list, bench and control
+  mutant draw in it.
