@@ -717,9 +717,9 @@ again with the SoC's own feed points.
 DRC and LVS
 -----------
 
-In both releases the block passed LVS, and DRC with no marker on the kit's main rules (590 rules)
+In every release the block passed LVS, and DRC with no marker on the kit's main rules (590 rules)
 and on its extra rules (862 rules), with each SRAM taken as the kit's black box in DRC (run records
-signoff-final, release-1.1 and drc-extra-rules). The SoC must run DRC and LVS on its merged GDS, with the block's GDS and its
+signoff-final, release-1.1, release-1.2 and drc-extra-rules). The SoC must run DRC and LVS on its merged GDS, with the block's GDS and its
 SRAMs in place. That run is the first check of:
 
 * the block's edge against the SoC's wires, and the SoC's TopMetal2 and TopVia2 over the block;

@@ -208,6 +208,15 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - 0
      - 0; KLayout main rules 0
      - same layout as eco2-layout; releases 1.0 and 1.1 rebuilt byte for byte; SIGNOFF PASS on all three configurations
+   * - drc-extra-rules (release 1.2 layout)
+     - 5130d1a
+     - 16
+     - 1.2 final GDS, drc alone
+     - not timed
+     - not timed
+     -
+     - KLayout main and extra rules (862) 0
+     - same layout as eco2-layout (try 3) and release-1.2
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the

@@ -107,3 +107,23 @@ part's log ends with 0 errors; the KLayout time of each part:
 
 Parts 0 and 4 took 8 and 9 minutes longer than on the release 1.0 layout; the ECO layout has
 3,872 cells added, 641 removed and 0.68 m more signal wire (run record eco1-layout). The same two items as above were not checked.
+
+Release 1.2 layout
+==================
+
+The same rules ran once on the metal-only layout of release 1.2 (run record eco2-layout, try 3;
+final DEF sha256 6c668d10..., the same file as in run record release-1.2), from
+``signoff/tusker_cge-eco2-extra-rules.toml`` (the same locked limits, patience 12) with ``make
+extra-drc-eco2``, which writes to ``build/eco2/extra-drc/run``. A first run on try 2's layout was
+stopped when the mapping changed, and gave no result.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5080 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL tusker_cge-eco2-extra-rules (not signed off): 1 passed; not run: ...
+
+It read 862 rules and found no marker, and the GDS held every shape and cell of the database.
+Extra parts 0 and 4 took 74 and 80 minutes, while other runs shared the machine. The same two
+items as above were not checked.

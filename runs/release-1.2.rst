@@ -131,7 +131,8 @@ Not run, or run elsewhere
 =========================
 
 * The kit's extra DRC rules ran on the main build's 1.2 layout, whose DEF is the release's, with
-  ``make extra-drc-eco2`` (run record drc-extra-rules), not in the clone.
+  ``make extra-drc-eco2``, not in the clone: 862 rules, 0 markers, 85 minutes (run record
+  drc-extra-rules, "Release 1.2 layout").
 * The memory test's power and drop ran on the main build's layout, which has the same DEF.
 * The gate-level runs take the main bench, whose workload holds one full memory test, not the
   memory-test bench with its STATUS runs; those run on RTL only.

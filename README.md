@@ -64,7 +64,7 @@ same layout. The release 1.0 column is that release's record. A run named in the
 | Memory test (ECO goal: about 11,800 cycles) | 11,787 at the command port | 11,782 cycles from the accepted start, 11,787 at the command port (100.3 us) | none | bench |
 | ECO: no 1.0 cell moved | metal-only: 0 cells added, removed, moved or resized; 13 spares used; 30 nets rerouted (goal at most 40), every other wire kept | 0 moved; 3,872 added, 641 removed as listed in the frozen table | | |
 | About 31,000 cells; CALIPERS 16 to 48 | 36,249 logic cells resynthesized (38,044 cells); the layout keeps 1.1's cells | 36,261 logic cells synthesized at CALIPERS = 16 (38,097 cells), 1,058 of them in the memory test | 35,056 (36,812) | |
-| DRC and LVS with no waiver | 0 markers (main rules), LVS 10 of 10 | 0 markers (main rules), LVS 10 of 10; extra rules 0 markers | same; extra rules 0 markers | extra rules: drc-extra-rules |
+| DRC and LVS with no waiver | 0 markers (main rules), LVS 10 of 10; extra rules 0 markers | 0 markers (main rules), LVS 10 of 10; extra rules 0 markers | same; extra rules 0 markers | extra rules: drc-extra-rules |
 | Coverage 90% of lines and branches; mutants | 99.6% lines, 98.7% branches (99.2%, 98.1% by the main bench); mutants 29 of 30 and 19 of 20, control draw 30 of 30 and 17 of 20 | 99.2% lines, 98.1% branches, sram_bist fully reached; mutants 29 of 30 and 18 of 20 | 99.6%, 98.3%; 29 of 30, 19 of 20 | |
 | Power (typical corner) | 40.1 mW on the workload, 48.1 mW during a memory test | 40.1 mW on the workload, 48.1 mW during a memory test | 38.0 mW | |
 | Deliverables: GDS, LEF, netlist, constraints, Liberty at slow and fast, slice-placement script | 17 files from `make eco2-views`, the spares in use marked; LEF pins equal to 1.1's | 17 files from `make eco-views` (the 1.0 set and the spare cell table); LEF pins equal to 1.0's | 16 files from `make views` | |
@@ -108,9 +108,10 @@ Closed:
   clock-gating). It is frozen again at 1de7350 with CALIPERS = 16 and the same outline (the
   specification's "RTL freeze" section).
 - The kit's extra DRC rules ran once on each release's final layout with a drc-only
-  configuration of their own (`signoff/tusker_cge_extra_rules.toml`, 87 minutes, and
-  `signoff/tusker_cge-eco1-extra-rules.toml`, 96 minutes; `make extra-drc`, `make extra-drc-eco1`)
-  and found no marker in 862 rules ([runs/drc-extra-rules.rst](runs/drc-extra-rules.rst)). The
+  configuration of their own (`signoff/tusker_cge_extra_rules.toml`, 87 minutes,
+  `signoff/tusker_cge-eco1-extra-rules.toml`, 96 minutes, and
+  `signoff/tusker_cge-eco2-extra-rules.toml`, 85 minutes; `make extra-drc`, `make extra-drc-eco1`,
+  `make extra-drc-eco2`) and found no marker in 862 rules ([runs/drc-extra-rules.rst](runs/drc-extra-rules.rst)). The
   main configurations keep them out, as at a release of this size.
 - Hand-off views: each Liberty model is written from its own RC corner's SPEF and read back as a
   cell against the block's own timing, the hand-off SDCs are plain SDC with numbers, the LEF
