@@ -53,7 +53,7 @@ same layout. The release 1.0 column is that release's record. A run named in the
 | ring_clk 25 MHz, asynchronous; crossings by listed schemes | crossings 9 of 9, constrained 19 of 19 | crossings 9 of 9, constrained 19 of 19 | same | |
 | Scan shift at 50 MHz (mode `shift`) | setup +2.416 ns, hold +0.046 ns; the 1.1 chains shift without a wrong bit | setup +2.416 ns, hold +0.046 ns; 8 clk chains of 1,108 to 1,112 and the ring_clk chain of 217 shift without a wrong bit | setup +3.654, hold +0.045; 1,070 or 1,071 and 217 | `make eco2-scan-sim`, `make eco-scan-sim` |
 | Port budgets: tile 5.53 ns, command and result 3.83 ns, ring 20 ns, from the mean clock arrival | sdc 23 of 23, clocks 16 of 16 | sdc 23 of 23, clocks 16 of 16 | same | |
-| SRAM clock 0.8 to 1.0 ns ahead of the flops at slow | 0.887 to 0.982 ns at A_CLK and A_BIST_CLK (0.383 to 0.419 at fast); SRAM input hold +0.279 ns slow, +0.105 ns fast | 0.887 to 0.982 ns at A_CLK and A_BIST_CLK (0.383 to 0.419 at fast); hold at the 960 SRAM inputs +0.279 ns slow, +0.105 ns fast | 0.964 to 0.985 (0.411 to 0.441); +0.323, +0.139 at 352 inputs | `make eco2-sram-clock`, `make eco-sram-clock` |
+| SRAM clock 0.8 to 1.0 ns ahead of the flops at slow | 0.887 to 0.983 ns at A_CLK and A_BIST_CLK (0.383 to 0.419 at fast); SRAM input hold +0.279 ns slow, +0.105 ns fast | 0.887 to 0.982 ns at A_CLK and A_BIST_CLK (0.383 to 0.419 at fast); hold at the 960 SRAM inputs +0.279 ns slow, +0.105 ns fast | 0.964 to 0.985 (0.411 to 0.441); +0.323, +0.139 at 352 inputs | `make eco2-sram-clock`, `make eco-sram-clock` |
 | Clock gating throughout | 7,929 of 8,883 clk flops (89.3%) | 7,929 of 8,883 clk flops (89.3%); the ring_clk flops have none | 7,716 of 8,565 (90.1%) | `make eco2-clock-gating`, `make eco-clock-gating` |
 | Outline 1.6:1, long side north, 53% at the floorplan, frozen at RTL freeze | the 1.1 outline, pins and pin order, and every cell of 1.1 in its place (frozen 4 of 4, base layers included) | 2,189.04 x 1,368.15 um, pins, pin order and outline equal to 1.0 (frozen 5 of 5) | 2,189.04 x 1,368.15 um, 52.1% | |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 empty | routing 6 of 6; only Metal2 to Metal5 and Via1 to Via4 differ from 1.1 | routing 6 of 6 | same | |
