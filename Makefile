@@ -12,8 +12,12 @@ BENCH_DIR ?= $(BUILD)/bench
 CHECK_DIR ?= $(BUILD)/check
 
 # INPUTS
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_FILES := $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml design.json
+# The 135 MHz grade is the main configuration. The same layout is signed off against the 117.5 MHz
+# limits too (SIGNOFF_CONFIG_117).
+SIGNOFF_CONFIG := signoff/$(TOP)-f135.toml
+SIGNOFF_CONFIG_117 := signoff/$(TOP).toml
+SIGNOFF_FILES := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_117) signoff/$(TOP)-f135.limits.toml signoff/$(TOP).limits.toml \
+    signoff/common.toml signoff/release-1.2-pins.def design.json design-117.json
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
@@ -33,8 +37,7 @@ EARLY_INPUT = $(SYNTH_NETLIST)
 
 # CI
 CI_SIGNOFF := lock,design,bench,coverage,mutants
-CHECK_STEPS := signoff synth place eq early floorplan eco-synth eco-bench eco2-synth eco2-change eco2-bench \
-    eco2-control-mutants
+CHECK_STEPS := signoff synth place eq early floorplan
 
 .PHONY: all cases bench synth place floorplan-check eq early check FORCE
 .PHONY: $(addprefix check-,$(CHECK_STEPS))
@@ -51,14 +54,6 @@ endef
 include tools/tools.mk
 -include flow/layout.mk
 include tools/stages.mk
-include eco/eco1.mk
-include tools/eco.mk
--include flow/eco/eco.mk
-include eco/eco1-signoff.mk
-include eco/eco2.mk
--include flow/eco2/eco2.mk
-include tools/eco2.mk
-include eco/eco2-signoff.mk
 
 ifeq ($(wildcard flow/layout.mk),)
 place floorplan-check:
@@ -112,12 +107,6 @@ check-place: place
 check-eq: eq
 check-early: early
 check-floorplan: floorplan-check
-check-eco-synth: eco-synth
-check-eco-bench: eco-bench
-check-eco2-synth: eco2-synth
-check-eco2-change: eco2-change
-check-eco2-bench: eco2-bench
-check-eco2-control-mutants: eco2-control-mutants
 
 check:
 	@mkdir -p $(CHECK_DIR)
@@ -190,26 +179,22 @@ clock-gating:
 	    --report $(BUILD)/gating/clock_gating.txt
 
 # FULL SIGN-OFF
-# From the sources to GDS and the hand-off views, then the sign-off command's whole run and the
-# project's own checks, for release 1.0, then for the release 1.1 ECO on its layout and the release
-# 1.2 metal-only ECO on 1.1's. Every step runs, and the target fails if any of them failed.
+# From the sources to GDS and the hand-off views, then the sign-off command's whole run on the
+# grade's configuration and on the 117.5 MHz one, one after the other on the same layout, and the
+# project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_DIR ?= $(BUILD)/signoff-full
 SIGNOFF_STEPS := floorplan-check sram-clock-final scan-sim reset-xcheck slices-check clock-gating
 
-.PHONY: signoff signoff-1.0
-signoff:
-	@failed=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory signoff-eco1 || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory signoff-eco2 || failed=$$((failed + 1)); \
-	test $$failed -eq 0
-
-signoff-1.0: final views
+.PHONY: signoff
+signoff: final views
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/run > $(SIGNOFF_DIR)/run.log 2>&1; \
-	tail -n 3 $(SIGNOFF_DIR)/run.log; \
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/run.log || failed=$$((failed + 1)); \
+	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_117); do \
+	    name=$$(basename $$config .toml); \
+	    signoff run $$config --out $(SIGNOFF_DIR)/$$name > $(SIGNOFF_DIR)/$$name.log 2>&1; \
+	    tail -n 3 $(SIGNOFF_DIR)/$$name.log; \
+	    grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/$$name.log || failed=$$((failed + 1)); \
+	done; \
 	for step in $(SIGNOFF_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
 	        echo "PASS $$step"; \
@@ -228,20 +213,37 @@ EXTRA_DRC_DIR ?= $(BUILD)/extra-drc
 .PHONY: extra-drc
 extra-drc: final
 	@mkdir -p $(EXTRA_DRC_DIR)
-	signoff run signoff/tusker_cge_extra_rules.toml --only drc --out $(EXTRA_DRC_DIR)/run \
+	signoff run signoff/$(TOP)-f135-extra-rules.toml --only drc --out $(EXTRA_DRC_DIR)/run \
 	    > $(EXTRA_DRC_DIR)/run.log 2>&1; tail -n 3 $(EXTRA_DRC_DIR)/run.log; \
 	grep -q '^PASS  drc ' $(EXTRA_DRC_DIR)/run.log
 
+# MEMORY TEST POWER
+# Power and static drop while the memory test runs all eight arrays (not part of make signoff)
+MBIST_POWER_DIR ?= $(BUILD)/mbist-power
+
+.PHONY: mbist-power
+mbist-power: final
+	@mkdir -p $(MBIST_POWER_DIR)
+	signoff run signoff/$(TOP)-f135-mbist.toml --only power,ir --out $(MBIST_POWER_DIR)/run \
+	    > $(MBIST_POWER_DIR)/run.log 2>&1; tail -n 3 $(MBIST_POWER_DIR)/run.log; \
+	grep -q '^PASS  ir ' $(MBIST_POWER_DIR)/run.log
+
 # RELEASE SIGN-OFF
 # The sign-off command's release bars on the layout and views that make signoff built: nothing may
-# stand on a pending list. make release runs them on the latest release, 1.2.
+# stand on a pending list.
 RELEASE_DIR ?= $(BUILD)/release
 
-.PHONY: release release-1.0
-release: release-eco2
-
-release-1.0: final views
+.PHONY: release
+release: final views
 	@mkdir -p $(RELEASE_DIR)
 	signoff run $(SIGNOFF_CONFIG) --release --out $(RELEASE_DIR)/run > $(RELEASE_DIR)/run.log 2>&1; \
 	tail -n 3 $(RELEASE_DIR)/run.log; \
 	grep -q '^SIGNOFF PASS' $(RELEASE_DIR)/run.log
+
+# FROZEN PINS AND OUTLINE
+# Run by hand with the release 1.2 final DEF (make pins-def PINS_SOURCE=...); the output is committed.
+.PHONY: pins-def
+pins-def:
+	$(call need,$(PINS_SOURCE))
+	python3 scripts/pin_outline_def.py --def $(PINS_SOURCE) --source-name "the release 1.2 final DEF" \
+	    --out signoff/release-1.2-pins.def

@@ -7,6 +7,7 @@
     "rtl/reset_sync.sv",
     "rtl/sram_512x32.sv",
     "rtl/tile_loader.sv",
+    "rtl/sram_bist.sv",
     "rtl/tile_buffer.sv",
     "rtl/caliper_table.sv",
     "rtl/caliper_sequencer.sv",
@@ -26,7 +27,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
+    {"port": "clk", "period_ns": 7.40, "target_ns": 7.40},
     {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

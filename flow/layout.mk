@@ -235,7 +235,7 @@ VIEW_SCRIPTS := flow/layout.mk flow/write_views.tcl $(wildcard flow/views/*) flo
 VIEW_SDC = $(VIEW_WORK)/func_views.sdc
 VIEW_CHECK = $(VIEW_WORK)/check
 VIEW_TOP := $(TOP)_top
-RELEASE ?= release 1.0
+RELEASE ?= release 2.0
 RELEASE_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo -modified)
 
 # Fill cells of the final layout, which hold no devices and stay out of the netlists

@@ -3,7 +3,7 @@ import unittest
 from model.caliper import Caliper, POLARITY_RISING
 from model.frame import FrameParams
 from model.tusker import (ADDR_CALIPER_BASE, ADDR_CONFIG, ADDR_ID, ADDR_STATUS, ADDR_TUKEY_C,
-                          Engine, STATUS_BUSY, STATUS_OK, STATUS_REFUSED)
+                          Engine, REVISION, STATUS_BUSY, STATUS_OK, STATUS_REFUSED)
 
 
 def legal_words(length: int = 64) -> tuple[int, int]:
@@ -17,7 +17,15 @@ class Registers(unittest.TestCase):
     def test_identity_and_read_only(self):
         self.assertEqual(self.engine.read(ADDR_ID), (0x7C6E0010, STATUS_OK))
         self.assertEqual(self.engine.write(ADDR_ID, 1), STATUS_REFUSED)
-        self.assertEqual(self.engine.write(ADDR_STATUS, 1), STATUS_REFUSED)
+        self.assertEqual(self.engine.write(ADDR_ID, 0), STATUS_REFUSED)
+        self.assertEqual(self.engine.read(ADDR_ID), (0x7C6E0010, STATUS_OK))
+
+    def test_revision(self):
+        self.assertEqual(REVISION, 0x12)
+        self.assertEqual(self.engine.read(ADDR_STATUS), (0x12000000, STATUS_OK))
+        self.assertEqual(self.engine.write(ADDR_STATUS, 0xFFFFFFFF), STATUS_OK)
+        self.assertEqual(self.engine.write(ADDR_STATUS, 0), STATUS_OK)
+        self.assertEqual(self.engine.read(ADDR_STATUS), (0x12000000, STATUS_OK))
 
     def test_masks(self):
         self.engine.write(ADDR_CONFIG, 0xFFFFFFFF)
@@ -57,6 +65,35 @@ class Registers(unittest.TestCase):
         self.assertEqual(self.engine.write(0x3FF, 1), STATUS_BUSY)
         self.assertEqual(self.engine.read(ADDR_STATUS)[0] & 5, 5)
 
+    def test_refused_write_clear(self):
+        word0, word1 = legal_words()
+        self.engine.write(ADDR_CONFIG, 1 << 8)
+        self.engine.write(ADDR_CALIPER_BASE, word0)
+        self.engine.write(ADDR_CALIPER_BASE + 1, word1)
+        self.engine.last_flags = 0x2D
+
+        # a STATUS write while busy is refused and sets the flag, whatever its bit 2
+        self.engine.busy = True
+        self.assertEqual(self.engine.write(ADDR_STATUS, 1 << 2), STATUS_BUSY)
+        self.assertEqual(self.engine.read(ADDR_STATUS), (0x12002D07, STATUS_OK))
+        self.engine.busy = False
+        self.assertEqual(self.engine.read(ADDR_STATUS), (0x12002D06, STATUS_OK))
+
+        # bit 2 at 0 changes nothing, bit 2 at 1 clears the flag and only the flag
+        self.assertEqual(self.engine.write(ADDR_STATUS, 0xFFFFFFFB), STATUS_OK)
+        self.assertEqual(self.engine.read(ADDR_STATUS), (0x12002D06, STATUS_OK))
+        self.assertEqual(self.engine.write(ADDR_STATUS, 1 << 2), STATUS_OK)
+        self.assertEqual(self.engine.read(ADDR_STATUS), (0x12002D02, STATUS_OK))
+        self.assertEqual(self.engine.write(ADDR_STATUS, 0xFFFFFFFF), STATUS_OK)
+        self.assertEqual(self.engine.read(ADDR_STATUS), (0x12002D02, STATUS_OK))
+        self.assertEqual(self.engine.read(ADDR_CONFIG), (1 << 8, STATUS_OK))
+
+    def test_reset_clears_refused(self):
+        self.engine.busy = True
+        self.engine.write(ADDR_TUKEY_C, 1)
+        self.engine.reset()
+        self.assertEqual(self.engine.read(ADDR_STATUS), (0x12000000, STATUS_OK))
+
 
 class Commands(unittest.TestCase):
     def setUp(self):
@@ -67,7 +104,7 @@ class Commands(unittest.TestCase):
         record = self.engine.command(0x2000_00AB)
         self.assertEqual(record.words, [0xF0AB_0020])
         self.assertEqual(record.tile_requests, [])
-        self.assertEqual(self.engine.read(ADDR_STATUS)[0] >> 8, 0x20)
+        self.assertEqual(self.engine.read(ADDR_STATUS)[0] >> 8 & 0x3F, 0x20)
 
     def test_model_invalid(self):
         self.assertEqual(self.engine.command(0x1000_0007).words, [0xF007_0010])

@@ -17,6 +17,8 @@ ADDR_THRESHOLD = 0x008
 ADDR_CALIPER_BASE = 0x100
 
 ID_BASE = 0x7C6E0000
+REVISION = 0x12
+STATUS_CLEAR_REFUSED = 1 << 2
 
 CONFIG_REGISTERS = {
     ADDR_CONFIG: ("config", 0x00003F31),
@@ -137,6 +139,11 @@ class Engine:
             self.refused_sticky = True
             return STATUS_BUSY
 
+        if address == ADDR_STATUS:
+            if data & STATUS_CLEAR_REFUSED:
+                self.refused_sticky = False
+            return STATUS_OK
+
         if address in self.registers:
             self.values[address] = data & self.registers[address][1]
             return STATUS_OK
@@ -161,7 +168,7 @@ class Engine:
             return ID_BASE + self.calipers, STATUS_OK
         if address == ADDR_STATUS:
             value = (int(self.busy) | int(self.model_valid()) << 1
-                     | int(self.refused_sticky) << 2 | self.last_flags << 8)
+                     | int(self.refused_sticky) << 2 | self.last_flags << 8 | REVISION << 24)
             return value, STATUS_OK
         if address in self.registers:
             return self.values[address], STATUS_OK

@@ -15,6 +15,15 @@ module control #(
   output logic [31:0]         reg_rdata,
   output logic [1:0]          reg_status,
 
+  // MEMORY TEST
+  input  logic                mbist_hit,     // the access at access_q is to 0x020-0x023
+  input  logic [1:0]          mbist_status,
+  input  logic [31:0]         mbist_rdata,   // zero unless that access reads a test register
+  input  logic                mbist_block,
+  output logic                engine_busy,
+  output logic                command_taken,
+  output logic                command_valid,
+
   // CALIPER TABLE
   output logic                tbl_we,
   output logic [5:0]          tbl_index,
@@ -64,6 +73,7 @@ module control #(
 );
 
   localparam logic [31:0] ID_VALUE = 32'h7C6E_0000 + 32'(CALIPERS);
+  localparam logic [7:0]  REVISION = 8'h12;
 
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_BUSY = 2'd1;
@@ -88,6 +98,7 @@ module control #(
   logic   busy;
 
   assign busy = (state != STATE_IDLE);
+  assign engine_busy = busy;
 
   // ADDRESS DECODE
 
@@ -100,7 +111,7 @@ module control #(
   assign addr_index = reg_addr[6:1];
   assign addr_table = (reg_addr[9:7] == 3'b010) && (addr_index < 6'(CALIPERS));
   assign addr_register = (reg_addr[9:4] == 6'd0) && (reg_addr[3:0] <= 4'h9);
-  assign addr_writable = addr_table || (addr_register && reg_addr[3:0] >= 4'h2);
+  assign addr_writable = addr_table || (addr_register && reg_addr[3:0] >= 4'h1);
   assign addr_mapped = addr_table || addr_register;
 
   // REGISTER WRITES
@@ -249,15 +260,21 @@ module control #(
   // STATUS
 
   logic       refused_sticky;
+  logic       refused_clear;
   logic [5:0] last_status;
   logic [5:0] header_flags;
   logic       header_push;
+
+  // write 1 to clear
+  assign refused_clear = register_write && reg_addr[3:0] == 4'h1 && reg_wdata[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refused_sticky <= 1'b0;
     end else if (write_request && busy) begin
       refused_sticky <= 1'b1;
+    end else if (refused_clear) begin
+      refused_sticky <= 1'b0;
     end
   end
 
@@ -280,7 +297,7 @@ module control #(
     register_data = 32'd0;
     case (reg_addr[3:0])
       4'h0: register_data = ID_VALUE;
-      4'h1: register_data = {16'd0, 2'd0, last_status, 5'd0, refused_sticky, model_valid, busy};
+      4'h1: register_data = {REVISION, 8'd0, 2'd0, last_status, 5'd0, refused_sticky, model_valid, busy};
       4'h2: register_data = {18'd0, count_q, 2'd0, iterations_q, 3'd0, kind_q};
       4'h3: register_data = {4'd0, frame_h_q, 4'd0, frame_w_q};
       4'h4: register_data = {14'd0, ref_x_q};
@@ -336,8 +353,8 @@ module control #(
       reg_rdata <= 32'd0;
       reg_status <= STATUS_OK;
     end else begin
-      reg_rdata <= access_table_q ? tbl_rdata : register_data;
-      reg_status <= tbl_refused ? STATUS_REFUSED : access_status_q;
+      reg_rdata <= (access_table_q ? tbl_rdata : register_data) | mbist_rdata;
+      reg_status <= mbist_hit ? mbist_status : (tbl_refused ? STATUS_REFUSED : access_status_q);
     end
   end
 
@@ -367,6 +384,8 @@ module control #(
   end
 
   assign cmd_taken = cmd_valid_q && cmd_ready_d;
+  assign command_taken = cmd_taken;
+  assign command_valid = cmd_valid_q;
 
   logic unused_command_bits;
   assign unused_command_bits = ^cmd_data[27:8];
@@ -375,7 +394,7 @@ module control #(
     if (!rst_n) begin
       cmd_ready <= 1'b0;
     end else begin
-      cmd_ready <= (state == STATE_IDLE) && !cmd_ready && !cmd_taken;
+      cmd_ready <= (state == STATE_IDLE) && !cmd_ready && !cmd_taken && !mbist_block;
     end
   end
 

@@ -35,7 +35,25 @@ module tile_buffer (
   output logic         cap_first_line,
   output logic         cap_last_line,
   output logic         cap_last,
-  output logic         cap_taint
+  output logic         cap_taint,
+
+  // memory test: register bus, command port and loader state
+  input  logic         reg_valid,
+  input  logic         reg_write,
+  input  logic [9:0]   reg_addr,
+  input  logic [15:0]  reg_wdata,
+  output logic         mbist_hit,
+  output logic [1:0]   mbist_status,
+  output logic [31:0]  mbist_rdata,
+  input  logic         engine_busy,
+  input  logic         command_taken,
+  input  logic         command_valid,
+  input  logic         cmd_ready,
+  output logic         mbist_block,
+  input  logic         load_req,
+  input  logic         load_busy,
+  input  logic         load_slot,
+  input  logic [1:0]   slot_full
 );
 
   // NEIGHBOURHOOD ADDRESSES
@@ -61,6 +79,54 @@ module tile_buffer (
   for (genvar bank = 0; bank < 4; bank++) begin : g_used
     assign bank_used[bank] = row_used[bank / 2] & pair_used[bank % 2];
   end
+
+  // MEMORY TEST
+
+  logic [7:0]  bist_enable;
+  logic [7:0]  bist_mem_enable;
+  logic [3:0]  bist_write;
+  logic [3:0]  bist_read;
+  logic [35:0] bist_address;
+  logic [3:0]  bist_data_even;
+  logic [3:0]  bist_data_odd;
+  logic [3:0]  bist_mask_even;
+  logic [3:0]  bist_mask_odd;
+  logic        bist_hold;
+  logic        bist_capture;
+
+  sram_bist u_mbist (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .reg_valid       (reg_valid),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .mbist_hit       (mbist_hit),
+    .mbist_status    (mbist_status),
+    .mbist_rdata     (mbist_rdata),
+    .engine_busy     (engine_busy),
+    .command_taken   (command_taken),
+    .command_valid   (command_valid),
+    .cmd_ready       (cmd_ready),
+    .mbist_block     (mbist_block),
+    .load_req        (load_req),
+    .load_busy       (load_busy),
+    .load_slot       (load_slot),
+    .slot_full       (slot_full),
+    .bist_enable     (bist_enable),
+    .bist_mem_enable (bist_mem_enable),
+    .bist_write      (bist_write),
+    .bist_read       (bist_read),
+    .bist_address    (bist_address),
+    .bist_data_even  (bist_data_even),
+    .bist_data_odd   (bist_data_odd),
+    .bist_mask_even  (bist_mask_even),
+    .bist_mask_odd   (bist_mask_odd),
+    .bist_hold       (bist_hold),
+    .capture_enable  (bist_capture),
+    .cap_data        (cap_data)
+  );
 
   // BANK REGISTERS AND READ CAPTURE
 
@@ -122,7 +188,7 @@ module tile_buffer (
     // SRAM's clock-to-output.
     clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (read_done),
+      .enable      (read_done | bist_capture),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)
     );
@@ -145,83 +211,163 @@ module tile_buffer (
   // SRAMS
 
   sram_512x32 u_bank_t0_b0 (
-    .clk        (clk),
-    .enable     (sram_enable[0]),
-    .write      (sram_write[0]),
-    .address    (sram_address[0]),
-    .write_data (sram_write_data[0]),
-    .hold_off   (scan_en),
-    .read_data  (sram_read_data[0])
+    .clk             (clk),
+    .enable          (sram_enable[0]),
+    .write           (sram_write[0]),
+    .address         (sram_address[0]),
+    .write_data      (sram_write_data[0]),
+    .hold_off        (scan_en),
+    .read_data       (sram_read_data[0]),
+    .bist_enable     (bist_enable[0]),
+    .bist_mem_enable (bist_mem_enable[0]),
+    .bist_write      (bist_write[0]),
+    .bist_read       (bist_read[0]),
+    .bist_address    (bist_address[8:0]),
+    .bist_data_even  (bist_data_even[0]),
+    .bist_data_odd   (bist_data_odd[0]),
+    .bist_mask_even  (bist_mask_even[0]),
+    .bist_mask_odd   (bist_mask_odd[0]),
+    .bist_hold       (bist_hold)
   );
 
   sram_512x32 u_bank_t0_b1 (
-    .clk        (clk),
-    .enable     (sram_enable[1]),
-    .write      (sram_write[1]),
-    .address    (sram_address[1]),
-    .write_data (sram_write_data[1]),
-    .hold_off   (scan_en),
-    .read_data  (sram_read_data[1])
+    .clk             (clk),
+    .enable          (sram_enable[1]),
+    .write           (sram_write[1]),
+    .address         (sram_address[1]),
+    .write_data      (sram_write_data[1]),
+    .hold_off        (scan_en),
+    .read_data       (sram_read_data[1]),
+    .bist_enable     (bist_enable[1]),
+    .bist_mem_enable (bist_mem_enable[1]),
+    .bist_write      (bist_write[1]),
+    .bist_read       (bist_read[1]),
+    .bist_address    (bist_address[17:9]),
+    .bist_data_even  (bist_data_even[1]),
+    .bist_data_odd   (bist_data_odd[1]),
+    .bist_mask_even  (bist_mask_even[1]),
+    .bist_mask_odd   (bist_mask_odd[1]),
+    .bist_hold       (bist_hold)
   );
 
   sram_512x32 u_bank_t0_b2 (
-    .clk        (clk),
-    .enable     (sram_enable[2]),
-    .write      (sram_write[2]),
-    .address    (sram_address[2]),
-    .write_data (sram_write_data[2]),
-    .hold_off   (scan_en),
-    .read_data  (sram_read_data[2])
+    .clk             (clk),
+    .enable          (sram_enable[2]),
+    .write           (sram_write[2]),
+    .address         (sram_address[2]),
+    .write_data      (sram_write_data[2]),
+    .hold_off        (scan_en),
+    .read_data       (sram_read_data[2]),
+    .bist_enable     (bist_enable[2]),
+    .bist_mem_enable (bist_mem_enable[2]),
+    .bist_write      (bist_write[2]),
+    .bist_read       (bist_read[2]),
+    .bist_address    (bist_address[26:18]),
+    .bist_data_even  (bist_data_even[2]),
+    .bist_data_odd   (bist_data_odd[2]),
+    .bist_mask_even  (bist_mask_even[2]),
+    .bist_mask_odd   (bist_mask_odd[2]),
+    .bist_hold       (bist_hold)
   );
 
   sram_512x32 u_bank_t0_b3 (
-    .clk        (clk),
-    .enable     (sram_enable[3]),
-    .write      (sram_write[3]),
-    .address    (sram_address[3]),
-    .write_data (sram_write_data[3]),
-    .hold_off   (scan_en),
-    .read_data  (sram_read_data[3])
+    .clk             (clk),
+    .enable          (sram_enable[3]),
+    .write           (sram_write[3]),
+    .address         (sram_address[3]),
+    .write_data      (sram_write_data[3]),
+    .hold_off        (scan_en),
+    .read_data       (sram_read_data[3]),
+    .bist_enable     (bist_enable[3]),
+    .bist_mem_enable (bist_mem_enable[3]),
+    .bist_write      (bist_write[3]),
+    .bist_read       (bist_read[3]),
+    .bist_address    (bist_address[35:27]),
+    .bist_data_even  (bist_data_even[3]),
+    .bist_data_odd   (bist_data_odd[3]),
+    .bist_mask_even  (bist_mask_even[3]),
+    .bist_mask_odd   (bist_mask_odd[3]),
+    .bist_hold       (bist_hold)
   );
 
   sram_512x32 u_bank_t1_b0 (
-    .clk        (clk),
-    .enable     (sram_enable[4]),
-    .write      (sram_write[4]),
-    .address    (sram_address[4]),
-    .write_data (sram_write_data[4]),
-    .hold_off   (scan_en),
-    .read_data  (sram_read_data[4])
+    .clk             (clk),
+    .enable          (sram_enable[4]),
+    .write           (sram_write[4]),
+    .address         (sram_address[4]),
+    .write_data      (sram_write_data[4]),
+    .hold_off        (scan_en),
+    .read_data       (sram_read_data[4]),
+    .bist_enable     (bist_enable[4]),
+    .bist_mem_enable (bist_mem_enable[4]),
+    .bist_write      (bist_write[0]),
+    .bist_read       (bist_read[0]),
+    .bist_address    (bist_address[8:0]),
+    .bist_data_even  (bist_data_even[0]),
+    .bist_data_odd   (bist_data_odd[0]),
+    .bist_mask_even  (bist_mask_even[0]),
+    .bist_mask_odd   (bist_mask_odd[0]),
+    .bist_hold       (bist_hold)
   );
 
   sram_512x32 u_bank_t1_b1 (
-    .clk        (clk),
-    .enable     (sram_enable[5]),
-    .write      (sram_write[5]),
-    .address    (sram_address[5]),
-    .write_data (sram_write_data[5]),
-    .hold_off   (scan_en),
-    .read_data  (sram_read_data[5])
+    .clk             (clk),
+    .enable          (sram_enable[5]),
+    .write           (sram_write[5]),
+    .address         (sram_address[5]),
+    .write_data      (sram_write_data[5]),
+    .hold_off        (scan_en),
+    .read_data       (sram_read_data[5]),
+    .bist_enable     (bist_enable[5]),
+    .bist_mem_enable (bist_mem_enable[5]),
+    .bist_write      (bist_write[1]),
+    .bist_read       (bist_read[1]),
+    .bist_address    (bist_address[17:9]),
+    .bist_data_even  (bist_data_even[1]),
+    .bist_data_odd   (bist_data_odd[1]),
+    .bist_mask_even  (bist_mask_even[1]),
+    .bist_mask_odd   (bist_mask_odd[1]),
+    .bist_hold       (bist_hold)
   );
 
   sram_512x32 u_bank_t1_b2 (
-    .clk        (clk),
-    .enable     (sram_enable[6]),
-    .write      (sram_write[6]),
-    .address    (sram_address[6]),
-    .write_data (sram_write_data[6]),
-    .hold_off   (scan_en),
-    .read_data  (sram_read_data[6])
+    .clk             (clk),
+    .enable          (sram_enable[6]),
+    .write           (sram_write[6]),
+    .address         (sram_address[6]),
+    .write_data      (sram_write_data[6]),
+    .hold_off        (scan_en),
+    .read_data       (sram_read_data[6]),
+    .bist_enable     (bist_enable[6]),
+    .bist_mem_enable (bist_mem_enable[6]),
+    .bist_write      (bist_write[2]),
+    .bist_read       (bist_read[2]),
+    .bist_address    (bist_address[26:18]),
+    .bist_data_even  (bist_data_even[2]),
+    .bist_data_odd   (bist_data_odd[2]),
+    .bist_mask_even  (bist_mask_even[2]),
+    .bist_mask_odd   (bist_mask_odd[2]),
+    .bist_hold       (bist_hold)
   );
 
   sram_512x32 u_bank_t1_b3 (
-    .clk        (clk),
-    .enable     (sram_enable[7]),
-    .write      (sram_write[7]),
-    .address    (sram_address[7]),
-    .write_data (sram_write_data[7]),
-    .hold_off   (scan_en),
-    .read_data  (sram_read_data[7])
+    .clk             (clk),
+    .enable          (sram_enable[7]),
+    .write           (sram_write[7]),
+    .address         (sram_address[7]),
+    .write_data      (sram_write_data[7]),
+    .hold_off        (scan_en),
+    .read_data       (sram_read_data[7]),
+    .bist_enable     (bist_enable[7]),
+    .bist_mem_enable (bist_mem_enable[7]),
+    .bist_write      (bist_write[3]),
+    .bist_read       (bist_read[3]),
+    .bist_address    (bist_address[35:27]),
+    .bist_data_even  (bist_data_even[3]),
+    .bist_data_odd   (bist_data_odd[3]),
+    .bist_mask_even  (bist_mask_even[3]),
+    .bist_mask_odd   (bist_mask_odd[3]),
+    .bist_hold       (bist_hold)
   );
 
   // SIDEBAND

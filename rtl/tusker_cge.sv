@@ -80,6 +80,16 @@ module tusker_cge #(
   logic [31:0] reg_rdata;
   logic [1:0]  reg_status;
 
+  // MEMORY TEST
+
+  logic        mbist_hit;
+  logic [1:0]  mbist_status;
+  logic [31:0] mbist_rdata;
+  logic        mbist_block;
+  logic        engine_busy;
+  logic        command_taken;
+  logic        command_valid;
+
   // RUN CONFIGURATION
 
   logic        cfg_kind;
@@ -258,6 +268,13 @@ module tusker_cge #(
     .reg_done          (reg_done),
     .reg_rdata         (reg_rdata),
     .reg_status        (reg_status),
+    .mbist_hit         (mbist_hit),
+    .mbist_status      (mbist_status),
+    .mbist_rdata       (mbist_rdata),
+    .mbist_block       (mbist_block),
+    .engine_busy       (engine_busy),
+    .command_taken     (command_taken),
+    .command_valid     (command_valid),
     .tbl_we            (tbl_we),
     .tbl_index         (tbl_index),
     .tbl_word          (tbl_word),
@@ -379,7 +396,23 @@ module tusker_cge #(
     .cap_first_line (cap_first_line),
     .cap_last_line  (cap_last_line),
     .cap_last       (cap_last),
-    .cap_taint      (cap_taint)
+    .cap_taint      (cap_taint),
+    .reg_valid      (reg_valid),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata[15:0]),
+    .mbist_hit      (mbist_hit),
+    .mbist_status   (mbist_status),
+    .mbist_rdata    (mbist_rdata),
+    .engine_busy    (engine_busy),
+    .command_taken  (command_taken),
+    .command_valid  (command_valid),
+    .cmd_ready      (cmd_ready),
+    .mbist_block    (mbist_block),
+    .load_req       (load_req),
+    .load_busy      (load_busy),
+    .load_slot      (load_slot),
+    .slot_full      (slot_full)
   );
 
   caliper_sequencer u_sequencer (

@@ -1,147 +1,21 @@
-include = "signoff/tusker_cge.limits.toml"
-design = "design.json"
+include = ["signoff/tusker_cge.limits.toml", "signoff/common.toml"]
+design = "design-117.json"
+name = "tusker_cge"
 
+# The layout of the 135 MHz grade, signed off against the 117.5 MHz limits. Its constraints are
+# those of the grade, which are at least as strict in every figure, and the bench runs at 8.51 ns.
 [files]
 synth = "build/synth/tusker_cge.v"
 def = "build/layout/final/tusker_cge.def"
 gds = "build/layout/final/tusker_cge.gds"
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each reset asserts asynchronously and is released through the reset_sync of its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in scan mode test_mode bypasses the reset synchronizers, and the tester holds both resets still while the clocks run"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.req_toggle", "u_ring.ack_toggle"]
-reason = "mailbox request toggle (three stages into clk) and acknowledge toggle (two stages into ring_clk)"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reset_clk.stage[1]", "u_reset_ring.stage[1]"]
-reason = "each domain's released reset is synchronized into the other domain as its reset flag"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.mb_write", "u_ring.mb_addr", "u_ring.mb_wdata", "u_ring.resp_status_clk", "u_ring.resp_rdata_clk"]
-reason = "mailbox request and response words are held from their toggle until the acknowledge and are taken only behind the synchronized toggle"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
-
-# PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
-# Every port is timed in both modes. Shift keeps the functional budgets in ns, and the ring ports keep half
-# of their clock. The scan ports in functional mode get half of the clock period. Clocks and resets are
-# driven like the data ports.
-[[timing.port]]
-name = "*clk"
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = "*rst_n"
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = "tile_*"
-modes = ["shift"]
-input_ns = [0.0, 5.53]
-output_ns = [0.0, 5.53]
-driver = "sg13g2_buf_2"
-load_ff = 25
-
-[[timing.port]]
-name = "cmd_*"
-modes = ["shift"]
-input_ns = [0.0, 3.83]
-output_ns = [0.0, 3.83]
-driver = "sg13g2_buf_2"
-load_ff = 25
-
-[[timing.port]]
-name = "result_*"
-modes = ["shift"]
-input_ns = [0.0, 3.83]
-output_ns = [0.0, 3.83]
-driver = "sg13g2_buf_2"
-load_ff = 25
-
-[[timing.port]]
-name = "ring_in_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-driver = "sg13g2_buf_2"
-load_ff = 25
-
-[[timing.port]]
-name = "ring_out_*"
-modes = ["shift"]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_2"
-load_ff = 25
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 4.255]
-output_ns = [0.0, 4.255]
-driver = "sg13g2_buf_2"
-load_ff = 25
-
-# POWER
-# Feed points: each crossing of a TopMetal1 strap with an SoC TopMetal2 strap of the same net, at
-# the 200 um pitch per net assumed in the integration notes.
 [power]
-sources.VDD = [
-  ["TopMetal1", 81.64, 84.00], ["TopMetal1", 157.24, 84.00], ["TopMetal1", 232.84, 84.00], ["TopMetal1", 308.44, 84.00], ["TopMetal1", 384.04, 84.00], ["TopMetal1", 459.64, 84.00], ["TopMetal1", 535.24, 84.00], ["TopMetal1", 610.84, 84.00], ["TopMetal1", 686.44, 84.00], ["TopMetal1", 762.04, 84.00], ["TopMetal1", 837.64, 84.00], ["TopMetal1", 913.24, 84.00], ["TopMetal1", 988.84, 84.00], ["TopMetal1", 1064.44, 84.00], ["TopMetal1", 1140.04, 84.00], ["TopMetal1", 1215.64, 84.00], ["TopMetal1", 1291.24, 84.00], ["TopMetal1", 1366.84, 84.00], ["TopMetal1", 1442.44, 84.00], ["TopMetal1", 1518.04, 84.00], ["TopMetal1", 1593.64, 84.00], ["TopMetal1", 1669.24, 84.00], ["TopMetal1", 1744.84, 84.00], ["TopMetal1", 1820.44, 84.00], ["TopMetal1", 1896.04, 84.00], ["TopMetal1", 1971.64, 84.00], ["TopMetal1", 2047.24, 84.00], ["TopMetal1", 2122.84, 84.00],
-  ["TopMetal1", 81.64, 284.00], ["TopMetal1", 157.24, 284.00], ["TopMetal1", 232.84, 284.00], ["TopMetal1", 308.44, 284.00], ["TopMetal1", 384.04, 284.00], ["TopMetal1", 459.64, 284.00], ["TopMetal1", 535.24, 284.00], ["TopMetal1", 610.84, 284.00], ["TopMetal1", 686.44, 284.00], ["TopMetal1", 762.04, 284.00], ["TopMetal1", 837.64, 284.00], ["TopMetal1", 913.24, 284.00], ["TopMetal1", 988.84, 284.00], ["TopMetal1", 1064.44, 284.00], ["TopMetal1", 1140.04, 284.00], ["TopMetal1", 1215.64, 284.00], ["TopMetal1", 1291.24, 284.00], ["TopMetal1", 1366.84, 284.00], ["TopMetal1", 1442.44, 284.00], ["TopMetal1", 1518.04, 284.00], ["TopMetal1", 1593.64, 284.00], ["TopMetal1", 1669.24, 284.00], ["TopMetal1", 1744.84, 284.00], ["TopMetal1", 1820.44, 284.00], ["TopMetal1", 1896.04, 284.00], ["TopMetal1", 1971.64, 284.00], ["TopMetal1", 2047.24, 284.00], ["TopMetal1", 2122.84, 284.00],
-  ["TopMetal1", 81.64, 484.00], ["TopMetal1", 157.24, 484.00], ["TopMetal1", 232.84, 484.00], ["TopMetal1", 308.44, 484.00], ["TopMetal1", 384.04, 484.00], ["TopMetal1", 459.64, 484.00], ["TopMetal1", 535.24, 484.00], ["TopMetal1", 610.84, 484.00], ["TopMetal1", 686.44, 484.00], ["TopMetal1", 762.04, 484.00], ["TopMetal1", 837.64, 484.00], ["TopMetal1", 913.24, 484.00], ["TopMetal1", 988.84, 484.00], ["TopMetal1", 1064.44, 484.00], ["TopMetal1", 1140.04, 484.00], ["TopMetal1", 1215.64, 484.00], ["TopMetal1", 1291.24, 484.00], ["TopMetal1", 1366.84, 484.00], ["TopMetal1", 1442.44, 484.00], ["TopMetal1", 1518.04, 484.00], ["TopMetal1", 1593.64, 484.00], ["TopMetal1", 1669.24, 484.00], ["TopMetal1", 1744.84, 484.00], ["TopMetal1", 1820.44, 484.00], ["TopMetal1", 1896.04, 484.00], ["TopMetal1", 1971.64, 484.00], ["TopMetal1", 2047.24, 484.00], ["TopMetal1", 2122.84, 484.00],
-  ["TopMetal1", 81.64, 684.00], ["TopMetal1", 157.24, 684.00], ["TopMetal1", 232.84, 684.00], ["TopMetal1", 308.44, 684.00], ["TopMetal1", 384.04, 684.00], ["TopMetal1", 459.64, 684.00], ["TopMetal1", 535.24, 684.00], ["TopMetal1", 610.84, 684.00], ["TopMetal1", 686.44, 684.00], ["TopMetal1", 762.04, 684.00], ["TopMetal1", 837.64, 684.00], ["TopMetal1", 913.24, 684.00], ["TopMetal1", 988.84, 684.00], ["TopMetal1", 1064.44, 684.00], ["TopMetal1", 1140.04, 684.00], ["TopMetal1", 1215.64, 684.00], ["TopMetal1", 1291.24, 684.00], ["TopMetal1", 1366.84, 684.00], ["TopMetal1", 1442.44, 684.00], ["TopMetal1", 1518.04, 684.00], ["TopMetal1", 1593.64, 684.00], ["TopMetal1", 1669.24, 684.00], ["TopMetal1", 1744.84, 684.00], ["TopMetal1", 1820.44, 684.00], ["TopMetal1", 1896.04, 684.00], ["TopMetal1", 1971.64, 684.00], ["TopMetal1", 2047.24, 684.00], ["TopMetal1", 2122.84, 684.00],
-  ["TopMetal1", 81.64, 884.00], ["TopMetal1", 157.24, 884.00], ["TopMetal1", 232.84, 884.00], ["TopMetal1", 308.44, 884.00], ["TopMetal1", 384.04, 884.00], ["TopMetal1", 459.64, 884.00], ["TopMetal1", 535.24, 884.00], ["TopMetal1", 610.84, 884.00], ["TopMetal1", 686.44, 884.00], ["TopMetal1", 762.04, 884.00], ["TopMetal1", 837.64, 884.00], ["TopMetal1", 913.24, 884.00], ["TopMetal1", 988.84, 884.00], ["TopMetal1", 1064.44, 884.00], ["TopMetal1", 1140.04, 884.00], ["TopMetal1", 1215.64, 884.00], ["TopMetal1", 1291.24, 884.00], ["TopMetal1", 1366.84, 884.00], ["TopMetal1", 1442.44, 884.00], ["TopMetal1", 1518.04, 884.00], ["TopMetal1", 1593.64, 884.00], ["TopMetal1", 1669.24, 884.00], ["TopMetal1", 1744.84, 884.00], ["TopMetal1", 1820.44, 884.00], ["TopMetal1", 1896.04, 884.00], ["TopMetal1", 1971.64, 884.00], ["TopMetal1", 2047.24, 884.00], ["TopMetal1", 2122.84, 884.00],
-  ["TopMetal1", 81.64, 1084.00], ["TopMetal1", 157.24, 1084.00], ["TopMetal1", 232.84, 1084.00], ["TopMetal1", 308.44, 1084.00], ["TopMetal1", 384.04, 1084.00], ["TopMetal1", 459.64, 1084.00], ["TopMetal1", 535.24, 1084.00], ["TopMetal1", 610.84, 1084.00], ["TopMetal1", 686.44, 1084.00], ["TopMetal1", 762.04, 1084.00], ["TopMetal1", 837.64, 1084.00], ["TopMetal1", 913.24, 1084.00], ["TopMetal1", 988.84, 1084.00], ["TopMetal1", 1064.44, 1084.00], ["TopMetal1", 1140.04, 1084.00], ["TopMetal1", 1215.64, 1084.00], ["TopMetal1", 1291.24, 1084.00], ["TopMetal1", 1366.84, 1084.00], ["TopMetal1", 1442.44, 1084.00], ["TopMetal1", 1518.04, 1084.00], ["TopMetal1", 1593.64, 1084.00], ["TopMetal1", 1669.24, 1084.00], ["TopMetal1", 1744.84, 1084.00], ["TopMetal1", 1820.44, 1084.00], ["TopMetal1", 1896.04, 1084.00], ["TopMetal1", 1971.64, 1084.00], ["TopMetal1", 2047.24, 1084.00], ["TopMetal1", 2122.84, 1084.00],
-  ["TopMetal1", 81.64, 1284.00], ["TopMetal1", 157.24, 1284.00], ["TopMetal1", 232.84, 1284.00], ["TopMetal1", 308.44, 1284.00], ["TopMetal1", 384.04, 1284.00], ["TopMetal1", 459.64, 1284.00], ["TopMetal1", 535.24, 1284.00], ["TopMetal1", 610.84, 1284.00], ["TopMetal1", 686.44, 1284.00], ["TopMetal1", 762.04, 1284.00], ["TopMetal1", 837.64, 1284.00], ["TopMetal1", 913.24, 1284.00], ["TopMetal1", 988.84, 1284.00], ["TopMetal1", 1064.44, 1284.00], ["TopMetal1", 1140.04, 1284.00], ["TopMetal1", 1215.64, 1284.00], ["TopMetal1", 1291.24, 1284.00], ["TopMetal1", 1366.84, 1284.00], ["TopMetal1", 1442.44, 1284.00], ["TopMetal1", 1518.04, 1284.00], ["TopMetal1", 1593.64, 1284.00], ["TopMetal1", 1669.24, 1284.00], ["TopMetal1", 1744.84, 1284.00], ["TopMetal1", 1820.44, 1284.00], ["TopMetal1", 1896.04, 1284.00], ["TopMetal1", 1971.64, 1284.00], ["TopMetal1", 2047.24, 1284.00], ["TopMetal1", 2122.84, 1284.00],
-]
-sources.VSS = [
-  ["TopMetal1", 43.84, 184.00], ["TopMetal1", 119.44, 184.00], ["TopMetal1", 195.04, 184.00], ["TopMetal1", 270.64, 184.00], ["TopMetal1", 346.24, 184.00], ["TopMetal1", 421.84, 184.00], ["TopMetal1", 497.44, 184.00], ["TopMetal1", 573.04, 184.00], ["TopMetal1", 648.64, 184.00], ["TopMetal1", 724.24, 184.00], ["TopMetal1", 799.84, 184.00], ["TopMetal1", 875.44, 184.00], ["TopMetal1", 951.04, 184.00], ["TopMetal1", 1026.64, 184.00], ["TopMetal1", 1102.24, 184.00], ["TopMetal1", 1177.84, 184.00], ["TopMetal1", 1253.44, 184.00], ["TopMetal1", 1329.04, 184.00], ["TopMetal1", 1404.64, 184.00], ["TopMetal1", 1480.24, 184.00], ["TopMetal1", 1555.84, 184.00], ["TopMetal1", 1631.44, 184.00], ["TopMetal1", 1707.04, 184.00], ["TopMetal1", 1782.64, 184.00], ["TopMetal1", 1858.24, 184.00], ["TopMetal1", 1933.84, 184.00], ["TopMetal1", 2009.44, 184.00], ["TopMetal1", 2085.04, 184.00],
-  ["TopMetal1", 43.84, 384.00], ["TopMetal1", 119.44, 384.00], ["TopMetal1", 195.04, 384.00], ["TopMetal1", 270.64, 384.00], ["TopMetal1", 346.24, 384.00], ["TopMetal1", 421.84, 384.00], ["TopMetal1", 497.44, 384.00], ["TopMetal1", 573.04, 384.00], ["TopMetal1", 648.64, 384.00], ["TopMetal1", 724.24, 384.00], ["TopMetal1", 799.84, 384.00], ["TopMetal1", 875.44, 384.00], ["TopMetal1", 951.04, 384.00], ["TopMetal1", 1026.64, 384.00], ["TopMetal1", 1102.24, 384.00], ["TopMetal1", 1177.84, 384.00], ["TopMetal1", 1253.44, 384.00], ["TopMetal1", 1329.04, 384.00], ["TopMetal1", 1404.64, 384.00], ["TopMetal1", 1480.24, 384.00], ["TopMetal1", 1555.84, 384.00], ["TopMetal1", 1631.44, 384.00], ["TopMetal1", 1707.04, 384.00], ["TopMetal1", 1782.64, 384.00], ["TopMetal1", 1858.24, 384.00], ["TopMetal1", 1933.84, 384.00], ["TopMetal1", 2009.44, 384.00], ["TopMetal1", 2085.04, 384.00],
-  ["TopMetal1", 43.84, 584.00], ["TopMetal1", 119.44, 584.00], ["TopMetal1", 195.04, 584.00], ["TopMetal1", 270.64, 584.00], ["TopMetal1", 346.24, 584.00], ["TopMetal1", 421.84, 584.00], ["TopMetal1", 497.44, 584.00], ["TopMetal1", 573.04, 584.00], ["TopMetal1", 648.64, 584.00], ["TopMetal1", 724.24, 584.00], ["TopMetal1", 799.84, 584.00], ["TopMetal1", 875.44, 584.00], ["TopMetal1", 951.04, 584.00], ["TopMetal1", 1026.64, 584.00], ["TopMetal1", 1102.24, 584.00], ["TopMetal1", 1177.84, 584.00], ["TopMetal1", 1253.44, 584.00], ["TopMetal1", 1329.04, 584.00], ["TopMetal1", 1404.64, 584.00], ["TopMetal1", 1480.24, 584.00], ["TopMetal1", 1555.84, 584.00], ["TopMetal1", 1631.44, 584.00], ["TopMetal1", 1707.04, 584.00], ["TopMetal1", 1782.64, 584.00], ["TopMetal1", 1858.24, 584.00], ["TopMetal1", 1933.84, 584.00], ["TopMetal1", 2009.44, 584.00], ["TopMetal1", 2085.04, 584.00],
-  ["TopMetal1", 43.84, 784.00], ["TopMetal1", 119.44, 784.00], ["TopMetal1", 195.04, 784.00], ["TopMetal1", 270.64, 784.00], ["TopMetal1", 346.24, 784.00], ["TopMetal1", 421.84, 784.00], ["TopMetal1", 497.44, 784.00], ["TopMetal1", 573.04, 784.00], ["TopMetal1", 648.64, 784.00], ["TopMetal1", 724.24, 784.00], ["TopMetal1", 799.84, 784.00], ["TopMetal1", 875.44, 784.00], ["TopMetal1", 951.04, 784.00], ["TopMetal1", 1026.64, 784.00], ["TopMetal1", 1102.24, 784.00], ["TopMetal1", 1177.84, 784.00], ["TopMetal1", 1253.44, 784.00], ["TopMetal1", 1329.04, 784.00], ["TopMetal1", 1404.64, 784.00], ["TopMetal1", 1480.24, 784.00], ["TopMetal1", 1555.84, 784.00], ["TopMetal1", 1631.44, 784.00], ["TopMetal1", 1707.04, 784.00], ["TopMetal1", 1782.64, 784.00], ["TopMetal1", 1858.24, 784.00], ["TopMetal1", 1933.84, 784.00], ["TopMetal1", 2009.44, 784.00], ["TopMetal1", 2085.04, 784.00],
-  ["TopMetal1", 43.84, 984.00], ["TopMetal1", 119.44, 984.00], ["TopMetal1", 195.04, 984.00], ["TopMetal1", 270.64, 984.00], ["TopMetal1", 346.24, 984.00], ["TopMetal1", 421.84, 984.00], ["TopMetal1", 497.44, 984.00], ["TopMetal1", 573.04, 984.00], ["TopMetal1", 648.64, 984.00], ["TopMetal1", 724.24, 984.00], ["TopMetal1", 799.84, 984.00], ["TopMetal1", 875.44, 984.00], ["TopMetal1", 951.04, 984.00], ["TopMetal1", 1026.64, 984.00], ["TopMetal1", 1102.24, 984.00], ["TopMetal1", 1177.84, 984.00], ["TopMetal1", 1253.44, 984.00], ["TopMetal1", 1329.04, 984.00], ["TopMetal1", 1404.64, 984.00], ["TopMetal1", 1480.24, 984.00], ["TopMetal1", 1555.84, 984.00], ["TopMetal1", 1631.44, 984.00], ["TopMetal1", 1707.04, 984.00], ["TopMetal1", 1782.64, 984.00], ["TopMetal1", 1858.24, 984.00], ["TopMetal1", 1933.84, 984.00], ["TopMetal1", 2009.44, 984.00], ["TopMetal1", 2085.04, 984.00],
-  ["TopMetal1", 43.84, 1184.00], ["TopMetal1", 119.44, 1184.00], ["TopMetal1", 195.04, 1184.00], ["TopMetal1", 270.64, 1184.00], ["TopMetal1", 346.24, 1184.00], ["TopMetal1", 421.84, 1184.00], ["TopMetal1", 497.44, 1184.00], ["TopMetal1", 573.04, 1184.00], ["TopMetal1", 648.64, 1184.00], ["TopMetal1", 724.24, 1184.00], ["TopMetal1", 799.84, 1184.00], ["TopMetal1", 875.44, 1184.00], ["TopMetal1", 951.04, 1184.00], ["TopMetal1", 1026.64, 1184.00], ["TopMetal1", 1102.24, 1184.00], ["TopMetal1", 1177.84, 1184.00], ["TopMetal1", 1253.44, 1184.00], ["TopMetal1", 1329.04, 1184.00], ["TopMetal1", 1404.64, 1184.00], ["TopMetal1", 1480.24, 1184.00], ["TopMetal1", 1555.84, 1184.00], ["TopMetal1", 1631.44, 1184.00], ["TopMetal1", 1707.04, 1184.00], ["TopMetal1", 1782.64, 1184.00], ["TopMetal1", 1858.24, 1184.00], ["TopMetal1", 1933.84, 1184.00], ["TopMetal1", 2009.44, 1184.00], ["TopMetal1", 2085.04, 1184.00],
-]
+to_ns = "mbist_start_ns"
 
-# DECKS
-# The extra rules are left out, as at a release of over 10,000 cells: two of their parts had not
-# finished after 30 minutes on one core each.
-[decks]
-extra_rules = false
+[[goal]]
+figure = "bench_mbist_cycles"
+max = 11800
 
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]", "cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[16]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]"]
-reason = "command bits 27 to 8 are ignored by the interface specification: a command is its opcode [31:28] and run tag [7:0]"
+[frozen]
+start = "signoff/release-1.2-pins.def"
+keep = ["pins", "pin_order", "outline"]

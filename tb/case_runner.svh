@@ -127,7 +127,8 @@
 
         OP_RING_WRITE: begin
           ring_write(case_memory[pc][9:0], case_memory[pc+1], int'(case_memory[pc+2]));
-          if (case_memory[pc+2] == 0) begin
+          // STATUS takes writes but holds no setting, so it is never read back or restored
+          if (case_memory[pc+2] == 0 && case_memory[pc][9:0] != ADDR_STATUS) begin
             shadow[int'(case_memory[pc][9:0])] = case_memory[pc+1];
           end
           pc += 3;

@@ -11,9 +11,11 @@
   longint       result_last_cycle = 0;
 
   // COMMAND PORT
+  // The data goes first, because each intra-assignment delay here is waited out in turn. A clock
+  // edge between the two updates then sees the new word with cmd_valid still low.
   task automatic send_command(input logic [31:0] word);
-    cmd_valid <= #(DRIVE_SKEW_NS) 1'b1;
     cmd_data <= #(DRIVE_SKEW_NS) word;
+    cmd_valid <= #(DRIVE_SKEW_NS) 1'b1;
     do begin
       @(posedge clk);
     end while (!(cmd_ready && cmd_valid));

@@ -121,6 +121,7 @@ module tusker_cge_tb;
   `include "inspection_sequencer.svh"
   `include "ring_master.svh"
   `include "case_runner.svh"
+  `include "memory_test.svh"
 
   // PORTS QUIET IN RESET
   always @(negedge clk) begin
@@ -208,6 +209,10 @@ module tusker_cge_tb;
     execute_all_cases();
     figures_enabled = 1'b0;
     print_figures();
+
+    // the last run again, on arrays that the memory test left full of its patterns
+    memory_test_phase();
+    repeat_last_run("run after the memory test", 8'h13);
   endtask
 
   // STREAM FAULTS

@@ -13,7 +13,8 @@ from model.caliper import (Caliper, POLARITY_EITHER, POLARITY_FALLING,  # noqa: 
 from model.frame import FrameParams, KIND_CIRCLE, KIND_LINE  # noqa: E402
 from model.tusker import (ADDR_CALIPER_BASE, ADDR_CONFIG, ADDR_FRAME, ADDR_ID,  # noqa: E402
                           ADDR_REF_X, ADDR_REF_Y, ADDR_STATUS, ADDR_THRESHOLD,
-                          ADDR_TUKEY_C, ADDR_TUKEY_RECIP, Engine, RunRecord)
+                          ADDR_TUKEY_C, ADDR_TUKEY_RECIP, Engine, REVISION, RunRecord,
+                          STATUS_CLEAR_REFUSED)
 
 OP_END = 0
 OP_RING_WRITE = 1
@@ -530,9 +531,14 @@ def registers(calipers: int) -> Case:
                 "bad commands and an invalid model")
     engine = case.engine
 
-    # Every step reads state that this case has set, so the case can follow any other.
-    case.note("identity")
+    # Every step reads state that this case has set, so the case can follow any other. The first
+    # STATUS write clears a refused-write flag that an earlier run may have left.
+    case.note("identity, revision and STATUS writes of bit 2 at 1 and at 0")
     case.read(ADDR_ID)
+    expect(case.write(ADDR_STATUS, STATUS_CLEAR_REFUSED) == 0, "STATUS write refused")
+    expect(case.read(ADDR_STATUS) == REVISION << 24, "STATUS is not the bare revision")
+    case.write(ADDR_STATUS, ~STATUS_CLEAR_REFUSED)
+    case.read(ADDR_STATUS)
 
     case.note("read/write registers: ones, a pattern and zero")
     for address in sorted(engine.registers):
@@ -540,14 +546,16 @@ def registers(calipers: int) -> Case:
             case.write(address, value)
             case.read(address)
 
-    case.note("read-only and unmapped addresses")
+    case.note("read-only and unmapped addresses, each refusal followed by a STATUS write")
     case.write(ADDR_ID, 0xFFFFFFFF)
-    case.read(ADDR_ID)
     case.write(ADDR_STATUS, 0xFFFFFFFF)
+    case.read(ADDR_ID)
     for address in (0x00A, 0x00F, 0x010, 0x0FF, ADDR_CALIPER_BASE + 2 * calipers,
                     ADDR_CALIPER_BASE + 2 * calipers + 1, 0x200, 0x3FF):
         case.write(address, 0x12345678)
+        case.write(ADDR_STATUS, 0x12345678)
         case.read(address)
+    case.read(ADDR_STATUS)
 
     case.note("every caliper entry written and read back")
     for index in range(calipers):
@@ -598,16 +606,69 @@ def registers(calipers: int) -> Case:
         case.run(0x73)
     case.read(ADDR_STATUS)
 
-    case.note("a valid model after the refusals")
+    case.note("a valid model after the refusals, and STATUS writes that keep every other bit")
     case.configure(KIND_CIRCLE, 1, 3)
     case.load([radial(20), radial(140), radial(260)])
-    case.read(ADDR_STATUS)
+    status = case.read(ADDR_STATUS)
+    for value in (0xFFFFFFFF, ~STATUS_CLEAR_REFUSED, 0):
+        case.write(ADDR_STATUS, value)
+        expect(case.read(ADDR_STATUS) == status, "STATUS write changed a bit")
+    expect(status & 0x3F02 == 0x1002, "STATUS writes not checked with model valid and a flag")
     case.run(0x74)
     case.read(ADDR_STATUS)
     case.write(ADDR_CALIPER_BASE, case.engine.entries[0][0])
     case.read(ADDR_STATUS)
     case.run(0x75)
     case.read(ADDR_STATUS)
+    return case
+
+
+def memtest(calipers: int) -> Case:
+    case = Case("memtest", calipers, "a short circle model for the runs around the memory test")
+    case.frame(shaft(seed=16))
+
+    case.note("3 calipers over 1 iteration, whose tiles fill both slots")
+    case.configure(KIND_CIRCLE, 1, 3)
+    case.load([radial(30), radial(150), radial(270)])
+    record = case.run(0x81)
+    expect(not record.words[0] & 1, "memtest circle failed")
+    expect(len(record.tile_requests) == 3, "memtest run does not load three tiles")
+    return case
+
+
+def unmapped(calipers: int) -> Case:
+    case = Case("unmapped", calipers, "unmapped addresses beside the memory test registers and "
+                "above the caliper table, then a run")
+    case.frame(shaft(seed=17))
+
+    case.note("model written before the probes")
+    case.configure(KIND_CIRCLE, 1, 3)
+    model = [radial(60), radial(180), radial(300)]
+    case.load(model)
+
+    # The write data has bit 0 set and no pass selected, so a write that reached MBIST_CONTROL
+    # would start a test that ends at once and leave done set.
+    case.note("0x00A to 0x01F and 0x024 to 0x0FF")
+    for address in [*range(0x00A, 0x020), *range(0x024, 0x100)]:
+        expect(case.write(address, 0xA5000001 | address << 8) == 2, f"{address:03x} is mapped")
+        case.read(address)
+
+    case.note("above the caliper table: its first and last 16 words and every 32nd word")
+    top = ADDR_CALIPER_BASE + 2 * calipers
+    for address in sorted({*range(top, top + 16), *range(top, 0x400, 0x20), *range(0x3F0, 0x400)}):
+        data = 0xA5000001 | (address & 0xFF) << 8
+        expect(case.write(address, data) == 2, f"{address:03x} is mapped")
+        case.read(address)
+
+    case.note("registers and entries unchanged, and a run")
+    for address in (ADDR_CONFIG, ADDR_FRAME, ADDR_REF_X, ADDR_REF_Y, ADDR_TUKEY_C, ADDR_TUKEY_RECIP,
+                    ADDR_THRESHOLD, ADDR_FIT_FLOOR):
+        case.read(address)
+    for address in range(ADDR_CALIPER_BASE, ADDR_CALIPER_BASE + 2 * len(model)):
+        case.read(address)
+    case.read(ADDR_STATUS)
+    record = case.run(0x82)
+    expect(not record.words[0] & 1, "unmapped circle failed")
     return case
 
 
@@ -618,6 +679,8 @@ CASES = {
     "profile": profile_ends,
     "singular": singular,
     "registers": registers,
+    "memtest": memtest,
+    "unmapped": unmapped,
 }
 
 

@@ -1,27 +1,0 @@
-#!/usr/bin/env python3
-import argparse
-import sys
-from pathlib import Path
-
-sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "views"))
-import contents  # noqa: E402
-
-# Files that release 1.1 adds to the hand-off folder
-ADDED = [
-    ("tusker_cge_spare_cells.csv", "all", "Spare cells for metal-only changes, FIXED with their inputs on "
-                                          "tie cells: name, cell and location in um"),
-]
-
-
-def main():
-    parser = argparse.ArgumentParser(description="List the hand-off views of an ECO release")
-    parser.add_argument("--dir", required=True)
-    parser.add_argument("--release", required=True, help="release name and commit written at the top")
-    args = parser.parse_args()
-    contents.VIEWS.extend(ADDED)
-    sys.argv = [sys.argv[0], "--dir", args.dir, "--release", args.release]
-    return contents.main()
-
-
-if __name__ == "__main__":
-    sys.exit(main())
