@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 8.51 [get_ports clk]
+create_clock -name clk -period 7.40 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.255 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -23,6 +23,8 @@ set_case_analysis 0 [get_ports scan_en]
 set driven_inputs [get_ports {clk ring_clk rst_n ring_rst_n tile_tdata* tile_tuser* tile_tvalid tile_tlast tile_req_ready cmd_valid cmd_data* result_ready ring_in_* scan_en scan_in*}]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $driven_inputs
 set_load 0.025 [all_outputs]
+# Data transitions are held to about a tenth of the period, below the library's limit.
+set_max_transition 0.74 [current_design]
 
 source /opt/signoff/sdc.tcl
 
@@ -44,7 +46,8 @@ set_output_delay {*}$outside -max 3.83 $port_outputs
 set_output_delay {*}$outside -min 0.0 $port_outputs
 
 # SCAN PORTS (clk chains 0 to 7)
-# The chains carry no data in this mode, so they get half of the clock like the other test ports.
+# The chains carry no data in this mode. They keep 4.255 ns, half of the 117.5 MHz period and more
+# than half of this one, so that one SDC serves both grades.
 set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$outside -max 4.255 $scan_inputs
@@ -63,17 +66,17 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # RESETS
 # Both resets assert asynchronously and are released through reset_sync, so they are bounded like a crossing.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 7.40 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Removal is met by the two-stage release, not by the pin.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CLOCK CROSSINGS
 # The mailbox toggles, the held mailbox data and the reset flags cross between the asynchronous clocks.
 # Their delay is bounded to one clk period so that the synchronizers see the data settled.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 7.40 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Hold is not checked between asynchronous clocks because the synchronizers absorb any arrival.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound in the other direction.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 7.40 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold is not checked between asynchronous clocks because the synchronizers absorb any arrival.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
