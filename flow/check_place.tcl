@@ -20,10 +20,37 @@ foreach line [split $messages "\n"] {
   }
 }
 sta::redirect_string_begin
-check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops
+check_setup -unconstrained_endpoints -multiple_clock -loops
 set messages [string trim [sta::redirect_string_end]]
 if {$messages ne ""} {
   lappend problems "timing setup: $messages"
+}
+
+# A register without a clock is allowed only where a tie cell holds its clock pin (the spares)
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set messages [string trim [sta::redirect_string_end]]
+set tied 0
+foreach line [split $messages "\n"] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string match "Warning:*" $pin]} {
+    continue
+  }
+  lassign [split $pin /] inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set driver ""
+  if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
+    foreach iterm [[[$inst findITerm $pin_name] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+  }
+  if {[string match sg13g2_tie* $driver]} {
+    incr tied
+  } else {
+    lappend problems "timing setup: unclocked register pin $pin"
+  }
 }
 
 # MACROS
@@ -74,4 +101,4 @@ foreach problem [lrange $problems 0 49] {
 if {[llength $problems]} {
   error "[llength $problems] problems in the placed design"
 }
-puts "placed design: constraints match, every endpoint is constrained, macros legal, supplies connected"
+puts "placed design: constraints match, every endpoint is constrained, $tied tied register clock pins, macros legal, supplies connected"

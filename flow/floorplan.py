@@ -187,6 +187,8 @@ def main():
     parser.add_argument("--aspect", type=float, default=1.6)
     parser.add_argument("--margin", type=float, default=30.0)
     parser.add_argument("--channel", type=float, default=80.0)
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="a frozen outline in um, in place of one sized from the netlist")
     parser.add_argument("--out", default="flow")
     args = parser.parse_args()
 
@@ -213,8 +215,12 @@ def main():
     if len(srams) != 8:
         sys.exit(f"floorplan.py: found {len(srams)} instances of {SRAM_MASTER}, expected 8")
 
-    width, height, core = size_outline(cell_area + macro_area, args.aspect, args.margin,
-                                       args.utilization)
+    if args.die:
+        width, height = (on_grid(value) for value in args.die)
+        core = core_box(width, height, args.margin)
+    else:
+        width, height, core = size_outline(cell_area + macro_area, args.aspect, args.margin,
+                                           args.utilization)
     core_width = core[2] - core[0]
     core_area = core_width * (core[3] - core[1])
 

@@ -36,9 +36,12 @@ EARLY_INPUT = $(PLACED_DEF)
 .PHONY: floorplan-files place-picture cts grt route gds final views sram-clock
 
 # FLOORPLAN FILES
-# Run by hand when the netlist changes at RTL freeze; the outputs are committed.
+# Run by hand when the netlist changes; the outputs are committed. The outline is release 1.2's,
+# frozen at its RTL freeze.
+FROZEN_DIE := 2189.04 1368.15
+
 floorplan-files: $(SYNTH_NETLIST)
-	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) \
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --die $(FROZEN_DIE) \
 	    --lef $(wordlist 2,3,$(PLATFORM_LEFS)) \
 	    --scan-map "$$(sed -n '/^export SCAN_FLOP_MAP/,/[^\\]$$/p' flow/config.mk | sed 's/.*= //; s/\\//' | tr -d '\n')" \
 	    --out flow
@@ -53,7 +56,7 @@ $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_DB) &: $(LAYOUT_BUILD)/place.sha256
 	rm -rf $(LAYOUT_RUN)
 	mkdir -p $(LAYOUT_RUN)
 	$(LAYOUT_FLOW) place > $(LAYOUT_RUN)/flow.log 2>&1 || { tail -n 40 $(LAYOUT_RUN)/flow.log; exit 1; }
-	grep -E '^scan:|^sram edges:|^channels:|^slices:|^trees:|^ports:' $(LAYOUT_RUN)/flow.log
+	grep -E '^scan:|^sram edges:|^channels:|^slices:|^trees:|^ports:|^mbist:|^spares:' $(LAYOUT_RUN)/flow.log
 
 $(LAYOUT_BUILD)/place.pass: $(PLACED_DEF) $(PLACED_NETLIST)
 	rm -f $@

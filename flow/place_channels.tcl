@@ -1,5 +1,5 @@
-# Places each SRAM's address, enable, write and write-data registers and its read capture
-# register in the channel rows next to its pins, each register as near as it can to the x of
+# Places each SRAM's address, enable, write and write-data registers, the memory test's registers
+# of its pair and its read capture register in the channel rows next to its pins, each register as near as it can to the x of
 # the pin that it serves. The SRAM drives DOUT into at most 64 fF, so the capture flops must
 # sit right at the pins.
 set block [ord::get_db_block]
@@ -56,16 +56,13 @@ proc input_registers {iterm} {
   return $found
 }
 
-set placed 0
-set claimed [dict create]
+# Registers wanted by each SRAM, and the channels (by SRAM x) that want each register
+set wanted_by [dict create]
+set channels_of [dict create]
 foreach sram [$block getInsts] {
   if {[[$sram getMaster] getType] ne "BLOCK"} {
     continue
   }
-  set box [$sram getBBox]
-  set pins_north [expr {[$sram getOrient] eq "MX"}]
-
-  # Registers and the x of their pins
   set wanted {}
   foreach iterm [$sram getITerms] {
     set pin [[$iterm getMTerm] getName]
@@ -78,11 +75,41 @@ foreach sram [$block getInsts] {
           lappend wanted [list [$load getInst] [pin_x $iterm]]
         }
       }
-    } elseif {[regexp {^A_(ADDR|DIN|MEN|WEN|REN)} $pin]} {
+    } elseif {[regexp {^A_(BIST_)?(ADDR|DIN|BM|MEN|WEN|REN|EN)} $pin]} {
       foreach inst [input_registers $iterm] {
         lappend wanted [list $inst [pin_x $iterm]]
       }
     }
+  }
+  dict set wanted_by [$sram getName] $wanted
+  foreach item $wanted {
+    dict set channels_of [[lindex $item 0] getName] [[$sram getBBox] xMin] 1
+  }
+}
+
+set placed 0
+set shared 0
+set claimed [dict create]
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$sram getBBox]
+  set pins_north [expr {[$sram getOrient] eq "MX"}]
+
+  # A register that serves SRAMs of more than one channel (the memory test's hold) is left to
+  # the placer
+  set wanted {}
+  foreach item [dict get $wanted_by [$sram getName]] {
+    set name [[lindex $item 0] getName]
+    if {[dict size [dict get $channels_of $name]] > 1} {
+      if {![dict exists $claimed $name]} {
+        dict set claimed $name 1
+        incr shared
+      }
+      continue
+    }
+    lappend wanted $item
   }
   set registers {}
   foreach item [lsort -integer -index 1 $wanted] {
@@ -159,4 +186,4 @@ foreach sram [$block getInsts] {
   }
   array unset row_items
 }
-puts "channels: $placed registers placed beside the SRAM pins"
+puts "channels: $placed registers placed beside the SRAM pins, $shared that serve several channels left to the placer"

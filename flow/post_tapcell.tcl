@@ -1,3 +1,6 @@
 source $::env(LAYOUT_DIR)/sram_edge.tcl
 source $::env(LAYOUT_DIR)/place_channels.tcl
 source $::env(LAYOUT_DIR)/place_slices.tcl
+source $::env(LAYOUT_DIR)/place_ports.tcl
+source $::env(LAYOUT_DIR)/place_mbist.tcl
+source $::env(LAYOUT_DIR)/place_spares.tcl

@@ -2,11 +2,12 @@
 # deep, on the reset nets and on scan_en, and placement repair on a net of 10,000 pins strings
 # its buffers in chains of 50 and more. Each such net is rebuilt here from its root: the
 # repeaters are removed, and the loads are split by location into groups of at most 8, level by
-# level, with a buffer at the centre of each group. A tree with a load of odd polarity is left
-# alone.
+# level, with a buffer at the centre of each group. Loads of odd polarity get their own tree
+# behind one inverter. A tree that reaches a port is left alone.
 set block [ord::get_db_block]
 # The flow sources this file inside a procedure, so what the procedures share is global
 set ::tree_master [[ord::get_db] findMaster sg13g2_buf_4]
+set ::tree_inverter [[ord::get_db] findMaster sg13g2_inv_4]
 set ::tree_fanout 8
 set ::tree_count 0
 set ::tree_nets {}
@@ -32,6 +33,10 @@ proc net_driver {net} {
 set roots [dict create]
 set root_of [dict create]
 foreach inst [$block getInsts] {
+  # Spare cells hang on their own tie cells
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   foreach pin_name {RESET_B SCE} {
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -56,7 +61,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Loads split into at most PARTS groups by halving along the longer side
+# Each load pin with the centre of its cell
+proc load_places {iterms} {
+  set places {}
+  foreach iterm $iterms {
+    $iterm disconnect
+    set box [[$iterm getInst] getBBox]
+    lappend places [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $places
+}
+
+proc centre_of {places} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / double([llength $places]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap place $places {lindex $place 2}]] / double([llength $places]))}]
+  return [list $x $y]
+}
+
+# Loads split into PARTS groups by halving along the longer side, in proportion to the parts
 proc split_loads {loads parts} {
   if {$parts == 1 || [llength $loads] < 2} {
     return [list $loads]
@@ -65,9 +87,10 @@ proc split_loads {loads parts} {
   set ys [lmap load $loads {lindex $load 2}]
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] [expr {$parts / 2}]] \
-    [split_loads [lrange $sorted $half end] [expr {$parts / 2}]]]
+  set low [expr {$parts / 2}]
+  set cut [expr {max(1, round([llength $sorted] * double($low) / $parts))}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $low] \
+    [split_loads [lrange $sorted $cut end] [expr {$parts - $low}]]]
 }
 
 # Drive the loads (each {iterm x y}) from NET through a tree of buffers
@@ -79,11 +102,12 @@ proc build_tree {net loads prefix} {
     }
     return 0
   }
-  # As few groups as keep each at most full, so that leaf buffers are well loaded
-  set parts 1
-  while {$parts < $::tree_fanout && $parts * $::tree_fanout < [llength $loads]} {
-    set parts [expr {$parts * 2}]
+  # As few groups as keep every level below at most full, so that leaf buffers are well loaded
+  set below 1
+  while {$below * $::tree_fanout < [llength $loads]} {
+    set below [expr {$below * $::tree_fanout}]
   }
+  set parts [expr {([llength $loads] + $below - 1) / $below}]
   set count 0
   foreach group [split_loads $loads $parts] {
     if {[llength $group] == 1} {
@@ -112,35 +136,35 @@ set rebuilt 0
 dict for {name root} $roots {
   set repeaters {}
   set leaves {}
-  set odd 0
+  set inverted {}
+  set port 0
   set pending [list [list $root 0]]
   while {[llength $pending]} {
     lassign [lindex $pending end] net parity
     set pending [lrange $pending 0 end-1]
     if {$net ne $root && [llength [$net getBTerms]]} {
-      set odd 1
+      set port 1
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      if {[is_repeater $inst]} {
+      if {[is_repeater $inst] && ![$inst isDoNotTouch]} {
         set inverting [is_inverter $inst]
         lappend repeaters $inst
         set output [$inst findITerm [expr {$inverting ? "Y" : "X"}]]
         if {[$output getNet] ne "NULL"} {
           lappend pending [list [$output getNet] [expr {$parity ^ $inverting}]]
         }
+      } elseif {$parity} {
+        lappend inverted $iterm
       } else {
         lappend leaves $iterm
-        if {$parity} {
-          set odd 1
-        }
       }
     }
   }
-  if {$odd || (![llength $repeaters] && [llength $leaves] <= $::tree_fanout)} {
+  if {$port || (![llength $repeaters] && [llength $leaves] + [llength $inverted] <= $::tree_fanout)} {
     continue
   }
   foreach inst $repeaters {
@@ -151,13 +175,21 @@ dict for {name root} $roots {
       odb::dbNet_destroy $net
     }
   }
-  set loads {}
-  foreach iterm $leaves {
-    $iterm disconnect
-    set box [[$iterm getInst] getBBox]
-    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set prefix tree_[regsub -all {[^A-Za-z0-9]} $name _]
+  set loads [load_places $leaves]
+  # Loads behind an odd number of inverters get a tree of their own behind one inverter
+  if {[llength $inverted]} {
+    set odd_loads [load_places $inverted]
+    set inverter [odb::dbInst_create $block $::tree_inverter ${prefix}_inverter]
+    set odd_net [odb::dbNet_create $block ${prefix}_inverted]
+    [$inverter findITerm Y] connect $odd_net
+    lappend loads [list [$inverter findITerm A] {*}[centre_of $odd_loads]]
+    $inverter setLocation {*}[centre_of $odd_loads]
+    $inverter setPlacementStatus PLACED
+    lappend ::tree_nets $odd_net
+    incr added [expr {1 + [build_tree $odd_net $odd_loads ${prefix}_inverted]}]
   }
-  incr added [build_tree $root $loads tree_[regsub -all {[^A-Za-z0-9]} $name _]]
+  incr added [build_tree $root $loads $prefix]
   incr removed [llength $repeaters]
   incr rebuilt
 }

@@ -47,6 +47,10 @@ foreach inst [$block getInsts] {
   if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} {
     continue
   }
+  # Spare flops hold their clock low and stay off the chains
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set clock_net [[$inst findITerm CLK] getNet]
   if {![dict exists $clock_of [$clock_net getName]]} {
     dict set clock_of [$clock_net getName] [clock_port $clock_net]

@@ -22,6 +22,11 @@ PIN_SIDES = [
     (r"^(ring_|scan_|test_mode$)", "west"),
 ]
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+PORT_REACH = 110.0  # um from a tile pin to its register: about 100, with a tenth to spare
+SPARE_ISLANDS = 40
+SPARE_CELLS = 13
+FENCE = "mbist_controller"
+FENCE_LIFT = 20.0  # um from the top of the SRAM row to the fence's lower edge
 
 
 class Def:
@@ -56,6 +61,14 @@ class Def:
             self._section("BLOCKAGES", text, required=False))]
         self.special_layers = set(re.findall(r"\+ (?:ROUTED|SHAPE \S+|NEW) (\S+) \d+",
                                              self._section("SPECIALNETS", text, required=False)))
+        self.regions = {name: tuple(int(v) / self.units for v in box) for name, *box in re.findall(
+            r"^\s*- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+            self._section("REGIONS", text, required=False), re.M)}
+        self.groups = {}
+        for block in self._section("GROUPS", text, required=False).split("\n    - ")[1:]:
+            words = block.replace(";", " ").split()
+            region = words.index("+") if "+" in words else len(words)
+            self.groups[words[0]] = [word.replace("\\", "") for word in words[1:region]]
         self.nets = {}
         for block in self._section("NETS", text).split("\n    - ")[1:]:
             name = block.split()[0]
@@ -300,7 +313,13 @@ def check_chains(placed, settings):
     if spread > CHAIN_BALANCE:
         problems.append(f"clk chains differ by {100 * spread:.1f}%")
     stitched = {flop for chain in chains for flop in chain}
-    all_flops = {name for name, (master, *_) in placed.components.items() if master in scan_masters}
+    # Flops whose clock a tie cell holds (the spares) stay off the chains
+    tied = set()
+    for net, connections in placed.nets.items():
+        if any(placed.components.get(inst, ("",))[0].startswith("sg13g2_tie") for inst, _ in connections):
+            tied.update(inst for inst, pin in connections if pin == "CLK")
+    all_flops = {name for name, (master, *_) in placed.components.items()
+                 if master in scan_masters and name not in tied}
     if stitched != all_flops:
         problems.append(f"{len(all_flops - stitched)} scan flops on no chain")
     for index, chain in enumerate(chains):
@@ -312,7 +331,7 @@ def check_chains(placed, settings):
             if not following.startswith(match.group(1) + ".stage[1]"):
                 problems.append(f"chain {index}: first stage {flop} feeds {following}")
     detail = (f"{len(chains)} chains of {', '.join(str(len(c)) for c in chains)} flops, "
-              f"clk chains within {100 * spread:.1f}%")
+              f"clk chains within {100 * spread:.1f}%, {len(tied)} flops with a tied clock left out")
     return not problems, "; ".join(problems) or detail
 
 
@@ -326,6 +345,136 @@ def check_layers(placed, settings, fastroute):
     if "TopMetal2" in placed.special_layers:
         problems.append("supply shapes on TopMetal2")
     return not problems, "; ".join(problems) or "signals up to Metal5, nothing on TopMetal2"
+
+
+def port_registers(placed, scan_masters, pin, drivers):
+    """Flops on a tile pin's net, through its port buffer and at most one gate."""
+    net = next((n for n, connections in placed.nets.items() if ("PIN", pin) in connections), None)
+    if net is None:
+        return []
+    found = []
+    pending = [(net, 0)]
+    while pending:
+        current, gates = pending.pop()
+        for inst, inst_pin in placed.nets.get(current, []):
+            if inst == "PIN":
+                continue
+            master = placed.components.get(inst, ("",))[0]
+            if master in scan_masters:
+                found.append(inst)
+            elif gates < 2:
+                for out in ("X", "Y", "Q"):
+                    if (inst, out) in drivers and drivers[(inst, out)] != current:
+                        step = 0 if master.startswith("sg13g2_buf") else 1
+                        pending.append((drivers[(inst, out)], gates + step))
+    return found
+
+
+OUTPUT_PINS = re.compile(r"^tile_(tready|req_valid|req_tag|req_x|req_y)")
+
+
+def port_driver(placed, scan_masters, pin, drivers):
+    """The flop that drives an output pin, through buffers."""
+    net = next((n for n, connections in placed.nets.items() if ("PIN", pin) in connections), None)
+    for _ in range(8):
+        if net is None:
+            return []
+        source = next(((inst, p) for inst, p in placed.nets[net] if (inst, p) in drivers and p in ("X", "Y", "Q")
+                       and inst != "PIN"), None)
+        if source is None:
+            return []
+        master = placed.components.get(source[0], ("",))[0]
+        if master in scan_masters:
+            return [source[0]]
+        if not master.startswith("sg13g2_buf"):
+            return []
+        net = drivers.get((source[0], "A"))
+    return []
+
+
+def check_ports(placed, settings):
+    scan_masters = [pair.split(":")[1] for pair in settings["SCAN_FLOP_MAP"].split()]
+    drivers = {}
+    for net, connections in placed.nets.items():
+        for inst, pin in connections:
+            drivers[(inst, pin)] = net
+    # A register that serves several pins (tile_req_valid takes tile_req_ready too) is measured to
+    # the nearest of them
+    nearest = {}
+    problems = []
+    for pin, (_, px, py) in placed.pins.items():
+        if not pin.startswith("tile_"):
+            continue
+        if OUTPUT_PINS.match(pin):
+            flops = port_driver(placed, scan_masters, pin, drivers)
+        else:
+            flops = port_registers(placed, scan_masters, pin, drivers)
+        if not flops:
+            problems.append(f"{pin} has no register")
+            continue
+        for flop in flops:
+            _, _, x, y, _ = placed.components[flop]
+            distance = abs(x - px) + abs(y - py)
+            if distance < nearest.get(flop, (1e9, ""))[0]:
+                nearest[flop] = (distance, pin)
+    for flop, (distance, pin) in nearest.items():
+        if distance > PORT_REACH:
+            problems.append(f"{flop} is {distance:.1f} um from {pin}")
+    count = len(nearest)
+    worst = max((distance for distance, _ in nearest.values()), default=0.0)
+    shown = problems[:5] + ([f"and {len(problems) - 5} more"] if len(problems) > 5 else [])
+    return not problems, "; ".join(shown) or (f"{count} registers of the tile pins, the farthest {worst:.1f} um "
+                                             f"from its pin (at most {PORT_REACH:.0f})")
+
+
+def check_spares(placed):
+    islands = {}
+    for name, (master, status, x, y, _) in placed.components.items():
+        match = re.match(r"^spare_(\d+)_(\d+)_", name)
+        if match and "_tie_" not in name:
+            islands.setdefault(match.groups(), []).append((status, y))
+    problems = []
+    if len(islands) != SPARE_ISLANDS:
+        problems.append(f"{len(islands)} islands, expected {SPARE_ISLANDS}")
+    for key, cells in islands.items():
+        if len(cells) != SPARE_CELLS:
+            problems.append(f"island {key} holds {len(cells)} cells")
+        if any(status != "FIXED" for status, _ in cells):
+            problems.append(f"island {key} is not fixed")
+        if len({y for _, y in cells}) != 1:
+            problems.append(f"island {key} spans rows")
+    return not problems, "; ".join(problems[:5]) or f"{len(islands)} islands of {SPARE_CELLS} fixed cells"
+
+
+def check_fence(placed, sizes):
+    if FENCE not in placed.regions:
+        return False, f"no region {FENCE}"
+    x0, y0, x1, y1 = placed.regions[FENCE]
+    members = placed.groups.get(FENCE, [])
+    controller = [name for name in placed.components
+                  if name.startswith("u_tiles.u_mbist.") and not name.startswith("u_tiles.u_mbist.g_pair")
+                  and placed.components[name][1] != "FIXED"]
+    problems = []
+    outside = [name for name in controller if name not in members]
+    if outside:
+        problems.append(f"{len(outside)} controller cells outside the group, such as {outside[0]}")
+    for name in members:
+        master, _, x, y, _ = placed.components[name]
+        width, height = sizes[master]
+        if x < x0 - 1e-3 or y < y0 - 1e-3 or x + width > x1 + 1e-3 or y + height > y1 + 1e-3:
+            problems.append(f"{name} leaves the fence")
+            break
+    sram_top = max(y + sizes[master][1] for master, _, x, y, _ in placed.components.values()
+                   if master == SRAM_MASTER)
+    core = placed.core()
+    centre = (core[0] + core[2]) / 2
+    if not sram_top <= y0 <= sram_top + FENCE_LIFT:
+        problems.append(f"fence starts {y0 - sram_top:.1f} um above the SRAM row")
+    if abs((x0 + x1) / 2 - centre) > 5:
+        problems.append(f"fence centre at x {(x0 + x1) / 2:.1f}, core centre {centre:.1f}")
+    return not problems, "; ".join(problems) or (
+        f"{len(members)} cells in {x1 - x0:.1f} x {y1 - y0:.1f} um, {y0 - sram_top:.1f} um above the SRAM row, "
+        f"centred on the channel mouths")
 
 
 def check_slices(placed, slices):
@@ -380,6 +529,9 @@ def main():
     checks.run("scan chains", check_chains, placed, settings)
     checks.run("routing layers", check_layers, placed, settings, flow / "fastroute.tcl")
     checks.run("sliced registers", check_slices, placed, generated / "slices.tcl")
+    checks.run("tile port registers", check_ports, placed, settings)
+    checks.run("spare islands", check_spares, placed)
+    checks.run("memory test fence", check_fence, placed, sizes)
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
 
