@@ -17,12 +17,14 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # The checker refuses paths through links and inputs in its own folder, so each proof runs in the
 # real folder with its inputs one level down. scan_out is taken off every design and scan_en is
 # held low, which compares the functional mode. An x of the RTL (a read past the end of a vector,
-# which the reference findings list) may take any value in the netlist.
+# which the reference findings list) may take any value in the netlist. The spare cells, which
+# drive nothing, are taken off the last netlist.
 EQ_WORK = $(realpath $(BUILD))/$(patsubst $(BUILD)/%,%,$(EQ_DIR))
 DROP_SCAN_OUT = perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?),\s*scan_out\b/$$1/; s/\boutput(\s*\[[^\]]*\])?\s*scan_out\s*;/wire$$1 scan_out;/'
 FILL_JOB = sed -e 's|@STD_LIB@|$(STD_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(THREADS)|'
 
-$(EQ_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(EQ_NETLIST) $(RTL) tools/equivalence.job tools/equivalence_layout.job FORCE
+$(EQ_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(EQ_NETLIST) $(RTL) tools/equivalence.job tools/equivalence_layout.job \
+    scripts/strip_spares.py FORCE
 	$(call stamp,$@,$(sort $(filter-out FORCE,$^)),CALIPERS=$(CALIPERS) $(shell $(EQUIVALENCE) --version))
 
 $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
@@ -38,7 +40,8 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 	cd $(EQ_WORK)/rtl && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 || { tail -n 30 equivalence.log; exit 1; }
 	grep Verdict $(EQ_WORK)/rtl/equivalence.log
 	$(DROP_SCAN_OUT) $(SYNTH_NETLIST) > $(EQ_WORK)/layout/inputs/synthesized.v
-	$(DROP_SCAN_OUT) $(EQ_NETLIST) > $(EQ_WORK)/layout/inputs/netlist.v
+	python3 scripts/strip_spares.py $(EQ_NETLIST) $(EQ_WORK)/layout/spares_out.v
+	$(DROP_SCAN_OUT) $(EQ_WORK)/layout/spares_out.v > $(EQ_WORK)/layout/inputs/netlist.v
 	$(FILL_JOB) tools/equivalence_layout.job > $(EQ_WORK)/layout/job.yaml
 	cd $(EQ_WORK)/layout && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 || { tail -n 30 equivalence.log; exit 1; }
 	grep Verdict $(EQ_WORK)/layout/equivalence.log
