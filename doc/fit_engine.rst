@@ -398,6 +398,12 @@ allocates registers after scheduling (31 of 32 are used), so issue order and mod
 The generator also checks that every path writes a register before reading it, that a routine does
 not touch one moment twice, and that REPLACE reads geo_entry no earlier than its fifth instruction.
 
+The program counter runs one word ahead of the instruction register, so no branch decision lies
+between the program table and its register (the 135 MHz grade's fetch ahead). A JMP is followed as it
+is fetched and still takes its issue cycle. A conditional branch is decided when it issues, as before,
+and when taken it turns the word fetched behind it into a bubble (opcode 31, which every decode treats
+as no operation), one cycle more than a branch not taken.
+
 The multiplier takes its operands in the issue cycle. Its first stage reduces 12 Booth rows, the
 correction and sign-extension constant and the addend to two rows. The second adds the rounding
 constant and the low 24 bits, the third the high 24 bits and then shifts and saturates, so no carry
@@ -435,19 +441,22 @@ Routines
      - 20
      - 27
 
-Figures are the largest measured in the unit testbench, from routine start to END. The final-pass
-figure is in parentheses.
+Figures are the largest measured in the unit testbench of release 1.0, from routine start to END,
+with the final-pass figure in parentheses. The fetch ahead adds one cycle for each taken branch on
+the path. A walk of the program gives at most 2 (circle) and 3 (line) for EDGE, 0 and 3 for SOLVE, 4
+for REPLACE and 1 for FINISH, so a circle solve keeps its 133 cycles and a line solve takes at most
+109. These grade figures come from that walk and the top-level bench, not from a unit testbench.
 
 Refit budget
 ============
 
 The specification bounds the refit, from the last sample issue of an iteration to the tile request of
 the first re-placed caliper, by 250 + 24 N cycles. The fit engine's share runs from the handshake of
-the last edge to geo_valid of the first re-placement. We measured at most 277 cycles for a circle and
-208 cycles for a line, independent of N. The smallest models that refit at all are circles of 3 and
-lines of 2 calipers (smaller ones fail in iteration 0), with bounds of 322 and 298 cycles, which leaves
-at least 45 cycles for the last caliper's bin pipeline and peak search, the edge locator and the
-sequencer's setup after geo_valid. The share is an assumption to be confirmed by the top-level
+the last edge to geo_valid of the first re-placement. Release 1.0 measured at most 277 cycles for a
+circle and 208 cycles for a line, independent of N, and the fetch ahead raises these bounds to 283 and
+218. The smallest models that refit at all are circles of 3 and lines of 2 calipers (smaller ones fail
+in iteration 0), with bounds of 322 and 298 cycles, which leaves at least 39 cycles for the last
+caliper's bin pipeline and peak search, the edge locator and the sequencer's setup after geo_valid. The share is an assumption to be confirmed by the top-level
 workload run.
 
 Accuracy

@@ -26,6 +26,7 @@ module fit_core
   logic [8:0]  fetch_pc;
   logic        issue;
   logic        finish;
+  logic        taken;
   logic [8:0]  next_pc;
 
   logic [4:0]  op;
@@ -54,7 +55,23 @@ module fit_core
     .seed_slope  (seed_slope)
   );
 
-  assign fetch_pc = start ? entry : next_pc;
+  // FETCH
+  // pc runs one word ahead of the instruction register, so that no branch decision lies between the
+  // program table and its register. A JMP is followed as soon as it is fetched, but a taken branch
+  // turns the word fetched behind it into a bubble and costs one cycle.
+  localparam logic [4:0] OP_BUBBLE = 5'd31;  // decodes as no operation
+
+  assign fetch_pc = start ? entry : pc;
+
+  always_comb begin
+    if (taken) begin
+      next_pc = immediate[8:0];
+    end else if (fetched[48:44] == OP_JMP) begin
+      next_pc = fetched[8:0];
+    end else begin
+      next_pc = fetch_pc + 9'd1;
+    end
+  end
 
   // finish and issue never meet, because one needs OP_END and the other any other opcode.
   logic fetch_clk;
@@ -81,8 +98,8 @@ module fit_core
       pc <= '0;
       instruction <= '0;
     end else begin
-      pc <= fetch_pc;
-      instruction <= fetched;
+      pc <= next_pc;
+      instruction <= taken ? {OP_BUBBLE, fetched[43:0]} : fetched;
     end
   end
 
@@ -194,20 +211,16 @@ module fit_core
   assign done = finish;
 
   // BRANCHES
-  logic taken;
-
+  // An idle core holds END, so taken is low in the cycle of start.
   always_comb begin
     case (op)
       OP_BZ: taken = (value_a == '0);
       OP_BNZ: taken = (value_a != '0);
       OP_BLTZ: taken = value_a[23];
       OP_BGEZ: taken = !value_a[23];
-      OP_JMP: taken = 1'b1;
       default: taken = 1'b0;
     endcase
   end
-
-  assign next_pc = taken ? immediate[8:0] : pc + 9'd1;
 
   // ALU
   logic signed [24:0] sum_ab;
