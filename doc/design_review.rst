@@ -239,3 +239,63 @@ bits, since a partial one would also answer at 0x020 or 0x100; none of these gav
        patched model by make.
      - The patched model's own unit tests and the regenerated registers case, run by the 1.2
        bench.
+
+The 135 MHz grade (release 2.0)
+-------------------------------
+
+The plan's section for release 2.0, a full rebuild of release 1.2's function at 7.40 ns in release
+1.2's outline and pins, was reviewed in the same way. It gave cases 25 to 28. The review also
+recomputed the SRAM read (0.03 ns before the advance, which the rise to 1.1 to 1.3 ns covers, while
+the SRAM input hold only gains), the bin accumulate (about 4.6 ns in about 6 ns), hold at the tile
+pins (+0.054 ns at the fast corner in release 1.0, within the flow's repair), the power (about
+46 mW, drop near 0.2%), the goals on release 1.2's die width, height and area, and the refit margin
+(26 cycles of overhead against 250). None of these gave a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - Making main's sources release 1.2's would break the flows of 1.0 and 1.1 that read them. The
+       1.0 design file lists 22 RTL files without sram_bist.sv and the 1.0 bench, so 1.0's
+       synthesis, bench and design checks would fail. The 1.1 step applies its patches with
+       ``patch --forward``, which exits 1 on sources that already hold them. Reversing the patches
+       on the grade's RTL would give 1.0 with the grade's timing changes, not 1.0.
+     - high
+     - Main carries the grade alone, and its ``make signoff`` builds and signs off the grade only.
+       Releases 1.0, 1.1 and 1.2 are rebuilt from their release commits (92a6c7f, 6fa0a95,
+       9cefd77), whose clean-clone rebuilds are recorded.
+     - CI and ``make signoff`` on a clean clone of the grade; the README's rebuild line for each
+       release.
+   * - 26
+     - The plan gave about 55% at the floorplan, while the floorplan check holds the placed design
+       to 53% +- 1 of the frozen core. 54% leaves about 865,700 um2 of standard cells beside the
+       SRAMs, and release 1.0 used about 812,800 um2 (52.1%), so the memory test, the 520 spares and
+       any upsizing at synthesis must fit in about 52,900 um2.
+     - high
+     - Standard-cell area at the floorplan is budgeted at most about 865,700 um2 with the memory
+       test and the spares in it, and checked at the first synthesis. Timing is closed in the RTL
+       and by placement rather than by upsizing the whole design. The band is unchanged.
+     - The floorplan check in CI on the grade's first placed run: 53.74% with the spares (run record
+       grade-layout).
+   * - 27
+     - Port budgets scaled to 65% and 45% of 7.40 ns (4.81 and 3.33 ns) would have a tile output
+       valid 2.59 ns after the edge, 0.72 ns later than the SoC's 5.53 ns path from the DMA's FIFO
+       across the pixel memory allows, and would take 0.50 ns from the command and result peer.
+     - high
+     - The grade keeps 5.53 and 3.83 ns, which leave 1.615 and 3.315 ns from pin to flop and from
+       flop to pin. The tile registers are placed within about 100 um of their pins, since release
+       1.0's tile inputs, about 1 mm away, would have only about +0.26 ns at 7.40 ns.
+     - Sign-off's sdc and slack checks on the tile, command and result ports at 7.40 ns.
+   * - 28
+     - The memory test's bound of 11,800 cycles stood only in the ECO configurations of releases 1.1
+       and 1.2, which leave main, while the grade moves the memory test controller and may pipeline
+       its broadcast. A longer test would pass the grade's sign-off unseen.
+     - medium
+     - The grade's limits hold bench_mbist_cycles to 11,800.
+     - The goal bench_mbist_cycles in the grade's sign-off (tusker_cge-f135).

@@ -11,7 +11,8 @@ ports on the east edge, the ring and the test ports on the west edge.
 ``flow/floorplan.mk`` (outline and core), ``flow/macros.tcl`` (SRAM sites and channel blockages)
 and ``flow/slices.tcl`` (sliced register columns). These three files are generated and committed
 with the generator. The outline is frozen at RTL freeze, after which the generator is run again
-only on purpose (``make floorplan-files``).
+only on purpose (``make floorplan-files``). From release 2.0 on the generator takes release 1.2's
+outline as given (``--die``) and reports the utilization of the netlist in it.
 
 Outline and core
 ================
@@ -47,11 +48,43 @@ applies to the outline, and the core is the outline less a 30 um margin that hol
    * - Utilization at the floorplan
      - 52.90%
 
-``scripts/check_floorplan.py`` reads the floorplan DEF and allows 53% plus or minus one point, which
-covers the tie cells that the floorplan step adds.
+The table gives the outline as derived for release 1.0. ``scripts/check_floorplan.py`` reads the
+floorplan DEF and allows 53% plus or minus one point, which covers the tie cells that the floorplan
+step adds.
 
 The ring uses 16.5 um of the margin (4.5 um offset, two 5 um rails, 2 um spacing), which leaves
 13.7 um between the ring and the die edge.
+
+Area budget of the grade
+------------------------
+
+Release 2.0 keeps the core of release 1.2, so the check's band becomes a budget for the standard
+cells instead of a target for the outline. At the upper end of the band::
+
+   core                      2,128.80 x 1,307.88 um = 2,784,215 um2
+   54% of the core                                    1,503,476 um2
+   less the eight SRAMs                                 637,759 um2
+   standard cells at the floorplan, at most             865,717 um2
+
+The budget is therefore about 865,700 um2, counted as the generator counts cells, with the memory
+test, the 520 spare cells and their 160 tie cells in it. Release 1.0's gated netlist filled 52.1% of
+the core, about 812,800 um2, which left about 52,900 um2 for the memory test, the spares and any
+upsizing at synthesis. Timing is closed in the RTL and by placement, and the band stays as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity (release 2.0)
+     - Value
+   * - Cell area at the floorplan, first synthesis at 7.40 ns
+     - 849,339 um2 (36,746 cells without buffers, 9,100 flops counted as scan flops)
+   * - Utilization at the floorplan, before the spares
+     - 53.41%
+   * - Utilization of the placed design, spares included
+     - 53.74%, about 7,200 um2 under the budget
+
+The figures are from the first synthesis and the first placed run at 7.40 ns (run record
+grade-layout).
 
 SRAM row
 ========
@@ -103,6 +136,10 @@ An SRAM has 9 + 1 + 1 + 32 + 32 = 75 such registers, 1,260 um of scan flops over
 front of A_MEN and A_REN. A soft placement blockage covers each channel from pin edge to pin edge,
 so global placement keeps other logic out while repair can still put buffers there.
 
+From release 2.0 the script also places the memory test's registers of each pair, those that drive
+the BIST address, data, mask and enable pins, in the same rows as the other channel registers. A
+register that serves SRAMs of more than one channel is left to the placer.
+
 Array edge
 ----------
 
@@ -120,9 +157,10 @@ array edge, out of reach of the black box, and the band costs one row of 424.64 
 Logic band
 ==========
 
-The units are placed by the placer along the data flow from the pins above. Sliced registers
-are the only cells placed by script. Regions or placement hints are added only where a placement
-picture or a timing path shows a unit pulled out of its area:
+The units are placed by the placer along the data flow from the pins above. In the logic band the
+sliced registers, the tile port registers and the spare islands are placed by script, and the
+memory test controller is held in a fence. Other regions or placement hints are added only where a
+placement picture or a timing path shows a unit pulled out of its area:
 
 * loader under the tile pins, at the north centre;
 * sampler, profile and edge locator in the centre, above the channel mouths;
@@ -130,6 +168,46 @@ picture or a timing path shows a unit pulled out of its area:
 * ring node and test logic at the west edge;
 * fit engine east of centre;
 * command and result registers at the east edge.
+
+The scripts below run in the floorplan step, after the channels and the sliced columns and before
+global placement, in this order.
+
+Tile port registers
+-------------------
+
+The tile budget leaves 1.615 ns at 7.40 ns from pin to flop and from flop to pin. In releases 1.0 to
+1.2 the tile registers stood about 1 mm south of their pins, beside the SRAM channels, which would
+leave the tile inputs about +0.26 ns at 7.40 ns, and their wires loaded the SoC's driver with up to
+205 fF (release 1.1). ``flow/place_ports.tcl`` therefore finds every register of a ``tile_*`` pin
+(the flop that an input reaches directly or through one gate, and the flop that drives an output)
+and places it in the eight rows under the north pins, within about 100 um of its pin. A register
+that serves two pins goes between them. tile_req_valid's register, which takes tile_req_ready
+through a gate, sits 102 um from the nearer of its pins. The registers are FIRM, like the sliced
+ones, and the floorplan check holds each within 110 um of its nearest pin, about 100 um with a tenth
+to spare.
+
+Memory test controller
+----------------------
+
+``flow/place_mbist.tcl`` keeps the memory test controller (about 1,050 cells) in an exclusive fence
+of about 360 x 125 um in the logic band just north of the SRAM row. The fence is centred on the core
+and so on the middle of the four channel mouths, and its lower edge is 6 um above the SRAM row's
+edge band. With the per-pair registers in the channels, the controller's nets to the four pairs
+stay short and alike, and no memory test net crosses the die. Release 1.1 placed the controller as
+an ECO in the north-west of the logic band, and its repair added 1,923 buffers and delay cells,
+much of them on those nets (run record eco1-layout). The floorplan check holds every controller
+cell inside the fence and the fence at the SRAM row and the core centre.
+
+Spare islands
+-------------
+
+``flow/place_spares.tcl`` places 40 islands of spare cells on an 8 x 5 grid over the logic band,
+clear of the fixed registers and the fence, each in one row. An island holds 2 INV, 2 NAND2, 2 NOR2,
+an AOI21, an OAI21, a MUX2, an XOR2, a BUF2 and 2 resettable scan flops, 520 spares in all. Their
+inputs and the flops' clocks are held by tie cells (160 in all), so the flops stay in reset and
+join no scan chain. The spares are FIXED and kept from repair (dont_touch). The hand-off views list
+every spare and tie cell in ``tusker_cge_spare_cells.csv``, and the floorplan check holds the 40
+islands fixed with 13 cells each.
 
 Sliced registers
 ================
@@ -234,23 +312,28 @@ Clock tree
 * ``clk`` enters at the north centre. Its tree is balanced for the flops with a skew target of
   150 ps and at most 8 sinks a buffer, the Liberty fanout limit (``flow/cts.mk``). No buffer
   distance is set, because a distance of 160 um grew the tree to 40 levels and 4 ns of latency.
-* The SRAM clock pins arrive 0.8 to 1.0 ns before the flops at the slow corner, and about half
-  that at the fast corner. ``flow/pre_cts.tcl`` gives the eight A_CLK pins a latency of
-  -0.9 ns, which the tree builder builds as skew by taking them from a higher level, and then
-  removes. The SRAM input hold is 0.85 to 1.0 ns at the slow corner against a scan flop
-  clock-to-Q of about 0.35 ns, so a smaller advance would need hold cells on 352 SRAM pins. The
-  SRAM inputs keep about 6 ns of setup slack, and the read path (clock to A_DOUT 6.45 ns x 1.05)
-  gains the advance.
+* The SRAM clock pins arrive ahead of the flops, by 1.1 to 1.3 ns at the slow corner from
+  release 2.0 on and by 0.8 to 1.0 ns in releases 1.0 to 1.2, and by about half that at the fast
+  corner. ``flow/pre_cts.tcl`` gives the A_CLK and A_BIST_CLK pins, which share one net a macro,
+  a latency of -1.2 ns (-0.9 ns before release 2.0), which the tree builder builds as skew by
+  taking them from a higher level, and then removes. The read path sets the grade's advance: at
+  7.40 ns a read into a capture flop has only 0.03 ns before the advance (specification, section
+  SRAM read and clock advance). The SRAM input hold is 0.85 to 1.0 ns at the slow corner against a
+  scan flop clock-to-Q of about 0.35 ns, so an advance under 0.8 ns would need hold cells on the
+  SRAM pins, and a larger one only adds hold margin. The SRAM inputs had about 6 ns of setup slack
+  at 8.51 ns, which pays for the advance.
 * Until the tree is built, the placement timing report gives the SRAM clock pins a latency of
-  -0.9 ns to stand for this advance.
+  -1.2 ns to stand for this advance (-0.9 ns before release 2.0).
 * ``ring_clk`` has its own small tree at the west edge.
 * After the tree, ``flow/post_cts.tcl`` reads the functional SDC again with propagated clocks,
   so that the port budgets count from the mean clock arrival of the built tree, and then
   repairs setup and hold at the slow and fast corners with a hold margin of 0.1 ns.
 
-``flow/report_sram_clock.tcl`` measures the advance at every A_CLK and the hold slack at every
-SRAM input, one corner a session, and fails when the slow-corner advance leaves 0.8 to 1.0 ns or
-an SRAM input misses hold. ``make cts`` and ``make final`` run it.
+``flow/report_sram_clock.tcl`` measures the advance at every A_CLK and A_BIST_CLK and the hold
+slack at every SRAM input, one corner a session, and fails when the slow-corner advance leaves
+1.1 to 1.3 ns or an SRAM input misses hold. It expects a hold check on 960 SRAM inputs, 120 a macro.
+A_BIST_EN is not among them, because the Liberty gives it no check. ``make cts`` and ``make final``
+run it.
 
 Reset and scan enable trees
 ===========================
@@ -258,10 +341,17 @@ Reset and scan enable trees
 The reset nets and scan_en each reach about 10,500 pins. Timing-driven placement leaves chains of
 trial buffers on them, and repair for capacitance strings its buffers in chains as well.
 ``flow/rebuild_trees.tcl`` removes every repeater behind the RESET_B and SCE pins after global
-placement and builds each net as a tree by location: the loads are halved along the longer side
-until each group holds at most 8, with a buffer at the centre of each group. The tree's nets are
-kept from later restructuring (dont_touch), while their buffers can still be sized. scan_en
-reaches its flops in about 3.2 ns at the slow corner.
+placement and builds each net as a tree by location: the loads are split along the longer side
+into groups of at most 8, level by level, with a buffer at the centre of each group, and as few
+groups as keep every level below full. Loads of inverted
+polarity, which the netlist reaches through an inverter, get a tree of their own behind one
+inverter. The tree's nets are kept from later restructuring (dont_touch), while their buffers can
+still be sized. scan_en reaches its flops in about 3.2 ns at the slow corner.
+
+Before release 2.0 a net with loads of inverted polarity was left as placement made it. In the
+grade's first placed run that left a chain of 30 buffers on the reset tree and -0.755 ns of
+recovery (run record grade-layout), so such loads now get their own tree. The spare cells hang on
+their own tie cells and are left out of the trees.
 
 ``flow/port_buffers.tcl`` then puts a buffer on every port that still meets logic directly, which
 covers the scan ports and the ports under case analysis.

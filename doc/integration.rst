@@ -2,25 +2,28 @@
 Integration notes
 =================
 
-Releases 1.0, 1.1 and 1.2 of Tusker-CGE are one flat hard macro of 2,189.04 x 1,368.15 um in IHP
-SG13G2. Release 1.1 is release 1.0 with a memory test of the SRAMs added as an ECO, with the same
-outline, pins and supply grid (`Changes from release 1.0`_). Release 1.2 changes two STATUS bits'
-behaviour by a metal-only ECO on the spare cells of 1.1 (`Changes from release 1.1`_). The
-eight SRAMs stand in a row along the south edge and the logic fills the band above them. The block
-runs ``clk`` at 117.5 MHz (8.51 ns) and ``ring_clk`` at 25 MHz (40 ns). These notes give what the
-SoC needs to place, feed, time and check the block from its hand-off views alone.
+Every release of Tusker-CGE is one flat hard macro of 2,189.04 x 1,368.15 um in IHP SG13G2. Release
+1.1 is release 1.0 with a memory test of the SRAMs added as an ECO, with the same outline, pins and
+supply grid (`Changes from release 1.0`_). Release 1.2 changes two STATUS bits' behaviour by a
+metal-only ECO on the spare cells of 1.1 (`Changes from release 1.1`_). Release 2.0 is the 135 MHz
+grade, release 1.2's function laid out again for a faster clock in the same outline and pin places
+(`Changes from release 1.2`_). The eight SRAMs stand in a row along the south edge and the logic
+fills the band above them. The block runs ``clk`` at 135.1 MHz (7.40 ns) in release 2.0 and at
+117.5 MHz (8.51 ns) in releases 1.0 to 1.2, and ``ring_clk`` at 25 MHz (40 ns). These notes give
+what the SoC needs to place, feed, time and check the block from its hand-off views alone.
 
 Views
 =====
 
-``make views`` writes the hand-off views of the release 1.0 layout into ``build/layout/views`` (set
-``VIEW_DIR`` to write them elsewhere), and nothing else. ``make eco-views`` writes those of release
-1.1 into ``build/eco1/layout/views`` by the same steps, adds the spare cell table and compares the
-pins and timing models with release 1.0's. ``make eco2-views`` does the same for release 1.2 into
-``build/eco2/layout/views``, against 1.1's, with the spares in use marked in the table.
-``CONTENTS.txt`` in each folder lists
-every file with its corner and names the release and commit that built it. The step fails when a
-listed file is missing or empty, or when the folder holds a file that is not listed.
+``make views`` writes the hand-off views of the layout that main builds into ``build/layout/views``
+(set ``VIEW_DIR`` to write them elsewhere), and nothing else. From release 2.0 that is the grade's
+layout, and the views include the spare cell table. The views of releases 1.0, 1.1 and 1.2 are
+written at their release commits: ``make views`` for 1.0, ``make eco-views`` for 1.1 into
+``build/eco1/layout/views`` (with the spare cell table and a comparison of the pins and timing
+models with 1.0's), and ``make eco2-views`` for 1.2 into ``build/eco2/layout/views``, against
+1.1's, with the spares in use marked in the table. ``CONTENTS.txt`` in each folder lists every file
+with its corner and names the release and commit that built it. The step fails when a listed file
+is missing or empty, or when the folder holds a file that is not listed.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +52,8 @@ listed file is missing or empty, or when the folder holds a file that is not lis
    * - ``tusker_cge_slice_sites.csv``
      - Site, orientation and placement status of each of the 1,712 sliced registers in the final
        layout
+   * - ``tusker_cge_spare_cells.csv``
+     - Each spare cell and tie cell with its cell and location (releases 1.1 and later)
 
 Both netlists hold the 91 antenna diodes (sg13g2_antennanp), which the SPEFs name, and leave out
 the fill cells (sg13g2_fill_1 and sg13g2_fill_2), which hold no devices. The views step holds both
@@ -360,7 +365,8 @@ Port timing
 
 Every data input is registered at the edge with no logic in front of its flop, and every valid or
 ready output comes straight from a flop. The budgets below are the input and output delays outside
-the block, counted from the mean clock arrival at the block's registers. In shift mode both
+the block, counted from the mean clock arrival at the block's registers. They are the same in ns in
+every release, because the SoC's side of a port does not shrink with the clock. In shift mode both
 clocks run at 20 ns.
 
 .. list-table::
@@ -374,12 +380,12 @@ clocks run at 20 ns.
    * - Tile stream and tile request
      - North
      - clk
-     - 5.53 ns (65% of 8.51 ns)
+     - 5.53 ns
      - 5.53 ns
    * - Command and result
      - East
      - clk
-     - 3.83 ns (45%)
+     - 3.83 ns
      - 3.83 ns
    * - Ring
      - West
@@ -389,7 +395,7 @@ clocks run at 20 ns.
    * - scan_in[7:0], scan_out[7:0]
      - West
      - clk
-     - 4.255 ns (50%)
+     - 4.255 ns (half of 8.51 ns)
      - 10 ns
    * - scan_in[8], scan_out[8]
      - West
@@ -409,7 +415,10 @@ clocks run at 20 ns.
 
 The budgets were characterized with an sg13g2_buf_2 driving every input, the clocks and resets
 included, and a 25 fF load on every output. The SoC must route the tile stream from the DMA's FIFO
-to the north pins within the 5.53 ns that the budget leaves it.
+to the north pins within the 5.53 ns that the budget leaves it. At 7.40 ns the block takes the rest
+of the cycle less the 255 ps setup uncertainty, 1.615 ns on the tile ports and 3.315 ns on the
+command and result ports, from pin to flop and from flop to pin. The clk chains' scan ports keep
+4.255 ns in functional mode in both grades, so that one SDC serves both.
 
 The hand-off SDCs count every port delay from the clock port, so each budget is moved by the clock
 arrival inside the block. That arrival is taken at the register nearest the mean arrival, late or
@@ -446,12 +455,12 @@ hand-off SDCs' comments give them). They are the same in both modes.
      - 0.505, 0.532, 0.558
      - 0.215, 0.227, 0.238
 
-Both resets are bounded by 8.51 ns from rst_n and ring_rst_n with the clock latency ignored, in
-both modes, and their removal is not checked at the pins. The models fold the clock latency of
-the reset synchronizers into their recovery arcs, so the reset slack that the SoC sees through a
-model is higher than the block's by about that latency. On the final layout the difference is
-1.27 ns at slow and 0.54 ns at fast (run record views-corners), and the SoC must keep that much of
-the reported reset slack in hand.
+Both resets are bounded by one clk period (7.40 ns in release 2.0, 8.51 ns before) from rst_n and
+ring_rst_n with the clock latency ignored, in both modes, and their removal is not checked at the
+pins. The models fold the clock latency of the reset synchronizers into their recovery arcs, so the
+reset slack that the SoC sees through a model is higher than the block's by about that latency. On
+the final layout the difference is 1.27 ns at slow and 0.54 ns at fast (run record views-corners),
+and the SoC must keep that much of the reported reset slack in hand.
 
 Scan
 ====
@@ -626,6 +635,52 @@ record release-1.2).
      - MUX2
      - The refused-write flag's next state, cleared by that term
 
+Changes from release 1.2
+========================
+
+Release 2.0 is the 135 MHz grade for the SoC's faster product. It runs ``clk`` at 135.1 MHz
+(7.40 ns) at the slow corner (1.08 V, 125 C, 5% OCV), with the same uncertainty as before. It is a
+new layout of release 1.2's function, built from RTL, with release 1.2's outline, pins, pin order
+and pin shapes, so the SoC places it where release 1.2 stood. The grade's sign-off holds the pins,
+their order and the outline to a DEF of release 1.2's die and pins. The same macro is also signed
+off against the 117.5 MHz limits, with the testbench at 8.51 ns, so one macro serves both products.
+``ring_clk`` stays at 25 MHz.
+
+For software nothing changes:
+
+* The registers, commands, results and ring frames are release 1.2's (interface specification).
+  ID reads 0x7C6E0000 + CALIPERS, STATUS[31:24] reads 0x12 and STATUS[2] is write-1-to-clear, as
+  in release 1.2. The revision names the register interface, which the grade leaves as it is, so a
+  program sees release 2.0 as release 1.2.
+* The memory test is started and read as in release 1.1 (`Memory test`_). In the grade's testbench
+  it holds the command port for 11,786 cycles, within the 11,800 of the grade's limits, which is
+  about 87 us at 7.40 ns.
+
+For the SoC:
+
+* Port budgets. The budgets are unchanged in ns (`Port timing`_). At 7.40 ns the block takes
+  1.615 ns on the tile ports and 3.315 ns on the command and result ports. The crossings and the
+  reset inputs are bounded by 7.40 ns.
+* Pin loads. Every tile pin now meets its register within about 100 um of the pin, where releases
+  1.0 to 1.2 ran about 1 mm of wire to the loader's registers beside the SRAM channels (up to
+  205 fF at slow in release 1.1). The grade's slow timing model gives each tile pin's capacitance.
+* Power and drop (planned). Power at the typical corner grows with the clock and is planned at
+  about 46 mW on the workload and 55 mW during a memory test, against 40.1 and 48.1 mW in release
+  1.2. The static drop is planned to stay far under the 2% a rail (0.17% on VDD in release 1.2,
+  run record release-1.2). These figures are planned, not measured. The feed assumed in
+  `Feed from the SoC`_ is unchanged.
+* Spares. The 40 islands of `Spare cells`_ are placed again, by plan, before global placement, and
+  all 520 spares are free, because the STATUS change of release 1.2 is in the grade's RTL. The
+  views list them in ``tusker_cge_spare_cells.csv``.
+* Scan. The chains are stitched again for the new placement: 8 chains on ``clk`` and one on
+  ``ring_clk``, as before, with the spare flops on none.
+
+Two open items of release 1.0 are taken up by the grade. The flow's extraction takes the
+technology LEF's via resistances, as sign-off does, and the tile input pins no longer carry 1 mm of
+wire. Figures elsewhere in these notes that were read from a layout, such as the clock arrivals,
+the antenna figures and the static drop, belong to the release that they name, or to release 1.0
+where they name none.
+
 Checks at the SoC level
 =======================
 
@@ -731,7 +786,8 @@ Open items
 ==========
 
 These items are open in release 1.0 and, where marked, in release 1.1. None of them fails the
-block's sign-off.
+block's sign-off. Release 2.0 takes up the via resistance in the flow's extraction and the tile
+input pin load (`Changes from release 1.2`_).
 
 * Release 1.1 size. The ECO added 3,873 cells to the layout against the plan's 1,000 to 1,500:
   1,136 of the memory test itself, 1,923 buffers and delay cells from timing and electrical repair

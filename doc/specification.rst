@@ -351,8 +351,9 @@ Each figure is printed as ``FIGURE name value``.
 Clocks
 ======
 
-* ``clk``, 117.5 MHz (8.51 ns), drives everything but the ring node. Its pin is at the north
-  centre.
+* ``clk`` drives everything but the ring node. Its pin is at the north centre. It runs at
+  135.1 MHz (7.40 ns) from release 2.0 on (`The 135 MHz grade`_), and ran at 117.5 MHz (8.51 ns)
+  in releases 1.0 to 1.2.
 * ``ring_clk``, 25 MHz (40 ns), asynchronous to ``clk``, drives the ring node and the ring side of
   the mailbox.
 
@@ -360,7 +361,8 @@ The only crossing is the mailbox. A ring-side request toggles a flag that reache
 through a 3-stage synchronizer, and the clk side's acknowledge toggle comes back through a 2-stage
 one. Address and data are held stable from the request toggle until the acknowledge, so they are
 sampled without synchronizers (a qualified crossing). Every crossing path is timed with a maximum
-delay of 8.51 ns, clock latency ignored, and its hold check is cut.
+delay of one clk period (7.40 ns, and 8.51 ns before release 2.0), clock latency ignored, and its
+hold check is cut.
 
 Resets
 ======
@@ -411,9 +413,9 @@ Each reset must last at least 4 ring_clk cycles (160 ns). We derive that as foll
 * One more cycle covers the setup and hold window at the edges of an asynchronous pulse and the
   release through the ring side's own synchronizer (4 cycles, 160 ns).
 
-For ``ring_rst_n`` alone the clk side samples the flag on clk, and 160 ns is 18 clk cycles, well
-over the 3 it needs. A transfer attempted in the first cycle after a reset ends is not accepted
-until the ``reset_sync`` has released the domain (2 cycles of its clock).
+For ``ring_rst_n`` alone the clk side samples the flag on clk, and 160 ns is at least 18 clk
+cycles, well over the 3 it needs. A transfer attempted in the first cycle after a reset ends is not
+accepted until the ``reset_sync`` has released the domain (2 cycles of its clock).
 
 Modes, scan and clock gating
 ============================
@@ -425,7 +427,8 @@ Modes, scan and clock gating
    * - Mode
      - Conditions
    * - func
-     - test_mode = 0 and scan_en = 0 (case analysis), clk at 8.51 ns and ring_clk at 40 ns
+     - test_mode = 0 and scan_en = 0 (case analysis), clk at 7.40 ns (8.51 ns in releases 1.0 to
+       1.2) and ring_clk at 40 ns
    * - shift
      - test_mode = 1, both clocks at 20 ns from their ports, scan_en timed as an input, every clock
        gate open through its test enable, reset synchronizers bypassed and SRAM enables held off
@@ -670,6 +673,10 @@ Releases
      - STATUS[2] becomes write-1-to-clear, and STATUS[31:24] reads the revision 0x12 (interface
        specification, Register map). Made as a metal-only ECO on the 1.1 spares: no cell is added,
        removed, resized or moved, and only wires and vias from Metal1 to Metal5 change.
+   * - 2.0
+     - The 135 MHz grade (`The 135 MHz grade`_): the function of release 1.2, rebuilt from RTL to
+       GDS with ``clk`` at 7.40 ns in release 1.2's outline and pin places. The same layout is also
+       signed off at 117.5 MHz.
 
 Release 1.2 answers two costs to software. In 1.0 and 1.1 only ``rst_n`` clears the refused-write
 flag, and ``rst_n`` also clears CONFIG, FRAME, the Tukey and threshold registers and every caliper
@@ -678,6 +685,154 @@ revision either, so a program told 1.1 from 1.0 only by probing 0x020 and could 
 release at all. The revision sits in STATUS rather than ID, because programs and the testbench take
 CALIPERS from ID[15:0]. A STATUS write while a command is being processed is still refused with
 status 1 and sets the flag, so the flag can't be cleared under a running command.
+
+Release 2.0 is made for the SoC's faster product, which clocks the frame pipeline at 135 MHz. It
+changes no register, command or result. ID stays 0x7C6E0000 + CALIPERS, and STATUS[31:24] still
+reads 0x12, because the revision names the register interface, which the grade leaves as it is.
+From release 2.0 on, main carries the grade alone. Its sources are release 1.2's with the 1.1 and
+1.2 patches merged in, and the merged RTL was proved equal to release 1.2's resynthesized netlist
+before any timing change (run record grade-sources). The 1.1 and 1.2 ECO flows and patches are no
+longer in main. Releases 1.0, 1.1 and 1.2 are rebuilt from their release commits, 92a6c7f, 6fa0a95
+and 9cefd77.
+
+The 135 MHz grade
+=================
+
+Release 2.0 runs ``clk`` at 7.40 ns (135.1 MHz) at the slow corner (1.08 V, 125 C), with 5% OCV and
+the same uncertainty as before, 255 ps for setup and 50 ps for hold. It keeps release 1.2's outline
+(2,189.04 x 1,368.15 um) and pin places, so it drops into the same place of the SoC floorplan. The
+same layout is signed off at 117.5 MHz as well, with the testbench at 8.51 ns, since the grade's
+constraints are at least as strict in every figure. Every cycle bound of this specification stands:
+540 cycles for a 64x8 caliper, 250 + 24 N for a refit and 11,800 for the memory test at the command
+port.
+
+Port budgets
+------------
+
+The port budgets keep their values in ns, because the SoC's side of a port does not get shorter
+with the clock. The tile budget, for example, holds the DMA's FIFO path, which crosses the pixel
+memory. The block keeps the period less the budget and the setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Ports
+     - Budget outside the block
+     - Left to the block
+   * - Tile stream and tile request
+     - 5.53 ns
+     - 7.40 - 5.53 - 0.255 = 1.615 ns
+   * - Command and result
+     - 3.83 ns
+     - 7.40 - 3.83 - 0.255 = 3.315 ns
+   * - Ring
+     - 20 ns
+     - 40 - 20 - 0.255 = 19.745 ns
+   * - scan_in[7:0], scan_out[7:0] in func
+     - 4.255 ns
+     - 7.40 - 4.255 - 0.255 = 2.89 ns
+   * - Scan ports in shift, at 20 ns
+     - 10 ns
+     - 20 - 10 - 0.255 = 9.745 ns
+
+The clk chains' scan ports keep 4.255 ns in func, half of the 8.51 ns period, so that one SDC serves
+both grades. They carry no data in that mode. The mailbox crossings and both reset inputs are
+bounded by one period, 7.40 ns.
+
+Every tile input goes straight to a flop and every tile output comes straight from one, as in every
+release. In releases 1.0 to 1.2 these registers stood about 1 mm south of their pins, and little of
+the 1.615 ns would be left for that wire. Release 1.0's tile inputs had +1.373 ns of setup slack at
+8.51 ns (run record views-corners), which would be about +0.26 ns at 7.40 ns. In the grade they are
+placed within about 100 um of their pins (floorplan description, section Tile port registers).
+
+SRAM read and clock advance
+---------------------------
+
+The SRAM's clock to A_DOUT is 6.41 ns at slow, 6.73 ns with the 5% derate. A read into a capture
+scan flop, whose setup is about 0.38 ns, leaves this much before the SRAM clock advance::
+
+   7.40 - 0.255 - 6.73 - 0.38 = 0.03 ns
+
+The advance therefore rises from the 0.8 to 1.0 ns of releases 1.0 to 1.2 to 1.1 to 1.3 ns at the
+slow corner, at A_CLK and A_BIST_CLK, which are one net a macro. The SRAM input hold only gains
+from a larger advance, and the SRAM inputs pay for it from their setup slack (about 6 ns at 8.51 ns
+in release 1.0). The project's SRAM clock check holds the advance to 1.1 to 1.3 ns at slow and
+checks hold at all 960 SRAM inputs, 120 a macro. A_BIST_EN is not among them, since the Liberty
+gives it no check.
+
+Bin accumulate
+--------------
+
+The bin accumulate stays one cycle (select, 20-bit add and write back at edge 6), as in every
+release. The sampler registers the bin select one-hot with the sample at edge 5, so no decode lies
+in the loop. We estimate the loop at about 4.6 ns with the derate, within the roughly 6 ns that the
+period leaves after uncertainty and flop overhead.
+
+Transitions
+-----------
+
+The functional SDC sets a max transition of 0.74 ns on the design, about a tenth of the period, and
+the flow repairs data nets to it. Releases 1.0 to 1.2 had data transitions up to 1.08 ns. The limit
+holds on clock nets too, where the tree's transitions stay far below it, and the SDC sets no
+separate limit on clock paths.
+
+Fit engine fetch
+----------------
+
+The fit engine's program counter runs one word ahead of its instruction register, so no branch
+decision lies between the program table and that register, and a taken conditional branch costs one
+bubble cycle (fit engine description, section Execution). At the first placed run at 7.40 ns the
+fetch was the worst register-to-register path (-0.338 ns). After the fetch ahead the worst placed
+path is the multiplier's operand path, from the instruction register to the multiplier's first
+stage, at about -0.1 ns at placement (run record grade-layout). The bench on the grade's RTL at
+416b9f1 gives the figures below, beside release 1.2's (run record release-1.2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 22 22
+
+   * - Figure
+     - Bound
+     - Release 1.2
+     - Release 2.0
+   * - caliper_cycles
+     - 540
+     - 537
+     - 537
+   * - refit_cycles, 8 calipers
+     - 250 + 24 x 8 = 442
+     - 218
+     - 224
+   * - mbist_cycles
+     - 11,800
+     - 11,787
+     - 11,786
+
+Area and placement
+------------------
+
+The outline, core, SRAM row, channels, sliced arrays and power grid are release 1.2's. Standard-cell
+area at the floorplan is budgeted at no more than about 865,700 um2, which keeps cells and SRAMs
+within the floorplan check's 53% +- 1 of the core (floorplan description, section Area budget of the
+grade). The memory test and the spare islands count in it. The first synthesis at 7.40 ns gave
+849,339 um2 before the spares (53.41%), and the placed design fills 53.74% with them (run record
+grade-layout). Timing is therefore closed in the RTL and by placement, not by sizing up the whole
+design.
+
+Two parts that release 1.1 added by ECO are placed by plan in the grade:
+
+* The memory test controller stands in a fence in the logic band just north of the SRAM row, at
+  the middle of the channel mouths, and its per-pair registers in the channels beside the SRAM
+  pins, so no memory test net crosses the die. Release 1.1 had the controller in the north-west of
+  the logic band, and its repair added 1,923 buffers and delay cells, mostly on the long nets from
+  the controller to the channels and on the fanout of the test's data and mask values (run record
+  eco1-layout).
+* The 40 spare islands (520 spares) are placed before global placement, FIXED and on no scan chain,
+  and listed in the hand-off views.
+
+The flow's extraction takes the technology LEF's via resistances (20 ohm a cut on Via1 to Via4), as
+sign-off does, so the routed repair sees the wire resistance that sign-off times.
 
 Floorplan, clock tree and power
 ===============================
@@ -906,6 +1061,10 @@ CALIPERS = 16 on the RTL as it stands: 35,056 logic cells. The limits' cells fig
 not a planned size. It sets the ceiling of the sign-off size check, which allows 1.5 times it
 (93,000 synthesized cells).
 
+Release 2.0 is synthesized at 7.40 ns. Before the fetch ahead its synthesis counted 36,619 logic
+cells, against 36,249 for release 1.2's RTL resynthesized at 8.51 ns (run records grade-layout and
+eco2-layout).
+
 RTL freeze
 ==========
 
@@ -934,6 +1093,12 @@ behind gates and change no register's value on any cycle. Every bench run passes
 coverage is 99.6% of lines and 98.3% of branches, and the mutant draws pass. The outline stays
 frozen: the gated netlist fills 52.1% of the same core at the floorplan, within the 53% +- 1 that
 the floorplan check allows. The RTL is frozen again at 1de7350.
+
+The RTL of release 2.0 is frozen at 416b9f1, the commit of the fit engine's fetch ahead. It is the
+merged RTL of release 1.2 (run record grade-sources) with that one change. From then on an RTL
+change needs a reason from a report, a review finding or a failing test. The outline is not derived
+again for the grade. It is release 1.2's, and the grade's sign-off holds the pins, their order and
+the outline to a pin-and-outline DEF written from release 1.2's final DEF.
 
 Test plan
 =========
