@@ -172,18 +172,31 @@ slices-check:
 	    --floorplan $(FLOORPLAN_DIR)/floorplan.mk
 
 .PHONY: clock-gating
+# The spare flops, whose clock pins are tied, are taken off the netlist first. The share may not
+# fall below release 1.2's.
+CLOCK_GATING_MINIMUM := 89.3
+
 clock-gating:
 	$(call need,$(FINAL_NETLIST) $(STD_LIB) $(SRAM_LIB))
 	@mkdir -p $(BUILD)/gating
-	python3 scripts/clock_gating.py --netlist $(FINAL_NETLIST) --liberty $(STD_LIB) $(SRAM_LIB) \
-	    --report $(BUILD)/gating/clock_gating.txt
+	python3 scripts/strip_spares.py $(FINAL_NETLIST) $(BUILD)/gating/netlist.v
+	python3 scripts/clock_gating.py --netlist $(BUILD)/gating/netlist.v --liberty $(STD_LIB) $(SRAM_LIB) \
+	    --minimum $(CLOCK_GATING_MINIMUM) --report $(BUILD)/gating/clock_gating.txt
+
+# TILE PIN LOADS
+# The tile pins' capacitance in the slow timing model, which the SoC's DMA drives
+PIN_LOAD_MAX_FF := 15
+
+.PHONY: pin-loads
+pin-loads: $(VIEW_WORK)/done
+	python3 scripts/pin_loads.py --liberty $(VIEW_DIR)/$(TOP)_slow.lib --pins 'tile_*' --max-ff $(PIN_LOAD_MAX_FF)
 
 # FULL SIGN-OFF
 # From the sources to GDS and the hand-off views, then the sign-off command's whole run on the
 # grade's configuration and on the 117.5 MHz one, one after the other on the same layout, and the
 # project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_DIR ?= $(BUILD)/signoff-full
-SIGNOFF_STEPS := floorplan-check sram-clock-final scan-sim reset-xcheck slices-check clock-gating
+SIGNOFF_STEPS := floorplan-check sram-clock-final scan-sim reset-xcheck slices-check clock-gating pin-loads
 
 .PHONY: signoff
 signoff: final views

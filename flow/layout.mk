@@ -236,6 +236,8 @@ VIEW_THREADS ?= 4
 VIEW_SCRIPTS := flow/layout.mk flow/write_views.tcl $(wildcard flow/views/*) flow/place_slices.tcl \
     $(FLOORPLAN_DIR)/slices.tcl scripts/check_slices.py
 VIEW_SDC = $(VIEW_WORK)/func_views.sdc
+# The sign-off configurations' shared part, which lists the inputs that are lawfully unread
+VIEW_ALLOW := signoff/common.toml
 VIEW_CHECK = $(VIEW_WORK)/check
 VIEW_TOP := $(TOP)_top
 RELEASE ?= release 2.0
@@ -282,7 +284,7 @@ FLAT_WARNINGS := STA-3192 STA-3366
 
 views: $(VIEW_WORK)/done
 
-$(VIEW_WORK)/done: $(LAYOUT_BUILD)/final.pass $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_CONFIG)
+$(VIEW_WORK)/done: $(LAYOUT_BUILD)/final.pass $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_ALLOW)
 	rm -rf $(VIEW_DIR) $(VIEW_WORK)
 	mkdir -p $(VIEW_DIR) $(VIEW_CHECK) $(INTEGRATION_DIR)
 	LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$(FINAL_DEF) RULES_FILE=$(RC_RULES) SPEF_FILE=$(VIEW_WORK)/extracted.spef \
@@ -313,11 +315,12 @@ $(VIEW_WORK)/done: $(LAYOUT_BUILD)/final.pass $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIF
 	    || { cat $(VIEW_CHECK)/ports.txt; exit 1; }
 	cat $(VIEW_CHECK)/ports.txt
 	python3 flow/views/lef_antenna.py --abstract $(VIEW_WORK)/$(TOP)_abstract.lef --def $(FINAL_DEF) \
-	    --cell-lef $(wordlist 2,3,$(PLATFORM_LEFS)) --allow $(SIGNOFF_CONFIG) --out $(VIEW_DIR)/$(TOP).lef
+	    --cell-lef $(wordlist 2,3,$(PLATFORM_LEFS)) --allow $(VIEW_ALLOW) --out $(VIEW_DIR)/$(TOP).lef
 	python3 flow/views/check_netlists.py --def $(FINAL_DEF) $(addprefix --lef ,$(wordlist 2,3,$(PLATFORM_LEFS))) \
 	    --netlist $(VIEW_DIR)/$(TOP).v --supply-netlist $(VIEW_DIR)/$(TOP)_pwr.v $(addprefix --fill ,$(FILL_MASTERS))
 	cp $(FINAL_GDS) $(FINAL_DEF) $(VIEW_DIR)/
 	cp flow/place_slices.tcl $(FLOORPLAN_DIR)/slices.tcl $(VIEW_DIR)/
+	cp $(LAYOUT_RESULTS)/spare_cells.csv $(VIEW_DIR)/$(TOP)_spare_cells.csv
 	python3 scripts/check_slices.py --def $(FINAL_DEF) --slices $(FLOORPLAN_DIR)/slices.tcl \
 	    --floorplan $(FLOORPLAN_DIR)/floorplan.mk --table $(VIEW_DIR)/$(TOP)_slice_sites.csv
 	python3 flow/views/wrapper.py --lef $(VIEW_DIR)/$(TOP).lef --block $(TOP) --top $(INTEGRATION_TOP) \

@@ -21,11 +21,11 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) 
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
 
-# The clock tree will clock the SRAMs 0.9 ns ahead of the flops. Before the tree the clocks are
+# The clock tree will clock the SRAMs 1.2 ns ahead of the flops. Before the tree the clocks are
 # ideal, so that advance is given as a latency on the SRAM clock pins to read the SRAM paths fairly.
 if {!$::clock_tree_built} {
   set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"]
-  set_clock_latency -0.9 [get_pins -of_objects $srams -filter "name == A_CLK"]
+  set_clock_latency -1.2 [get_pins -of_objects $srams -filter "name == A_CLK || name == A_BIST_CLK"]
 }
 
 # PARASITICS: empty for placement estimates, "extract" for a routed database, or a SPEF file

@@ -663,6 +663,7 @@ def report(flops, lines):
     lines += ["", f"clock gating: {clocked['gated']} of {total} {GATED_CLOCK} flops behind a gate "
                   f"({100 * clocked['gated'] / total:.1f}%), {clocked['enable']} with an enable and no "
                   f"gate in {len(groups)} registers, {clocked['free']} free-running"]
+    return 100 * clocked['gated'] / total
 
 
 def main():
@@ -671,6 +672,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="flat gate-level Verilog")
     parser.add_argument("--liberty", required=True, nargs="+", help="Liberty of every cell in it")
     parser.add_argument("--report", help="also write the report to this file")
+    parser.add_argument("--minimum", type=float, default=0.0, help="least share of gated clk flops, in %%")
     args = parser.parse_args()
 
     lines = []
@@ -678,8 +680,11 @@ def main():
         cells = read_cells(args.liberty)
         netlist = Netlist(args.netlist, cells)
         flops = classify(netlist)
-        report(flops, lines)
+        share = report(flops, lines)
         status = 0
+        if share < args.minimum:
+            lines.append(f"clock gating: FAIL {share:.1f}% is below {args.minimum:.1f}%")
+            status = 1
     except (OSError, ValueError, KeyError, Unclassified) as error:
         lines.append(f"clock gating: FAIL {error}")
         status = 1

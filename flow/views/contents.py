@@ -23,6 +23,7 @@ VIEWS = [
     ("place_slices.tcl", "all", "Slice placement script (OpenROAD), which sources slices.tcl from FLOORPLAN_DIR"),
     ("slices.tcl", "all", "Slice columns: register array, bit count, x and first row of each column"),
     ("tusker_cge_slice_sites.csv", "all", "Site of every sliced register in the final layout"),
+    ("tusker_cge_spare_cells.csv", "all", "Spare cells and their tie cells: name, cell, x and y in um"),
 ]
 LIST = "CONTENTS.txt"
 

@@ -41,7 +41,7 @@ foreach clock [all_clocks] {
 set lines {}
 set comments {}
 set inner_queries {all_registers get_pins get_cells get_nets}
-set port_queries {get_ports get_clocks all_clocks all_inputs all_outputs}
+set port_queries {get_ports get_clocks all_clocks all_inputs all_outputs current_design}
 set commands {create_clock create_generated_clock set_clock_uncertainty set_clock_latency
   set_clock_transition set_propagated_clock set_timing_derate set_case_analysis set_driving_cell
   set_drive set_load set_input_transition set_input_delay set_output_delay set_max_delay

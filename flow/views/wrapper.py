@@ -135,6 +135,9 @@ def read_budgets(path, pins, wrapper_ports):
                 if clocks.setdefault(port, clock) != clock:
                     raise Fault(f"{where}: {port} is timed against two clocks")
                 delays.setdefault(port, {})[side] = float(command[-2])
+        elif name == "set_max_transition" and command[-1] == "[current_design]":
+            # a design rule, which holds for the wrapper as for the block
+            kept.append(" ".join(command))
         elif name in ("set_max_delay", "set_false_path") and "-from" in command:
             sources = expand(command[command.index("-from") + 1], pins)
             if not sources or len([group for group in targets if group]) != 1:
