@@ -173,8 +173,8 @@ slices-check:
 
 .PHONY: clock-gating
 # The spare flops, whose clock pins are tied, are taken off the netlist first. The share may not
-# fall below release 1.2's.
-CLOCK_GATING_MINIMUM := 89.3
+# fall below release 1.2's 7,929 of 8,883 clk flops.
+CLOCK_GATING_MINIMUM := 89.26
 
 clock-gating:
 	$(call need,$(FINAL_NETLIST) $(STD_LIB) $(SRAM_LIB))

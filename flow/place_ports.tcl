@@ -1,6 +1,7 @@
 # Places the registers of the tile stream and tile request ports in the rows under their north
-# pins. The tile budget leaves 1.615 ns from pin to flop and from flop to pin, and a register
-# next to its pin also keeps the pin's load on the SoC's driver small.
+# pins, and those of the command and result ports against the east edge beside their pins. The
+# tile budget leaves 1.615 ns from pin to flop and from flop to pin, and a register next to its
+# pin also keeps the pin's load on the SoC's driver small.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -39,36 +40,44 @@ proc port_loads {net} {
   return $found
 }
 
-# REGISTERS AND THEIR PIN X
-set wanted {}
-set ports 0
-foreach bterm [$block getBTerms] {
-  if {![string match tile_* [$bterm getName]]} {
-    continue
-  }
-  set net [$bterm getNet]
-  lassign [$bterm getFirstPinLocation] found x y
-  if {!$found || $net eq "NULL"} {
-    error "port [$bterm getName] has no pin or no net"
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    set flops [port_loads $net]
-  } else {
-    set flops {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [port_is_flop [$iterm getInst]]} {
-        lappend flops [$iterm getInst]
+# Registers of the ports matching PATTERN, each with its pin location. An input that nothing
+# reads (cmd_data[27:8]) has none, and with STRICT 0 neither may one whose loads lie deeper
+# (result_ready, which reaches the result registers through their enable logic).
+proc port_registers {pattern {strict 1}} {
+  set wanted {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found || $net eq "NULL"} {
+      error "port [$bterm getName] has no pin or no net"
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set flops [port_loads $net]
+      set read [llength [$net getITerms]]
+    } else {
+      set flops {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [port_is_flop [$iterm getInst]]} {
+          lappend flops [$iterm getInst]
+        }
       }
+      set read 1
+    }
+    if {![llength $flops] && $read && $strict} {
+      error "port [$bterm getName] has no register"
+    }
+    foreach inst $flops {
+      lappend wanted [list $inst $x $y]
     }
   }
-  if {![llength $flops]} {
-    error "port [$bterm getName] has no register"
-  }
-  foreach inst $flops {
-    lappend wanted [list $inst $x]
-  }
-  incr ports
+  return $wanted
 }
+
+# REGISTERS AND THEIR PIN X
+set wanted [port_registers tile_*]
 # A register of several pins goes to the mean of their x
 set pins_of [dict create]
 set inst_of [dict create]
@@ -150,4 +159,51 @@ for {set row 0} {$row < $count} {incr row} {
   }
 }
 array unset row_items
-puts "ports: $placed registers of $ports tile ports placed under their pins, at most [format %.1f [expr {$worst / double($dbu)}]] um away"
+puts "ports: $placed registers of the tile ports placed under their pins, at most [format %.1f [expr {$worst / double($dbu)}]] um away"
+
+# EAST EDGE
+# Each command and result register takes the row nearest the mean y of its pins and is packed
+# from the core edge westwards.
+set east {}
+set pins_of [dict create]
+set inst_of [dict create]
+foreach item [concat [port_registers cmd_* 0] [port_registers result_* 0]] {
+  lassign $item inst x y
+  dict lappend pins_of [$inst getName] $y
+  dict set inst_of [$inst getName] $inst
+}
+set rows_by_y {}
+foreach row [$block getRows] {
+  lappend rows_by_y [list [[$row getBBox] yMin] [$row getOrient]]
+}
+set rows_by_y [lsort -integer -unique -index 0 $rows_by_y]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_fill [dict create]
+set placed 0
+set worst 0
+dict for {name ys} $pins_of {
+  set inst [dict get $inst_of $name]
+  set target [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys])) - $row_height / 2}]
+  set best ""
+  foreach row $rows_by_y {
+    lassign $row y orient
+    set distance [expr {abs($y - $target)}]
+    set used [expr {[dict exists $row_fill $y] ? [dict get $row_fill $y] : 0}]
+    # A full row passes its register on to the next nearest
+    set cost [expr {$distance + $used * $row_height / 2}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $y $orient $used]
+    }
+  }
+  lassign $best cost y orient used
+  set width [[$inst getMaster] getWidth]
+  set x [expr {[$core xMax] - $used - $width}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  dict set row_fill $y [expr {[$core xMax] - $x}]
+  set worst [expr {max($worst, [$core xMax] - $x + abs($y - $target))}]
+  incr placed
+}
+puts "ports: $placed registers of the command and result ports placed beside their pins, at most [format %.1f [expr {$worst / double($dbu)}]] um away"

@@ -6,6 +6,9 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster sg13g2_buf_2]
+# An input that feeds the top of a rebuilt tree (scan_en, the resets) drives buffers far apart.
+# A buf_2 there gave 0.88 ns transitions at the slow corner, over the design's 0.74 ns.
+set tree_buffer_master [$db findMaster sg13g2_buf_8]
 
 # A new buffer starts at the core edge beside its port, for legalization to move
 proc place_beside_port {buffer bterm} {
@@ -37,7 +40,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [string map {[ _ ] ""} [$bterm getName]]
-  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
+  set master [expr {[llength $loads] > 2 ? $tree_buffer_master : $buffer_master}]
+  set buffer [odb::dbInst_create $block $master port_buffer_$name]
   set load_net [odb::dbNet_create $block port_buffer_net_$name]
   foreach iterm $loads {
     $iterm disconnect

@@ -7,6 +7,9 @@
 set block [ord::get_db_block]
 # The flow sources this file inside a procedure, so what the procedures share is global
 set ::tree_master [[ord::get_db] findMaster sg13g2_buf_4]
+# Buffers that drive other buffers span a large part of the die. A buf_4 there gave 0.89 ns
+# transitions on scan_en at the slow corner, over the design's 0.74 ns.
+set ::tree_trunk_master [[ord::get_db] findMaster sg13g2_buf_8]
 set ::tree_inverter [[ord::get_db] findMaster sg13g2_inv_4]
 set ::tree_fanout 8
 set ::tree_count 0
@@ -117,7 +120,8 @@ proc build_tree {net loads prefix} {
     set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
     set index [incr ::tree_count]
-    set buffer [odb::dbInst_create $block $::tree_master ${prefix}_$index]
+    set master [expr {[llength $group] > $::tree_fanout ? $::tree_trunk_master : $::tree_master}]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
     set branch [odb::dbNet_create $block ${prefix}_net_$index]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch

@@ -348,7 +348,7 @@ def check_layers(placed, settings, fastroute):
 
 
 def port_registers(placed, scan_masters, pin, drivers):
-    """Flops on a tile pin's net, through its port buffer and at most one gate."""
+    """Flops on a port pin's net, through its port buffer and at most one gate."""
     net = next((n for n, connections in placed.nets.items() if ("PIN", pin) in connections), None)
     if net is None:
         return []
@@ -362,7 +362,7 @@ def port_registers(placed, scan_masters, pin, drivers):
             master = placed.components.get(inst, ("",))[0]
             if master in scan_masters:
                 found.append(inst)
-            elif gates < 2:
+            elif gates < 1:
                 for out in ("X", "Y", "Q"):
                     if (inst, out) in drivers and drivers[(inst, out)] != current:
                         step = 0 if master.startswith("sg13g2_buf") else 1
@@ -370,7 +370,11 @@ def port_registers(placed, scan_masters, pin, drivers):
     return found
 
 
-OUTPUT_PINS = re.compile(r"^tile_(tready|req_valid|req_tag|req_x|req_y)")
+OUTPUT_PINS = re.compile(r"^(tile_(tready|req_valid|req_tag|req_x|req_y)|cmd_ready|result_(valid|data|last))")
+PORT_PINS = re.compile(r"^(tile_|cmd_|result_)")
+# result_ready advances the result registers unregistered, through their enable logic, so it has
+# no register of its own
+DEEP_PINS = {"result_ready"}
 
 
 def port_driver(placed, scan_masters, pin, drivers):
@@ -402,8 +406,15 @@ def check_ports(placed, settings):
     # the nearest of them
     nearest = {}
     problems = []
+    unread = 0
     for pin, (_, px, py) in placed.pins.items():
-        if not pin.startswith("tile_"):
+        if not PORT_PINS.match(pin):
+            continue
+        net = next((n for n, connections in placed.nets.items() if ("PIN", pin) in connections), None)
+        if net is None or len(placed.nets[net]) == 1:
+            unread += 1
+            continue
+        if pin in DEEP_PINS:
             continue
         if OUTPUT_PINS.match(pin):
             flops = port_driver(placed, scan_masters, pin, drivers)
@@ -423,8 +434,10 @@ def check_ports(placed, settings):
     count = len(nearest)
     worst = max((distance for distance, _ in nearest.values()), default=0.0)
     shown = problems[:5] + ([f"and {len(problems) - 5} more"] if len(problems) > 5 else [])
-    return not problems, "; ".join(shown) or (f"{count} registers of the tile pins, the farthest {worst:.1f} um "
-                                             f"from its pin (at most {PORT_REACH:.0f})")
+    return not problems, "; ".join(shown) or (f"{count} registers of the tile, command and result pins, the farthest "
+                                             f"{worst:.1f} um from its pin (at most {PORT_REACH:.0f}), "
+                                             f"{unread} unread inputs, {' '.join(sorted(DEEP_PINS))} without a "
+                                             f"register of its own")
 
 
 def check_spares(placed):
@@ -529,7 +542,7 @@ def main():
     checks.run("scan chains", check_chains, placed, settings)
     checks.run("routing layers", check_layers, placed, settings, flow / "fastroute.tcl")
     checks.run("sliced registers", check_slices, placed, generated / "slices.tcl")
-    checks.run("tile port registers", check_ports, placed, settings)
+    checks.run("port registers", check_ports, placed, settings)
     checks.run("spare islands", check_spares, placed)
     checks.run("memory test fence", check_fence, placed, sizes)
     print(f"{checks.passed} passed, {checks.failed} failed")
