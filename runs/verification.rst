@@ -227,3 +227,189 @@ done to refused; the run fails rather than passes if the boundary moves by more 
 The case generator has no busy write, so the busy, memory-test and race cases live in the bench
 alone. A STATUS write while ``rst_n`` is held (status 3) has no run of its own; the 1.0 mailbox
 sweeps on THRESHOLD cover that path.
+
+The 135 MHz grade: control bench
+================================
+
+Release 1.2 held its control-only mutant draw at seed 5, because seed 4 left three survivors in
+``control.sv``: ``access_q`` without its reset, ``skid_valid`` without its reset, and
+``result_valid && result_last`` stuck at 1. For the grade we added a third extra bench of the same
+top, ``tests/bench/tusker_cge_control_tb.sv``, which drives and reads the ports only and reuses the
+locked bench's helpers, and a control-only configuration, ``signoff/tusker_cge-f135-control.toml``,
+built as release 1.2's was. No RTL, model, case or locked bench file was changed.
+
+A mutant that loses a reset leaves its flop clocked during the reset. A flop whose next value is
+fixed while its unit is in reset is therefore cleared by the first edge inside the reset, and the
+reset synchronizer always leaves two such edges. Only test mode, which bypasses the synchronizer,
+lets a domain leave reset with no edge inside it. One run uses this and holds clk low through
+``rst_n``, as a scan reset test does.
+
+New runs
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Drives and checks
+   * - result_hold
+     - The memtest model's run with result_ready high for one cycle in every 40, so that the last
+       word waits in the skid register while the word before it is taken. The last word is then
+       held for 40 cycles and a STATUS read, which must show busy. The same for a bad command and
+       for a RUN with the model not valid.
+   * - model_checks
+     - Entries made legal one at a time after ``rst_n``, with CONFIG at N and at N + 1 for each N,
+       so that STATUS[1] must read 1 and then 0. Counts of 18, 32 and 63 with every entry legal,
+       and a RUN with N = 17, which must end in the model-invalid header with no tile request. All
+       16 opcodes with the model not valid.
+   * - reset_release
+     - ``rst_n`` released 0.3 of a period after an edge. tile_tready must rise on the third edge,
+       or on the first with test_mode high. A THRESHOLD write whose first byte comes on ring_clk
+       edge 1, 2 or 3 after ``ring_rst_n`` must be dropped whole, and with test_mode high a write
+       on edge 2 must be done. Then the memtest case.
+   * - held_clock_reset
+     - The result port and skid register full, then test_mode high and ``rst_n`` for 160 ns with
+       clk held low. No word may leave the port afterwards, and every register that the case wrote
+       must read 0. The same with an error header at the port, then the runs again.
+
+In every run, cmd_ready must stay low while a result is owed, and no result word may appear with
+no command taken. Each run took 0.2 to 0.6 s of wall time in the last grade run, whose
+rtl_simulation_s was 23.3 s.
+
+Each new check was seen to fail, on a draw's mutated top or on a copy with one change put in by
+hand, in the way the mutant draw applies it (the reset held inactive, or the expression replaced by
+a constant):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 16 46
+
+   * - Change
+     - Run
+     - First mismatch
+   * - ``result_valid && result_last`` at 1
+     - result_hold
+     - cmd_ready high at cycle 7152 with 1 results owed, then read 001 = 12000002, expected busy
+   * - ``skid_valid`` without its reset
+     - held_clock_reset
+     - result word 00000000 (last 0) at cycle 7025 with no command taken
+   * - ``access_q`` without its reset
+     - all four
+     - none, every run passes
+   * - ``threshold_q`` without its reset
+     - held_clock_reset
+     - read 008 = 00003e80, expected 00000000
+   * - ``u_reset_clk`` test_mode tied high
+     - reset_release
+     - test_mode 0: tile_tready 1 after edge 1 of the release, expected high from edge 3
+   * - ``u_reset_ring`` test_mode tied low
+     - reset_release
+     - write on ring_clk edge 2 after release, test_mode 1: no response
+   * - Seed 4, mutant 3 (the STATE_ERROR case match taking state 3)
+     - result_hold, held_clock_reset
+     - cmd_ready high with 1 results owed
+   * - Seed 4, mutants 2, 11, 21 (count_mask constants)
+     - model_checks
+     - read 001 = 12000002, expected 0 (2 and 21), and read 001 = 12000000, expected 2 (11)
+   * - Seed 4, mutant 16 (cmd_opcode_q[2] at 0)
+     - model_checks
+     - opcode 5: result word 0 is f0550010, expected f0550020
+   * - Seed 4, mutant 107 (``cfg_count <= 6'(CALIPERS)`` stuck at 1)
+     - model_checks
+     - read 001 = 12000002, expected 0. With the STATUS reads taken out of a copy of the bench,
+       count past CALIPERS: 0 result words, expected 1
+   * - Seed 4, mutants 1 and 12 (test_mode at the reset synchronizers)
+     - reset_release
+     - write on edge 2, test_mode 0: answered 80 80 08 15 0c 00 00 (1), test_mode 1: tile_tready
+       0 after edge 1 (12)
+   * - Bench copy that waits 10 cycles for the first word
+     - result_hold
+     - no result word within 10 cycles, last word reached the port after 0 words, expected 4
+
+The main bench's engine_reset and reset_lengths runs pass with ``threshold_q`` unreset. Its clock
+gate opens in reset, and with the clock running the register loads the ring node's reset data of 0.
+Only the held clock shows the lost reset of a gated configuration register.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without the control bench
+     - With it
+   * - Control-only draw, seed 4, all
+     - 23 of 30
+     - 30 of 30
+   * - Control-only draw, seed 4, control
+     - 18 of 20
+     - 19 of 20
+   * - Control-only draw, default seed, all
+     - not run
+     - 30 of 30
+   * - Control-only draw, default seed, control
+     - not run
+     - 18 of 20
+   * - Grade draw, default seed, all
+     - 29 of 30
+     - 29 of 30
+   * - Grade draw, default seed, control
+     - 19 of 20
+     - 19 of 20
+   * - Lines covered
+     - 99.69% (2,542 of 2,550)
+     - 99.73% (2,548 of 2,555)
+   * - Branches covered
+     - 98.75% (1,348 of 1,365)
+     - 98.90% (1,350 of 1,365)
+
+The runs were ``signoff run signoff/tusker_cge-f135-control.toml --only mutants`` with ``--seed 4``
+and without, and ``signoff run signoff/tusker_cge-f135.toml --only
+lock,design,bench,coverage,mutants``, each with its checks passed and SIGNOFF PARTIAL. The
+control bench's runs caught eight mutants of the seed-4 draw, and every mutant caught in the two
+default draws was caught by the other benches first. The bench newly reaches the test-mode arm of
+``reset_sync.sv:19``. The first grade run saw the fit engine's fetch change before its commit
+(refit_cycles 226), and the second ran on 416b9f1 (refit_cycles 224, mbist_cycles 11,786), where
+the RTL counts five more lines.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - Draw, number
+     - Change
+     - Disposition
+   * - Control-only, seed 4, 101
+     - control.sv:530, ``!output_advance`` stuck at 1 in skid_load
+     - Stays. The extra loads of the skid word are never read, because skid_valid stays low on
+       those edges and the load that sets it writes the word again.
+   * - Control-only, default, 102
+     - control.sv:422, bad_command never reset
+     - Stays. It is loaded on the edge that takes a command and read only in the states that
+       follow.
+   * - Control-only, default, 104
+     - control.sv:316, access_q never reset
+     - Stays, as in release 1.2. It follows reg_valid one edge late, and the ring node, reset with
+       it, reads reg_done only in its access state, which it can't reach in the first cycle after a
+       reset. A sweep of held-clock resets over 70 clk offsets of a ring access, from both start
+       states, passed on the hand copy too.
+   * - Grade, default, 12
+     - caliper_sequencer.sv:188, frame width at least 64 stuck at 1
+     - Stays. It changes the tile-origin limit only for a frame narrower than 64 px.
+   * - Grade, default, 103
+     - fit_engine.sv:484, TASK_FINISH match stuck at 0 for word_q
+     - Stays. word_q wraps to 0 on the edge that ends each stream.
+
+The grade's seed-4 draw is not release 1.2's, and none of its three survivors is in it. They were
+tried on the hand copies above, and ``access_q`` is drawn at the default seed. The keep list names
+the eleven units that the top instantiates, as release 1.2's did. Naming the modules inside them
+fails with "the design has 0 instances of this module".
+
+Extra benches do not count at a release. By the main bench alone the seed-4 control-only draw is
+76.7% over all and 90.0% in control, and the grade's draw 96.7% and 90.0%. The gate-level runs were
+not part of this work, and the new bench was run on RTL only.

@@ -159,3 +159,17 @@ plusargs = [
   "+test=status_command_race +case=tests/cases/memtest.hex +seed=19 +ring_phase_ns=3.9",
   "+test=status_resets +case=tests/cases/memtest.hex +seed=20 +ring_phase_ns=25.3 +verilator+rand+reset+2 +verilator+seed+20",
 ]
+
+# CONTROL BENCH
+# Command and result port handshakes, the model's caliper count and the reset releases, seen at
+# the ports. The held-clock run resets in test mode with clk stopped, as a scan reset test does.
+[[extra_bench]]
+top = "tusker_cge_control_tb"
+files = ["tests/bench/tusker_cge_control_tb.sv"]
+inc = ["tb"]
+plusargs = [
+  "+test=result_hold +case=tests/cases/memtest.hex +seed=21 +ring_phase_ns=15.7",
+  "+test=model_checks +seed=22 +ring_phase_ns=8.3",
+  "+test=reset_release +case=tests/cases/memtest.hex +seed=23 +ring_phase_ns=26.9 +verilator+rand+reset+2 +verilator+seed+23",
+  "+test=held_clock_reset +case=tests/cases/memtest.hex +seed=24 +ring_phase_ns=34.1 +verilator+rand+reset+2 +verilator+seed+24",
+]
