@@ -140,12 +140,14 @@ CELL_MODELS := $(addprefix $(KIT)/,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_st
 # need FILES
 need = @for file in $1; do test -f "$$file" || { echo "missing $$file"; exit 1; }; done
 
+# The spare flops, which hold their clock low and are on no chain, are taken off the netlist.
 scan-sim:
 	$(call need,$(FINAL_NETLIST) $(STITCH_LOG) $(CELL_MODELS))
 	@mkdir -p $(SCRIPTS_DIR)/scan
-	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --report $(STITCH_LOG) \
+	python3 scripts/strip_spares.py $(FINAL_NETLIST) $(SCRIPTS_DIR)/scan/netlist.v
+	python3 scripts/scan_shift.py --netlist $(SCRIPTS_DIR)/scan/netlist.v --report $(STITCH_LOG) \
 	    --plusargs $(SCRIPTS_DIR)/scan/chains.f
-	@printf '%s\n' $(CELL_MODELS) $(FINAL_NETLIST) scripts/scan_shift_tb.sv > $(SCRIPTS_DIR)/scan/files.f
+	@printf '%s\n' $(CELL_MODELS) $(SCRIPTS_DIR)/scan/netlist.v scripts/scan_shift_tb.sv > $(SCRIPTS_DIR)/scan/files.f
 	$(call simulate,$(SCRIPTS_DIR)/scan/files.f,scan_shift_tb,$(SCRIPTS_DIR)/scan/shift.log,\
 	    $(SIMULATION_NETLIST_OPTIONS) -f $(SCRIPTS_DIR)/scan/chains.f) || { tail -n 20 $(SCRIPTS_DIR)/scan/shift.log; exit 1; }
 	@grep '^chain' $(SCRIPTS_DIR)/scan/shift.log
