@@ -14,8 +14,8 @@ gds = "build/layout/final/tusker_cge.gds"
 to_ns = "mbist_start_ns"
 
 # OUTLINE AND PINS OF RELEASE 1.2
-# The grade drops into release 1.2's place in the SoC floorplan. The start DEF holds only the die
-# and the pins of the 1.2 final layout, written by scripts/pin_outline_def.py.
+# The grade drops into release 1.2's place in the SoC floorplan. The start DEF holds only the die,
+# rows, pins and SRAMs of the 1.2 final layout, written by scripts/pin_outline_def.py.
 [frozen]
 start = "signoff/release-1.2-pins.def"
 keep = ["pins", "pin_order", "outline"]
