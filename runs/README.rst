@@ -217,6 +217,51 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      -
      - KLayout main and extra rules (862) 0
      - same layout as eco2-layout (try 3) and release-1.2
+   * - grade-sources (release 2.0)
+     - 41b4be9
+     - 16
+     - merged sources, proof against release 1.2's netlist
+     - not timed
+     - not timed
+     -
+     -
+     - equivalent
+   * - grade-layout, first placement at 7.40 ns
+     - 41b4be9
+     - 16
+     - placed, release 1.2's scripts
+     - -0.755 / -43.8
+     - -0.547 (ideal clocks)
+     - not read
+     - not run
+     - 2189.04 x 1368.15
+   * - grade-layout, before the fetch ahead
+     - 27cc5fd
+     - 16
+     - placed, the grade's floorplan
+     - -1.087 / -112.5
+     - -0.531 (ideal clocks)
+     - not read
+     - not run
+     - 2189.04 x 1368.15, 53.74%
+   * - grade-layout, after the fetch ahead
+     - 416b9f1
+     - 16
+     - placed, routed
+     - -0.107 / -0.126 placed; +0.214 routed (flow)
+     - +0.082 (flow)
+     - 0
+     - 0 (router)
+     - 2189.04 x 1368.15, 53.74%
+   * - grade-layout, final
+     - 0f9ee02
+     - 16
+     - routed, GDS, whole sign-off
+     - +0.284 / 0
+     - +0.091
+     - 0
+     - 0; KLayout main rules 0
+     - 2189.04 x 1368.15, 53.78% at the floorplan, 58% after routing
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the

@@ -9,7 +9,9 @@ synth = "build/synth/tusker_cge.v"
 def = "build/layout/final/tusker_cge.def"
 gds = "build/layout/final/tusker_cge.gds"
 
+# The SDC times the layout at 7.40 ns, so the workload that gives the power runs at that period
 [power]
+workload = "test=workload,case=workload.hex +period_ns=7.4"
 to_ns = "mbist_start_ns"
 
 [[goal]]
