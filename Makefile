@@ -255,6 +255,14 @@ release: final views
 	tail -n 3 $(RELEASE_DIR)/run.log; \
 	grep -q '^SIGNOFF PASS' $(RELEASE_DIR)/run.log
 
+# LEF AGAINST RELEASE 1.2
+# Run by hand with release 1.2's hand-off LEF (make lef-compare LEF_REFERENCE=...): the die and
+# every pin's shapes must be equal; antenna figures are only counted.
+.PHONY: lef-compare
+lef-compare: $(VIEW_WORK)/done
+	$(call need,$(LEF_REFERENCE))
+	python3 scripts/compare_lef.py --reference $(LEF_REFERENCE) --candidate $(VIEW_DIR)/$(TOP).lef
+
 # FROZEN PINS AND OUTLINE
 # Run by hand with the release 1.2 final DEF (make pins-def PINS_SOURCE=...); the output is committed.
 .PHONY: pins-def
