@@ -663,12 +663,13 @@ For the SoC:
   reset inputs are bounded by 7.40 ns.
 * Pin loads. Every tile pin now meets its register within about 100 um of the pin, where releases
   1.0 to 1.2 ran about 1 mm of wire to the loader's registers beside the SRAM channels (up to
-  205 fF at slow in release 1.1). The grade's slow timing model gives each tile pin's capacitance.
-* Power and drop (planned). Power at the typical corner grows with the clock and is planned at
-  about 46 mW on the workload and 55 mW during a memory test, against 40.1 and 48.1 mW in release
-  1.2. The static drop is planned to stay far under the 2% a rail (0.17% on VDD in release 1.2,
-  run record release-1.2). These figures are planned, not measured. The feed assumed in
-  `Feed from the SoC`_ is unchanged.
+  205 fF at slow in release 1.1). The grade's slow timing model gives each tile pin's capacitance,
+  at most 10.5 fF (tile_req_ready), and the project's pin load check holds them to 15 fF.
+* Power and drop. At the typical corner the block takes 45.45 mW on the workload at 7.40 ns and
+  52.65 mW while the memory test runs all eight arrays, against 40.1 and 48.1 mW at 8.51 ns in
+  release 1.2. The static drop is 0.157% on VDD and 0.110% on VSS on the workload, and 0.117% and
+  0.085% during the memory test (run record grade-layout). The feed assumed in `Feed from the SoC`_
+  is unchanged.
 * Spares. The 40 islands of `Spare cells`_ are placed again, by plan, before global placement, and
   all 520 spares are free, because the STATUS change of release 1.2 is in the grade's RTL. The
   views list them in ``tusker_cge_spare_cells.csv``.

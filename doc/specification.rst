@@ -766,8 +766,10 @@ Bin accumulate
 
 The bin accumulate stays one cycle (select, 20-bit add and write back at edge 6), as in every
 release. The sampler registers the bin select one-hot with the sample at edge 5, so no decode lies
-in the loop. We estimate the loop at about 4.6 ns with the derate, within the roughly 6 ns that the
-period leaves after uncertainty and flop overhead.
+in the loop. The plan estimated the loop at about 4.6 ns with the derate. In the grade's layout the
+worst bin path, from ``u_sampler.smp_bin_onehot[30]`` to ``u_profile.g_bin[32].bin_q[17]``, takes
+6.19 ns from its clock pin at the slow corner with the derate and sign-off's wire values, and
+meets the period with 0.399 ns to spare (run record grade-layout).
 
 Transitions
 -----------
@@ -1062,8 +1064,8 @@ not a planned size. It sets the ceiling of the sign-off size check, which allows
 (93,000 synthesized cells).
 
 Release 2.0 is synthesized at 7.40 ns. Before the fetch ahead its synthesis counted 36,619 logic
-cells, against 36,249 for release 1.2's RTL resynthesized at 8.51 ns (run records grade-layout and
-eco2-layout).
+cells, and with it 36,681 (38,443 cells with buffers and ties), against 36,249 for release 1.2's RTL
+resynthesized at 8.51 ns (run records grade-layout and eco2-layout).
 
 RTL freeze
 ==========

@@ -131,12 +131,33 @@ The project's own checks on the same layout:
    tile pin loads            133 inputs, largest 10.5 fF (tile_req_ready), bound 15 fF
    floorplan check           11 of 11
 
+The worst bin accumulate path, ``u_sampler.smp_bin_onehot[30]`` to ``u_profile.g_bin[32].bin_q[17]``,
+takes 6.19 ns from its clock pin at slow with the views' slow SPEF and meets the period with
++0.399 ns (a timer session of our own on the final DEF).
+
 Release 1.2's model gave the tile inputs up to 204.6 fF, which the pin load check was seen to fail
 on. The SRAM advance at sign-off's extraction sits 22 ps under the top of its 1.1 to 1.3 ns range,
 against 58 to 72 ps in the flow's own extraction.
 
+During the memory test (``make mbist-power``, ``signoff/tusker_cge-f135-mbist.toml``):
+
+.. code-block:: text
+
+   total     52.65 mW on the run test=workload,case=workload.hex, typ_1p20V_25C, from mbist_start_ns
+   drop/VDD  0.117 % (at most 2), 1.4 mV
+   drop/VSS  0.084833 % (at most 2), 1.02 mV
+
+Placement figures of the final flow
+===================================
+
+The final flow's own placement reads -1.121 ns at slow with ideal clocks (14 endpoints), from the
+read capture registers ``u_tiles.g_side[2].stage_data`` into the sampler's ``mid_bot`` registers,
+the steering and horizontal interpolation. That is before any setup repair, which the flow runs
+after the clock tree. The same path closes with +0.313 ns on the routed layout, where its data
+takes 6.33 ns. The RTL freeze rests on the placement after the fetch ahead above (-0.107 ns), not
+on this one.
+
 Not run here
 ============
 
-The kit's extra DRC rules were not run on this layout. The memory test's power and drop
-(``make mbist-power``) were not run in this record.
+The kit's extra DRC rules were not run on this layout.

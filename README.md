@@ -45,7 +45,7 @@ record ([runs/release-1.2.rst](runs/release-1.2.rst)), at 8.51 ns.
 | Clock gating throughout, at least release 1.2's share | 7,929 of 8,883 clk flops (89.3%) | 7,929 of 8,883 (89.3%) |
 | Outline 1.6:1, long side north, 53% at the floorplan, release 1.2's outline and pins | 2,189.04 x 1,368.15 um, 53.78% at the floorplan; frozen pins, pin order and outline 3 of 3 against release 1.2 | 2,189.04 x 1,368.15 um |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 empty | routing 6 of 6 | routing 6 of 6 |
-| Static IR drop at most 2% a rail | 0.157% VDD, 0.110% VSS (workload) | 0.17%, 0.10% |
+| Static IR drop at most 2% a rail | workload 0.157% VDD, 0.110% VSS; memory test 0.117%, 0.085% | workload 0.17%, 0.10%; memory test 0.15%, 0.11% |
 | Sliced profile bins and moments on their sites after routing | all 1,712 on their sites and FIXED | same |
 | 64x8 caliper at most 540 cycles | 537 | 537 |
 | Refit at most 250 + 24 per caliper | 224 cycles for 8 calipers (overhead 32) | 218 (26) |
@@ -53,7 +53,7 @@ record ([runs/release-1.2.rst](runs/release-1.2.rst)), at 8.51 ns.
 | About 31,000 cells; CALIPERS 16 to 48 | 36,681 logic cells synthesized (38,443 cells), 520 spare cells in 40 fixed islands | 36,249 (38,044) |
 | DRC and LVS with no waiver | 0 markers (main rules), LVS 10 of 10 | same; extra rules 0 markers |
 | Coverage 90% of lines and branches; mutants | 99.73% lines, 98.90% branches; mutants 29 of 30 and 19 of 20 | 99.6%, 98.7%; 29 of 30, 19 of 20 |
-| Power (typical corner) | 45.45 mW on the workload at 7.40 ns | 40.1 mW at 8.51 ns |
+| Power (typical corner) | 45.45 mW on the workload, 52.65 mW during a memory test, at 7.40 ns | 40.1 and 48.1 mW at 8.51 ns |
 | Deliverables: GDS, LEF, netlist, constraints, Liberty at slow and fast, slice-placement script | 17 files from `make views`, the spare table among them; LEF pins and outline equal to release 1.2's | 17 files |
 
 ## Closed and open
@@ -80,8 +80,7 @@ Open:
   it (verification record). The other survivors are listed there with their reasons.
 - The SRAM clock advance at sign-off's extraction is 1.263 to 1.278 ns, 22 ps under the top of its
   range. The tree builder takes the SRAM pins from whole tree levels, so the flow asks 1.25 ns.
-- The kit's extra DRC rules and the memory test's power (`make extra-drc`, `make mbist-power`) were
-  not run on the grade's layout.
+- The kit's extra DRC rules (`make extra-drc`, about 90 minutes) were not run on the grade's layout.
 - The 217 ring_clk flops have no clock gate, and 341 clk flops hold under an enable without one.
 - The IR drop rests on the SoC's TopMetal2 feed as assumed in the integration notes, and power on
   the typical corner and the workload run.
