@@ -232,6 +232,18 @@ extra-drc: final
 	    > $(EXTRA_DRC_DIR)/run.log 2>&1; tail -n 3 $(EXTRA_DRC_DIR)/run.log; \
 	grep -q '^PASS  drc ' $(EXTRA_DRC_DIR)/run.log
 
+# MUTANTS IN THE CONTROL UNIT
+# The whole draw of a configuration that keeps every other unit as written falls in the control
+# unit, at the sign-off command's own seed (not part of make signoff).
+CONTROL_MUTANTS_DIR ?= $(BUILD)/mutants-control
+
+.PHONY: control-mutants
+control-mutants:
+	@mkdir -p $(CONTROL_MUTANTS_DIR)
+	signoff run signoff/$(TOP)-f135-control.toml --only mutants --out $(CONTROL_MUTANTS_DIR)/run \
+	    > $(CONTROL_MUTANTS_DIR)/run.log 2>&1; tail -n 3 $(CONTROL_MUTANTS_DIR)/run.log; \
+	grep -q '^PASS  mutants ' $(CONTROL_MUTANTS_DIR)/run.log
+
 # MEMORY TEST POWER
 # Power and static drop while the memory test runs all eight arrays (not part of make signoff)
 MBIST_POWER_DIR ?= $(BUILD)/mbist-power
