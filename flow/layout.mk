@@ -1,6 +1,7 @@
 LAYOUT_BUILD ?= $(BUILD)/layout
 LAYOUT_RUN ?= $(LAYOUT_BUILD)/run
-LAYOUT_THREADS ?= 6
+# Runs repeat exactly only at a fixed thread count, and the recorded layout was made with 8.
+LAYOUT_THREADS ?= 8
 FLOORPLAN_DIR ?= flow
 LAYOUT_RESULTS = $(LAYOUT_RUN)/results/ihp-sg13g2/$(TOP)/base
 LAYOUT_REPORTS = $(LAYOUT_RUN)/reports/ihp-sg13g2/$(TOP)/base
