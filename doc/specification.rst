@@ -1308,6 +1308,18 @@ be reached through the ports, or only with inputs that this specification exclud
 * The word counter reset of the fit engine's result stream. The counter wraps to 0 on the same
   edge that ends the stream, and nothing else writes it, so the reset at the start of a stream
   can't change an output.
+* The reset of the control unit's register access flag (``access_q``). The ring node is reset with
+  it and reads its answer only in a state that it can't reach in the first cycle after a reset, so
+  no port shows a flag that starts unknown.
+* The reset of the control unit's bad-command flag. It is loaded on the edge that takes a command,
+  before anything reads it.
+
+From release 2.0 a third testbench of the same top (``tests/bench``) drives the control unit
+through the ports: the result port held with its last word in the skid register, the model count
+and opcode checks, the release of each reset with and without test_mode, and a reset with clk held
+low in test mode. It catches two of the three mutants that release 1.2's control-only draw left at
+seed 4 (``skid_valid`` without its reset, ``result_valid && result_last`` held at 1), and the third,
+``access_q`` without its reset, is the point above.
 
 runs/verification.rst records the runs, the figures and the disposition of every survivor.
 
