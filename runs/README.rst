@@ -262,6 +262,15 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - 0
      - 0; KLayout main rules 0
      - 2189.04 x 1368.15, 53.78% at the floorplan, 58% after routing
+   * - release-2.0
+     - 2c75ab3
+     - 16
+     - clean clone, make signoff and make release
+     - +0.284 / 0
+     - +0.091
+     - 0
+     - 0; KLayout main rules 0
+     - same layout as grade-layout (final); SIGNOFF PASS on tusker_cge-f135 and tusker_cge
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the

@@ -6,9 +6,11 @@ finds one sub-pixel edge point per caliper and fits a circle or a line through t
 weights, up to four iterations, re-placing the calipers on the fitted contour between them. It is one
 flat hard macro in IHP SG13G2 with eight 512x32 SRAMs, set to CALIPERS = 16.
 
-**Release 2.0** is the 135 MHz grade: release 1.2's function rebuilt from RTL to GDS with `clk` at
-7.40 ns, in release 1.2's outline and pin places, so that it drops into the same place of the SoC
-floorplan. The same layout is signed off against the 117.5 MHz limits too. Main carries the grade
+**Release 2.0** is commit 2c75ab3, the 135 MHz grade: release 1.2's function rebuilt from RTL to GDS
+with `clk` at 7.40 ns, in release 1.2's outline and pin places, so that it drops into the same place
+of the SoC floorplan. The same layout is signed off against the 117.5 MHz limits too. On a clean
+clone `make signoff` gave SIGNOFF PASS on both configurations with every project check passing, and
+`make release` gave SIGNOFF PASS on the grade's configuration. Main carries the grade
 from this release on; its RTL, model, bench and cases are release 1.2's with the 1.1 and 1.2 patches
 merged in, proved equal to release 1.2's netlist before any timing change
 ([runs/grade-sources.rst](runs/grade-sources.rst)). Its figures below come from the grade's layout
@@ -26,15 +28,17 @@ fit engine in [doc/fit_engine.rst](doc/fit_engine.rst), the floorplan, clock tre
 
 ## Targets and results
 
-The release 2.0 column is the grade's layout, signed off by `signoff/tusker_cge-f135.toml` (7.40 ns,
-the grade's limits) and `signoff/tusker_cge.toml` (the specification's 117.5 MHz limits, the bench at
-8.51 ns), with the project's own checks on the same layout. The release 1.2 column is that release's
+The release 2.0 column is the clean clone of the release record at 2c75ab3
+([runs/release-2.0.rst](runs/release-2.0.rst)): the grade's layout, signed off by
+`signoff/tusker_cge-f135.toml` (7.40 ns, the grade's limits) and `signoff/tusker_cge.toml` (the
+specification's 117.5 MHz limits, the bench at 8.51 ns), with the project's own checks on the same
+layout; the memory test's power and drop come from `make mbist-power` on the same layout. The release 1.2 column is that release's
 record ([runs/release-1.2.rst](runs/release-1.2.rst)), at 8.51 ns.
 
 | Target (specification) | Release 2.0 | Release 1.2 |
 |---|---|---|
 | clk at slow, 1.08 V, 125 C, 5% OCV, 255 ps setup uncertainty | 7.40 ns (135.1 MHz): setup slack +0.284 ns (slow), +0.906 (typical), +1.158 (fast) | 8.51 ns: +0.439, +1.663, +2.036 |
-| The same layout against the 117.5 MHz limits | signed off by `tusker_cge` (its SDC is the grade's) | |
+| The same layout against the 117.5 MHz limits | SIGNOFF PASS on `tusker_cge` (31 passed; its SDC is the grade's, its bench at 8.51 ns) | |
 | Hold at slow and fast, 50 ps uncertainty | +0.319 ns (slow), +0.091 ns (fast) | +0.270, +0.046 |
 | ring_clk 25 MHz, asynchronous; crossings by listed schemes | crossings 9 of 9, constrained 19 of 19 | same |
 | Scan shift at 50 MHz (mode `shift`) | setup +3.191 ns, hold +0.091 ns; 8 clk chains of 1,110 or 1,111 and the ring_clk chain of 217 shift without a wrong bit | +2.416, +0.046; 1,108 to 1,112 and 217 |
