@@ -105,9 +105,9 @@ differ on 251 pins, as the cells behind them differ).
 Continuous integration
 ======================
 
-CI (``.ci/run``, the README's test command) on a clean clone of b3f7330 with an empty HOME: 6 passed,
-0 failed, 6 min 23 s. Between b3f7330 and the release commit the layout's thread count was pinned and
-records and documents were added; CI was run again on the final commit (below).
+CI (``.ci/run``, the README's test command) on a clean clone with the lock beside it and an empty
+HOME: 6 passed, 0 failed in 6 min 23 s at b3f7330, and again in 5 min 53 s at a3df6cf, after the
+release commit, whose later commits hold records and documents only.
 
 Earlier releases
 ================
