@@ -186,6 +186,13 @@ through a gate, sits 102 um from the nearer of its pins. The registers are FIRM,
 ones, and the floorplan check holds each within 110 um of its nearest pin, about 100 um with a tenth
 to spare.
 
+The same script places the 48 registers of the command and result pins against the east edge, each
+in the row nearest its pin and packed westwards from the core edge. Left to the placer in the
+grade's first full pass, they stood far enough inside that the wrapper's flat timing of the result
+outputs' hold read 0.30 ns below the block's own, past the views check's bound (run record
+grade-layout). result_ready reaches the result registers only through their enable logic, so it
+has no register of its own, and the floorplan check leaves it out.
+
 Memory test controller
 ----------------------
 
