@@ -127,3 +127,21 @@ stopped when the mapping changed, and gave no result.
 It read 862 rules and found no marker, and the GDS held every shape and cell of the database.
 Extra parts 0 and 4 took 74 and 80 minutes, while other runs shared the machine. The same two
 items as above were not checked.
+
+Release 2.0 layout
+==================
+
+The same rules ran once on the grade's final layout (final DEF sha256 d4e5a0df..., the same file
+as in run records grade-layout and release-2.0), from ``signoff/tusker_cge-f135-extra-rules.toml``
+(the grade's locked limits, patience 12) with ``make extra-drc``.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5463 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL tusker_cge-f135-extra-rules (not signed off): 1 passed; not run: ...
+
+It read 862 rules and found no marker, and the GDS held every shape and cell of the database. The
+two longest parts took 78 and 88 minutes while other runs shared the machine. The same two items as
+above were not checked.

@@ -160,4 +160,5 @@ on this one.
 Not run here
 ============
 
-The kit's extra DRC rules were not run on this layout.
+The kit's extra DRC rules are not in the whole run. They ran once on this layout with their own
+configuration and found no marker (run record drc-extra-rules).

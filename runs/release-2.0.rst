@@ -130,6 +130,7 @@ Not run
 =======
 
 * The kit's extra DRC rules are left out of both runs, as the sign-off command does at a release
-  of over 10,000 cells, and were not run on the grade's layout.
+  of over 10,000 cells. They ran once on the same DEF with their own configuration and found no
+  marker (run record drc-extra-rules).
 * The SRAMs are black boxes in DRC and LVS, and metal density was not checked.
 * No typical-corner view was built, and the wrapper was timed in functional mode only.

@@ -55,7 +55,7 @@ record ([runs/release-1.2.rst](runs/release-1.2.rst)), at 8.51 ns.
 | Refit at most 250 + 24 per caliper | 224 cycles for 8 calipers (overhead 32) | 218 (26) |
 | Memory test at most 11,800 cycles | 11,786 at the command port (11,787 at 8.51 ns) | 11,787 |
 | About 31,000 cells; CALIPERS 16 to 48 | 36,681 logic cells synthesized (38,443 cells), 520 spare cells in 40 fixed islands | 36,249 (38,044) |
-| DRC and LVS with no waiver | 0 markers (main rules), LVS 10 of 10 | same; extra rules 0 markers |
+| DRC and LVS with no waiver | 0 markers (main rules), LVS 10 of 10; extra rules 0 markers ([runs/drc-extra-rules.rst](runs/drc-extra-rules.rst)) | same; extra rules 0 markers |
 | Coverage 90% of lines and branches; mutants | 99.73% lines, 98.90% branches; mutants 29 of 30 and 19 of 20 | 99.6%, 98.7%; 29 of 30, 19 of 20 |
 | Power (typical corner) | 45.45 mW on the workload, 52.65 mW during a memory test, at 7.40 ns | 40.1 and 48.1 mW at 8.51 ns |
 | Deliverables: GDS, LEF, netlist, constraints, Liberty at slow and fast, slice-placement script | 17 files from `make views`, the spare table among them; LEF pins and outline equal to release 1.2's | 17 files |
@@ -77,6 +77,10 @@ Closed:
 - The memory test controller and the spare islands are placed by the floorplan script, and the
   tile inputs' long nets of releases 1.0 to 1.2 are gone.
 - The flow's extraction takes the technology LEF's via resistances, as sign-off does.
+- The kit's extra DRC rules ran once on the grade's final layout with a drc-only configuration of
+  their own (`make extra-drc`, 91 minutes) and found no marker in 862 rules
+  ([runs/drc-extra-rules.rst](runs/drc-extra-rules.rst)). The main configurations keep them out, as
+  at a release of this size.
 
 Open:
 
@@ -84,7 +88,6 @@ Open:
   it (verification record). The other survivors are listed there with their reasons.
 - The SRAM clock advance at sign-off's extraction is 1.263 to 1.278 ns, 22 ps under the top of its
   range. The tree builder takes the SRAM pins from whole tree levels, so the flow asks 1.25 ns.
-- The kit's extra DRC rules (`make extra-drc`, about 90 minutes) were not run on the grade's layout.
 - The 217 ring_clk flops have no clock gate, and 341 clk flops hold under an enable without one.
 - The IR drop rests on the SoC's TopMetal2 feed as assumed in the integration notes, and power on
   the typical corner and the workload run.
