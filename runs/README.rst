@@ -271,6 +271,15 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - 0
      - 0; KLayout main rules 0
      - same layout as grade-layout (final); SIGNOFF PASS on tusker_cge-f135 and tusker_cge
+   * - drc-extra-rules (release 2.0 layout)
+     - 8d9783e
+     - 16
+     - 2.0 final GDS, drc alone
+     - not timed
+     - not timed
+     -
+     - KLayout main and extra rules (862) 0
+     - same layout as grade-layout (final) and release-2.0
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the
