@@ -244,6 +244,40 @@ control-mutants:
 	    > $(CONTROL_MUTANTS_DIR)/run.log 2>&1; tail -n 3 $(CONTROL_MUTANTS_DIR)/run.log; \
 	grep -q '^PASS  mutants ' $(CONTROL_MUTANTS_DIR)/run.log
 
+# EXTRA BENCHES ON THE NETLISTS
+# Sign-off's gate-level runs take the main bench only. Every run of the memory test and control
+# benches runs here on the RTL, the synthesized and the final netlist at both clock periods, in the
+# four-state simulator with every register starting at x (not part of make signoff). A run passes
+# when the simulator exits without error and the log ends in BENCH PASS.
+EXTRA_BENCH_DIR ?= $(BUILD)/extra-bench
+EXTRA_BENCH_PERIODS := 7.40 8.51
+STD_CELL_MODELS := $(filter %/sg13g2_udp.v %/sg13g2_stdcell.v,$(CELL_MODELS))
+
+.PHONY: extra-bench-gates
+extra-bench-gates:
+	$(call need,$(RTL) $(SYNTH_NETLIST) $(FINAL_NETLIST) $(STD_CELL_MODELS))
+	@rm -rf $(EXTRA_BENCH_DIR)
+	python3 scripts/extra_bench_runs.py --config signoff/common.toml --cells $(STD_CELL_MODELS) \
+	    --design rtl $(RTL) --design synthesis $(SYNTH_NETLIST) --design final $(FINAL_NETLIST) \
+	    --out $(EXTRA_BENCH_DIR)
+	@passed=0; failed=0; \
+	while read -r design name list top args; do \
+	    options='$(SIMULATION_NETLIST_OPTIONS)'; \
+	    test $$design = rtl && options='$(SIMULATION_RTL_OPTIONS)'; \
+	    for period in $(EXTRA_BENCH_PERIODS); do \
+	        log=$(EXTRA_BENCH_DIR)/$$name-$$period.log; \
+	        if $(call simulate,$$list,$$top,$$log,$$options $$args +period_ns=$$period) \
+	            && test "$$(tail -n 1 $$log)" = "BENCH PASS"; then \
+	            passed=$$((passed + 1)); \
+	        else \
+	            echo "FAIL $$name at $$period ns: $$(grep -m 1 -E 'MISMATCH|FAIL|rror' $$log)"; \
+	            failed=$$((failed + 1)); \
+	        fi; \
+	    done; \
+	done < $(EXTRA_BENCH_DIR)/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 0
+
 # MEMORY TEST POWER
 # Power and static drop while the memory test runs all eight arrays (not part of make signoff)
 MBIST_POWER_DIR ?= $(BUILD)/mbist-power
