@@ -413,3 +413,35 @@ fails with "the design has 0 instances of this module".
 Extra benches do not count at a release. By the main bench alone the seed-4 control-only draw is
 76.7% over all and 90.0% in control, and the grade's draw 96.7% and 90.0%. The gate-level runs were
 not part of this work, and the new bench was run on RTL only.
+
+The grade: extra benches on the netlists
+=========================================
+
+Sign-off's gate-level runs take the main bench only, so the memory test and control benches had
+run on RTL alone. ``make extra-bench-gates`` (b65ae6a) runs every run of both benches on the RTL,
+the synthesized netlist and the final netlist of the grade (final DEF d4e5a0df...), at 7.40 and
+8.51 ns, in the four-state simulator with every register starting at x and the bench's own SRAM
+model. The 90 runs took 1 min 38 s::
+
+    FAIL rtl-mbist_tb-status_resets at 7.40 ns: MISMATCH at 92685.3 ns: ring frame cut after 6 bytes at ring cycle 2316
+    FAIL final-mbist_tb-status_resets at 8.51 ns: MISMATCH at 101845.3 ns: ring frame cut after 6 bytes at ring cycle 2545
+    84 passed, 6 failed
+
+Every run passes on every design except the memory test bench's ``status_resets``, which fails in
+the same way on all three designs at both periods. The cause is in the bench, not the design. In
+the step "rst_n clears the flag", a ring write ends on a ring_clk rising edge, ``engine_reset``
+then holds rst_n for 160 ns (four ring periods), and the STATUS write starts at once. Its first
+``@(posedge ring_clk)`` is therefore armed in the same time step in which the clock process raises
+ring_clk, and the language leaves the order of the two open. In this simulator the wait returns at
+once, so the frame's second byte (0x80) overwrites the first before the ring samples it. The node
+receives six bytes headed by a response flag, passes them on as it must, and the bench reports the
+cut frame and then "no response to write 001 = fffffffb". The waveform of the RTL run shows the
+overwrite at 92325.4 ns, 0.1 ns after rst_n rose on a ring_clk edge. The sign-off command's
+simulator orders the two processes the other way, and the run passes there. The memory test bench
+is locked for this release, so the run stays as it is and the miss is listed in the README.
+
+The target was seen to fail on a bad input. With a copy of the RTL in which ``skid_valid`` has no
+reset, every RTL run failed ("no result_last within 13000 cycles", 56 passed, 34 failed), since the
+register stays at x. We also ran the main bench's twelve runs once in the same simulator at 7.40 ns
+on the three designs, from file lists written by hand: 36 of 36 passed. The runs have no delays,
+so they check function and reset, not timing.

@@ -92,6 +92,11 @@ Open:
 - The IR drop rests on the SoC's TopMetal2 feed as assumed in the integration notes, and power on
   the typical corner and the workload run.
 - The design is 36,681 logic cells against the planned 31,000 (specification, "Size").
+- The memory test bench's `status_resets` run fails in the four-state simulator of
+  `make extra-bench-gates` on the RTL and both netlists (84 of 90 runs pass): the bench starts a ring
+  write in the same time step as a ring_clk edge, and that simulator loses the frame's first byte.
+  It passes in the sign-off command's simulator. The bench is locked, so the run stays as a listed
+  miss ([runs/verification.rst](runs/verification.rst)).
 
 The design is flat, so there is no timing across a hierarchy inside it. At the SoC the 2% IR-drop
 limit is shared between the SoC's grid and the block (integration notes, "Static drop").
@@ -127,5 +132,5 @@ every result and is never committed.
 | `make floorplan-check`, `make sram-clock-final`, `make scan-sim`, `make reset-xcheck`, `make slices-check`, `make clock-gating`, `make pin-loads` | The project's own checks: floorplan and scan targets on the placed design, the SRAM clock advance at A_CLK and A_BIST_CLK with the hold at all 960 SRAM inputs, a shift through every scan chain, no unknown output after both resets, the sliced registers on their sites, the share of clk flops behind a clock gate (at least release 1.2's), and the tile pins' load in the slow model (at most 15 fF). |
 | `make signoff` | Everything from a clean checkout to GDS and the views, then the sign-off command's whole run on `signoff/tusker_cge-f135.toml` and on `signoff/tusker_cge.toml`, one after the other on the same layout, and the project's own checks. |
 | `make release` | The sign-off command's release run (`--release`) on `signoff/tusker_cge-f135.toml`. |
-| `make mbist-power`, `make extra-drc`, `make control-mutants` | Power and drop during the memory test (`signoff/tusker_cge-f135-mbist.toml`), the kit's extra DRC rules (`signoff/tusker_cge-f135-extra-rules.toml`), and a mutant draw in the control unit alone (`signoff/tusker_cge-f135-control.toml`), outside `make signoff`. |
+| `make mbist-power`, `make extra-drc`, `make control-mutants`, `make extra-bench-gates` | Power and drop during the memory test (`signoff/tusker_cge-f135-mbist.toml`), the kit's extra DRC rules (`signoff/tusker_cge-f135-extra-rules.toml`), a mutant draw in the control unit alone (`signoff/tusker_cge-f135-control.toml`), and every run of the memory test and control benches on the RTL, synthesized and final netlists at 7.40 and 8.51 ns in the four-state simulator, outside `make signoff`. |
 | `make pins-def PINS_SOURCE=...` | Writes `signoff/release-1.2-pins.def`, the frozen start of the grade, from release 1.2's final DEF. |
