@@ -1,5 +1,10 @@
 # CLOCKS
-create_clock -name clk -period 7.40 [get_ports clk]
+# clk runs at the grade's 7.40 ns unless the mode sets CLK_PERIOD (8.51 ns for the 117.5 MHz product).
+# The reset and crossing bounds follow it.
+if {![info exists ::CLK_PERIOD]} {
+    set ::CLK_PERIOD 7.40
+}
+create_clock -name clk -period $::CLK_PERIOD [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.255 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -66,17 +71,17 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # RESETS
 # Both resets assert asynchronously and are released through reset_sync, so they are bounded like a crossing.
-set_max_delay 7.40 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $::CLK_PERIOD -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Removal is met by the two-stage release, not by the pin.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CLOCK CROSSINGS
 # The mailbox toggles, the held mailbox data and the reset flags cross between the asynchronous clocks.
 # Their delay is bounded to one clk period so that the synchronizers see the data settled.
-set_max_delay 7.40 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $::CLK_PERIOD -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Hold is not checked between asynchronous clocks because the synchronizers absorb any arrival.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound in the other direction.
-set_max_delay 7.40 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $::CLK_PERIOD -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold is not checked between asynchronous clocks because the synchronizers absorb any arrival.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -8,6 +8,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Functional period, for the reset and crossing bounds below (8.51 ns when the mode sets it)
+if {![info exists ::CLK_PERIOD]} {
+    set ::CLK_PERIOD 7.40
+}
+
 # OCV
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -73,7 +78,7 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 # RESETS
 # The resets are asynchronous to both clocks and, with the synchronizers bypassed, reach every flop.
 # They are bounded like a crossing.
-set_max_delay 7.40 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $::CLK_PERIOD -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Removal is not checked from an asynchronous pin. The tester holds the resets still while the clocks run.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -83,10 +88,10 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The bound runs from register to register. scan_en carries a delay against each clock, and its view
 # against the other clock stays under that clock's 20 ns setup check, because its 10 ns tester delay
 # alone is over the crossing bound.
-set_max_delay 7.40 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
+set_max_delay $::CLK_PERIOD -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
 # Hold is not checked between asynchronous clocks because the synchronizers absorb any arrival.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound in the other direction.
-set_max_delay 7.40 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
+set_max_delay $::CLK_PERIOD -ignore_clock_latency -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
 # Hold is not checked between asynchronous clocks because the synchronizers absorb any arrival.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
