@@ -289,6 +289,30 @@ mbist-power: final
 	    > $(MBIST_POWER_DIR)/run.log 2>&1; tail -n 3 $(MBIST_POWER_DIR)/run.log; \
 	grep -q '^PASS  ir ' $(MBIST_POWER_DIR)/run.log
 
+# COUNTED ARRAY POWER
+# Sign-off prices each SRAM's clock from independent pin duties. This target counts every array's
+# writes, reads and idle clocks in the window of a sign-off power run (ARRAY_POWER_RUN, a run's
+# folder), from the workload run of that window simulated on the RTL, prices them from the
+# array's typical Liberty and gives the block figure with that count in place of sign-off's
+# array internal power.
+ARRAY_POWER_RUN ?= $(SIGNOFF_DIR)/$(TOP)-f135
+ARRAY_POWER_RTL ?= $(RTL)
+ARRAY_POWER_DIR ?= $(BUILD)/array-power/$(notdir $(ARRAY_POWER_RUN))
+SRAM_TYPICAL_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: array-power
+array-power:
+	$(call need,$(ARRAY_POWER_RTL) $(STD_CELL_MODELS) $(SRAM_TYPICAL_LIB))
+	@rm -rf $(ARRAY_POWER_DIR)
+	@mkdir -p $(ARRAY_POWER_DIR)
+	python3 scripts/array_power.py window --signoff $(ARRAY_POWER_RUN) --out $(ARRAY_POWER_DIR)/plusargs.txt
+	@printf '%s\n' tb/sram_model.sv $(STD_CELL_MODELS) $(ARRAY_POWER_RTL) tb/tusker_cge_tb.sv \
+	    scripts/array_activity.sv +incdir+tb > $(ARRAY_POWER_DIR)/files.f
+	$(call simulate,$(ARRAY_POWER_DIR)/files.f,tusker_cge_tb,$(ARRAY_POWER_DIR)/workload.log,\
+	    $(SIMULATION_RTL_OPTIONS) $$(cat $(ARRAY_POWER_DIR)/plusargs.txt)) || { tail -n 20 $(ARRAY_POWER_DIR)/workload.log; exit 1; }
+	python3 scripts/array_power.py price --signoff $(ARRAY_POWER_RUN) --log $(ARRAY_POWER_DIR)/workload.log \
+	    --liberty $(SRAM_TYPICAL_LIB) --report $(ARRAY_POWER_DIR)/array_power.txt
+
 # RELEASE SIGN-OFF
 # The sign-off command's release bars on the layout and views that make signoff built: nothing may
 # stand on a pending list.
