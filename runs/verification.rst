@@ -153,8 +153,8 @@ behind the first response"). The mutant runs were held to three cores, and the g
 Release 1.1: the memory test
 ============================
 
-The memory test's bench (``eco/mbist-tb.patch``) was written from the specification by someone
-other than its RTL's author, and run with ``make eco-bench`` (``signoff run
+The memory test's bench (``eco/mbist-tb.patch``) was written from the specification, apart from
+the RTL, and run with ``make eco-bench`` (``signoff run
 signoff/tusker_cge-eco1.toml --only lock,design,bench,coverage,mutants``) on the patched sources.
 Three faults were found and fixed on the way:
 
@@ -182,7 +182,7 @@ Release 1.2: STATUS clear and revision
 
 The model, case and bench patches of release 1.2 (``eco/status-model.patch``,
 ``eco/status-tests.patch``, ``eco/status-tb.patch``) were written from the interface
-specification by someone other than the RTL patch's author, and run with ``make eco2-bench``
+specification, apart from the RTL patch, and run with ``make eco2-bench``
 (``signoff run signoff/tusker_cge-eco2.toml --only lock,design,bench,coverage,mutants``). No fault
 of the RTL against the specification was found.
 
