@@ -234,6 +234,8 @@ $(LAYOUT_BUILD)/final.pass: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_SPEF)
 VIEW_DIR ?= $(LAYOUT_BUILD)/views
 VIEW_WORK ?= $(LAYOUT_BUILD)/views-work
 VIEW_THREADS ?= 4
+# The same layout is handed off as the 117.5 MHz product too, with its own SDCs.
+PRODUCT_117_PERIOD := 8.51
 VIEW_SCRIPTS := flow/layout.mk flow/write_views.tcl $(wildcard flow/views/*) flow/place_slices.tcl \
     $(FLOORPLAN_DIR)/slices.tcl scripts/check_slices.py
 VIEW_SDC = $(VIEW_WORK)/func_views.sdc
@@ -241,7 +243,7 @@ VIEW_SDC = $(VIEW_WORK)/func_views.sdc
 VIEW_ALLOW := signoff/common.toml
 VIEW_CHECK = $(VIEW_WORK)/check
 VIEW_TOP := $(TOP)_top
-RELEASE ?= release 2.0
+RELEASE ?= release 2.1
 RELEASE_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo -modified)
 
 # Fill cells of the final layout, which hold no devices and stay out of the netlists
@@ -301,6 +303,10 @@ $(VIEW_WORK)/done: $(LAYOUT_BUILD)/final.pass $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIF
 	$(call handoff_sdc,func,fast,$(FUNC_SDC))
 	$(call handoff_sdc,shift,slow,$(SHIFT_SDC))
 	$(call handoff_sdc,shift,fast,$(SHIFT_SDC))
+	$(call handoff_sdc,func,slow,$(FUNC_SDC),$(PRODUCT_117_PERIOD))
+	$(call handoff_sdc,func,fast,$(FUNC_SDC),$(PRODUCT_117_PERIOD))
+	$(call handoff_sdc,shift,slow,$(SHIFT_SDC),$(PRODUCT_117_PERIOD))
+	$(call handoff_sdc,shift,fast,$(SHIFT_SDC),$(PRODUCT_117_PERIOD))
 	python3 flow/views/view_top.py --netlist $(FINAL_RESULTS)/6_final.v --block $(TOP) --top $(VIEW_TOP) \
 	    --out $(VIEW_CHECK)/$(VIEW_TOP).v
 	$(call check_view,block,slow)
@@ -377,13 +383,15 @@ FILL_MASTERS="$(FILL_MASTERS)" \
     || { tail -n 30 $(VIEW_WORK)/views_$1.log; exit 1; }
 endef
 
-# handoff_sdc MODE CORNER SDC
+# handoff_sdc MODE CORNER SDC [PERIOD]: with a period, the constraints of the product that runs clk
+# at it, in a file named after it
 define handoff_sdc
 CORNER=$2 MODE=$1 LIB_FILES="$(CORNER_LIBS_$2)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$(FINAL_DEF) \
-SDC_FILE=$3 SPEF_FILE=$(VIEW_DIR)/$(TOP)_$2.spef HANDOFF_FILE=$(VIEW_DIR)/$(TOP)_$1_$2.sdc \
-    $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/views/handoff_sdc.tcl > $(VIEW_WORK)/handoff_$1_$2.log 2>&1 \
-    || { tail -n 30 $(VIEW_WORK)/handoff_$1_$2.log; exit 1; }
-grep '^handoff:' $(VIEW_WORK)/handoff_$1_$2.log
+SDC_FILE=$3 SPEF_FILE=$(VIEW_DIR)/$(TOP)_$2.spef HANDOFF_FILE=$(VIEW_DIR)/$(TOP)_$1_$2$(if $4,_$(subst .,p,$4)).sdc \
+$(if $4,CLK_PERIOD=$4) \
+    $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/views/handoff_sdc.tcl > $(VIEW_WORK)/handoff_$1_$2$(if $4,_$4).log 2>&1 \
+    || { tail -n 30 $(VIEW_WORK)/handoff_$1_$2$(if $4,_$4).log; exit 1; }
+grep '^handoff:' $(VIEW_WORK)/handoff_$1_$2$(if $4,_$4).log
 endef
 
 # check_view ROLE CORNER: port group slack of the block, or of the corner's model as a cell under

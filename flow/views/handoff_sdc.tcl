@@ -13,6 +13,10 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(LAYOUT_FILE)
 read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
+# The 117.5 MHz product's constraints set the period that the SDC reads.
+if {[info exists ::env(CLK_PERIOD)]} {
+  set ::CLK_PERIOD $::env(CLK_PERIOD)
+}
 read_sdc $source_sdc
 read_spef $::env(SPEF_FILE)
 
@@ -150,6 +154,9 @@ proc record {command args} {
 
 set interpreter [interp create]
 $interpreter eval {set ::clock_tree_built 1}
+if {[info exists ::CLK_PERIOD]} {
+  $interpreter eval [list set ::CLK_PERIOD $::CLK_PERIOD]
+}
 foreach name $commands {
   $interpreter alias $name record $name
 }
@@ -195,7 +202,11 @@ set lines [concat $lines $comments]
 interp delete $interpreter
 
 set out [open $::env(HANDOFF_FILE) w]
-puts $out "# tusker_cge, $mode mode, $corner corner: hand-off constraints written by flow/views/handoff_sdc.tcl"
+set period "the SDC's own"
+if {[info exists ::CLK_PERIOD]} {
+  set period "$::CLK_PERIOD ns"
+}
+puts $out "# tusker_cge, $mode mode, $corner corner, clk period $period: hand-off constraints written by flow/views/handoff_sdc.tcl"
 puts $out "# from [file tail $source_sdc] and the final layout. Port delays count from the clock ports."
 puts $out ""
 puts $out [string trimright [join $lines "\n"]]
