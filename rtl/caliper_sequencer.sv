@@ -10,6 +10,7 @@ module caliper_sequencer (
   input  logic [11:0] cfg_frame_w,
   input  logic [11:0] cfg_frame_h,
 
+  output logic        seq_read,
   output logic [5:0]  seq_index,
   input  logic [63:0] seq_entry,
 
@@ -100,12 +101,26 @@ module caliper_sequencer (
   logic [3:0]         entry_width_m1;
   logic [1:0]         entry_polarity;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The table loads seq_entry at the end of the fetch cycle and holds it until the next fetch.
+  assign seq_read = (setup_state == SETUP_FETCH);
+
+  // Each gate added to this unit also opens in reset, because a reset that is low from power-up
+  // gives the flops behind a closed gate no edge in simulation.
+  logic shape_clk;
+
+  clock_gate u_shape_gate (
+    .clk         (clk),
+    .enable      ((setup_state == SETUP_ENTRY) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (shape_clk)
+  );
+
+  always_ff @(posedge shape_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_length_m1 <= '0;
       entry_width_m1 <= '0;
       entry_polarity <= '0;
-    end else if (setup_state == SETUP_ENTRY) begin
+    end else begin
       entry_length_m1 <= seq_entry[31:26];
       entry_width_m1 <= seq_entry[61:58];
       entry_polarity <= seq_entry[63:62];
@@ -122,7 +137,7 @@ module caliper_sequencer (
 
   clock_gate u_entry_gate (
     .clk         (clk),
-    .enable      (entry_from_table || entry_from_fit),
+    .enable      ((entry_from_table || entry_from_fit) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (entry_clk)
   );
@@ -201,63 +216,63 @@ module caliper_sequencer (
 
   clock_gate u_length_dx_gate (
     .clk         (clk),
-    .enable      ((setup_state == SETUP_PRODUCT) && (product_step == 2'd0)),
+    .enable      (((setup_state == SETUP_PRODUCT) && (product_step == 2'd0)) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (length_dx_clk)
   );
 
   clock_gate u_length_dy_gate (
     .clk         (clk),
-    .enable      ((setup_state == SETUP_PRODUCT) && (product_step == 2'd1)),
+    .enable      (((setup_state == SETUP_PRODUCT) && (product_step == 2'd1)) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (length_dy_clk)
   );
 
   clock_gate u_width_dx_gate (
     .clk         (clk),
-    .enable      ((setup_state == SETUP_PRODUCT) && (product_step == 2'd2)),
+    .enable      (((setup_state == SETUP_PRODUCT) && (product_step == 2'd2)) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (width_dx_clk)
   );
 
   clock_gate u_width_dy_gate (
     .clk         (clk),
-    .enable      ((setup_state == SETUP_PRODUCT) && (product_step == 2'd3)),
+    .enable      (((setup_state == SETUP_PRODUCT) && (product_step == 2'd3)) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (width_dy_clk)
   );
 
   clock_gate u_offset_gate (
     .clk         (clk),
-    .enable      (setup_state == SETUP_OFFSET),
+    .enable      ((setup_state == SETUP_OFFSET) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (offset_clk)
   );
 
   clock_gate u_start_gate (
     .clk         (clk),
-    .enable      (setup_state == SETUP_START),
+    .enable      ((setup_state == SETUP_START) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (start_clk)
   );
 
   clock_gate u_box_gate (
     .clk         (clk),
-    .enable      (setup_state == SETUP_BOX),
+    .enable      ((setup_state == SETUP_BOX) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (box_clk)
   );
 
   clock_gate u_origin_gate (
     .clk         (clk),
-    .enable      (setup_state == SETUP_ORIGIN),
+    .enable      ((setup_state == SETUP_ORIGIN) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (origin_clk)
   );
 
   clock_gate u_relative_gate (
     .clk         (clk),
-    .enable      (setup_state == SETUP_RELATIVE),
+    .enable      ((setup_state == SETUP_RELATIVE) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (relative_clk)
   );
@@ -393,7 +408,7 @@ module caliper_sequencer (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (handoff && (load_pointer == 1'(s))),
+      .enable      ((handoff && (load_pointer == 1'(s))) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (context_clk)
     );
@@ -440,28 +455,54 @@ module caliper_sequencer (
 
   logic last_caliper;
   logic run_begin;
+  logic next_iteration;
+  logic setup_waiting;
+  logic setup_change;
+  logic setup_clk;
 
   assign last_caliper = ({1'b0, caliper} + 7'd1 >= {1'b0, cfg_count});
   assign run_begin = (setup_state == SETUP_IDLE) && run_start && engine_idle && (cfg_count != 6'd0);
+  assign next_iteration = (setup_state == SETUP_WAIT_FIT) && !fit_stop && fit_ready;
+
+  // The setup registers change in every step state, and in a waiting state only as it is left or
+  // as a request it raised is taken.
+  assign setup_waiting = ((setup_state == SETUP_IDLE) && !run_begin)
+                      || ((setup_state == SETUP_GEOMETRY) && geo_wait)
+                      || ((setup_state == SETUP_HANDOFF) && !handoff)
+                      || ((setup_state == SETUP_WAIT_FIT) && !fit_stop && !fit_ready);
+  assign setup_change = !setup_waiting || (load_req && !load_busy) || (geo_wait && geo_valid);
+
+  clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (setup_change || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      geo_req <= 1'b0;
+      iter_start <= 1'b0;
+    end else begin
+      geo_req <= (handoff && !last_caliper && (iteration != 2'd0)) || next_iteration;
+      iter_start <= run_begin || next_iteration;
+    end
+  end
+
+  always_ff @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_state <= SETUP_IDLE;
       product_step <= '0;
       caliper <= '0;
       iteration <= '0;
       seq_index <= '0;
-      geo_req <= 1'b0;
       geo_index <= '0;
       geo_wait <= 1'b0;
-      iter_start <= 1'b0;
       iter_number <= '0;
       load_req <= 1'b0;
       load_slot <= 1'b0;
       load_pointer <= 1'b0;
     end else begin
-      geo_req <= 1'b0;
-      iter_start <= 1'b0;
       if (load_req && !load_busy) begin
         load_req <= 1'b0;
       end
@@ -475,7 +516,6 @@ module caliper_sequencer (
             caliper <= '0;
             iteration <= '0;
             seq_index <= '0;
-            iter_start <= 1'b1;
             iter_number <= '0;
             load_pointer <= 1'b0;
           end
@@ -522,7 +562,6 @@ module caliper_sequencer (
               caliper <= caliper + 6'd1;
               seq_index <= caliper + 6'd1;
               if (iteration != 2'd0) begin
-                geo_req <= 1'b1;
                 geo_index <= caliper + 6'd1;
                 geo_wait <= 1'b1;
               end
@@ -541,10 +580,8 @@ module caliper_sequencer (
             caliper <= '0;
             iteration <= iteration + 2'd1;
             seq_index <= '0;
-            geo_req <= 1'b1;
             geo_index <= '0;
             geo_wait <= 1'b1;
-            iter_start <= 1'b1;
             iter_number <= iteration + 2'd1;
           end
         end
@@ -559,7 +596,7 @@ module caliper_sequencer (
 
   clock_gate u_load_gate (
     .clk         (clk),
-    .enable      (handoff),
+    .enable      (handoff || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (load_clk)
   );
@@ -617,7 +654,22 @@ module caliper_sequencer (
   assign next_line_x = line_x - 21'(walk_dy);
   assign next_line_y = line_y + 21'(walk_dx);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // While the walk waits, its registers matter only from the cycle its slot is ready. They copy
+  // the context only while the slot is loading and not yet armed, which follows every handoff,
+  // since a handoff leaves its slot unarmed.
+  logic walk_loading;
+  logic walk_clk;
+
+  assign walk_loading = (slot_state[walk_slot] == SLOT_LOADING) && !slot_armed[walk_slot];
+
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (issue || run_begin || walk_loading || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_slot <= 1'b0;
       walk_x <= '0;
@@ -638,7 +690,8 @@ module caliper_sequencer (
       line_y <= context_y[walk_slot];
       walk_bin <= '0;
       walk_line <= '0;
-    end else if (issue) begin
+    end else begin
+      // a ready walk takes a clock only to issue
       if (!line_end) begin
         walk_x <= walk_x + 21'(walk_dx);
         walk_y <= walk_y + 21'(walk_dy);
@@ -697,7 +750,7 @@ module caliper_sequencer (
 
   clock_gate u_issue_gate (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (issue || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (issue_clk)
   );
@@ -747,7 +800,7 @@ module caliper_sequencer (
 
   clock_gate u_descriptor_gate (
     .clk         (clk),
-    .enable      (descriptor_load),
+    .enable      (descriptor_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (descriptor_clk)
   );
@@ -787,25 +840,50 @@ module caliper_sequencer (
   // A slot is released six cycles after its last sample issue, when that read has left the SRAMs.
   logic [4:0] release_pending;
   logic [4:0] release_which;
+  logic       release_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_pending <= '0;
-      release_which <= '0;
       slot_release <= 1'b0;
-      release_slot <= 1'b0;
     end else begin
       release_pending <= {release_pending[3:0], rd_valid && rd_last};
-      release_which <= {release_which[3:0], rd_slot};
       slot_release <= release_pending[4];
+    end
+  end
+
+  // The slot numbers shift only while a release is in flight, which is when they are read.
+  clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      ((rd_valid && rd_last) || (release_pending != 5'd0) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
+  always_ff @(posedge release_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_which <= '0;
+      release_slot <= 1'b0;
+    end else begin
+      release_which <= {release_which[3:0], rd_slot};
       release_slot <= release_which[4];
     end
   end
 
   // A slot counts as full only after it was seen empty since its request, so a full flag
-  // left over from the previous tile is never taken.
+  // left over from the previous tile is never taken. The slot flops take no clock while both
+  // slots are free; the arm flag of a freed slot is then cleared at its next handoff.
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (handoff || (slot_state[0] != SLOT_FREE) || (slot_state[1] != SLOT_FREE) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_state[s] <= SLOT_FREE;
         slot_armed[s] <= 1'b0;
@@ -837,12 +915,24 @@ module caliper_sequencer (
 
   // GUARD AND STATUS
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic guard_start;
+  logic guard_clk;
+
+  assign guard_start = issue && last_line && line_start;
+
+  clock_gate u_guard_gate (
+    .clk         (clk),
+    .enable      (guard_start || (peak_guard != 3'd0) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (guard_clk)
+  );
+
+  always_ff @(posedge guard_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_guard <= '0;
-    end else if (issue && last_line && line_start) begin
+    end else if (guard_start) begin
       peak_guard <= 3'd6;
-    end else if (peak_guard != 3'd0) begin
+    end else begin
       peak_guard <= peak_guard - 3'd1;
     end
   end
@@ -856,7 +946,7 @@ module caliper_sequencer (
 
   clock_gate u_sat_gate (
     .clk         (clk),
-    .enable      (sat_clear || sat_step),
+    .enable      ((sat_clear || sat_step) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (sat_clk)
   );

@@ -7,17 +7,20 @@ module caliper_table #(
   input  logic                scan_en,
 
   // RING WRITE AND READ
+  input  logic                tbl_setup,   // the ring holds index and data for an access to come
   input  logic                tbl_we,
   input  logic [5:0]          tbl_index,   // held three cycles ahead of tbl_we
   input  logic                tbl_word,
   input  logic [31:0]         tbl_wdata,   // held three cycles ahead of tbl_we
   output logic                tbl_refused,
+  input  logic                tbl_re,      // tbl_rdata loads only in this cycle
   input  logic [5:0]          tbl_rindex,
   input  logic                tbl_rword,
   output logic [31:0]         tbl_rdata,
   output logic [CALIPERS-1:0] tbl_valid,
 
   // SEQUENCER READ
+  input  logic                seq_read,    // seq_entry then holds until the next read
   input  logic [5:0]          seq_index,
   output logic [63:0]         seq_entry
 );
@@ -30,7 +33,9 @@ module caliper_table #(
 
   // The check runs over the three cycles before tbl_we while the ring holds the index and data
   // stable: the fields and magnitudes first, then the spans, then the verdict. The write cycle
-  // only gates the verdict into the entry's clock gate.
+  // only gates the verdict into the entry's clock gate. tbl_setup covers those three cycles, and
+  // the check's flops take no clock outside it. Like every gate added to this unit, the check gate
+  // also opens in reset, so a reset that is low from power-up still gives the flops an edge.
   function automatic logic [7:0] magnitude(input logic [7:0] value);
     magnitude = value[7] ? 8'(-value) : value;
   endfunction
@@ -58,7 +63,16 @@ module caliper_table #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic check_clk;
+
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (tbl_setup || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       length_m1 <= 6'd0;
       dx_magnitude <= 8'd0;
@@ -74,7 +88,7 @@ module caliper_table #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       span_x <= 15'd0;
       span_y <= 15'd0;
@@ -86,7 +100,7 @@ module caliper_table #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_legal <= 1'b0;
     end else begin
@@ -105,7 +119,16 @@ module caliper_table #(
   // ENTRIES
 
   // Each word has its own gate, so a write loads tbl_wdata straight into the word with no hold
-  // multiplexer in front of the entry flops.
+  // multiplexer in front of the entry flops. The valid bits share one gate.
+  logic valid_clk;
+
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (tbl_we || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
   for (genvar i = 0; i < CALIPERS; i++) begin : g_entry
     logic [31:0] word0_q;
     logic [31:0] word1_q;
@@ -122,14 +145,14 @@ module caliper_table #(
 
     clock_gate u_gate_word0 (
       .clk         (clk),
-      .enable      (word0_enable),
+      .enable      (word0_enable || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (word0_clk)
     );
 
     clock_gate u_gate_word1 (
       .clk         (clk),
-      .enable      (word1_enable),
+      .enable      (word1_enable || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (word1_clk)
     );
@@ -151,7 +174,7 @@ module caliper_table #(
     end
 
     // An illegal word 1 stores nothing and leaves the entry invalid.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge valid_clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
       end else if (selected) begin
@@ -165,7 +188,24 @@ module caliper_table #(
 
   // READ PORTS
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic ring_read_clk;
+  logic seq_read_clk;
+
+  clock_gate u_ring_read_gate (
+    .clk         (clk),
+    .enable      (tbl_re || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ring_read_clk)
+  );
+
+  clock_gate u_seq_read_gate (
+    .clk         (clk),
+    .enable      (seq_read || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (seq_read_clk)
+  );
+
+  always_ff @(posedge ring_read_clk or negedge rst_n) begin
     if (!rst_n) begin
       tbl_rdata <= 32'd0;
     end else begin
@@ -178,7 +218,7 @@ module caliper_table #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge seq_read_clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_entry <= 64'd0;
     end else begin

@@ -30,6 +30,7 @@ module control #(
   output logic                tbl_word,
   output logic [31:0]         tbl_wdata,
   input  logic                tbl_refused,
+  output logic                tbl_re,
   output logic [5:0]          tbl_rindex,
   output logic                tbl_rword,
   input  logic [31:0]         tbl_rdata,
@@ -138,29 +139,29 @@ module control #(
 
   assign register_write = write_accepted && addr_register;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      kind_q <= 1'b0;
-      iterations_q <= 2'd0;
-      count_q <= 6'd0;
-    end else if (register_write && reg_addr[3:0] == 4'h2) begin
-      kind_q <= reg_wdata[0];
-      iterations_q <= reg_wdata[5:4];
-      count_q <= reg_wdata[13:8];
-    end
-  end
-
   // These gates also open in reset, because the registers are read back and a reset that is low
-  // from power-up gives their flops no edge in simulation.
-  logic [9:3] register_clk;
+  // from power-up gives their flops no edge in simulation. The unit's other new gates do the same.
+  logic [9:2] register_clk;
 
-  for (genvar a = 3; a <= 9; a++) begin : g_register_gate
+  for (genvar a = 2; a <= 9; a++) begin : g_register_gate
     clock_gate u_gate (
       .clk         (clk),
       .enable      ((register_write && reg_addr[3:0] == 4'(a)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (register_clk[a])
     );
+  end
+
+  always_ff @(posedge register_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      kind_q <= 1'b0;
+      iterations_q <= 2'd0;
+      count_q <= 6'd0;
+    end else begin
+      kind_q <= reg_wdata[0];
+      iterations_q <= reg_wdata[5:4];
+      count_q <= reg_wdata[13:8];
+    end
   end
 
   always_ff @(posedge register_clk[3] or negedge rst_n) begin
@@ -236,6 +237,7 @@ module control #(
   // CALIPER TABLE PORT
 
   assign tbl_we = write_accepted && addr_table;
+  assign tbl_re = reg_valid && addr_table;
   assign tbl_index = addr_index;
   assign tbl_word = reg_addr[0];
   assign tbl_wdata = reg_wdata;
@@ -260,28 +262,46 @@ module control #(
   // STATUS
 
   logic       refused_sticky;
+  logic       refused_set;
   logic       refused_clear;
   logic [5:0] last_status;
   logic [5:0] header_flags;
   logic       header_push;
+  logic       refused_clk;
+  logic       status_clk;
+
+  assign refused_set = write_request && busy;
 
   // write 1 to clear
   assign refused_clear = register_write && reg_addr[3:0] == 4'h1 && reg_wdata[2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_refused_gate (
+    .clk         (clk),
+    .enable      (refused_set || refused_clear || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (refused_clk)
+  );
+
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (header_push || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  // a refusal wins over a clear in the same cycle
+  always_ff @(posedge refused_clk or negedge rst_n) begin
     if (!rst_n) begin
       refused_sticky <= 1'b0;
-    end else if (write_request && busy) begin
-      refused_sticky <= 1'b1;
-    end else if (refused_clear) begin
-      refused_sticky <= 1'b0;
+    end else begin
+      refused_sticky <= refused_set;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_status <= 6'd0;
-    end else if (header_push) begin
+    end else begin
       last_status <= header_flags;
     end
   end
@@ -316,12 +336,27 @@ module control #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_q <= 1'b0;
+    end else begin
+      access_q <= reg_valid;
+    end
+  end
+
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (reg_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
       access_table_q <= 1'b0;
       access_status_q <= STATUS_OK;
     end else begin
-      access_q <= reg_valid;
       access_table_q <= addr_table;
-      if (write_request && busy) begin
+      if (refused_set) begin
         access_status_q <= STATUS_BUSY;
       end else if (reg_write ? !addr_writable : !addr_mapped) begin
         access_status_q <= STATUS_REFUSED;
@@ -335,7 +370,7 @@ module control #(
 
   clock_gate u_answer_gate (
     .clk         (clk),
-    .enable      (access_q),
+    .enable      (access_q || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (answer_clk)
   );
@@ -372,14 +407,31 @@ module control #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_valid_q <= 1'b0;
-      cmd_opcode_q <= 4'd0;
-      cmd_tag_q <= 8'd0;
       cmd_ready_d <= 1'b0;
     end else begin
       cmd_valid_q <= cmd_valid;
+      cmd_ready_d <= cmd_ready;
+    end
+  end
+
+  // The word is read only behind cmd_valid_q, so its flops take a clock only with cmd_valid. The
+  // pin drives the gate's enable and the data pins still go straight to their flops.
+  logic cmd_word_clk;
+
+  clock_gate u_cmd_word_gate (
+    .clk         (clk),
+    .enable      (cmd_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (cmd_word_clk)
+  );
+
+  always_ff @(posedge cmd_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_opcode_q <= 4'd0;
+      cmd_tag_q <= 8'd0;
+    end else begin
       cmd_opcode_q <= cmd_data[31:28];
       cmd_tag_q <= cmd_data[7:0];
-      cmd_ready_d <= cmd_ready;
     end
   end
 
@@ -414,7 +466,7 @@ module control #(
 
   clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (command_load),
+    .enable      (command_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
@@ -429,48 +481,68 @@ module control #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  state_t state_next;
+  logic   state_clk;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      STATE_IDLE: begin
+        if (command_load) begin
+          state_next = STATE_CHECK;
+        end
+      end
+      STATE_CHECK: begin
+        if (!bad_command && model_valid) begin
+          state_next = STATE_WAIT;
+        end else begin
+          state_next = STATE_ERROR;
+        end
+      end
+      STATE_ERROR: begin
+        if (push_ready) begin
+          state_next = STATE_LAST;
+        end
+      end
+      STATE_WAIT: begin
+        if (push_ready && res_valid) begin
+          state_next = STATE_BODY;
+        end
+      end
+      STATE_BODY: begin
+        if (push_ready && res_valid && res_last) begin
+          state_next = STATE_LAST;
+        end
+      end
+      STATE_LAST: begin
+        if (result_taken_last) begin
+          state_next = STATE_IDLE;
+        end
+      end
+      default: state_next = STATE_IDLE;
+    endcase
+  end
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      ((state_next != state) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       run_start <= 1'b0;
     end else begin
-      run_start <= 1'b0;
-      case (state)
-        STATE_IDLE: begin
-          if (command_load) begin
-            state <= STATE_CHECK;
-          end
-        end
-        STATE_CHECK: begin
-          if (!bad_command && model_valid) begin
-            run_start <= 1'b1;
-            state <= STATE_WAIT;
-          end else begin
-            state <= STATE_ERROR;
-          end
-        end
-        STATE_ERROR: begin
-          if (push_ready) begin
-            state <= STATE_LAST;
-          end
-        end
-        STATE_WAIT: begin
-          if (push_ready && res_valid) begin
-            state <= STATE_BODY;
-          end
-        end
-        STATE_BODY: begin
-          if (push_ready && res_valid && res_last) begin
-            state <= STATE_LAST;
-          end
-        end
-        STATE_LAST: begin
-          if (result_taken_last) begin
-            state <= STATE_IDLE;
-          end
-        end
-        default: state <= STATE_IDLE;
-      endcase
+      run_start <= (state == STATE_CHECK) && !bad_command && model_valid;
     end
   end
 
@@ -526,35 +598,55 @@ module control #(
 
   logic skid_load;
   logic skid_clk;
+  logic skid_flag_clk;
+  logic output_clk;
 
   assign skid_load = !output_advance && push_valid;
 
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_skid_flag_gate (
+    .clk         (clk),
+    .enable      (skid_load || (skid_valid && output_advance) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (skid_flag_clk)
+  );
+
+  // The output register loads on every advance, idle cycles included, because result_data shows
+  // the word on offer even while result_valid is low.
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_advance || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
       result_data <= 32'd0;
       result_last <= 1'b0;
+    end else if (skid_valid) begin
+      result_valid <= 1'b1;
+      result_data <= skid_data;
+      result_last <= skid_last;
+    end else begin
+      result_valid <= push_valid;
+      result_data <= push_data;
+      result_last <= push_last && push_valid;
+    end
+  end
+
+  always_ff @(posedge skid_flag_clk or negedge rst_n) begin
+    if (!rst_n) begin
       skid_valid <= 1'b0;
-    end else if (output_advance) begin
-      if (skid_valid) begin
-        result_valid <= 1'b1;
-        result_data <= skid_data;
-        result_last <= skid_last;
-        skid_valid <= 1'b0;
-      end else begin
-        result_valid <= push_valid;
-        result_data <= push_data;
-        result_last <= push_last && push_valid;
-      end
-    end else if (push_valid) begin
-      skid_valid <= 1'b1;
+    end else begin
+      skid_valid <= skid_load;
     end
   end
 

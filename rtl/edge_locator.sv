@@ -60,7 +60,7 @@ module edge_locator (
 
   clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (accept || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
   );
@@ -123,32 +123,26 @@ module edge_locator (
 
   clock_gate u_divide_gate (
     .clk         (clk),
-    .enable      (state == STATE_PREPARE || state == STATE_DIVIDE),
+    .enable      (state == STATE_PREPARE || state == STATE_DIVIDE || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (divide_clk)
   );
 
   clock_gate u_remainder_gate (
     .clk         (clk),
-    .enable      (state == STATE_PREPARE || (state == STATE_DIVIDE && fits)),
+    .enable      ((state == STATE_PREPARE || (state == STATE_DIVIDE && fits)) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (remainder_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      negative <= 1'b0;
-    end else if (state == STATE_PREPARE) begin
-      negative <= (spread > 22'sd0);
-    end
-  end
-
   always_ff @(posedge divide_clk or negedge rst_n) begin
     if (!rst_n) begin
+      negative <= 1'b0;
       divisor <= '0;
       quotient <= '0;
       step <= '0;
     end else if (state == STATE_PREPARE) begin
+      negative <= (spread > 22'sd0);
       divisor <= {curvature, 6'd0};
       quotient <= '0;
       step <= 3'd6;
@@ -188,14 +182,14 @@ module edge_locator (
 
   clock_gate u_along_gate (
     .clk         (clk),
-    .enable      (state == STATE_OFFSET),
+    .enable      ((state == STATE_OFFSET) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (along_clk)
   );
 
   clock_gate u_shift_gate (
     .clk         (clk),
-    .enable      (state == STATE_PROJECT),
+    .enable      ((state == STATE_PROJECT) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (shift_clk)
   );
@@ -243,7 +237,7 @@ module edge_locator (
 
   clock_gate u_point_gate (
     .clk         (clk),
-    .enable      (state == STATE_POINT || (state == STATE_PREPARE && !held_found)),
+    .enable      ((state == STATE_POINT || (state == STATE_PREPARE && !held_found)) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (point_clk)
   );
@@ -266,15 +260,23 @@ module edge_locator (
 
   // CONTROL
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic state_clk;
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (accept || state != STATE_IDLE || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  // In idle the gate opens only for an accepted peak.
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
     end else begin
       case (state)
         STATE_IDLE: begin
-          if (accept) begin
-            state <= STATE_PREPARE;
-          end
+          state <= STATE_PREPARE;
         end
         STATE_PREPARE: begin
           state <= held_found ? STATE_DIVIDE : STATE_OUTPUT;

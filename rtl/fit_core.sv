@@ -78,20 +78,10 @@ module fit_core
 
   clock_gate u_fetch_gate (
     .clk         (clk),
-    .enable      (start || issue),
+    .enable      ((start || issue) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (fetch_clk)
   );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      running <= 1'b0;
-    end else if (start) begin
-      running <= 1'b1;
-    end else if (finish) begin
-      running <= 1'b0;
-    end
-  end
 
   always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -445,7 +435,7 @@ module fit_core
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (from_multiplier || (alu_write && alu_index == 5'(r))),
+      .enable      ((from_multiplier || (alu_write && alu_index == 5'(r))) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -461,7 +451,30 @@ module fit_core
     assign register_q[r] = value_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // RUN STATE AND SCOREBOARD
+  logic pending_write;
+  logic state_clk;
+
+  assign pending_write = (issue && (writes_back || op == OP_RCP)) || multiplier_write || divider_done;
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (start || finish || pending_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else if (start) begin
+      running <= 1'b1;
+    end else if (finish) begin
+      running <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
     end else begin

@@ -38,27 +38,17 @@ module fit_divider (
 
   clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (start),
+    .enable      (start || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
   );
 
   clock_gate u_step_gate (
     .clk         (clk),
-    .enable      (start || active),
+    .enable      (start || active || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      active <= 1'b0;
-    end else if (start) begin
-      active <= 1'b1;
-    end else if (final_step) begin
-      active <= 1'b0;
-    end
-  end
 
   always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,12 +62,15 @@ module fit_divider (
     end
   end
 
+  // active shares the step gate, which is open only at a start or while active, so it needs no hold.
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
+      active <= 1'b0;
       step <= '0;
       remainder <= '0;
       quotient_bits <= '0;
     end else if (start) begin
+      active <= 1'b1;
       step <= 5'd24;
       remainder <= FIRST_REMAINDER;
       quotient_bits <= '0;
@@ -89,6 +82,7 @@ module fit_divider (
       end
       quotient_bits <= {quotient_bits[22:0], !difference[25]};
       step <= step - 5'd1;
+      active <= (step != 5'd0);
     end
   end
 
@@ -106,7 +100,7 @@ module fit_divider (
 
   clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (final_step),
+    .enable      (final_step || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );

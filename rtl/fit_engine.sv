@@ -153,11 +153,31 @@ module fit_engine
   logic [7:0]  found_q;
   logic        streaming;
   logic [1:0]  word_q;
+  logic        moment_clear;
   logic        edge_fire;
   logic        last_edge;
 
   assign edge_fire = edge_valid && edge_ready;
   assign last_edge = (edges_seen + 6'd1 == cfg_count);
+
+  // COARSE GATE
+  // engine_clk clocks every register of the engine and its core. An offered edge point opens the
+  // gate in its own cycle, because edge_ready is combinational and the point is taken at once.
+  logic coarse_enable;
+  logic engine_clk;
+
+  assign coarse_enable = run_start || iter_start || geo_req || edge_valid
+                      || geo_delay != 2'b00 || geo_pending
+                      || init_pending || edge_pending || solve_pending || final_pending || finish_pending
+                      || core_busy || moment_clear || streaming
+                      || !rst_n;
+
+  clock_gate u_coarse_gate (
+    .clk         (clk),
+    .enable      (coarse_enable),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
 
   always_comb begin
     core_start = 1'b0;
@@ -195,19 +215,46 @@ module fit_engine
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic task_clk;
+  logic index_clk;
+
+  clock_gate u_task_gate (
+    .clk         (engine_clk),
+    .enable      (core_start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (task_clk)
+  );
+
+  clock_gate u_index_gate (
+    .clk         (engine_clk),
+    .enable      (core_start || edge_fire || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       core_start_q <= 1'b0;
-      task_q <= TASK_NONE;
-      index_q <= '0;
     end else begin
       core_start_q <= core_start;
-      if (core_start) begin
-        task_q <= next_task;
-        index_q <= next_index;
-      end else if (edge_fire) begin
-        index_q <= edge_index;
-      end
+    end
+  end
+
+  always_ff @(posedge task_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      task_q <= TASK_NONE;
+    end else begin
+      task_q <= next_task;
+    end
+  end
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_q <= '0;
+    end else if (core_start) begin
+      index_q <= next_index;
+    end else begin
+      index_q <= edge_index;
     end
   end
 
@@ -221,10 +268,9 @@ module fit_engine
   logic [3:0]  out_select;
   logic [23:0] out_a;
   logic [23:0] out_b;
-  logic        moment_clear;
 
   fit_core u_core (
-    .clk          (clk),
+    .clk          (engine_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .start        (core_start),
@@ -261,7 +307,7 @@ module fit_engine
   fit_store #(
     .CALIPERS (CALIPERS)
   ) u_store (
-    .clk            (clk),
+    .clk            (engine_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .clear          (run_start),
@@ -320,15 +366,15 @@ module fit_engine
   logic        geo_direction_clk;
 
   clock_gate u_geo_center_gate (
-    .clk         (clk),
-    .enable      (out_strobe && out_select == OUT_GEO_C),
+    .clk         (engine_clk),
+    .enable      ((out_strobe && out_select == OUT_GEO_C) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (geo_center_clk)
   );
 
   clock_gate u_geo_direction_gate (
-    .clk         (clk),
-    .enable      (out_strobe && out_select == OUT_GEO_D),
+    .clk         (engine_clk),
+    .enable      ((out_strobe && out_select == OUT_GEO_D) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (geo_direction_clk)
   );
@@ -366,8 +412,8 @@ module fit_engine
     end
 
     clock_gate u_gate (
-      .clk         (clk),
-      .enable      (word_write),
+      .clk         (engine_clk),
+      .enable      (word_write || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
@@ -386,7 +432,21 @@ module fit_engine
   end
 
   // RUN SEQUENCE
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic run_update;
+  logic run_clk;
+
+  assign run_update = run_start || iter_start || geo_req || edge_fire || core_start || core_done
+                   || (streaming && res_ready) || (out_strobe && out_select == OUT_FAIL)
+                   || !rst_n;
+
+  clock_gate u_run_gate (
+    .clk         (engine_clk),
+    .enable      (run_update),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_active <= 1'b0;
       init_pending <= 1'b0;
@@ -394,6 +454,7 @@ module fit_engine
       solve_pending <= 1'b0;
       final_pending <= 1'b0;
       finish_pending <= 1'b0;
+      geo_pending <= 1'b0;
       final_index <= '0;
       edges_seen <= '0;
       iteration_q <= '0;
@@ -401,16 +462,9 @@ module fit_engine
       saturated_q <= 1'b0;
       fit_ready <= 1'b0;
       fit_stop <= 1'b0;
-      geo_valid <= 1'b0;
-      moment_clear <= 1'b0;
       streaming <= 1'b0;
       word_q <= '0;
-      run_done <= 1'b0;
     end else begin
-      geo_valid <= 1'b0;
-      moment_clear <= 1'b0;
-      run_done <= 1'b0;
-
       if (core_start) begin
         case (next_task)
           TASK_INIT: init_pending <= 1'b0;
@@ -423,13 +477,14 @@ module fit_engine
         endcase
       end
 
-      if (out_strobe && out_select == OUT_FAIL) begin
-        failed_q <= 1'b1;
+      if (geo_req) begin
+        geo_pending <= 1'b1;
+      end else if (core_start && next_task == TASK_REPLACE) begin
+        geo_pending <= 1'b0;
       end
 
-      // The answer leaves with the geometry, while the routine goes on to the residual spread.
-      if (out_strobe && out_select == OUT_GEO_D && task_q == TASK_REPLACE) begin
-        geo_valid <= 1'b1;
+      if (out_strobe && out_select == OUT_FAIL) begin
+        failed_q <= 1'b1;
       end
 
       if (iter_start) begin
@@ -461,7 +516,6 @@ module fit_engine
             end
           end
           TASK_SOLVE: begin
-            moment_clear <= 1'b1;
             if (failed_q) begin
               fit_stop <= 1'b1;
               finish_pending <= 1'b1;
@@ -495,7 +549,6 @@ module fit_engine
         if (word_q == 2'd3) begin
           streaming <= 1'b0;
           run_active <= 1'b0;
-          run_done <= 1'b1;
         end
       end
 
@@ -512,9 +565,30 @@ module fit_engine
         saturated_q <= 1'b0;
         fit_ready <= 1'b0;
         fit_stop <= 1'b0;
-        moment_clear <= 1'b1;
         streaming <= 1'b0;
       end
+    end
+  end
+
+  // STROBES
+  // The answer leaves with the geometry, while the routine goes on to the residual spread.
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      geo_valid <= 1'b0;
+      moment_clear <= 1'b0;
+    end else begin
+      geo_valid <= out_strobe && out_select == OUT_GEO_D && task_q == TASK_REPLACE;
+      moment_clear <= run_start || (core_done && task_q == TASK_SOLVE);
+    end
+  end
+
+  // run_done pulses in the cycle after the last word, when the coarse gate may already be closed,
+  // so it stays on clk.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_done <= 1'b0;
+    end else begin
+      run_done <= streaming && res_ready && word_q == 2'd3;
     end
   end
 
@@ -528,8 +602,8 @@ module fit_engine
   assign found_count = edge_fire && edge_found;
 
   clock_gate u_found_gate (
-    .clk         (clk),
-    .enable      (found_clear || found_count),
+    .clk         (engine_clk),
+    .enable      ((found_clear || found_count) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (found_clk)
   );
@@ -550,28 +624,36 @@ module fit_engine
   // The model entry of geo_index reaches geo_entry two cycles after the request, because the
   // sequencer addresses the caliper table in the same cycle and the table answers a cycle later.
   // The routine starts at once and reads the entry no earlier than its fifth instruction.
+  logic geo_index_clk;
   logic entry_clk;
 
+  clock_gate u_geo_index_gate (
+    .clk         (engine_clk),
+    .enable      (geo_req || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (geo_index_clk)
+  );
+
   clock_gate u_entry_gate (
-    .clk         (clk),
-    .enable      (geo_delay[1]),
+    .clk         (engine_clk),
+    .enable      (geo_delay[1] || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (entry_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       geo_delay <= '0;
-      geo_pending <= 1'b0;
-      geo_index_q <= '0;
     end else begin
       geo_delay <= {geo_delay[0], geo_req};
-      if (geo_req) begin
-        geo_index_q <= geo_index;
-        geo_pending <= 1'b1;
-      end else if (core_start && next_task == TASK_REPLACE) begin
-        geo_pending <= 1'b0;
-      end
+    end
+  end
+
+  always_ff @(posedge geo_index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      geo_index_q <= '0;
+    end else begin
+      geo_index_q <= geo_index;
     end
   end
 

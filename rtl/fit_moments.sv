@@ -19,7 +19,7 @@ module fit_moments (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (enable),
+      .enable      (enable || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

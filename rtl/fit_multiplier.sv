@@ -132,7 +132,7 @@ module fit_multiplier (
 
   clock_gate u_stage1_gate (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (issue || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (stage1_clk)
   );
@@ -208,7 +208,7 @@ module fit_multiplier (
 
   clock_gate u_stage2_gate (
     .clk         (clk),
-    .enable      (stage1_valid),
+    .enable      (stage1_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (stage2_clk)
   );

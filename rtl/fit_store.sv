@@ -64,14 +64,14 @@ module fit_store #(
     // The point has a gate of its own, so a flag write needs no hold path on 36 bits.
     clock_gate u_point_gate (
       .clk         (clk),
-      .enable      (selected && point_write),
+      .enable      ((selected && point_write) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (point_clk)
     );
 
     clock_gate u_flag_gate (
       .clk         (clk),
-      .enable      (clear || (selected && (edge_write || place_write || weight_write))),
+      .enable      ((clear || (selected && (edge_write || place_write || weight_write))) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (flag_clk)
     );

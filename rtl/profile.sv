@@ -81,7 +81,7 @@ module profile (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (smp_bin_onehot[i]),
+      .enable      (smp_bin_onehot[i] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (bin_clk)
     );
@@ -115,7 +115,7 @@ module profile (
 
   clock_gate u_final_gate (
     .clk         (clk),
-    .enable      (final_enable),
+    .enable      (final_enable || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (final_clk)
   );
@@ -173,7 +173,7 @@ module profile (
 
   clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (final_valid),
+    .enable      (final_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
@@ -242,7 +242,7 @@ module profile (
 
   clock_gate u_best_gate (
     .clk         (clk),
-    .enable      (beats_best | window_last),
+    .enable      ((beats_best | window_last) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (best_clk)
   );
@@ -271,7 +271,7 @@ module profile (
 
   clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (window_last),
+    .enable      (window_last || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
@@ -323,8 +323,16 @@ module profile (
 
   // A search counts as busy from its first last-line sample until its result is loaded.
   logic search_busy;
+  logic handshake_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_handshake_gate (
+    .clk         (clk),
+    .enable      (final_enable | window_last | peak_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (handshake_clk)
+  );
+
+  always_ff @(posedge handshake_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_valid <= 1'b0;
       search_busy <= 1'b0;

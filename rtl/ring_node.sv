@@ -13,6 +13,7 @@ module ring_node (
   output logic [7:0]  ring_out_data,
 
   // REGISTER BUS
+  output logic        reg_setup,   // a request is on the bus ahead of its reg_valid
   output logic        reg_valid,
   output logic        reg_write,
   output logic [9:0]  reg_addr,
@@ -39,18 +40,36 @@ module ring_node (
   // RING_CLK SIDE
   // ==========================================================================================
 
+  // Every ring_clk gate also opens while ring_rst_n is low, because a reset that is low from
+  // power-up gives the flops behind a closed gate no edge in simulation.
+
   // INPUT REGISTERS
 
   logic       in_valid_q;
   logic [7:0] in_data_q;
+  logic       in_data_clk;
 
   // in_valid_q resets high, so only an idle cycle sampled after the reset opens the frame sync.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       in_valid_q <= 1'b1;
-      in_data_q <= 8'd0;
     end else begin
       in_valid_q <= ring_in_valid;
+    end
+  end
+
+  // The data byte is read only behind in_valid_q.
+  clock_gate u_in_data_gate (
+    .clk         (ring_clk),
+    .enable      (ring_in_valid || !ring_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (in_data_clk)
+  );
+
+  always_ff @(posedge in_data_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      in_data_q <= 8'd0;
+    end else begin
       in_data_q <= ring_in_data;
     end
   end
@@ -58,12 +77,20 @@ module ring_node (
   // FRAME SYNC AFTER RESET
 
   logic in_sync;
+  logic sync_clk;
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  clock_gate u_sync_gate (
+    .clk         (ring_clk),
+    .enable      (!in_sync || !ring_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sync_clk)
+  );
+
+  always_ff @(posedge sync_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       in_sync <= 1'b0;
-    end else if (!in_valid_q) begin
-      in_sync <= 1'b1;
+    end else begin
+      in_sync <= !in_valid_q;
     end
   end
 
@@ -87,12 +114,33 @@ module ring_node (
   assign rx_own_done = rx_byte && (rx_count == 3'd6) && rx_own;
   assign rx_frame = {in_data_q, rx_body};
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  logic rx_state_change;
+  logic rx_shift;
+  logic rx_state_clk;
+  logic rx_body_clk;
+
+  assign rx_state_change = rx_byte || (rx_count != 3'd0) || rx_forward || rx_own;
+  assign rx_shift = rx_byte && !rx_first;
+
+  clock_gate u_rx_state_gate (
+    .clk         (ring_clk),
+    .enable      (rx_state_change || !ring_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rx_state_clk)
+  );
+
+  clock_gate u_rx_body_gate (
+    .clk         (ring_clk),
+    .enable      (rx_shift || !ring_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rx_body_clk)
+  );
+
+  always_ff @(posedge rx_state_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       rx_count <= 3'd0;
       rx_forward <= 1'b0;
       rx_own <= 1'b0;
-      rx_body <= 40'd0;
     end else if (!rx_byte) begin
       rx_count <= 3'd0;
       rx_forward <= 1'b0;
@@ -102,9 +150,15 @@ module ring_node (
       if (rx_first) begin
         rx_own <= rx_own_frame;
         rx_forward <= !rx_own_frame && !tx_guard;
-      end else begin
-        rx_body <= {in_data_q, rx_body[39:8]};
       end
+    end
+  end
+
+  always_ff @(posedge rx_body_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      rx_body <= 40'd0;
+    end else begin
+      rx_body <= {in_data_q, rx_body[39:8]};
     end
   end
 
@@ -152,18 +206,26 @@ module ring_node (
   );
 
   assign clk_down = !clk_up_sync;
+  assign ring_tracking = clk_down || (ring_track_count != 3'd0);
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  logic ring_track_clk;
+
+  clock_gate u_ring_track_gate (
+    .clk         (ring_clk),
+    .enable      (ring_tracking || !ring_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ring_track_clk)
+  );
+
+  always_ff @(posedge ring_track_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring_track_count <= TRACK_CYCLES;
     end else if (clk_down) begin
       ring_track_count <= TRACK_CYCLES;
-    end else if (ring_track_count != 3'd0) begin
+    end else begin
       ring_track_count <= ring_track_count - 3'd1;
     end
   end
-
-  assign ring_tracking = clk_down || (ring_track_count != 3'd0);
 
   // MAILBOX, RING SIDE
 
@@ -184,6 +246,8 @@ module ring_node (
   logic        mailbox_busy;
   logic        ack_event;
   logic        resp_sent;
+  logic        overrun_valid;
+  logic        overrun_sent;
   logic [1:0]  resp_status_clk;
   logic [31:0] resp_rdata_clk;
 
@@ -198,18 +262,67 @@ module ring_node (
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  // Mailbox gates
+  logic request_take;
+  logic mailbox_change;
+  logic ring_mailbox_clk;
+  logic request_word_clk;
+  logic answer_clk;
+
+  assign request_take = rx_own_done && !mailbox_busy;
+  assign mailbox_change = rx_own_done || pending || confirming || resp_sent || overrun_sent;
+
+  clock_gate u_ring_mailbox_gate (
+    .clk         (ring_clk),
+    .enable      (mailbox_change || !ring_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ring_mailbox_clk)
+  );
+
+  clock_gate u_request_word_gate (
+    .clk         (ring_clk),
+    .enable      (request_take || !ring_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_word_clk)
+  );
+
+  clock_gate u_answer_gate (
+    .clk         (ring_clk),
+    .enable      (ack_event || !ring_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  // request words, held until the acknowledge
+  always_ff @(posedge request_word_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       mb_write <= 1'b0;
       mb_addr <= 10'd0;
       mb_wdata <= 32'd0;
+    end else begin
+      mb_write <= rx_frame[7];
+      mb_addr <= {rx_frame[1:0], rx_frame[15:8]};
+      mb_wdata <= rx_frame[47:16];
+    end
+  end
+
+  always_ff @(posedge answer_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      answer_status <= 2'd0;
+      answer_rdata <= 32'd0;
+    end else begin
+      answer_status <= resp_status_clk;
+      answer_rdata <= resp_rdata_clk;
+    end
+  end
+
+  always_ff @(posedge ring_mailbox_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       req_toggle <= 1'b0;
       pending <= 1'b0;
       confirming <= 1'b0;
       confirm_count <= 2'd0;
       confirm_abort <= 1'b0;
-      answer_status <= 2'd0;
-      answer_rdata <= 32'd0;
       resp_valid <= 1'b0;
       resp_status <= 3'd0;
       resp_read_data <= 1'b0;
@@ -219,10 +332,7 @@ module ring_node (
       end
 
       // new request for this node
-      if (rx_own_done && !mailbox_busy) begin
-        mb_write <= rx_frame[7];
-        mb_addr <= {rx_frame[1:0], rx_frame[15:8]};
-        mb_wdata <= rx_frame[47:16];
+      if (request_take) begin
         if (ring_tracking) begin
           resp_valid <= 1'b1;
           resp_status <= RING_ABORTED;
@@ -244,8 +354,6 @@ module ring_node (
         confirming <= 1'b1;
         confirm_count <= CONFIRM_CYCLES;
         confirm_abort <= 1'b0;
-        answer_status <= resp_status_clk;
-        answer_rdata <= resp_rdata_clk;
       end
 
       // hold the answer until a late reset flag would have arrived
@@ -272,19 +380,34 @@ module ring_node (
 
   // OVERRUN
 
-  logic        overrun_valid;
   logic [47:0] overrun_body;
-  logic        overrun_sent;
+  logic        overrun_take;
+  logic        overrun_clk;
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  assign overrun_take = rx_own_done && mailbox_busy && !overrun_valid;
+
+  clock_gate u_overrun_gate (
+    .clk         (ring_clk),
+    .enable      (overrun_take || !ring_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (overrun_clk)
+  );
+
+  always_ff @(posedge ring_mailbox_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       overrun_valid <= 1'b0;
-      overrun_body <= 48'd0;
-    end else if (rx_own_done && mailbox_busy && !overrun_valid) begin
+    end else if (overrun_take) begin
       overrun_valid <= 1'b1;
-      overrun_body <= rx_frame;
     end else if (overrun_sent) begin
       overrun_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge overrun_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      overrun_body <= 48'd0;
+    end else begin
+      overrun_body <= rx_frame;
     end
   end
 
@@ -323,36 +446,65 @@ module ring_node (
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      tx_active <= 1'b0;
       tx_tail <= 1'b0;
-      tx_count <= 3'd0;
-      tx_overrun <= 1'b0;
     end else begin
       tx_tail <= tx_active && (tx_count == 3'd6);
-      if (tx_start) begin
-        tx_active <= 1'b1;
-        tx_count <= 3'd0;
-        tx_overrun <= !resp_valid;
-      end else if (tx_active) begin
-        tx_count <= tx_count + 3'd1;
-        if (tx_count == 3'd6) begin
-          tx_active <= 1'b0;
-        end
+    end
+  end
+
+  logic tx_clk;
+
+  clock_gate u_tx_gate (
+    .clk         (ring_clk),
+    .enable      (tx_start || tx_active || !ring_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tx_clk)
+  );
+
+  always_ff @(posedge tx_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      tx_active <= 1'b0;
+      tx_count <= 3'd0;
+      tx_overrun <= 1'b0;
+    end else if (tx_start) begin
+      tx_active <= 1'b1;
+      tx_count <= 3'd0;
+      tx_overrun <= !resp_valid;
+    end else begin
+      tx_count <= tx_count + 3'd1;
+      if (tx_count == 3'd6) begin
+        tx_active <= 1'b0;
       end
     end
   end
 
   // OUTPUT REGISTERS
 
+  // An idle cycle outputs zero data, so the data flops need a clock only for a byte and for the
+  // cycle after one.
+  logic out_data_clk;
+
+  clock_gate u_out_data_gate (
+    .clk         (ring_clk),
+    .enable      (tx_active || forward_byte || ring_out_valid || !ring_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (out_data_clk)
+  );
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring_out_valid <= 1'b0;
+    end else begin
+      ring_out_valid <= tx_active || forward_byte;
+    end
+  end
+
+  always_ff @(posedge out_data_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       ring_out_data <= 8'd0;
     end else if (tx_active) begin
-      ring_out_valid <= 1'b1;
       ring_out_data <= tx_byte;
     end else begin
-      ring_out_valid <= forward_byte;
       ring_out_data <= forward_byte ? forward_data : 8'd0;
     end
   end
@@ -392,18 +544,27 @@ module ring_node (
   );
 
   assign ring_down = !ring_up_sync;
+  assign clk_tracking = ring_down || (clk_track_count != 3'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Like the ring_clk gates, the clk gates added here also open while rst_n is low.
+  logic clk_track_clk;
+
+  clock_gate u_clk_track_gate (
+    .clk         (clk),
+    .enable      (clk_tracking || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_track_clk)
+  );
+
+  always_ff @(posedge clk_track_clk or negedge rst_n) begin
     if (!rst_n) begin
       clk_track_count <= TRACK_CYCLES;
     end else if (ring_down) begin
       clk_track_count <= TRACK_CYCLES;
-    end else if (clk_track_count != 3'd0) begin
+    end else begin
       clk_track_count <= clk_track_count - 3'd1;
     end
   end
-
-  assign clk_tracking = ring_down || (clk_track_count != 3'd0);
 
   // MAILBOX, CLK SIDE
 
@@ -441,14 +602,14 @@ module ring_node (
 
   clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (request_load),
+    .enable      (request_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (response_load),
+    .enable      (response_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
@@ -475,21 +636,41 @@ module ring_node (
     end
   end
 
+  logic access_start;
+  logic mailbox_clk;
+
+  assign access_start = (mailbox_state == MAILBOX_CONFIRM) && !ring_down && (hold_count == 2'd0);
+  assign reg_setup = (mailbox_state == MAILBOX_CONFIRM);
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_valid <= 1'b0;
+    end else begin
+      reg_valid <= access_start;
+    end
+  end
+
+  // ack_toggle still feeds the ring side's synchronizer straight from its flop. The gate only
+  // stops its clock while it holds.
+  clock_gate u_mailbox_gate (
+    .clk         (clk),
+    .enable      (req_event || (mailbox_state != MAILBOX_IDLE) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mailbox_clk)
+  );
+
+  always_ff @(posedge mailbox_clk or negedge rst_n) begin
     if (!rst_n) begin
       mailbox_state <= MAILBOX_IDLE;
       hold_count <= 2'd0;
       access_abort <= 1'b0;
-      reg_valid <= 1'b0;
       ack_toggle <= 1'b0;
     end else begin
-      reg_valid <= 1'b0;
       case (mailbox_state)
+        // the gate opens in idle only for req_event
         MAILBOX_IDLE: begin
-          if (req_event) begin
-            hold_count <= CONFIRM_CYCLES;
-            mailbox_state <= MAILBOX_CONFIRM;
-          end
+          hold_count <= CONFIRM_CYCLES;
+          mailbox_state <= MAILBOX_CONFIRM;
         end
         MAILBOX_CONFIRM: begin
           if (ring_down) begin
@@ -497,7 +678,6 @@ module ring_node (
           end else if (hold_count != 2'd0) begin
             hold_count <= hold_count - 2'd1;
           end else begin
-            reg_valid <= 1'b1;
             access_abort <= 1'b0;
             mailbox_state <= MAILBOX_ACCESS;
           end

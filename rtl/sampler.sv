@@ -6,9 +6,7 @@ module sampler (
 
   input  logic [255:0] cap_data,
   input  logic         cap_valid,
-  input  logic         cap_slot,
-  input  logic [5:0]   cap_xi,
-  input  logic [5:0]   cap_yi,
+  input  logic [63:0]  cap_select,  // one-hot source of pixel p in [16p +: 16], lane k at cap_data[16k +: 12]
   input  logic [5:0]   cap_fx,
   input  logic [5:0]   cap_fy,
   input  logic [5:0]   cap_bin,
@@ -27,37 +25,29 @@ module sampler (
   output logic         smp_taint
 );
 
-  // TILE SELECT
+  // 2X2 STEERING
 
-  logic [11:0] lane_pixel [4][2];
+  // The tile buffer decodes slot, bank and lane of each pixel into its own one-hot select.
+  logic [11:0] pixel [4];
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      for (int l = 0; l < 2; l++) begin
-        lane_pixel[b][l] = cap_slot ? cap_data[32*(4+b) + 16*l +: 12] : cap_data[32*b + 16*l +: 12];
+    for (int p = 0; p < 4; p++) begin
+      pixel[p] = '0;
+      for (int k = 0; k < 16; k++) begin
+        pixel[p] = pixel[p] | ({12{cap_select[16*p + k]}} & cap_data[16*k +: 12]);
       end
     end
   end
-
-  // 2X2 STEERING
-
-  // Only the low pair and row bits of the neighbour are needed, and past column or row 63 the
-  // neighbour is the pixel itself.
-  logic [1:0] next_x_low;
-  logic       next_y_odd;
-
-  assign next_x_low = (cap_xi == 6'd63) ? 2'b11 : cap_xi[1:0] + 2'd1;
-  assign next_y_odd = (cap_yi == 6'd63) ? 1'b1 : ~cap_yi[0];
 
   logic [11:0] pixel_00;
   logic [11:0] pixel_01;
   logic [11:0] pixel_10;
   logic [11:0] pixel_11;
 
-  assign pixel_00 = lane_pixel[{cap_yi[0], cap_xi[1]}][cap_xi[0]];
-  assign pixel_01 = lane_pixel[{cap_yi[0], next_x_low[1]}][next_x_low[0]];
-  assign pixel_10 = lane_pixel[{next_y_odd, cap_xi[1]}][cap_xi[0]];
-  assign pixel_11 = lane_pixel[{next_y_odd, next_x_low[1]}][next_x_low[0]];
+  assign pixel_00 = pixel[0];
+  assign pixel_01 = pixel[1];
+  assign pixel_10 = pixel[2];
+  assign pixel_11 = pixel[3];
 
   // HORIZONTAL INTERPOLATION
 
@@ -86,7 +76,7 @@ module sampler (
 
   clock_gate u_mid_gate (
     .clk         (clk),
-    .enable      (cap_valid),
+    .enable      (cap_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (mid_clk)
   );
@@ -136,7 +126,7 @@ module sampler (
 
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (mid_valid),
+    .enable      (mid_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );

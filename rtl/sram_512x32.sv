@@ -22,10 +22,13 @@ module sram_512x32 (
 );
 
   logic access;
+  logic read_access;
   logic bist_select;
   logic bist_access;
 
+  // A_REN only for a read
   assign access = enable & ~hold_off & ~bist_hold;
+  assign read_access = access & ~write;
   assign bist_select = bist_enable & ~hold_off;
   assign bist_access = bist_mem_enable & ~hold_off;
 
@@ -33,7 +36,7 @@ module sram_512x32 (
     .A_CLK       (clk),
     .A_MEN       (access),
     .A_WEN       (write),
-    .A_REN       (~write),
+    .A_REN       (read_access),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),

@@ -92,7 +92,18 @@ module sram_bist (
   assign start_lost = (start_wait == 3'd6);
   assign start_seen_next = start_request && (start_seen || reg_valid || start_lost);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The bus fields can show a start for a long time after the access, so the gate opens only
+  // while the request and start_seen differ or the wait count runs.
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      ((start_request != start_seen) || (start_wait != 3'd0) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_seen <= 1'b0;
       start_yield <= 1'b0;
@@ -112,9 +123,17 @@ module sram_bist (
   // loader's last stash writes.
   logic [1:0] slot_loading;
   logic       tiles_loading;
+  logic       loading_clk;
+
+  clock_gate u_loading_gate (
+    .clk         (clk),
+    .enable      ((slot_loading != 2'd0) || (load_req && !load_busy) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (loading_clk)
+  );
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge loading_clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_loading[slot] <= 1'b0;
       end else begin
@@ -304,8 +323,19 @@ module sram_bist (
 
   logic hold_next;
   logic enable_next;
+  logic engine_active;
+  logic engine_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign engine_active = (engine_state != ENGINE_IDLE);
+
+  clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (start_accept || engine_active || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_state <= ENGINE_IDLE;
       tail_count <= 3'd0;
@@ -346,7 +376,7 @@ module sram_bist (
   assign enable_next = engine_lead || issue
                     || ((engine_state == ENGINE_TAIL) && (tail_count == 3'd0));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       test_running <= 1'b0;
       test_done <= 1'b0;
@@ -369,6 +399,7 @@ module sram_bist (
   logic       stream_mask_odd;
   logic [2:0] stream_element;
   logic       stream_checkerboard;
+  logic       stream_loaded;      // the stream registers loaded at the last edge
 
   // No reset, so that A_BIST_EN only ever changes at a clock edge (see g_pair).
   always_ff @(posedge clk) begin
@@ -379,16 +410,15 @@ module sram_bist (
     if (!rst_n) begin
       stream_mem_enable <= 1'b0;
       bist_hold <= 1'b0;
+      stream_loaded <= 1'b0;
     end else begin
       stream_mem_enable <= issue;
       bist_hold <= hold_next;
+      stream_loaded <= engine_active;
     end
   end
 
-  logic engine_active;
   logic stream_clk;
-
-  assign engine_active = (engine_state != ENGINE_IDLE);
 
   clock_gate u_stream_gate (
     .clk         (clk),
@@ -436,6 +466,7 @@ module sram_bist (
     logic       pair_data_odd;
     logic       pair_mask_even;
     logic       pair_mask_odd;
+    logic       pair_clk;
 
     always_ff @(posedge clk) begin
       pair_enable <= {stream_enable && array_select[p + 4], stream_enable && array_select[p]};
@@ -444,6 +475,22 @@ module sram_bist (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pair_mem_enable <= 2'b00;
+      end else begin
+        pair_mem_enable <= {stream_mem_enable && array_select[p + 4], stream_mem_enable && array_select[p]};
+      end
+    end
+
+    // The stream registers change only at an edge after an active cycle, and the channel copies
+    // them one edge later.
+    clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (stream_loaded || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk or negedge rst_n) begin
+      if (!rst_n) begin
         pair_address <= 9'd0;
         pair_write <= 1'b0;
         pair_read <= 1'b0;
@@ -452,7 +499,6 @@ module sram_bist (
         pair_mask_even <= 1'b0;
         pair_mask_odd <= 1'b0;
       end else begin
-        pair_mem_enable <= {stream_mem_enable && array_select[p + 4], stream_mem_enable && array_select[p]};
         pair_address <= stream_address;
         pair_write <= stream_write;
         pair_read <= stream_read;

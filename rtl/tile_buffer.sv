@@ -26,9 +26,7 @@ module tile_buffer (
   // read capture to the sampler
   output logic [255:0] cap_data,
   output logic         cap_valid,
-  output logic         cap_slot,
-  output logic [5:0]   cap_xi,
-  output logic [5:0]   cap_yi,
+  output logic [63:0]  cap_select,  // one-hot source of pixel p in [16p +: 16], lane k at cap_data[16k +: 12]
   output logic [5:0]   cap_fx,
   output logic [5:0]   cap_fy,
   output logic [5:0]   cap_bin,
@@ -130,6 +128,11 @@ module tile_buffer (
 
   // BANK REGISTERS AND READ CAPTURE
 
+  // Any memory test activity on the arrays or the capture registers drops every kept word.
+  logic test_touch;
+
+  assign test_touch = bist_hold | bist_capture | (|bist_enable) | (|bist_mem_enable);
+
   logic        sram_enable [8];
   logic        sram_write [8];
   logic [8:0]  sram_address [8];
@@ -142,8 +145,14 @@ module tile_buffer (
 
     logic        read_hit;
     logic        write_hit;
+    logic [8:0]  read_address;
+    logic        kept_clear;
+    logic        read_reuse;
+    logic        read_issue;
+    logic        kept_valid;    // bank_address names the word that capture holds or will hold
     logic        bank_enable;
     logic        bank_write;
+    logic        address_clk;
     logic [8:0]  bank_address;
     logic        data_clk;
     logic [31:0] bank_data;
@@ -153,25 +162,57 @@ module tile_buffer (
 
     assign read_hit = rd_valid & (rd_slot == TILE) & bank_used[BANK];
     assign write_hit = wr_en[BANK] & (wr_slot[BANK] == TILE);
+    assign read_address = {row_half[BANK / 2], pair_half[BANK % 2]};
+
+    // READ REUSE
+
+    // A read of the word already in capture, or already on its way there, is not made again. The
+    // capture register then holds that word through the sample's capture edge, because only a
+    // newer read or the memory test clocks it. bank_address loads only for an access, so while
+    // kept_valid is set it still holds the address of the last read made.
+    assign kept_clear = write_hit | test_touch | scan_en;
+    assign read_reuse = read_hit & kept_valid & (read_address == bank_address) & ~kept_clear;
+    assign read_issue = read_hit & ~read_reuse;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        kept_valid <= 1'b0;
+      end else begin
+        kept_valid <= ~kept_clear & (read_issue | kept_valid);
+      end
+    end
 
     // A read and a write never meet on one slot. Should they, the read goes ahead.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_enable <= 1'b0;
         bank_write <= 1'b0;
-        bank_address <= '0;
         read_done <= 1'b0;
       end else begin
-        bank_enable <= read_hit | write_hit;
+        bank_enable <= read_issue | write_hit;
         bank_write <= write_hit & ~read_hit;
-        bank_address <= read_hit ? {row_half[BANK / 2], pair_half[BANK % 2]} : wr_addr[9*BANK +: 9];
         read_done <= bank_enable & ~bank_write;
+      end
+    end
+
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (read_issue || write_hit || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_address <= '0;
+      end else begin
+        bank_address <= read_hit ? read_address : wr_addr[9*BANK +: 9];
       end
     end
 
     clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (write_hit),
+      .enable      (write_hit || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
@@ -188,7 +229,7 @@ module tile_buffer (
     // SRAM's clock-to-output.
     clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (read_done | bist_capture),
+      .enable      ((read_done | bist_capture) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)
     );
@@ -373,13 +414,21 @@ module tile_buffer (
   // SIDEBAND
 
   // The sample's fields follow it to the capture edge. Each stage loads only behind a valid sample.
-  localparam int SIDE_WIDTH = 35;
+  // Stages 0 and 1 carry the steering in seven bits, and the last stage holds it decoded.
+  localparam int SIDE_WIDTH = 29;
 
+  logic [1:0]            next_x_low;
+  logic                  next_y_odd;
+  logic [6:0]            steer_in;
   logic [SIDE_WIDTH-1:0] side_in;
   logic [2:0]            side_valid;
-  logic [SIDE_WIDTH-1:0] side_stage [3];
+  logic [SIDE_WIDTH-1:0] side_stage [2];
 
-  assign side_in = {rd_slot, rd_xi, rd_yi, rd_fx, rd_fy, rd_bin, rd_first_line, rd_last_line, rd_last, rd_taint};
+  // Past column or row 63 the neighbour is the pixel itself.
+  assign next_x_low = (rd_xi == 6'd63) ? 2'b11 : rd_xi[1:0] + 2'd1;
+  assign next_y_odd = (rd_yi == 6'd63) ? 1'b1 : ~rd_yi[0];
+  assign steer_in = {rd_slot, rd_yi[0], next_y_odd, rd_xi[1:0], next_x_low};
+  assign side_in = {steer_in, rd_fx, rd_fy, rd_bin, rd_first_line, rd_last_line, rd_last, rd_taint};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -389,7 +438,7 @@ module tile_buffer (
     end
   end
 
-  for (genvar stage = 0; stage < 3; stage++) begin : g_side
+  for (genvar stage = 0; stage < 2; stage++) begin : g_side
     logic                  stage_load;
     logic [SIDE_WIDTH-1:0] stage_source;
     logic                  stage_clk;
@@ -405,7 +454,7 @@ module tile_buffer (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (stage_load),
+      .enable      (stage_load || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (stage_clk)
     );
@@ -421,7 +470,51 @@ module tile_buffer (
     assign side_stage[stage] = stage_data;
   end
 
+  // LAST STAGE AND STEERING SELECTS
+
+  // Each pixel of the 2x2 gets its own one-hot select of slot, bank and lane, so that no select bit
+  // drives more than its own pixel's 12-bit AND-OR. Source {slot, row parity, pair parity, lane}
+  // is the lane at cap_data[16*source +: 12].
+  logic       steer_slot;
+  logic       steer_y_low;
+  logic       steer_y_next;
+  logic [1:0] steer_x_low;
+  logic [1:0] steer_x_next;
+  logic       last_clk;
+
+  logic [15:0] select_00;
+  logic [15:0] select_01;
+  logic [15:0] select_10;
+  logic [15:0] select_11;
+  logic [21:0] last_fields;
+
+  assign {steer_slot, steer_y_low, steer_y_next, steer_x_low, steer_x_next} = side_stage[1][SIDE_WIDTH-1 -: 7];
+
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (side_valid[1] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_00 <= '0;
+      select_01 <= '0;
+      select_10 <= '0;
+      select_11 <= '0;
+      last_fields <= '0;
+    end else begin
+      select_00 <= 16'd1 << {steer_slot, steer_y_low, steer_x_low};
+      select_01 <= 16'd1 << {steer_slot, steer_y_low, steer_x_next};
+      select_10 <= 16'd1 << {steer_slot, steer_y_next, steer_x_low};
+      select_11 <= 16'd1 << {steer_slot, steer_y_next, steer_x_next};
+      last_fields <= side_stage[1][21:0];
+    end
+  end
+
   assign cap_valid = side_valid[2];
-  assign {cap_slot, cap_xi, cap_yi, cap_fx, cap_fy, cap_bin, cap_first_line, cap_last_line, cap_last, cap_taint} = side_stage[2];
+  assign cap_select = {select_11, select_10, select_01, select_00};
+  assign {cap_fx, cap_fy, cap_bin, cap_first_line, cap_last_line, cap_last, cap_taint} = last_fields;
 
 endmodule

@@ -74,11 +74,40 @@ module tile_loader (
     end
   end
 
+  // COARSE GATE
+
+  // The rest of the unit runs on unit_clk, which stops while no tile is requested, queued,
+  // streamed, drained or finishing and no beat, run start or slot release arrives. The port
+  // registers, beat_ready and the write enables stay on clk: the first beat arrives before the
+  // gate can open, the enables fall in the cycle after the last drain, and a request output
+  // behind a second gate would leave its flop too late for the port budget.
+  logic [1:0] queue_count;
+  logic [7:0] stash_valid;
+  logic [3:0] finish_count;
+  logic       coarse_enable;
+  logic       unit_clk;
+
+  assign coarse_enable = load_req
+                      || tile_req_valid
+                      || (queue_count != 2'd0)
+                      || (stash_valid != 8'd0)
+                      || (finish_count != 4'd0)
+                      || beat_valid
+                      || run_start
+                      || slot_release
+                      || !rst_n;
+
+  clock_gate u_coarse_gate (
+    .clk         (clk),
+    .enable      (coarse_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // REQUEST QUEUE
 
   logic       launch;
   logic       tile_done;
-  logic [1:0] queue_count;  // tiles requested and not yet streamed in full
   logic [1:0] queue_slot;   // slot of the head tile in bit 0, of the next one in bit 1
   logic [1:0] queue_next;
   logic [1:0] queue_kept;     // tiles that stay in the queue this cycle
@@ -92,12 +121,21 @@ module tile_loader (
   assign head_tag = next_tag - queue_count;
   assign head_issued = (queue_count == 2'd2) | ~tile_req_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The fine gates added below the coarse gate also open in reset, like the count gates below.
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (unit_clk),
+    .enable      (launch || tile_done || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
       queue_slot <= '0;
       next_tag <= '0;
-      load_busy <= 1'b0;
     end else begin
       queue_count <= queue_next;
       if (tile_done) begin
@@ -107,6 +145,13 @@ module tile_loader (
         queue_slot[queue_kept[0]] <= load_slot;
         next_tag <= next_tag + 2'd1;
       end
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_busy <= 1'b0;
+    end else begin
       load_busy <= launch | tile_req_valid | (queue_next == 2'd2);
     end
   end
@@ -115,11 +160,13 @@ module tile_loader (
 
   // The valid flop takes tile_req_ready through one gate, because it must fall in the cycle after
   // the handshake. This is the only pin of the stream interfaces that does not feed a flop directly.
+  // It keeps its hold on clk, since a clock gate's insertion delay would come out of the output
+  // budget.
   logic request_clk;
 
   clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (launch),
+    .enable      (launch || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
@@ -159,7 +206,7 @@ module tile_loader (
   logic beat_clk;
 
   clock_gate u_beat_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (beat_match || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
@@ -173,7 +220,16 @@ module tile_loader (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic flag_clk;
+
+  clock_gate u_flag_gate (
+    .clk         (unit_clk),
+    .enable      (beat_taken || run_start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       stale_beats <= 1'b0;
       tlast_error <= 1'b0;
@@ -190,7 +246,6 @@ module tile_loader (
   logic [8:0]  drain_count;
   logic [2:0]  drain_entry;
   logic        drain;
-  logic [7:0]  stash_valid;
   logic [7:0]  push_mask;
   logic [7:0]  drain_mask;
   logic [63:0] stash_data [8];
@@ -202,12 +257,20 @@ module tile_loader (
   assign drain_mask = {7'd0, drain} << drain_entry;
 
   logic drain_clk;
+  logic stash_clk;
 
   clock_gate u_drain_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (drain || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (drain_clk)
+  );
+
+  clock_gate u_stash_gate (
+    .clk         (unit_clk),
+    .enable      (beat_match || drain || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stash_clk)
   );
 
   always_ff @(posedge drain_clk or negedge rst_n) begin
@@ -218,7 +281,7 @@ module tile_loader (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stash_clk or negedge rst_n) begin
     if (!rst_n) begin
       stash_valid <= '0;
     end else begin
@@ -232,8 +295,8 @@ module tile_loader (
     logic        entry_slot;
 
     clock_gate u_gate (
-      .clk         (clk),
-      .enable      (push_mask[entry]),
+      .clk         (unit_clk),
+      .enable      (push_mask[entry] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -270,8 +333,8 @@ module tile_loader (
     assign drain_hit = drain & (drain_count[3] == ROW_PARITY);
 
     clock_gate u_gate (
-      .clk         (clk),
-      .enable      (direct_hit | drain_hit),
+      .clk         (unit_clk),
+      .enable      ((direct_hit | drain_hit) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (port_clk)
     );
@@ -310,10 +373,17 @@ module tile_loader (
 
   // A slot is full 9 edges after the transfer of its last beat, which is the latest that the stash
   // can finish draining it. The fixed count keeps the fill latency independent of stream gaps.
-  logic [3:0] finish_count;
-  logic       finish_slot;
+  logic finish_slot;
+  logic finish_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_finish_gate (
+    .clk         (unit_clk),
+    .enable      (tile_done || (finish_count != 4'd0) || slot_release || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (finish_clk)
+  );
+
+  always_ff @(posedge finish_clk or negedge rst_n) begin
     if (!rst_n) begin
       finish_count <= '0;
       finish_slot <= 1'b0;

@@ -72,6 +72,7 @@ module tusker_cge #(
 
   // REGISTER BUS
 
+  logic        reg_setup;
   logic        reg_valid;
   logic        reg_write;
   logic [9:0]  reg_addr;
@@ -112,10 +113,12 @@ module tusker_cge #(
   logic                tbl_word;
   logic [31:0]         tbl_wdata;
   logic                tbl_refused;
+  logic                tbl_re;
   logic [5:0]          tbl_rindex;
   logic                tbl_rword;
   logic [31:0]         tbl_rdata;
   logic [CALIPERS-1:0] tbl_valid;
+  logic                seq_read;
   logic [5:0]          seq_index;
   logic [63:0]         seq_entry;
 
@@ -152,9 +155,7 @@ module tusker_cge #(
 
   logic [255:0] cap_data;
   logic        cap_valid;
-  logic        cap_slot;
-  logic [5:0]  cap_xi;
-  logic [5:0]  cap_yi;
+  logic [63:0] cap_select;
   logic [5:0]  cap_fx;
   logic [5:0]  cap_fy;
   logic [5:0]  cap_bin;
@@ -246,6 +247,7 @@ module tusker_cge #(
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
+    .reg_setup      (reg_setup),
     .reg_valid      (reg_valid),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
@@ -280,6 +282,7 @@ module tusker_cge #(
     .tbl_word          (tbl_word),
     .tbl_wdata         (tbl_wdata),
     .tbl_refused       (tbl_refused),
+    .tbl_re            (tbl_re),
     .tbl_rindex        (tbl_rindex),
     .tbl_rword         (tbl_rword),
     .tbl_rdata         (tbl_rdata),
@@ -322,15 +325,18 @@ module tusker_cge #(
     .clk         (clk),
     .rst_n       (rst_n_sync),
     .scan_en     (scan_en),
+    .tbl_setup   (reg_setup),
     .tbl_we      (tbl_we),
     .tbl_index   (tbl_index),
     .tbl_word    (tbl_word),
     .tbl_wdata   (tbl_wdata),
     .tbl_refused (tbl_refused),
+    .tbl_re      (tbl_re),
     .tbl_rindex  (tbl_rindex),
     .tbl_rword   (tbl_rword),
     .tbl_rdata   (tbl_rdata),
     .tbl_valid   (tbl_valid),
+    .seq_read    (seq_read),
     .seq_index   (seq_index),
     .seq_entry   (seq_entry)
   );
@@ -387,9 +393,7 @@ module tusker_cge #(
     .rd_taint       (rd_taint),
     .cap_data       (cap_data),
     .cap_valid      (cap_valid),
-    .cap_slot       (cap_slot),
-    .cap_xi         (cap_xi),
-    .cap_yi         (cap_yi),
+    .cap_select     (cap_select),
     .cap_fx         (cap_fx),
     .cap_fy         (cap_fy),
     .cap_bin        (cap_bin),
@@ -424,6 +428,7 @@ module tusker_cge #(
     .cfg_iterations    (cfg_iterations),
     .cfg_frame_w       (cfg_frame_w),
     .cfg_frame_h       (cfg_frame_h),
+    .seq_read          (seq_read),
     .seq_index         (seq_index),
     .seq_entry         (seq_entry),
     .load_req          (load_req),
@@ -474,9 +479,7 @@ module tusker_cge #(
     .scan_en        (scan_en),
     .cap_data       (cap_data),
     .cap_valid      (cap_valid),
-    .cap_slot       (cap_slot),
-    .cap_xi         (cap_xi),
-    .cap_yi         (cap_yi),
+    .cap_select     (cap_select),
     .cap_fx         (cap_fx),
     .cap_fy         (cap_fy),
     .cap_bin        (cap_bin),
