@@ -37,7 +37,7 @@ EARLY_INPUT = $(SYNTH_NETLIST)
 
 # CI
 CI_SIGNOFF := lock,design,bench,coverage,mutants
-CHECK_STEPS := signoff synth place eq early floorplan
+CHECK_STEPS := signoff power-checks synth place eq early floorplan
 
 .PHONY: all cases bench synth place floorplan-check eq early check FORCE
 .PHONY: $(addprefix check-,$(CHECK_STEPS))
@@ -102,6 +102,7 @@ $(EARLY_DIR)/pass: $(EARLY_DIR)/inputs.sha256
 
 # CI SET
 check-signoff: bench
+check-power-checks: power-checks
 check-synth: synth
 check-place: place
 check-eq: eq
@@ -174,16 +175,18 @@ slices-check:
 	    --floorplan $(FLOORPLAN_DIR)/floorplan.mk
 
 .PHONY: clock-gating
-# The spare flops, whose clock pins are tied, are taken off the netlist first. The share may not
-# fall below release 1.2's 7,929 of 8,883 clk flops.
-CLOCK_GATING_MINIMUM := 89.26
+# The spare flops, whose clock pins are tied, are taken off the netlist first. At least 93% of the
+# clk flops are gated, and every register on either clock that holds under an enable has a gate or
+# stands in the exceptions file with its reason.
+CLOCK_GATING_MINIMUM := 93.0
+CLOCK_GATING_EXCEPTIONS := scripts/ungated_registers.txt
 
 clock-gating:
-	$(call need,$(FINAL_NETLIST) $(STD_LIB) $(SRAM_LIB))
+	$(call need,$(FINAL_NETLIST) $(STD_LIB) $(SRAM_LIB) $(CLOCK_GATING_EXCEPTIONS))
 	@mkdir -p $(BUILD)/gating
 	python3 scripts/strip_spares.py $(FINAL_NETLIST) $(BUILD)/gating/netlist.v
 	python3 scripts/clock_gating.py --netlist $(BUILD)/gating/netlist.v --liberty $(STD_LIB) $(SRAM_LIB) \
-	    --minimum $(CLOCK_GATING_MINIMUM) --report $(BUILD)/gating/clock_gating.txt
+	    --minimum $(CLOCK_GATING_MINIMUM) --exceptions $(CLOCK_GATING_EXCEPTIONS) --report $(BUILD)/gating/clock_gating.txt
 
 # TILE PIN LOADS
 # The tile pins' capacitance in the slow timing model, which the SoC's DMA drives
@@ -312,6 +315,32 @@ array-power:
 	    $(SIMULATION_RTL_OPTIONS) $$(cat $(ARRAY_POWER_DIR)/plusargs.txt)) || { tail -n 20 $(ARRAY_POWER_DIR)/workload.log; exit 1; }
 	python3 scripts/array_power.py price --signoff $(ARRAY_POWER_RUN) --log $(ARRAY_POWER_DIR)/workload.log \
 	    --liberty $(SRAM_TYPICAL_LIB) --report $(ARRAY_POWER_DIR)/array_power.txt
+
+# POWER LOGIC CHECKS
+# Every run of the main bench with the capture word check and the coarse gate checks bound in, and
+# the tile buffer's own bench of rewritten words, through the sign-off command's bench check. Each
+# part ends in 'N passed, N failed'.
+POWER_CHECKS_DIR ?= $(BUILD)/power-checks
+
+.PHONY: power-checks
+power-checks:
+	python3 tests/bench/run_checks.py --check tests/bench/capture_word_check.sv \
+	    --check tests/bench/coarse_enable_check.sv --out $(POWER_CHECKS_DIR)/main
+	python3 tests/bench/run_checks.py --check tests/bench/capture_word_check.sv --unit tile_buffer \
+	    --bench tests/bench/tile_buffer_reuse_tb.sv --plusargs "+test=reuse +seed=1" \
+	    --plusargs "+test=reuse +seed=2" --out $(POWER_CHECKS_DIR)/tile-buffer
+
+# RESET RUNS OVER SEEDS
+# The main bench's reset runs with +seed and a random start from seeds 1 to 10 on the RTL, through
+# the sign-off command's bench check (not part of make signoff)
+RESET_SEEDS_DIR ?= $(BUILD)/reset-seeds
+
+.PHONY: reset-seeds
+reset-seeds:
+	python3 tests/bench/run_checks.py --seeds 10 --out $(RESET_SEEDS_DIR) \
+	    --plusargs "+test=engine_reset +case=tests/cases/singular.hex +ring_phase_ns=11.9" \
+	    --plusargs "+test=ring_reset +case=tests/cases/singular.hex +ring_phase_ns=29.3" \
+	    --plusargs "+test=reset_lengths +case=tests/cases/singular.hex +ring_phase_ns=7.7"
 
 # RELEASE SIGN-OFF
 # The sign-off command's release bars on the layout and views that make signoff built: nothing may

@@ -637,7 +637,7 @@ def classify(netlist):
 
 # REPORT
 
-def report(flops, lines):
+def report(flops, exceptions, lines):
     counts = defaultdict(Counter)
     for clock, unit, _, kind in flops:
         counts[clock, unit][kind] += 1
@@ -651,19 +651,57 @@ def report(flops, lines):
         lines.append(f"{clock:<9} {unit:<14} {total:>6} {kinds['gated']:>6} {kinds['enable']:>7} "
                      f"{kinds['free']:>6} {100 * kinds['gated'] / total:>7.1f}%")
 
-    groups = Counter((unit, register) for clock, unit, register, kind in flops
-                     if clock == GATED_CLOCK and kind == "enable")
-    lines += ["", f"{GATED_CLOCK} registers with an enable and no gate:"]
-    lines += [f"  {unit:<14} {register:<52} {width:>4}" for (unit, register), width in sorted(groups.items())]
+    groups = Counter((clock, unit, register) for clock, unit, register, kind in flops if kind == "enable")
+    failures = []
+    used = Counter()
+    lines += ["", "registers with an enable and no gate:"]
+    for (clock, unit, register), width in sorted(groups.items()):
+        reason = next((entry for entry in exceptions if name_matches(entry[0], register)), None)
+        if reason:
+            used[reason[0]] += 1
+            lines.append(f"  {clock:<9} {register:<52} {width:>4}  {reason[1]}")
+        else:
+            lines.append(f"  {clock:<9} {register:<52} {width:>4}  NO REASON")
+            failures.append(f"{register} ({clock}) holds under an enable with no gate and no listed reason")
     if not groups:
         lines.append("  none")
+    for pattern, _ in exceptions:
+        if not used[pattern]:
+            failures.append(f"the listed register {pattern} is not a register with an enable and no gate")
+
+    free = Counter((clock, register) for clock, unit, register, kind in flops if kind == "free")
+    lines += ["", "free-running registers:"]
+    lines += [f"  {clock:<9} {register:<52} {width:>4}" for (clock, register), width in sorted(free.items())]
 
     clocked = counts[GATED_CLOCK, "total"]
     total = sum(clocked.values())
+    enabled = sum(1 for clock, _, _, kind in flops if kind == "enable")
     lines += ["", f"clock gating: {clocked['gated']} of {total} {GATED_CLOCK} flops behind a gate "
-                  f"({100 * clocked['gated'] / total:.1f}%), {clocked['enable']} with an enable and no "
-                  f"gate in {len(groups)} registers, {clocked['free']} free-running"]
-    return 100 * clocked['gated'] / total
+                  f"({100 * clocked['gated'] / total:.1f}%); {enabled} flops on either clock with an enable and no "
+                  f"gate in {len(groups)} registers; {clocked['free']} {GATED_CLOCK} flops free-running"]
+    return 100 * clocked['gated'] / total, failures
+
+
+def name_matches(pattern, name):
+    """A register name against a pattern in which only * is a wildcard, so that [i] stays literal."""
+    return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), name) is not None
+
+
+def read_exceptions(path):
+    """Registers that may hold under an enable with no gate: a name pattern and its reason a line."""
+    exceptions = []
+    if path is None:
+        return exceptions
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            fields = text.split(None, 1)
+            if len(fields) != 2:
+                raise ValueError(f"{path}:{number}: a register pattern needs its reason")
+            exceptions.append((fields[0], fields[1]))
+    return exceptions
 
 
 def main():
@@ -673,18 +711,20 @@ def main():
     parser.add_argument("--liberty", required=True, nargs="+", help="Liberty of every cell in it")
     parser.add_argument("--report", help="also write the report to this file")
     parser.add_argument("--minimum", type=float, default=0.0, help="least share of gated clk flops, in %%")
+    parser.add_argument("--exceptions", help="registers allowed to hold with no gate, each with its reason")
     args = parser.parse_args()
 
     lines = []
     try:
         cells = read_cells(args.liberty)
         netlist = Netlist(args.netlist, cells)
+        exceptions = read_exceptions(args.exceptions)
         flops = classify(netlist)
-        share = report(flops, lines)
-        status = 0
+        share, failures = report(flops, exceptions, lines)
         if share < args.minimum:
-            lines.append(f"clock gating: FAIL {share:.1f}% is below {args.minimum:.1f}%")
-            status = 1
+            failures.append(f"{share:.1f}% is below {args.minimum:.1f}%")
+        lines += [f"clock gating: FAIL {failure}" for failure in failures]
+        status = 1 if failures else 0
     except (OSError, ValueError, KeyError, Unclassified) as error:
         lines.append(f"clock gating: FAIL {error}")
         status = 1
