@@ -319,11 +319,21 @@ Clock tree
 * ``clk`` enters at the north centre. Its tree is balanced for the flops with a skew target of
   150 ps and at most 8 sinks a buffer, the Liberty fanout limit (``flow/cts.mk``). No buffer
   distance is set, because a distance of 160 um grew the tree to 40 levels and 4 ns of latency.
+  The builder's other settings are left at their defaults: on the release 2.0 netlist a sink
+  cluster diameter of 40 or 100 um, a slew aim of 0.10 or 0.14 ns, a load ratio of 1.0 and a tree
+  without inverters all gave more buffers or more clock power.
+* After global placement ``flow/place_clock_gates.tcl`` moves every clock gate
+  (``sg13g2_slgcp_1``) to the centroid of the registers it clocks, and detailed placement gives it
+  a legal site there. Global placement had left the gates 159 um from that point on average and
+  551 um at most; with the gates at their registers the tree of ``clk`` took 1,944 buffers in place
+  of 2,298 and 261 mm of wire in place of 274 mm, with the same 14 levels.
 * The SRAM clock pins arrive ahead of the flops, by 1.1 to 1.3 ns at the slow corner from
   release 2.0 on and by 0.8 to 1.0 ns in releases 1.0 to 1.2, and by about half that at the fast
   corner. ``flow/pre_cts.tcl`` gives the A_CLK and A_BIST_CLK pins, which share one net a macro,
-  a latency of -1.2 ns (-0.9 ns before release 2.0), which the tree builder builds as skew by
-  taking them from a higher level, and then removes. The read path sets the grade's advance: at
+  a latency of -1.15 ns (-1.25 ns in release 2.0, -0.9 ns before it), which the tree builder
+  builds as skew by taking them from a higher level, and then removes. The builder moves the
+  advance by whole levels: asked for 1.15 ns it built 13 levels and 1,929 buffers, against 14
+  levels and 1,944 buffers for 1.25 ns and 2,167 buffers for 1.2 ns. The read path sets the grade's advance: at
   7.40 ns a read into a capture flop has only 0.03 ns before the advance (specification, section
   SRAM read and clock advance). The SRAM input hold is 0.85 to 1.0 ns at the slow corner against a
   scan flop clock-to-Q of about 0.35 ns, so an advance under 0.8 ns would need hold cells on the
@@ -335,6 +345,17 @@ Clock tree
 * After the tree, ``flow/post_cts.tcl`` reads the functional SDC again with propagated clocks,
   so that the port budgets count from the mean clock arrival of the built tree, and then
   repairs setup and hold at the slow and fast corners with a hold margin of 0.1 ns.
+
+Power recovery
+==============
+
+After detailed routing and the routed repair, ``make power`` (``flow/recover_power.tcl``) downsizes
+the cells off the critical paths. It times the routed design on the views' RC corners (slow at
+1.12 and fast at 0.88 times the extracted capacitance), keeps setup slack at least 0.1 ns at the
+slow corner and hold at both, grows no cell, legalizes the changed cells and routes their nets
+again incrementally. Where the new wires take a path under 0.1 ns, that path gets its cells back in
+up to three rounds. The stage fails if setup or hold is still short, and it lists every changed
+cell in ``5_4_power_cells.txt`` of its reports. The final database is written from its result.
 
 ``flow/report_sram_clock.tcl`` measures the advance at every A_CLK and A_BIST_CLK and the hold
 slack at every SRAM input, one corner a session, and fails when the slow-corner advance leaves

@@ -8,9 +8,10 @@ LAYOUT_REPORTS = $(LAYOUT_RUN)/reports/ihp-sg13g2/$(TOP)/base
 # Each stage hashes only the settings and scripts that it reads
 CTS_SOURCES := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_SOURCES := flow/route.mk $(wildcard flow/post_*_route.tcl)
+POWER_SOURCES := flow/recover_power.tcl flow/views/scale_spef.py
 FINAL_SOURCES := $(wildcard flow/*_final.tcl)
 REPORT_SOURCES := flow/layout.mk flow/check_place.tcl flow/picture.tcl flow/write_views.tcl $(wildcard flow/report_*.tcl)
-LAYOUT_SOURCES := $(filter-out $(CTS_SOURCES) $(ROUTE_SOURCES) $(FINAL_SOURCES) $(REPORT_SOURCES), \
+LAYOUT_SOURCES := $(filter-out $(CTS_SOURCES) $(ROUTE_SOURCES) $(POWER_SOURCES) $(FINAL_SOURCES) $(REPORT_SOURCES), \
     $(wildcard flow/*.tcl flow/*.mk flow/*.py))
 PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
     $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -34,7 +35,7 @@ FLOORPLAN_DEF = $(LAYOUT_RESULTS)/2_floorplan.def
 EQ_NETLIST = $(PLACED_NETLIST)
 EARLY_INPUT = $(PLACED_DEF)
 
-.PHONY: floorplan-files place-picture cts grt route gds final views sram-clock
+.PHONY: floorplan-files place-picture cts grt route power gds final views sram-clock
 
 # FLOORPLAN FILES
 # Run by hand when the netlist changes; the outputs are committed. The outline is release 1.2's,
@@ -57,7 +58,7 @@ $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_DB) &: $(LAYOUT_BUILD)/place.sha256
 	rm -rf $(LAYOUT_RUN)
 	mkdir -p $(LAYOUT_RUN)
 	$(LAYOUT_FLOW) place > $(LAYOUT_RUN)/flow.log 2>&1 || { tail -n 40 $(LAYOUT_RUN)/flow.log; exit 1; }
-	grep -E '^scan:|^sram edges:|^channels:|^slices:|^trees:|^ports:|^mbist:|^spares:' $(LAYOUT_RUN)/flow.log
+	grep -E '^scan:|^sram edges:|^channels:|^slices:|^gates:|^trees:|^ports:|^mbist:|^spares:' $(LAYOUT_RUN)/flow.log
 
 $(LAYOUT_BUILD)/place.pass: $(PLACED_DEF) $(PLACED_NETLIST)
 	rm -f $@
@@ -67,6 +68,10 @@ $(LAYOUT_BUILD)/place.pass: $(PLACED_DEF) $(PLACED_NETLIST)
 	$(call time_corner,slow,$(PLACED_DEF),$(LAYOUT_BUILD)/timing)
 	$(call time_corner,fast,$(PLACED_DEF),$(LAYOUT_BUILD)/timing)
 	cat $(LAYOUT_BUILD)/timing/summary_slow.txt $(LAYOUT_BUILD)/timing/summary_fast.txt
+	LIB_FILES="$(CORNER_LIBS_slow)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$(PLACED_DEF) SDC_FILE=$(FUNC_SDC) $(REPORT_RC) \
+	    $(ROUTER_EXE) -exit -threads $(LAYOUT_THREADS) flow/report_steering.tcl > $(LAYOUT_BUILD)/timing/steering.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_BUILD)/timing/steering.log; exit 1; }
+	grep '^steering:' $(LAYOUT_BUILD)/timing/steering.log
 	touch $@
 
 # The layout flow and sign-off time the cells with the flow platform's copy of their Liberty, an
@@ -197,6 +202,34 @@ $(LAYOUT_BUILD)/route.pass: $(ROUTED_DB) $(ROUTED_DEF)
 	cat $(ROUTE_RUN)/timing/sram_clock_summary_slow.txt $(ROUTE_RUN)/timing/sram_clock_summary_fast.txt
 	touch $@
 
+# POWER RECOVERY
+# Cells off the critical paths are downsized on the routed design, with setup and hold on the
+# views' RC corners, and their nets are routed again. The cells changed are listed in
+# 5_4_power_cells.txt.
+
+# Sign-off times the slow corner at maximum and the fast one at minimum RC: the flow's extraction
+# rules with the capacitance scaled by these factors and the resistance as extracted.
+RC_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+RC_SCALE_slow := 1.12
+RC_SCALE_fast := 0.88
+
+POWER_RUN = $(LAYOUT_BUILD)/power
+POWER_RESULTS = $(POWER_RUN)/results/ihp-sg13g2/$(TOP)/base
+POWER_DB = $(POWER_RESULTS)/5_4_power.odb
+POWER_SDC = $(POWER_RESULTS)/5_4_power.sdc
+
+power: $(POWER_DB)
+
+$(LAYOUT_BUILD)/power.sha256: $(ROUTED_DB) $(POWER_SOURCES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version) $(RC_SCALE_slow) $(RC_SCALE_fast))
+
+$(POWER_DB) $(POWER_SDC) &: $(LAYOUT_BUILD)/power.sha256
+	$(call stage_inputs,$(ROUTE_RESULTS),$(POWER_RUN),5_route.odb 5_route.sdc)
+	$(call layout_flow,$(POWER_RUN)) run RUN_SCRIPT=$(abspath flow/recover_power.tcl) RUN_LOG_NAME_STEM=5_4_power \
+	    SCALE_SPEF=$(abspath flow/views/scale_spef.py) RC_SCALE_SLOW=$(RC_SCALE_slow) RC_SCALE_FAST=$(RC_SCALE_fast) \
+	    > $(POWER_RUN)/power.log 2>&1 || { tail -n 40 $(POWER_RUN)/power.log; exit 1; }
+	grep '^power:' $(POWER_RUN)/power.log
+
 # FINAL DATABASE, EXTRACTION AND GDS
 # Sign-off reads the DEF and the GDS from the fixed names below.
 FINAL_RUN = $(LAYOUT_BUILD)/final
@@ -207,11 +240,14 @@ FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 
 gds final: $(LAYOUT_BUILD)/final.pass
 
-$(LAYOUT_BUILD)/final.sha256: $(ROUTED_DB) $(FINAL_SOURCES) FORCE
+$(LAYOUT_BUILD)/final.sha256: $(POWER_DB) $(POWER_SDC) $(FINAL_SOURCES) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version))
 
+# The finish step reads the routed design as 5_route
 $(FINAL_DEF) $(FINAL_GDS) $(FINAL_SPEF) &: $(LAYOUT_BUILD)/final.sha256
-	$(call stage_inputs,$(ROUTE_RESULTS),$(FINAL_RUN),5_route.odb 5_route.sdc)
+	$(call stage_inputs,$(POWER_RESULTS),$(FINAL_RUN),5_4_power.odb 5_4_power.sdc)
+	mv $(FINAL_RESULTS)/5_4_power.odb $(FINAL_RESULTS)/5_route.odb
+	mv $(FINAL_RESULTS)/5_4_power.sdc $(FINAL_RESULTS)/5_route.sdc
 	$(call layout_flow,$(FINAL_RUN)) do-finish > $(FINAL_RUN)/finish.log 2>&1 || { tail -n 40 $(FINAL_RUN)/finish.log; exit 1; }
 	$(call layout_flow,$(FINAL_RUN)) do-gds > $(FINAL_RUN)/gds.log 2>&1 || { tail -n 40 $(FINAL_RUN)/gds.log; exit 1; }
 	cp $(FINAL_RESULTS)/6_final.def $(FINAL_DEF)
@@ -248,12 +284,6 @@ RELEASE_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git dif
 
 # Fill cells of the final layout, which hold no devices and stay out of the netlists
 FILL_MASTERS := sg13g2_fill_1 sg13g2_fill_2
-
-# Sign-off times the slow corner at maximum and the fast one at minimum RC: the flow's extraction
-# rules with the capacitance scaled by these factors and the resistance as extracted.
-RC_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-RC_SCALE_slow := 1.12
-RC_SCALE_fast := 0.88
 
 # A port group's worst slack through the model may differ from the block's by this much (ns).
 # Inputs came within 25 ps. Outputs may also read lower by the reference register's late less
