@@ -42,6 +42,17 @@ foreach cell $cone {
     dict incr by_kind $kind
   }
 }
+# The steering selects: one-hot registers from release 2.1 on, the last sideband stage before it
+set selects [get_cells -quiet u_tiles.select_*]
+if {[llength $selects] == 0} {
+  set selects [get_cells -quiet {u_tiles.g_side[2].stage_data*}]
+}
+if {[llength $selects] == 0} {
+  error "steering: no steering select registers found"
+}
+set select_path [find_timing_paths -from $selects -to $endpoints -path_delay max]
+set select_slack [get_property [lindex $select_path 0] slack]
+puts [format "steering: worst setup slack from the %d steering select registers %.3f ns" [llength $selects] $select_slack]
 puts [format "steering: worst setup slack into mid_top and mid_bot %.3f ns at %s" $worst $worst_pin]
 puts "steering: [llength $cone] cells in their fan-in, $repair of them repair cells ($by_kind)"
 report_checks -path_delay max -to $worst_pin -fields {slew cap fanout} -digits 3
