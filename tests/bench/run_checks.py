@@ -2,6 +2,7 @@
 import argparse
 import json
 import subprocess
+import tomllib
 import sys
 from pathlib import Path
 
@@ -25,6 +26,10 @@ def main():
     parser.add_argument("--common", default="signoff/common.toml")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", required=True, help="a folder under the project's root")
+    parser.add_argument("--netlists", action="store_true",
+                        help="run on the synthesized and final netlists (the sign-off command's gatesim check)")
+    parser.add_argument("--config", default="signoff/tusker_cge-f135.toml",
+                        help="the configuration whose [files] name the netlists")
     parser.add_argument("-j", type=int, default=3, help="runs at once")
     args = parser.parse_args()
 
@@ -69,13 +74,21 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     config = out / "checks.toml"
-    config.write_text(f'include = ["{args.limits}", "{args.common}"]\n'
-                      f'design = "{out / "design.json"}"\n'
-                      f'name = "{Path(args.limits).name.removesuffix(".limits.toml")}-checks"\n')
+    text = (f'include = ["{args.limits}", "{args.common}"]\n'
+            f'design = "{out / "design.json"}"\n'
+            f'name = "{Path(args.limits).name.removesuffix(".limits.toml")}-checks"\n')
+    if args.netlists:
+        files = tomllib.loads(Path(args.config).read_text()).get("files", {})
+        if not all(Path(files.get(key, "")).is_file() for key in ("synth", "def")):
+            print(f"run checks: the netlists that {args.config} names are not built")
+            return 1
+        text += "\n[files]\n" + "".join(f'{key} = "{value}"\n' for key, value in files.items())
+    config.write_text(text)
+    check = "gatesim" if args.netlists else "bench"
 
     # SIGN-OFF BENCH CHECK
     run = out / "run"
-    command = ["signoff", "run", str(config), "--only", "bench", "-j", str(args.j), "--out", str(run)]
+    command = ["signoff", "run", str(config), "--only", check, "-j", str(args.j), "--out", str(run)]
     print(" ".join(command))
     with open(out / "signoff.log", "w") as log:
         subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
@@ -84,26 +97,25 @@ def main():
     if not report.is_file():
         print(f"run checks: no report; see {out / 'signoff.log'}")
         return 1
-    items = json.loads(report.read_text())["checks"]["bench"]["items"]
+    items = json.loads(report.read_text())["checks"].get(check, {}).get("items", [])
 
     # ONE LINE FOR EACH RUN
+    # Runs are named run/..., or synth/... and final/... on the netlists.
     passed = 0
     failed = 0
     for item in items:
-        if not item["name"].startswith("run/"):
-            continue
-        line = f"{item['status'].upper():5} {item['name'][4:]}"
-        if item["status"] == "pass":
+        prefix, _, name = item["name"].partition("/")
+        is_run = prefix in ("run", "synth", "final") and name.startswith("test=")
+        if is_run and item["status"] == "pass":
             passed += 1
-        else:
+            print(f"PASS  {item['name'] if args.netlists else name}")
+        elif is_run:
             failed += 1
-            log = run / "bench" / f"run.{item['name'][4:]}.log"
+            log = run / "bench" / f"run.{name}.log"
             errors = [text for text in log.read_text(errors="replace").splitlines()
                       if "%Error" in text or "BENCH FAIL" in text] if log.is_file() else []
-            line += f": {errors[0] if errors else item['text']}"
-        print(line)
-    for item in items:
-        if not item["name"].startswith("run/") and item["status"] != "pass":
+            print(f"{item['status'].upper():5} {item['name'] if args.netlists else name}: {errors[0] if errors else item['text']}")
+        elif item["status"] != "pass":
             failed += 1
             print(f"{item['status'].upper():5} {item['name']}: {item['text']}")
     print(f"{passed} passed, {failed} failed")
