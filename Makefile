@@ -325,7 +325,7 @@ POWER_CHECKS_DIR ?= $(BUILD)/power-checks
 .PHONY: power-checks
 power-checks:
 	python3 tests/bench/run_checks.py --check tests/bench/capture_word_check.sv \
-	    --check tests/bench/coarse_enable_check.sv --out $(POWER_CHECKS_DIR)/main
+	    --check tests/bench/coarse_enable_check.sv --check tests/bench/array_reuse_check.sv --out $(POWER_CHECKS_DIR)/main
 	python3 tests/bench/run_checks.py --check tests/bench/capture_word_check.sv --unit tile_buffer \
 	    --bench tests/bench/tile_buffer_reuse_tb.sv --plusargs "+test=reuse +seed=1" \
 	    --plusargs "+test=reuse +seed=2" --out $(POWER_CHECKS_DIR)/tile-buffer

@@ -32,11 +32,13 @@ start = "signoff/release-1.2-pins.def"
 keep = ["pins", "pin_order", "outline"]
 
 # CHECKS OF THE POWER LOGIC
-# The main bench's runs with the capture word check bound into the tile buffer and the coarse gate
-# checks into the fit engine and the tile loader. RTL only, since no netlist has these modules.
+# The main bench's runs with the capture word check bound into the tile buffer, the coarse gate
+# checks into the fit engine and the tile loader, and the array reuse check into every SRAM, which
+# also holds where the design is read flat. RTL only: no netlist has the tile buffer's modules.
 [[extra_bench]]
 top = "tusker_cge_tb"
-files = ["tb/tusker_cge_tb.sv", "tests/bench/capture_word_check.sv", "tests/bench/coarse_enable_check.sv"]
+files = ["tb/tusker_cge_tb.sv", "tests/bench/capture_word_check.sv", "tests/bench/coarse_enable_check.sv",
+         "tests/bench/array_reuse_check.sv"]
 inc = ["tb"]
 plusargs = [
   "+test=workload +case=tests/cases/workload.hex",
