@@ -9,15 +9,15 @@ tusker_cge,bench_refit_cycles,224
 tusker_cge,cell_area_um2,973426
 tusker_cge,core_area_um2,2.78421e+06
 tusker_cge,die_area_um2,2.99494e+06
-tusker_cge,excepted_endpoints,27928
+tusker_cge,excepted_endpoints,28773
 tusker_cge,exceptions,15
-tusker_cge,hold_slack_ns,0.091334
-tusker_cge,max_delays_ns,7.4
-tusker_cge,period_ns,7.4
-tusker_cge,power_mw,45.4528
+tusker_cge,hold_slack_ns,0.06148
+tusker_cge,max_delays_ns,8.51
+tusker_cge,period_ns,8.51
+tusker_cge,power_mw,26.9237
 tusker_cge,refit_overhead_cycles,32
-tusker_cge,setup_slack_ns,0.284004
-tusker_cge,synth_cells,38443
+tusker_cge,setup_slack_ns,1.28941
+tusker_cge,synth_cells,38526
 tusker_cge,timed_endpoints,66534
 tusker_cge,wire_length_um,3.42814e+06
 tusker_cge-f135,bench_caliper_cycles,537
@@ -30,14 +30,14 @@ tusker_cge-f135,bench_refit_cycles,224
 tusker_cge-f135,cell_area_um2,973426
 tusker_cge-f135,core_area_um2,2.78421e+06
 tusker_cge-f135,die_area_um2,2.99494e+06
-tusker_cge-f135,excepted_endpoints,27928
+tusker_cge-f135,excepted_endpoints,28773
 tusker_cge-f135,exceptions,15
-tusker_cge-f135,hold_slack_ns,0.091334
+tusker_cge-f135,hold_slack_ns,0.06148
 tusker_cge-f135,max_delays_ns,7.4
 tusker_cge-f135,period_ns,7.4
-tusker_cge-f135,power_mw,45.4528
+tusker_cge-f135,power_mw,30.3287
 tusker_cge-f135,refit_overhead_cycles,32
-tusker_cge-f135,setup_slack_ns,0.284004
-tusker_cge-f135,synth_cells,38443
+tusker_cge-f135,setup_slack_ns,0.179407
+tusker_cge-f135,synth_cells,38526
 tusker_cge-f135,timed_endpoints,66534
 tusker_cge-f135,wire_length_um,3.42814e+06
