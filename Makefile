@@ -201,7 +201,8 @@ pin-loads: $(VIEW_WORK)/done
 # grade's configuration and on the 117.5 MHz one, one after the other on the same layout, and the
 # project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_DIR ?= $(BUILD)/signoff-full
-SIGNOFF_STEPS := floorplan-check sram-clock-final scan-sim reset-xcheck slices-check clock-gating pin-loads
+SIGNOFF_STEPS := floorplan-check sram-clock-final scan-sim reset-xcheck slices-check clock-gating pin-loads \
+    array-power array-power-117
 
 .PHONY: signoff
 signoff: final views
@@ -303,7 +304,11 @@ ARRAY_POWER_RTL ?= $(RTL)
 ARRAY_POWER_DIR ?= $(BUILD)/array-power/$(notdir $(ARRAY_POWER_RUN))
 SRAM_TYPICAL_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 
-.PHONY: array-power
+.PHONY: array-power array-power-117
+# The 117.5 MHz configuration's run of make signoff
+array-power-117:
+	$(MAKE) --no-print-directory array-power ARRAY_POWER_RUN=$(SIGNOFF_DIR)/$(TOP)
+
 array-power:
 	$(call need,$(ARRAY_POWER_RTL) $(STD_CELL_MODELS) $(SRAM_TYPICAL_LIB))
 	@rm -rf $(ARRAY_POWER_DIR)
