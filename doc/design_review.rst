@@ -299,3 +299,91 @@ pins (+0.054 ns at the fast corner in release 1.0, within the flow's repair), th
      - medium
      - The grade's limits hold bench_mbist_cycles to 11,800.
      - The goal bench_mbist_cycles in the grade's sign-off (tusker_cge-f135).
+
+Power recovery (release 2.1)
+----------------------------
+
+The plan's section for release 2.1, release 2.0 with less power and no other change for its users,
+was reviewed in the same way. It gave cases 29 to 33. The review also recomputed the read reuse
+from the sample order (a third to a half of the reads), the idle arrays' clock energy (0.13 mW)
+and the gating share that the listed registers give (about 93%). None of these gave a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - Sign-off prices an SRAM's clock from the duties of A_MEN, A_WEN and A_REN as if they were
+       independent. Release 2.0's duties (0.628, 0.361, 0.639) give 19.8 pJ an array a cycle and
+       21.8 mW for eight, charging 14.5% of the cycles at the 47.6 pJ of a state the design never
+       enters, while its real 0.361 writes, 0.267 reads and 0.372 idle clocks a cycle come to
+       25.0 pJ, 27.4 mW. A_REN high only for reads would drop sign-off's figure by about 6.4 mW for
+       a real saving of 0.13 mW, and a target on sign-off's figure would be met by pin duties.
+     - high
+     - A project script counts each array's writes, reads and idle clocks in sign-off's power
+       window and prices them from the typical Liberty. The block figure is sign-off's less its
+       array internal power plus the count, both are reported, and the target is 10% under
+       release 2.0 counted the same way.
+     - ``make array-power`` on release 2.0 (27.48 mW of arrays, 51.12 mW counted against sign-off's
+       45.45 mW), seen to fail on a missing window and an unread line; sign-off and the count on a
+       layout with only the A_REN change (sign-off -6.08 mW, arrays -0.13 mW) (run record
+       power-baseline).
+   * - 30
+     - A fit engine gate closed while no edge point or solve is pending misses the sequencer's
+       one-cycle geometry request after the first solve of a refit (8 calipers, 2 iterations), so
+       geo_delay and geo_pending never take it and the sequencer waits in SETUP_GEOMETRY for ever.
+       The same gate accepts an offered edge point (edge_ready is combinational) without
+       recording it, drops the run start, final and finish tasks, and freezes the result stream
+       under back-pressure.
+     - high
+     - The coarse gate is open whenever an input event can reach the unit or any of its state is
+       pending: run start, iteration start, the geometry request and its delay, an offered edge
+       point, every pending flag, the core busy, the result stream and reset. The sampler and the
+       profile get no coarse gate.
+     - The locked bench's workload (refit 224 cycles), singular and stalls runs; the coarse gate
+       check bound into the fit engine in every run of the main bench (``tests/bench``), seen to
+       fail on a copy without the geometry request term.
+   * - 31
+     - A loader gate opened by tile_req_valid never opens, because the loader itself raises the
+       first request of each run while nothing streams. A gate that stops at the stream's end
+       leaves the stash's last words (up to 8 cycles) and the 8-edge finish count undone, so the
+       slot never fills. tile_tready is high from reset, so a gate opened from a registered tvalid
+       misses beat 1, and a gate open only while a request is outstanding misses the rule that a
+       beat with no request is taken, dropped and flagged.
+     - high
+     - The 132 tile port registers stay ungated. The loader's gate is open on a load request,
+       tile_req_valid, a non-zero queue, a valid stash entry, the finish count, a beat in flight
+       and reset, and also on a run start and a slot release, without which the release at the
+       end of an iteration was lost and the workload stopped.
+     - The locked bench's stream_errors, stalls and workload runs (first_tile_cycles 530); the
+       coarse gate check bound into the loader in every run of the main bench, seen to fail on a
+       copy without the load request term.
+   * - 32
+     - The locked bench's engine_reset, ring_reset and reset_lengths runs start flops at random
+       values. With a seed that starts a reset synchronizer's output at 0, the synchronized reset
+       has no falling edge, and a flop behind a gate that is closed during reset keeps its random
+       value (release 2.0 met this with seeds 3, 6 and 7). The plan's coarse gates, closed in reset
+       by their own condition, sit above release 2.0's nine reset-opened gates, and the new
+       ring_clk gates sit over the ring node's state.
+     - high
+     - Every new gate, fine or coarse, on either clock, is also open while its domain's
+       synchronized reset is asserted.
+     - The reset runs of the three benches with seeds 1 to 10 on the RTL, and the reset check
+       (``make reset-xcheck``) on the RTL and both netlists.
+   * - 33
+     - Release 2.0's worst setup path (+0.284 ns at slow) and the worst path into every mid_top
+       and mid_bot bit start at the sideband bits cap_xi[1] and cap_slot, which drive every
+       steering multiplexer through about 1.5 ns of repair buffers, with the launch clock 0.27 ns
+       after the capture clock. Moving gates and thinning the tree moves that skew against 0.284 ns
+       of margin, and moving the sampler does not cut the fanout.
+     - medium
+     - The steering selects are decoded into one-hot registers, one for each pixel, at the last
+       sideband stage from a seven-bit field decoded at the bank-address edge, so each select
+       drives only its own pixel's AND-OR.
+     - The slack into mid_top and mid_bot at the first placement and the repair cells on that
+       logic; sign-off setup at slow with the new clock tree (run record power-layout).

@@ -682,6 +682,58 @@ wire. Figures elsewhere in these notes that were read from a layout, such as the
 the antenna figures and the static drop, belong to the release that they name, or to release 1.0
 where they name none.
 
+Changes from release 2.0
+========================
+
+Release 2.1 is release 2.0 with less power. Its registers, commands, results, ring frames, cycle
+counts, outline, pins, pin order and pin shapes are release 2.0's, and STATUS[31:24] still reads
+0x12, so neither software nor the SoC floorplan sees a change. The same macro serves both
+products: the 135 MHz grade at 7.40 ns and the 117.5 MHz product at 8.51 ns.
+
+* Power. Budget with the counted figures below. Sign-off's power check prices each SRAM's clock
+  energy from the duties of A_MEN, A_WEN and A_REN as if they were independent, which charges a
+  state that the design never enters and misses that every enabled cycle is a full read or write.
+  The counted figure takes each array's writes, reads and idle clocks from the workload and prices
+  them from the same typical Liberty (run record power-baseline).
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 15 15 15 15
+
+     * - Typical corner, workload
+       - 2.1 counted
+       - 2.1 sign-off
+       - 2.0 counted
+       - 2.0 sign-off
+     * - clk at 7.40 ns
+       - 41.95 mW
+       - 30.33 mW
+       - 51.12 mW
+       - 45.45 mW
+     * - clk at 8.51 ns
+       - 37.07 mW
+       - 26.92 mW
+       - 45.14 mW
+       - 40.12 mW
+     * - Memory test at 7.40 ns
+       - 55.65 mW
+       - 47.35 mW
+       - 60.96 mW
+       - 52.65 mW
+
+  Release 2.0's own notes gave 45.45 mW for the workload; its counted figure is 51.12 mW.
+* Static drop. 0.152% on VDD and 0.130% on VSS on the workload at 7.40 ns, 0.145% and 0.117%
+  during the memory test, with the feed assumed in `Feed from the SoC`_.
+* Constraints. The views hold an SDC for each mode and corner at 7.40 ns
+  (``tusker_cge_func_slow.sdc`` and so on) and at 8.51 ns (``tusker_cge_func_slow_8p51.sdc`` and so
+  on). The 8.51 ns files set clk, the reset bounds and the crossing bounds to 8.51 ns; the port
+  budgets in ns are the same in both.
+* Pin loads. The slow model gives each tile pin at most 10.3 fF (tile_req_ready).
+* Scan. The chains are stitched again for the new placement: 8 chains of 1,116 or 1,117 flops on
+  ``clk`` and one of 217 on ``ring_clk``, with the spare flops on none.
+* Clock gates. Every clock gate is open while its domain's reset is asserted, so registers behind
+  gates are clocked during reset as well as cleared by it.
+
 Checks at the SoC level
 =======================
 

@@ -510,7 +510,8 @@ The 520 free-running flops load on every cycle (synchronizers, valid pipelines, 
 and enable registers, the sampler's bin select). The 329 flops that still hold without a gate are
 narrow registers (state machines, counters and flags), registers whose enable is high whenever the
 unit is idle, and registers with a different enable on each bit. Each is listed with its reason in
-the clock gating record. The 217 ring_clk flops have no gate.
+the clock gating record. The 217 ring_clk flops have no gate. Release 2.1 gates every register with a
+hold on both clocks (section Clock gating of `Power recovery (release 2.1)`_).
 
 Memory test
 ===========
@@ -677,6 +678,11 @@ Releases
      - The 135 MHz grade (`The 135 MHz grade`_): the function of release 1.2, rebuilt from RTL to
        GDS with ``clk`` at 7.40 ns in release 1.2's outline and pin places. The same layout is also
        signed off at 117.5 MHz.
+   * - 2.1
+     - Power recovery of the grade (`Power recovery (release 2.1)`_): the same function, cycle
+       figures, outline and pins as release 2.0, with array reads reused, the arrays idle between
+       accesses, clock gating on every register with a hold, and the 117.5 MHz product signed off
+       with its own 8.51 ns constraints. A full rebuild from RTL.
 
 Release 1.2 answers two costs to software. In 1.0 and 1.1 only ``rst_n`` clears the refused-write
 flag, and ``rst_n`` also clears CONFIG, FRAME, the Tukey and threshold registers and every caliper
@@ -835,6 +841,116 @@ Two parts that release 1.1 added by ECO are placed by plan in the grade:
 
 The flow's extraction takes the technology LEF's via resistances (20 ohm a cut on Via1 to Via4), as
 sign-off does, so the routed repair sees the wire resistance that sign-off times.
+
+Power recovery (release 2.1)
+============================
+
+Release 2.1 is release 2.0 with less power. The function is the same on every cycle, and so are the
+cycle figures, the ports, the outline, the pins and their order, and the limits. It is a full
+rebuild from RTL, signed off on one layout at 7.40 ns (``tusker_cge-f135``) and at 8.51 ns
+(``tusker_cge``). The target is 10% under release 2.0 at each clock on release 2.0's workload,
+case file and power window, with both counted as below: at most 45.9 mW at 7.40 ns and 40.6 mW at
+8.51 ns. The memory test may not take more than in release 2.0, counted the same way.
+
+Counting power
+--------------
+
+Sign-off's power check takes each pin's duty and toggle rate from the workload. For an SRAM it
+prices the clock energy of each access state (A_MEN, A_WEN, A_REN) from the duties of those pins as
+if they were independent. In release 2.0 that charges about 15% of the cycles at the 47.6 pJ of
+the state with all three high, which the design never enters, and under-prices the arrays by
+5.7 mW on the workload at 7.40 ns. It would also reward a change of pin duty that saves no energy:
+A_REN high only for reads drops sign-off's figure by 6.1 mW while the arrays save 0.13 mW.
+
+``make array-power`` therefore counts each array's clock edges by access state, and its input
+transitions, in the window of a sign-off power run, from the same workload run simulated on the
+RTL, and prices them from the array's typical Liberty (write 42.32 pJ, read 36.01 pJ, an idle
+clock with A_REN high 0.32 pJ and with A_MEN, A_WEN and A_REN low nothing). The block figure is
+sign-off's power less its array internal power plus the counted array power. Both figures are
+reported for every run. The SoC budgets with the counted one. Release 2.0 counts 51.12 mW at
+7.40 ns (sign-off 45.45 mW), 45.14 mW at 8.51 ns (40.12 mW) and 60.96 mW during the memory test
+(52.65 mW) (run record power-baseline).
+
+Array reads
+-----------
+
+Samples are issued length-first one pixel apart, so consecutive 2x2 neighbourhoods share words:
+along x a sample reads two or four banks, about one new word on average, and along y one row of
+two is new. Each of the eight banks keeps a valid bit beside its address register. A bank that a
+sample uses is not enabled when the bit is set and the word's address equals the address register,
+and its read capture register is then not clocked, so the sampler sees the word that the last read
+of that bank brought. The address register loads only for a read that is made or for a write, so
+while the bit is set it holds the address of the word that the capture register holds, or will hold
+when the read in flight is captured. The bit is set by a read that is made and cleared by
+``rst_n``, by any write to that array (a write hit, whatever else happens in the cycle), by any
+memory test access or capture (A_BIST_EN, A_BIST_MEN, the capture enable or the hold around the
+enable's edges, on any array) and while scan_en is high. A read is always made in a cycle that
+clears the bit. On the workload this removes 50.5% of the reads (122,283 asked, 60,548 made).
+
+A_REN is high only for a read, so an array with A_MEN low takes no clock energy, and the address
+and write data registers of an array load only for an access, so its inputs hold while it is idle.
+
+Steering
+--------
+
+The sideband that travels with a sample to the capture edge carries the steering in seven bits
+(tile, row parity of the pixel and of its lower neighbour, pair and lane of the pixel and of its
+right neighbour), with the cases xi = 63 and yi = 63 decoded at the bank-address edge. Its last
+stage, loaded at the capture edge, holds one 16-bit one-hot select for each of the four pixels,
+naming the tile, bank and lane of that pixel. Each select drives only its own pixel's 12-bit
+AND-OR. In release 2.0 the sideband's tile and xi bits drove every steering multiplexer through
+about 1.5 ns of repair buffers and started the worst setup path. Carrying the selects one-hot
+through all three stages would need 258 sideband flops against 144, so they are decoded once, at
+the last stage, from the compact field.
+
+Clock gating
+------------
+
+Every register that holds under an enable is behind a clock gate, on clk and on ring_clk, and so
+are the pipeline registers that load only behind a valid sample. The rules:
+
+* A gate's enable is its group's load condition, and the group has no hold multiplexer.
+* Every gate added in release 2.1, fine or coarse, on either clock, is also open while its
+  domain's synchronized reset is asserted, so that a register that starts from an unknown state is
+  cleared as a free-running one is.
+* The fit engine has a coarse gate above its fine gates. It is open on a run start, an iteration
+  start, a geometry request and the two cycles of its delay, an offered edge point (edge_ready is
+  combinational, so the point is taken in the cycle it is offered), any pending task flag, the
+  core busy, a result word on offer (held by result_ready too) and reset.
+* The loader has a coarse gate above its fine gates. It is open on a load request, tile_req_valid,
+  a non-zero request queue, a valid stash entry, a non-zero finish count, a beat in the port
+  registers, a run start, a slot release and reset. Without the run start and the slot release,
+  the release at the end of an iteration would be lost and the run would stop.
+* The 132 tile port registers, beat_ready, tile_tready and tile_req_valid stay on clk without a
+  gate. The first beat arrives before a gate opened by it could clock anything, and a gate's
+  insertion delay would come out of the tile request output's 1.615 ns.
+* The sampler and the profile have no coarse gate. The gap between calipers is at most 14 of 526
+  cycles, and the peak search runs into the next caliper.
+
+Valid bits, pulses, synchronizer stages and registers that load on every cycle stay free-running.
+``make clock-gating`` holds at least 93% of the clk flops behind a gate and fails on a register of
+either clock that holds under an enable without a gate, unless it stands in
+``scripts/ungated_registers.txt`` with its reason.
+
+Results
+-------
+
+On the workload, counted, release 2.1 takes 41.95 mW at 7.40 ns and 37.07 mW at 8.51 ns, 17.9% under
+release 2.0 at each clock, and 55.65 mW during the memory test against 60.96 mW (run record
+power-layout). Reads fell from 0.269 to 0.133 of each array's clock edges, and the flip-flops'
+power from 12.42 to 9.76 mW. In the final netlist 8,631 of 8,931 clk flops (96.6%) and 207 of 217
+ring_clk flops are behind a gate. The registers that hold without a gate are listed with their
+reasons in ``scripts/ungated_registers.txt``: tile_req_valid, whose gate delay would come out of
+the tile request output's 1.615 ns, and the eight one-bit kept_valid registers of the read reuse.
+
+The 117.5 MHz product
+---------------------
+
+The same layout serves the 117.5 MHz product. Its sign-off configuration sets ``CLK_PERIOD`` to
+8.51 ns in both modes, and the SDCs take clk's period, the reset bounds and the crossing bounds
+from it. The port budgets stay in ns, as in every release. Its bench and the workload that gives
+its power run at 8.51 ns, and the hand-off views carry its SDC for each mode and corner beside the
+grade's.
 
 Floorplan, clock tree and power
 ===============================
@@ -1101,6 +1217,14 @@ merged RTL of release 1.2 (run record grade-sources) with that one change. From 
 change needs a reason from a report, a review finding or a failing test. The outline is not derived
 again for the grade. It is release 1.2's, and the grade's sign-off holds the pins, their order and
 the outline to a pin-and-outline DEF written from release 1.2's final DEF.
+
+The RTL of release 2.1 is frozen at 92c53f2, once the first placement at 7.40 ns had read the
+steering path: from the one-hot select registers into the sampler's first registers -0.384 ns at
+the slow corner with ideal clocks, against -1.121 ns from release 2.0's sideband, both before the
+setup repair that follows the clock tree (run record power-layout). It is release 2.0's RTL with the
+changes of `Power recovery (release 2.1)`_. The locked bench passes on it with release 2.0's cycle
+figures. Each group of changes was also run beside release 2.0 in every bench run before it was
+merged, with every output equal on every cycle (verification record, section Release 2.1).
 
 Test plan
 =========
