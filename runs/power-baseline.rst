@@ -18,7 +18,8 @@ the array count or a line of the log don't agree with the sign-off run.
 We ran it at 27a7fe9 on the release 2.0 layout (final DEF d4e5a0df, the release build). The
 7.40 ns run is the sign-off run of the release build. The 8.51 ns run is ``signoff run
 signoff/tusker_cge.toml --only sdc,slack,power`` on the same layout with the 117.5 MHz product's
-own SDC (f836b5a). The memory test run is ``make mbist-power`` of the release build.
+own SDC (f836b5a), whose slack check gave setup +1.394 ns and hold +0.091 ns at 8.51 ns. The
+memory test run is ``make mbist-power`` of the release build.
 
 .. list-table::
    :header-rows: 1

@@ -445,3 +445,108 @@ reset, every RTL run failed ("no result_last within 13000 cycles", 56 passed, 34
 register stays at x. We also ran the main bench's twelve runs once in the same simulator at 7.40 ns
 on the three designs, from file lists written by hand: 36 of 36 passed. The runs have no delays,
 so they check function and reset, not timing.
+
+Release 2.1: the power logic
+============================
+
+The locked bench passes unchanged on release 2.1's RTL and on both netlists at 7.40 and 8.51 ns
+(the sign-off command's bench and gatesim checks in both configurations), with release 2.0's cycle
+figures: 537 cycles for a 64x8 caliper, 224 for a refit of 8 calipers, first tile 530 and the
+memory test 11,786 (11,787 at 8.51 ns). Coverage over all benches is 99.3% of lines and 98.1% of
+branches by the main bench alone, which is what binds.
+
+Benches of the new logic
+------------------------
+
+These were written from the specification, apart from the RTL, in ``tests/bench``:
+
+* ``capture_word_check.sv``, bound into the tile buffer. It works out from xi and yi which banks a
+  sample uses and at which addresses, matches captures to issues in order, and asserts every used
+  capture word against the array model's word at that address. It also asserts that a word which
+  the bank's last read brought, with no write to that array, scan or memory test activity since,
+  is not read again (A_MEN stays low at the next edge).
+* ``coarse_enable_check.sv``, bound into the fit engine and the loader. It asserts that no input
+  event reaches the unit while its coarse_enable is low: for the fit engine a run start, an
+  iteration start, a geometry request and the entry taken two cycles later, an offered edge point
+  and a result word taken; for the loader a load request, a request handshake, a slot release, a
+  run start and a tile beat; reset counts as an event.
+* ``array_reuse_check.sv``, bound into every SRAM model and the top level: no array is read twice in
+  a row at one address with no write, reset, scan or memory test access between. It sees only the
+  SRAMs' pins and the block's ports, so it also holds where the design is read flat, as sign-off's
+  mutant runs read it.
+* ``tile_buffer_reuse_tb.sv``, the tile buffer alone: it fills both tiles, reads words, writes
+  exactly those words again and reads them once more. No run of the main bench reads, after a
+  rewrite, the word that a bank keeps, so a copy whose valid bit ignores writes passes all twelve
+  main runs; this bench catches it.
+
+``make power-checks`` runs the main bench's twelve runs with the three checks bound in, and the tile
+buffer bench (14 passed, 0 failed). The sign-off configurations carry the same runs as an extra
+bench, so coverage and the mutant draw use them. Each check was seen to fail on a copy of the RTL
+with a fault put in, in a build folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Result
+   * - Release 2.0's tile buffer with array 2's capture gate missing reads at one address pattern
+     - 12 of 12 runs fail: ``capture word check: tile 0 bank 2 (array 2) address 5: expected e1371121, found 41275128``
+   * - The reuse RTL with the valid bit not cleared by a write
+     - main bench 12 of 12 pass; tile buffer bench 2 of 2 fail: ``tile 0 bank 0 (array 0) address 0: expected 23a4d14e, found 24800459``
+   * - The fit engine's coarse_enable without geo_req
+     - 10 of 12 fail (``geo_req while coarse_enable is 0``); profile and forwarding have no request
+   * - The loader's coarse_enable without load_req
+     - 12 of 12 fail (``load_req while coarse_enable is 0``)
+   * - The loader's coarse_enable without the beat term
+     - engine_reset fails (``tile beat taken while coarse_enable is 0``); the main bench alone passes all 12
+   * - ``|bist_enable`` stuck at 1 in the tile buffer (reuse off)
+     - capture word check 12 of 12 fail (``reuse check: array ... read again``); array reuse check 12 of 12 fail
+
+Before the merge, each group of changes (tile buffer, sampler and memory test controller; fit
+engine, edge locator and profile; control, ring node, loader, sequencer and caliper table) was
+run beside release 2.0 in Verilator with a probe that recorded every top output at every clk and
+ring_clk edge, in all twelve main runs, the eleven memory test runs and the four control runs:
+every output was equal on every cycle. The probes ran in build folders and are not part of the
+repository.
+
+Mutants
+-------
+
+Sign-off's draw at its own seed: 29 of 30 over all modules and 19 of 20 in control logic. The first
+draw with the new logic left three control mutants in the tile buffer that only switch the reuse
+off (``bist_capture`` inverted and ``|bist_enable`` stuck at 1 in test_touch, and
+``read_hit & kept_valid`` inverted in read_reuse). They change no output, so the capture word check,
+bound into the tile buffer, could not see them where sign-off reads the design flat. The array
+reuse check catches all three (``tusker_cge_tb.test=singular``). The two survivors are release
+1.0's (``caliper_sequencer.sv:203``, ``fit_engine.sv:538``), listed above.
+
+Reset from a random start
+-------------------------
+
+The first mutant run on release 2.1's merged RTL failed before any mutant: with no mutant on, the
+memory test bench's engine_reset run (seed 14) gave wrong fit results for its first case on the
+RTL as sign-off reads it flat. Seed sweeps showed the same weakness in release 2.0:
+
+.. code-block:: text
+
+   release 2.0 RTL, memory test bench, seeds 1 to 100: engine_reset fails at seed 82, ring_reset at seed 82
+   release 2.0 read flat, engine_reset, seeds 1 to 60: fails at seeds 34, 37, 41
+
+When a seed starts a reset synchronizer's output at 0, the synchronized reset has no falling edge
+in simulation, and a flop behind a clock gate that stays closed during reset keeps its random value
+(review case 32). Release 2.0 opened nine gates in reset; the others kept such values in about 1%
+of random starts. The hardware is not affected, since its asynchronous reset acts on the level.
+Every clock gate of release 2.1 now also opens while its domain's synchronized reset is asserted.
+After that change the same sweeps gave no failure:
+
+.. code-block:: text
+
+   release 2.1 RTL and read flat, memory test bench engine_reset, ring_reset and status_resets, seeds 1 to 100: 0 failures
+
+``make reset-seeds`` runs the main bench's engine_reset, ring_reset and reset_lengths with seeds 1
+to 10 on the RTL (30 passed, 0 failed); its netlist part runs the same 30 runs through sign-off's
+gatesim check on both netlists. The memory test and control benches' reset runs (engine_reset,
+ring_reset, status_resets, reset_release, held_clock_reset) with seeds 1 to 10 ran on the RTL of
+each group of changes before the merge, all passing; they were not repeated on the merged RTL
+apart from the 100-seed sweeps above.
