@@ -280,6 +280,33 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      -
      - KLayout main and extra rules (862) 0
      - same layout as grade-layout (final) and release-2.0
+   * - power-baseline (release 2.0 layout, counted power)
+     - 27a7fe9
+     - 16
+     - 2.0 final layout; one rebuilt with only the read enable changed
+     - +1.394 / 0 at 8.51 ns
+     - +0.091
+     - 0
+     - not run
+     - same layout as release-2.0; the read-enable layout +0.265 / +0.071 (flow's reports)
+   * - power-layout, placement
+     - ed3861c
+     - 16
+     - placed (ideal clocks)
+     - steering selects -0.384; worst into the sampler -0.495
+     - not read
+     - not read
+     - not run
+     - 2189.04 x 1368.15, 53.93% at the floorplan
+   * - power-layout, final
+     - ed3861c
+     - 16
+     - routed, GDS, power recovery
+     - +0.179 / 0
+     - +0.061
+     - 0
+     - 0; KLayout main rules 0
+     - same; every check passed but record (figures moved), 30 passed in each configuration
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the
