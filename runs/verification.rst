@@ -545,8 +545,8 @@ After that change the same sweeps gave no failure:
    release 2.1 RTL and read flat, memory test bench engine_reset, ring_reset and status_resets, seeds 1 to 100: 0 failures
 
 ``make reset-seeds`` runs the main bench's engine_reset, ring_reset and reset_lengths with seeds 1
-to 10 on the RTL (30 passed, 0 failed); its netlist part runs the same 30 runs through sign-off's
-gatesim check on both netlists. The memory test and control benches' reset runs (engine_reset,
+to 10 on the RTL (30 passed, 0 failed) and the same 30 runs through sign-off's gatesim check on the
+synthesized and the final netlist of the layout in run record power-layout (60 passed, 0 failed). The memory test and control benches' reset runs (engine_reset,
 ring_reset, status_resets, reset_release, held_clock_reset) with seeds 1 to 10 ran on the RTL of
 each group of changes before the merge, all passing; they were not repeated on the merged RTL
 apart from the 100-seed sweeps above.
