@@ -550,3 +550,8 @@ synthesized and the final netlist of the layout in run record power-layout (60 p
 ring_reset, status_resets, reset_release, held_clock_reset) with seeds 1 to 10 ran on the RTL of
 each group of changes before the merge, all passing; they were not repeated on the merged RTL
 apart from the 100-seed sweeps above.
+
+``make extra-bench-gates`` on the release clone of 384583b (1 min 51 s) gave the same result as on
+release 2.0: 84 of 90 runs pass, and the six misses are the memory test bench's ``status_resets`` on
+the RTL and both netlists at both periods (``ring frame cut after 6 bytes``), the listed race of
+that locked bench in the four-state simulator.
