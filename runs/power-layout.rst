@@ -245,7 +245,11 @@ What was not done
 
 * The clock tree's levels were counted on release 2.0's netlist only (14 to 13 with the new flow);
   on release 2.1 the buffers are counted (2,031 on clk, 97 on ring_clk) and their power reported.
-* The flow still resizes and buffers after the clock tree to close setup and hold (1,500 buffers
-  inserted after the tree, 1,566 in release 2.0). The router's repair limited to failing paths left
-  -1.06 ns on 34 endpoints on release 2.0's netlist, so that repair stays as it was.
+* The setup repair after the clock tree still sizes the whole design. It started from 809 failing
+  endpoints at -0.723 ns, mostly the fit engine's register file and instruction register behind the
+  coarse gate and their fine gates (release 2.0: 28 at -1.242 ns on the sampler), and resized 9,260
+  cells, 6,506 of them up (release 2.0: 6,972, 4,410 up), with 1,500 buffers inserted (1,566). The
+  router's repair limited to failing paths left -1.06 ns on 34 endpoints on release 2.0's netlist,
+  so that repair stays as it was, and the plan's "no design-wide upsizing" is not met. The power
+  recovery stage downsized 1,852 cells afterwards.
 * A typical-corner timing view is not written; power is the sign-off command's typical figure.

@@ -93,8 +93,12 @@ Open:
 - `access_q` without its reset survives the control-only draw at the default seed; no port can show
   it (verification record). The two survivors of the main draws are release 1.0's.
 - Sign-off's clock skew figure is 0.206 ns (release 2.0 0.177 ns) against the tree builder's
-  150 ps target; the clocks check passes. The flow still resizes and buffers after the clock tree to
-  close setup and hold (1,500 buffers), as in release 2.0.
+  150 ps target; the clocks check passes.
+- The setup repair after the clock tree still sizes the whole design, as in release 2.0: it found
+  809 endpoints at -0.723 ns (release 2.0: 28 at -1.242 ns), mostly in the fit engine behind its
+  two levels of gates, and resized 9,260 cells (6,506 up) and inserted 1,500 buffers. The power
+  recovery stage then downsized 1,852 cells. Limiting the repair to failing paths left -1.06 ns on
+  release 2.0's netlist, so the plan's "no design-wide upsizing" is not met.
 - The placed design's worst path into the sampler now starts at a read capture register (-0.495 ns
   placed, +0.200 ns routed), and the repair cells in the sampler's fan-in rose from 473 to 574.
 - The main bench's reset runs over seeds 1 to 10 passed on the RTL and both netlists (`make
