@@ -510,6 +510,15 @@ ring_clk edge, in all twelve main runs, the eleven memory test runs and the four
 every output was equal on every cycle. The probes ran in build folders and are not part of the
 repository.
 
+The merged RTL of 92c53f2 was compared with release 2.0's RTL (94b8a60) the same way in the
+four-state simulator, with a probe bound into the top that prints every change of an output with
+its time: the main bench's twelve runs at 7.40 ns gave the same output changes at the same times
+(9,928 to 69,333 changes a run, none differing), as did the eleven memory test runs and three of
+the four control runs. In the control bench's model_checks run the harness started the bench's
+default test without a case file, which failed with 3 mismatches on both designs; there the two
+traces differ only in result_data while result_valid is low (24 changes), which the interface
+leaves open, because the result registers of release 2.1 load only behind their gate.
+
 Mutants
 -------
 
