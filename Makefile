@@ -336,18 +336,30 @@ power-checks:
 	    --plusargs "+test=reuse +seed=2" --out $(POWER_CHECKS_DIR)/tile-buffer
 
 # RESET RUNS OVER SEEDS
-# The main bench's reset runs with +seed and a random start from seeds 1 to 10, on the RTL through
-# the sign-off command's bench check and on the synthesized and final netlists through its gatesim
-# check, which adds its own random starts (not part of make signoff)
+# The reset runs of the main, memory test and control benches with +seed and a random start from
+# seeds 1 to 10, on the RTL through the sign-off command's bench check and on the synthesized and
+# final netlists through its gatesim check, which adds its own random starts (not part of make
+# signoff)
 RESET_SEEDS_DIR ?= $(BUILD)/reset-seeds
 RESET_RUNS := --plusargs "+test=engine_reset +case=tests/cases/singular.hex +ring_phase_ns=11.9" \
     --plusargs "+test=ring_reset +case=tests/cases/singular.hex +ring_phase_ns=29.3" \
     --plusargs "+test=reset_lengths +case=tests/cases/singular.hex +ring_phase_ns=7.7"
+MBIST_RESET_RUNS := --bench tb/tusker_cge_mbist_tb.sv \
+    --plusargs "+test=engine_reset +case=tests/cases/memtest.hex +ring_phase_ns=21.1" \
+    --plusargs "+test=ring_reset +case=tests/cases/memtest.hex +ring_phase_ns=33.9" \
+    --plusargs "+test=status_resets +case=tests/cases/memtest.hex +ring_phase_ns=25.3"
+CONTROL_RESET_RUNS := --bench tests/bench/tusker_cge_control_tb.sv \
+    --plusargs "+test=reset_release +case=tests/cases/memtest.hex +ring_phase_ns=26.9" \
+    --plusargs "+test=held_clock_reset +case=tests/cases/memtest.hex +ring_phase_ns=34.1"
 
 .PHONY: reset-seeds
 reset-seeds:
 	python3 tests/bench/run_checks.py --seeds 10 --out $(RESET_SEEDS_DIR)/rtl $(RESET_RUNS)
 	python3 tests/bench/run_checks.py --seeds 10 --netlists -j 12 --out $(RESET_SEEDS_DIR)/netlists $(RESET_RUNS)
+	python3 tests/bench/run_checks.py --seeds 10 --out $(RESET_SEEDS_DIR)/mbist-rtl $(MBIST_RESET_RUNS)
+	python3 tests/bench/run_checks.py --seeds 10 --netlists -j 12 --out $(RESET_SEEDS_DIR)/mbist-netlists $(MBIST_RESET_RUNS)
+	python3 tests/bench/run_checks.py --seeds 10 --out $(RESET_SEEDS_DIR)/control-rtl $(CONTROL_RESET_RUNS)
+	python3 tests/bench/run_checks.py --seeds 10 --netlists -j 12 --out $(RESET_SEEDS_DIR)/control-netlists $(CONTROL_RESET_RUNS)
 
 # RELEASE SIGN-OFF
 # The sign-off command's release bars on the layout and views that make signoff built: nothing may

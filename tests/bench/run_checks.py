@@ -17,7 +17,8 @@ def main():
                         help="a design file and the copy that stands in for it")
     parser.add_argument("--unit", metavar="MODULE",
                         help="judge this module of the design as dut, with --bench in place of the main bench")
-    parser.add_argument("--bench", metavar="FILE", help="the unit's bench, whose module has the file's name")
+    parser.add_argument("--bench", metavar="FILE",
+                        help="the unit's bench, or another bench of the whole design, whose module has the file's name")
     parser.add_argument("--plusargs", action="append", default=[],
                         help="a run of the unit's bench, or of the main bench in place of its own runs")
     parser.add_argument("--seeds", type=int, default=0, metavar="N",
@@ -52,6 +53,13 @@ def main():
         design["more_resets"] = []
         design["bench"] = {"top": Path(args.bench).stem, "files": [args.bench], "inc": ["tb"], "data": [],
                            "seconds": 30, "plusargs": args.plusargs or ["+test=unit"]}
+
+    elif args.bench:
+        if not Path(args.bench).is_file():
+            print(f"run checks: no bench {args.bench}")
+            return 1
+        design["bench"]["top"] = Path(args.bench).stem
+        design["bench"]["files"] = [args.bench]
 
     if args.plusargs and not args.unit:
         design["bench"]["plusargs"] = args.plusargs

@@ -80,6 +80,8 @@ Closed:
 - The benches of the new logic (capture word, array reuse and coarse gate checks, and a tile buffer
   bench) run with the main bench in sign-off's coverage and mutant draws and in `make
   power-checks`; each was seen to fail on a fault ([runs/verification.rst](runs/verification.rst)).
+- The reset runs of the main, memory test and control benches over seeds 1 to 10 pass on the RTL
+  and both netlists (`make reset-seeds`: 80 runs on the RTL, 160 on the netlists).
 - Every clock gate opens while its domain's reset is asserted. Release 2.0's RTL gave a wrong first
   result in about 1% of random starts of the locked bench's reset runs (seed 82 of 100, for example),
   from registers behind gates that stayed closed in reset; release 2.1 gave none in 100 seeds of
@@ -101,10 +103,6 @@ Open:
   release 2.0's netlist, so the plan's "no design-wide upsizing" is not met.
 - The placed design's worst path into the sampler now starts at a read capture register (-0.495 ns
   placed, +0.200 ns routed), and the repair cells in the sampler's fan-in rose from 473 to 574.
-- The main bench's reset runs over seeds 1 to 10 passed on the RTL and both netlists (`make
-  reset-seeds`, 30 and 60 runs); the memory test and control benches' reset runs over seeds 1 to 10
-  ran on each part of the RTL before the merge, and on the merged RTL only as the 100-seed sweeps of
-  the verification record, not on the netlists.
 - The IR drop rests on the SoC's TopMetal2 feed as assumed in the integration notes, and power on
   the typical corner and the workload run. No typical-corner timing view is written.
 - The design is 36,632 logic cells against the planned 31,000 (specification, "Size").
@@ -151,5 +149,5 @@ every result and is never committed.
 | `make signoff` | Everything from a clean checkout to GDS and the views, then the sign-off command's whole run on `signoff/tusker_cge-f135.toml` and on `signoff/tusker_cge.toml`, one after the other on the same layout, and the project's own checks, with the array power counted for both power runs. |
 | `make release` | The sign-off command's release run (`--release`) on `signoff/tusker_cge-f135.toml`. |
 | `make mbist-power`, `make extra-drc`, `make control-mutants`, `make extra-bench-gates` | Power and drop during the memory test (`signoff/tusker_cge-f135-mbist.toml`), the kit's extra DRC rules (`signoff/tusker_cge-f135-extra-rules.toml`), a mutant draw in the control unit alone (`signoff/tusker_cge-f135-control.toml`), and every run of the memory test and control benches on the RTL, synthesized and final netlists at 7.40 and 8.51 ns in the four-state simulator, outside `make signoff`. |
-| `make array-power`, `make power-checks`, `make reset-seeds` | The block's power with each SRAM's writes, reads and idle clocks counted in a sign-off power run's window (`ARRAY_POWER_RUN`, the grade's run of `make signoff` by default); the main bench with the capture word, array reuse and coarse gate checks bound in, and the tile buffer's own bench; the main bench's reset runs over seeds 1 to 10 on the RTL and both netlists. |
+| `make array-power`, `make power-checks`, `make reset-seeds` | The block's power with each SRAM's writes, reads and idle clocks counted in a sign-off power run's window (`ARRAY_POWER_RUN`, the grade's run of `make signoff` by default); the main bench with the capture word, array reuse and coarse gate checks bound in, and the tile buffer's own bench; the reset runs of the main, memory test and control benches over seeds 1 to 10 on the RTL and both netlists. |
 | `make pins-def PINS_SOURCE=...` | Writes `signoff/release-1.2-pins.def`, the frozen start of the grade, from release 1.2's final DEF. |
