@@ -558,8 +558,8 @@ to 10 on the RTL (30 passed, 0 failed) and the same 30 runs through sign-off's g
 synthesized and the final netlist of the layout in run record power-layout (60 passed, 0 failed).
 It also runs the memory test bench's engine_reset, ring_reset and status_resets and the control
 bench's reset_release and held_clock_reset with seeds 1 to 10, the same way: 30 and 20 passed on the
-RTL, 60 and 40 passed on the two netlists, none failed. The same runs had passed on the RTL of each group of changes before
-the merge.
+RTL, 60 and 40 passed on the two netlists, none failed. The same runs had passed on the RTL of
+each group of changes before the merge.
 
 ``make extra-bench-gates`` on the release clone of 384583b (1 min 51 s) gave the same result as on
 release 2.0: 84 of 90 runs pass, and the six misses are the memory test bench's ``status_resets`` on
