@@ -63,7 +63,7 @@ power counted again in [runs/power-baseline.rst](runs/power-baseline.rst).
 The SoC should budget power with the counted figures: sign-off prices each SRAM's clock energy
 from the duties of its enables as if they were independent, which under-prices release 2.0's
 arrays by 5.7 mW at 7.40 ns and would reward changes of pin duty that save no energy (run record
-power-baseline, integration notes section "Power").
+power-baseline, integration notes section "Changes from release 2.0").
 
 ## Closed and open
 
