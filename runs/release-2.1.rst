@@ -4,8 +4,8 @@ Release 2.1
 
 Release 2.1, the power recovery of the 135 MHz grade, is commit 384583b. We cloned it into an empty
 folder with the specification's locked limits beside it, left ``build`` empty, and ran the two
-release targets one after the other on 15 cores, with other jobs running beside them (continuous integration on a clean clone of 25bd16d, with an
-empty HOME: 7 passed, 0 failed in 9 min 23 s):
+release targets one after the other on 15 cores, with other jobs running beside them (continuous integration on clean clones with an empty HOME:
+25bd16d 7 passed, 0 failed in 9 min 23 s; b59d9a1 7 passed, 0 failed in 8 min 20 s):
 
 .. code-block:: text
 
