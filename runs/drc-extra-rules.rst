@@ -145,3 +145,21 @@ as in run records grade-layout and release-2.0), from ``signoff/tusker_cge-f135-
 It read 862 rules and found no marker, and the GDS held every shape and cell of the database. The
 two longest parts took 78 and 88 minutes while other runs shared the machine. The same two items as
 above were not checked.
+
+Release 2.1 layout
+==================
+
+The same rules ran once on release 2.1's final layout, in the release clone of 384583b (final DEF
+sha256 1540592a..., the same file as in run records power-layout and release-2.1), with ``make
+extra-drc`` (``signoff/tusker_cge-f135-extra-rules.toml``, patience 12), 97 minutes with other runs
+sharing the machine:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5840 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL tusker_cge-f135-extra-rules (not signed off): 1 passed; not run: ...
+
+It read 862 rules and found no marker, and the GDS held every shape and cell of the database. The
+same two items as above were not checked.

@@ -93,6 +93,7 @@ outline equal release 1.2's (run record release-2.0), gave:
 Not run
 =======
 
-The kit's extra DRC rules were not run on this layout. The reset runs over seeds 1 to 10 and the
+The kit's extra DRC rules ran once afterwards in the same clone (``make extra-drc``, 97 minutes):
+862 rules, no marker (run record drc-extra-rules). The reset runs over seeds 1 to 10 and the
 power logic checks are outside ``make signoff`` and ran on the working build (run records
 verification and power-layout).

@@ -56,7 +56,7 @@ power counted again in [runs/power-baseline.rst](runs/power-baseline.rst).
 | Sliced profile bins and moments on their sites after routing | all 1,712 on their sites and FIXED | same |
 | 64x8 caliper at most 540 cycles; refit at most 250 + 24 per caliper; memory test at most 11,800 | 537; 224 for 8 calipers; 11,786 (11,787 at 8.51 ns) | same |
 | About 31,000 cells; CALIPERS 16 to 48 | 36,632 logic cells synthesized (38,526 cells), 520 spare cells in 40 fixed islands | 36,681 (38,443) |
-| DRC and LVS with no waiver | 0 markers (main rules), LVS 10 of 10 | same; extra rules 0 markers ([runs/drc-extra-rules.rst](runs/drc-extra-rules.rst)) |
+| DRC and LVS with no waiver | 0 markers (main rules), LVS 10 of 10; extra rules 0 markers ([runs/drc-extra-rules.rst](runs/drc-extra-rules.rst)) | same; extra rules 0 markers |
 | Coverage 90% of lines and branches; mutants | 99.77% lines, 98.91% branches; mutants 29 of 30 and 19 of 20 | 99.73%, 98.90%; 29 of 30, 19 of 20 |
 | Deliverables: GDS, LEF, netlist, constraints, Liberty at slow and fast, slice-placement script | 21 files from `make views`: SDCs for each mode and corner at 7.40 and at 8.51 ns; LEF pins and outline equal to release 1.2's | 17 files |
 
@@ -77,6 +77,8 @@ Closed:
   power targets are met at both clocks ([runs/power-layout.rst](runs/power-layout.rst)).
 - The 117.5 MHz configuration reads its own SDC at 8.51 ns, and the views carry SDCs for each mode
   and corner at both periods.
+- The kit's extra DRC rules ran once on release 2.1's final layout (`make extra-drc`, 97 minutes)
+  and found no marker in 862 rules ([runs/drc-extra-rules.rst](runs/drc-extra-rules.rst)).
 - The benches of the new logic (capture word, array reuse and coarse gate checks, and a tile buffer
   bench) run with the main bench in sign-off's coverage and mutant draws and in `make
   power-checks`; each was seen to fail on a fault ([runs/verification.rst](runs/verification.rst)).
@@ -110,7 +112,7 @@ Open:
   `make extra-bench-gates` (the bench starts a ring write in the same time step as a ring_clk
   edge); it passes in the sign-off command's simulator. The bench is locked, so the run stays a
   listed miss ([runs/verification.rst](runs/verification.rst)).
-- SRAMs are black boxes in DRC and LVS; the kit's extra DRC rules were not run on release 2.1.
+- SRAMs are black boxes in DRC and LVS, and density is not checked.
 
 The design is flat, so there is no timing across a hierarchy inside it. At the SoC the 2% IR-drop
 limit is shared between the SoC's grid and the block (integration notes, "Static drop").
