@@ -307,6 +307,24 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - 0
      - 0; KLayout main rules 0
      - same; every check passed but record (figures moved), 30 passed in each configuration
+   * - release-2.1
+     - 384583b
+     - 16
+     - clean clone, make signoff and make release
+     - +0.179 / 0
+     - +0.061
+     - 0
+     - 0; KLayout main rules 0
+     - same layout as power-layout (final); SIGNOFF PASS on tusker_cge-f135 and tusker_cge
+   * - drc-extra-rules (release 2.1 layout)
+     - 384583b
+     - 16
+     - 2.1 final GDS, drc alone
+     - not timed
+     - not timed
+     -
+     - KLayout main and extra rules (862) 0
+     - same layout as power-layout (final) and release-2.1
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the
