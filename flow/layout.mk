@@ -1,8 +1,25 @@
+# OUTLINES
+# The full outline is the product's. The compact one lays the same netlist out in 85% of its
+# area, with its own floorplan files, flow settings and build folder.
+OUTLINE ?= full
+ifeq ($(OUTLINE),compact)
+LAYOUT_BUILD ?= $(BUILD)/compact
+FLOORPLAN_DIR ?= flow/compact
+LAYOUT_CONFIG := flow/compact/config.mk
+OUTLINE_DIE := 2018.16 1261.35
+OUTLINE_OPTIONS := --arrangement columns
+else ifeq ($(OUTLINE),full)
 LAYOUT_BUILD ?= $(BUILD)/layout
+FLOORPLAN_DIR ?= flow
+LAYOUT_CONFIG := flow/config.mk
+OUTLINE_DIE := 2189.04 1368.15
+OUTLINE_OPTIONS :=
+else
+$(error OUTLINE is full or compact, not $(OUTLINE))
+endif
 LAYOUT_RUN ?= $(LAYOUT_BUILD)/run
 # Runs repeat exactly only at a fixed thread count, and the recorded layout was made with 8.
 LAYOUT_THREADS ?= 8
-FLOORPLAN_DIR ?= flow
 LAYOUT_RESULTS = $(LAYOUT_RUN)/results/ihp-sg13g2/$(TOP)/base
 LAYOUT_REPORTS = $(LAYOUT_RUN)/reports/ihp-sg13g2/$(TOP)/base
 # Each stage hashes only the settings and scripts that it reads
@@ -12,7 +29,7 @@ POWER_SOURCES := flow/recover_power.tcl flow/views/scale_spef.py
 FINAL_SOURCES := $(wildcard flow/*_final.tcl)
 REPORT_SOURCES := flow/layout.mk flow/check_place.tcl flow/picture.tcl flow/write_views.tcl $(wildcard flow/report_*.tcl)
 LAYOUT_SOURCES := $(filter-out $(CTS_SOURCES) $(ROUTE_SOURCES) $(POWER_SOURCES) $(FINAL_SOURCES) $(REPORT_SOURCES), \
-    $(wildcard flow/*.tcl flow/*.mk flow/*.py))
+    $(wildcard flow/*.tcl flow/*.mk flow/*.py)) $(if $(filter compact,$(OUTLINE)),$(wildcard flow/compact/*))
 PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
     $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
@@ -20,7 +37,7 @@ PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 # The flow scripts run on the router, and every stage writes its database and DEF.
 # layout_flow RUN_FOLDER: the flow's make with its work folder
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $1) \
+    DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) WORK_HOME=$(abspath $1) \
     SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
     OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(LAYOUT_THREADS) ROUTER_CTS_OPTIONS="$(ROUTER_CTS_OPTIONS)" \
     LAYER_PARASITICS_FILE=$(ROUTER_PARASITICS_TCL) ROUTED_REPAIR_TCL=$(ROUTER_ROUTED_REPAIR_TCL)
@@ -38,15 +55,13 @@ EARLY_INPUT = $(PLACED_DEF)
 .PHONY: floorplan-files place-picture cts grt route power gds final views sram-clock
 
 # FLOORPLAN FILES
-# Run by hand when the netlist changes; the outputs are committed. The outline is release 1.2's,
-# frozen at its RTL freeze.
-FROZEN_DIE := 2189.04 1368.15
-
+# Run by hand when the netlist changes; the outputs are committed. The full outline is release
+# 1.2's, frozen at its RTL freeze.
 floorplan-files: $(SYNTH_NETLIST)
-	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --die $(FROZEN_DIE) \
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --die $(OUTLINE_DIE) $(OUTLINE_OPTIONS) \
 	    --lef $(wordlist 2,3,$(PLATFORM_LEFS)) \
 	    --scan-map "$$(sed -n '/^export SCAN_FLOP_MAP/,/[^\\]$$/p' flow/config.mk | sed 's/.*= //; s/\\//' | tr -d '\n')" \
-	    --out flow
+	    --out $(FLOORPLAN_DIR)
 
 # PLACEMENT
 place: $(LAYOUT_BUILD)/place.pass
@@ -127,6 +142,7 @@ place-picture: $(PLACED_DEF)
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
 	    --config flow/config.mk --generated $(FLOORPLAN_DIR) --lef $(PLATFORM_LEFS)
+	python3 scripts/check_straps.py --def $(PLACED_DEF)
 
 # CLOCK TREE
 CTS_RUN = $(LAYOUT_BUILD)/cts
@@ -136,7 +152,7 @@ CTS_DEF = $(CTS_RESULTS)/4_cts.def
 
 cts: $(LAYOUT_BUILD)/cts.pass
 
-$(LAYOUT_BUILD)/cts.sha256: $(PLACED_DB) $(FUNC_SDC) flow/config.mk $(CTS_SOURCES) FORCE
+$(LAYOUT_BUILD)/cts.sha256: $(PLACED_DB) $(FUNC_SDC) $(sort flow/config.mk $(LAYOUT_CONFIG)) $(CTS_SOURCES) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version) $(ROUTER_CTS_OPTIONS))
 
 $(CTS_DB) $(CTS_DEF) &: $(LAYOUT_BUILD)/cts.sha256
@@ -171,7 +187,7 @@ ROUTED_DEF = $(ROUTE_RESULTS)/5_3_fillcell.def
 
 grt: $(GRT_DB)
 
-$(LAYOUT_BUILD)/grt.sha256: $(CTS_DB) flow/config.mk flow/fastroute.tcl $(ROUTE_SOURCES) FORCE
+$(LAYOUT_BUILD)/grt.sha256: $(CTS_DB) $(sort flow/config.mk $(LAYOUT_CONFIG)) flow/fastroute.tcl $(ROUTE_SOURCES) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version))
 
 # Global routing stops with an error on overflow, so a database here has none.
