@@ -17,7 +17,7 @@ CHECK_DIR ?= $(BUILD)/check
 SIGNOFF_CONFIG := signoff/$(TOP)-f135.toml
 SIGNOFF_CONFIG_117 := signoff/$(TOP).toml
 SIGNOFF_FILES := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_117) signoff/$(TOP)-f135.limits.toml signoff/$(TOP).limits.toml \
-    signoff/common.toml signoff/release-1.2-pins.def design.json design-117.json
+    signoff/common.toml signoff/feed-full.toml signoff/release-1.2-pins.def design.json design-117.json
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
@@ -136,7 +136,7 @@ STITCH_LOG = $(LAYOUT_RUN)/flow.log
 CELL_MODELS := $(addprefix $(KIT)/,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v)
 
-.PHONY: scan-sim reset-xcheck slices-check
+.PHONY: scan-sim reset-xcheck slices-check feed-points straps-test
 
 # need FILES
 need = @for file in $1; do test -f "$$file" || { echo "missing $$file"; exit 1; }; done
@@ -174,6 +174,38 @@ slices-check:
 	python3 scripts/check_slices.py --def $(FINAL_DEF) --slices $(FLOORPLAN_DIR)/slices.tcl \
 	    --floorplan $(FLOORPLAN_DIR)/floorplan.mk
 
+# FEED POINTS
+# Sign-off's feed points are written again from the final DEF's TopMetal1 straps and must equal the
+# committed list of that outline. Another outline keeps a list of its own, e.g.
+# make feed-points LAYOUT_BUILD=build/layout-small FEED_LIST=signoff/feed-small.toml, and its first
+# list is the file that this target leaves in FEED_DIR.
+FEED_LIST ?= signoff/feed-full.toml
+FEED_DIR ?= $(BUILD)/feed-points
+FEED_OUT = $(FEED_DIR)/$(notdir $(FEED_LIST))
+
+feed-points:
+	$(call need,$(FINAL_DEF) $(FEED_LIST))
+	@mkdir -p $(FEED_DIR)
+	python3 scripts/feed_points.py --def $(FINAL_DEF) --out $(FEED_OUT)
+	@cmp -s $(FEED_LIST) $(FEED_OUT) || { \
+	    sed 's/], \[/],\n  [/g' $(FEED_LIST) > $(FEED_DIR)/committed.points; \
+	    sed 's/], \[/],\n  [/g' $(FEED_OUT) > $(FEED_DIR)/built.points; \
+	    diff $(FEED_DIR)/committed.points $(FEED_DIR)/built.points | head -n 20; \
+	    echo "$(FEED_LIST) differs from the list that $(FINAL_DEF) gives ($(FEED_OUT))"; exit 1; }
+	@echo "$(FEED_LIST) matches $(FINAL_DEF)"
+
+# STRAP CHECK ON A BAD INPUT
+# tests/straps/gap_58um.def has a 58 um row segment that only a VDD strap crosses. The strap check of
+# floorplan-check must refuse it on that segment (exit 1), not on an unreadable input (exit 2).
+straps-test:
+	$(call need,tests/straps/gap_58um.def)
+	@mkdir -p $(SCRIPTS_DIR)
+	@python3 scripts/check_straps.py --def tests/straps/gap_58um.def > $(SCRIPTS_DIR)/straps-test.log; \
+	status=$$?; cat $(SCRIPTS_DIR)/straps-test.log; \
+	test $$status -eq 1 && grep -q '^FAIL ROW_3_2 .*x 504.96 to 563.04 um.*no VSS strap' $(SCRIPTS_DIR)/straps-test.log \
+	    || { echo "the strap check did not refuse the 58 um segment (exit $$status)"; exit 1; }
+	@echo "the strap check refused the 58 um segment"
+
 .PHONY: clock-gating
 # The spare flops, whose clock pins are tied, are taken off the netlist first. At least 93% of the
 # clk flops are gated, and every register on either clock that holds under an enable has a gate or
@@ -201,8 +233,8 @@ pin-loads: $(VIEW_WORK)/done
 # grade's configuration and on the 117.5 MHz one, one after the other on the same layout, and the
 # project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_DIR ?= $(BUILD)/signoff-full
-SIGNOFF_STEPS := floorplan-check sram-clock-final scan-sim reset-xcheck slices-check clock-gating pin-loads \
-    array-power array-power-117
+SIGNOFF_STEPS := floorplan-check sram-clock-final scan-sim reset-xcheck slices-check feed-points clock-gating \
+    pin-loads array-power array-power-117
 
 .PHONY: signoff
 signoff: final views

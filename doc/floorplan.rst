@@ -313,6 +313,12 @@ With the SoC's feed assumed in ``doc/integration.rst``, the static drop of the f
 0.81 mV) are well inside the limit, so the Metal5 straps over the SRAMs and the TopMetal1 via
 stacks over the logic band both carry their rails' current.
 
+The row segments in the gaps between SRAMs have no Metal5 straps, so their rails reach the grid
+only through the via stacks under a TopMetal1 strap. ``make floorplan-check`` therefore also runs
+``scripts/check_straps.py``, which fails unless a VDD and a VSS strap run over every row segment.
+A segment at least 77.8 um wide (one pitch plus a strap) holds a strap of each net wherever the
+straps fall, and the narrowest segment of this floorplan is 83.52 um.
+
 Clock tree
 ==========
 

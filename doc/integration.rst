@@ -319,6 +319,8 @@ Sign-off analyzes the block's own drop with ideal supplies at the crossings of t
 grid. The SoC straps are taken 200 um apart for each net, VDD at y = 84 + 200k um (k = 0 to 6)
 and VSS at y = 184 + 200k um (k = 0 to 5), offset so that the two nets alternate every 100 um.
 Each crossing with a TopMetal1 strap of the same net is a feed point, 196 on VDD and 168 on VSS.
+The points are listed in ``signoff/feed-full.toml``, which ``scripts/feed_points.py`` writes from
+the final DEF's straps, and ``make feed-points`` fails when that list no longer matches the layout.
 The SoC may place its straps differently as long as each net is fed at least every 200 um.
 
 With these feeds the final layout drops at most 0.99 mV on VDD (0.08% of 1.2 V) and 0.92 mV on

@@ -96,28 +96,6 @@ output_ns = [0.0, 4.255]
 driver = "sg13g2_buf_2"
 load_ff = 25
 
-# POWER
-# Feed points: each crossing of a TopMetal1 strap with an SoC TopMetal2 strap of the same net, at
-# the 200 um pitch per net assumed in the integration notes.
-[power]
-sources.VDD = [
-  ["TopMetal1", 81.64, 84.00], ["TopMetal1", 157.24, 84.00], ["TopMetal1", 232.84, 84.00], ["TopMetal1", 308.44, 84.00], ["TopMetal1", 384.04, 84.00], ["TopMetal1", 459.64, 84.00], ["TopMetal1", 535.24, 84.00], ["TopMetal1", 610.84, 84.00], ["TopMetal1", 686.44, 84.00], ["TopMetal1", 762.04, 84.00], ["TopMetal1", 837.64, 84.00], ["TopMetal1", 913.24, 84.00], ["TopMetal1", 988.84, 84.00], ["TopMetal1", 1064.44, 84.00], ["TopMetal1", 1140.04, 84.00], ["TopMetal1", 1215.64, 84.00], ["TopMetal1", 1291.24, 84.00], ["TopMetal1", 1366.84, 84.00], ["TopMetal1", 1442.44, 84.00], ["TopMetal1", 1518.04, 84.00], ["TopMetal1", 1593.64, 84.00], ["TopMetal1", 1669.24, 84.00], ["TopMetal1", 1744.84, 84.00], ["TopMetal1", 1820.44, 84.00], ["TopMetal1", 1896.04, 84.00], ["TopMetal1", 1971.64, 84.00], ["TopMetal1", 2047.24, 84.00], ["TopMetal1", 2122.84, 84.00],
-  ["TopMetal1", 81.64, 284.00], ["TopMetal1", 157.24, 284.00], ["TopMetal1", 232.84, 284.00], ["TopMetal1", 308.44, 284.00], ["TopMetal1", 384.04, 284.00], ["TopMetal1", 459.64, 284.00], ["TopMetal1", 535.24, 284.00], ["TopMetal1", 610.84, 284.00], ["TopMetal1", 686.44, 284.00], ["TopMetal1", 762.04, 284.00], ["TopMetal1", 837.64, 284.00], ["TopMetal1", 913.24, 284.00], ["TopMetal1", 988.84, 284.00], ["TopMetal1", 1064.44, 284.00], ["TopMetal1", 1140.04, 284.00], ["TopMetal1", 1215.64, 284.00], ["TopMetal1", 1291.24, 284.00], ["TopMetal1", 1366.84, 284.00], ["TopMetal1", 1442.44, 284.00], ["TopMetal1", 1518.04, 284.00], ["TopMetal1", 1593.64, 284.00], ["TopMetal1", 1669.24, 284.00], ["TopMetal1", 1744.84, 284.00], ["TopMetal1", 1820.44, 284.00], ["TopMetal1", 1896.04, 284.00], ["TopMetal1", 1971.64, 284.00], ["TopMetal1", 2047.24, 284.00], ["TopMetal1", 2122.84, 284.00],
-  ["TopMetal1", 81.64, 484.00], ["TopMetal1", 157.24, 484.00], ["TopMetal1", 232.84, 484.00], ["TopMetal1", 308.44, 484.00], ["TopMetal1", 384.04, 484.00], ["TopMetal1", 459.64, 484.00], ["TopMetal1", 535.24, 484.00], ["TopMetal1", 610.84, 484.00], ["TopMetal1", 686.44, 484.00], ["TopMetal1", 762.04, 484.00], ["TopMetal1", 837.64, 484.00], ["TopMetal1", 913.24, 484.00], ["TopMetal1", 988.84, 484.00], ["TopMetal1", 1064.44, 484.00], ["TopMetal1", 1140.04, 484.00], ["TopMetal1", 1215.64, 484.00], ["TopMetal1", 1291.24, 484.00], ["TopMetal1", 1366.84, 484.00], ["TopMetal1", 1442.44, 484.00], ["TopMetal1", 1518.04, 484.00], ["TopMetal1", 1593.64, 484.00], ["TopMetal1", 1669.24, 484.00], ["TopMetal1", 1744.84, 484.00], ["TopMetal1", 1820.44, 484.00], ["TopMetal1", 1896.04, 484.00], ["TopMetal1", 1971.64, 484.00], ["TopMetal1", 2047.24, 484.00], ["TopMetal1", 2122.84, 484.00],
-  ["TopMetal1", 81.64, 684.00], ["TopMetal1", 157.24, 684.00], ["TopMetal1", 232.84, 684.00], ["TopMetal1", 308.44, 684.00], ["TopMetal1", 384.04, 684.00], ["TopMetal1", 459.64, 684.00], ["TopMetal1", 535.24, 684.00], ["TopMetal1", 610.84, 684.00], ["TopMetal1", 686.44, 684.00], ["TopMetal1", 762.04, 684.00], ["TopMetal1", 837.64, 684.00], ["TopMetal1", 913.24, 684.00], ["TopMetal1", 988.84, 684.00], ["TopMetal1", 1064.44, 684.00], ["TopMetal1", 1140.04, 684.00], ["TopMetal1", 1215.64, 684.00], ["TopMetal1", 1291.24, 684.00], ["TopMetal1", 1366.84, 684.00], ["TopMetal1", 1442.44, 684.00], ["TopMetal1", 1518.04, 684.00], ["TopMetal1", 1593.64, 684.00], ["TopMetal1", 1669.24, 684.00], ["TopMetal1", 1744.84, 684.00], ["TopMetal1", 1820.44, 684.00], ["TopMetal1", 1896.04, 684.00], ["TopMetal1", 1971.64, 684.00], ["TopMetal1", 2047.24, 684.00], ["TopMetal1", 2122.84, 684.00],
-  ["TopMetal1", 81.64, 884.00], ["TopMetal1", 157.24, 884.00], ["TopMetal1", 232.84, 884.00], ["TopMetal1", 308.44, 884.00], ["TopMetal1", 384.04, 884.00], ["TopMetal1", 459.64, 884.00], ["TopMetal1", 535.24, 884.00], ["TopMetal1", 610.84, 884.00], ["TopMetal1", 686.44, 884.00], ["TopMetal1", 762.04, 884.00], ["TopMetal1", 837.64, 884.00], ["TopMetal1", 913.24, 884.00], ["TopMetal1", 988.84, 884.00], ["TopMetal1", 1064.44, 884.00], ["TopMetal1", 1140.04, 884.00], ["TopMetal1", 1215.64, 884.00], ["TopMetal1", 1291.24, 884.00], ["TopMetal1", 1366.84, 884.00], ["TopMetal1", 1442.44, 884.00], ["TopMetal1", 1518.04, 884.00], ["TopMetal1", 1593.64, 884.00], ["TopMetal1", 1669.24, 884.00], ["TopMetal1", 1744.84, 884.00], ["TopMetal1", 1820.44, 884.00], ["TopMetal1", 1896.04, 884.00], ["TopMetal1", 1971.64, 884.00], ["TopMetal1", 2047.24, 884.00], ["TopMetal1", 2122.84, 884.00],
-  ["TopMetal1", 81.64, 1084.00], ["TopMetal1", 157.24, 1084.00], ["TopMetal1", 232.84, 1084.00], ["TopMetal1", 308.44, 1084.00], ["TopMetal1", 384.04, 1084.00], ["TopMetal1", 459.64, 1084.00], ["TopMetal1", 535.24, 1084.00], ["TopMetal1", 610.84, 1084.00], ["TopMetal1", 686.44, 1084.00], ["TopMetal1", 762.04, 1084.00], ["TopMetal1", 837.64, 1084.00], ["TopMetal1", 913.24, 1084.00], ["TopMetal1", 988.84, 1084.00], ["TopMetal1", 1064.44, 1084.00], ["TopMetal1", 1140.04, 1084.00], ["TopMetal1", 1215.64, 1084.00], ["TopMetal1", 1291.24, 1084.00], ["TopMetal1", 1366.84, 1084.00], ["TopMetal1", 1442.44, 1084.00], ["TopMetal1", 1518.04, 1084.00], ["TopMetal1", 1593.64, 1084.00], ["TopMetal1", 1669.24, 1084.00], ["TopMetal1", 1744.84, 1084.00], ["TopMetal1", 1820.44, 1084.00], ["TopMetal1", 1896.04, 1084.00], ["TopMetal1", 1971.64, 1084.00], ["TopMetal1", 2047.24, 1084.00], ["TopMetal1", 2122.84, 1084.00],
-  ["TopMetal1", 81.64, 1284.00], ["TopMetal1", 157.24, 1284.00], ["TopMetal1", 232.84, 1284.00], ["TopMetal1", 308.44, 1284.00], ["TopMetal1", 384.04, 1284.00], ["TopMetal1", 459.64, 1284.00], ["TopMetal1", 535.24, 1284.00], ["TopMetal1", 610.84, 1284.00], ["TopMetal1", 686.44, 1284.00], ["TopMetal1", 762.04, 1284.00], ["TopMetal1", 837.64, 1284.00], ["TopMetal1", 913.24, 1284.00], ["TopMetal1", 988.84, 1284.00], ["TopMetal1", 1064.44, 1284.00], ["TopMetal1", 1140.04, 1284.00], ["TopMetal1", 1215.64, 1284.00], ["TopMetal1", 1291.24, 1284.00], ["TopMetal1", 1366.84, 1284.00], ["TopMetal1", 1442.44, 1284.00], ["TopMetal1", 1518.04, 1284.00], ["TopMetal1", 1593.64, 1284.00], ["TopMetal1", 1669.24, 1284.00], ["TopMetal1", 1744.84, 1284.00], ["TopMetal1", 1820.44, 1284.00], ["TopMetal1", 1896.04, 1284.00], ["TopMetal1", 1971.64, 1284.00], ["TopMetal1", 2047.24, 1284.00], ["TopMetal1", 2122.84, 1284.00],
-]
-sources.VSS = [
-  ["TopMetal1", 43.84, 184.00], ["TopMetal1", 119.44, 184.00], ["TopMetal1", 195.04, 184.00], ["TopMetal1", 270.64, 184.00], ["TopMetal1", 346.24, 184.00], ["TopMetal1", 421.84, 184.00], ["TopMetal1", 497.44, 184.00], ["TopMetal1", 573.04, 184.00], ["TopMetal1", 648.64, 184.00], ["TopMetal1", 724.24, 184.00], ["TopMetal1", 799.84, 184.00], ["TopMetal1", 875.44, 184.00], ["TopMetal1", 951.04, 184.00], ["TopMetal1", 1026.64, 184.00], ["TopMetal1", 1102.24, 184.00], ["TopMetal1", 1177.84, 184.00], ["TopMetal1", 1253.44, 184.00], ["TopMetal1", 1329.04, 184.00], ["TopMetal1", 1404.64, 184.00], ["TopMetal1", 1480.24, 184.00], ["TopMetal1", 1555.84, 184.00], ["TopMetal1", 1631.44, 184.00], ["TopMetal1", 1707.04, 184.00], ["TopMetal1", 1782.64, 184.00], ["TopMetal1", 1858.24, 184.00], ["TopMetal1", 1933.84, 184.00], ["TopMetal1", 2009.44, 184.00], ["TopMetal1", 2085.04, 184.00],
-  ["TopMetal1", 43.84, 384.00], ["TopMetal1", 119.44, 384.00], ["TopMetal1", 195.04, 384.00], ["TopMetal1", 270.64, 384.00], ["TopMetal1", 346.24, 384.00], ["TopMetal1", 421.84, 384.00], ["TopMetal1", 497.44, 384.00], ["TopMetal1", 573.04, 384.00], ["TopMetal1", 648.64, 384.00], ["TopMetal1", 724.24, 384.00], ["TopMetal1", 799.84, 384.00], ["TopMetal1", 875.44, 384.00], ["TopMetal1", 951.04, 384.00], ["TopMetal1", 1026.64, 384.00], ["TopMetal1", 1102.24, 384.00], ["TopMetal1", 1177.84, 384.00], ["TopMetal1", 1253.44, 384.00], ["TopMetal1", 1329.04, 384.00], ["TopMetal1", 1404.64, 384.00], ["TopMetal1", 1480.24, 384.00], ["TopMetal1", 1555.84, 384.00], ["TopMetal1", 1631.44, 384.00], ["TopMetal1", 1707.04, 384.00], ["TopMetal1", 1782.64, 384.00], ["TopMetal1", 1858.24, 384.00], ["TopMetal1", 1933.84, 384.00], ["TopMetal1", 2009.44, 384.00], ["TopMetal1", 2085.04, 384.00],
-  ["TopMetal1", 43.84, 584.00], ["TopMetal1", 119.44, 584.00], ["TopMetal1", 195.04, 584.00], ["TopMetal1", 270.64, 584.00], ["TopMetal1", 346.24, 584.00], ["TopMetal1", 421.84, 584.00], ["TopMetal1", 497.44, 584.00], ["TopMetal1", 573.04, 584.00], ["TopMetal1", 648.64, 584.00], ["TopMetal1", 724.24, 584.00], ["TopMetal1", 799.84, 584.00], ["TopMetal1", 875.44, 584.00], ["TopMetal1", 951.04, 584.00], ["TopMetal1", 1026.64, 584.00], ["TopMetal1", 1102.24, 584.00], ["TopMetal1", 1177.84, 584.00], ["TopMetal1", 1253.44, 584.00], ["TopMetal1", 1329.04, 584.00], ["TopMetal1", 1404.64, 584.00], ["TopMetal1", 1480.24, 584.00], ["TopMetal1", 1555.84, 584.00], ["TopMetal1", 1631.44, 584.00], ["TopMetal1", 1707.04, 584.00], ["TopMetal1", 1782.64, 584.00], ["TopMetal1", 1858.24, 584.00], ["TopMetal1", 1933.84, 584.00], ["TopMetal1", 2009.44, 584.00], ["TopMetal1", 2085.04, 584.00],
-  ["TopMetal1", 43.84, 784.00], ["TopMetal1", 119.44, 784.00], ["TopMetal1", 195.04, 784.00], ["TopMetal1", 270.64, 784.00], ["TopMetal1", 346.24, 784.00], ["TopMetal1", 421.84, 784.00], ["TopMetal1", 497.44, 784.00], ["TopMetal1", 573.04, 784.00], ["TopMetal1", 648.64, 784.00], ["TopMetal1", 724.24, 784.00], ["TopMetal1", 799.84, 784.00], ["TopMetal1", 875.44, 784.00], ["TopMetal1", 951.04, 784.00], ["TopMetal1", 1026.64, 784.00], ["TopMetal1", 1102.24, 784.00], ["TopMetal1", 1177.84, 784.00], ["TopMetal1", 1253.44, 784.00], ["TopMetal1", 1329.04, 784.00], ["TopMetal1", 1404.64, 784.00], ["TopMetal1", 1480.24, 784.00], ["TopMetal1", 1555.84, 784.00], ["TopMetal1", 1631.44, 784.00], ["TopMetal1", 1707.04, 784.00], ["TopMetal1", 1782.64, 784.00], ["TopMetal1", 1858.24, 784.00], ["TopMetal1", 1933.84, 784.00], ["TopMetal1", 2009.44, 784.00], ["TopMetal1", 2085.04, 784.00],
-  ["TopMetal1", 43.84, 984.00], ["TopMetal1", 119.44, 984.00], ["TopMetal1", 195.04, 984.00], ["TopMetal1", 270.64, 984.00], ["TopMetal1", 346.24, 984.00], ["TopMetal1", 421.84, 984.00], ["TopMetal1", 497.44, 984.00], ["TopMetal1", 573.04, 984.00], ["TopMetal1", 648.64, 984.00], ["TopMetal1", 724.24, 984.00], ["TopMetal1", 799.84, 984.00], ["TopMetal1", 875.44, 984.00], ["TopMetal1", 951.04, 984.00], ["TopMetal1", 1026.64, 984.00], ["TopMetal1", 1102.24, 984.00], ["TopMetal1", 1177.84, 984.00], ["TopMetal1", 1253.44, 984.00], ["TopMetal1", 1329.04, 984.00], ["TopMetal1", 1404.64, 984.00], ["TopMetal1", 1480.24, 984.00], ["TopMetal1", 1555.84, 984.00], ["TopMetal1", 1631.44, 984.00], ["TopMetal1", 1707.04, 984.00], ["TopMetal1", 1782.64, 984.00], ["TopMetal1", 1858.24, 984.00], ["TopMetal1", 1933.84, 984.00], ["TopMetal1", 2009.44, 984.00], ["TopMetal1", 2085.04, 984.00],
-  ["TopMetal1", 43.84, 1184.00], ["TopMetal1", 119.44, 1184.00], ["TopMetal1", 195.04, 1184.00], ["TopMetal1", 270.64, 1184.00], ["TopMetal1", 346.24, 1184.00], ["TopMetal1", 421.84, 1184.00], ["TopMetal1", 497.44, 1184.00], ["TopMetal1", 573.04, 1184.00], ["TopMetal1", 648.64, 1184.00], ["TopMetal1", 724.24, 1184.00], ["TopMetal1", 799.84, 1184.00], ["TopMetal1", 875.44, 1184.00], ["TopMetal1", 951.04, 1184.00], ["TopMetal1", 1026.64, 1184.00], ["TopMetal1", 1102.24, 1184.00], ["TopMetal1", 1177.84, 1184.00], ["TopMetal1", 1253.44, 1184.00], ["TopMetal1", 1329.04, 1184.00], ["TopMetal1", 1404.64, 1184.00], ["TopMetal1", 1480.24, 1184.00], ["TopMetal1", 1555.84, 1184.00], ["TopMetal1", 1631.44, 1184.00], ["TopMetal1", 1707.04, 1184.00], ["TopMetal1", 1782.64, 1184.00], ["TopMetal1", 1858.24, 1184.00], ["TopMetal1", 1933.84, 1184.00], ["TopMetal1", 2009.44, 1184.00], ["TopMetal1", 2085.04, 1184.00],
-]
-
 # DECKS
 # The extra rules are left out, as at a release of over 10,000 cells: two of their parts had not
 # finished after 30 minutes on one core each.

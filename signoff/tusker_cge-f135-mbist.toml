@@ -1,4 +1,4 @@
-include = ["signoff/tusker_cge-f135.limits.toml", "signoff/modes-f135.toml", "signoff/common.toml"]
+include = ["signoff/tusker_cge-f135.limits.toml", "signoff/modes-f135.toml", "signoff/common.toml", "signoff/feed-full.toml"]
 design = "design.json"
 name = "tusker_cge-f135-mbist"
 

@@ -1,4 +1,4 @@
-include = ["signoff/tusker_cge.limits.toml", "signoff/common.toml"]
+include = ["signoff/tusker_cge.limits.toml", "signoff/common.toml", "signoff/feed-full.toml"]
 design = "design-117.json"
 name = "tusker_cge"
 

@@ -147,7 +147,7 @@ every result and is never committed.
 | `make check` | The test command (CI): lock, design, bench, coverage and mutants of `signoff/tusker_cge-f135.toml`; the power logic checks (`make power-checks`); synthesis at 7.40 ns; the flow through global placement with its constraint and supply checks; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check. Ends with `N passed, N failed`. |
 | `make cases` | Regenerates `tests/cases` from the reference model (`model/`). |
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make power`, `make final`, `make views` | The flow stage by stage. Each stage reruns only when the content of its inputs changes. `make power` downsizes the routed design's cells off the critical paths and lists them in `build/layout/power/reports/ihp-sg13g2/tusker_cge/base/5_4_power_cells.txt`. `make views` writes the GDS, DEF, LEF with antenna figures, slow and fast Liberty and SPEF, the netlist with and without supplies, a plain SDC for each mode and corner at 7.40 ns and at 8.51 ns, the slice placement script with its sites and the spare cell table into `build/layout/views`, listed in its `CONTENTS.txt`, and reads the models back against the block, alone and in a wrapper with registers at the ports. |
-| `make floorplan-check`, `make sram-clock-final`, `make scan-sim`, `make reset-xcheck`, `make slices-check`, `make clock-gating`, `make pin-loads` | The project's own checks: floorplan and scan targets on the placed design, the SRAM clock advance at A_CLK and A_BIST_CLK with the hold at all 960 SRAM inputs, a shift through every scan chain, no unknown output after both resets, the sliced registers on their sites, clock gating (at least 93% of clk flops gated, and no register of either clock that holds under an enable without a gate unless it is listed in `scripts/ungated_registers.txt` with its reason), and the tile pins' load in the slow model (at most 15 fF). |
+| `make floorplan-check`, `make sram-clock-final`, `make scan-sim`, `make reset-xcheck`, `make slices-check`, `make feed-points`, `make clock-gating`, `make pin-loads` | The project's own checks: floorplan and scan targets on the placed design with a VDD and a VSS strap over every row segment, the SRAM clock advance at A_CLK and A_BIST_CLK with the hold at all 960 SRAM inputs, a shift through every scan chain, no unknown output after both resets, the sliced registers on their sites, sign-off's feed points (`signoff/feed-full.toml`) written again from the final DEF and equal to the committed list, clock gating (at least 93% of clk flops gated, and no register of either clock that holds under an enable without a gate unless it is listed in `scripts/ungated_registers.txt` with its reason), and the tile pins' load in the slow model (at most 15 fF). |
 | `make signoff` | Everything from a clean checkout to GDS and the views, then the sign-off command's whole run on `signoff/tusker_cge-f135.toml` and on `signoff/tusker_cge.toml`, one after the other on the same layout, and the project's own checks, with the array power counted for both power runs. |
 | `make release` | The sign-off command's release run (`--release`) on `signoff/tusker_cge-f135.toml`. |
 | `make mbist-power`, `make extra-drc`, `make control-mutants`, `make extra-bench-gates` | Power and drop during the memory test (`signoff/tusker_cge-f135-mbist.toml`), the kit's extra DRC rules (`signoff/tusker_cge-f135-extra-rules.toml`), a mutant draw in the control unit alone (`signoff/tusker_cge-f135-control.toml`), and every run of the memory test and control benches on the RTL, synthesized and final netlists at 7.40 and 8.51 ns in the four-state simulator, outside `make signoff`. |
