@@ -20,3 +20,8 @@ ROUTER_PARASITICS_TCL := $(CURDIR)/tools/parasitics.tcl
 # Timing repair of the routed design on extracted parasitics, sourced by the flow's hook after
 # detailed routing
 ROUTER_ROUTED_REPAIR_TCL := $(CURDIR)/tools/routed_repair.tcl
+
+# Setup repair of the compact outline, at placement and after the tree: only the router's steps
+# that change a few cells at a time, each timed. Without it the repair after the tree sized cells
+# on paths that met, across the whole design.
+ROUTER_REPAIR_OPTIONS := -few_cells
