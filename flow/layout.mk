@@ -40,7 +40,8 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) WORK_HOME=$(abspath $1) \
     SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
     OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(LAYOUT_THREADS) ROUTER_CTS_OPTIONS="$(ROUTER_CTS_OPTIONS)" \
-    LAYER_PARASITICS_FILE=$(ROUTER_PARASITICS_TCL) ROUTED_REPAIR_TCL=$(ROUTER_ROUTED_REPAIR_TCL)
+    LAYER_PARASITICS_FILE=$(ROUTER_PARASITICS_TCL) ROUTED_REPAIR_TCL=$(ROUTER_ROUTED_REPAIR_TCL) \
+    $(if $(filter compact,$(OUTLINE)),REPAIR_OPTIONS="$(ROUTER_REPAIR_OPTIONS)")
 LAYOUT_FLOW = $(call layout_flow,$(LAYOUT_RUN))
 
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
@@ -93,8 +94,11 @@ $(LAYOUT_BUILD)/place.pass: $(PLACED_DEF) $(PLACED_NETLIST)
 # earlier revision than the kit's, so the project's reports and views read the same files.
 PLATFORM_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_FAST_LIB = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+SRAM_TYP_LIB = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 CORNER_LIBS_slow = $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)
 CORNER_LIBS_fast = $(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIB)
+# The typical corner is timed in the hand-off views alone, not in the layout's own checks.
+CORNER_LIBS_typ = $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_LIB)
 
 # Reports set up wire values as the flow does
 REPORT_RC = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 LAYER_PARASITICS_FILE=$(ROUTER_PARASITICS_TCL)
@@ -141,7 +145,7 @@ place-picture: $(PLACED_DEF)
 # FLOORPLAN AND SCAN CHECK
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
-	    --config flow/config.mk --generated $(FLOORPLAN_DIR) --lef $(PLATFORM_LEFS)
+	    --config flow/config.mk --generated $(FLOORPLAN_DIR) --lef $(PLATFORM_LEFS) --outline $(OUTLINE)
 	python3 scripts/check_straps.py --def $(PLACED_DEF)
 
 # CLOCK TREE
@@ -153,7 +157,8 @@ CTS_DEF = $(CTS_RESULTS)/4_cts.def
 cts: $(LAYOUT_BUILD)/cts.pass
 
 $(LAYOUT_BUILD)/cts.sha256: $(PLACED_DB) $(FUNC_SDC) $(sort flow/config.mk $(LAYOUT_CONFIG)) $(CTS_SOURCES) FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version) $(ROUTER_CTS_OPTIONS))
+	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version) $(ROUTER_CTS_OPTIONS) \
+	    $(if $(filter compact,$(OUTLINE)),$(ROUTER_REPAIR_OPTIONS)))
 
 $(CTS_DB) $(CTS_DEF) &: $(LAYOUT_BUILD)/cts.sha256
 	$(call stage_inputs,$(LAYOUT_RESULTS),$(CTS_RUN),3_place.odb 3_place.sdc)
@@ -282,7 +287,9 @@ $(LAYOUT_BUILD)/final.pass: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_SPEF)
 
 # HAND-OFF VIEWS
 # The views' scripts sit in flow/views, outside the placement's sources. VIEW_DIR holds the
-# hand-off files alone, VIEW_WORK the logs and the read-back checks.
+# hand-off files alone, VIEW_WORK the logs and the read-back checks. Besides the sign-off corners
+# slow and fast, the views hold a typical corner (typ): the typical Liberty files with the
+# parasitics as extracted, capacitance unscaled.
 VIEW_DIR ?= $(LAYOUT_BUILD)/views
 VIEW_WORK ?= $(LAYOUT_BUILD)/views-work
 VIEW_THREADS ?= 4
@@ -295,7 +302,7 @@ VIEW_SDC = $(VIEW_WORK)/func_views.sdc
 VIEW_ALLOW := signoff/common.toml
 VIEW_CHECK = $(VIEW_WORK)/check
 VIEW_TOP := $(TOP)_top
-RELEASE ?= release 2.1
+RELEASE ?= release 3.0
 RELEASE_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo -modified)
 
 # Fill cells of the final layout, which hold no devices and stay out of the netlists
@@ -325,6 +332,7 @@ INTEGRATION_TOP := $(TOP)_wrapper
 KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 KIT_LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 KIT_LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+KIT_LIBS_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 KIT_SRAM_LEF := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 # The flat session reads the block's SPEF under the wrapper, whose own nets have none, and the
 # SPEF's port nodes meet the wrapper's drivers without a resistor between them. Those two
@@ -341,30 +349,39 @@ $(VIEW_WORK)/done: $(LAYOUT_BUILD)/final.pass $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIF
 	    || { tail -n 30 $(VIEW_WORK)/extract.log; exit 1; }
 	python3 flow/views/scale_spef.py --factor $(RC_SCALE_slow) $(VIEW_WORK)/extracted.spef $(VIEW_DIR)/$(TOP)_slow.spef
 	python3 flow/views/scale_spef.py --factor $(RC_SCALE_fast) $(VIEW_WORK)/extracted.spef $(VIEW_DIR)/$(TOP)_fast.spef
-	rm $(VIEW_WORK)/extracted.spef
+	mv $(VIEW_WORK)/extracted.spef $(VIEW_DIR)/$(TOP)_typ.spef
 	sed '/set_driving_cell/d' $(FUNC_SDC) > $(VIEW_SDC)
 	$(call write_view,slow)
 	$(call write_view,fast)
+	$(call write_view,typ)
 	$(call handoff_sdc,func,slow,$(FUNC_SDC))
 	$(call handoff_sdc,func,fast,$(FUNC_SDC))
+	$(call handoff_sdc,func,typ,$(FUNC_SDC))
 	$(call handoff_sdc,shift,slow,$(SHIFT_SDC))
 	$(call handoff_sdc,shift,fast,$(SHIFT_SDC))
+	$(call handoff_sdc,shift,typ,$(SHIFT_SDC))
 	$(call handoff_sdc,func,slow,$(FUNC_SDC),$(PRODUCT_117_PERIOD))
 	$(call handoff_sdc,func,fast,$(FUNC_SDC),$(PRODUCT_117_PERIOD))
+	$(call handoff_sdc,func,typ,$(FUNC_SDC),$(PRODUCT_117_PERIOD))
 	$(call handoff_sdc,shift,slow,$(SHIFT_SDC),$(PRODUCT_117_PERIOD))
 	$(call handoff_sdc,shift,fast,$(SHIFT_SDC),$(PRODUCT_117_PERIOD))
+	$(call handoff_sdc,shift,typ,$(SHIFT_SDC),$(PRODUCT_117_PERIOD))
 	python3 flow/views/view_top.py --netlist $(FINAL_RESULTS)/6_final.v --block $(TOP) --top $(VIEW_TOP) \
 	    --out $(VIEW_CHECK)/$(VIEW_TOP).v
 	$(call check_view,block,slow)
 	$(call check_view,block,fast)
+	$(call check_view,block,typ)
 	$(call check_view,model,slow)
 	$(call check_view,model,fast)
-	python3 flow/views/compare_views.py --check-dir $(VIEW_CHECK) --corner slow --corner fast \
+	$(call check_view,model,typ)
+	python3 flow/views/compare_views.py --check-dir $(VIEW_CHECK) --corner slow --corner fast --corner typ \
 	    --bound $(VIEW_SLACK_BOUND) --hold-free resets --latency-free resets \
 	    --long-port tile_in --long-port-bound $(VIEW_LONG_PORT_BOUND) \
 	    --crpr-free tile_out --crpr-free result_out --crpr-free scan_out --crpr-free ring_out \
 	    --handoff-log $(VIEW_WORK)/handoff_func_slow.log --handoff-log $(VIEW_WORK)/handoff_func_fast.log \
-	    --log $(VIEW_CHECK)/model_slow.log --log $(VIEW_CHECK)/model_fast.log > $(VIEW_CHECK)/ports.txt \
+	    --handoff-log $(VIEW_WORK)/handoff_func_typ.log \
+	    --log $(VIEW_CHECK)/model_slow.log --log $(VIEW_CHECK)/model_fast.log --log $(VIEW_CHECK)/model_typ.log \
+	    > $(VIEW_CHECK)/ports.txt \
 	    || { cat $(VIEW_CHECK)/ports.txt; exit 1; }
 	cat $(VIEW_CHECK)/ports.txt
 	python3 flow/views/lef_antenna.py --abstract $(VIEW_WORK)/$(TOP)_abstract.lef --def $(FINAL_DEF) \
@@ -378,31 +395,38 @@ $(VIEW_WORK)/done: $(LAYOUT_BUILD)/final.pass $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIF
 	    --floorplan $(FLOORPLAN_DIR)/floorplan.mk --table $(VIEW_DIR)/$(TOP)_slice_sites.csv
 	python3 flow/views/wrapper.py --lef $(VIEW_DIR)/$(TOP).lef --block $(TOP) --top $(INTEGRATION_TOP) \
 	    --sdc slow=$(VIEW_DIR)/$(TOP)_func_slow.sdc --sdc fast=$(VIEW_DIR)/$(TOP)_func_fast.sdc \
+	    --sdc typ=$(VIEW_DIR)/$(TOP)_func_typ.sdc \
 	    --wrapper-port clk --wrapper-port ring_clk --wrapper-port test_mode --wrapper-port scan_en \
 	    --reset-clock rst_n=clk --reset-clock ring_rst_n=ring_clk --out $(INTEGRATION_DIR)
 	$(call integrate,model,slow)
 	$(call integrate,model,fast)
+	$(call integrate,model,typ)
 	$(call integrate,flat,slow)
 	$(call integrate,flat,fast)
-	cp $(VIEW_CHECK)/model_slow.csv $(VIEW_CHECK)/model_fast.csv $(VIEW_CHECK)/block_slow.csv \
-	    $(VIEW_CHECK)/block_fast.csv $(INTEGRATION_DIR)/
-	python3 flow/views/compare_views.py --check-dir $(INTEGRATION_DIR) --corner slow --corner fast \
+	$(call integrate,flat,typ)
+	cp $(VIEW_CHECK)/model_slow.csv $(VIEW_CHECK)/model_fast.csv $(VIEW_CHECK)/model_typ.csv \
+	    $(VIEW_CHECK)/block_slow.csv $(VIEW_CHECK)/block_fast.csv $(VIEW_CHECK)/block_typ.csv $(INTEGRATION_DIR)/
+	python3 flow/views/compare_views.py --check-dir $(INTEGRATION_DIR) --corner slow --corner fast --corner typ \
 	    --reference model --candidate wrapper_model --bound $(INTEGRATION_BOUND) --hold-free resets \
 	    --session-log $(INTEGRATION_DIR)/model_slow.log --session-log $(INTEGRATION_DIR)/model_fast.log \
+	    --session-log $(INTEGRATION_DIR)/model_typ.log \
 	    > $(INTEGRATION_DIR)/ports_model.txt || { cat $(INTEGRATION_DIR)/ports_model.txt; exit 1; }
 	cat $(INTEGRATION_DIR)/ports_model.txt
-	python3 flow/views/compare_views.py --check-dir $(INTEGRATION_DIR) --corner slow --corner fast \
+	python3 flow/views/compare_views.py --check-dir $(INTEGRATION_DIR) --corner slow --corner fast --corner typ \
 	    --reference block --candidate wrapper_model --bound $(VIEW_SLACK_BOUND) --hold-free resets \
 	    --latency-free resets --long-port tile_in --long-port-bound $(VIEW_LONG_PORT_BOUND) \
 	    --crpr-free tile_out --crpr-free result_out --crpr-free scan_out --crpr-free ring_out \
 	    --handoff-log $(VIEW_WORK)/handoff_func_slow.log --handoff-log $(VIEW_WORK)/handoff_func_fast.log \
+	    --handoff-log $(VIEW_WORK)/handoff_func_typ.log \
 	    > $(INTEGRATION_DIR)/ports_model_block.txt || { cat $(INTEGRATION_DIR)/ports_model_block.txt; exit 1; }
 	cat $(INTEGRATION_DIR)/ports_model_block.txt
-	python3 flow/views/compare_views.py --check-dir $(INTEGRATION_DIR) --corner slow --corner fast \
+	python3 flow/views/compare_views.py --check-dir $(INTEGRATION_DIR) --corner slow --corner fast --corner typ \
 	    --reference block --candidate wrapper_flat --bound $(VIEW_SLACK_BOUND) --hold-free resets \
 	    $(foreach group,tile_in tile_out command_in result_out scan_in scan_out ring_in ring_out,--crpr-free $(group)) \
 	    --handoff-log $(VIEW_WORK)/handoff_func_slow.log --handoff-log $(VIEW_WORK)/handoff_func_fast.log \
+	    --handoff-log $(VIEW_WORK)/handoff_func_typ.log \
 	    --session-log $(INTEGRATION_DIR)/flat_slow.log --session-log $(INTEGRATION_DIR)/flat_fast.log \
+	    --session-log $(INTEGRATION_DIR)/flat_typ.log \
 	    $(addprefix --allow-warning ,$(FLAT_WARNINGS)) \
 	    > $(INTEGRATION_DIR)/ports_flat.txt || { cat $(INTEGRATION_DIR)/ports_flat.txt; exit 1; }
 	cat $(INTEGRATION_DIR)/ports_flat.txt
@@ -419,8 +443,8 @@ KIT_LIBS="$(KIT_LIBS_$2) $(if $(filter flat,$1),$(lastword $(CORNER_LIBS_$2)))" 
 mv $(INTEGRATION_DIR)/$1_$2.csv $(INTEGRATION_DIR)/wrapper_$1_$2.csv
 endef
 
-# write_view CORNER: timing model of one corner from its own parasitics; the slow session
-# also writes the abstract
+# write_view CORNER: timing model of one corner (slow, fast or typ) from its own parasitics; the
+# slow session also writes the abstract and the netlists
 define write_view
 CORNER=$1 LIB_FILES="$(CORNER_LIBS_$1)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$(FINAL_DEF) \
 SDC_FILE=$(VIEW_SDC) SPEF_FILE=$(VIEW_DIR)/$(TOP)_$1.spef VIEW_DIR=$(VIEW_DIR) WORK_DIR=$(VIEW_WORK) \
