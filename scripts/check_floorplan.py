@@ -28,6 +28,13 @@ SPARE_CELLS = 13
 FENCE = "mbist_controller"
 FENCE_LIFT = 20.0  # um from the top of the SRAM row to the fence's lower edge
 
+# The compact outline: 85% of the full one's die, 1.6:1 within 1.59 to 1.61, and its own
+# utilization band at the floorplan, measured as the full one's is
+COMPACT_AREA = 2545700.0
+COMPACT_ASPECT = (1.59, 1.61)
+COMPACT_UTILIZATION = 0.64
+TURNED = {"W": "R90", "E": "R270"}  # DEF orientation of the turned SRAMs
+
 
 class Def:
     """The parts of a DEF that the checks read."""
@@ -58,6 +65,9 @@ class Def:
                                    int(place.group(2)) / self.units)
         self.soft_blockages = [tuple(int(v) / self.units for v in box) for box in re.findall(
             r"- PLACEMENT \+ SOFT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+            self._section("BLOCKAGES", text, required=False))]
+        self.hard_blockages = [tuple(int(v) / self.units for v in box) for box in re.findall(
+            r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
             self._section("BLOCKAGES", text, required=False))]
         self.special_layers = set(re.findall(r"\+ (?:ROUTED|SHAPE \S+|NEW) (\S+) \d+",
                                              self._section("SPECIALNETS", text, required=False)))
@@ -147,7 +157,16 @@ def check_outline(placed):
     return abs(ratio - ASPECT) < 1e-4, f"{width:.3f} x {height:.3f} um, ratio {ratio:.5f}"
 
 
-def check_utilization(floorplan, sizes):
+def check_compact_outline(placed):
+    width = placed.die[2] - placed.die[0]
+    height = placed.die[3] - placed.die[1]
+    ratio = width / height
+    ok = width * height <= COMPACT_AREA and COMPACT_ASPECT[0] <= ratio <= COMPACT_ASPECT[1]
+    return ok, (f"{width:.3f} x {height:.3f} um, {width * height:,.0f} um2 (at most {COMPACT_AREA:,.0f}), "
+                f"ratio {ratio:.5f}")
+
+
+def check_utilization(floorplan, sizes, target=UTILIZATION):
     x0, y0, x1, y1 = floorplan.core()
     area = 0.0
     for master, *_ in floorplan.components.values():
@@ -155,9 +174,9 @@ def check_utilization(floorplan, sizes):
             raise ValueError(f"no LEF size for {master}")
         area += sizes[master][0] * sizes[master][1]
     utilization = area / ((x1 - x0) * (y1 - y0))
-    ok = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
+    ok = abs(utilization - target) <= UTILIZATION_TOLERANCE
     return ok, (f"{100 * utilization:.2f}% of a {x1 - x0:.2f} x {y1 - y0:.2f} um core "
-                f"(target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f})")
+                f"(target {100 * target:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f})")
 
 
 def sram_pairs(placed, sizes):
@@ -198,6 +217,78 @@ def check_macros(placed, sizes):
     detail = "; ".join(problems) or (f"4 pairs, MX below R0, {CHANNEL:.0f} um channels, "
                                      f"gaps {', '.join(f'{g:.2f}' for g in gaps)} um")
     return not problems, detail
+
+
+def footprint(master, orient, sizes):
+    width, height = sizes[master]
+    return (height, width) if orient in ("W", "E", "FW", "FE") else (width, height)
+
+
+def check_columns(placed, sizes):
+    srams, width, height = sram_pairs(placed, sizes)
+    x0, y0, x1, _ = placed.core()
+    problems = []
+    channels = []
+    gaps = []
+    for bank in range(4):
+        wx, wy, worient, wstatus = srams[(0, bank)]
+        ex, ey, eorient, estatus = srams[(1, bank)]
+        if TURNED.get(worient) != "R90" or TURNED.get(eorient) != "R270":
+            problems.append(f"bank {bank} orientations {worient}/{eorient}, expected W (R90) west, E (R270) east")
+        if abs(wy - y0) > 1e-3 or abs(ey - y0) > 1e-3:
+            problems.append(f"bank {bank} not on the south core edge {y0}")
+        if "FIXED" not in (wstatus, estatus):
+            problems.append(f"bank {bank} not FIXED")
+        channels.append(ex - wx - height)
+        if bank < 3:
+            gaps.append(srams[(0, bank + 1)][0] - ex - height)
+    if abs(srams[(0, 0)][0] - x0) > 1e-3 or abs(srams[(1, 3)][0] + height - x1) > 1e-3:
+        problems.append("the outer pairs do not stand against the core edges")
+    if max(channels) - min(channels) > GAP_TOLERANCE or min(channels) < CHANNEL:
+        problems.append(f"channels {', '.join(f'{c:.2f}' for c in channels)} um")
+    if max(gaps) - min(gaps) > GAP_TOLERANCE:
+        problems.append(f"gaps differ by {max(gaps) - min(gaps):.3f} um")
+    detail = "; ".join(problems) or (f"4 pairs turned to face vertical channels of "
+                                     f"{', '.join(f'{c:.2f}' for c in channels)} um, gaps "
+                                     f"{', '.join(f'{g:.2f}' for g in gaps)} um")
+    return not problems, detail
+
+
+def check_column_keepouts(placed, sizes):
+    srams, width, height = sram_pairs(placed, sizes)
+    problems = []
+    for bank in range(4):
+        wx, wy, *_ = srams[(0, bank)]
+        ex, *_ = srams[(1, bank)]
+        channel = (wx + height, wy, ex, wy + width)
+        if not any(all(abs(a - b) < 1e-3 for a, b in zip(box, channel)) for box in placed.soft_blockages):
+            problems.append(f"no soft blockage over the channel of bank {bank}")
+        if bank < 3:
+            nx, *_ = srams[(0, bank + 1)]
+            if not any(box[0] <= ex + height + 1e-3 and box[2] >= nx - 1e-3 and box[1] <= wy + 1e-3
+                       and box[3] >= wy + width - 1e-3 for box in placed.hard_blockages):
+                problems.append(f"no hard blockage over the gap east of bank {bank}")
+
+    # No cell within the band beside an array or pin edge inside the core
+    x0, _, x1, _ = placed.core()
+    bands = []
+    for (tile, bank), (x, y, orient, _) in srams.items():
+        for edge in (x, x + height):
+            if x0 + 1e-3 < edge < x1 - 1e-3:
+                bands.append((edge - EDGE_BAND, y, edge + EDGE_BAND, y + width))
+    intruders = []
+    for name, (master, _, x, y, orient) in placed.components.items():
+        if x is None or master == SRAM_MASTER or master not in sizes:
+            continue
+        cell_width, cell_height = footprint(master, orient, sizes)
+        for left, bottom, right, top in bands:
+            if x < right and x + cell_width > left and y < top and y + cell_height > bottom:
+                intruders.append(f"{name} at ({x:.2f}, {y:.2f})")
+    if intruders:
+        problems.append(f"{len(intruders)} cells within {EDGE_BAND} um of an array or pin edge, first {intruders[0]}")
+    return not problems, "; ".join(problems) or (
+        f"a soft blockage over each of the 4 channels, a hard one in each of the 3 gaps, no cell within "
+        f"{EDGE_BAND} um of the {len(bands)} array and pin edges inside the core")
 
 
 def check_keepouts(placed, sizes):
@@ -477,7 +568,7 @@ def check_fence(placed, sizes):
         if x < x0 - 1e-3 or y < y0 - 1e-3 or x + width > x1 + 1e-3 or y + height > y1 + 1e-3:
             problems.append(f"{name} leaves the fence")
             break
-    sram_top = max(y + sizes[master][1] for master, _, x, y, _ in placed.components.values()
+    sram_top = max(y + footprint(master, orient, sizes)[1] for master, _, x, y, orient in placed.components.values()
                    if master == SRAM_MASTER)
     core = placed.core()
     centre = (core[0] + core[2]) / 2
@@ -519,6 +610,7 @@ def main():
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--generated", help="folder of the generated slices.tcl (default: the config's)")
+    parser.add_argument("--outline", choices=["full", "compact"], default="full")
     args = parser.parse_args()
 
     checks = Checks()
@@ -534,10 +626,16 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    checks.run("outline", check_outline, placed)
-    checks.run("utilization", check_utilization, floorplan, sizes)
-    checks.run("macros", check_macros, placed, sizes)
-    checks.run("keep-outs", check_keepouts, placed, sizes)
+    if args.outline == "full":
+        checks.run("outline", check_outline, placed)
+        checks.run("utilization", check_utilization, floorplan, sizes)
+        checks.run("macros", check_macros, placed, sizes)
+        checks.run("keep-outs", check_keepouts, placed, sizes)
+    else:
+        checks.run("outline", check_compact_outline, placed)
+        checks.run("utilization", check_utilization, floorplan, sizes, COMPACT_UTILIZATION)
+        checks.run("macros", check_columns, placed, sizes)
+        checks.run("keep-outs", check_column_keepouts, placed, sizes)
     checks.run("pins", check_pins, placed)
     checks.run("scan chains", check_chains, placed, settings)
     checks.run("routing layers", check_layers, placed, settings, flow / "fastroute.tcl")
