@@ -13,9 +13,22 @@ CHECK_DIR ?= $(BUILD)/check
 
 # INPUTS
 # The 135 MHz grade is the main configuration. The same layout is signed off against the 117.5 MHz
-# limits too (SIGNOFF_CONFIG_117).
+# limits too (SIGNOFF_CONFIG_117). OUTLINE=compact selects the compact outline's layout and its
+# own pair of configurations.
+OUTLINE ?= full
+ifeq ($(OUTLINE),compact)
+SIGNOFF_CONFIG := signoff/$(TOP)-c135.toml
+SIGNOFF_CONFIG_117 := signoff/$(TOP)-c117.toml
+MBIST_CONFIG := signoff/$(TOP)-c135-mbist.toml
+FEED_LIST ?= signoff/feed-compact.toml
+OUTLINE_BUILD := $(BUILD)/compact-checks
+else
 SIGNOFF_CONFIG := signoff/$(TOP)-f135.toml
 SIGNOFF_CONFIG_117 := signoff/$(TOP).toml
+MBIST_CONFIG := signoff/$(TOP)-f135-mbist.toml
+FEED_LIST ?= signoff/feed-full.toml
+OUTLINE_BUILD := $(BUILD)
+endif
 SIGNOFF_FILES := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_117) signoff/$(TOP)-f135.limits.toml signoff/$(TOP).limits.toml \
     signoff/common.toml signoff/feed-full.toml signoff/release-1.2-pins.def design.json design-117.json
 FUNC_SDC := constraints/func.sdc
@@ -37,7 +50,7 @@ EARLY_INPUT = $(SYNTH_NETLIST)
 
 # CI
 CI_SIGNOFF := lock,design,bench,coverage,mutants
-CHECK_STEPS := signoff power-checks synth place eq early floorplan
+CHECK_STEPS := signoff power-checks synth place eq early floorplan place-compact floorplan-compact
 
 .PHONY: all cases bench synth place floorplan-check eq early check FORCE
 .PHONY: $(addprefix check-,$(CHECK_STEPS))
@@ -108,6 +121,10 @@ check-place: place
 check-eq: eq
 check-early: early
 check-floorplan: floorplan-check
+check-place-compact:
+	$(MAKE) --no-print-directory place OUTLINE=compact
+check-floorplan-compact:
+	$(MAKE) --no-print-directory floorplan-check OUTLINE=compact
 
 check:
 	@mkdir -p $(CHECK_DIR)
@@ -130,7 +147,7 @@ FORCE:
 # Each fails when an input is missing.
 include tools/simulation.mk
 
-SCRIPTS_DIR ?= $(BUILD)/scripts
+SCRIPTS_DIR ?= $(OUTLINE_BUILD)/scripts
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 STITCH_LOG = $(LAYOUT_RUN)/flow.log
 CELL_MODELS := $(addprefix $(KIT)/,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -176,11 +193,9 @@ slices-check:
 
 # FEED POINTS
 # Sign-off's feed points are written again from the final DEF's TopMetal1 straps and must equal the
-# committed list of that outline. Another outline keeps a list of its own, e.g.
-# make feed-points LAYOUT_BUILD=build/layout-small FEED_LIST=signoff/feed-small.toml, and its first
-# list is the file that this target leaves in FEED_DIR.
-FEED_LIST ?= signoff/feed-full.toml
-FEED_DIR ?= $(BUILD)/feed-points
+# committed list of that outline (FEED_LIST). A new outline's first list is the file that this
+# target leaves in FEED_DIR.
+FEED_DIR ?= $(OUTLINE_BUILD)/feed-points
 FEED_OUT = $(FEED_DIR)/$(notdir $(FEED_LIST))
 
 feed-points:
@@ -215,10 +230,11 @@ CLOCK_GATING_EXCEPTIONS := scripts/ungated_registers.txt
 
 clock-gating:
 	$(call need,$(FINAL_NETLIST) $(STD_LIB) $(SRAM_LIB) $(CLOCK_GATING_EXCEPTIONS))
-	@mkdir -p $(BUILD)/gating
-	python3 scripts/strip_spares.py $(FINAL_NETLIST) $(BUILD)/gating/netlist.v
-	python3 scripts/clock_gating.py --netlist $(BUILD)/gating/netlist.v --liberty $(STD_LIB) $(SRAM_LIB) \
-	    --minimum $(CLOCK_GATING_MINIMUM) --exceptions $(CLOCK_GATING_EXCEPTIONS) --report $(BUILD)/gating/clock_gating.txt
+	@mkdir -p $(OUTLINE_BUILD)/gating
+	python3 scripts/strip_spares.py $(FINAL_NETLIST) $(OUTLINE_BUILD)/gating/netlist.v
+	python3 scripts/clock_gating.py --netlist $(OUTLINE_BUILD)/gating/netlist.v --liberty $(STD_LIB) $(SRAM_LIB) \
+	    --minimum $(CLOCK_GATING_MINIMUM) --exceptions $(CLOCK_GATING_EXCEPTIONS) \
+	    --report $(OUTLINE_BUILD)/gating/clock_gating.txt
 
 # TILE PIN LOADS
 # The tile pins' capacitance in the slow timing model, which the SoC's DMA drives
@@ -229,15 +245,27 @@ pin-loads: $(VIEW_WORK)/done
 	python3 scripts/pin_loads.py --liberty $(VIEW_DIR)/$(TOP)_slow.lib --pins 'tile_*' --max-ff $(PIN_LOAD_MAX_FF)
 
 # FULL SIGN-OFF
-# From the sources to GDS and the hand-off views, then the sign-off command's whole run on the
-# grade's configuration and on the 117.5 MHz one, one after the other on the same layout, and the
-# project's own checks. Every step runs, and the target fails if any of them failed.
+# Both outlines, each from the sources to GDS and the hand-off views, then the sign-off command's
+# whole run on the grade's configuration and on the 117.5 MHz one, one after the other on the same
+# layout, and the project's own checks. Every step runs, and the target fails if any of them failed.
+ifeq ($(OUTLINE),compact)
+SIGNOFF_DIR ?= $(BUILD)/signoff-compact
+else
 SIGNOFF_DIR ?= $(BUILD)/signoff-full
+endif
 SIGNOFF_STEPS := floorplan-check sram-clock-final scan-sim reset-xcheck slices-check feed-points clock-gating \
-    pin-loads array-power array-power-117
+    pin-loads array-power array-power-117 mbist-power array-power-mbist
 
-.PHONY: signoff
-signoff: final views
+.PHONY: signoff signoff-outline
+signoff:
+	@failed=0; \
+	for outline in full compact; do \
+	    echo "OUTLINE $$outline"; \
+	    $(MAKE) --no-print-directory signoff-outline OUTLINE=$$outline || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+signoff-outline: final views
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_117); do \
@@ -315,13 +343,13 @@ extra-bench-gates:
 	test $$failed -eq 0 && test $$passed -gt 0
 
 # MEMORY TEST POWER
-# Power and static drop while the memory test runs all eight arrays (not part of make signoff)
-MBIST_POWER_DIR ?= $(BUILD)/mbist-power
+# Power and static drop while the memory test runs all eight arrays
+MBIST_POWER_DIR ?= $(OUTLINE_BUILD)/mbist-power
 
 .PHONY: mbist-power
 mbist-power: final
 	@mkdir -p $(MBIST_POWER_DIR)
-	signoff run signoff/$(TOP)-f135-mbist.toml --only power,ir --out $(MBIST_POWER_DIR)/run \
+	signoff run $(MBIST_CONFIG) --only power,ir --out $(MBIST_POWER_DIR)/run \
 	    > $(MBIST_POWER_DIR)/run.log 2>&1; tail -n 3 $(MBIST_POWER_DIR)/run.log; \
 	grep -q '^PASS  ir ' $(MBIST_POWER_DIR)/run.log
 
@@ -331,15 +359,19 @@ mbist-power: final
 # folder), from the workload run of that window simulated on the RTL, prices them from the
 # array's typical Liberty and gives the block figure with that count in place of sign-off's
 # array internal power.
-ARRAY_POWER_RUN ?= $(SIGNOFF_DIR)/$(TOP)-f135
+ARRAY_POWER_RUN ?= $(SIGNOFF_DIR)/$(basename $(notdir $(SIGNOFF_CONFIG)))
 ARRAY_POWER_RTL ?= $(RTL)
 ARRAY_POWER_DIR ?= $(BUILD)/array-power/$(notdir $(ARRAY_POWER_RUN))
 SRAM_TYPICAL_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 
-.PHONY: array-power array-power-117
-# The 117.5 MHz configuration's run of make signoff
+.PHONY: array-power array-power-117 array-power-mbist
+# The 117.5 MHz configuration's run of make signoff, and the memory test's run of make mbist-power
 array-power-117:
-	$(MAKE) --no-print-directory array-power ARRAY_POWER_RUN=$(SIGNOFF_DIR)/$(TOP)
+	$(MAKE) --no-print-directory array-power ARRAY_POWER_RUN=$(SIGNOFF_DIR)/$(basename $(notdir $(SIGNOFF_CONFIG_117)))
+
+array-power-mbist:
+	$(MAKE) --no-print-directory array-power ARRAY_POWER_RUN=$(MBIST_POWER_DIR)/run \
+	    ARRAY_POWER_DIR=$(OUTLINE_BUILD)/array-power/$(basename $(notdir $(MBIST_CONFIG)))
 
 array-power:
 	$(call need,$(ARRAY_POWER_RTL) $(STD_CELL_MODELS) $(SRAM_TYPICAL_LIB))
@@ -396,10 +428,18 @@ reset-seeds:
 # RELEASE SIGN-OFF
 # The sign-off command's release bars on the layout and views that make signoff built: nothing may
 # stand on a pending list.
-RELEASE_DIR ?= $(BUILD)/release
+RELEASE_DIR ?= $(OUTLINE_BUILD)/release
 
-.PHONY: release
-release: final views
+.PHONY: release release-outline
+release:
+	@failed=0; \
+	for outline in full compact; do \
+	    echo "OUTLINE $$outline"; \
+	    $(MAKE) --no-print-directory release-outline OUTLINE=$$outline || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+release-outline: final views
 	@mkdir -p $(RELEASE_DIR)
 	signoff run $(SIGNOFF_CONFIG) --release --out $(RELEASE_DIR)/run > $(RELEASE_DIR)/run.log 2>&1; \
 	tail -n 3 $(RELEASE_DIR)/run.log; \
