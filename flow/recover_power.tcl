@@ -109,6 +109,56 @@ while {[sta::worst_slack -max -scene slow] < $setup_floor && $round < 3} {
   report_corners "round $round"
 }
 
+# SLEW ON THE NEW WIRES
+# Where the global route's repair is left out (the compact outline), a slew over the limit can stand
+# on the extracted wires. It is repaired here, on the views' RC corners.
+# Port buffers are dont_touch, so the repair leaves them. One that drives more than 500 um of net
+# (bounding box half perimeter) takes the size of the tree buffers: the compact's test_mode buffer,
+# a buf_2, reached its reset bypass mux 1.1 mm away at 0.755 ns at sign-off's slow corner.
+proc long_port_buffers {limit master} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match port_buffer_* [$inst getName]] || [$inst getMaster] eq $master} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > [ord::microns_to_dbu $limit]} {
+      $inst setDoNotTouch 0
+      $inst swapMaster $master
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  return $count
+}
+
+if {[info exists ::env(ROUTED_DESIGN_REPAIR)] && $::env(ROUTED_DESIGN_REPAIR)} {
+  set states [cell_states]
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  puts "power: [long_port_buffers 500 [[ord::get_db] findMaster sg13g2_buf_8]] port buffers on long nets upsized"
+  route_changes $states
+  read_corner_parasitics 5_4_design
+  report_corners "slew repair"
+}
+
 filler_placement $::env(FILL_CELLS)
 check_placement
 if {![design_is_routed]} {
