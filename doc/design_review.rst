@@ -387,3 +387,76 @@ and the gating share that the listed registers give (about 93%). None of these g
        drives only its own pixel's AND-OR.
      - The slack into mid_top and mid_bot at the first placement and the repair cells on that
        logic; sign-off setup at slow with the new clock tree (run record power-layout).
+
+Compact derivative (release 3.0)
+--------------------------------
+
+The plan's section for release 3.0, release 2.1's netlist in an outline 15% smaller beside the full
+outline, was reviewed in the same way. It gave cases 34 to 38. The review also recomputed the
+outline arithmetic (2,545,695 um2 at 1.6:1 within the goal), compared the compact limits with the
+full outline's, checked the placer's density (minimum feasible about 0.53 against the 0.62 set),
+the pin spans on the shorter edges (the tightest, 34 east pins in 126 um), the sliced columns, the
+fence and the spare islands on the shorter band, and the rebuild of older releases in a clone with
+no lock beside it. None of these gave a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - A row of four facing pairs leaves core width - 1,666.56 um of gaps for every channel net,
+       since the SRAM blocks Metal2 and Metal3 and most of Metal4: 462 um in the full outline and
+       291 um in the compact core. Release 2.1 already has most of its congested gcells in the
+       gaps (tightest 121%) and 837 gcell edges over the derated capacity after global route.
+     - high
+     - The SRAMs are turned a quarter, each pair facing across a vertical channel that opens north
+       into the logic band (100.68 um channels, 8.16 um gaps, outer pairs on the core edges).
+       Three arrangements were tried by floorplan, global placement and global route before any
+       other work.
+     - Run record compact-trials: the row of pairs in the compact core (23 edges short of tracks,
+       tightest 149%), the columns with 80 um channels and 35.5 um gaps (0 short, 106%) and the
+       chosen columns (0 short, 108%), the last routed with no violation; sign-off's routing check
+       on the compact (run record compact-layout).
+   * - 35
+     - The grid places TopMetal1 straps from the core origin at 75.6 um. A gap between SRAMs has
+       no Metal5 straps, so its rows reach the grid only through a TopMetal1 strap in the gap, and
+       five equal gaps of 58 um would leave one gap with no VSS strap and one with no VDD strap.
+     - high
+     - Every row segment has a strap of each net over it. In the compact the gaps hold no rows
+       and every channel is wider than one pitch and a strap (77.8 um); the pitch stays 75.6 um.
+     - ``scripts/check_straps.py`` in ``make floorplan-check`` on both outlines, seen to fail on a
+       58 um segment crossed only by a VDD strap (``make straps-test``) and on the 26.88 um row
+       segments left in the 35.5 um gaps of the second trial; sign-off's grid check.
+   * - 36
+     - ``signoff/common.toml`` listed the feed points by coordinate and every configuration
+       includes it. On the compact die 40 VDD points and 12 VSS points land on no wire, so the
+       drop check of both compact levels would fail or not run.
+     - high
+     - One feed list per outline, ``signoff/feed-full.toml`` and ``signoff/feed-compact.toml``,
+       written by ``scripts/feed_points.py`` from the built grid at the SoC's 200 um TopMetal2
+       pitch. The full outline's list is the old one, point for point.
+     - ``make feed-points`` on both outlines, seen to fail on a list with one point moved;
+       sign-off's drop check on both outlines, the full outline's figures unchanged.
+   * - 37
+     - Release 2.1's tree builder reports 143.0 ps among the flops while sign-off reports 0.206 ns
+       of clock skew. A project skew check that agrees with sign-off fails the unchanged full
+       outline, and one that measures something else puts a second skew figure in the README.
+     - medium
+     - The tree builder keeps its 150 ps target. Sign-off's clock skew figure is reported for both
+       outlines, and the compact's may not be worse than 0.206 ns.
+     - Sign-off's clocks check and its skew figure on both layouts (run record compact-layout).
+   * - 38
+     - The statement of work fixes the outline at 53% of the core at RTL freeze, while release
+       2.1's floorplan area fills 64% of the compact core. A compact band in the floorplan check
+       would pass in CI, and the README's outline row would read as met.
+     - medium
+     - The compact is recorded in the specification and the README as a deliberate departure for
+       the two compact levels only, with its figure against its own goal. The full outline keeps
+       the 53% +- 1 band and stays the product.
+     - The floorplan check's two bands (``--outline full`` 53% +- 1, ``--outline compact``
+       64% +- 1) and the README's outline rows.

@@ -406,3 +406,135 @@ power grid, with SCE on scan_en and SCD left open. After global placement
 
 Chain i runs from scan_in[i] to scan_out[i]. The clk chains are equal within one flop. The ring_clk
 chain is shorter, since the ring node holds about 220 flops, and it sets no shift time.
+
+Compact outline (release 3.0)
+=============================
+
+The compact outline lays release 2.1's netlist out in 85% of the full outline's area, for SoCs
+that need the area back. Its pins, their edges and their order, the clocks, the supplies and the
+function are the full outline's. The outline is not derived from a utilization target. It is set
+from the area goal, and the floorplan check holds the compact to a band of its own (see
+`Area of the compact`_). ``flow/floorplan.py --arrangement columns`` writes the compact's
+``floorplan.mk``, ``macros.tcl`` and ``slices.tcl`` into ``flow/compact``, which also holds the
+compact's flow settings (``config.mk``) and the scripts that differ from the full outline's.
+``OUTLINE=compact`` selects them and the build folder ``build/compact``.
+
+Outline and core of the compact
+-------------------------------
+
+At 1.6:1 an area of 2,545,700 um2 allows a height of 1,261.36 um. The outline is
+2,018.16 x 1,261.35 um (2,545,606 um2, 85.0% of 2,994,936 um2, ratio 1.60000). The core keeps the
+30.24 um origin and whole sites and rows: 1,957.92 x 1,198.26 um, from (30.24, 30.24) to
+(1,988.16, 1,228.50).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Full outline
+     - Compact outline
+   * - Outline
+     - 2,189.04 x 1,368.15 um
+     - 2,018.16 x 1,261.35 um
+   * - Core
+     - 2,128.80 x 1,307.88 um
+     - 1,957.92 x 1,198.26 um
+   * - Cells and SRAMs at the floorplan (generator)
+     - 53.55% of the core
+     - 63.55% of the core
+   * - Same, as the floorplan check measures it
+     - 53.93%
+     - 64.00%
+
+Area of the compact
+-------------------
+
+The compact departs on purpose from the statement of work's outline, which is fixed at RTL freeze at
+53% of the core at the floorplan. That outline stays the full outline's and is held to 53% +- 1 by
+``make floorplan-check``. The compact is held to its own goals instead: the die at most
+2,545,700 um2, the ratio within 1.59 to 1.61, and 64% +- 1 at the floorplan
+(``scripts/check_floorplan.py --outline compact``).
+
+SRAM columns
+------------
+
+A row of four facing pairs cannot serve the compact core. The SRAM LEF blocks Metal2 and Metal3
+over the whole macro and leaves only slivers of Metal4, so every channel net (75 an SRAM and 17
+memory test nets a pair) must leave the row through the gaps between pairs, and a row of pairs
+leaves 1,957.92 - 1,666.56 = 291.36 um of gaps in this core against 462 um in the full one.
+
+The compact therefore turns each SRAM a quarter. Tile 0 of bank p stands in R90 (pins east), tile 1
+in R270 (pins west), and the two face each other across a vertical channel that opens north into
+the logic band, so no channel net needs a gap. Each SRAM is then 191.34 um wide and 416.64 um tall,
+and the row ends at y = 446.88 um. The outer pairs stand against the core's west and east edges,
+and between two pairs the array edges face each other across a gap of 8.16 um (17 sites), which a
+hard blockage keeps empty. The channels take the rest of the width:
+
+    (1,957.92 - 8 x 191.34 - 3 x 8.16) / 4 = 100.68 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Orientation
+     - x (um)
+   * - t0_b0, t1_b0
+     - R90, R270
+     - 30.24, 322.26
+   * - t0_b1, t1_b1
+     - R90, R270
+     - 521.76, 813.78
+   * - t0_b2, t1_b2
+     - R90, R270
+     - 1,013.28, 1,305.30
+   * - t0_b3, t1_b3
+     - R90, R270
+     - 1,504.80, 1,796.82
+
+Each channel mouth carries about 167 nets north in 100.68 um, 0.60 um a net on Metal2 and Metal4,
+against 0.62 um in the full outline's middle gap. The three arrangements that were tried before
+this one was chosen are in run record compact-trials.
+
+The rows meet a turned SRAM's edges end on. ``flow/compact/sram_edge.tcl`` cuts them and places a
+hard blockage 4 um wide beside every array edge and every pin edge that lies inside the core. At the
+pin edge the band is needed as well: without it each row's NWell came within 1.6 um of the SRAM's
+own NWell at that edge and broke NW.b1 (1.8 um), 55 markers an edge. The two bands of a gap cover
+it, so the gaps hold no row at all.
+
+``flow/compact/place_channels.tcl`` places the same registers as the full outline's script (the
+flops that drive each SRAM input directly or through one gate, each A_DOUT capture flop and the
+memory test's pair registers), each in the channel row nearest the y of its pin, packed outward
+from the pin edge. Each SRAM uses its own half of the channel (about 46 um after the band), and
+the middle is left to the wires running north. All 611 registers are placed within 16.4 um of
+their pin's row. A soft blockage over each channel keeps other logic out of it.
+
+Power grid of the compact
+-------------------------
+
+The core grid is the full outline's: Metal1 rails, TopMetal1 straps 2.2 um wide at 75.6 um (VSS at
+43.84 + 75.6 i um, VDD 37.8 um east of each) and the Metal5 and TopMetal1 ring. Every channel is
+wider than 77.8 um (one pitch and a strap), so every row segment in it has a strap of each net
+over it, and the gaps hold no rows. ``scripts/check_straps.py`` checks every row segment of the
+placed design (650 in the compact, the narrowest 96.48 um).
+
+Turned a quarter, an SRAM's Metal4 VDD!, VDDARRAY! and VSS! pins run east to west, 2.81 um wide at
+an 11.24 um pitch with VDD and VSS alternating. ``flow/compact/pdn.tcl`` lays a Metal5 strap 2.0 um
+wide along each of them (offset 4.665 um from the macro's lower edge, VDD first), joined to the
+Metal4 pins along their length and to the TopMetal1 straps where these cross. The pin pattern is
+symmetric about the middle of the macro, so the same offset serves R90 and R270.
+
+The feed points for sign-off's drop check are the crossings of the TopMetal1 straps with the
+SoC's TopMetal2 lines (VDD at y = 84 + 200 k um, VSS at 184 + 200 k um). ``scripts/feed_points.py``
+writes them from the built grid, ``signoff/feed-full.toml`` (196 VDD and 168 VSS points) and
+``signoff/feed-compact.toml`` (156 and 156, 26 straps of each net on six lines), and
+``make feed-points`` fails when a committed list no longer matches its layout.
+
+Logic band and pins of the compact
+----------------------------------
+
+The sliced columns, the tile and command port registers, the memory test fence and the 40 spare
+islands are placed by the same scripts, from the compact's own ``slices.tcl`` and core. The logic
+band is 781.62 um tall against 845.20 um in the full outline. The pin script places every pin on the
+same edge and in the same order as in release 1.2, at the same fractions of the edges, so the east
+and west spans shrink with the height. Sign-off's frozen check holds the pin order on every edge to
+release 1.2's.

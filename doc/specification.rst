@@ -683,6 +683,9 @@ Releases
        figures, outline and pins as release 2.0, with array reads reused, the arrays idle between
        accesses, clock gating on every register with a hold, and the 117.5 MHz product signed off
        with its own 8.51 ns constraints. A full rebuild from RTL.
+   * - 3.0
+     - The compact derivative (`The compact derivative (release 3.0)`_): release 2.1's netlist
+       in an outline 15% smaller, beside release 2.1's full outline, which stays as it was.
 
 Release 1.2 answers two costs to software. In 1.0 and 1.1 only ``rst_n`` clears the refused-write
 flag, and ``rst_n`` also clears CONFIG, FRAME, the Tukey and threshold registers and every caliper
@@ -951,6 +954,34 @@ The same layout serves the 117.5 MHz product. Its sign-off configuration sets ``
 from it. The port budgets stay in ns, as in every release. Its bench and the workload that gives
 its power run at 8.51 ns, and the hand-off views carry its SDC for each mode and corner beside the
 grade's.
+
+The compact derivative (release 3.0)
+====================================
+
+Release 3.0 adds a second outline for the same macro. Release 2.1's synthesized netlist, unchanged
+(RTL frozen at 92c53f2, the same synthesis script and settings), is laid out in 85% of the full
+outline's area, for SoCs that take the 135 MHz grade or the 117.5 MHz product and need the area
+back. Its users see the same function, cycle figures, pins, pin order and edges, clocks, modes,
+port budgets and supplies. Only the outline, the pin positions along each edge, the grid's strap
+positions over the SRAMs and the feed points change.
+
+* The compact is signed off as ``tusker_cge-c135`` (the grade's limits at 7.40 ns) and
+  ``tusker_cge-c117`` (the product's limits at 8.51 ns, with the memory test bound of 11,800
+  cycles). Their limits differ from ``tusker_cge-f135`` and ``tusker_cge`` only in the outline:
+  the die at most 2,545,700 um2 (85% of 2,994,936 um2) and a width-to-height ratio of 1.59 to
+  1.61, long side north.
+* The compact departs on purpose from the outline of the statement of work, which is fixed at RTL
+  freeze at 53% of the core at the floorplan. The departure holds for the two compact levels only.
+  The full outline keeps its 53% +- 1 band, stays release 2.1's layout byte for byte and is the
+  product's outline. The compact fills 64% of its core at the floorplan and has a band of its own
+  in the floorplan check (floorplan description, section Compact outline).
+* Power is counted as in release 2.1, on its workload, case file and power window, and may not
+  exceed release 2.1's 41.95 mW at 7.40 ns and 37.07 mW at 8.51 ns, nor 55.65 mW during the memory
+  test. The static drop is at most 2% a rail at the compact's own feed points.
+* Setup at 7.40 ns at slow, hold at slow and fast, the SRAM clock advance of 1.1 to 1.3 ns and
+  sign-off's other limits are the grade's. The clock tree keeps its 150 ps skew target among the
+  flops, and sign-off's clock skew figure of the compact may not be worse than the full outline's
+  0.206 ns.
 
 Floorplan, clock tree and power
 ===============================
