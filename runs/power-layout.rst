@@ -204,6 +204,18 @@ netlists, slices (1,712 registers on their sites), clock gating (no register wit
 no gate outside ``scripts/ungated_registers.txt``, which lists ``u_loader.tile_req_valid`` and the
 eight ``kept_valid`` bits with their reasons) and tile pin loads (at most 10.3 fF).
 
+Routing
+-------
+
+Global routing did not end free of overflow, and this record left that out when it was first
+written. The router's last iteration gave 1,826 tracks over the derated capacity on 837 gcell
+edges, none short of tracks, with the tightest area at 121% of what detailed routing can fill, at
+(1,137.6, 460.8) um, the top of the middle gap of the SRAM row. Of the 553 congested gcell edges in
+its report, 501 lie in the SRAM row, most in the middle gap (``scripts/congestion_summary.py``,
+run since). Detailed routing then cleared all of it: no violation at its end, and sign-off's
+routing check passed. The figures come from the global route log of the working build, which was
+made again for release 3.0 from the same sources with the same final DEF.
+
 Steering path
 =============
 

@@ -90,6 +90,16 @@ outline equal release 1.2's (run record release-2.0), gave:
 
    lef: PASS 274 pins and 332 pin shapes, 0 changed; SIZE 2189.04 BY 1368.15 ;; antenna figures differ on 212 pins
 
+After the release commit
+========================
+
+The commits on main after 384583b changed records and documents, and also two files that
+``make signoff`` and ``make release`` do not run: the Makefile's ``reset-seeds`` target, which
+since b4725a6 also runs the memory test and control benches' reset runs, and the bench runner
+``tests/bench/run_checks.py`` that it calls. The release was first reported with only
+documents and records changed after it, which missed those two. No RTL, bench under ``tb/``,
+constraint, flow script or sign-off configuration changed.
+
 Not run
 =======
 
