@@ -508,6 +508,13 @@ from the pin edge. Each SRAM uses its own half of the channel (about 46 um after
 the middle is left to the wires running north. All 611 registers are placed within 16.4 um of
 their pin's row. A soft blockage over each channel keeps other logic out of it.
 
+Turned, the SRAM's signal pins (Metal2, 0.26 um squares) stand on a vertical edge at the pitch of
+the bottom edge's pins, off the 0.42 um grid of the horizontal tracks. The router reaches them
+from the channel without further help: detailed routing of the compact ended with no violation
+and no pin left without an access point, and sign-off's routing check passed. The clock tree
+gives the compact's SRAM clock pins 1.133 to 1.150 ns of advance at slow on the final layout,
+inside the 1.1 to 1.3 ns asked, from the same 1.15 ns latency request as the full outline.
+
 Power grid of the compact
 -------------------------
 
