@@ -2,7 +2,9 @@
 Integration notes
 =================
 
-Every release of Tusker-CGE is one flat hard macro of 2,189.04 x 1,368.15 um in IHP SG13G2. Release
+Every release of Tusker-CGE is one flat hard macro of 2,189.04 x 1,368.15 um in IHP SG13G2, and
+release 3.0 adds a compact outline of 2,018.16 x 1,261.35 um for the same netlist
+(`Changes from release 2.1`_). Release
 1.1 is release 1.0 with a memory test of the SRAMs added as an ECO, with the same outline, pins and
 supply grid (`Changes from release 1.0`_). Release 1.2 changes two STATUS bits' behaviour by a
 metal-only ECO on the spare cells of 1.1 (`Changes from release 1.1`_). Release 2.0 is the 135 MHz
@@ -16,7 +18,8 @@ Views
 =====
 
 ``make views`` writes the hand-off views of the layout that main builds into ``build/layout/views``
-(set ``VIEW_DIR`` to write them elsewhere), and nothing else. From release 2.0 that is the grade's
+(set ``VIEW_DIR`` to write them elsewhere), and nothing else. ``make views OUTLINE=compact`` writes
+the compact outline's into ``build/compact/views``. From release 2.0 that is the grade's
 layout, and the views include the spare cell table. The views of releases 1.0, 1.1 and 1.2 are
 written at their release commits: ``make views`` for 1.0, ``make eco-views`` for 1.1 into
 ``build/eco1/layout/views`` (with the spare cell table and a comparison of the pins and timing
@@ -39,10 +42,10 @@ is missing or empty, or when the folder holds a file that is not listed.
      - Routed netlist with the antenna diodes, without fill cells
    * - ``tusker_cge_pwr.v``
      - The same netlist with VDD and VSS connected on every cell, for LVS at the SoC
-   * - ``tusker_cge_slow.lib``, ``tusker_cge_fast.lib``
+   * - ``tusker_cge_slow.lib``, ``tusker_cge_typ.lib``, ``tusker_cge_fast.lib``
      - Timing models, each written in a session with that corner alone, from that corner's SPEF
-   * - ``tusker_cge_slow.spef``, ``tusker_cge_fast.spef``
-     - Parasitics at maximum RC (slow) and minimum RC (fast)
+   * - ``tusker_cge_slow.spef``, ``tusker_cge_typ.spef``, ``tusker_cge_fast.spef``
+     - Parasitics at maximum RC (slow), nominal RC (typ) and minimum RC (fast)
    * - ``tusker_cge_func_slow.sdc``, ``tusker_cge_func_fast.sdc``, ``tusker_cge_shift_slow.sdc``,
        ``tusker_cge_shift_fast.sdc``
      - Hand-off constraints of each mode and corner, plain SDC with no sourced file and no inner
@@ -60,13 +63,15 @@ the fill cells (sg13g2_fill_1 and sg13g2_fill_2), which hold no devices. The vie
 netlists to the final DEF instance by instance and fails on a supply pin that is not on VDD or
 VSS.
 
-The two SPEFs come from one extraction of the final layout with the flow's rules for the kit
+The three SPEFs come from one extraction of the final layout with the flow's rules for the kit
 (``rcx_patterns.rules``). The capacitance is scaled by 1.12 for the slow corner and by 0.88 for
-the fast one, and the resistance is kept, which is how sign-off times the two corners. The
+the fast one, and the resistance is kept, which is how sign-off times the two corners. The typical
+SPEF is the extraction as it is. The
 project's own ``constraints/func.sdc`` and ``constraints/shift.sdc`` are not handed off, because
 they source the sign-off command's helper and name an inner register as their reference point.
 
-The views cover two corners. Sign-off also times a typical corner at nominal RC, which has no view.
+From release 3.0 the views cover three corners, for both outlines. Sign-off times the slow and
+fast corners, and the typical one is given for the SoC's own typical analysis.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +84,10 @@ The views cover two corners. Sign-off also times a typical corner at nominal RC,
      - 1.08 V, 125 C
      - 1.08 V, 125 C
      - maximum RC
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal RC
    * - fast
      - 1.32 V, -40 C
      - 1.32 V, -55 C
@@ -736,6 +745,70 @@ products: the 135 MHz grade at 7.40 ns and the 117.5 MHz product at 8.51 ns.
 * Clock gates. Every clock gate is open while its domain's reset is asserted, so registers behind
   gates are clocked during reset as well as cleared by it.
 
+Changes from release 2.1
+========================
+
+Release 3.0 adds the compact outline, a second layout of release 2.1's netlist in 85% of the area.
+The full outline is release 2.1's layout, unchanged, and an SoC that uses it sees no change. For
+the compact, the registers, commands, results, ring frames, cycle counts, clocks, modes, port
+budgets, supplies and pin names are release 2.1's, and so are the pin edges and the order of the
+pins on each edge. What changes for the SoC:
+
+* Outline. 2,018.16 x 1,261.35 um (2,545,606 um2) against 2,189.04 x 1,368.15 um. The LEF's
+  obstruction covers the whole outline on Metal1 to TopMetal1, as before, and TopMetal2 stays empty.
+* Pin positions. Each interface keeps its edge and its order, at the same fractions of the edge
+  (north) or of the height (east and west), so the positions move:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Ports
+       - Edge
+       - Compact (um)
+       - Full (um)
+     * - tile_tdata to tile_tready
+       - North
+       - x 588.96 to 969.12
+       - x 674.40 to 1,054.56
+     * - clk, rst_n
+       - North
+       - x 1,008.96, 1,029.12
+       - x 1,094.40, 1,114.56
+     * - tile_req_valid to tile_req_ready
+       - North
+       - x 1,068.96 to 1,209.12
+       - x 1,154.40 to 1,294.56
+     * - cmd_valid, cmd_data, cmd_ready
+       - East
+       - y 706.44 to 832.44
+       - y 766.08 to 903.00
+     * - result_valid to result_ready
+       - East
+       - y 882.84 to 1,009.26
+       - y 957.60 to 1,094.52
+     * - test_mode, scan_en, scan_in, scan_out
+       - West
+       - y 630.84 to 756.84
+       - y 684.18 to 821.10
+     * - ring_in_valid to ring_out_data
+       - West
+       - y 832.44 to 958.44
+       - y 903.00 to 1,039.92
+
+  The compact's LEF in ``build/compact/views`` gives every pin's shape.
+* Feed. The TopMetal1 straps keep their 75.6 um pitch from the core origin (26 of each net in the
+  compact). With the SoC's TopMetal2 straps as assumed in `Feed from the SoC`_, the compact has 156
+  VDD and 156 VSS feed points (``signoff/feed-compact.toml``, written from its grid).
+* Power and drop. Counted as in `Changes from release 2.0`_, the compact takes 41.50 mW on the
+  workload at 7.40 ns, 36.66 mW at 8.51 ns and 55.34 mW during the memory test (sign-off's own
+  figures 29.88, 26.51 and 47.04 mW), a little under the full outline, from shorter wires and
+  less buffering (run record compact-layout). At its own feed points it drops 0.128% on VDD and
+  0.095% on VSS on the workload, 0.162% and 0.102% during the memory test.
+* Views. ``make views OUTLINE=compact`` writes the same set of files as for the full outline, with
+  the typical corner that release 3.0 adds to both (`Views`_).
+* Timing. The port budgets are the same. The compact's setup slack at slow is +0.177 ns at
+  7.40 ns and +1.287 ns at 8.51 ns, hold +0.306 ns at slow and +0.100 ns at fast.
+
 Checks at the SoC level
 =======================
 
@@ -882,8 +955,8 @@ input pin load (`Changes from release 1.2`_).
   the new wires beside them raise this to at most 205 fF and 162 fF. Sign-off times them with the
   budgets' driver and passes.
 * Views. The models, the LEF, the netlists and the hand-off SDCs were read back by the router's
-  own reader and timer only, in the wrapper sessions above, and by no other SoC tool. The
-  typical corner has no view. The shift-mode hand-off SDCs were read without a warning, but
+  own reader and timer only, in the wrapper sessions above, and by no other SoC tool. Until
+  release 3.0 the typical corner had no view. The shift-mode hand-off SDCs were read without a warning, but
   their port slack was not compared with the block's and the wrapper is timed in functional mode
   only (run records views-corners, views-integration and lef-antenna).
 * Supply feed. The block's drop rests on the SoC feed assumed above and on the power of the

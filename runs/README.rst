@@ -325,6 +325,42 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      -
      - KLayout main and extra rules (862) 0
      - same layout as power-layout (final) and release-2.1
+   * - compact-trials A (row of facing pairs)
+     - 5d26eb8
+     - 16
+     - global route
+     - not judged
+     - not judged
+     - 3,940 tracks on 1,233 edges, 23 short
+     -
+     - 2,018.16 x 1,261.35, 63.55%
+   * - compact-trials B (columns, 80 um channels)
+     - 5d26eb8
+     - 16
+     - global route, detailed route
+     - +0.164 / 0 (routed)
+     - +0.086 (fast, routed)
+     - 14 tracks on 14 edges, 0 short
+     -
+     - same
+   * - compact-trials C (columns, gaps closed)
+     - 5d26eb8
+     - 16
+     - global route, detailed route
+     - +0.307 / 0 (routed)
+     - +0.075 (fast, routed)
+     - 108 tracks on 97 edges, 0 short
+     - 440 NW.b1 (pin edges, first sign-off)
+     - same
+   * - compact-layout
+     - 5bdfe1d
+     - 16
+     - routed, GDS, power recovery, sign-off
+     - +0.177 / 0
+     - +0.100
+     - 66 tracks on 56 edges, 0 short
+     - 0; KLayout main rules 0
+     - 2,018.16 x 1,261.35, 64.00%; SIGNOFF PASS on tusker_cge-c135 and tusker_cge-c117
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the
