@@ -512,8 +512,8 @@ Turned, the SRAM's signal pins (Metal2, 0.26 um squares) stand on a vertical edg
 the bottom edge's pins, off the 0.42 um grid of the horizontal tracks. The router reaches them
 from the channel without further help: detailed routing of the compact ended with no violation
 and no pin left without an access point, and sign-off's routing check passed. The clock tree
-gives the compact's SRAM clock pins 1.133 to 1.150 ns of advance at slow on the final layout,
-inside the 1.1 to 1.3 ns asked, from the same 1.15 ns latency request as the full outline.
+gives the compact's SRAM clock pins 1.165 to 1.184 ns of advance at slow on the final layout
+(``make sram-clock-final``, with the views' parasitics), inside the 1.1 to 1.3 ns asked, from the same 1.15 ns latency request as the full outline.
 
 Power grid of the compact
 -------------------------

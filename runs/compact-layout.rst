@@ -72,12 +72,12 @@ at tile_req_ready), array-power, array-power-117, mbist-power and array-power-mb
    * - Tree builder's skew among the flops (ps)
      - 143.0 (routing may add 68.6)
      - 127.6 (routing may add 71.2)
-   * - SRAM advance at slow, at A_CLK and A_BIST_CLK (ns)
+   * - SRAM advance at slow, at A_CLK and A_BIST_CLK (ns, make sram-clock-final)
      - 1.188 to 1.235
-     - 1.133 to 1.150
+     - 1.165 to 1.184
    * - SRAM input hold, slow / fast (ns)
      - +0.521 / +0.215
-     - +0.477 / +0.188
+     - +0.513 / +0.174
    * - Static drop on the workload at 7.40 ns, VDD / VSS
      - 0.152% / 0.130%
      - 0.128% / 0.095%
