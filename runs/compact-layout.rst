@@ -52,7 +52,7 @@ at tile_req_ready), array-power, array-power-117, mbist-power and array-power-mb
      - 57.9% (973,426 + 637,759 um2)
      - 69.7% (996,612 + 637,759 um2)
    * - Wire length, sign-off (m)
-     - 3.43
+     - 3.44
      - 3.27
    * - Global route: overflow, tightest area
      - 1,826 tracks on 837 edges (0 short), 121%
