@@ -80,7 +80,7 @@ Continuous integration
 ======================
 
 ``.ci/run`` (``make check``) on clean clones with an empty HOME: a8198e5 9 passed, 0 failed in
-9 min 35 s.
+9 min 35 s; 5539134 9 passed, 0 failed in 9 min 1 s.
 
 Not run
 =======
