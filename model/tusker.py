@@ -15,9 +15,10 @@ ADDR_TUKEY_C = 0x006
 ADDR_TUKEY_RECIP = 0x007
 ADDR_THRESHOLD = 0x008
 ADDR_CALIPER_BASE = 0x100
+ADDR_EDGE_BASE = 0x200
 
 ID_BASE = 0x7C6E0000
-REVISION = 0x12
+REVISION = 0x40
 STATUS_CLEAR_REFUSED = 1 << 2
 
 CONFIG_REGISTERS = {
@@ -89,6 +90,8 @@ class Engine:
         self.busy = False
         self.refused_sticky = False
         self.last_flags = 0
+        self.points = [(0, 0, 0, 0)] * self.calipers
+        self.run_count = 0
 
     # CONFIGURATION FIELDS
     @property
@@ -133,6 +136,21 @@ class Engine:
             return offset >> 1, offset & 1
         return None
 
+    def edge_address(self, address: int) -> tuple[int, int] | None:
+        offset = address - ADDR_EDGE_BASE
+        if 0 <= offset < 2 * self.calipers:
+            return offset >> 1, offset & 1
+        return None
+
+    def edge_word(self, index: int, word: int) -> int:
+        x, y, found, weighted = self.points[index]
+        value = self.run_count << 26
+        if word == 0:
+            value |= found << 31 | weighted << 30
+        if found:
+            value |= (y if word else x) & 0x3FFFF
+        return value
+
     def write(self, address: int, data: int) -> int:
         data &= 0xFFFFFFFF
         if self.busy:
@@ -172,6 +190,11 @@ class Engine:
             return value, STATUS_OK
         if address in self.registers:
             return self.values[address], STATUS_OK
+        edge = self.edge_address(address)
+        if edge is not None:
+            if self.busy:
+                return 0, STATUS_BUSY
+            return self.edge_word(*edge), STATUS_OK
         slot = self.caliper_address(address)
         if slot is None:
             return 0, STATUS_REFUSED
@@ -203,6 +226,7 @@ class Engine:
         if self.frame is None:
             raise RuntimeError("RUN before any frame was loaded")
         record = RunRecord(word, [])
+        self.run_count = (self.run_count + 1) & 15
         fit = FitEngine(self.fit_config())
         frame_width, frame_height = self.frame_size
         threshold = self.values[ADDR_THRESHOLD]
@@ -228,6 +252,10 @@ class Engine:
 
             if not fit.solve():
                 break
+
+        # The edge store ends the run holding the last iteration's points, because the final pass
+        # writes no re-placed centre back.
+        self.points = [(entry.x, entry.y, entry.found, entry.nonzero) for entry in fit.store[:self.calipers]]
 
         body, failed, moment_saturated, found, iterations_done = fit.results()
         flags = (int(failed) * FLAG_FIT_FAILED

@@ -36,6 +36,14 @@ module control #(
   input  logic [31:0]         tbl_rdata,
   input  logic [CALIPERS-1:0] tbl_valid,
 
+  // EDGE STORE READOUT
+  output logic                point_load,  // an EDGE read taken: the store index follows point_index
+  output logic [5:0]          point_index,
+  input  logic signed [17:0]  point_x,     // entry point_index, from the cycle after point_load
+  input  logic signed [17:0]  point_y,
+  input  logic                point_found,
+  input  logic                point_weighted,
+
   // COMMAND AND RESULT PORTS
   input  logic                cmd_valid,
   input  logic [31:0]         cmd_data,
@@ -74,7 +82,7 @@ module control #(
 );
 
   localparam logic [31:0] ID_VALUE = 32'h7C6E_0000 + 32'(CALIPERS);
-  localparam logic [7:0]  REVISION = 8'h12;
+  localparam logic [7:0]  REVISION = 8'h40;
 
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_BUSY = 2'd1;
@@ -104,6 +112,7 @@ module control #(
   // ADDRESS DECODE
 
   logic       addr_table;
+  logic       addr_edge;
   logic [5:0] addr_index;
   logic       addr_register;
   logic       addr_writable;
@@ -111,9 +120,10 @@ module control #(
 
   assign addr_index = reg_addr[6:1];
   assign addr_table = (reg_addr[9:7] == 3'b010) && (addr_index < 6'(CALIPERS));
+  assign addr_edge = (reg_addr[9:7] == 3'b100) && (addr_index < 6'(CALIPERS));
   assign addr_register = (reg_addr[9:4] == 6'd0) && (reg_addr[3:0] <= 4'h9);
   assign addr_writable = addr_table || (addr_register && reg_addr[3:0] >= 4'h1);
-  assign addr_mapped = addr_table || addr_register;
+  assign addr_mapped = addr_table || addr_edge || addr_register;
 
   // REGISTER WRITES
 
@@ -306,10 +316,52 @@ module control #(
     end
   end
 
+  // EDGE STORE READOUT
+  // An EDGE read is taken only while idle. It loads the fit engine's store index in the access
+  // cycle, so the entry is on point_x and point_y when the read data is sampled a cycle later,
+  // also when a command is taken in the access cycle. The fit engine first reads the store two
+  // cycles after the command.
+  logic       edge_refused;
+  logic [3:0] run_count;
+  logic       run_count_clk;
+
+  assign point_load = reg_valid && !reg_write && addr_edge && !busy;
+  assign point_index = addr_index;
+  assign edge_refused = reg_valid && !reg_write && addr_edge && busy;
+
+  clock_gate u_run_count_gate (
+    .clk         (clk),
+    .enable      (run_start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (run_count_clk)
+  );
+
+  always_ff @(posedge run_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_count <= 4'd0;
+    end else begin
+      run_count <= run_count + 4'd1;
+    end
+  end
+
+  logic [31:0] edge_data;
+  logic [17:0] edge_offset;
+
+  assign edge_offset = reg_addr[0] ? point_y : point_x;
+
+  always_comb begin
+    edge_data = {2'b00, run_count, 8'd0, point_found ? edge_offset : 18'd0};
+    if (!reg_addr[0]) begin
+      edge_data[31] = point_found;
+      edge_data[30] = point_weighted;
+    end
+  end
+
   // REGISTER READS AND COMPLETION
 
   logic        access_q;
   logic        access_table_q;
+  logic        access_edge_q;
   logic [1:0]  access_status_q;
   logic [31:0] register_data;
 
@@ -353,10 +405,12 @@ module control #(
   always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_table_q <= 1'b0;
+      access_edge_q <= 1'b0;
       access_status_q <= STATUS_OK;
     end else begin
       access_table_q <= addr_table;
-      if (refused_set) begin
+      access_edge_q <= point_load;
+      if (refused_set || edge_refused) begin
         access_status_q <= STATUS_BUSY;
       end else if (reg_write ? !addr_writable : !addr_mapped) begin
         access_status_q <= STATUS_REFUSED;
@@ -388,7 +442,7 @@ module control #(
       reg_rdata <= 32'd0;
       reg_status <= STATUS_OK;
     end else begin
-      reg_rdata <= (access_table_q ? tbl_rdata : register_data) | mbist_rdata;
+      reg_rdata <= (access_table_q ? tbl_rdata : register_data) | (access_edge_q ? edge_data : 32'd0) | mbist_rdata;
       reg_status <= mbist_hit ? mbist_status : (tbl_refused ? STATUS_REFUSED : access_status_q);
     end
   end

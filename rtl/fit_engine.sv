@@ -49,7 +49,13 @@ module fit_engine
   output logic        fit_failed,
   output logic        fit_saturated,
   output logic [7:0]  fit_found,
-  output logic [1:0]  fit_iterations
+  output logic [1:0]  fit_iterations,
+  input  logic        store_load,     // an EDGE read while idle: store_index into the store index
+  input  logic [5:0]  store_index,
+  output logic [17:0] store_x,
+  output logic [17:0] store_y,
+  output logic        store_found,
+  output logic        store_weighted
 );
 
   // NARROWING
@@ -166,7 +172,7 @@ module fit_engine
   logic coarse_enable;
   logic engine_clk;
 
-  assign coarse_enable = run_start || iter_start || geo_req || edge_valid
+  assign coarse_enable = run_start || iter_start || geo_req || edge_valid || store_load
                       || geo_delay != 2'b00 || geo_pending
                       || init_pending || edge_pending || solve_pending || final_pending || finish_pending
                       || core_busy || moment_clear || streaming
@@ -227,7 +233,7 @@ module fit_engine
 
   clock_gate u_index_gate (
     .clk         (engine_clk),
-    .enable      (core_start || edge_fire || !rst_n),
+    .enable      (core_start || edge_fire || store_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (index_clk)
   );
@@ -251,6 +257,8 @@ module fit_engine
   always_ff @(posedge index_clk or negedge rst_n) begin
     if (!rst_n) begin
       index_q <= '0;
+    end else if (store_load) begin
+      index_q <= store_index;
     end else if (core_start) begin
       index_q <= next_index;
     end else begin
@@ -326,6 +334,19 @@ module fit_engine
     .found          (entry_found),
     .placed         (entry_placed),
     .nonzero        (entry_nonzero)
+  );
+
+  // READOUT
+  // store_load comes only while the engine is idle, so the index it loads is never one that the
+  // engine is using.
+  assign store_x = point_x;
+  assign store_y = point_y;
+  assign store_found = entry_found;
+  assign store_weighted = entry_nonzero;
+
+  load_while_idle: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    store_load |-> !run_active && !core_busy && !core_start && !core_start_q && !edge_valid && !run_start
   );
 
   // INPUT PORTS

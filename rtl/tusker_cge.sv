@@ -106,6 +106,15 @@ module tusker_cge #(
   logic [23:0] cfg_fit_floor;
   logic        run_start;
 
+  // EDGE STORE READOUT
+
+  logic        point_load;
+  logic [5:0]  point_index;
+  logic [17:0] point_x;
+  logic [17:0] point_y;
+  logic        point_found;
+  logic        point_weighted;
+
   // CALIPER TABLE ACCESS
 
   logic                tbl_we;
@@ -287,6 +296,12 @@ module tusker_cge #(
     .tbl_rword         (tbl_rword),
     .tbl_rdata         (tbl_rdata),
     .tbl_valid         (tbl_valid),
+    .point_load        (point_load),
+    .point_index       (point_index),
+    .point_x           (point_x),
+    .point_y           (point_y),
+    .point_found       (point_found),
+    .point_weighted    (point_weighted),
     .cmd_valid         (cmd_valid),
     .cmd_data          (cmd_data),
     .cmd_ready         (cmd_ready),
@@ -604,7 +619,13 @@ module tusker_cge #(
     .fit_failed      (fit_failed),
     .fit_saturated   (fit_saturated),
     .fit_found       (fit_found),
-    .fit_iterations  (fit_iterations)
+    .fit_iterations  (fit_iterations),
+    .store_load      (point_load),
+    .store_index     (point_index),
+    .store_x         (point_x),
+    .store_y         (point_y),
+    .store_found     (point_found),
+    .store_weighted  (point_weighted)
   );
 
   // SAMPLE PIPELINE CHECK
