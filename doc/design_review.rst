@@ -460,3 +460,65 @@ no lock beside it. None of these gave a failing case.
        the 53% +- 1 band and stays the product.
      - The floorplan check's two bands (``--outline full`` 53% +- 1, ``--outline compact``
        64% +- 1) and the README's outline rows.
+
+Edge point readout (release 4.0)
+--------------------------------
+
+The plan's section for release 4.0, the readout of the fit engine's edge store over the ring, was
+reviewed in the same way. It gave cases 39 to 42.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - The edge store holds each point relative to REF_X and REF_Y. A readout in frame coordinates
+       needs the run's reference latched, 36 scan flops that the full outline cannot hold, or adds
+       the current reference and is wrong after a REF write. With REF_X = 1,000 px in the run and
+       a point at 1,010.5 px, a write of REF_X = 1,200 px before the readout gives 1,210.5 px.
+     - high
+     - EDGE x and y are the store's offsets, and software adds the reference that it wrote for the
+       run.
+     - The case files compare every EDGE word with the model after each main case, one of them
+       with REF_X and REF_Y written after the run.
+   * - 40
+     - The full outline's core is frozen at 53.93% at the floorplan against the band's ceiling of
+       54.00%, which leaves about 1,950 um2. 300 nand2_1 cells already reach 54.008%, and the same
+       count in a usual mix of cells about 54.04%, so a readout of that size fails the floorplan
+       check on the frozen outline.
+     - high
+     - The readout reuses the store's read mux and the control unit's read data mux, with no
+       register array and no adder, and is budgeted at about 1,800 um2 at the floorplan. An
+       overrun is recovered in the RTL or in the synthesis settings of logic off the critical
+       paths, never by cutting function.
+     - ``make floorplan-check`` on the full outline at the first synthesis, before any layout, and
+       in the release run.
+   * - 41
+     - The plan switched the store's index to the readout on busy. An EDGE read accepted in the
+       cycle a command is taken then found the fit engine's index in the next cycle, when its data
+       are sampled, and returned caliper N-1's point with status 0.
+     - medium
+     - The accepted read loads the store's index register in its access cycle. The fit engine
+       first reads the store two cycles after the command is taken, because run_start is
+       registered from state CHECK.
+     - Bench run edge_sweep (an EDGE read swept across each cycle around a RUN) and the assertion
+       load_while_idle; the interface specification's table of requests that meet.
+   * - 42
+     - A readout of 16 calipers takes about 38 us, and the sequencer can take a RUN whenever the
+       engine is idle. Word 0 of one run and word 1 of the next could both come back with status
+       0.
+     - medium
+     - Both words of every EDGE register carry a 4-bit run count, advanced at each run start.
+       Software keeps a readout only if every word has status 0 and one run count.
+     - Bench run edge_interrupt (a RUN in the middle of a readout, two run counts).
+
+Two points needed no change. An EDGE write while the engine is busy is refused with status 1 and
+sets STATUS[2] under the rule that already holds for every write then (bench run edge_busy). An
+error header changes no EDGE register, run count included, because the store's flags are cleared
+and the count advanced only by run_start, which a bad command or a RUN with the model not valid
+never raises.

@@ -3,16 +3,17 @@ Integration notes
 =================
 
 Every release of Tusker-CGE is one flat hard macro of 2,189.04 x 1,368.15 um in IHP SG13G2, and
-release 3.0 adds a compact outline of 2,018.16 x 1,261.35 um for the same netlist
-(`Changes from release 2.1`_). Release
-1.1 is release 1.0 with a memory test of the SRAMs added as an ECO, with the same outline, pins and
-supply grid (`Changes from release 1.0`_). Release 1.2 changes two STATUS bits' behaviour by a
-metal-only ECO on the spare cells of 1.1 (`Changes from release 1.1`_). Release 2.0 is the 135 MHz
-grade, release 1.2's function laid out again for a faster clock in the same outline and pin places
-(`Changes from release 1.2`_). The eight SRAMs stand in a row along the south edge and the logic
-fills the band above them. The block runs ``clk`` at 135.1 MHz (7.40 ns) in release 2.0 and at
-117.5 MHz (8.51 ns) in releases 1.0 to 1.2, and ``ring_clk`` at 25 MHz (40 ns). These notes give
-what the SoC needs to place, feed, time and check the block from its hand-off views alone.
+release 3.0 adds a compact outline of 2,018.16 x 1,261.35 um for the same netlist (`Changes from
+release 2.1`_). Release 1.1 is release 1.0 with a memory test of the SRAMs added as an ECO, with the
+same outline, pins and supply grid (`Changes from release 1.0`_). Release 1.2 changes two STATUS
+bits' behaviour by a metal-only ECO on the spare cells of 1.1 (`Changes from release 1.1`_). Release
+2.0 is the 135 MHz grade, release 1.2's function laid out again for a faster clock in the same
+outline and pin places (`Changes from release 1.2`_). Release 4.0 adds a readout of the edge points
+over the ring, with release 3.0's pins, outlines and port budgets (`Changes from release 3.0`_). The
+eight SRAMs stand in a row along the south edge and the logic fills the band above them. The block
+runs ``clk`` at 135.1 MHz (7.40 ns) in release 2.0 and at 117.5 MHz (8.51 ns) in releases 1.0 to
+1.2, and ``ring_clk`` at 25 MHz (40 ns). These notes give what the SoC needs to place, feed, time
+and check the block from its hand-off views alone.
 
 Views
 =====
@@ -808,6 +809,47 @@ pins on each edge. What changes for the SoC:
   the typical corner that release 3.0 adds to both (`Views`_).
 * Timing. The port budgets are the same. The compact's setup slack at slow is +0.177 ns at
   7.40 ns and +1.287 ns at 8.51 ns, hold +0.306 ns at slow and +0.100 ns at fast.
+
+Changes from release 3.0
+========================
+
+Release 4.0 adds registers from which software reads the edge point that each caliper found in the
+last iteration of the last run, with its flags. The points locate a local defect along the contour,
+such as a dent, a burr or a chipped shoulder, which runout and straightness only sum up, and they
+can go to the SoC's process log. The result words, cycle counts, pins, clocks, modes, port budgets,
+supplies and both outlines are release 3.0's, so the sequencer and the SoC floorplan see no change.
+
+* Registers. EDGE_i word 0 at 0x200 + 2i and word 1 at 0x201 + 2i, read-only, for each caliper i
+  (0x200 to 0x21F with CALIPERS = 16). Word 0 holds found in bit 31, weighted in bit 30, the run
+  count in bits 29 to 26 and x in bits 17 to 0. Word 1 holds the run count and y (interface
+  specification, Edge point registers). 0x220 to 0x3FF stay unmapped.
+* Coordinates. x and y are signed 18-bit offsets from the REF_X and REF_Y of the run, in 1/64 px.
+  Software adds the reference that it wrote for that run, because a REF write after the run
+  changes no EDGE word. With REF_X = 0x0FA00 (1,000 px), x = 0x002A0 (+672) is a point at
+  1,010.5 px and x = 0x3FD60 (-672) one at 989.5 px. A caliper that found no edge reads x = y = 0,
+  and so do entries N and above.
+* Status 1 on reads. An EDGE read while the engine is busy (STATUS[0] = 1) is refused with status 1
+  and returns 0, and it does not set STATUS[2]. Until release 3.0 only writes got status 1. Every
+  other read is still done with status 0 during a run.
+* Revision. STATUS[31:24] reads 0x40, against 0x12 in releases 1.2 to 3.0. ID is unchanged.
+
+A readout from the ring master:
+
+#. Read STATUS until bit 0 is 0.
+#. Read EDGE_i word 0 and word 1 for i = 0 to N-1.
+#. Keep the readout if every response has status 0 and every word carries the same run count.
+   Otherwise read it again from step 1.
+
+The sequencer may take a RUN at any time while the engine is idle, also during a readout. Words read
+while that command is processed are refused with status 1, and words read after its result carry the
+next run count, so the check in step 3 catches both. The run count counts the runs started since
+``rst_n``, modulo 16. A command that ends in an error header starts no run and leaves the count and
+the points as they were.
+
+With the ring quiet and no node between the master and the block, a ring access takes about 1.2 us:
+a 7-byte request, at most 16 ring_clk cycles to the response and a 7-byte response. Each node in
+between adds 2 ring_clk cycles each way. A readout of 16 calipers, 32 words, therefore takes about
+38 us.
 
 Checks at the SoC level
 =======================

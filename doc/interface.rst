@@ -403,15 +403,24 @@ changes none of them.
      - CAL_i word 1
      - RW
      - Caliper entry i, word 1. The write checks the entry
+   * - 0x200 + 2i
+     - EDGE_i word 0
+     - RO
+     - Edge point of caliper i, word 0, for i < CALIPERS, release 4.0 (see `Edge point
+       registers`_)
+   * - 0x201 + 2i
+     - EDGE_i word 1
+     - RO
+     - Edge point of caliper i, word 1, release 4.0
 
 STATUS[0] is high from the cycle after a command is taken until its last result word is accepted.
 STATUS[1] is high when 1 <= N <= CALIPERS and entries 0 to N-1 are valid. STATUS[2] is set by any
-write refused because the engine is busy. It is cleared by ``rst_n`` and by a write to STATUS with
-bit 2 of the data at 1. Such a write ends with status 0 and changes no other bit, and a write with
-bit 2 at 0 changes nothing. While a command is being processed a STATUS write is refused with status
-1 like any other write, and so sets STATUS[2] itself. STATUS[31:24] holds the revision of the design
-and ignores writes. ID stays 0x7C6E0000 + CALIPERS in every release, because programs take CALIPERS
-from ID[15:0].
+write refused because the engine is busy, and not by a refused read. It is cleared by ``rst_n`` and
+by a write to STATUS with bit 2 of the data at 1. Such a write ends with status 0 and changes no
+other bit, and a write with bit 2 at 0 changes nothing. While a command is being processed a STATUS
+write is refused with status 1 like any other write, and so sets STATUS[2] itself. STATUS[31:24]
+holds the revision of the design and ignores writes. ID stays 0x7C6E0000 + CALIPERS in every
+release, because programs take CALIPERS from ID[15:0].
 
 .. list-table::
    :header-rows: 1
@@ -423,8 +432,11 @@ from ID[15:0].
    * - 1.0, 1.1
      - 0x00
      - Refused with status 2. Only ``rst_n`` clears STATUS[2]
-   * - 1.2
+   * - 1.2 to 3.0
      - 0x12
+     - Done with status 0. Bit 2 at 1 clears STATUS[2]
+   * - 4.0
+     - 0x40
      - Done with status 0. Bit 2 at 1 clears STATUS[2]
 
 Every access ends with one of three statuses, which the ring response carries.
@@ -438,15 +450,17 @@ Every access ends with one of three statuses, which the ring response carries.
    * - 0
      - Done. A read returns the register, a write has taken effect
    * - 1
-     - Write refused because the engine is busy. Nothing changed
+     - Refused because the engine is busy: any write, and from release 4.0 a read of an EDGE
+       register. Nothing changed, and a refused read returns 0
    * - 2
      - Refused: unmapped address (read or write), write to a read-only register, or an illegal
        caliper entry.
-       A refused read returns 0. Addresses 0x00A to 0x01F, 0x024 to 0x0FF and 0x100 + 2 x CALIPERS
-       and above are unmapped (in release 1.0, 0x020 to 0x023 too)
+       A refused read returns 0. Addresses 0x00A to 0x01F, 0x024 to 0x0FF, 0x100 + 2 x CALIPERS to
+       0x1FF and 0x200 + 2 x CALIPERS to 0x3FF are unmapped (in release 1.0, 0x020 to 0x023 too,
+       and before release 4.0, 0x200 to 0x3FF whole)
 
-A write while busy gets status 1 whatever its address. Reads are always allowed and never change
-anything.
+A write while busy gets status 1 whatever its address. A read never changes anything, and every
+read is allowed at any time except a read of an EDGE register while the engine is busy.
 
 Memory test registers
 =====================
@@ -577,6 +591,104 @@ the stored word 0. A legal entry stores word 1 and sets the valid bit. An illega
 2, leaves word 1 as it was and clears the valid bit. Word 0 must therefore be written first.
 Entries are read back exactly as stored.
 
+Edge point registers
+====================
+
+Release 4.0 adds one read-only pair of words per caliper, EDGE_i at 0x200 + 2i and 0x201 + 2i
+(0x200 to 0x21F with CALIPERS = 16). They read the fit engine's edge store and give the edge point
+that caliper i found in the last iteration of the last run, with its flags. The function behind
+them is in the specification (Edge point readout (release 4.0)).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 16 62
+
+   * - Word
+     - Bits
+     - Field
+     - Meaning
+   * - 0
+     - [31]
+     - found
+     - Caliper i found its edge in the last iteration of the last run
+   * - 0
+     - [30]
+     - weighted
+     - The point's Tukey weight in that iteration was not zero
+   * - 0
+     - [29:26]
+     - run count
+     - Run starts since ``rst_n``, modulo 16
+   * - 0
+     - [25:18]
+     - 
+     - 0
+   * - 0
+     - [17:0]
+     - x
+     - Point x less the run's REF_X, signed, in 1/64 px. 0 when found is 0
+   * - 1
+     - [31:30]
+     - 
+     - 0
+   * - 1
+     - [29:26]
+     - run count
+     - As in word 0
+   * - 1
+     - [25:18]
+     - 
+     - 0
+   * - 1
+     - [17:0]
+     - y
+     - Point y less the run's REF_Y, signed, in 1/64 px. 0 when found is 0
+
+x and y are the point as the edge store keeps it, clamped to +-(2^17 - 1) (fit engine
+description, Points). A clamped point also sets the moment saturated flag of the run's header.
+Software adds the REF_X and REF_Y that it wrote for the run to get frame coordinates. A write of
+REF_X or REF_Y after the run changes no EDGE word. The store keeps an older point in the entry of
+a caliper that found no edge, and the readout masks it, so such an entry reads x = y = 0.
+
+The weight is computed when the point arrives, from the previous iteration's fit. In the first
+iteration every found point has weight 1.0, so after a run of one iteration weighted equals
+found. A found point that the fit weighted out reads found 1 and weighted 0.
+
+The run count advances at each run start, that is at each RUN command whose model is valid. A
+command that ends in an error header (bad command or model invalid) starts no run. At a run start
+every found and weighted flag is cleared, and the run fills in entries 0 to N-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - After
+     - EDGE registers
+   * - ``rst_n``
+     - Every word reads 0, run count included
+   * - ``ring_rst_n`` alone
+     - Unchanged
+   * - A run of I iterations
+     - Entries 0 to N-1 hold the points and flags of iteration I-1. Entries N and above read found
+       0, weighted 0 and x = y = 0. Both words of every entry carry the run's count
+   * - A run of one iteration
+     - As above, with weighted equal to found in every entry
+   * - A run whose solve failed
+     - Entries 0 to N-1 hold the points and weights of the iteration whose solve failed, where the
+       run stopped
+   * - An error header
+     - Unchanged, run count included
+   * - A write of any register or caliper entry
+     - Unchanged
+
+An EDGE read while the engine is idle (STATUS[0] = 0) ends with status 0. While the engine is busy
+it is refused with status 1 and returns 0. The engine is not busy during a memory test, so a read
+then is done as when idle. A write to an EDGE register is refused, with status 1 while the engine
+is busy (which sets STATUS[2], as for every write then) and with status 2 while it is idle.
+
+Both words of an entry carry the run count, so that software can tell a readout that a run
+interrupted (integration notes, Changes from release 3.0).
+
 Ring
 ====
 
@@ -631,7 +743,7 @@ or the request's data for a write and for statuses 3 and 4.
    * - 0
      - Done
    * - 1
-     - Write refused, engine busy
+     - Refused, engine busy (a write, or a read of an EDGE register)
    * - 2
      - Refused: address, read-only register or illegal caliper entry
    * - 3
@@ -696,8 +808,27 @@ buffer. Where an order is free, the table says so.
      - Done with status 0. STATUS[2] is already 0 and stays 0.
    * - STATUS write as the first access after ``ring_rst_n`` alone (1.2)
      - Done with status 0. ``ring_rst_n`` left STATUS[2] as it was, and bit 2 at 1 now clears it.
-   * - Ring read during a run
+   * - Ring read during a run, other than of an EDGE register
      - Done with status 0. It returns the current value, and STATUS shows busy.
+   * - EDGE read while a command is being processed (4.0)
+     - Refused with status 1 and returns 0. STATUS[2] is not set.
+   * - EDGE read reaching the register file in the cycle a command is taken (4.0)
+     - Done as when idle: status 0 and the previous run's word, run count included. The read
+       loads the store's index in its access cycle and its data are sampled one cycle later, while
+       the fit engine first reads the store two cycles after the command is taken.
+   * - EDGE write while a command is being processed (4.0)
+     - Refused with status 1, nothing changes, STATUS[2] is set, as for every write then.
+   * - EDGE write while idle (4.0)
+     - Refused with status 2 (read-only). Nothing changes.
+   * - EDGE read while a memory test runs (4.0)
+     - Done as when idle, with status 0. The test goes on.
+   * - REF_X or REF_Y written after a run, then an EDGE read (4.0)
+     - The write is done and the EDGE word is unchanged. x and y stay offsets from the reference
+       that the run used, which software must add.
+   * - RUN with a valid model taken during a readout of the EDGE registers (4.0)
+     - Words read before the command carry the old run count, reads while it is processed are
+       refused with status 1, and words read after its result carry the new count. Software reads
+       the whole set again. A command that ends in an error header changes no EDGE word.
    * - Command while busy
      - Waits at the port with cmd_ready low and is taken after the result's last word is accepted.
    * - Result words held back by result_ready low
@@ -720,7 +851,8 @@ buffer. Where an order is free, the table says so.
        as a request while one is pending and is answered with status 4. The master's one-request
        rule keeps both from happening.
    * - ``rst_n`` alone while idle
-     - Registers, entries and valid bits return to 0. The ring goes on forwarding.
+     - Registers, entries, valid bits and EDGE words (run count included) return to 0. The ring
+       goes on forwarding.
    * - ``rst_n`` alone during a run
      - The run ends with no result. The DMA and the command peer are reset with it. tile_tready,
        tile_req_valid, cmd_ready and result_valid are low until release.

@@ -47,7 +47,8 @@ Units
      - Edge store, Tukey weights, 48-bit moments, solve, re-placement and result body
    * - u_control
      - control
-     - Register file, command and result ports, run sequencing and result header
+     - Register file, command and result ports, run sequencing, result header and, from release
+       4.0, the edge point readout
    * - u_ring
      - ring_node
      - Register ring node on ``ring_clk`` and the mailbox handshake to ``clk``
@@ -686,6 +687,10 @@ Releases
    * - 3.0
      - The compact derivative (`The compact derivative (release 3.0)`_): release 2.1's netlist
        in an outline 15% smaller, beside release 2.1's full outline, which stays as it was.
+   * - 4.0
+     - The edge point readout (`Edge point readout (release 4.0)`_): read-only EDGE registers at
+       0x200 that give each caliper's last edge point, and the revision 0x40. The rest of the
+       function, the cycle figures and both outlines are release 3.0's.
 
 Release 1.2 answers two costs to software. In 1.0 and 1.1 only ``rst_n`` clears the refused-write
 flag, and ``rst_n`` also clears CONFIG, FRAME, the Tukey and threshold registers and every caliper
@@ -982,6 +987,133 @@ positions over the SRAMs and the feed points change.
   sign-off's other limits are the grade's. The clock tree keeps its 150 ps skew target among the
   flops, and sign-off's clock skew figure of the compact may not be worse than the full outline's
   0.206 ns.
+
+Edge point readout (release 4.0)
+================================
+
+Release 4.0 lets the inspection software read over the ring the edge point that each caliper found
+in the last iteration of the last run, with its found and weight flags and a run count. Runout and
+straightness sum up the contour in one figure each. The points show where along it a local defect
+lies (a dent, a burr, a chipped shoulder), and the SoC writes them to its process log. The
+registers are EDGE_i word 0 and word 1 at 0x200 + 2i and 0x201 + 2i, and STATUS[31:24] reads 0x40
+(interface specification, Edge point registers). Nothing else that users see changes: the result
+words, the cycle figures, the pins, clocks, modes, port budgets and supplies, and both outlines
+are release 3.0's.
+
+What the store holds
+--------------------
+
+The readout reads the fit engine's edge store through the store's own read port. Each entry holds
+the caliper's point as 18-bit offsets from the run's REF_X and REF_Y, clamped to +-(2^17 - 1)
+(fit engine description, Points), with the flags found, placed and non-zero weight.
+At the end of a run the entries 0 to N-1 already hold the last iteration's points and flags, so the
+fit engine's routines and microprogram are unchanged:
+
+* run_start clears the flags of every entry, so entries N and above read as not found after any
+  run.
+* In every iteration each caliper delivers an edge point or "no edge". The edge write sets or
+  clears found, clears the weight flag and, for a found point only, writes the point. EDGE then
+  writes the weight flag from the point's Tukey weight against the previous fit, which is 1.0 for
+  every found point of iteration 0.
+* REPLACE writes the re-placed centre into the entry (placed set, found and weight flag cleared)
+  before the caliper's next edge arrives. The final pass runs REPLACE over every entry with the
+  mode port at 1, which branches to the spread before the PLACE write, so it leaves each entry as
+  the last iteration wrote it.
+* A failed solve ends the run, so the store keeps the iteration whose solve failed.
+
+The entry of a caliper that found no edge still holds an older point, its previous edge point or
+its re-placed centre. The readout masks x and y to 0 there, so that software sees no stale
+coordinate.
+
+The points stay relative to the reference. Frame coordinates would need the run's reference
+latched, 36 scan flops that the full outline has no room for, or would be wrong once REF_X or
+REF_Y is written after the run (design review, case 39). Software adds the reference that it
+wrote for the run.
+
+Run count
+---------
+
+The control unit counts run starts in 4 bits, modulo 16, on run_start, which only a RUN with a valid
+model raises. A bad command or a RUN with the model not valid, which end in an error header,
+therefore leave the count and the store as they were. The counter is behind its own clock gate and
+clears on ``rst_n``. Both words of every EDGE register carry it, because a readout of 16 calipers
+takes 32 ring accesses and a RUN can be taken whenever the engine is idle. A readout whose words
+carry two counts was interrupted by a run (design review, case 42).
+
+Read path
+---------
+
+An EDGE read is taken only while the engine is idle. In its access cycle it raises point_load, which
+loads the fit engine's store index register (index_q) with i. The store's read mux then shows entry
+i, and one cycle later the control unit registers word 0 or word 1, with the run count and the mask,
+through the read data mux and register that every other register uses. An EDGE read while the engine
+is busy is refused with status 1 and returns 0, and the store's index stays with the engine.
+
+The access cycle can be the cycle in which a command is taken at the command port. The engine is not
+busy yet, so the read is taken. The command goes to state CHECK on the next edge, and run_start,
+registered from CHECK, is high in the second cycle after the command. Its edge clears the store's
+flags and advances the run count. The read data are registered at the end of the first cycle after
+the command, so the read returns the previous run's word with status 0. An index switched on busy
+instead would hand the store to the engine's index in exactly that cycle (design review, case 41).
+The assertion load_while_idle in ``rtl/fit_engine.sv`` checks that a load never meets an active
+engine: no run, no routine running or starting, no offered edge point and no run_start.
+
+The engine is not busy during a memory test, and the test does not use the store, so an EDGE
+read then is done as when idle.
+
+Area budget
+-----------
+
+The readout adds no register array and no adder. It reuses the store's read mux and the control
+unit's read data mux and adds the address decode, the 6-bit load of the store index, the
+18-bit select of x or y with its mask, the 4-bit run counter with its clock gate, one access flag
+and the status term.
+
+The full outline's core is frozen (`RTL freeze`_), and release 3.0 fills 53.93% of it at the
+floorplan, as the floorplan check measures it, against the band's ceiling of 54.00%::
+
+   core                          2,128.80 x 1,307.88 um = 2,784,215 um2
+   54.00% of the core                                     1,503,476 um2
+   53.93% of the core                                     1,501,527 um2
+   room under the ceiling                                about 1,950 um2
+
+The release budgets everything the readout adds at about 1,800 um2 at the floorplan. 300 nand2_1
+cells alone would reach 54.008% (design review, case 40). The budget keeps about 150 um2 in hand,
+about what the rounding of the 53.93% can hide (0.005 point of the core is 139 um2). The budget is
+checked with ``make floorplan-check`` on the full outline at the first synthesis, before any layout.
+An overrun is recovered in the RTL or in the synthesis settings of logic off the critical paths, and
+never by cutting function. The compact outline fills 64.00% of its core against its own band's 65%,
+so the full outline sets the budget.
+
+Verification
+------------
+
+After each run of the main case files the testbench reads every EDGE word and compares it with
+the model, which keeps the last run's store and counts the valid run starts. One case writes
+REF_X and REF_Y after a run and before the reads. The testbench adds these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Covers
+   * - edge_sweep
+     - An EDGE read swept across each cycle around a RUN command: status 0 with the previous run's
+       word up to the cycle the command is taken, status 1 from the next. load_while_idle is
+       active in every run.
+   * - edge_interrupt
+     - A RUN taken in the middle of a readout, whose words then carry two run counts
+   * - edge_busy
+     - EDGE reads while busy (status 1, data 0, STATUS[2] unchanged) and EDGE writes while busy
+       (status 1, STATUS[2] set)
+   * - edge_resets
+     - ``rst_n`` alone, which zeroes every EDGE word and the run count, and ``ring_rst_n`` alone,
+       which changes none
+
+The RTL and the model of the readout are in place. The EDGE comparisons of the case files and the
+four runs above are not yet in the testbench, and no bench run, synthesis or floorplan check of
+the release 4.0 RTL has been made.
 
 Floorplan, clock tree and power
 ===============================
@@ -1380,7 +1512,8 @@ asks for read data. A second bench of the same top (``tusker_cge_mbist_tb``) has
        run
    * - unmapped
      - The unmapped case file (reads and writes of 0x00A to 0x01F, 0x024 to 0x0FF and past the
-       caliper table, each refused with status 2)
+       caliper table, each refused with status 2). From release 4.0 its probe at 0x200 reads
+       EDGE_0 word 0 with status 0.
 
 The faults run places these faults. Each is reported with the array, element, background, address
 and failing bits below, as the bench's reference computes them from the specification:
