@@ -21,7 +21,13 @@ ROUTER_PARASITICS_TCL := $(CURDIR)/tools/parasitics.tcl
 # detailed routing
 ROUTER_ROUTED_REPAIR_TCL := $(CURDIR)/tools/routed_repair.tcl
 
-# Setup repair of the compact outline, at placement and after the tree: only the router's steps
-# that change a few cells at a time, each timed. Without it the repair after the tree sized cells
-# on paths that met, across the whole design.
+# Setup repair after the clock tree, on both outlines: only the router's steps that change a few
+# cells at a time, each timed. Without it the repair after the tree sized cells on paths that met,
+# across the whole design. The flow gets it as REPAIR_OPTIONS, and the clock tree stage hashes it.
 ROUTER_REPAIR_OPTIONS := -few_cells
+
+# An error line of the router: a Tcl error that ended the script, or a message of the error class,
+# which the router prints even where the script catches the error. Every layout stage fails when its
+# log holds one. The router's exit status is no guide: without -exit it ends with 0 after such an
+# error.
+ROUTER_ERROR_PATTERN := ^(Error: |\[ERROR [A-Z]+-[0-9]+\])
