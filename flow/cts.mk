@@ -13,3 +13,6 @@ export PRE_CTS_TCL = $(LAYOUT_DIR)/pre_cts.tcl
 # with propagated clocks, so that the port budgets count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_DIR)/post_cts.tcl
+
+# The placement's setup repair times the design on a trial tree built with the same arguments
+export TRIAL_TREE_ARGS = $(CTS_ARGS)

@@ -23,13 +23,19 @@ LAYOUT_THREADS ?= 8
 LAYOUT_RESULTS = $(LAYOUT_RUN)/results/ihp-sg13g2/$(TOP)/base
 LAYOUT_REPORTS = $(LAYOUT_RUN)/reports/ihp-sg13g2/$(TOP)/base
 # Each stage hashes only the settings and scripts that it reads
-CTS_SOURCES := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
+CTS_SOURCES := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl $(if $(filter compact,$(OUTLINE)),flow/compact/post_cts.tcl)
 ROUTE_SOURCES := flow/route.mk $(wildcard flow/post_*_route.tcl)
-POWER_SOURCES := flow/recover_power.tcl flow/views/scale_spef.py
+ECO_SOURCES := flow/routed_eco.tcl flow/views/scale_spef.py
+REPAIR_SOURCES := flow/routed_repair.tcl $(ECO_SOURCES)
+POWER_SOURCES := flow/recover_power.tcl $(ECO_SOURCES)
 FINAL_SOURCES := $(wildcard flow/*_final.tcl)
 REPORT_SOURCES := flow/layout.mk flow/check_place.tcl flow/picture.tcl flow/write_views.tcl $(wildcard flow/report_*.tcl)
-LAYOUT_SOURCES := $(filter-out $(CTS_SOURCES) $(ROUTE_SOURCES) $(POWER_SOURCES) $(FINAL_SOURCES) $(REPORT_SOURCES), \
-    $(wildcard flow/*.tcl flow/*.mk flow/*.py)) $(if $(filter compact,$(OUTLINE)),$(wildcard flow/compact/*))
+LAYOUT_SOURCES := $(filter-out $(CTS_SOURCES) $(ROUTE_SOURCES) $(REPAIR_SOURCES) $(POWER_SOURCES) $(FINAL_SOURCES) \
+    $(REPORT_SOURCES), \
+    $(wildcard flow/*.tcl flow/*.mk flow/*.py)) $(if $(filter compact,$(OUTLINE)),$(filter-out $(CTS_SOURCES),$(wildcard flow/compact/*)))
+# The clock tree settings, which placement's trial tree uses too
+include flow/cts.mk
+
 PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
     $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
@@ -41,7 +47,7 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
     OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(LAYOUT_THREADS) ROUTER_CTS_OPTIONS="$(ROUTER_CTS_OPTIONS)" \
     LAYER_PARASITICS_FILE=$(ROUTER_PARASITICS_TCL) ROUTED_REPAIR_TCL=$(ROUTER_ROUTED_REPAIR_TCL) \
-    $(if $(filter compact,$(OUTLINE)),REPAIR_OPTIONS="$(ROUTER_REPAIR_OPTIONS)")
+    REPAIR_OPTIONS="$(ROUTER_REPAIR_OPTIONS)"
 LAYOUT_FLOW = $(call layout_flow,$(LAYOUT_RUN))
 
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
@@ -53,7 +59,7 @@ FLOORPLAN_DEF = $(LAYOUT_RESULTS)/2_floorplan.def
 EQ_NETLIST = $(PLACED_NETLIST)
 EARLY_INPUT = $(PLACED_DEF)
 
-.PHONY: floorplan-files place-picture cts grt route power gds final views sram-clock
+.PHONY: floorplan-files place-picture cts grt route routed-repair power gds final views sram-clock stage-error-test
 
 # FLOORPLAN FILES
 # Run by hand when the netlist changes; the outputs are committed. The full outline is release
@@ -67,13 +73,16 @@ floorplan-files: $(SYNTH_NETLIST)
 # PLACEMENT
 place: $(LAYOUT_BUILD)/place.pass
 
-$(LAYOUT_BUILD)/place.sha256: $(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_SOURCES) $(ROUTER_PARASITICS_TCL) FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version))
+# Placement's setup repair builds a trial tree with the clock tree stage's settings.
+$(LAYOUT_BUILD)/place.sha256: $(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_SOURCES) flow/cts.mk flow/pre_cts.tcl \
+    $(ROUTER_PARASITICS_TCL) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version) $(ROUTER_CTS_OPTIONS) $(ROUTER_REPAIR_OPTIONS))
 
 $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_DB) &: $(LAYOUT_BUILD)/place.sha256
 	rm -rf $(LAYOUT_RUN)
 	mkdir -p $(LAYOUT_RUN)
 	$(LAYOUT_FLOW) place > $(LAYOUT_RUN)/flow.log 2>&1 || { tail -n 40 $(LAYOUT_RUN)/flow.log; exit 1; }
+	$(call router_errors,$(LAYOUT_RUN)/flow.log,$(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_DB))
 	grep -E '^scan:|^sram edges:|^channels:|^slices:|^gates:|^trees:|^ports:|^mbist:|^spares:' $(LAYOUT_RUN)/flow.log
 
 $(LAYOUT_BUILD)/place.pass: $(PLACED_DEF) $(PLACED_NETLIST)
@@ -81,12 +90,16 @@ $(LAYOUT_BUILD)/place.pass: $(PLACED_DEF) $(PLACED_NETLIST)
 	LIB_FILES="$(CORNER_LIBS_slow)" LEF_FILES="$(PLATFORM_LEFS)" DEF_FILE=$(PLACED_DEF) SDC_FILE=$(FUNC_SDC) \
 	    $(ROUTER_EXE) -exit -threads $(LAYOUT_THREADS) flow/check_place.tcl > $(LAYOUT_BUILD)/check_place.log 2>&1 \
 	    || { grep -E '^FAIL|Error' $(LAYOUT_BUILD)/check_place.log; exit 1; }
+	$(call router_errors,$(LAYOUT_BUILD)/check_place.log)
 	$(call time_corner,slow,$(PLACED_DEF),$(LAYOUT_BUILD)/timing)
 	$(call time_corner,fast,$(PLACED_DEF),$(LAYOUT_BUILD)/timing)
 	cat $(LAYOUT_BUILD)/timing/summary_slow.txt $(LAYOUT_BUILD)/timing/summary_fast.txt
+	$(call time_corner,slow,$(PLACED_DB),$(LAYOUT_BUILD)/timing-tree,,$(TRIAL_TREE_ARGS))
+	sed 's/^/trial tree: /' $(LAYOUT_BUILD)/timing-tree/summary_slow.txt
 	LIB_FILES="$(CORNER_LIBS_slow)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$(PLACED_DEF) SDC_FILE=$(FUNC_SDC) $(REPORT_RC) \
 	    $(ROUTER_EXE) -exit -threads $(LAYOUT_THREADS) flow/report_steering.tcl > $(LAYOUT_BUILD)/timing/steering.log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_BUILD)/timing/steering.log; exit 1; }
+	$(call router_errors,$(LAYOUT_BUILD)/timing/steering.log)
 	grep '^steering:' $(LAYOUT_BUILD)/timing/steering.log
 	touch $@
 
@@ -103,15 +116,18 @@ CORNER_LIBS_typ = $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_L
 # Reports set up wire values as the flow does
 REPORT_RC = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 LAYER_PARASITICS_FILE=$(ROUTER_PARASITICS_TCL)
 
-# time_corner CORNER DESIGN REPORT_DIR [PARASITICS]: one corner a session, as sign-off reads it.
-# After the placement the clocks are ideal, later they are propagated. PARASITICS is empty for
-# placement estimates, "extract" on a routed database, or a SPEF file.
+# time_corner CORNER DESIGN REPORT_DIR [PARASITICS] [TREE_ARGS]: one corner a session, as sign-off
+# reads it. After the placement the clocks are ideal, later they are propagated. PARASITICS is empty
+# for placement estimates, "extract" on a routed database, or a SPEF file. With TREE_ARGS a placed
+# database is timed on a trial tree built with them in the session.
 define time_corner
 @mkdir -p $3
 CORNER=$1 LIB_FILES="$(CORNER_LIBS_$1)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$2 SDC_FILE=$(FUNC_SDC) \
 CLOCK_TREE_BUILT=$(if $(findstring /3_place,$2),0,1) PARASITICS=$4 REPORT_DIR=$3 $(REPORT_RC) \
+TRIAL_TREE_ARGS="$5" PRE_CTS_FILE=flow/pre_cts.tcl \
     $(ROUTER_EXE) -exit -threads $(LAYOUT_THREADS) flow/report_timing.tcl > $3/timing_$1.log 2>&1 \
     || { tail -n 30 $3/timing_$1.log; exit 1; }
+$(call router_errors,$3/timing_$1.log)
 endef
 
 # sram_clock CORNER DESIGN REPORT_DIR [PARASITICS]: SRAM clock advance and SRAM input hold, fails when
@@ -122,6 +138,7 @@ CORNER=$1 LIB_FILES="$(CORNER_LIBS_$1)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE
 PARASITICS=$4 REPORT_DIR=$3 $(REPORT_RC) \
     $(ROUTER_EXE) -exit -threads $(LAYOUT_THREADS) flow/report_sram_clock.tcl > $3/sram_clock_$1.log 2>&1 \
     || { tail -n 30 $3/sram_clock_$1.log; exit 1; }
+$(call router_errors,$3/sram_clock_$1.log)
 endef
 
 # picture DEF PNG, small enough to commit with a run record
@@ -138,6 +155,46 @@ rm -rf $2
 mkdir -p $2/results/ihp-sg13g2/$(TOP)/base
 cp $(addprefix $1/,$3) $2/results/ihp-sg13g2/$(TOP)/base/
 endef
+
+# router_errors LOG [OUTPUTS]: fails when LOG can't be read or holds an error line of the router
+# (ROUTER_ERROR_PATTERN). The outputs are removed first, because the next make call would take them
+# as made.
+router_errors = @$(call router_log_check,$1,$2)
+define router_log_check
+grep -n -E '$(ROUTER_ERROR_PATTERN)' $1; case $$? in \
+    1) ;; \
+    0) echo "$1: the router reported an error"; rm -f $2; exit 1 ;; \
+    *) echo "$1: log not readable"; rm -f $2; exit 1 ;; \
+esac
+endef
+
+# STAGE ERROR TEST
+# A script that stops on an error, run once by the flow's run target as the routed repair and power
+# stages start it, and once by the router alone without -exit, which then ends with exit status 0.
+# The test passes only when the stages' log check fails both logs and a missing one, and passes the
+# log of a clean session.
+ERROR_TEST_DIR ?= $(BUILD)/stage-error-test
+
+stage-error-test:
+	rm -rf $(ERROR_TEST_DIR)
+	mkdir -p $(ERROR_TEST_DIR)
+	printf 'puts "stage error test"\n' > $(ERROR_TEST_DIR)/clean.tcl
+	printf 'puts "stage error test"\nread_db $(abspath $(ERROR_TEST_DIR))/missing.odb\nputs "not reached"\n' \
+	    > $(ERROR_TEST_DIR)/error.tcl
+	$(call layout_flow,$(ERROR_TEST_DIR)/clean) run RUN_SCRIPT=$(abspath $(ERROR_TEST_DIR))/clean.tcl \
+	    RUN_LOG_NAME_STEM=clean > $(ERROR_TEST_DIR)/clean.log 2>&1
+	$(call router_errors,$(ERROR_TEST_DIR)/clean.log)
+	$(call layout_flow,$(ERROR_TEST_DIR)/error) run RUN_SCRIPT=$(abspath $(ERROR_TEST_DIR))/error.tcl \
+	    RUN_LOG_NAME_STEM=error > $(ERROR_TEST_DIR)/flow_error.log 2>&1; \
+	    echo "flow session with the error: exit status $$?"
+	$(ROUTER_EXE) -no_splash $(ERROR_TEST_DIR)/error.tcl < /dev/null > $(ERROR_TEST_DIR)/router_error.log 2>&1; \
+	    echo "router session with the error, without -exit: exit status $$?"
+	! grep -q 'not reached' $(ERROR_TEST_DIR)/flow_error.log $(ERROR_TEST_DIR)/router_error.log
+	for log in flow_error router_error missing; do \
+	    if ( $(call router_log_check,$(ERROR_TEST_DIR)/$$log.log) ); then \
+	        echo "FAIL: the check passed $$log.log"; exit 1; fi; \
+	done
+	@echo "PASS: the check failed both sessions with the error and the missing log, and passed the clean one"
 
 place-picture: $(PLACED_DEF)
 	$(call picture,$(PLACED_DEF),$(LAYOUT_BUILD)/place.png)
@@ -157,12 +214,12 @@ CTS_DEF = $(CTS_RESULTS)/4_cts.def
 cts: $(LAYOUT_BUILD)/cts.pass
 
 $(LAYOUT_BUILD)/cts.sha256: $(PLACED_DB) $(FUNC_SDC) $(sort flow/config.mk $(LAYOUT_CONFIG)) $(CTS_SOURCES) FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version) $(ROUTER_CTS_OPTIONS) \
-	    $(if $(filter compact,$(OUTLINE)),$(ROUTER_REPAIR_OPTIONS)))
+	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version) $(ROUTER_CTS_OPTIONS) $(ROUTER_REPAIR_OPTIONS))
 
 $(CTS_DB) $(CTS_DEF) &: $(LAYOUT_BUILD)/cts.sha256
 	$(call stage_inputs,$(LAYOUT_RESULTS),$(CTS_RUN),3_place.odb 3_place.sdc)
 	$(call layout_flow,$(CTS_RUN)) do-cts > $(CTS_RUN)/flow.log 2>&1 || { tail -n 40 $(CTS_RUN)/flow.log; exit 1; }
+	$(call router_errors,$(CTS_RUN)/flow.log,$(CTS_DB) $(CTS_DEF))
 
 $(LAYOUT_BUILD)/cts.pass: $(CTS_DB) $(CTS_DEF)
 	rm -f $@
@@ -183,10 +240,15 @@ sram-clock:
 	cat $(SRAM_CLOCK_DIR)/sram_clock_summary_slow.txt $(SRAM_CLOCK_DIR)/sram_clock_summary_fast.txt
 
 # ROUTING
+# Global and detailed routing run in folders of their own. With one folder, rerunning global
+# routing removed the routed database, whose time make had read already, and the routed stage was
+# skipped in the same make call whenever the global route came out as before.
+GRT_RUN = $(LAYOUT_BUILD)/grt
+GRT_RESULTS = $(GRT_RUN)/results/ihp-sg13g2/$(TOP)/base
+GRT_REPORTS = $(GRT_RUN)/reports/ihp-sg13g2/$(TOP)/base
+GRT_DB = $(GRT_RESULTS)/5_1_grt.odb
 ROUTE_RUN = $(LAYOUT_BUILD)/route
 ROUTE_RESULTS = $(ROUTE_RUN)/results/ihp-sg13g2/$(TOP)/base
-ROUTE_REPORTS = $(ROUTE_RUN)/reports/ihp-sg13g2/$(TOP)/base
-GRT_DB = $(ROUTE_RESULTS)/5_1_grt.odb
 ROUTED_DB = $(ROUTE_RESULTS)/5_route.odb
 ROUTED_DEF = $(ROUTE_RESULTS)/5_3_fillcell.def
 
@@ -197,20 +259,25 @@ $(LAYOUT_BUILD)/grt.sha256: $(CTS_DB) $(sort flow/config.mk $(LAYOUT_CONFIG)) fl
 
 # Global routing stops with an error on overflow, so a database here has none.
 $(GRT_DB): $(LAYOUT_BUILD)/grt.sha256
-	$(call stage_inputs,$(CTS_RESULTS),$(ROUTE_RUN),4_cts.odb 4_cts.sdc)
-	$(call layout_flow,$(ROUTE_RUN)) do-5_1_grt > $(ROUTE_RUN)/grt.log 2>&1 || { tail -n 40 $(ROUTE_RUN)/grt.log; exit 1; }
-	grep -E 'GRT-0096|GRT-0097|Total overflow|overflow' $(ROUTE_RUN)/grt.log | tail -n 5 || true
-	cat $(ROUTE_REPORTS)/5_1_grt_summary.txt
+	$(call stage_inputs,$(CTS_RESULTS),$(GRT_RUN),4_cts.odb 4_cts.sdc)
+	$(call layout_flow,$(GRT_RUN)) do-5_1_grt > $(GRT_RUN)/grt.log 2>&1 || { tail -n 40 $(GRT_RUN)/grt.log; exit 1; }
+	$(call router_errors,$(GRT_RUN)/grt.log,$(GRT_DB))
+	grep -E 'GRT-0096|GRT-0097|Total overflow|overflow' $(GRT_RUN)/grt.log | tail -n 5 || true
+	cat $(GRT_REPORTS)/5_1_grt_summary.txt
 
 route: $(LAYOUT_BUILD)/route.pass
 
-$(LAYOUT_BUILD)/route.sha256: $(GRT_DB) $(ROUTER_ROUTED_REPAIR_TCL) FORCE
+# Detailed routing reads the settings and hooks that the global route's stamp hashes, so its own
+# stamp takes that stamp in. A change there reruns both stages, even where the global route
+# comes out as before.
+$(LAYOUT_BUILD)/route.sha256: $(GRT_DB) $(LAYOUT_BUILD)/grt.sha256 $(ROUTER_ROUTED_REPAIR_TCL) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 
 $(ROUTED_DB) $(ROUTED_DEF) &: $(LAYOUT_BUILD)/route.sha256
-	rm -f $(ROUTED_DB) $(ROUTED_DEF)
+	$(call stage_inputs,$(GRT_RESULTS),$(ROUTE_RUN),5_1_grt.odb 5_1_grt.sdc)
 	$(call layout_flow,$(ROUTE_RUN)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    > $(ROUTE_RUN)/route.log 2>&1 || { tail -n 40 $(ROUTE_RUN)/route.log; exit 1; }
+	$(call router_errors,$(ROUTE_RUN)/route.log,$(ROUTED_DB) $(ROUTED_DEF))
 
 $(LAYOUT_BUILD)/route.pass: $(ROUTED_DB) $(ROUTED_DEF)
 	rm -f $@
@@ -223,32 +290,51 @@ $(LAYOUT_BUILD)/route.pass: $(ROUTED_DB) $(ROUTED_DEF)
 	cat $(ROUTE_RUN)/timing/sram_clock_summary_slow.txt $(ROUTE_RUN)/timing/sram_clock_summary_fast.txt
 	touch $@
 
-# POWER RECOVERY
-# Cells off the critical paths are downsized on the routed design, with setup and hold on the
-# views' RC corners, and their nets are routed again. The cells changed are listed in
-# 5_4_power_cells.txt.
+# ROUTED REPAIR AND POWER RECOVERY
+# Both stages time the views' RC corners on extracted wires, with a setup floor of 0.1 ns at slow.
+# The routed repair takes setup to the floor and repairs slew and capacitance, and the power
+# recovery then downsizes cells off the critical paths. Each lists the cells that it changed in
+# <stem>_cells.txt of its reports and sums them up in one log line.
 
 # Sign-off times the slow corner at maximum and the fast one at minimum RC: the flow's extraction
 # rules with the capacitance scaled by these factors and the resistance as extracted.
 RC_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 RC_SCALE_slow := 1.12
 RC_SCALE_fast := 0.88
+RC_CORNERS = SCALE_SPEF=$(abspath flow/views/scale_spef.py) RC_SCALE_SLOW=$(RC_SCALE_slow) RC_SCALE_FAST=$(RC_SCALE_fast)
+
+REPAIR_RUN = $(LAYOUT_BUILD)/repair
+REPAIR_RESULTS = $(REPAIR_RUN)/results/ihp-sg13g2/$(TOP)/base
+REPAIR_DB = $(REPAIR_RESULTS)/5_4_repair.odb
+REPAIR_SDC = $(REPAIR_RESULTS)/5_4_repair.sdc
+
+routed-repair: $(REPAIR_DB)
+
+$(LAYOUT_BUILD)/repair.sha256: $(ROUTED_DB) $(REPAIR_SOURCES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version) $(RC_SCALE_slow) $(RC_SCALE_fast))
+
+$(REPAIR_DB) $(REPAIR_SDC) &: $(LAYOUT_BUILD)/repair.sha256
+	$(call stage_inputs,$(ROUTE_RESULTS),$(REPAIR_RUN),5_route.odb 5_route.sdc)
+	$(call layout_flow,$(REPAIR_RUN)) run RUN_SCRIPT=$(abspath flow/routed_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair \
+	    $(RC_CORNERS) > $(REPAIR_RUN)/repair.log 2>&1 || { tail -n 40 $(REPAIR_RUN)/repair.log; exit 1; }
+	$(call router_errors,$(REPAIR_RUN)/repair.log,$(REPAIR_DB) $(REPAIR_SDC))
+	grep '^repair:' $(REPAIR_RUN)/repair.log
 
 POWER_RUN = $(LAYOUT_BUILD)/power
 POWER_RESULTS = $(POWER_RUN)/results/ihp-sg13g2/$(TOP)/base
-POWER_DB = $(POWER_RESULTS)/5_4_power.odb
-POWER_SDC = $(POWER_RESULTS)/5_4_power.sdc
+POWER_DB = $(POWER_RESULTS)/5_5_power.odb
+POWER_SDC = $(POWER_RESULTS)/5_5_power.sdc
 
 power: $(POWER_DB)
 
-$(LAYOUT_BUILD)/power.sha256: $(ROUTED_DB) $(POWER_SOURCES) FORCE
+$(LAYOUT_BUILD)/power.sha256: $(REPAIR_DB) $(REPAIR_SDC) $(POWER_SOURCES) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version) $(RC_SCALE_slow) $(RC_SCALE_fast))
 
 $(POWER_DB) $(POWER_SDC) &: $(LAYOUT_BUILD)/power.sha256
-	$(call stage_inputs,$(ROUTE_RESULTS),$(POWER_RUN),5_route.odb 5_route.sdc)
-	$(call layout_flow,$(POWER_RUN)) run RUN_SCRIPT=$(abspath flow/recover_power.tcl) RUN_LOG_NAME_STEM=5_4_power \
-	    SCALE_SPEF=$(abspath flow/views/scale_spef.py) RC_SCALE_SLOW=$(RC_SCALE_slow) RC_SCALE_FAST=$(RC_SCALE_fast) \
-	    > $(POWER_RUN)/power.log 2>&1 || { tail -n 40 $(POWER_RUN)/power.log; exit 1; }
+	$(call stage_inputs,$(REPAIR_RESULTS),$(POWER_RUN),5_4_repair.odb 5_4_repair.sdc)
+	$(call layout_flow,$(POWER_RUN)) run RUN_SCRIPT=$(abspath flow/recover_power.tcl) RUN_LOG_NAME_STEM=5_5_power \
+	    $(RC_CORNERS) > $(POWER_RUN)/power.log 2>&1 || { tail -n 40 $(POWER_RUN)/power.log; exit 1; }
+	$(call router_errors,$(POWER_RUN)/power.log,$(POWER_DB) $(POWER_SDC))
 	grep '^power:' $(POWER_RUN)/power.log
 
 # FINAL DATABASE, EXTRACTION AND GDS
@@ -266,11 +352,13 @@ $(LAYOUT_BUILD)/final.sha256: $(POWER_DB) $(POWER_SDC) $(FINAL_SOURCES) FORCE
 
 # The finish step reads the routed design as 5_route
 $(FINAL_DEF) $(FINAL_GDS) $(FINAL_SPEF) &: $(LAYOUT_BUILD)/final.sha256
-	$(call stage_inputs,$(POWER_RESULTS),$(FINAL_RUN),5_4_power.odb 5_4_power.sdc)
-	mv $(FINAL_RESULTS)/5_4_power.odb $(FINAL_RESULTS)/5_route.odb
-	mv $(FINAL_RESULTS)/5_4_power.sdc $(FINAL_RESULTS)/5_route.sdc
+	$(call stage_inputs,$(POWER_RESULTS),$(FINAL_RUN),5_5_power.odb 5_5_power.sdc)
+	mv $(FINAL_RESULTS)/5_5_power.odb $(FINAL_RESULTS)/5_route.odb
+	mv $(FINAL_RESULTS)/5_5_power.sdc $(FINAL_RESULTS)/5_route.sdc
 	$(call layout_flow,$(FINAL_RUN)) do-finish > $(FINAL_RUN)/finish.log 2>&1 || { tail -n 40 $(FINAL_RUN)/finish.log; exit 1; }
+	$(call router_errors,$(FINAL_RUN)/finish.log,$(FINAL_SPEF))
 	$(call layout_flow,$(FINAL_RUN)) do-gds > $(FINAL_RUN)/gds.log 2>&1 || { tail -n 40 $(FINAL_RUN)/gds.log; exit 1; }
+	$(call router_errors,$(FINAL_RUN)/gds.log)
 	cp $(FINAL_RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_GDS)
 
@@ -347,6 +435,7 @@ $(VIEW_WORK)/done: $(LAYOUT_BUILD)/final.pass $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIF
 	LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$(FINAL_DEF) RULES_FILE=$(RC_RULES) SPEF_FILE=$(VIEW_WORK)/extracted.spef \
 	    $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/views/extract_corner.tcl > $(VIEW_WORK)/extract.log 2>&1 \
 	    || { tail -n 30 $(VIEW_WORK)/extract.log; exit 1; }
+	$(call router_errors,$(VIEW_WORK)/extract.log)
 	python3 flow/views/scale_spef.py --factor $(RC_SCALE_slow) $(VIEW_WORK)/extracted.spef $(VIEW_DIR)/$(TOP)_slow.spef
 	python3 flow/views/scale_spef.py --factor $(RC_SCALE_fast) $(VIEW_WORK)/extracted.spef $(VIEW_DIR)/$(TOP)_fast.spef
 	mv $(VIEW_WORK)/extracted.spef $(VIEW_DIR)/$(TOP)_typ.spef
@@ -440,6 +529,7 @@ KIT_LEFS="$(KIT_LEFS) $(if $(filter flat,$1),$(KIT_SRAM_LEF))" \
 KIT_LIBS="$(KIT_LIBS_$2) $(if $(filter flat,$1),$(lastword $(CORNER_LIBS_$2)))" \
     $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/views/integrate.tcl > $(INTEGRATION_DIR)/$1_$2.log 2>&1 \
     || { tail -n 30 $(INTEGRATION_DIR)/$1_$2.log; exit 1; }
+$(call router_errors,$(INTEGRATION_DIR)/$1_$2.log)
 mv $(INTEGRATION_DIR)/$1_$2.csv $(INTEGRATION_DIR)/wrapper_$1_$2.csv
 endef
 
@@ -451,6 +541,7 @@ SDC_FILE=$(VIEW_SDC) SPEF_FILE=$(VIEW_DIR)/$(TOP)_$1.spef VIEW_DIR=$(VIEW_DIR) W
 FILL_MASTERS="$(FILL_MASTERS)" \
     $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/write_views.tcl > $(VIEW_WORK)/views_$1.log 2>&1 \
     || { tail -n 30 $(VIEW_WORK)/views_$1.log; exit 1; }
+$(call router_errors,$(VIEW_WORK)/views_$1.log)
 endef
 
 # handoff_sdc MODE CORNER SDC [PERIOD]: with a period, the constraints of the product that runs clk
@@ -461,6 +552,7 @@ SDC_FILE=$3 SPEF_FILE=$(VIEW_DIR)/$(TOP)_$2.spef HANDOFF_FILE=$(VIEW_DIR)/$(TOP)
 $(if $4,CLK_PERIOD=$4) \
     $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/views/handoff_sdc.tcl > $(VIEW_WORK)/handoff_$1_$2$(if $4,_$4).log 2>&1 \
     || { tail -n 30 $(VIEW_WORK)/handoff_$1_$2$(if $4,_$4).log; exit 1; }
+$(call router_errors,$(VIEW_WORK)/handoff_$1_$2$(if $4,_$4).log)
 grep '^handoff:' $(VIEW_WORK)/handoff_$1_$2$(if $4,_$4).log
 endef
 
@@ -473,6 +565,7 @@ MODEL_LIB=$(VIEW_DIR)/$(TOP)_$2.lib TOP_NETLIST=$(VIEW_CHECK)/$(VIEW_TOP).v TOP=
 HANDOFF_SDC=$(VIEW_DIR)/$(TOP)_@MODE@_$2.sdc \
     $(ROUTER_EXE) -exit -threads $(VIEW_THREADS) flow/views/check_views.tcl > $(VIEW_CHECK)/$1_$2.log 2>&1 \
     || { tail -n 30 $(VIEW_CHECK)/$1_$2.log; exit 1; }
+$(call router_errors,$(VIEW_CHECK)/$1_$2.log)
 endef
 
 # SRAM CLOCK ON THE FINAL LAYOUT

@@ -5,7 +5,9 @@ source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing_helper
+# Only the failing paths are repaired, a few cells at a time. The full outline's repair here sized
+# cells across the whole design, most of them on paths that met.
+repair_timing_helper {*}$::env(REPAIR_OPTIONS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -21,6 +21,21 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) 
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
 
+# TRIAL TREE
+# Ideal clocks hide what the clock gates cost: two registers behind different gates share the tree
+# only down to the first gate that they have in common, and the 5% derate then takes both
+# branches below it. A placed design is therefore also timed on a tree built in this session
+# with the flow's own arguments, which is not written back.
+set trial_tree [expr {!$::clock_tree_built && [info exists ::env(TRIAL_TREE_ARGS)] && $::env(TRIAL_TREE_ARGS) ne ""}]
+if {$trial_tree} {
+  source $::env(PRE_CTS_FILE)
+  estimate_parasitics -placement
+  repair_clock_inverters
+  clock_tree_synthesis {*}$::env(TRIAL_TREE_ARGS)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+}
+
 # The clock tree will clock the SRAMs 1.2 ns ahead of the flops. Before the tree the clocks are
 # ideal, so that advance is given as a latency on the SRAM clock pins to read the SRAM paths fairly.
 if {!$::clock_tree_built} {
@@ -56,6 +71,9 @@ close $summary
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 \
   -fields {slew cap fanout input_pin} -digits 3 > $out/setup_$corner.rpt
 report_checks -path_delay min -group_path_count 20 -digits 3 > $out/hold_$corner.rpt
+# Launch and capture clock paths of the worst clk paths, for the run records
+report_checks -path_delay max -path_group clk -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded -digits 3 > $out/clock_paths_$corner.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_$corner.rpt
 if {$::clock_tree_built} {
   report_clock_skew > $out/skew_$corner.rpt

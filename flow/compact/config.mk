@@ -13,5 +13,3 @@ export POST_CTS_TCL = $(COMPACT_DIR)/post_cts.tcl
 # repair sized thousands of cells on paths that met after routing. The repair on extracted wires
 # after detailed routing takes its place.
 export SKIP_INCREMENTAL_REPAIR = 1
-# With it, the power recovery stage repairs slew and capacitance on the extracted wires.
-export ROUTED_DESIGN_REPAIR = 1

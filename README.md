@@ -160,11 +160,12 @@ every result and is never committed.
 |---|---|
 | `make check` | The test command (CI): lock, design, bench, coverage and mutants of `signoff/tusker_cge-f135.toml`; the power logic checks (`make power-checks`); synthesis at 7.40 ns; the flow through global placement with its constraint and supply checks; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check; the compact outline's placement and floorplan check. Ends with `N passed, N failed`. |
 | `make cases` | Regenerates `tests/cases` from the reference model (`model/`). |
-| `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make power`, `make final`, `make views` | The flow stage by stage, for the full outline in `build/layout`, or with `OUTLINE=compact` for the compact one in `build/compact`. Each stage reruns only when the content of its inputs changes. `make power` downsizes the routed design's cells off the critical paths and lists them in `power/reports/ihp-sg13g2/tusker_cge/base/5_4_power_cells.txt` of the build. `make views` writes the GDS, DEF, LEF with antenna figures, slow, typical and fast Liberty and SPEF, the netlist with and without supplies, a plain SDC for each mode and corner at 7.40 ns and at 8.51 ns, the slice placement script with its sites and the spare cell table into the build's `views`, listed in its `CONTENTS.txt`, and reads the models back against the block, alone and in a wrapper with registers at the ports. |
+| `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make routed-repair`, `make power`, `make final`, `make views` | The flow stage by stage, for the full outline in `build/layout`, or with `OUTLINE=compact` for the compact one in `build/compact`. Each stage reruns only when the content of its inputs changes, and fails when the router's log holds an error. `make routed-repair` repairs setup and slew on the routed design's extracted wires and gives port buffers on long nets the tree buffers' size, and `make power` then downsizes cells off the critical paths. Each lists the cells that it changed in `repair/reports/ihp-sg13g2/tusker_cge/base/5_4_repair_cells.txt` and `power/reports/ihp-sg13g2/tusker_cge/base/5_5_power_cells.txt` of the build. `make views` writes the GDS, DEF, LEF with antenna figures, slow, typical and fast Liberty and SPEF, the netlist with and without supplies, a plain SDC for each mode and corner at 7.40 ns and at 8.51 ns, the slice placement script with its sites and the spare cell table into the build's `views`, listed in its `CONTENTS.txt`, and reads the models back against the block, alone and in a wrapper with registers at the ports. |
 | `make floorplan-check`, `make sram-clock-final`, `make scan-sim`, `make reset-xcheck`, `make slices-check`, `make feed-points`, `make clock-gating`, `make pin-loads` | The project's own checks, each for either outline (`OUTLINE=compact`): floorplan and scan targets on the placed design, each outline with its own band, with a VDD and a VSS strap over every row segment, the SRAM clock advance at A_CLK and A_BIST_CLK with the hold at all 960 SRAM inputs, a shift through every scan chain, no unknown output after both resets, the sliced registers on their sites, sign-off's feed points (`signoff/feed-full.toml`, `signoff/feed-compact.toml`) written again from the final DEF and equal to the committed list, clock gating (at least 93% of clk flops gated, and no register of either clock that holds under an enable without a gate unless it is listed in `scripts/ungated_registers.txt` with its reason), and the tile pins' load in the slow model (at most 15 fF). |
 | `make signoff` | For each outline, everything from a clean checkout to GDS and the views, then the sign-off command's whole run on its two configurations (`signoff/tusker_cge-f135.toml` and `signoff/tusker_cge.toml`, `signoff/tusker_cge-c135.toml` and `signoff/tusker_cge-c117.toml`), one after the other on the same layout, and the project's own checks, with the array power counted for both power runs and the memory test's power and its count. `make signoff-outline OUTLINE=...` does one outline. |
 | `make release` | The sign-off command's release run (`--release`) on `signoff/tusker_cge-f135.toml` and on `signoff/tusker_cge-c135.toml`. |
 | `make mbist-power`, `make extra-drc`, `make control-mutants`, `make extra-bench-gates` | Power and drop during the memory test (`signoff/tusker_cge-f135-mbist.toml`, `signoff/tusker_cge-c135-mbist.toml`), the kit's extra DRC rules (`signoff/tusker_cge-f135-extra-rules.toml`), a mutant draw in the control unit alone (`signoff/tusker_cge-f135-control.toml`), and every run of the memory test and control benches on the RTL, synthesized and final netlists at 7.40 and 8.51 ns in the four-state simulator; the last three are outside `make signoff`. |
 | `make array-power`, `make power-checks`, `make reset-seeds`, `make straps-test` | The block's power with each SRAM's writes, reads and idle clocks counted in a sign-off power run's window (`ARRAY_POWER_RUN`, the grade's run of `make signoff` by default); the main bench with the capture word, array reuse and coarse gate checks bound in, and the tile buffer's own bench; the reset runs of the main, memory test and control benches over seeds 1 to 10 on the RTL and both netlists; the strap check refusing a 58 um gap. |
-| `python3 scripts/stage_changes.py BUILD`, `python3 scripts/congestion_summary.py REPORT --row-top Y` | Cells and area that each layout stage added or changed, from a build's logs; congested gcell edges of a global route report in the SRAM row and the logic band. |
+| `make stage-error-test` | A short router session on a script with a deliberate error, which the stages' log check must fail. |
+| `python3 scripts/stage_changes.py BUILD [--reference BUILD]`, `python3 scripts/congestion_summary.py REPORT --row-top Y` | Cells and area that each layout stage added or changed, from a build's logs, beside those of another build (a release 3.0 build can be read too); congested gcell edges of a global route report in the SRAM row and the logic band. |
 | `make pins-def PINS_SOURCE=...` | Writes `signoff/release-1.2-pins.def`, the frozen start of the grade, from release 1.2's final DEF. |
