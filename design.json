@@ -45,13 +45,13 @@
       "+test=limits +case=tests/cases/limits.hex",
       "+test=geometry +case=tests/cases/geometry.hex",
       "+test=profile +case=tests/cases/profile.hex",
-      "+test=singular +case=tests/cases/singular.hex",
-      "+test=forwarding +case=tests/cases/registers.hex",
+      "+test=singular,edge_sweep +case=tests/cases/singular.hex +edge_case=tests/cases/memtest.hex",
+      "+test=forwarding,edge_interrupt +case=tests/cases/registers.hex +edge_case=tests/cases/memtest.hex",
       "+test=stream_errors +case=tests/cases/singular.hex +seed=3 +ring_phase_ns=5.3",
-      "+test=busy +case=tests/cases/singular.hex +seed=4 +ring_phase_ns=17.3",
+      "+test=busy,edge_busy +case=tests/cases/singular.hex +edge_case=tests/cases/memtest.hex +seed=4 +ring_phase_ns=17.3",
       "+test=engine_reset +case=tests/cases/singular.hex +seed=5 +ring_phase_ns=11.9 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=ring_reset +case=tests/cases/singular.hex +seed=6 +ring_phase_ns=29.3 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=reset_lengths +case=tests/cases/singular.hex +seed=7 +ring_phase_ns=7.7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_lengths,edge_resets +case=tests/cases/singular.hex +edge_case=tests/cases/memtest.hex +seed=7 +ring_phase_ns=7.7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=stalls +case=tests/cases/geometry.hex +gaps=25 +request_stalls=30 +backpressure=40 +dma_latency=3 +seed=8 +ring_phase_ns=23.1"
     ]
   },

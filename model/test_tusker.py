@@ -21,11 +21,11 @@ class Registers(unittest.TestCase):
         self.assertEqual(self.engine.read(ADDR_ID), (0x7C6E0010, STATUS_OK))
 
     def test_revision(self):
-        self.assertEqual(REVISION, 0x12)
-        self.assertEqual(self.engine.read(ADDR_STATUS), (0x12000000, STATUS_OK))
+        self.assertEqual(REVISION, 0x40)
+        self.assertEqual(self.engine.read(ADDR_STATUS), (0x40000000, STATUS_OK))
         self.assertEqual(self.engine.write(ADDR_STATUS, 0xFFFFFFFF), STATUS_OK)
         self.assertEqual(self.engine.write(ADDR_STATUS, 0), STATUS_OK)
-        self.assertEqual(self.engine.read(ADDR_STATUS), (0x12000000, STATUS_OK))
+        self.assertEqual(self.engine.read(ADDR_STATUS), (0x40000000, STATUS_OK))
 
     def test_masks(self):
         self.engine.write(ADDR_CONFIG, 0xFFFFFFFF)
@@ -75,24 +75,24 @@ class Registers(unittest.TestCase):
         # a STATUS write while busy is refused and sets the flag, whatever its bit 2
         self.engine.busy = True
         self.assertEqual(self.engine.write(ADDR_STATUS, 1 << 2), STATUS_BUSY)
-        self.assertEqual(self.engine.read(ADDR_STATUS), (0x12002D07, STATUS_OK))
+        self.assertEqual(self.engine.read(ADDR_STATUS), (0x40002D07, STATUS_OK))
         self.engine.busy = False
-        self.assertEqual(self.engine.read(ADDR_STATUS), (0x12002D06, STATUS_OK))
+        self.assertEqual(self.engine.read(ADDR_STATUS), (0x40002D06, STATUS_OK))
 
         # bit 2 at 0 changes nothing, bit 2 at 1 clears the flag and only the flag
         self.assertEqual(self.engine.write(ADDR_STATUS, 0xFFFFFFFB), STATUS_OK)
-        self.assertEqual(self.engine.read(ADDR_STATUS), (0x12002D06, STATUS_OK))
+        self.assertEqual(self.engine.read(ADDR_STATUS), (0x40002D06, STATUS_OK))
         self.assertEqual(self.engine.write(ADDR_STATUS, 1 << 2), STATUS_OK)
-        self.assertEqual(self.engine.read(ADDR_STATUS), (0x12002D02, STATUS_OK))
+        self.assertEqual(self.engine.read(ADDR_STATUS), (0x40002D02, STATUS_OK))
         self.assertEqual(self.engine.write(ADDR_STATUS, 0xFFFFFFFF), STATUS_OK)
-        self.assertEqual(self.engine.read(ADDR_STATUS), (0x12002D02, STATUS_OK))
+        self.assertEqual(self.engine.read(ADDR_STATUS), (0x40002D02, STATUS_OK))
         self.assertEqual(self.engine.read(ADDR_CONFIG), (1 << 8, STATUS_OK))
 
     def test_reset_clears_refused(self):
         self.engine.busy = True
         self.engine.write(ADDR_TUKEY_C, 1)
         self.engine.reset()
-        self.assertEqual(self.engine.read(ADDR_STATUS), (0x12000000, STATUS_OK))
+        self.assertEqual(self.engine.read(ADDR_STATUS), (0x40000000, STATUS_OK))
 
 
 class Commands(unittest.TestCase):
@@ -110,6 +110,32 @@ class Commands(unittest.TestCase):
         self.assertEqual(self.engine.command(0x1000_0007).words, [0xF007_0010])
         self.engine.write(ADDR_CONFIG, 17 << 8)
         self.assertEqual(self.engine.command(0x1000_0008).words, [0xF008_0010])
+
+
+class EdgeReadout(unittest.TestCase):
+    def setUp(self):
+        self.engine = Engine(calipers=16)
+
+    def test_reset_and_refusals(self):
+        self.assertEqual(self.engine.read(0x200), (0, STATUS_OK))
+        self.assertEqual(self.engine.read(0x21F), (0, STATUS_OK))
+        self.assertEqual(self.engine.read(0x220), (0, STATUS_REFUSED))
+        self.assertEqual(self.engine.write(0x200, 1), STATUS_REFUSED)
+        self.engine.busy = True
+        self.assertEqual(self.engine.read(0x200), (0, STATUS_BUSY))
+
+    def test_error_header_counts_no_run(self):
+        self.engine.command(0x2000_0001)
+        self.engine.command(0x1000_0002)
+        self.assertEqual(self.engine.run_count, 0)
+
+    def test_word_layout(self):
+        self.engine.points[3] = (-5, 7, 1, 1)
+        self.engine.points[4] = (9, 9, 0, 0)
+        self.engine.run_count = 5
+        self.assertEqual(self.engine.read(0x206), (0xD403FFFB, STATUS_OK))
+        self.assertEqual(self.engine.read(0x207), (0x14000007, STATUS_OK))
+        self.assertEqual(self.engine.read(0x208), (0x14000000, STATUS_OK))
 
 
 if __name__ == "__main__":

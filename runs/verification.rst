@@ -565,3 +565,271 @@ each group of changes before the merge.
 release 2.0: 84 of 90 runs pass, and the six misses are the memory test bench's ``status_resets`` on
 the RTL and both netlists at both periods (``ring frame cut after 6 bytes``), the listed race of
 that locked bench in the four-state simulator.
+
+Release 4.0: edge point readout
+===============================
+
+Release 4.0 reads the fit engine's edge store over the ring. Entry i of the store is EDGE_i, two
+read-only words at 0x200 + 2i and 0x201 + 2i for i < CALIPERS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - [31]
+     - found: the last iteration of the last run found an edge on caliper i
+   * - 0
+     - [30]
+     - weighted: the point's Tukey weight is not 0
+   * - 0 and 1
+     - [29:26]
+     - run count: valid run starts since ``rst_n``, modulo 16
+   * - 0
+     - [17:0]
+     - x of the point relative to REF_X at the run (0 when not found)
+   * - 1
+     - [17:0]
+     - y of the point relative to REF_Y at the run (0 when not found)
+
+A read while the engine is busy ends with status 1 and data 0 and leaves STATUS[2] as it was. A
+write ends with status 2 while idle and status 1 while busy, which sets STATUS[2] as for any busy
+write. Addresses 0x200 + 2 x CALIPERS to 0x3FF stay unmapped, and STATUS[31:24] reads 0x40. We
+wrote the case and bench changes from this description, apart from the RTL, and changed no RTL or
+model file.
+
+Cases
+-----
+
+``python3 tests/gen_cases.py --calipers 16`` wrote every case file again from the model:
+
+* Every case reads all 32 EDGE words after each RUN, with the data and status that the model
+  gives, so each of the 32 runs of the eight cases now ends with a readout.
+  The failed solves of singular and the error headers of registers are read out like the others.
+* workload: after the circle run, REF_X and REF_Y are written with new values and the 32 words
+  read again. They must not move, because the store holds points relative to the reference of
+  the run.
+* registers, read-only and unmapped probes: 0x200 and 0x3FF stay in the list. 0x200 is now EDGE_0
+  word 0, so its write keeps status 2 and its read changes from status 2 to status 0 (data 0, since
+  no valid run has been made at that step). 0x21F (the last EDGE word) and 0x220 (the first
+  unmapped address above it) were added beside them.
+* registers, after the valid run 0x74: a write to each EDGE word (status 2), the words read again,
+  a bad command (opcode 3, tag 0x76) and its readout, all unchanged. The invalid model run 0x75
+  that follows is read out too, and the generator checks that the run count is still 1. The case
+  now needs no run since ``rst_n`` before it, which the forwarding run gives.
+* unmapped: the probes above the caliper table ran up to 0x3FF and took 0x200 as unmapped. Each
+  unmapped range, 0x120 to 0x1FF and 0x220 to 0x3FF, now gets its first and last 16 words and
+  every 32nd word. So 0x1F0 to 0x1FF and 0x221 to 0x22F join the probes, and 0x200 and 0x21F are
+  probed as read-only words (write status 2, read status 0).
+* memtest: the generator checks that its run of one iteration leaves weighted equal to found on
+  every entry.
+
+Every RUN's result words were compared with release 3.0's case files (``git show
+1a4e48f:tests/cases/NAME.hex``), run by run, with a short script of our own that is not part of
+the repository. All 31 runs of 3.0 give the same words (127 result words). The one added run is
+the bad command of registers, whose result is the error header f0760020. The script was seen to
+fail on a copy of singular.hex with one result bit flipped ("3 of 4 equal").
+
+Bench
+-----
+
+Sign-off's design check allows twelve runs of the main bench, and the bench already had twelve.
+``+test=`` now takes a list of tests, which run one after another, and each new test joins an
+existing run. The existing tests run first and unchanged. A new test that follows another one
+asserts ``rst_n`` and runs its own short case (``+edge_case=tests/cases/memtest.hex``), so that
+the points and the run count are those of that case. ``design.json`` and ``design-117.json``
+carry the same runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Drives and checks
+   * - singular, edge_sweep
+     - An EDGE read started on a ring_clk edge at a fixed phase of clk, with the memtest run's
+       command taken 3 cycles before to 3 cycles after the cycle in which the read reaches the
+       register file. Up to and including the command cycle the read must end with status 0 and
+       the previous run's word of that address. From the next cycle on it must end with status 1
+       and data 0. The seven steps read 0x200 to 0x206 in turn, so a point of another entry shows.
+   * - forwarding, edge_interrupt
+     - 17 words read, a run, the other 15 words and the first 17 again. The words must show two
+       run counts, and every word after the run must be that of the new run.
+   * - busy, edge_busy
+     - During a run: EDGE reads end with status 1 and data 0 and leave STATUS[2] at 0, then an
+       EDGE write ends with status 1 and sets it, and a later EDGE read leaves it at 1. THRESHOLD,
+       an entry word and STATUS read with status 0 meanwhile. After the run every word must be the
+       new run's.
+   * - reset_lengths, edge_resets
+     - ``ring_rst_n`` alone leaves all 32 words as they were. ``rst_n`` alone makes every word 0,
+       run count included. The model written again and a run then give the case's words with a
+       run count of 1.
+
+The bench can't see in which cycle a ring access reaches the register file, and sign-off's design
+check refuses a bench that reaches inside the design (``bench/inside``, which also flags a
+``bind``). edge_sweep therefore takes the cycle from a THRESHOLD write of its own value, whose
+rule is release 1.0's: done up to and including the command cycle, refused after it. A search over
+command edges finds the first edge at which the write is done, and at every step of the sweep the
+same write is repeated before the read and must agree. The run fails when a step of -3 to +3 is
+not reached::
+
+    an access started on the aligned ring edge meets a command taken 50 edges later
+    edge point read, relation and status: 3:1 2:1 1:1 0:0 -1:0 -2:0 -3:0
+
+Other bench changes:
+
+* ``case_runner.svh`` keeps the EDGE words that a case reads with status 0, which the new tests
+  expect after a repeated run with the run count that they counted at the result port.
+* Memory test bench: the revision in the expected STATUS word is 0x40. 0x201, one of the
+  addresses that share STATUS's low bits, is now EDGE_0 word 1 and is still refused with
+  status 2, as a read-only word.
+* Memory test bench, ``status_resets``: ``rst_n`` is held for four ring periods from the end of
+  an access, which ends on a ring_clk edge, so the next STATUS write started in the same time step
+  as a ring_clk edge and raced it in the four-state simulator (``ring frame cut after 6 bytes``,
+  listed since release 2.1). Both writes after ``rst_n`` now start on the next falling edge of
+  ring_clk.
+* ``make extra-bench-rtl`` runs the memory test and control benches on the RTL alone in the
+  four-state simulator at both periods, as ``make extra-bench-gates`` does on all three designs.
+  ``EXTRA_BENCH_ONLY`` keeps the runs whose name holds it.
+
+Results
+-------
+
+The CI set was run on the clone of 2e3fcf9 with these changes, held to four cores: ``signoff run
+signoff/tusker_cge-f135.toml -j 4 --only lock,design,bench,coverage,mutants`` (14 min 14 s). Its
+checks passed, with SIGNOFF PARTIAL. The first column is release 3.0's bench and cases on the 4.0
+RTL (``--only lock,design,bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 3.0 bench on 4.0 RTL
+     - 4.0 bench
+   * - Main bench runs passed
+     - 11 of 12 (forwarding: ``read 001 = 40000000, expected 12000000``)
+     - 12 of 12
+   * - Bench runs together (rtl_simulation_s)
+     - 32.9 s
+     - 39.3 s alone, 50 s in the CI set
+   * - Lines covered, all benches
+     - not run
+     - 99.77% (2,625 of 2,631)
+   * - Branches covered, all benches
+     - not run
+     - 98.92% (1,373 of 1,388)
+   * - Lines and branches, main bench alone
+     - not run
+     - 99.3% and 98.1%
+   * - Mutants, all
+     - not run
+     - 29 of 30 (28 of 30 by the main bench alone)
+   * - Mutants, control
+     - not run
+     - 19 of 20 (16 of 20 by the main bench alone)
+
+The cycle figures did not move: caliper_cycles 537, refit_cycles 224 for 8 calipers,
+first_tile_cycles 530 and mbist_cycles 11,786. No line or branch of the readout in ``control.sv``
+or of the store_load path in ``fit_engine.sv`` is left uncovered. The only ``control.sv`` point
+left is the one listed since release 1.2 (``else if (push_ready)``, now line 557). The default draw
+put no mutant on the new lines, and its two survivors are the ones listed above
+(``caliper_sequencer.sv:203``, frame width at least 64 stuck at 1, and ``fit_engine.sv:559``, the
+TASK_FINISH match for word_q). The sign-off command noted that the runs took 50 s together in the
+CI set, over the 40 s that it advises for gatesim and mutants. The readouts after every run of
+every case cost most of the increase.
+
+Since the default draw missed the new lines, we also ran the control-only draw at its default seed
+(``signoff run signoff/tusker_cge-f135-control.toml -j 2 --only mutants``, 10 min 18 s). It
+caught 30 of 30 and 16 of 20 (28 of 30 and 16 of 20 by the main bench alone), and three of its
+mutants fall on the readout, all caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Number
+     - Change
+     - Caught by
+   * - 8
+     - control.sv:328, ``!busy`` stuck at 1 in point_load
+     - busy, edge_busy
+   * - 14
+     - control.sv:445, access_edge_q stuck at 1 in the read data
+     - busy, edge_busy
+   * - 97
+     - control.sv:334, ``!rst_n`` stuck at 0 in the run count's clock gate enable
+     - profile
+
+Its four survivors are release 1.0 and 2.1 logic: bad_command and access_q never reset (listed
+above), and the reset terms of the access and answer clock gates (control.sv:400 stuck at 0 and
+control.sv:427 stuck at 1). The last two were not drawn in the grade's record, and no test was
+added for them in this work. The control bar (14 of 20) is met.
+
+The memory test bench's ``status_resets`` passes in both simulators: in the sign-off command's
+coverage and mutant runs (two-state), and with ``make extra-bench-rtl
+EXTRA_BENCH_ONLY=mbist_tb-status_resets`` in the four-state simulator at 7.40 and 8.51 ns (2
+passed, 0 failed). The same target on a copy without the fix failed at both periods as before::
+
+    MISMATCH at 136365.3 ns: ring frame cut after 6 bytes at ring cycle 3408
+    MISMATCH at 152285.3 ns: ring: no response to write 001 = fffffffb
+
+Each new check was seen to fail with ``--only bench`` on a copy of the tree with one change put in
+by hand:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - First mismatch
+   * - EDGE read while busy not refused (``edge_refused`` at 0)
+     - busy, edge_busy: ``read 200 status 0, expected 1``. singular, edge_sweep: ``read 200 at
+       relation 3: status 0 data 00000000, expected status 1 and 0``
+   * - EDGE read refused in the command cycle too
+     - singular, edge_sweep only: ``read 203 at relation 0: status 1 data 00000000, expected status
+       0 and 0400257f``
+   * - Word 0 bit 30 gives found in place of weighted
+     - 8 of 12 runs, those whose case leaves a found point with no weight (geometry and
+       singular), for example geometry: ``read 200 = cc004b01, expected 8c004b01``
+   * - run_count without its reset
+     - 6 of 12 runs: the three that start every flop at random, at their first readout (for
+       example engine_reset: ``read 200 = ec004aff, expected c4004aff``), and three runs whose new
+       test asserts ``rst_n`` before its case
+   * - EDGE decode without the CALIPERS bound
+     - forwarding, edge_interrupt: ``read 220 status 0, expected 2``
+   * - Bench copy: no run in the middle of the interrupted readout, and the sweep stopped one step
+       short
+     - forwarding, edge_interrupt: ``readout around a run showed 1 run counts, expected 2``.
+       singular, edge_sweep: ``no edge point read met the command at relation -3``
+
+``make extra-bench-rtl`` over every run of the memory test and control benches gave 29 passed, 1
+failed. The miss is the memory test bench's ``race`` run at 8.51 ns::
+
+    settings 0000800e with the command 1 cycles from the calibrated hold-off
+    MISMATCH at 725073.7 ns: ring: no response to read 020
+
+It passes at 7.40 ns, in the sign-off command's two-state runs, and in the four-state simulator on
+the 4.0 RTL with release 3.0's memtest.hex. The readout that memtest.hex now has after its run
+moves the run's later steps by about 40 us. At 8.51 ns and a ring_clk phase of 13.7 ns, a clk falling
+edge and a ring_clk rising edge fall in the same 1 ps time step every 34.04 us, one of them at
+713.7 us inside the failing step, and we take the run to depend on the order of the two there.
+This is not proven, and the run stays as a listed miss.
+
+Not run
+-------
+
+* gatesim and the other layout checks. No netlist was built, so the new tests have not run on the
+  synthesized or final netlist, and ``make extra-bench-gates``, ``make reset-seeds`` and ``make
+  power-checks`` were not run. The power checks' copy of the twelve runs in the sign-off
+  configurations keeps the 3.0 plusargs.
+* The 117.5 MHz and compact configurations. ``design-117.json`` has the same runs, but only the
+  135 MHz configuration was run.
+* A failing copy for the REF_X and REF_Y step of workload. It passes, but no change was found that
+  moves the points with the reference and keeps the rest of the case intact.
+* Release 3.0's model unit tests (``python3 -m unittest model.test_tusker model.test_caliper``)
+  fail 3 of 27 on the 4.0 model, because they still expect the revision 0x12. They are not part of
+  ``make check``, and the model has no unit test of the readout yet.

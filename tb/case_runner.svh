@@ -10,6 +10,7 @@
   localparam logic [9:0] ADDR_STATUS = 10'h001;
   localparam logic [9:0] ADDR_CONFIG = 10'h002;
   localparam logic [9:0] ADDR_CALIPER = 10'h100;
+  localparam logic [9:0] ADDR_EDGE = 10'h200;
 
   logic [31:0] case_memory [CASE_WORDS];
   logic [31:0] tile_memory [CASE_WORDS];  // per RUN step: request count, then (y << 16) | x of each
@@ -18,6 +19,9 @@
 
   // registers as last written with status 0
   logic [31:0] shadow [int];
+
+  // edge point words as the case last read them with status 0
+  logic [31:0] edge_words [int];
 
   // last frame and run of the case, for the repeat after a reset
   logic [31:0] last_frame [8];
@@ -136,6 +140,9 @@
 
         OP_RING_READ: begin
           ring_read(case_memory[pc][9:0], case_memory[pc+1], int'(case_memory[pc+2]));
+          if (case_memory[pc+2] == 0 && case_memory[pc][9:7] == ADDR_EDGE[9:7]) begin
+            edge_words[int'(case_memory[pc][9:0])] = case_memory[pc+1];
+          end
           pc += 3;
         end
 

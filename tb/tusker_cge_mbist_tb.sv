@@ -954,7 +954,7 @@ module tusker_cge_mbist_tb;
   endtask
 
   // STATUS WRITES
-  localparam logic [31:0] REVISION_FIELD = 32'h1200_0000;
+  localparam logic [31:0] REVISION_FIELD = 32'h4000_0000;
   localparam logic [31:0] CLEAR_REFUSED = 32'h0000_0004;
   localparam int          RACE_FIRST = -1;  // command edges from the calibrated hold-off
   localparam int          RACE_LAST = 5;
@@ -1243,6 +1243,9 @@ module tusker_cge_mbist_tb;
     // the line kind too, which no case leaves set before a reset
     ring_write(ADDR_CONFIG, shadow[ADDR_CONFIG] | 32'h0000_0001, RING_STATUS_OK);
     engine_reset(RESET_NS);
+    // The reset started on a ring_clk edge and lasts four ring periods, so it ends on one. A frame
+    // started in that time step races the clock, so it starts on the falling edge instead.
+    @(negedge ring_clk);
     ring_write(ADDR_STATUS, ~CLEAR_REFUSED, RING_STATUS_OK);
     ring_read(ADDR_STATUS, REVISION_FIELD, RING_STATUS_OK);
     read_back_shadow(1'b1);
@@ -1252,6 +1255,7 @@ module tusker_cge_mbist_tb;
     restore_shadow();
     set_refused_flag("run with a refused THRESHOLD write", 8'hEA);
     engine_reset(RESET_NS);
+    @(negedge ring_clk);
     ring_write(ADDR_STATUS, 32'hFFFF_FFFF, RING_STATUS_OK);
     ring_read(ADDR_STATUS, REVISION_FIELD, RING_STATUS_OK);
     read_back_shadow(1'b1);

@@ -197,6 +197,21 @@ module tusker_cge_tb;
     end
   endfunction
 
+  string test_list [$];
+
+  function automatic void split_test_list();
+    string name;
+    name = "";
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(test_name[i])};
+      end
+    end
+  endfunction
+
   task automatic execute_all_cases();
     foreach (case_paths[i]) begin
       execute_case(case_paths[i]);
@@ -660,6 +675,300 @@ module tusker_cge_tb;
     end
   endtask
 
+  // EDGE POINT READOUT
+  localparam logic [31:0] CLEAR_REFUSED = 32'h0000_0004;
+  localparam int          RELATION_REACH = 3;   // access cycles each side of the command cycle
+  localparam int          CALIBRATE_FIRST = 8;  // command edges after the aligned ring_clk edge
+  localparam int          CALIBRATE_LAST = 120;
+
+  string edge_case = "";
+
+  // Valid runs since rst_n, counted at the result port. The run count field follows it mod 16.
+  int header_runs = 0;
+  bit header_next = 1'b1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      header_runs = 0;
+      header_next = 1'b1;
+    end else if (result_valid && result_ready) begin
+      if (header_next && result_data[31:28] != 4'hF) begin
+        header_runs++;
+      end
+      header_next = result_last;
+    end
+  end
+
+  // The word that the case read after its last run, with the run count of the runs seen since.
+  function automatic logic [31:0] edge_expected(input logic [9:0] address);
+    logic [31:0] word;
+    if (!edge_words.exists(int'(address))) begin
+      report_error($sformatf("no edge point word of %03h in the case", address));
+      return 32'h0;
+    end
+    word = edge_words[int'(address)];
+    word[29:26] = 4'(header_runs);
+    return word;
+  endfunction
+
+  function automatic int edge_word_count();
+    return edge_words.size();
+  endfunction
+
+  // The edge runs use a short case. After another test of the same run they start from rst_n, so
+  // that the case's run count and points hold again.
+  task automatic edge_start(input string label);
+    note(label);
+    if (runs_done == 0) begin
+      execute_all_cases();
+    end else if (edge_case.len() == 0) begin
+      report_error({label, ": no +edge_case for an edge run after another test"});
+    end else begin
+      wait_dma_idle();
+      engine_reset(RESET_NS);
+      // rst_n falls and rises on timed delays, which can end on a ring_clk edge
+      @(negedge ring_clk);
+      shadow.delete();
+      edge_words.delete();
+      result_queue.delete();
+      execute_case(edge_case);
+    end
+    if (edge_word_count() == 0) begin
+      report_error({label, ": the case read no edge point word"});
+    end
+  endtask
+
+  task automatic read_edge_words(input int first, input int last, input string label);
+    for (int i = first; i <= last; i++) begin
+      ring_read(ADDR_EDGE + 10'(i), edge_expected(ADDR_EDGE + 10'(i)), RING_STATUS_OK);
+    end
+    note($sformatf("%s: edge point words %0d to %0d read with run count %0d", label, first, last, header_runs % 16));
+  endtask
+
+  // Reads while a run goes: refused with status 1 and data 0, leaving STATUS[2] as it was.
+  task automatic test_edge_busy();
+    int words;
+    edge_start("edge point reads and writes while busy");
+    words = edge_word_count();
+    ring_write(ADDR_STATUS, CLEAR_REFUSED, RING_STATUS_OK);
+    ring_read_bits(ADDR_STATUS, 32'h0000_0007, 32'h0000_0002);
+
+    fork
+      repeat_last_run("run with edge point accesses", 8'h91);
+      begin
+        do begin
+          @(posedge clk);
+        end while (!(cmd_valid && cmd_ready));
+        repeat (4) @(posedge clk);
+        ring_read(ADDR_EDGE, 32'h0, RING_STATUS_BUSY);
+        ring_read(ADDR_EDGE + 10'(words - 1), 32'h0, RING_STATUS_BUSY);
+        ring_read_bits(ADDR_STATUS, 32'h0000_0005, 32'h0000_0001);
+        ring_read(ADDR_THRESHOLD, shadow[ADDR_THRESHOLD], RING_STATUS_OK);
+        ring_read(ADDR_CALIPER + 10'd1, shadow[ADDR_CALIPER + 1], RING_STATUS_OK);
+        ring_write(ADDR_EDGE + 10'd1, 32'hFFFF_FFFF, RING_STATUS_BUSY);
+        ring_read_bits(ADDR_STATUS, 32'h0000_0005, 32'h0000_0005);
+        ring_read(ADDR_EDGE + 10'd1, 32'h0, RING_STATUS_BUSY);
+        ring_read_bits(ADDR_STATUS, 32'h0000_0005, 32'h0000_0005);
+      end
+    join
+
+    read_edge_words(0, words - 1, "after the run");
+    ring_read_bits(ADDR_STATUS, 32'h0000_0007, 32'h0000_0006);
+    ring_write(ADDR_STATUS, CLEAR_REFUSED, RING_STATUS_OK);
+    ring_read_bits(ADDR_STATUS, 32'h0000_0007, 32'h0000_0002);
+  endtask
+
+  // Wait for a ring_clk edge in a fixed part of the clk period, with cmd_ready at the given level.
+  // An access started there reaches the register file a fixed number of clk edges later.
+  task automatic align_to_clk(input bit ready);
+    real phase;
+    do begin
+      @(posedge ring_clk);
+      phase = ($realtime - period_ns / 2.0) / period_ns;
+      phase = phase - $floor(phase);
+    end while (phase < 0.25 || phase > 0.45 || cmd_ready !== ready);
+  endtask
+
+  // One ring access started on an aligned ring_clk edge, with the last run repeated so that its
+  // command is taken on the given clk edge after it. THRESHOLD is written with its own value.
+  task automatic sweep_trial(input bit reference, input int edge_number, input logic [9:0] address,
+                             output int status, output logic [31:0] data);
+    longint label;
+    bit answered;
+    string name;
+
+    name = $sformatf("%s with the command %0d edges after the ring edge",
+                     reference ? "THRESHOLD write" : $sformatf("read %03h", address), edge_number);
+    wait_dma_idle();
+    align_to_clk(!(edge_number & 1));
+    label = cycle;
+    command_accept_cycle = -1;
+    fork
+      begin
+        ring_access(reference, reference ? ADDR_THRESHOLD : address, reference ? shadow[ADDR_THRESHOLD] : 32'h0,
+                    status, data, answered);
+        if (!answered) begin
+          report_error({name, ": no response"});
+        end
+      end
+      begin
+        while (cycle < label + edge_number - 1) begin
+          @(posedge clk);
+        end
+        repeat_last_run(name, 8'(8'h40 + edge_number));
+      end
+    join
+    if (command_accept_cycle - label != edge_number) begin
+      report_error($sformatf("%s: command taken %0d edges after the ring edge", name, command_accept_cycle - label));
+    end
+  endtask
+
+  function automatic bit write_done(input int status, input string name);
+    if (status != RING_STATUS_OK && status != RING_STATUS_BUSY) begin
+      report_error($sformatf("%s: status %0d", name, status));
+    end
+    return status == RING_STATUS_OK;
+  endfunction
+
+  // The bench sees no cycle inside the design, so the cycle in which an access meets the command
+  // is found from a THRESHOLD write, which is done up to and including the command cycle and
+  // refused after it. The write is placed on the same aligned ring_clk edge as each read.
+  task automatic test_edge_sweep();
+    int status;
+    logic [31:0] data;
+    int low;
+    int high;
+    int boundary;
+    int words;
+    bit seen [int];
+    string text;
+
+    edge_start("edge point reads swept over the cycle a command is taken");
+    words = edge_word_count();
+
+    low = CALIBRATE_FIRST;
+    high = CALIBRATE_LAST;
+    sweep_trial(1'b1, low, ADDR_THRESHOLD, status, data);
+    if (write_done(status, "calibration")) begin
+      report_error($sformatf("THRESHOLD write done with the command %0d edges after the ring edge", low));
+    end
+    sweep_trial(1'b1, high, ADDR_THRESHOLD, status, data);
+    if (!write_done(status, "calibration")) begin
+      report_error($sformatf("THRESHOLD write refused with the command %0d edges after the ring edge", high));
+    end
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      sweep_trial(1'b1, middle, ADDR_THRESHOLD, status, data);
+      if (write_done(status, "calibration")) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    boundary = high;
+    note($sformatf("an access started on the aligned ring edge meets a command taken %0d edges later", boundary));
+
+    // relation: access cycle less command cycle
+    text = "";
+    for (int edge_number = boundary - RELATION_REACH; edge_number <= boundary + RELATION_REACH; edge_number++) begin
+      int relation;
+      logic [9:0] address;
+      logic [31:0] previous;
+      bit done;
+
+      sweep_trial(1'b1, edge_number, ADDR_THRESHOLD, status, data);
+      done = write_done(status, "reference");
+      relation = boundary - edge_number;
+      if (done != (relation <= 0)) begin
+        report_error($sformatf("THRESHOLD write with the command %0d edges after the ring edge: status %0d, expected %0d",
+                               edge_number, status, relation <= 0 ? RING_STATUS_OK : RING_STATUS_BUSY));
+        continue;
+      end
+
+      address = ADDR_EDGE + 10'((edge_number - boundary + RELATION_REACH) % words);
+      previous = edge_expected(address);
+      sweep_trial(1'b0, edge_number, address, status, data);
+      if (relation <= 0 && (status != RING_STATUS_OK || data !== previous)) begin
+        report_error($sformatf("read %03h at relation %0d: status %0d data %08h, expected status 0 and %08h",
+                               address, relation, status, data, previous));
+      end else if (relation > 0 && (status != RING_STATUS_BUSY || data !== 32'h0)) begin
+        report_error($sformatf("read %03h at relation %0d: status %0d data %08h, expected status 1 and 0",
+                               address, relation, status, data));
+      end
+      seen[relation] = 1'b1;
+      text = {text, $sformatf(" %0d:%0d", relation, status)};
+    end
+    note($sformatf("edge point read, relation and status:%s", text));
+    for (int relation = -RELATION_REACH; relation <= RELATION_REACH; relation++) begin
+      if (!seen.exists(relation)) begin
+        report_error($sformatf("no edge point read met the command at relation %0d", relation));
+      end
+    end
+    ring_write(ADDR_STATUS, CLEAR_REFUSED, RING_STATUS_OK);
+    read_edge_words(0, words - 1, "after the sweep");
+  endtask
+
+  // A readout cut by a run shows the old run count before it and the new one after it.
+  task automatic test_edge_interrupt();
+    int words;
+    int split;
+    bit counts [int];
+
+    edge_start("edge point readout interrupted by a run");
+    words = edge_word_count();
+    split = words / 2 + 1;
+    for (int i = 0; i < split; i++) begin
+      read_counted(ADDR_EDGE + 10'(i), counts);
+    end
+    repeat_last_run("run in the middle of a readout", 8'h93);
+    for (int i = split; i < words; i++) begin
+      read_counted(ADDR_EDGE + 10'(i), counts);
+    end
+    for (int i = 0; i < split; i++) begin
+      read_counted(ADDR_EDGE + 10'(i), counts);
+    end
+    if (counts.size() != 2) begin
+      report_error($sformatf("readout around a run showed %0d run counts, expected 2", counts.size()));
+    end
+    note($sformatf("%0d words before the run, %0d after it, %0d run counts seen", split, words, counts.size()));
+  endtask
+
+  task automatic read_counted(input logic [9:0] address, ref bit counts [int]);
+    int status;
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit answered;
+    expected = edge_expected(address);
+    ring_access(1'b0, address, 32'h0, status, data, answered);
+    if (!answered || status != RING_STATUS_OK || data !== expected) begin
+      report_error($sformatf("read %03h answered %0d status %0d data %08h, expected %08h", address, answered, status,
+                             data, expected));
+    end
+    counts[int'(data[29:26])] = 1'b1;
+  endtask
+
+  // ring_rst_n alone keeps every word, rst_n alone clears every word and the run count.
+  task automatic test_edge_resets();
+    int words;
+    edge_start("edge point words through each reset alone");
+    words = edge_word_count();
+
+    ring_reset(RESET_NS);
+    read_edge_words(0, words - 1, "after ring_rst_n");
+
+    engine_reset(RESET_NS);
+    @(negedge ring_clk);
+    for (int i = 0; i < words; i++) begin
+      ring_read(ADDR_EDGE + 10'(i), 32'h0, RING_STATUS_OK);
+    end
+    note("every edge point word reads 0 after rst_n");
+
+    restore_shadow();
+    repeat_last_run("first run after rst_n", 8'h94);
+    read_edge_words(0, words - 1, "after the first run");
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -672,6 +981,7 @@ module tusker_cge_tb;
     void'($value$plusargs("backpressure=%d", backpressure_percent));
     void'($value$plusargs("dma_latency=%d", dma_latency));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("edge_case=%s", edge_case));
     random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     split_case_list();
     check_frame_examples();
@@ -702,16 +1012,24 @@ module tusker_cge_tb;
     ring_rst_n = 1'b1;
     repeat (8) @(posedge ring_clk);
 
-    case (test_name)
-      "workload":      test_workload();
-      "stream_errors": test_stream_errors();
-      "busy":          test_busy();
-      "engine_reset":  test_engine_reset();
-      "ring_reset":    test_ring_reset();
-      "reset_lengths": test_reset_lengths();
-      "forwarding": test_forwarding();
-      default:         execute_all_cases();
-    endcase
+    // A run may name several tests, which follow one another in the order given.
+    split_test_list();
+    foreach (test_list[i]) begin
+      case (test_list[i])
+        "workload":       test_workload();
+        "stream_errors":  test_stream_errors();
+        "busy":           test_busy();
+        "engine_reset":   test_engine_reset();
+        "ring_reset":     test_ring_reset();
+        "reset_lengths":  test_reset_lengths();
+        "forwarding":     test_forwarding();
+        "edge_busy":      test_edge_busy();
+        "edge_sweep":     test_edge_sweep();
+        "edge_interrupt": test_edge_interrupt();
+        "edge_resets":    test_edge_resets();
+        default:          execute_all_cases();
+      endcase
+    end
 
     repeat (20) @(posedge clk);
     if (runs_done == 0 && case_paths.size() > 0) begin
