@@ -287,12 +287,13 @@ signoff-outline: final views
 # The kit's extra DRC rules, which the main configurations leave out as at a release of this size,
 # in a drc run of their own on the final layout (about 90 minutes; not part of make signoff). A run
 # with --only ends in SIGNOFF PARTIAL by design, so the target asks for drc's own PASS line.
-EXTRA_DRC_DIR ?= $(BUILD)/extra-drc
+EXTRA_DRC_DIR ?= $(OUTLINE_BUILD)/extra-drc
+EXTRA_RULES_CONFIG := $(subst .toml,-extra-rules.toml,$(SIGNOFF_CONFIG))
 
 .PHONY: extra-drc
 extra-drc: final
 	@mkdir -p $(EXTRA_DRC_DIR)
-	signoff run signoff/$(TOP)-f135-extra-rules.toml --only drc --out $(EXTRA_DRC_DIR)/run \
+	signoff run $(EXTRA_RULES_CONFIG) --only drc --out $(EXTRA_DRC_DIR)/run \
 	    > $(EXTRA_DRC_DIR)/run.log 2>&1; tail -n 3 $(EXTRA_DRC_DIR)/run.log; \
 	grep -q '^PASS  drc ' $(EXTRA_DRC_DIR)/run.log
 
@@ -317,30 +318,47 @@ EXTRA_BENCH_DIR ?= $(BUILD)/extra-bench
 EXTRA_BENCH_PERIODS := 7.40 8.51
 STD_CELL_MODELS := $(filter %/sg13g2_udp.v %/sg13g2_stdcell.v,$(CELL_MODELS))
 
-.PHONY: extra-bench-gates
+.PHONY: extra-bench-gates extra-bench-rtl
 extra-bench-gates:
 	$(call need,$(RTL) $(SYNTH_NETLIST) $(FINAL_NETLIST) $(STD_CELL_MODELS))
 	@rm -rf $(EXTRA_BENCH_DIR)
 	python3 scripts/extra_bench_runs.py --config signoff/common.toml --cells $(STD_CELL_MODELS) \
 	    --design rtl $(RTL) --design synthesis $(SYNTH_NETLIST) --design final $(FINAL_NETLIST) \
 	    --out $(EXTRA_BENCH_DIR)
-	@passed=0; failed=0; \
-	while read -r design name list top args; do \
-	    options='$(SIMULATION_NETLIST_OPTIONS)'; \
-	    test $$design = rtl && options='$(SIMULATION_RTL_OPTIONS)'; \
-	    for period in $(EXTRA_BENCH_PERIODS); do \
-	        log=$(EXTRA_BENCH_DIR)/$$name-$$period.log; \
-	        if $(call simulate,$$list,$$top,$$log,$$options $$args +period_ns=$$period) \
-	            && test "$$(tail -n 1 $$log)" = "BENCH PASS"; then \
-	            passed=$$((passed + 1)); \
-	        else \
-	            echo "FAIL $$name at $$period ns: $$(grep -m 1 -E 'MISMATCH|FAIL|rror' $$log)"; \
-	            failed=$$((failed + 1)); \
-	        fi; \
-	    done; \
-	done < $(EXTRA_BENCH_DIR)/runs.txt; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 && test $$passed -gt 0
+	$(extra_bench_runs)
+
+# The same runs on the RTL alone, for a bench change that needs no netlist. EXTRA_BENCH_ONLY keeps
+# the runs whose name holds it (for example mbist_tb-status_resets).
+EXTRA_BENCH_RTL_DIR ?= $(BUILD)/extra-bench-rtl
+
+extra-bench-rtl:
+	$(call need,$(RTL) $(STD_CELL_MODELS))
+	@rm -rf $(EXTRA_BENCH_RTL_DIR)
+	python3 scripts/extra_bench_runs.py --config signoff/common.toml --cells $(STD_CELL_MODELS) \
+	    --design rtl $(RTL) --out $(EXTRA_BENCH_RTL_DIR)
+	$(call extra_bench_runs,$(EXTRA_BENCH_RTL_DIR))
+
+# extra_bench_runs [FOLDER]: every run of FOLDER/runs.txt at both periods
+define extra_bench_runs
+@folder=$(or $1,$(EXTRA_BENCH_DIR)); passed=0; failed=0; \
+while read -r design name list top args; do \
+    case $$name in *$(EXTRA_BENCH_ONLY)*) ;; *) continue ;; esac; \
+    options='$(SIMULATION_NETLIST_OPTIONS)'; \
+    test $$design = rtl && options='$(SIMULATION_RTL_OPTIONS)'; \
+    for period in $(EXTRA_BENCH_PERIODS); do \
+        log=$$folder/$$name-$$period.log; \
+        if $(call simulate,$$list,$$top,$$log,$$options $$args +period_ns=$$period) \
+            && test "$$(tail -n 1 $$log)" = "BENCH PASS"; then \
+            passed=$$((passed + 1)); \
+        else \
+            echo "FAIL $$name at $$period ns: $$(grep -m 1 -E 'MISMATCH|FAIL|rror' $$log)"; \
+            failed=$$((failed + 1)); \
+        fi; \
+    done; \
+done < $$folder/runs.txt; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0 && test $$passed -gt 0
+endef
 
 # MEMORY TEST POWER
 # Power and static drop while the memory test runs all eight arrays

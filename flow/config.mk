@@ -50,6 +50,10 @@ export FASTROUTE_TCL = $(LAYOUT_DIR)/fastroute.tcl
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+# The global route's estimates read setup about 0.6 ns worse than the extracted wires, and its
+# repair sized thousands of cells on paths that met after routing (6,501 on the full outline of
+# the release 4.0 netlist). The routed repair stage on extracted wires takes its place.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # LATER STAGES
 include $(LAYOUT_DIR)/cts.mk

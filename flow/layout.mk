@@ -83,7 +83,7 @@ $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_DB) &: $(LAYOUT_BUILD)/place.sha256
 	mkdir -p $(LAYOUT_RUN)
 	$(LAYOUT_FLOW) place > $(LAYOUT_RUN)/flow.log 2>&1 || { tail -n 40 $(LAYOUT_RUN)/flow.log; exit 1; }
 	$(call router_errors,$(LAYOUT_RUN)/flow.log,$(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_DB))
-	grep -E '^scan:|^sram edges:|^channels:|^slices:|^gates:|^trees:|^ports:|^mbist:|^spares:' $(LAYOUT_RUN)/flow.log
+	grep -E '^scan:|^sram edges:|^channels:|^slices:|^gates:|^trees:|^ports:|^mbist:|^spares:|^place latency:' $(LAYOUT_RUN)/flow.log
 
 $(LAYOUT_BUILD)/place.pass: $(PLACED_DEF) $(PLACED_NETLIST)
 	rm -f $@
@@ -116,15 +116,16 @@ CORNER_LIBS_typ = $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_L
 # Reports set up wire values as the flow does
 REPORT_RC = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 LAYER_PARASITICS_FILE=$(ROUTER_PARASITICS_TCL)
 
-# time_corner CORNER DESIGN REPORT_DIR [PARASITICS] [TREE_ARGS]: one corner a session, as sign-off
-# reads it. After the placement the clocks are ideal, later they are propagated. PARASITICS is empty
-# for placement estimates, "extract" on a routed database, or a SPEF file. With TREE_ARGS a placed
-# database is timed on a trial tree built with them in the session.
+# time_corner CORNER DESIGN REPORT_DIR [PARASITICS] [TREE_ARGS] [PERIOD]: one corner a session, as
+# sign-off reads it. After the placement the clocks are ideal, later they are propagated. PARASITICS
+# is empty for placement estimates, "extract" on a routed database, or a SPEF file. With TREE_ARGS a
+# placed database is timed on a trial tree built with them in the session. PERIOD sets clk's period
+# (the 117.5 MHz product's 8.51 ns).
 define time_corner
 @mkdir -p $3
 CORNER=$1 LIB_FILES="$(CORNER_LIBS_$1)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$2 SDC_FILE=$(FUNC_SDC) \
 CLOCK_TREE_BUILT=$(if $(findstring /3_place,$2),0,1) PARASITICS=$4 REPORT_DIR=$3 $(REPORT_RC) \
-TRIAL_TREE_ARGS="$5" PRE_CTS_FILE=flow/pre_cts.tcl \
+TRIAL_TREE_ARGS="$5" PRE_CTS_FILE=flow/pre_cts.tcl CLK_PERIOD=$6 \
     $(ROUTER_EXE) -exit -threads $(LAYOUT_THREADS) flow/report_timing.tcl > $3/timing_$1.log 2>&1 \
     || { tail -n 30 $3/timing_$1.log; exit 1; }
 $(call router_errors,$3/timing_$1.log)
@@ -367,6 +368,7 @@ $(LAYOUT_BUILD)/final.pass: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_SPEF)
 	$(call time_corner,slow,$(FINAL_DEF),$(FINAL_RUN)/timing,$(FINAL_SPEF))
 	$(call time_corner,fast,$(FINAL_DEF),$(FINAL_RUN)/timing,$(FINAL_SPEF))
 	cat $(FINAL_RUN)/timing/summary_slow.txt $(FINAL_RUN)/timing/summary_fast.txt
+	$(call time_corner,slow,$(FINAL_DEF),$(FINAL_RUN)/timing-117,$(FINAL_SPEF),,$(PRODUCT_117_PERIOD))
 	$(call sram_clock,slow,$(FINAL_DEF),$(FINAL_RUN)/timing,$(FINAL_SPEF))
 	$(call sram_clock,fast,$(FINAL_DEF),$(FINAL_RUN)/timing,$(FINAL_SPEF))
 	cat $(FINAL_RUN)/timing/sram_clock_summary_slow.txt $(FINAL_RUN)/timing/sram_clock_summary_fast.txt

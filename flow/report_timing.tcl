@@ -14,6 +14,9 @@ if {[file extension $::env(LAYOUT_FILE)] eq ".odb"} {
   read_def $::env(LAYOUT_FILE)
 }
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+if {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne ""} {
+  set ::CLK_PERIOD $::env(CLK_PERIOD)
+}
 read_sdc $::env(SDC_FILE)
 if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
   source $::env(LAYER_PARASITICS_FILE)

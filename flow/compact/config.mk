@@ -9,7 +9,3 @@ export PDN_TCL = $(COMPACT_DIR)/pdn.tcl
 export POST_TAPCELL_TCL = $(COMPACT_DIR)/post_tapcell.tcl
 export POST_CTS_TCL = $(COMPACT_DIR)/post_cts.tcl
 
-# The global route's estimates read setup about 0.6 ns worse than the extracted wires, and its
-# repair sized thousands of cells on paths that met after routing. The repair on extracted wires
-# after detailed routing takes its place.
-export SKIP_INCREMENTAL_REPAIR = 1
