@@ -355,13 +355,16 @@ Clock tree
 Power recovery
 ==============
 
-After detailed routing and the routed repair, ``make power`` (``flow/recover_power.tcl``) downsizes
-the cells off the critical paths. It times the routed design on the views' RC corners (slow at
+After detailed routing, ``make routed-repair`` (``flow/routed_repair.tcl``) repairs setup to a
+0.1 ns floor and slew on the extracted wires at the views' RC corners and sizes port buffers on
+nets over 500 um as the tree's buffers, listing its cells in ``5_4_repair_cells.txt``. Then
+``make power`` (``flow/recover_power.tcl``) downsizes the cells off the critical paths. It times the routed design on the views' RC corners (slow at
 1.12 and fast at 0.88 times the extracted capacitance), keeps setup slack at least 0.1 ns at the
 slow corner and hold at both, grows no cell, legalizes the changed cells and routes their nets
 again incrementally. Where the new wires take a path under 0.1 ns, that path gets its cells back in
-up to three rounds. The stage fails if setup or hold is still short, and it lists every changed
-cell in ``5_4_power_cells.txt`` of its reports. The final database is written from its result.
+up to three rounds, and a net that its new route made too slow gets its driver sized up again. The
+stage fails if setup or hold is still short, and it lists every changed cell in
+``5_5_power_cells.txt`` of its reports. The final database is written from its result.
 
 ``flow/report_sram_clock.tcl`` measures the advance at every A_CLK and A_BIST_CLK and the hold
 slack at every SRAM input, one corner a session, and fails when the slow-corner advance leaves

@@ -42,6 +42,17 @@ report_corners routed
 # the floor get their cells back.
 repair_setup_rounds $setup_floor
 
+# SLEW ON THE NEW WIRES
+# Routing the changed nets again can take a net a longer way, and no later stage repairs slew: one
+# buf_1 net of the full outline reached 0.956 ns at sign-off, over the 0.74 ns limit. Such a
+# driver is sized up again here.
+set states [cell_states]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+route_changes $states
+read_corner_parasitics 5_5_design
+report_corners "slew repair"
+
 report_changed_cells $start
 report_power -corner slow
 finish_stage $setup_floor
