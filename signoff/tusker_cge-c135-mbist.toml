@@ -10,5 +10,8 @@ def = "build/compact/final/tusker_cge.def"
 gds = "build/compact/final/tusker_cge.gds"
 
 [power]
+# The workload of release 2.1 step for step, without the edge point reads that the bench's workload
+# case adds, so that power compares across releases.
+workload = "+test=workload +case=tests/cases/power.hex"
 from_ns = "mbist_start_ns"
 to_ns = "mbist_end_ns"

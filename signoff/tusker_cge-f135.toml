@@ -11,6 +11,9 @@ gds = "build/layout/final/tusker_cge.gds"
 # The workload run ends with a memory test. The functional part before it gives the power, and
 # tusker_cge-f135-mbist.toml reads the test's own part.
 [power]
+# The workload of release 2.1 step for step, without the edge point reads that the bench's workload
+# case adds, so that power compares across releases.
+workload = "+test=workload +case=tests/cases/power.hex"
 to_ns = "mbist_start_ns"
 
 # OUTLINE AND PINS OF RELEASE 1.2

@@ -21,6 +21,9 @@ def = "build/layout/final/tusker_cge.def"
 gds = "build/layout/final/tusker_cge.gds"
 
 [power]
+# The workload of release 2.1 step for step, without the edge point reads that the bench's workload
+# case adds, so that power compares across releases.
+workload = "+test=workload +case=tests/cases/power.hex"
 to_ns = "mbist_start_ns"
 
 [[goal]]

@@ -44,8 +44,9 @@ def expect(condition: bool, message: str) -> None:
 
 # CASE WRITER
 class Case:
-    def __init__(self, name: str, calipers: int, summary: str):
+    def __init__(self, name: str, calipers: int, summary: str, readout: bool = True):
         self.name = name
+        self.readout = readout
         self.summary = summary
         self.engine = Engine(calipers)
         self.calipers = calipers
@@ -83,7 +84,8 @@ class Case:
         self.cycles += sum(item.caliper.length * item.caliper.width + 20
                            for item in record.calipers)
         self.runs.append(record)
-        self.read_edges()
+        if self.readout:
+            self.read_edges()
         return record
 
     def read_edges(self) -> list[int]:
@@ -186,9 +188,10 @@ def caliper_edge(record, iteration: int, index: int):
 
 
 # CASES
-def workload(calipers: int) -> Case:
-    case = Case("workload", calipers, f"circle of {calipers} calipers over 4 iterations, "
-                "then a line model")
+def workload(calipers: int, readout: bool = True) -> Case:
+    name = "workload" if readout else "power"
+    summary = "then a line model" if readout else "then a line model, without the edge point reads"
+    case = Case(name, calipers, f"circle of {calipers} calipers over 4 iterations, {summary}", readout)
     case.note("circle model, mostly 64x8 calipers")
     case.frame(shaft())
     case.configure(KIND_CIRCLE, 4, calipers)
@@ -201,14 +204,15 @@ def workload(calipers: int) -> Case:
                for item in record.calipers) > len(record.calipers) // 2,
            "workload is not mostly 64x8")
 
-    case.note("edge points read again after REF_X and REF_Y move")
-    # The store holds points relative to the reference of the run, so a new reference must not
-    # move them until the next run.
-    points = [case.engine.edge_word(index, word) for index in range(calipers) for word in (0, 1)]
-    expect(any(point >> 31 for point in points[::2]), "workload circle stored no point")
-    case.write(ADDR_REF_X, SHAFT_X + 64 * 37 + 5)
-    case.write(ADDR_REF_Y, SHAFT_Y - 64 * 21 - 9)
-    expect(case.read_edges() == points, "edge points moved with the reference")
+    if readout:
+        case.note("edge points read again after REF_X and REF_Y move")
+        # The store holds points relative to the reference of the run, so a new reference must not
+        # move them until the next run.
+        points = [case.engine.edge_word(index, word) for index in range(calipers) for word in (0, 1)]
+        expect(any(point >> 31 for point in points[::2]), "workload circle stored no point")
+        case.write(ADDR_REF_X, SHAFT_X + 64 * 37 + 5)
+        case.write(ADDR_REF_Y, SHAFT_Y - 64 * 21 - 9)
+        expect(case.read_edges() == points, "edge points moved with the reference")
 
     case.note("line model across a side-on shaft edge")
     base_x, base_y = 300 * 64, 420 * 64
@@ -721,8 +725,11 @@ def unmapped(calipers: int) -> Case:
     return case
 
 
+# The power runs keep the workload of release 2.1 step for step, so that the counted power
+# compares across releases. The edge point reads only add idle ring accesses to its window.
 CASES = {
     "workload": workload,
+    "power": lambda calipers: workload(calipers, readout=False),
     "limits": limits,
     "geometry": geometry,
     "profile": profile_ends,
