@@ -14,8 +14,8 @@ set start [cell_states]
 remove_fillers
 
 # SETUP ON EXTRACTED WIRES
-# The compact outline has no repair at global route, and its slow corner read -0.240 ns here in
-# release 3.0.
+# Neither outline repairs at global route, and the slow corner read -0.117 ns here on the full
+# outline and -0.007 ns on the compact with the release 4.0 netlist.
 repair_setup_rounds $setup_floor
 
 # SLEW ON EXTRACTED WIRES
