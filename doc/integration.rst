@@ -846,6 +846,15 @@ next run count, so the check in step 3 catches both. The run count counts the ru
 ``rst_n``, modulo 16. A command that ends in an error header starts no run and leaves the count and
 the points as they were.
 
+Both layouts are rebuilt from the new netlist in their own outlines, with the pins where release
+3.0 has them. Their figures at the slow corner from sign-off: setup +0.188 ns at 7.40 ns and
++1.298 ns at 8.51 ns on the full outline, +0.171 and +1.281 ns on the compact; hold +0.070 and
++0.082 ns at the fast corner. Power counted on release 2.1's workload is 42.42 mW at 7.40 ns,
+37.48 mW at 8.51 ns and 55.89 mW during a memory test on the full outline, and 41.69, 36.83 and
+55.58 mW on the compact. The static drop at the feed points, which are release 3.0's for both
+outlines, is at most 0.18% a rail. The views are written as in release 3.0 (27 files an outline,
+release 4.0 in their CONTENTS.txt).
+
 With the ring quiet and no node between the master and the block, a ring access takes about 1.2 us:
 a 7-byte request, at most 16 ring_clk cycles to the response and a 7-byte response. Each node in
 between adds 2 ring_clk cycles each way. A readout of 16 calipers, 32 words, therefore takes about

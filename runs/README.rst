@@ -370,6 +370,24 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - 0 short in both
      - 0; KLayout main rules 0
      - same layouts as power-layout and compact-layout (final); SIGNOFF PASS on all four configurations
+   * - readout-layout (full outline)
+     - 107bb0f
+     - 16
+     - placed on a trial tree, routed, GDS, routed repair, power recovery, sign-off
+     - +0.188 / 0
+     - +0.070
+     - 956 tracks on 393 edges, 0 short
+     - 0; KLayout main rules 0
+     - 2,189.04 x 1,368.15, 53.97%; SIGNOFF PASS on tusker_cge-f135 and tusker_cge
+   * - readout-layout (compact outline)
+     - 107bb0f
+     - 16
+     - placed on a trial tree, routed, GDS, routed repair, power recovery, sign-off
+     - +0.171 / 0
+     - +0.082
+     - 48 tracks on 41 edges, 0 short
+     - 0; KLayout main and extra rules 0
+     - 2,018.16 x 1,261.35, 64.05%; SIGNOFF PASS on tusker_cge-c135 and tusker_cge-c117
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the

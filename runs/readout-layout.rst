@@ -209,5 +209,117 @@ Flow faults of release 3.0
   skipped detailed routing and ended without a routed database; now the same change reruns both in
   one make call.
 
-Not run in this build: the kit's extra DRC rules on the full outline (release 2.1's run stands for
-its rules), and releases 1.0 to 3.0 from their commits.
+Sign-off
+========
+
+The four whole runs, each with ``--record`` (which wrote runs/signoff.csv), one after the other on
+the working build, then the project's twelve steps of each outline:
+
+.. code-block:: text
+
+   tusker_cge-f135 SIGNOFF PASS tusker_cge-f135: 30 passed; not applicable: rebuilt, levels, faults, record (663 s)
+   tusker_cge SIGNOFF PASS tusker_cge: 30 passed; not applicable: rebuilt, levels, faults, record (568 s)
+   tusker_cge-c135 SIGNOFF PASS tusker_cge-c135: 30 passed; not applicable: rebuilt, levels, faults, record (563 s)
+   tusker_cge-c117 SIGNOFF PASS tusker_cge-c117: 30 passed; not applicable: rebuilt, levels, faults, record (629 s)
+   PASS floorplan-check sram-clock-final scan-sim reset-xcheck slices-check feed-points clock-gating
+        pin-loads array-power array-power-117 mbist-power array-power-mbist (each outline)
+
+   drop/VDD  0.15192 % (at most 2), 1.82 mV at clkbuf_leaf_34_clk            (full, workload)
+   drop/VSS  0.15108 % (at most 2), 1.81 mV at clkbuf_0_u_tiles_u_mbist__0017_
+   drop/VDD  0.1055 % (at most 2), 1.27 mV at clkbuf_0_u_tiles__0286_        (compact, workload)
+   drop/VSS  0.12725 % (at most 2), 1.53 mV at clkbuf_leaf_2_u_tiles__0280_
+
+The kit's extra DRC rules ran once on the compact layout (``make extra-drc OUTLINE=compact``, the
+new configuration ``signoff/tusker_cge-c135-extra-rules.toml``, 52 min): ``PASS  drc  3 of 3 items
+passed``, with the SRAMs as black boxes and density not checked. The full outline's 4.0 layout was
+not run with them; release 2.1's run stands for its rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (sign-off, slow unless named)
+     - Full 3.0
+     - Full 4.0
+     - Compact 4.0 (3.0)
+   * - Setup at 7.40 ns, slow / typical / fast (ns)
+     - +0.179 / +0.762 / +1.054
+     - +0.188 / +0.792 / +1.071
+     - +0.171 / +0.769 / +1.068 (+0.177)
+   * - Setup at 8.51 ns, slow (ns)
+     - +1.289
+     - +1.298
+     - +1.281 (+1.287)
+   * - Hold, slow / fast (ns)
+     - +0.317 / +0.061
+     - +0.234 / +0.070
+     - +0.245 / +0.082 (+0.306 / +0.100)
+   * - Clock skew (ns)
+     - 0.206
+     - 0.208
+     - 0.130 (0.151)
+   * - Wire (m), cell area (um2)
+     - 3.44, 973,426
+     - 3.52, 983,432
+     - 3.31, 994,035 (3.27, 996,612)
+
+Power
+=====
+
+The power runs use ``tests/cases/power.hex``, release 2.1's workload step for step, because the
+bench's workload case now reads the 32 EDGE words after each run, which added 103.6 us of idle ring
+accesses to the window and took sign-off's figure from 30.80 to 24.50 mW on the full outline (a
+first whole run, before commit ffd45fa). The window is 0 to 420,235 ns, as in release 3.0. Counted
+power (``make array-power``, ``array-power-117``, ``array-power-mbist``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Counted (mW)
+     - Full 3.0
+     - Full 4.0
+     - Compact 3.0
+     - Compact 4.0
+   * - Workload, 7.40 ns
+     - 41.951
+     - 42.423 (+1.13%)
+     - 41.498
+     - 41.688 (+0.46%)
+   * - Workload, 8.51 ns
+     - 37.070
+     - 37.476 (+1.10%)
+     - 36.660
+     - 36.825 (+0.45%)
+   * - Memory test
+     - 55.654
+     - 55.894 (+0.43%)
+     - 55.341
+     - 55.581 (+0.43%)
+   * - Sign-off's own, workload 7.40 ns
+     - 30.329
+     - 30.801
+     - 29.875
+     - 30.066
+
+The full outline misses its budget of 1% by 0.05 mW at 7.40 ns and 0.04 mW at 8.51 ns. By group at
+7.40 ns everything is within 0.04 mW of release 3.0 but the clock tree, 6.086 mW against 5.582
+(2,261 buffers against 2,128). The compact's clock tree takes 5.575 mW against 5.354.
+
+Clock tree of the full outline
+==============================
+
+The full outline's tree for the 4.0 netlist is 7% longer than release 3.0's: 2,205 clk buffers and
+277 mm of clock wire (latency 0.849 to 2.069 ns) against 2,031 and 260 mm (1.000 to 2.265 ns). The
+gated subtrees hold 2,102 buffers against 1,893, spread over the gates (the fit engine's coarse
+gate 68 against 42, the edge locator's held gate 36 against 22), while the ungated trunk shrank. The
+same tree costs the skew figure, 0.208 ns against 0.206. We checked two causes, each by a tree built
+on a copy of the flow:
+
+* The placement repair on the trial tree: without it the tree had 2,213 buffers and 278 mm, so it
+  is not the cause.
+* The order in which the gates are moved to their loads' centroid (a coarse gate before its
+  sub-gates had moved): with the gates moved leaf first the tree had 2,298 buffers and 273 mm, so
+  that is not it either, and the script was left as it is.
+
+The cause was not found, and both figures are listed as misses in the README.

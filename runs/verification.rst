@@ -767,7 +767,11 @@ mutants fall on the readout, all caught:
 Its four survivors are release 1.0 and 2.1 logic: bad_command and access_q never reset (listed
 above), and the reset terms of the access and answer clock gates (control.sv:400 stuck at 0 and
 control.sv:427 stuck at 1). The last two were not drawn in the grade's record, and no test was
-added for them in this work. The control bar (14 of 20) is met.
+added for them. By reasoning, not by a proof, no port can show either. The access gate's reset term
+only lets the access flags take a clock during reset, and every one of them is written by the next
+access before it is read. The answer gate open in every cycle loads the read data and status in
+cycles where nothing samples them, and in the cycle after an access it loads the same value as
+when it opens on access_q alone. The control bar (14 of 20) is met.
 
 The memory test bench's ``status_resets`` passes in both simulators: in the sign-off command's
 coverage and mutant runs (two-state), and with ``make extra-bench-rtl
