@@ -62,9 +62,9 @@ of each outline on a tree built in the report session with the flow's own clock 
 The cause is in the clock, not in the gates' placement. Every register behind a clock gate has its
 own branch of a tree about 2 ns deep (the flops sit 1.1 to 1.3 ns behind the SRAMs by design), and
 two registers behind different gates share it only down to their first common buffer. Nominally
-the branches arrive within 10 to 20 ps of each other; the 5% derate then takes the late branch up
+the branches arrive within about 0.05 ns of each other, and the 5% derate then takes the late branch up
 and the early one down, and CRPR gives back only what they share (0.04 ns between the tile buffer
-and the sampler, 0.11 to 0.12 ns inside the fit engine). That costs 0.2 to 0.24 ns on the paths
+and the sampler, 0.11 to 0.12 ns inside the fit engine). That costs 0.16 to 0.24 ns on the paths
 between gated groups, which ideal clocks at placement do not show, so placement sized nothing for it
 and the repair after the tree had to. The data paths themselves are release 3.0's: about 6 ns from
 the instruction register through the register file read, the operand select and the Booth rows

@@ -85,7 +85,7 @@ Closed in release 4.0:
   and writes while busy, both resets), specification, interface, integration notes and review cases
   39 to 42 ([runs/verification.rst](runs/verification.rst)).
 - The area budget: +1,317 um2 at the floorplan, checked at the first synthesis.
-- Timing at its cause: the multiplier's and the sampler's paths lost 0.2 to 0.24 ns to the derate
+- Timing at its cause: the multiplier's and the sampler's paths lost 0.16 to 0.24 ns to the derate
   on clock branches behind different gates, which ideal clocks at placement hid. Placement is now
   timed and repaired on a trial tree, and the repair after the tree changes few cells on both
   outlines.
