@@ -333,6 +333,18 @@ All ports are in the clk domain. The names follow the unit interfaces of the spe
    * - fit_failed, fit_saturated, fit_found[7:0], fit_iterations[1:0]
      - out
      - Status, valid from the first res_valid.
+   * - store_load, store_index[5:0]
+     - in
+     - Pulse, only while the engine is idle (release 4.0). Loads store_index into the store's index
+       register, for an EDGE read of the control unit.
+   * - store_x[17:0], store_y[17:0], store_found, store_weighted
+     - out
+     - The entry at the store's index: point and the flags found and non-zero weight, from the
+       cycle after store_load.
+
+The final pass of REPLACE after the last solve reads each entry and branches past the PLACE write,
+so the store ends a run holding the last iteration's points and flags, which the EDGE registers
+read (specification, "Edge point readout (release 4.0)").
 
 Microprogram
 ============
