@@ -388,6 +388,15 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - 48 tracks on 41 edges, 0 short
      - 0; KLayout main and extra rules 0
      - 2,018.16 x 1,261.35, 64.05%; SIGNOFF PASS on tusker_cge-c135 and tusker_cge-c117
+   * - release-4.0
+     - 6cf0abe
+     - 16
+     - clean clone, make signoff and make release, both outlines
+     - +0.188 / 0 (full), +0.171 / 0 (compact)
+     - +0.070 (full), +0.082 (compact)
+     - 0 short in both
+     - 0; KLayout main rules 0
+     - same layouts as readout-layout (final); SIGNOFF PASS on all four configurations
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the

@@ -41,8 +41,10 @@ in [doc/floorplan.rst](doc/floorplan.rst), what the SoC must provide in
 
 Release 4.0's layouts, signed off by the four whole runs with `--record` in the working build at
 107bb0f (the layouts of 6cf0abe, whose changes since are a label of the views and a comment),
-with the project's own steps ([runs/readout-layout.rst](runs/readout-layout.rst)); the clean
-clone's run is in [runs/release-4.0.rst](runs/release-4.0.rst). Power budgets are release 3.0's
+with the project's own steps ([runs/readout-layout.rst](runs/readout-layout.rst)). A clean clone
+of 6cf0abe gave the same DEFs and figures: `make signoff` SIGNOFF PASS on all four configurations
+with every step, and `make release` SIGNOFF PASS with the release bars on `tusker_cge-f135` and
+`tusker_cge-c135` ([runs/release-4.0.rst](runs/release-4.0.rst)). Power budgets are release 3.0's
 figure of the same outline plus 1%, counted on release 2.1's workload (`tests/cases/power.hex`).
 
 | Target (specification, release plan) | Full outline | Compact outline |
