@@ -231,8 +231,8 @@ the working build, then the project's twelve steps of each outline:
 
 The kit's extra DRC rules ran once on the compact layout (``make extra-drc OUTLINE=compact``, the
 new configuration ``signoff/tusker_cge-c135-extra-rules.toml``, 52 min): ``PASS  drc  3 of 3 items
-passed``, with the SRAMs as black boxes and density not checked. The full outline's 4.0 layout was
-not run with them; release 2.1's run stands for its rules.
+passed``, with the SRAMs as black boxes and density not checked. The full outline's layout passed
+them too (``make extra-drc``, 90 min, same result).
 
 .. list-table::
    :header-rows: 1

@@ -68,7 +68,7 @@ figure of the same outline plus 1%, counted on release 2.1's workload (`tests/ca
 | 64x8 caliper at most 540 cycles; refit at most 250 + 24 per caliper; memory test at most 11,800 | 537; 224 for 8 calipers; 11,786 | same |
 | About 31,000 cells; CALIPERS 16 to 48 | 36,793 logic cells synthesized (38,561 cells), CALIPERS = 16 | same netlist |
 | Wire length | 3.52 m | 3.31 m |
-| DRC and LVS with no waiver | 0 markers (main rules), LVS 10 of 10 | 0 markers, LVS 10 of 10; the kit's extra rules 0 markers |
+| DRC and LVS with no waiver | 0 markers (main rules and the kit's extra rules), LVS 10 of 10 | same |
 | Every result word of every case equal to release 3.0's | 31 of 31 runs, 127 words | same |
 | Coverage 90% of lines and branches; mutants | 99.77% lines, 98.92% branches; mutants 29 of 30 and 19 of 20 | same RTL and bench |
 | Deliverables: GDS, LEF, netlist, constraints, Liberty at slow, typical and fast, slice-placement script | 27 files from `make views` | 27 files from `make views OUTLINE=compact` |
@@ -97,7 +97,7 @@ Closed in release 4.0:
 - A stage fails when its log holds a router error (`make stage-error-test`), and global and
   detailed routing have their own folders, so a rerun of one reruns the other in the same make call.
 - The memory test bench's `status_resets` race is fixed and passes in both simulators.
-- The kit's extra DRC rules on the compact: 0 markers.
+- The kit's extra DRC rules on both outlines' layouts: 0 markers.
 
 Open:
 
@@ -115,8 +115,7 @@ Open:
 - The IR drop rests on the SoC's TopMetal2 feed as assumed in the integration notes, and power on
   the typical corner and the workload run.
 - The design is 36,793 logic cells against the planned 31,000 (specification, "Size").
-- SRAMs are black boxes in DRC and LVS, and density is not checked. The kit's extra DRC rules were
-  run on the full outline in release 2.1, not on its 4.0 layout.
+- SRAMs are black boxes in DRC and LVS, and density is not checked.
 - The compact is a deliberate departure from the 53% outline (64.05% of its core).
 - Releases 1.0 to 3.0 were not rebuilt from their commits for this release.
 
