@@ -377,7 +377,7 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - +0.188 / 0
      - +0.070
      - 956 tracks on 393 edges, 0 short
-     - 0; KLayout main rules 0
+     - 0; KLayout main and extra rules 0
      - 2,189.04 x 1,368.15, 53.97%; SIGNOFF PASS on tusker_cge-f135 and tusker_cge
    * - readout-layout (compact outline)
      - 107bb0f
