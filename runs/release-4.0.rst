@@ -72,7 +72,8 @@ Continuous integration
 
 ``.ci/run`` on a clean clone of 881a8a2 (the release commit with the records that followed it, no
 change to a file that the continuous integration reads) with an empty HOME: 9 passed, 0 failed, in
-14 min 25 s, beside the two release clones.
+14 min 25 s, beside the two release clones. On 7b61d93, main but this line, alone: 9 passed, 0
+failed, in 10 min 4 s.
 
 The kit's extra DRC rules ran once on each outline's layout in the working build (``make
 extra-drc`` and ``make extra-drc OUTLINE=compact``, the same DEFs): ``PASS  drc  3 of 3 items
