@@ -50,9 +50,10 @@ EARLY_INPUT = $(SYNTH_NETLIST)
 
 # CI
 CI_SIGNOFF := lock,design,bench,coverage,mutants
-CHECK_STEPS := signoff power-checks synth place eq early floorplan place-compact floorplan-compact
+CHECK_STEPS := signoff cases fit-cycles power-checks synth place eq early floorplan place-compact \
+    floorplan-compact
 
-.PHONY: all cases bench synth place floorplan-check eq early check FORCE
+.PHONY: all cases cases-check bench synth place floorplan-check eq early check FORCE
 .PHONY: $(addprefix check-,$(CHECK_STEPS))
 all: synth
 
@@ -87,6 +88,31 @@ $(CASES_DIR)/done: $(CASES_DIR)/inputs.sha256
 	python3 tests/gen_cases.py --calipers $(CALIPERS)
 	touch $@
 
+# The cases are written again into CASES_CHECK_DIR and compared byte for byte with tests/cases,
+# and the model's unit tests run. Every step runs, and each failure prints its reason.
+CASES_CHECK_DIR ?= $(BUILD)/cases-check
+MODEL_TESTS := $(subst /,.,$(basename $(wildcard model/test_*.py)))
+
+cases-check:
+	@rm -rf $(CASES_CHECK_DIR)
+	@mkdir -p $(CASES_CHECK_DIR)/cases
+	@failed=0; \
+	if ! python3 tests/gen_cases.py --calipers $(CALIPERS) --out $(CASES_CHECK_DIR)/cases \
+	        --keep-going > $(CASES_CHECK_DIR)/generate.log 2>&1; then \
+	    grep '^gen_cases:' $(CASES_CHECK_DIR)/generate.log \
+	        || tail -n 20 $(CASES_CHECK_DIR)/generate.log; \
+	    echo "cases-check: the case generator failed"; failed=1; \
+	fi; \
+	if ! diff -r -q tests/cases $(CASES_CHECK_DIR)/cases > $(CASES_CHECK_DIR)/compare.log 2>&1; then \
+	    cat $(CASES_CHECK_DIR)/compare.log; \
+	    echo "cases-check: the cases written again differ from tests/cases"; failed=1; \
+	fi; \
+	if ! python3 -m unittest $(MODEL_TESTS) > $(CASES_CHECK_DIR)/unittest.log 2>&1; then \
+	    grep -E '^(FAIL|ERROR):|^FAILED|^Ran' $(CASES_CHECK_DIR)/unittest.log; \
+	    echo "cases-check: model tests failed, see $(CASES_CHECK_DIR)/unittest.log"; failed=1; \
+	fi; \
+	test $$failed -eq 0 && echo "cases-check: cases equal to tests/cases, model tests pass"
+
 # SIGN-OFF ON SOURCES
 bench: $(BENCH_DIR)/pass
 
@@ -115,6 +141,8 @@ $(EARLY_DIR)/pass: $(EARLY_DIR)/inputs.sha256
 
 # CI SET
 check-signoff: bench
+check-cases: cases-check
+check-fit-cycles: fit-cycles
 check-power-checks: power-checks
 check-synth: synth
 check-place: place
@@ -416,6 +444,34 @@ power-checks:
 	python3 tests/bench/run_checks.py --check tests/bench/capture_word_check.sv --unit tile_buffer \
 	    --bench tests/bench/tile_buffer_reuse_tb.sv --plusargs "+test=reuse +seed=1" \
 	    --plusargs "+test=reuse +seed=2" --out $(POWER_CHECKS_DIR)/tile-buffer
+
+# FIT ENGINE CYCLES
+# fit-cycles walks every path through the fit engine's routines on the generated program and fails
+# when a path class is longer than its limit (FIT_CYCLES_OPTIONS=--limit=KEY=CYCLES changes one).
+# fit-cycles-sim runs the case files with circles and lines in the four-state simulator with
+# tests/bench/fit_cycles_monitor.sv bound in, and compares every routine run and refit with the walk.
+FIT_CYCLES_OPTIONS ?=
+FIT_CYCLES_DIR ?= $(BUILD)/fit-cycles
+FIT_CYCLES_CASES := workload geometry limits singular
+
+.PHONY: fit-cycles fit-cycles-sim
+fit-cycles:
+	python3 scripts/fit_cycles.py $(FIT_CYCLES_OPTIONS)
+
+fit-cycles-sim:
+	$(call need,$(RTL) $(STD_CELL_MODELS))
+	@rm -rf $(FIT_CYCLES_DIR)
+	@mkdir -p $(FIT_CYCLES_DIR)
+	@printf '%s\n' tb/sram_model.sv $(STD_CELL_MODELS) $(RTL) tb/tusker_cge_tb.sv \
+	    tests/bench/fit_cycles_monitor.sv +incdir+tb > $(FIT_CYCLES_DIR)/files.f
+	@for name in $(FIT_CYCLES_CASES); do \
+	    log=$(FIT_CYCLES_DIR)/$$name.log; \
+	    $(call simulate,$(FIT_CYCLES_DIR)/files.f,tusker_cge_tb,$$log,\
+	        $(SIMULATION_RTL_OPTIONS) +test=cases +case=tests/cases/$$name.hex) \
+	        && test "$$(tail -n 1 $$log)" = "BENCH PASS" || { tail -n 20 $$log; exit 1; }; \
+	    echo "$$name: $$(grep -c '^FIT_ROUTINE' $$log) routine runs"; \
+	done
+	python3 scripts/fit_cycles.py --compare $(foreach name,$(FIT_CYCLES_CASES),$(FIT_CYCLES_DIR)/$(name).log)
 
 # RESET RUNS OVER SEEDS
 # The reset runs of the main, memory test and control benches with +seed and a random start from

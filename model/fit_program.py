@@ -32,6 +32,16 @@ WORD_MIN = -(1 << 23)
 ONE_F20 = 1 << 20
 ONE_F22 = 1 << 22
 
+# ROUNDING ALLOWANCES
+# the parts of the error bounds on det (circle) and on the eigenvalue gap h (line) that the
+# rounded centred moments leave and that do not scale with the data, so that a singular set
+# of points fails
+DET_ROUNDING = 4
+GAP_ROUNDING = 8
+
+# offset of the circle solve's rescaling shift, which its immediates take back
+SHIFT_OFFSET = 14
+
 # SEED TABLE
 # 1/sqrt(Q) for Q = i/64 in 2.21, i = 16..64, read with linear interpolation
 SEED_FIRST = 16
@@ -56,49 +66,74 @@ class Assembler:
             raise ValueError("register file full at " + name)
         return self.names[name]
 
+    def successors(self, index):
+        instruction = self.code[index]
+        op = instruction["op"]
+        if op == "END":
+            return []
+        if op == "JMP":
+            return [self.labels[instruction["target"]]]
+        if op in BRANCHES:
+            return [self.labels[instruction["target"]], index + 1]
+        return [index + 1]
+
     def allocate(self):
-        # linear scan per routine; the code only jumps forward, so the span from first
-        # to last mention covers every path on which a temporary is live
+        # liveness over the branches of each routine, then the lowest free register for each
+        # temporary in program order; a back-end result also keeps its register for the three
+        # instructions after its issue, so that no write waits for it in the scoreboard
         fields = ("d", "a", "b", "c")
-        bounds = sorted(self.entries.values()) + [len(self.code)]
-        self.temporaries = 0
-        for start, stop in zip(bounds[:-1], bounds[1:]):
-            spans = {}
-            for index in range(start, stop):
-                instruction = self.code[index]
-                for field in fields:
-                    name = instruction[field]
-                    if isinstance(name, str):
-                        name = ALIAS.get(name, name)
-                        instruction[field] = name
-                        if name not in self.names:
-                            first, last = spans.get(name, (index, index))
-                            end = index
-                            if field == "d" and instruction["op"] in BACK_END:
-                                end = index + 3
-                            spans[name] = (first, max(last, end))
-            free = list(range(len(self.names), REGISTERS))
-            active = []
-            mapping = {}
-            for name, (first, last) in sorted(spans.items(), key=lambda item: item[1][0]):
-                for other in list(active):
-                    if spans[other][1] < first:
-                        active.remove(other)
-                        free.append(mapping[other])
-                if not free:
-                    raise ValueError("register file full at %s, live: %s" % (name, " ".join(active)))
-                free.sort()
-                mapping[name] = free.pop(0)
-                active.append(name)
-                self.temporaries = max(self.temporaries, len(active))
-            for index in range(start, stop):
-                instruction = self.code[index]
-                if isinstance(instruction["d"], str):
-                    instruction["name"] = instruction["d"]
-                for field in fields:
-                    name = instruction[field]
-                    if isinstance(name, str):
-                        instruction[field] = self.names[name] if name in self.names else mapping[name]
+        for instruction in self.code:
+            for field in fields:
+                if isinstance(instruction[field], str):
+                    instruction[field] = ALIAS.get(instruction[field], instruction[field])
+        fixed = set(self.names)
+        used = [self.reads(instruction) - fixed for instruction in self.code]
+        written = [self.writes(instruction) - fixed for instruction in self.code]
+        live_in = [set() for _ in self.code]
+        live_out = [set() for _ in self.code]
+        changed = True
+        while changed:
+            changed = False
+            for index in reversed(range(len(self.code))):
+                after = set()
+                for successor in self.successors(index):
+                    after |= live_in[successor]
+                before = used[index] | (after - written[index])
+                if after != live_out[index] or before != live_in[index]:
+                    live_out[index], live_in[index] = after, before
+                    changed = True
+        starts = set(self.entries.values())
+        interference = {}
+        order = []
+        for index, instruction in enumerate(self.code):
+            held = live_out[index] | written[index]
+            for back in range(1, 4):
+                earlier = index - back
+                if earlier < 0 or any(start in range(earlier + 1, index + 1) for start in starts):
+                    break
+                if self.code[earlier]["op"] in BACK_END:
+                    held |= written[earlier]
+            for name in held:
+                interference.setdefault(name, set()).update(held - {name})
+            for name in sorted(written[index]):
+                if name not in order:
+                    order.append(name)
+        mapping = {}
+        for name in order:
+            taken = {mapping[other] for other in interference.get(name, ()) if other in mapping}
+            free = [register for register in range(len(self.names), REGISTERS) if register not in taken]
+            if not free:
+                live = sorted(other for other in interference[name] if other in mapping)
+                raise ValueError("register file full at %s, live: %s" % (name, " ".join(live)))
+            mapping[name] = free[0]
+        self.temporaries = 1 + max(mapping.values()) - len(self.names) if mapping else 0
+        for instruction in self.code:
+            if isinstance(instruction["d"], str):
+                instruction["name"] = instruction["d"]
+            for field in fields:
+                name = instruction[field]
+                if isinstance(name, str):
+                    instruction[field] = self.names[name] if name in self.names else mapping[name]
 
     def new_label(self, stem):
         self.label_count += 1
@@ -362,8 +397,9 @@ def tukey(asm, r, w):
 
 def line_residual(asm, x4, y4, r, dx, dy):
     tag = asm.tag()
-    asm.sub(dx, x4, "LMX")
-    asm.sub(dy, y4, "LMY")
+    if x4 is not None:
+        asm.sub(dx, x4, "LMX")
+        asm.sub(dy, y4, "LMY")
     asm.mul(tag + "a", dy, "LTX", 22)
     asm.mul(tag + "b", dx, "LTY", 22)
     asm.sub(r, tag + "a", tag + "b")
@@ -382,32 +418,32 @@ def spread(asm, nz, r):
     asm.label(skip)
 
 
-def sign_to_model(asm, vx, vy):
+def geo_out(asm, cx4, cy4, ux, uy, mx=None, my=None):
+    # the sign rule is applied to the direction as answered, after its rounding to 1/64,
+    # and what does not depend on it is issued ahead of the branch
     tag = asm.tag()
-    asm.inp(tag + "mx", "MDX")
-    asm.inp(tag + "my", "MDY")
-    asm.mul(tag + "da", vx, tag + "mx", 8)
-    asm.mul(tag + "db", vy, tag + "my", 8)
-    asm.add(tag + "dot", tag + "da", tag + "db")
-    keep = asm.new_label("keep")
-    asm.bgez(tag + "dot", keep)
-    asm.neg(vx, vx)
-    asm.neg(vy, vy)
-    asm.label(keep)
-
-
-def geo_out(asm, cx4, cy4, ux, uy):
-    tag = asm.tag()
-    asm.shf(tag + "cx", cx4, 2)
-    asm.shf(tag + "cy", cy4, 2)
     asm.shf(tag + "dx", ux, 16)
     asm.shf(tag + "dy", uy, 16)
+    if mx is None:
+        mx, my = tag + "mx", tag + "my"
+        asm.inp(mx, "MDX")
+        asm.inp(my, "MDY")
+    asm.mul(tag + "da", tag + "dx", mx, 0)
+    asm.mul(tag + "db", tag + "dy", my, 0)
+    asm.add(tag + "dot", tag + "da", tag + "db")
+    asm.shf(tag + "cx", cx4, 2)
+    asm.shf(tag + "cy", cy4, 2)
     asm.out("PLACE", tag + "cx", tag + "cy")
     asm.inp(tag + "rx", "REFX")
     asm.inp(tag + "ry", "REFY")
     asm.add(tag + "cx", tag + "cx", tag + "rx")
     asm.add(tag + "cy", tag + "cy", tag + "ry")
     asm.out("GEO_C", tag + "cx", tag + "cy")
+    keep = asm.new_label("keep")
+    asm.bgez(tag + "dot", keep)
+    asm.neg(tag + "dx", tag + "dx")
+    asm.neg(tag + "dy", tag + "dy")
+    asm.label(keep)
     asm.out("GEO_D", tag + "dx", tag + "dy")
 
 
@@ -492,23 +528,23 @@ def routine_edge(asm):
     asm.end()
 
 
-def centred_moments(asm):
+def centred_moments(asm, means=True):
     # weight sum
+    # weight sum, normalized by n0 = 1 - nm0
     asm.mrd("m0", 0, 0)
-    asm.cls("n0", "m0")
-    asm.neg("nn0", "n0")
-    asm.shf("m0n", "m0", 0, "nn0")
+    asm.nrm("nm0", "m0", "R0")
+    asm.shf("m0n", "m0", -1, "nm0")
     asm.rcp("rw", "m0n")
 
     # block exponent from the largest coordinate
     asm.add("b2", "b", "b")
-    asm.sub("t1", "b", "n0")
-    asm.sub("t2", "b2", "n0")
-    asm.mrd("a1", 1, -15, "t1")
-    asm.mrd("a2", 2, -15, "t1")
-    asm.mrd("a3", 3, -15, "t2")
-    asm.mrd("a4", 4, -15, "t2")
-    asm.mrd("a5", 5, -15, "t2")
+    asm.add("t1", "b", "nm0")
+    asm.add("t2", "b2", "nm0")
+    asm.mrd("a1", 1, -16, "t1")
+    asm.mrd("a2", 2, -16, "t1")
+    asm.mrd("a3", 3, -16, "t2")
+    asm.mrd("a4", 4, -16, "t2")
+    asm.mrd("a5", 5, -16, "t2")
 
     # centred second moments times (m0n / 2**22)**2 / 2, which needs no reciprocal; the
     # factor cancels in the centre and in the direction, so 1/W is waited for only by the
@@ -523,9 +559,20 @@ def centred_moments(asm):
     asm.sub("cxy", "q4", "p12")
     asm.sub("cyy", "q5", "p22")
 
-    # means
+    if means:
+        centroid(asm)
+
+
+def centroid(asm):
     asm.mul("mx", "a1", "rw", 22)
     asm.mul("my", "a2", "rw", 22)
+
+
+def next_iteration(asm):
+    # the edge trackers start again once the solve is known to go on
+    asm.ldi("NZC", 0)
+    asm.ldi("BND", 0)
+    asm.ldi("ZB", 0)
 
 
 def routine_solve(asm):
@@ -533,62 +580,67 @@ def routine_solve(asm):
     asm.inp("kind", "KIND")
     asm.inp("need", "NEED")
     asm.sub("spare", "NZC", "need")
-    asm.cls("lb", "BND")
-    asm.cls("lbz", "ZB")
-    asm.ldi("k23", 23)
-    asm.sub("b", "k23", "lb")
-    asm.sub("bz", "k23", "lbz")
-    asm.ldi("NZC", 0)
-    asm.ldi("BND", 0)
-    asm.ldi("ZB", 0)
+    asm.nrm("lb", "BND", "R0")
+    asm.nrm("lbz", "ZB", "R0")
+    asm.addi("b", "lb", 22)
+    asm.addi("bz", "lbz", 22)
     asm.bltz("spare", "solve_fail")
     asm.bnz("kind", "solve_line")
     centred_moments(asm)
 
     # CIRCLE
     asm.add("a35", "a3", "a5")
+    asm.mul("e35", "a35", "rw", 22)
     # z carries its own exponent bz, so the third-order terms keep their precision
     # when z hardly varies (reference near the centre, narrow arcs)
-    asm.sub("tz0", "bz", "n0")
+    asm.add("tz0", "bz", "nm0")
     asm.add("tz1", "tz0", "b")
-    asm.mrd("a6", 6, 1, "tz0")
-    asm.mrd("a7", 7, -15, "tz1")
-    asm.mrd("a8", 8, -15, "tz1")
+    asm.mrd("a6", 6, 0, "tz0")
+    asm.mrd("a7", 7, -16, "tz1")
+    asm.mrd("a8", 8, -16, "tz1")
     asm.mul("q7", "a7", "m0n", 23)
     asm.mul("q8", "a8", "m0n", 23)
     asm.mul("pxz", "a1", "a6", 22)
     asm.mul("pyz", "a2", "a6", 22)
 
-    # rescale the second-order terms by 4**g and the third-order terms by 2**h
+    # rescale the second-order terms by 4**g and the third-order terms by 2**h, either way
     asm.max("sa", "cxx", "cyy")
     asm.nrm2("sg", "sa", "cxy")
     asm.sub("cxz", "q7", "pxz")
     asm.sub("cyz", "q8", "pyz")
     asm.nrm("sh", "cxz", "cyz")
+    # sg2 = -2g - 14: the offset, which the immediates of the shifts built on sg2 take back,
+    # lets the centre shift below choose k without a constant of its own
     asm.add("sg2", "sg", "sg")
-    asm.addi("sg2", "sg2", 2)
-    asm.min("sg2", "sg2", "R0")
-    asm.shf("sxx", "cxx", 0, "sg2")
-    asm.shf("sxy", "cxy", 0, "sg2")
-    asm.shf("syy", "cyy", 0, "sg2")
+    asm.addi("sg2", "sg2", 2 - SHIFT_OFFSET)
+    asm.shf("sxx", "cxx", SHIFT_OFFSET, "sg2")
+    asm.shf("sxy", "cxy", SHIFT_OFFSET, "sg2")
+    asm.shf("syy", "cyy", SHIFT_OFFSET, "sg2")
     asm.shf("sxz", "cxz", 0, "sh")
     asm.shf("syz", "cyz", 0, "sh")
     asm.inp("flc", "FLOOR")
     asm.add("fsh", "sg2", "b2")
-    asm.shf("sfl", "flc", -27, "fsh")
+    asm.shf("sfl", "flc", SHIFT_OFFSET - 27, "fsh")
     asm.mul("sfl", "sfl", "m0n", 22)
     asm.mul("sfl", "sfl", "m0n", 23)
 
+    # det against the floor plus the rounding of the centred moments, 2.5 units each before
+    # the rescaling, which bounds the error of det by 10 max(sxx, abs(syy)) 4**-g / 2**20 + 1
+    # (a negative sxx is a rounding residue and leaves det at or below zero)
     asm.mul("da", "sxx", "syy", 20)
     asm.mul("db", "sxy", "sxy", 20)
     asm.mul("fsq", "sfl", "sfl", 20)
+    asm.amax("dre", "sxx", "syy")
+    asm.shf("dre", "dre", SHIFT_OFFSET + 16, "sg2")
+    asm.addi("dre", "dre", DET_ROUNDING)
+    asm.add("fsq", "fsq", "dre")
     asm.sub("det", "da", "db")
     asm.sub("marginc", "fsq", "det")
     asm.bgez("marginc", "solve_fail")
 
-    asm.cls("nd", "det")
-    asm.neg("nnd", "nd")
-    asm.shf("dn", "det", 0, "nnd")
+    # det normalized by nd = 1 - ndm for its reciprocal
+    asm.nrm("ndm", "det", "R0")
+    asm.shf("dn", "det", -1, "ndm")
     asm.rcp("rd", "dn")
     asm.mul("naa", "syy", "sxz", 22)
     asm.mul("nab", "sxy", "syz", 22)
@@ -597,24 +649,41 @@ def routine_solve(asm):
     asm.sub("na", "naa", "nab")
     asm.sub("nb2", "nba", "nbb")
 
-    # centre shift 10 + 2b + h - nd - 2g - bz, with sg2 = -2g and sh = -h
-    asm.add("cs", "b2", "sg2")
-    asm.sub("cs", "cs", "nd")
-    asm.sub("cs", "cs", "sh")
-    asm.sub("cs", "cs", "bz")
-    asm.mul("ca", "na", "rd", 10, "cs")
-    asm.mul("cb", "nb2", "rd", 10, "cs")
+    # the centre offsets are (na, nb) 2**(20 - csp) / det in units of 2**(b - 21) T, with
+    # csp = 2b + h - 2g - bz - 14, and the solve fails where one reaches 2**18 T
+    asm.sub("csp", "fsh", "sh")
+    asm.sub("csp", "csp", "bz")
+    asm.sub("cpb", "csp", "b")
+    asm.amax("mna", "R0", "na")
+    asm.amax("mna", "mna", "nb2")
+    asm.shf("far", "mna", SHIFT_OFFSET + 5, "cpb")
+    asm.sub("far", "far", "det")
 
-    # radius from R^2 in units of 2**(2b - 19)
-    asm.mul("e35", "a35", "rw", 22)
+    # centre in units of 2**(b + k - 21) T, with k = max(0, bitlen(na, nb) - 22 - cs) and
+    # cs = csp + 1 - nd, so that abs(ca) stays below 2**21 and the radius terms cannot saturate
+    asm.add("cs", "csp", "ndm")
+    asm.nrm("nk", "na", "nb2")
+    asm.sub("kc", "nk", "cs")
+    asm.max("kc", "kc", "R0")
+    asm.add("cs", "cs", "kc")
+    asm.shf("mxk", "mx", 0, "kc")
+    asm.shf("myk", "my", 0, "kc")
+
+    # radius from R^2 in units of 2**(2b + 2k - 19)
     asm.mul("pxx", "mx", "mx", 21)
     asm.mul("pyy", "my", "my", 21)
     asm.sub("tr", "e35", "pxx")
     asm.sub("tr", "tr", "pyy")
-    asm.shf("tr", "tr", 2)
-    asm.sub("dxm", "mx", "ca")
-    asm.sub("dym", "my", "cb")
-    asm.neg("nbc", "b")
+    asm.add("k2", "kc", "kc")
+    asm.shf("tr", "tr", 2, "k2")
+    asm.add("bk", "b", "kc")
+    asm.neg("nbc", "bk")
+    asm.bgez("far", "solve_fail")
+
+    asm.mul("ca", "na", "rd", SHIFT_OFFSET + 9, "cs")
+    asm.mul("cb", "nb2", "rd", SHIFT_OFFSET + 9, "cs")
+    asm.sub("dxm", "mxk", "ca")
+    asm.sub("dym", "myk", "cb")
     asm.shf("CA", "ca", 19, "nbc")
     asm.shf("CB", "cb", 19, "nbc")
     asm.mul("r2a", "dxm", "dxm", 23)
@@ -624,11 +693,11 @@ def routine_solve(asm):
     asm.nrm2("mk", "r2")
     asm.add("mk2", "mk", "mk")
     asm.shf("rn", "r2", 0, "mk2")
-    asm.add("rs", "mk", "b")
-    asm.neg("rs", "rs")
+    asm.sub("rs", "nbc", "mk")
     newton(asm, "rn", "ry0", "rtt")
     asm.mul("rl", "rn", "ry0", 22)
     asm.mul("RAD", "rl", "rtt", 39, "rs")
+    next_iteration(asm)
     asm.ldi("FITOK", 1)
     reset_spread(asm)
     asm.end()
@@ -644,9 +713,11 @@ def routine_solve(asm):
     asm.shf("flu", "fl", -27, "b2")
     asm.mul("flu", "flu", "m0n", 22)
     asm.mul("flu", "flu", "m0n", 23)
+    asm.addi("flu", "flu", GAP_ROUNDING)
     asm.sub("margin", "flu", "h")
     asm.bgez("margin", "solve_fail")
 
+    next_iteration(asm)
     asm.ldi("k22", ONE_F22)
     asm.bltz("c2", "solve_steep")
     asm.add("vx", "k22", "c2")
@@ -660,10 +731,10 @@ def routine_solve(asm):
     asm.neg("nb", "b")
     asm.shf("LMX", "mx", 19, "nb")
     asm.shf("LMY", "my", 19, "nb")
-    asm.bltz("LTX", "solve_flip")
-    asm.bnz("LTX", "solve_keep")
-    asm.bgez("LTY", "solve_keep")
-    asm.label("solve_flip")
+    # ty > 0 on both branches above, so only a tx that rounds below zero in 1.14 is
+    # turned round, and the reported word keeps tx > 0, or tx = 0 and ty > 0
+    asm.addi("txr", "LTX", 127)
+    asm.bgez("txr", "solve_keep")
     asm.neg("LTX", "LTX")
     asm.neg("LTY", "LTY")
     asm.label("solve_keep")
@@ -695,39 +766,38 @@ def routine_replace(asm):
     asm.inp("nz", "NZ")
     asm.inp("mode", "MODE")
     asm.inp("kind", "KIND")
+    # the line centroid shares CA and CB, so both kinds start from the same offset
+    asm.sub("dx", "x4", "CA")
+    asm.sub("dy", "y4", "CB")
     asm.bnz("kind", "place_line")
 
     # CIRCLE
-    asm.sub("dx", "x4", "CA")
-    asm.sub("dy", "y4", "CB")
     vector(asm, "dx", "dy", "ux", "uy", "rho")
     asm.sub("r", "rho", "RAD")
     asm.bnz("mode", "place_circle_spread")
+    asm.inp("mdx", "MDX")
+    asm.inp("mdy", "MDY")
     asm.bnz("rho", "place_circle_unit")
-    asm.inp("ux", "MDX")
-    asm.inp("uy", "MDY")
-    asm.shf("ux", "ux", -16)
-    asm.shf("uy", "uy", -16)
+    asm.shf("ux", "mdx", -16)
+    asm.shf("uy", "mdy", -16)
     asm.label("place_circle_unit")
     asm.mul("ox", "RAD", "ux", 22)
     asm.mul("oy", "RAD", "uy", 22)
-    sign_to_model(asm, "ux", "uy")
     asm.add("ncx", "CA", "ox")
     asm.add("ncy", "CB", "oy")
-    geo_out(asm, "ncx", "ncy", "ux", "uy")
+    geo_out(asm, "ncx", "ncy", "ux", "uy", "mdx", "mdy")
     asm.label("place_circle_spread")
     spread(asm, "nz", "r")
     asm.end()
 
     # LINE
     asm.label("place_line")
-    line_residual(asm, "x4", "y4", "r", "dx", "dy")
+    line_residual(asm, None, None, "r", "dx", "dy")
     asm.bnz("mode", "place_line_spread")
     asm.mul("pta", "dx", "LTX", 22)
     asm.mul("ptb", "dy", "LTY", 22)
     asm.neg("ux", "LTY")
     asm.add("uy", "LTX", "R0")
-    sign_to_model(asm, "ux", "uy")
     asm.add("pt", "pta", "ptb")
     asm.mul("ox", "pt", "LTX", 22)
     asm.mul("oy", "pt", "LTY", 22)

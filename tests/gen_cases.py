@@ -37,9 +37,16 @@ class CaseFailure(Exception):
     pass
 
 
+# With --keep-going a failed check is collected here and the case goes on.
+missed: list[str] | None = None
+
+
 def expect(condition: bool, message: str) -> None:
-    if not condition:
+    if condition:
+        return
+    if missed is None:
         raise CaseFailure(message)
+    missed.append(message)
 
 
 # CASE WRITER
@@ -185,6 +192,158 @@ def caliper_edge(record, iteration: int, index: int):
         if item.iteration == iteration and item.index == index:
             return item
     raise CaseFailure(f"caliper {index} did not run in iteration {iteration}")
+
+
+# FIGURES OF THE FOUND POINTS
+# The expected words come from the model, which runs the fit engine's own program, so a fit is
+# also held to a double-precision fit of the edge points that the calipers found.
+ACCURACY_FULL_CIRCLE = (0.018, 0.015)   # largest centre and diameter errors, px
+ACCURACY_HALF_CIRCLE = (0.036, 0.036)
+ACCURACY_ARC = (0.054, 0.115)
+ACCURACY_SMALL_ARC = (0.153, 0.319)
+ACCURACY_FAR_FULL_CIRCLE = (0.020, 0.025)   # reference more than 20 px from the centre
+ACCURACY_FAR_ARC = (0.86, 1.69)             # reference on the arc, 60 degrees and more
+ACCURACY_FAR_NARROW_ARC = (10.9, 22.4)      # reference on the arc, 20 to 60 degrees
+NEAR_CENTRE = 20 * 64                       # T, the reference of the rows above them
+ACCURACY_LINE = (0.015, 4e-5)           # offset in px, angle in rad
+ROUNDING = 0.5                          # T, of each result word
+CENTRE_RANGE = 1 << 18                  # T from the reference
+DIRECTION_ONE = 1 << 14
+
+
+def signed_word(word: int, bits: int = 24) -> int:
+    word &= (1 << bits) - 1
+    return word - (1 << bits) if word >> (bits - 1) else word
+
+
+def found_points(record, iteration: int) -> list[tuple[int, int] | None]:
+    return [(item.edge.x, item.edge.y) if item.edge.found else None
+            for item in record.calipers if item.iteration == iteration]
+
+
+def weighted_means(points, weights) -> tuple[float, float, float]:
+    total = math.fsum(weights)
+    return (total, math.fsum(w * x for (x, _), w in zip(points, weights)) / total,
+            math.fsum(w * y for (_, y), w in zip(points, weights)) / total)
+
+
+def kasa_fit(points, weights) -> tuple[float, float, float]:
+    total, mean_x, mean_y = weighted_means(points, weights)
+    sums = [0.0] * 5
+    for (x, y), w in zip(points, weights):
+        u, v = x - mean_x, y - mean_y
+        z = u * u + v * v
+        for k, term in enumerate((u * u, u * v, v * v, u * z, v * z)):
+            sums[k] += w * term / total
+    cxx, cxy, cyy, cxz, cyz = sums
+    det = cxx * cyy - cxy * cxy
+    a = (cyy * cxz - cxy * cyz) / (2 * det)
+    b = (cxx * cyz - cxy * cxz) / (2 * det)
+    return mean_x + a, mean_y + b, math.sqrt(a * a + b * b + cxx + cyy)
+
+
+def orthogonal_fit(points, weights) -> tuple[float, float, float, float]:
+    _, mean_x, mean_y = weighted_means(points, weights)
+    cxx = math.fsum(w * (x - mean_x) ** 2 for (x, _), w in zip(points, weights))
+    cyy = math.fsum(w * (y - mean_y) ** 2 for (_, y), w in zip(points, weights))
+    cxy = math.fsum(w * (x - mean_x) * (y - mean_y) for (x, y), w in zip(points, weights))
+    angle = math.atan2(2 * cxy, cxx - cyy) / 2
+    return mean_x, mean_y, math.cos(angle), math.sin(angle)
+
+
+def fit_residual(kind: int, fit, point) -> float:
+    if kind == KIND_CIRCLE:
+        return math.hypot(point[0] - fit[0], point[1] - fit[1]) - fit[2]
+    return (point[1] - fit[1]) * fit[2] - (point[0] - fit[0]) * fit[3]
+
+
+def double_fit(record, kind: int, tukey_recip: int):
+    """Fit of the last iteration run, its weighted points and their spread in T."""
+    fit = None
+    for iteration in range(max(item.iteration for item in record.calipers) + 1):
+        points = [point for point in found_points(record, iteration) if point is not None]
+        weights = []
+        for point in points:
+            ratio = 0.0 if fit is None else fit_residual(kind, fit, point) * tukey_recip / 2 ** 22
+            weights.append((1 - ratio * ratio) ** 2 if abs(ratio) < 1 else 0.0)
+        kept = [(point, weight) for point, weight in zip(points, weights) if weight > 0]
+        solve = kasa_fit if kind == KIND_CIRCLE else orthogonal_fit
+        fit = solve([point for point, _ in kept], [weight for _, weight in kept])
+    residuals = [fit_residual(kind, fit, point) for point, _ in kept]
+    return fit, [point for point, _ in kept], max(residuals) - min(residuals)
+
+
+def expect_circle(case: Case, record, label: str) -> None:
+    """The body against the double-precision fit, within the accuracy table and the rounding."""
+    reference = (case.engine.values[ADDR_REF_X], case.engine.values[ADDR_REF_Y])
+    (x, y, radius), points, spread = double_fit(record, KIND_CIRCLE,
+                                                case.engine.values[ADDR_TUKEY_RECIP])
+    expect(max(abs(x - reference[0]), abs(y - reference[1])) < CENTRE_RANGE,
+           f"{label}: centre outside the range")
+    angles = sorted(math.atan2(py - y, px - x) for px, py in points)
+    gaps = [b - a for a, b in zip(angles, angles[1:])] + [angles[0] + 2 * math.pi - angles[-1]]
+    extent = 360 - math.degrees(max(gaps))
+    if math.hypot(reference[0] - x, reference[1] - y) > NEAR_CENTRE:
+        expect(extent >= 20, f"{label}: no accuracy row for an arc below 20 degrees")
+        if extent >= 240:
+            centre_px, diameter_px = ACCURACY_FAR_FULL_CIRCLE
+        else:
+            centre_px, diameter_px = ACCURACY_FAR_ARC if extent >= 60 else ACCURACY_FAR_NARROW_ARC
+    elif extent >= 240:
+        centre_px, diameter_px = ACCURACY_FULL_CIRCLE
+    elif extent >= 180:
+        centre_px, diameter_px = ACCURACY_HALF_CIRCLE
+    else:
+        centre_px, diameter_px = ACCURACY_ARC if radius >= 64 * 50 else ACCURACY_SMALL_ARC
+    limits = (64 * centre_px + ROUNDING, 64 * centre_px + ROUNDING, 64 * diameter_px + ROUNDING,
+              2 * (math.sqrt(2) * 64 * centre_px + 32 * diameter_px) + ROUNDING)
+    words = record.words
+    reported = (signed_word(words[1]), signed_word(words[2]), words[3], words[4])
+    expected = (x, y, 2 * radius, spread)
+    expect(not words[0] & 3, f"{label}: fit failed or a point clamped, header {words[0]:08x}")
+    for name, value, figure, limit in zip(("centre x", "centre y", "diameter", "runout"),
+                                          reported, expected, limits):
+        expect(abs(value - figure) <= limit, f"{label}: {name} {value}, the fit of the found "
+               f"points gives {figure:.2f} (limit {limit:.2f} T)")
+
+
+def expect_line(case: Case, record, label: str) -> tuple[int, int]:
+    """The body against the orthogonal fit, and the sign rule on the reported 1.14 words."""
+    reference = (case.engine.values[ADDR_REF_X], case.engine.values[ADDR_REF_Y])
+    (mean_x, mean_y, tx, ty), points, spread = double_fit(record, KIND_LINE,
+                                                          case.engine.values[ADDR_TUKEY_RECIP])
+    offset_px, angle = ACCURACY_LINE
+    along = (reference[0] - mean_x) * tx + (reference[1] - mean_y) * ty
+    length = max(math.hypot(px - mean_x, py - mean_y) for px, py in points)
+    point_limit = 64 * offset_px + angle * abs(along) + ROUNDING
+    words = record.words
+    word_tx, word_ty = signed_word(words[3] >> 16, 16), signed_word(words[3], 16)
+    expect(not words[0] & 3, f"{label}: fit failed or a point clamped, header {words[0]:08x}")
+    expect(word_tx > 0 or (word_tx == 0 and word_ty > 0),
+           f"{label}: direction 0x{words[3]:08x} breaks the sign rule")
+    error = min(max(abs(word_tx - sign * DIRECTION_ONE * tx),
+                    abs(word_ty - sign * DIRECTION_ONE * ty)) for sign in (1, -1))
+    expect(error <= DIRECTION_ONE * angle + ROUNDING,
+           f"{label}: direction 0x{words[3]:08x}, the fit gives ({DIRECTION_ONE * tx:.2f}, "
+           f"{DIRECTION_ONE * ty:.2f})")
+    nearest = (mean_x + along * tx, mean_y + along * ty)
+    for name, value, figure, limit in (
+            ("x", signed_word(words[1]), nearest[0], point_limit),
+            ("y", signed_word(words[2]), nearest[1], point_limit),
+            ("straightness", words[4], spread, 2 * (64 * offset_px + angle * length) + ROUNDING)):
+        expect(abs(value - figure) <= limit, f"{label}: {name} {value}, the fit of the found "
+               f"points gives {figure:.2f} (limit {limit:.2f} T)")
+    return word_tx, word_ty
+
+
+def expect_failed(record, label: str) -> None:
+    words = record.words
+    body = " ".join(f"{word:08x}" for word in words[1:])
+    expect(not words[0] & 2, f"{label}: a point was clamped")
+    if not words[0] & 1:
+        expect(False, f"{label}: no fit failed, body {body}")
+    elif max(item.iteration for item in record.calipers) == 0:
+        expect(words[1:] == [0, 0, 0, 0], f"{label}: fit failed in iteration 0, body {body}")
 
 
 # CASES
@@ -362,8 +521,9 @@ def borders(case: Case) -> None:
 
 
 def geometry(calipers: int) -> Case:
-    case = Case("geometry", calipers, "caliper angles, a re-placed caliper past its tile and a "
-                "dust outlier")
+    case = Case("geometry", calipers, "caliper angles, a re-placed caliper past its tile, a "
+                "dust outlier, weight sums just under a power of two, a far centre and a vertical "
+                "line")
     case.frame(shaft(seed=4))
 
     case.note("64x8 at 0, 45, 90, 180 and 270 degrees and 64x16 at 30, fractional centres")
@@ -407,6 +567,52 @@ def geometry(calipers: int) -> Case:
     second = contour_error(record, 1, 0)
     expect(abs(first - dust_edge_px) < 1, f"dust edge not taken in iteration 1 ({first:.2f})")
     expect(abs(second) < 0.5, f"contour edge not found in iteration 2 ({second:.2f})")
+
+    case.note("15 calipers of 16x1 near the diagonals of a disc, the reference 15 px off centre")
+    # A weight sum just under a power of two and points near the diagonals, about 2^b from the
+    # reference, give the largest second-order terms of the solve.
+    centre = (64 * 512 + 19, 64 * 512 + 45)
+    radius = 64 * 340
+    case.frame(shaft(seed=21, origin_x=centre[0], origin_y=centre[1], radius=radius))
+    model = [radial(45 + 90 * (index % 4) + 0.2 * (index // 4), 16, 1, centre=centre,
+                    radius=radius) for index in range(15)]
+    case.configure(KIND_CIRCLE, 1, len(model), reference=(centre[0] + 640, centre[1] - 320))
+    case.load(model)
+    expect_circle(case, case.run(0x34), "15 points near the diagonals")
+
+    case.note("the first 4 of these calipers, on the diagonals, over 2 iterations with c = 1 px: "
+              "Tukey weights just under 1.0")
+    case.frame(shaft(seed=21, origin_x=centre[0], origin_y=centre[1], radius=radius, noise=0,
+                     blur=2))
+    case.configure(KIND_CIRCLE, 2, 4, tukey_px=1, reference=(centre[0] - 960, centre[1] + 640))
+    record = case.run(0x35)
+    expect(sum(item.edge.found for item in record.calipers) == 8, "diagonal edge missed")
+    expect_circle(case, record, "Tukey weights just under 1.0")
+
+    case.note("8 calipers over 21 degrees of a disc of R 1100 px, the reference on the arc")
+    radius = 64 * 1100
+    top = 64 * 300
+    centre = (64 * 512 + 19, top + radius)
+    case.frame(shaft(seed=22, origin_x=centre[0], origin_y=centre[1], radius=radius, noise=0,
+                     blur=2))
+    half = math.degrees(math.asin(200 / 1100))
+    model = [radial(270 + half * (2 * index / 7 - 1), 16, 1, centre=centre, radius=radius)
+             for index in range(8)]
+    case.configure(KIND_CIRCLE, 1, len(model), reference=(centre[0], top))
+    case.load(model)
+    expect_circle(case, case.run(0x36), "arc of R 1100 px")
+
+    case.note("10 calipers across a vertical edge, an exactly vertical line")
+    case.frame(edge_line(64 * 600, 0, 0, noise=0, seed=24))
+    model = [step_caliper(600, 8, 200 + 80 * index, length=16, width=1) for index in range(10)]
+    case.configure(KIND_LINE, 1, len(model), reference=(38250, 38472))
+    case.load(model)
+    record = case.run(0x37)
+    expect(set(found_points(record, 0)) == {(38400, 12800 + 5120 * index) for index in range(10)},
+           "vertical edge points moved")
+    reported = expect_line(case, record, "vertical line")
+    expect(reported == (0, DIRECTION_ONE),
+           f"vertical line: direction 0x{record.words[3]:08x}, expected 0x00004000")
     return case
 
 
@@ -504,7 +710,8 @@ def profile_ends(calipers: int) -> Case:
 
 def singular(calipers: int) -> Case:
     case = Case("singular", calipers, "fits that must fail: a missing edge, a saturated "
-                "determinant floor, an empty frame and every residual above c")
+                "determinant floor, an empty frame, every residual above c, a centre beyond the "
+                "range and exactly singular points")
     case.frame(shaft(seed=9))
 
     case.note("3-caliper circle with one edge missing")
@@ -544,6 +751,58 @@ def singular(calipers: int) -> Case:
     record = case.run(0x53)
     expect(all(item.edge.found for item in record.calipers), "square edge missed")
     expect(record.words[0] & 1, "residuals above c did not fail the fit")
+
+    case.note("6 calipers over an arc of R 5000 px, the centre beyond the range of the reference")
+    radius = 64 * 5000
+    top = 64 * 300
+    centre = (64 * 512 + 19, top + radius)
+    case.frame(shaft(seed=25, origin_x=centre[0], origin_y=centre[1], radius=radius, noise=0,
+                     blur=2))
+    half = math.degrees(math.asin(200 / 5000))
+    model = [radial(270 + half * (2 * index / 5 - 1), 16, 2, centre=centre, radius=radius)
+             for index in range(6)]
+    case.configure(KIND_CIRCLE, 1, len(model), reference=(centre[0], top))
+    case.load(model)
+    record = case.run(0x55)
+    (fit_x, fit_y, _), _, _ = double_fit(record, KIND_CIRCLE, 0)
+    expect(max(abs(fit_x - centre[0]), abs(fit_y - top)) >= CENTRE_RANGE,
+           "far arc: the fit of the found points has its centre inside the range")
+    expect_failed(record, "centre beyond the range")
+
+    case.note("a line through the four sides of a dark square, points with Cxx = Cyy and Cxy = 0")
+    square = edge_line(-64 * 100, 0, 0, noise=0, seed=23)
+    square.dust_x, square.dust_y, square.dust_size = 400, 400, 101
+    case.frame(square)
+    centre = (64 * 450, 64 * 450)
+    model = [radial(angle, 16, 1, centre=centre, radius=32 * 101) for angle in (0, 90, 180, 270)]
+    case.configure(KIND_LINE, 1, len(model), reference=(centre[0] + 2140, centre[1] + 10954))
+    case.load(model)
+    record = case.run(0x56)
+    points = found_points(record, 0)
+    expect(sorted(points) == sorted([(centre[0] + 3232, centre[1]), (centre[0], centre[1] + 3232),
+                                     (centre[0] - 3232, centre[1]), (centre[0], centre[1] - 3232)]),
+           f"square sides moved: {points}")
+    expect_failed(record, "isotropic points")
+
+    case.note("a line through two identical points")
+    case.frame(edge_line(64 * 600, 0, 0, noise=0, seed=24))
+    model = [step_caliper(600, 8, 400.5, length=16, width=1)] * 2
+    case.configure(KIND_LINE, 1, len(model), reference=(31045, 26755))
+    case.load(model)
+    record = case.run(0x57)
+    points = found_points(record, 0)
+    expect(points[0] is not None and points[0] == points[1], f"points differ: {points}")
+    expect_failed(record, "identical points")
+
+    case.note("a circle through three collinear points")
+    model = [step_caliper(600, 8, 300.5 + 100 * index, length=16, width=1) for index in range(3)]
+    case.configure(KIND_CIRCLE, 1, len(model), reference=(33413, 36931))
+    case.load(model)
+    record = case.run(0x58)
+    points = found_points(record, 0)
+    expect(None not in points and len({x for x, _ in points}) == 1,
+           f"points not collinear: {points}")
+    expect_failed(record, "collinear points")
     return case
 
 
@@ -741,24 +1000,47 @@ CASES = {
 
 
 def main() -> int:
+    global missed
     parser = argparse.ArgumentParser(description="Write the case files from the reference model.")
     parser.add_argument("--calipers", type=int, default=16, help="CALIPERS of the design")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--only", nargs="*", help="case names to write")
+    parser.add_argument("--keep-going", action="store_true",
+                        help="report every failed check instead of stopping at the first")
     arguments = parser.parse_args()
 
     arguments.out.mkdir(parents=True, exist_ok=True)
+    if arguments.keep_going:
+        missed = []
+    failed = []
     index_lines = []
     for name, build in CASES.items():
         if arguments.only and name not in arguments.only:
             continue
-        case = build(arguments.calipers)
+
+        # A case with a failed check is not written.
+        first = len(missed or [])
+        try:
+            case = build(arguments.calipers)
+        except CaseFailure as failure:
+            if missed is None:
+                raise
+            missed.append(str(failure))
+        if missed is not None and len(missed) > first:
+            for message in missed[first:]:
+                print(f"gen_cases: {name}: {message}", file=sys.stderr)
+            failed.append(name)
+            continue
+
         case.save(arguments.out)
         runs = len(case.runs)
         requests = sum(len(record.tile_requests) for record in case.runs)
         index_lines.append(f"{case.name + '.hex':16} {runs:3} runs {requests:4} tiles  "
                            f"~{case.cycles:6} sample cycles  {case.summary}")
         print(index_lines[-1])
+    if failed:
+        print(f"gen_cases: {len(missed)} failed checks in {', '.join(failed)}", file=sys.stderr)
+        return 1
     if not arguments.only:
         header = (f"Generated by tests/gen_cases.py from the reference model (CALIPERS = "
                   f"{arguments.calipers}). Do not edit.\n\n"
