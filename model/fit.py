@@ -35,12 +35,6 @@ def shift_round(value, shift):
     return (value + half) >> shift
 
 
-def leading_sign(value):
-    if value < 0:
-        value = ~value
-    return 23 - value.bit_length() if value < (1 << 23) else 0
-
-
 def magnitude_bits(a, b):
     return (abs(a) | abs(b)).bit_length()
 
@@ -254,8 +248,6 @@ class FitEngine:
                 result = saturate(max(a, abs(b)))
             elif op == "ADDI":
                 result = saturate(a + imm)
-            elif op == "CLS":
-                result = leading_sign(a)
             elif op == "NRM":
                 result = magnitude_bits(a, b) - 22
             elif op == "NRM2":

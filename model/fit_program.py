@@ -3,8 +3,9 @@ import math
 import sys
 
 # OPCODES
+# code 7 is not decoded and never generated
 OPCODES = [
-    "END", "ADD", "SUB", "MAX", "MIN", "AMAX", "ADDI", "CLS", "NRM", "NRM2", "IN", "OUT",
+    "END", "ADD", "SUB", "MAX", "MIN", "AMAX", "ADDI", "UNUSED", "NRM", "NRM2", "IN", "OUT",
     "BZ", "BNZ", "BLTZ", "BGEZ", "JMP", "RCP",
     "MUL", "SHF", "MRD", "MAC", "SEED",
 ]
@@ -179,7 +180,6 @@ class Assembler:
     def min(self, d, a, b): self.emit("MIN", d, a, b)
     def addi(self, d, a, imm): self.emit("ADDI", d, a, imm=imm)
     def ldi(self, d, imm): self.emit("ADDI", d, "R0", imm=imm)
-    def cls(self, d, a): self.emit("CLS", d, a)
     def nrm(self, d, a, b): self.emit("NRM", d, a, b)
     def amax(self, d, a, b): self.emit("AMAX", d, a, b)
     def nrm2(self, d, a, b="R0"): self.emit("NRM2", d, a, b)
@@ -213,7 +213,7 @@ class Assembler:
 
     def reads(self, instruction):
         op = instruction["op"]
-        fields = {"ADD": "ab", "SUB": "ab", "MAX": "ab", "MIN": "ab", "ADDI": "a", "CLS": "a",
+        fields = {"ADD": "ab", "SUB": "ab", "MAX": "ab", "MIN": "ab", "ADDI": "a",
                   "NRM": "ab", "NRM2": "ab", "AMAX": "ab", "OUT": "ab", "BZ": "a", "BNZ": "a", "BLTZ": "a",
                   "BGEZ": "a", "RCP": "b", "MUL": "abc", "SHF": "ac", "MRD": "c", "MAC": "ab",
                   "SEED": "ac"}.get(op, "")
@@ -291,11 +291,11 @@ class Assembler:
 
     def check_defined(self):
         # every path through a routine writes a temporary before it reads it
-        sources = {"ADD": "ab", "SUB": "ab", "MAX": "ab", "MIN": "ab", "ADDI": "a", "CLS": "a",
+        sources = {"ADD": "ab", "SUB": "ab", "MAX": "ab", "MIN": "ab", "ADDI": "a",
                    "NRM": "ab", "NRM2": "ab", "AMAX": "ab",
                    "OUT": "ab", "BZ": "a", "BNZ": "a", "BLTZ": "a", "BGEZ": "a", "RCP": "b",
                    "MUL": "abc", "SHF": "ac", "MRD": "c", "MAC": "ab", "SEED": "ac"}
-        writers = {"ADD", "SUB", "MAX", "MIN", "AMAX", "ADDI", "CLS", "NRM", "NRM2", "IN", "RCP", "MUL", "SHF",
+        writers = {"ADD", "SUB", "MAX", "MIN", "AMAX", "ADDI", "NRM", "NRM2", "IN", "RCP", "MUL", "SHF",
                    "MRD", "SEED"}
         fixed = set(self.names) | set(ALIAS)
         for name, start in self.entries.items():

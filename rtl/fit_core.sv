@@ -136,7 +136,7 @@ module fit_core
         uses_b = 1'b1;
         writes_alu = 1'b1;
       end
-      OP_ADDI, OP_CLS: begin
+      OP_ADDI: begin
         uses_a = 1'b1;
         writes_alu = 1'b1;
       end
@@ -217,7 +217,6 @@ module fit_core
   logic signed [24:0] difference_ab;
   logic signed [24:0] sum_immediate;
   logic signed [23:0] alu_result;
-  logic [4:0]         leading;
 
   function automatic logic signed [23:0] saturate25(input logic signed [24:0] value);
     if (value[24] != value[23]) begin
@@ -229,20 +228,6 @@ module fit_core
   assign sum_ab = {value_a[23], value_a} + {value_b[23], value_b};
   assign difference_ab = {value_a[23], value_a} - {value_b[23], value_b};
   assign sum_immediate = {value_a[23], value_a} + {immediate[23], immediate};
-
-  // redundant sign bits, 23 for zero and minus one
-  logic [23:0] magnitude;
-
-  assign magnitude = value_a[23] ? ~value_a : value_a;
-
-  always_comb begin
-    leading = 5'd23;
-    for (int i = 0; i < 23; i++) begin
-      if (magnitude[i]) begin
-        leading = 5'(22 - i);
-      end
-    end
-  end
 
   // bit length of |a| | |b|, 0 to 24, for the normalizing shifts
   logic [23:0] absolute_a;
@@ -283,7 +268,6 @@ module fit_core
       OP_MIN: alu_result = difference_ab[24] ? value_a : value_b;
       OP_AMAX: alu_result = (value_a < magnitude_b) ? magnitude_b : value_a;
       OP_ADDI: alu_result = saturate25(sum_immediate);
-      OP_CLS: alu_result = {19'd0, leading};
       OP_NRM: alu_result = {{18{length_shift[5]}}, length_shift};
       OP_NRM2: alu_result = {{18{half_shift[5]}}, half_shift};
       default: alu_result = in_value;

@@ -14,7 +14,7 @@ package fit_entries;
   localparam logic [4:0] OP_MIN = 5'd4;
   localparam logic [4:0] OP_AMAX = 5'd5;
   localparam logic [4:0] OP_ADDI = 5'd6;
-  localparam logic [4:0] OP_CLS = 5'd7;
+  localparam logic [4:0] OP_UNUSED = 5'd7;
   localparam logic [4:0] OP_NRM = 5'd8;
   localparam logic [4:0] OP_NRM2 = 5'd9;
   localparam logic [4:0] OP_IN = 5'd10;

@@ -11,10 +11,10 @@ import fit_program  # noqa: E402
 # ISSUE RULES OF FIT_CORE
 SOURCES = {
     "ADD": "ab", "SUB": "ab", "MAX": "ab", "MIN": "ab", "AMAX": "ab", "NRM": "ab", "NRM2": "ab",
-    "ADDI": "a", "CLS": "a", "OUT": "ab", "BZ": "a", "BNZ": "a", "BLTZ": "a", "BGEZ": "a",
+    "ADDI": "a", "OUT": "ab", "BZ": "a", "BNZ": "a", "BLTZ": "a", "BGEZ": "a",
     "RCP": "b", "MUL": "abc", "SHF": "ac", "MRD": "c", "MAC": "ab", "SEED": "ac",
 }
-ALU_WRITES = {"ADD", "SUB", "MAX", "MIN", "AMAX", "NRM", "NRM2", "ADDI", "CLS", "IN"}
+ALU_WRITES = {"ADD", "SUB", "MAX", "MIN", "AMAX", "NRM", "NRM2", "ADDI", "IN"}
 BACK_END = {"MUL", "SHF", "MRD", "MAC", "SEED"}
 BACK_WRITES = {"MUL", "SHF", "MRD", "SEED"}
 CONDITIONAL = {"BZ", "BNZ", "BLTZ", "BGEZ"}
