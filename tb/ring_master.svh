@@ -16,12 +16,14 @@
   longint      ring_last_byte_cycle = 0;
   longint      ring_frame_start = 0;
   longint      ring_cycle = 0;
+  realtime     ring_rise_ns = 0.0;  // last rising edge of ring_clk
   int          ring_byte_count = 0;
   ring_frame_t ring_partial;
   int          ring_response_count = 0;
 
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
+    ring_rise_ns = $realtime;
   end
 
   // RING OUTPUT MONITOR
@@ -68,6 +70,11 @@
 
   // Send a frame on consecutive ring_clk cycles, stopping if the ring is reset.
   task automatic ring_send(input ring_frame_t frame, input int cut_after = 7);
+    // A rising edge of ring_clk that comes before byte 0 reaches the pins would release the loop
+    // early, so a call in the last quarter of the period waits for the next falling edge first.
+    if (!ring_clk && $realtime - ring_rise_ns > 0.75 * RING_PERIOD_NS) begin
+      @(negedge ring_clk);
+    end
     for (int i = 0; i < 7 && ring_rst_n; i++) begin
       if (i == cut_after) begin
         break;
