@@ -208,12 +208,14 @@ in its Section 1.5.3 (Model Quantization).
 Re-placement
 ============
 
-For each geo_req of iteration n > 0 the REPLACE routine takes p_old, which is the caliper's edge point
-of the previous iteration if it was found, else its previous re-placed centre, else (iteration 1) the
-model centre from geo_entry.
+For each geo_req of iteration n > 0 the REPLACE routine takes p_old, relative to the reference and
+clamped to +-(2^17 - 1) T like a point, which is the caliper's edge point of iteration n - 1 if it was
+found, else the centre it was re-placed to in iteration n - 1, else (n = 1) the model centre from
+geo_entry. The store keeps the re-placed centre as REPLACE computed it, rounded to T and relative to
+the reference, clamped to +-(2^17 - 1) T but not to the frame as geo_cx and geo_cy are.
 
 * Circle: u = (p_old - C) / abs(p_old - C), the new centre is C + R u and the new direction is u. If p_old
-  equals C, u is the model direction.
+  equals C, u is the model direction (dx, dy)/64 as stored, not scaled to unit length.
 * Line: the new centre is the projection P + ((p_old - P).t) t and the new direction is n.
 
 The direction is negated when its dot product with the model direction is negative. The answer is
@@ -245,10 +247,11 @@ complement, sign-extended to 32 bits.
      - Line (format 2)
    * - 1
      - centre x, signed, T (REF_X + rnd(CA / 4))
-     - x of the point of the line nearest the reference, signed, T
+     - x of the point of the line nearest the reference in frame coordinates, signed, T (REF_X plus
+       the point's x offset)
    * - 2
-     - centre y, signed, T
-     - y of that point, signed, T
+     - centre y, signed, T (REF_Y + rnd(CB / 4))
+     - y of that point in frame coordinates, signed, T (REF_Y plus its y offset)
    * - 3
      - diameter, T (rnd(R / 2) with R in 1/256 px)
      - direction: [31:16] tx, [15:0] ty, signed 1.14

@@ -370,7 +370,9 @@ Resets
   assert asynchronously and are released inside the block through its own synchronizers.
 * While its domain is in reset the block accepts nothing: tile_tready, tile_req_valid,
   cmd_ready, result_valid and ring_out_valid are low. They stay low after the release until the
-  domain's synchronizer lets go, 2 cycles of its clock later.
+  domain's synchronizer lets go, 2 cycles of its clock later. tile_tready and cmd_ready are first
+  high in the cycle after the clk domain's synchronizer lets go, that is after the third rising
+  clk edge after rst_n rises.
 
 Port timing
 ===========

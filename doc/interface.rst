@@ -18,7 +18,9 @@ Ports
 =====
 
 Reset values hold while the port's own domain is in reset and until its ``reset_sync`` releases
-it. Inputs marked registered go straight into a flip-flop at the pin.
+it. tile_tready and cmd_ready are first high in the cycle after the clk domain's ``reset_sync``
+lets go, that is after the third rising clk edge after rst_n rises. Inputs marked registered go
+straight into a flip-flop at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +133,7 @@ it. Inputs marked registered go straight into a flip-flop at the pin.
      - 1
      - clk
      - 0
-     - Command ready, high on alternate cycles while the engine is idle
+     - Command ready, high on alternate cycles while the engine is idle (see Command port)
    * - result_valid
      - out
      - 1
@@ -261,8 +263,10 @@ A command is one 32-bit word.
      - tag
      - Copied into the result header
 
-cmd_ready comes from a flip-flop and is high only on alternate cycles while the engine is idle,
-because the command pins are registered and a transfer is seen one cycle after it happens.
+cmd_ready comes from a flip-flop and is high only on alternate cycles, because the command pins are
+registered and a transfer is seen one cycle after it happens. It is first high in the cycle after
+the first cycle in which nothing holds it low (STATUS[0] low, no memory test running and no start
+of one waiting on the register bus, ``reset_sync`` released), and then on every other cycle.
 cmd_ready is low from the cycle after a command is taken until the result's last word has been
 accepted. A command offered during that time waits at the port. Every command, the bad ones
 included, gives exactly one result.
@@ -875,10 +879,11 @@ buffer. Where an order is free, the table says so.
    * - Start written while a tile is loading
      - Refused with status 1, nothing changes.
    * - Start reaching the register file in the cycle a command is taken at the command port
-     - The command wins. The start is refused with status 1 and the run goes ahead. cmd_ready is
-       low from the cycle after the ring node puts the start on the register bus (up to four cycles
-       before it reaches the register file) until the start is refused or the test ends, and a
-       command offered meanwhile waits at the port.
+     - The command wins. The start is refused with status 1 and the run goes ahead. STATUS[2] is not
+       set, because the engine is not yet busy. cmd_ready is low from the cycle after the ring node
+       puts the start on the register bus (up to four cycles before it reaches the register file)
+       until the start is refused or the test ends, and a command offered meanwhile waits at the
+       port.
    * - Command while a test runs
      - Waits at the port with cmd_ready low and is taken after the test ends.
    * - Ring access to another register or a caliper entry while a test runs
