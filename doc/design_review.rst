@@ -522,3 +522,57 @@ sets STATUS[2] under the rule that already holds for every write then (bench run
 error header changes no EDGE register, run count included, because the store's flags are cleared
 and the count advanced only by run_start, which a bad command or a RUN with the model not valid
 never raises.
+
+Fit engine corrections (release 4.1)
+------------------------------------
+
+Four faults of release 4.0's fit engine program, each shown at the ports with calipers across
+synthetic discs and lines, gave cases 43 to 46. The model runs the same program, so no generated
+case could show them, and each test below is held to a figure of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 43
+     - The circle solve rescaled its second-order terms by min(2g + 2, 0), up only. 15 points near
+       the diagonals of a circle of R 688 px with the reference 15 px off the centre give Cxx' near
+       2^22, det saturates, and the centre comes out 240 T off with a runout of 341 T. Tukey weights
+       just under 1.0 in iteration 1 (TUKEY_RECIP 65535) move it by 568 T.
+     - high
+     - The rescaling goes both ways, so the largest term lies in [2^19, 2^21) and det below 2^22.
+     - Geometry runs 0x34 and 0x35, held to a double-precision fit of the found points;
+       model/test_fit.py, WeightSum.
+   * - 44
+     - The centre offsets saturated at 2^(b + 2) T and the radius terms earlier, with no flag. Twelve
+       points over 21 degrees of a circle of R 1100 px, with the reference on the arc, read a
+       diameter of 131,072 T (2048 px) for 140,894.
+     - high
+     - The offsets are formed in units of 2^(b + k - 21) T, k chosen from their numerators so that
+       no radius term can saturate. A centre 2^18 T or more from the reference fails the solve
+       before any result is written.
+     - Geometry run 0x36 and singular run 0x55; model/test_fit.py, CentreRange.
+   * - 45
+     - The floor checks compared det and h, formed from rounded centred moments, with F^2 and F.
+       With FIT_FLOOR = 0 four points on the corners of a square (Cxx = Cyy, Cxy = 0) passed a line
+       fit on a residue of h = 1, and so did two identical points.
+     - medium
+     - det is compared with F^2 plus a bound on the rounding, rnd(max(sxx, abs(syy)) 4^g / 2^16)
+       + 4, and h with F + 8. Arcs narrower than about 20 degrees with the reference at the centre
+       can now fail with FIT_FLOOR = 0, as sets the solve cannot tell from singular ones.
+     - Singular runs 0x56, 0x57 and 0x58; model/test_fit.py, Singular; 20,000 random singular
+       sets in scripts/fit_accuracy.py, none of which passes.
+   * - 46
+     - The line's sign rule was applied to the 1.22 direction before its rounding to 1.14. An
+       exactly vertical line of ten points kept a residue tx of a few units, which the rule made
+       positive and the rounding made 0 beside ty = -1.0 (word 0x0000c000).
+     - low
+     - Both constructions of the direction give ty > 0, so t is turned round only when tx rounds
+       to a negative 1.14 value. The re-placement's sign rule is applied to the direction as
+       rounded to 1/64.
+     - Geometry run 0x37 (word 0x00004000); model/test_fit.py, Direction.

@@ -39,7 +39,7 @@ Blocks
    * - fit_moments
      - The moments M0 to M8, 48 bits each, one clock gate each
    * - fit_microcode
-     - Generated program (443 words of 49 bits) and seed table
+     - Generated program (453 words of 49 bits) and seed table
 
 The moment registers are placed as bit columns. Their flat names are
 ``u_fit.u_core.u_moments.g_moment[m].moment_q[k]`` for moment m = 0 to 8 and bit k = 0 to 47, with
@@ -56,9 +56,13 @@ Points
 
 A found edge point (edge_x, edge_y) is taken relative to the reference point (REF_X, REF_Y) and
 clamped to +-(2^17 - 1) T, so the fit covers 2048 px on each side of the reference. A clamped point
-sets fit_saturated for the rest of the run. The edge store keeps these 18-bit relative values. The
-reference should lie near the centre of the circle, or near the middle of the line, because the
-precision of the solve is relative to the largest coordinate of a weighted point.
+sets fit_saturated for the rest of the run. The edge store keeps these 18-bit relative values.
+
+A fitted circle's centre must lie less than 2^18 T (4096 px) from the reference in x and in y, or
+the solve fails (see Checks). Inside that range the centre, the radius, the residuals and the spread
+all fit their 24-bit words, so no result word saturates. The reference should still lie near the
+centre of the circle, or near the middle of the line, because the precision of the solve is relative
+to the largest coordinate of a weighted point (see Accuracy).
 
 Weights
 -------
@@ -133,15 +137,27 @@ count toward N but add nothing.
 Checks
 ------
 
-The solve fails when fewer points than needed have w != 0 (3 for a circle, 2 for a line), or when the
-spread is below the floor F = FIT_FLOOR / 64 px^2:
+The solve fails when fewer points than needed have w != 0 (3 for a circle, 2 for a line), when the
+spread is not above the floor F = FIT_FLOOR / 64 px^2 by more than the rounding of the solve, or when
+a circle's centre lies out of range:
 
-* circle: it fails when det = Cxx Cyy - Cxy^2 <= F^2, that is when the product of the two
-  eigenvalues of the weighted covariance is at most F^2;
-* line: it fails when the eigenvalue gap h = sqrt((Cxx - Cyy)^2 + 4 Cxy^2) <= F.
+* circle: det = Cxx Cyy - Cxy^2 <= F^2 + E, that is the product of the two eigenvalues of the
+  weighted covariance is at most F^2 plus the allowance E;
+* line: the eigenvalue gap h = sqrt((Cxx - Cyy)^2 + 4 Cxy^2) <= F + 8;
+* circle: the centre lies 2^18 T or more from the reference in x or in y.
 
-Both comparisons are made in the scaled fixed point of the solve, on both sides alike. With
-FIT_FLOOR = 0 only an exactly singular set of points fails.
+The comparisons are made in the scaled fixed point of the solve, on both sides alike. Each centred
+second moment carries a rounding error of at most 2.5 units (see Block scaling), and the allowances
+bound what that leaves in det and in h. With sxx and syy the second-order terms after the rescaling
+by 4^g, E = rnd(max(sxx, abs(syy)) 4^g / 2^16) + 4 in the units of det, and 8 is in the units of h.
+So every singular set of points fails, also with FIT_FLOOR = 0: collinear points for a circle, and
+for a line coincident points or points with Cxx = Cyy and Cxy = 0. A set that the solve cannot tell
+from a singular one at its precision fails too. With the reference at the centre and FIT_FLOOR = 0
+this happens to arcs narrower than about 20 degrees, whose second moments are formed from
+differences of nearly equal terms.
+
+The range check compares the centre offsets as the solve forms them, from their numerators and det
+before the division, so a failed check ends the solve before any result is written.
 
 Block scaling
 -------------
@@ -159,10 +175,12 @@ The centred second and third moments are formed without waiting for rw. For exam
    Cxx' = rnd(a3 m0n / 2^23) - rnd(a1 a1 / 2^22)  =  Cxx (m0n / 2^22)^2 / 2
 
 where a1, a3 are the scaled reads of M1, M3. The common factor cancels in the centre and in the line
-direction. The means and the radius use rw, which has finished by then. Before the 2x2 solve, the
-second-order terms are scaled by a common 4^g and the third-order terms by 2^h, both chosen from the
-largest value, which again leaves the centre unchanged and keeps the products from rounding to a few
-bits.
+direction. The means and the radius use rw, which has finished by then. Each of the three terms
+differs from the exact Cxx (m0n / 2^22)^2 / 2 by at most 2.5 units, from the rounding of the reads and
+of the two products. Before the 2x2 solve, the second-order terms are scaled by a common 4^g and the
+third-order terms by 2^h, up or down, so that the largest second-order term lies in [2^19, 2^21) and
+the largest third-order term in [2^21, 2^22). This again leaves the centre unchanged, keeps the
+products from rounding to a few bits and keeps det below 2^22.
 
 Circle
 ------
@@ -174,9 +192,13 @@ The circle is the algebraic (Kasa) fit in centred form. With A = 2a, B = 2b the 
    [Cxx Cxy] [A]   [Cxz]
    [Cxy Cyy] [B] = [Cyz]        det = Cxx Cyy - Cxy^2
 
-solved with one normalized reciprocal of det (the second division). The radius follows from
-R^2 = (mx - a)^2 + (my - b)^2 + Cxx + Cyy, which needs no z, and R = sqrt(R^2) with the inverse
-square root below. The engine keeps the centre (CA, CB) and R in 1/256 px.
+solved with one normalized reciprocal of det (the second division). The centre offsets are formed
+in units of 2^(b + k - 21) T, where k >= 0 is the smallest shift, found from the bit length of the
+numerators, that keeps them below 2^21. k is 0 unless the centre lies about 2^b T or more from the
+reference. The radius follows from R^2 = (mx - a)^2 + (my - b)^2 + Cxx + Cyy, which needs no z, in
+units of 2^(2b + 2k - 19) T^2, with the means shifted to the same units, so none of its terms can
+saturate. R = sqrt(R^2) is taken with the inverse square root below. The engine keeps the centre
+(CA, CB) and R in 1/256 px.
 
 Line
 ----
@@ -184,8 +206,9 @@ Line
 The line is the orthogonal (total least squares) fit. With p = Cxx - Cyy and q = 2 Cxy, the unit vector
 (c2, s2), the vector (p, q) divided by its length, is the doubled angle of the direction. The direction t is the unit vector
 of (1 + c2, s2) when c2 >= 0 and of (s2, 1 - c2) otherwise, both lengths taken by the inverse square
-root. The sign of t is chosen so that tx > 0, or tx = 0 and ty > 0. The normal is n = (-ty, tx) and the
-line passes through the centroid (mx, my).
+root. The sign of t is chosen on the direction word as reported (1.14, see Results): tx > 0, or
+tx = 0 and ty > 0. Both constructions give ty > 0, so t is turned round only when tx rounds to a
+negative 1.14 value. The normal is n = (-ty, tx) and the line passes through the centroid (mx, my).
 
 Inverse square root
 -------------------
@@ -218,10 +241,10 @@ the reference, clamped to +-(2^17 - 1) T but not to the frame as geo_cx and geo_
   equals C, u is the model direction (dx, dy)/64 as stored, not scaled to unit length.
 * Line: the new centre is the projection P + ((p_old - P).t) t and the new direction is n.
 
-The direction is negated when its dot product with the model direction is negative. The answer is
-rounded to the frame format: geo_cx and geo_cy in T, clamped to [0, 2^18 - 1], geo_dx and geo_dy in
-1/64, clamped to [-128, 127]. geo_valid is raised when the direction is written, and the routine then
-goes on to the residual spread below.
+The answer is rounded to the frame format: geo_cx and geo_cy in T, clamped to [0, 2^18 - 1], geo_dx
+and geo_dy in 1/64, clamped to [-128, 127]. The direction, as rounded, is negated when its dot
+product with the model direction is negative. geo_valid is raised when the direction is written,
+and the routine then goes on to the residual spread below.
 
 Runout and straightness
 =======================
@@ -357,6 +380,7 @@ Operations
 
 Registers are 24-bit signed. R0 reads as zero. The shift s of a back-end operation is imm + c, where c
 is the low byte of a register read as a signed value, clamped to [-24, 47]; a negative s shifts left.
+Opcode 7 is not decoded, and the generator never writes it.
 
 .. list-table::
    :header-rows: 1
@@ -370,9 +394,6 @@ is the low byte of a register read as a signed value, clamped to [-24, 47]; a ne
      - ALU, 1
    * - MAX, MIN, AMAX
      - max(a, b), min(a, b), sat(max(a, abs(b)))
-     - ALU, 1
-   * - CLS
-     - redundant sign bits of a (23 for 0 and -1)
      - ALU, 1
    * - NRM
      - bitlen(abs(a) or abs(b)) - 22, the shift that brings the larger into [2^21, 2^22)
@@ -407,9 +428,12 @@ Execution
 
 Instructions issue in program order, one a cycle. A scoreboard holds an instruction while one of its
 sources, or its destination, waits for a multiplier or divider result. Multiplier results and ALU
-results have their own write ports, and the divider shares the ALU port. END waits until the
-multiplier and divider are idle. The generator schedules each basic block for the latencies above and
-allocates registers after scheduling (31 of 32 are used), so issue order and model order are the same.
+results have their own write ports, and the divider shares the ALU port: in the cycle the divider
+writes, an instruction that writes through the ALU port (IN included) is held. An RCP also waits
+while the divider is busy. END waits until the multiplier and divider are idle. The generator
+schedules each basic block for the latencies above and allocates registers after scheduling, from
+the liveness of each temporary over the branches of its routine (30 of 32 are used), so issue order
+and model order are the same.
 The generator also checks that every path writes a register before reading it, that a routine does
 not touch one moment twice, and that REPLACE reads geo_entry no earlier than its fifth instruction.
 
@@ -441,44 +465,47 @@ Routines
      - 12
    * - EDGE
      - for each found edge (iteration 0, later)
-     - 31, 76
-     - 31, 52
+     - 31, 77
+     - 31, 54
    * - SOLVE
-     - after the N-th edge
-     - 133
-     - 106
+     - after the N-th edge (a failed solve)
+     - 133 (106)
+     - 108 (106)
    * - REPLACE
      - for each geo_req, and N times in the final pass
-     - 67 (43)
-     - 50 (21)
+     - 73 (47)
+     - 52 (25)
    * - FINISH
-     - before the result words
-     - 20
-     - 27
+     - before the result words (no successful fit)
+     - 20 (9)
+     - 28 (9)
 
-Figures are the largest measured in the unit testbench of release 1.0, from routine start to END,
-with the final-pass figure in parentheses. The fetch ahead adds one cycle for each taken branch on
-the path. A walk of the program gives at most 2 (circle) and 3 (line) for EDGE, 0 and 3 for SOLVE, 4
-for REPLACE and 1 for FINISH, so a circle solve keeps its 133 cycles and a line solve takes at most
-109. These grade figures come from that walk and the top-level bench, not from a unit testbench.
+Figures run from routine start to END and are the longest path of each class through the generated
+program, with the fetch ahead. scripts/fit_cycles.py walks every path with the issue rules of
+fit_core, and `make fit-cycles` fails when a class exceeds its figure here. The walk takes branches as
+independent, so a few of its longest paths cannot occur, such as a REPLACE of a caliper that was not
+found but kept a weight. `make fit-cycles-sim` runs the workload, geometry, limits and singular cases
+in the four-state simulator and checks every routine run against the walk, cycle for cycle. A solve
+that fails its range check fails after the reciprocal of det has started and waits for it.
 
 Refit budget
 ============
 
 The specification bounds the refit, from the last sample issue of an iteration to the tile request of
 the first re-placed caliper, by 250 + 24 N cycles. The fit engine's share runs from the handshake of
-the last edge to geo_valid of the first re-placement. Release 1.0 measured at most 277 cycles for a
-circle and 208 cycles for a line, independent of N, and the fetch ahead raises these bounds to 283 and
-218. The smallest models that refit at all are circles of 3 and lines of 2 calipers (smaller ones fail
-in iteration 0), with bounds of 322 and 298 cycles, which leaves at least 39 cycles for the last
-caliper's bin pipeline and peak search, the edge locator and the sequencer's setup after geo_valid. The share is an assumption to be confirmed by the top-level
-workload run.
+the last edge to geo_valid of the first re-placement. The walk above gives at most 285 cycles for a
+circle and 216 cycles for a line, independent of N. The smallest models that refit at all are circles
+of 3 and lines of 2 calipers (smaller ones fail in iteration 0), with bounds of 322 and 298 cycles,
+which leaves at least 37 cycles for the last caliper's bin pipeline and peak search, the edge locator
+and the sequencer's setup after geo_valid. The refit of the workload run is measured by the
+top-level bench.
 
 Accuracy
 ========
 
-The model was compared with a double-precision fit of the same points (edge points with 0.3 px of
-noise, 8 to 48 points, reference within 20 px of the centre, one iteration):
+The model was compared with a double-precision fit of the same points by scripts/fit_accuracy.py
+(``--seed 1``, 2,000 random sets a row, edge points with 0.3 px of noise, 8 to 48 points, one
+iteration, reference within 20 px of the centre):
 
 .. list-table::
    :header-rows: 1
@@ -488,40 +515,64 @@ noise, 8 to 48 points, reference within 20 px of the centre, one iteration):
      - Largest centre error (px)
      - Largest diameter error (px)
    * - full circle, R 10 to 1900 px
+     - 0.016
+     - 0.016
+   * - half circle, R 10 to 1900 px
      - 0.018
-     - 0.015
-   * - half circle
-     - 0.036
-     - 0.036
-   * - 60 degree arc, R 50 px and more
-     - 0.054
-     - 0.115
-   * - 60 degree arc, R below 50 px
-     - 0.153
-     - 0.319
+     - 0.030
+   * - 60 degree arc, R 50 to 1900 px
+     - 0.050
+     - 0.109
+   * - 60 degree arc, R 10 to 50 px
+     - 0.330
+     - 0.657
    * - line, 10 to 1500 px long
-     - 0.015 (offset)
-     - 4e-5 rad (angle)
+     - 0.014 (offset)
+     - 4.2e-5 rad (angle)
 
 The narrow small arcs are limited by the 1 px^2 resolution of z, to which their fit is most sensitive.
+
+With the reference away from the centre the precision falls, because the centred moments are then
+differences of larger terms. The same run, with the reference anywhere inside a full circle and in
+the middle of an arc:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Case
+     - Largest centre error (px)
+     - Largest diameter error (px)
+   * - full circle, R 10 to 1900 px, reference inside
+     - 0.020
+     - 0.019
+   * - 60 degree arc, R 50 to 3000 px, reference on the arc
+     - 1.27
+     - 2.54
+   * - 20 degree arc, R 500 to 3000 px, reference on the arc
+     - 5.57
+     - 11.1
+
+The tests of model/test_fit.py and the fits of the case generator are held to these rows, chosen by
+the arc that the found points span and by the reference's distance from the fitted centre.
 
 Verification
 ============
 
-What was run:
+What was run on the present program:
 
-* a unit testbench (Verilator) fed from the model, comparing every geometry answer, body word and
-  status bit: 14 directed and 260 random cases at CALIPERS = 48, and 12 directed and 60 random cases
-  at CALIPERS = 32, all bit for bit. The directed cases are circles of 32 and 48 calipers over 4
-  iterations, a 33 px outlier, lines of 2, 16 and 48 calipers, a vertical line, the singular cases
-  (3-caliper circle with one edge missing, no edges, every residual above c in iteration 1, a floor
-  of 2^23 - 1), 1-caliper circle and line models and a point beyond the clamp. The random cases vary
-  the geometry, the reference, missing edges, outliers, c, the floor, the gaps between edges and the
-  order of requests and edges;
-* lint of the unit at CALIPERS 16, 32 and 48, and synthesis: 18,280 cells of which 3,055 registers
-  and 103 clock gates at CALIPERS = 32, with the 8.51 ns clock met by the synthesis estimate.
+* the top-level testbench, whose cases come from the model and compare every geometry answer and
+  body word bit for bit, on the RTL and the netlists (sign-off's bench check). The geometry and
+  singular cases hold the fits named in their rows of the specification to a double-precision fit
+  of the found points, the fail rule or the sign rule, in tests/gen_cases.py;
+* model/test_fit.py, 30 tests that drive the model with fixed point sets: weight sums just under a
+  power of two, centres near and beyond the range, collinear, coincident and isotropic sets, and
+  vertical and horizontal lines, each against a double-precision fit, the fail rule or the sign
+  rule (``make cases-check``);
+* scripts/fit_accuracy.py, which gives the Accuracy tables above from random sets of 0.3 px noise
+  and fits 20,000 random singular sets, none of which may pass (run record fit-solve);
+* the cycle walk and its comparison with the RTL (see Routines).
 
-What was not run: the unit inside the top-level testbench and timing after placement. The unit
-testbench is kept outside the repository. The size is above the plan's 12,000 cells, mainly in
-the multiplier (about 4,200), the edge store (about 2,400) and the register file with its three read
-ports.
+What was not run: the unit testbench of release 1.0, which is kept outside the repository. The size
+is above the plan's 12,000 cells, mainly in the multiplier (about 4,200), the edge store (about
+2,400) and the register file with its three read ports.

@@ -382,7 +382,7 @@ changes none of them.
    * - 0x009
      - FIT_FLOOR
      - RW
-     - [23:0] determinant floor of the solve (fit engine specification)
+     - [23:0] floor of the solve's spread check (fit engine description, Checks)
    * - 0x020
      - MBIST_CONTROL
      - RW
@@ -439,7 +439,7 @@ release, because programs take CALIPERS from ID[15:0].
    * - 1.2 to 3.0
      - 0x12
      - Done with status 0. Bit 2 at 1 clears STATUS[2]
-   * - 4.0
+   * - 4.0, 4.1
      - 0x40
      - Done with status 0. Bit 2 at 1 clears STATUS[2]
 

@@ -86,8 +86,9 @@ A command that is not a RUN, or a RUN while the model is not valid, produces no 
 only an error header. The header's status flags, the register statuses and the caliper entry's
 checks are given in the interface specification. A sample counts as saturated for the header when
 its position was clamped to the tile (see `Tile-relative sample`_), and a fit fails when the solve
-finds fewer points of non-zero weight than the fit needs (3 for a circle, 2 for a line) or a
-determinant under FIT_FLOOR.
+finds fewer points of non-zero weight than the fit needs (3 for a circle, 2 for a line), a spread
+not above FIT_FLOOR by more than the rounding of the solve, or a circle's centre 4096 px or more from
+the reference in x or in y (fit engine description, Checks).
 
 A frame smaller than 64x64 pixels is outside this specification. The testbench never writes one.
 
@@ -1115,6 +1116,33 @@ The design check allows twelve runs of the main bench, so each of the four tests
 existing test in one of the twelve runs (verification record, release 4.0). The floorplan check of
 the first synthesis read the full outline at 53.97% (run record readout-layout).
 
+Fit engine corrections (release 4.1)
+====================================
+
+Release 4.1 mends four faults in the fit engine's solve, which the model shared with the RTL, so
+the generated cases could not show them. Users see the following change, and nothing else:
+
+* A circle whose weight sum lies just under a power of two (7, 15 or 31 found points in iteration
+  0, or Tukey weights just under 1.0 later) gets its right centre, diameter and runout. Its
+  rescaling of the second-order terms went up only, and its determinant saturated.
+* A circle whose centre lies far from the reference relative to the points (an arc with the
+  reference near the arc) no longer saturates its centre or diameter. A centre 4096 px or more
+  from the reference in x or in y ends the run with fit failed, because the result words, the
+  radius and the residuals could not hold it.
+* A singular set of points ends with fit failed also with FIT_FLOOR = 0: collinear points for a
+  circle, and coincident points or points with isotropic second moments for a line. The solve now
+  adds to the floor a bound on its own rounding, so an arc narrower than about 20 degrees can fail
+  too (fit engine description, Checks).
+* The direction word of a line keeps the sign rule as reported (tx > 0, or tx = 0 and ty > 0), and
+  an exactly vertical line reads 0x00004000.
+
+Every result word of every case of release 4.0 is unchanged, and so are the pins, clocks, modes,
+port budgets, supplies, register map and STATUS[31:24] (0x40). The fit engine's cycle figures are
+those of the generated program walked path by path (fit engine description, Routines), each at or
+below release 4.0's program but for a solve that fails its range check, which waits for its
+reciprocal, and the refit stays within 250 + 24 N cycles. The program has 453
+words and uses 30 registers instead of 31.
+
 Floorplan, clock tree and power
 ===============================
 
@@ -1421,7 +1449,10 @@ file sets every register and entry that it reads, so the files can run in any or
      - 64x8 calipers at 0, 45, 90, 180 and 270 degrees and 64x16 at 30 degrees with fractional
        centres and no saturation, a 64x16 caliper re-placed near 13 degrees with its samples
        saturated, and a dust edge 33 px off the contour on caliper 0 in iteration 1 with the
-       contour edge found in iteration 2
+       contour edge found in iteration 2. A circle of 15 calipers near the diagonals of a disc
+       (a weight sum just under 2^20) and four of them over 2 iterations with Tukey weights just
+       under 1.0, an arc of 21 degrees of R 1100 px with the reference on the arc, and an exactly
+       vertical line
    * - profile
      - Back-to-back 64x16 calipers with edges at bins 2 and 61, a 32-bin caliper after a bright
        64-bin one, L = 4 refused and L = 5 measured, a 5x1 caliper right after a 64x16 one, an edge
@@ -1431,15 +1462,23 @@ file sets every register and entry that it reads, so the files can run in any or
        low bits of the sub-pixel offset
    * - singular
      - A 3-caliper circle with one edge missing, a good circle against a determinant floor of
-       2^23 (which saturates), an empty frame, and every residual above the Tukey constant, each
-       ending with "fit failed"
+       2^23 (which saturates), an empty frame, every residual above the Tukey constant, a circle
+       whose centre lies more than 4096 px from the reference, a line through points with
+       Cxx = Cyy and Cxy = 0, a line through two identical points and a circle through three
+       collinear points, each ending with "fit failed"
    * - registers
      - Every register written and read back, read-only and unmapped addresses, every caliper
        entry, every entry just inside and just past the span limit on each axis, illegal entries
        refused, commands other than RUN and RUNs with the model not valid
 
 The generator checks that each case shows what it is meant to (for example that the dust edge is
-taken in iteration 1 and the contour edge in iteration 2) and fails otherwise. The testbench's own
+taken in iteration 1 and the contour edge in iteration 2) and fails otherwise. Because its expected
+words come from the model, which runs the fit engine's own program, it also holds the fits of the
+geometry and singular runs named above to figures of their own: a double-precision fit of the edge
+points that the calipers found, within the fit engine description's Accuracy tables, the fail
+rule of its Checks, or the sign rule of its Line section. ``make cases-check`` writes the cases
+again, compares them with tests/cases and runs the model's unit tests (model/test_fit.py holds the
+same kinds of sets as fixed points). The testbench's own
 runs add what a case file cannot express:
 
 .. list-table::

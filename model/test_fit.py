@@ -9,16 +9,16 @@ KIND_LINE = 1
 
 # ACCURACY TABLE
 # largest centre and diameter errors in px, and the line's offset in px and angle in rad
-FULL_CIRCLE = (0.018, 0.015)
-HALF_CIRCLE = (0.036, 0.036)
-ARC = (0.054, 0.115)
-SMALL_ARC = (0.153, 0.319)
-FAR_FULL_CIRCLE = (0.020, 0.025)     # reference more than 20 px from the centre
-FAR_ARC = (0.86, 1.69)               # reference on the arc, 60 degrees and more
-FAR_NARROW_ARC = (10.9, 22.4)        # reference on the arc, 20 to 60 degrees
+FULL_CIRCLE = (0.016, 0.016)
+HALF_CIRCLE = (0.018, 0.030)
+ARC = (0.050, 0.109)
+SMALL_ARC = (0.330, 0.657)
+FAR_FULL_CIRCLE = (0.020, 0.019)     # reference more than 20 px from the centre
+FAR_ARC = (1.27, 2.54)               # reference on the arc, 60 degrees and more
+FAR_NARROW_ARC = (5.57, 11.1)        # reference on the arc, 20 to 60 degrees
 NEAR_CENTRE = 20 * 64                # T, the reference of the rows above them
-LINE_OFFSET = 0.015
-LINE_ANGLE = 4e-5
+LINE_OFFSET = 0.014
+LINE_ANGLE = 4.2e-5
 ROUNDING = 0.5                      # T, of each result word
 
 CENTRE_RANGE = 1 << 18              # T

@@ -197,15 +197,15 @@ def caliper_edge(record, iteration: int, index: int):
 # FIGURES OF THE FOUND POINTS
 # The expected words come from the model, which runs the fit engine's own program, so a fit is
 # also held to a double-precision fit of the edge points that the calipers found.
-ACCURACY_FULL_CIRCLE = (0.018, 0.015)   # largest centre and diameter errors, px
-ACCURACY_HALF_CIRCLE = (0.036, 0.036)
-ACCURACY_ARC = (0.054, 0.115)
-ACCURACY_SMALL_ARC = (0.153, 0.319)
-ACCURACY_FAR_FULL_CIRCLE = (0.020, 0.025)   # reference more than 20 px from the centre
-ACCURACY_FAR_ARC = (0.86, 1.69)             # reference on the arc, 60 degrees and more
-ACCURACY_FAR_NARROW_ARC = (10.9, 22.4)      # reference on the arc, 20 to 60 degrees
+ACCURACY_FULL_CIRCLE = (0.016, 0.016)   # largest centre and diameter errors, px
+ACCURACY_HALF_CIRCLE = (0.018, 0.030)
+ACCURACY_ARC = (0.050, 0.109)
+ACCURACY_SMALL_ARC = (0.330, 0.657)
+ACCURACY_FAR_FULL_CIRCLE = (0.020, 0.019)   # reference more than 20 px from the centre
+ACCURACY_FAR_ARC = (1.27, 2.54)             # reference on the arc, 60 degrees and more
+ACCURACY_FAR_NARROW_ARC = (5.57, 11.1)      # reference on the arc, 20 to 60 degrees
 NEAR_CENTRE = 20 * 64                       # T, the reference of the rows above them
-ACCURACY_LINE = (0.015, 4e-5)           # offset in px, angle in rad
+ACCURACY_LINE = (0.014, 4.2e-5)           # offset in px, angle in rad
 ROUNDING = 0.5                          # T, of each result word
 CENTRE_RANGE = 1 << 18                  # T from the reference
 DIRECTION_ONE = 1 << 14
