@@ -392,7 +392,7 @@ VIEW_SDC = $(VIEW_WORK)/func_views.sdc
 VIEW_ALLOW := signoff/common.toml
 VIEW_CHECK = $(VIEW_WORK)/check
 VIEW_TOP := $(TOP)_top
-RELEASE ?= release 4.0
+RELEASE ?= release 4.1
 RELEASE_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo -modified)
 
 # Fill cells of the final layout, which hold no devices and stay out of the netlists
