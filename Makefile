@@ -293,12 +293,15 @@ signoff:
 	done; \
 	test $$failed -eq 0
 
+# SIGNOFF_RUN_OPTIONS=--record writes the runs' figures to runs/signoff.csv after a change moves them.
+SIGNOFF_RUN_OPTIONS ?=
+
 signoff-outline: final views
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_117); do \
 	    name=$$(basename $$config .toml); \
-	    signoff run $$config --out $(SIGNOFF_DIR)/$$name > $(SIGNOFF_DIR)/$$name.log 2>&1; \
+	    signoff run $$config $(SIGNOFF_RUN_OPTIONS) --out $(SIGNOFF_DIR)/$$name > $(SIGNOFF_DIR)/$$name.log 2>&1; \
 	    tail -n 3 $(SIGNOFF_DIR)/$$name.log; \
 	    grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/$$name.log || failed=$$((failed + 1)); \
 	done; \

@@ -298,9 +298,10 @@ class CentreRange(FitCase):
                   (136852, 192243), (139181, 192476), (141500, 192786), (143808, 193173)]
         self.check_circle((131008, 192000), [points])
 
-    def test_arc_centre_3000_px(self):
+    def test_arc_centre_2900_px(self):
+        # 20 degrees whose points stay within 512 px of the reference, so b is 15
         reference = (128000, 64000)
-        points = arc((128000, 256000), 192000, reference, 530 * 64, 10)
+        points = arc((128000, 249600), 185600, reference, 506 * 64, 10)
         self.check_circle(reference, [points])
 
     def test_arc_centre_on_diagonal(self):
