@@ -397,6 +397,33 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - 0 short in both
      - 0; KLayout main rules 0
      - same layouts as readout-layout (final); SIGNOFF PASS on all four configurations
+   * - fit-corrections (full outline)
+     - a2d9648
+     - 16
+     - placed on a trial tree, routed, GDS, routed repair, power recovery, sign-off
+     - +0.187 / 0
+     - +0.090
+     - 1,218 tracks on 626 edges, 0 short
+     - 0; KLayout main rules 0; extra rules 0
+     - 2,189.04 x 1,368.15, 53.86%; SIGNOFF PASS on tusker_cge-f135 and tusker_cge
+   * - fit-corrections (compact outline)
+     - a2d9648
+     - 16
+     - placed on a trial tree, routed, GDS, routed repair, power recovery, sign-off
+     - +0.173 / 0
+     - +0.053
+     - 68 tracks on 55 edges, 0 short
+     - 0; KLayout main rules 0; extra rules 0
+     - 2,018.16 x 1,261.35, 63.91%; SIGNOFF PASS on tusker_cge-c135 and tusker_cge-c117
+   * - release-4.1
+     - 5016890
+     - 16
+     - clean clone, make signoff and make release, both outlines
+     - +0.187 / 0 (full), +0.173 / 0 (compact)
+     - +0.090 (full), +0.053 (compact)
+     - 0 short in both
+     - 0; KLayout main rules 0
+     - same layouts as fit-corrections (final); SIGNOFF PASS on all four configurations
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the
