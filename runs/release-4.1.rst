@@ -71,7 +71,8 @@ Continuous integration
 ======================
 
 ``.ci/run`` on a clean clone of 5016890 with an empty HOME: 11 passed, 0 failed, in 26 min 15 s,
-beside the two release clones and an extra DRC run.
+beside the two release clones and an extra DRC run. On e522dd4, main but this line, alone: 11 passed,
+0 failed, in 16 min 59 s.
 
 The kit's extra DRC rules ran once on each outline's layout in the working build (the same DEFs):
 ``signoff run`` of ``signoff/tusker_cge-f135-extra-rules.toml`` and
