@@ -17,6 +17,10 @@ ROUTER_CTS_OPTIONS := -max_skew 0.15 -latency_as_skew
 # and 0.2 ns of the SRAM clock advance and the hold margin were lost after routing.
 ROUTER_PARASITICS_TCL := $(CURDIR)/tools/parasitics.tcl
 
+# Trials of the clock tree that the flow takes back, for its choice of tree before the real one is
+# built (flow/pre_cts.tcl)
+ROUTER_TREE_TRIAL_TCL := $(CURDIR)/tools/tree_trial.tcl
+
 # Timing repair of the routed design on extracted parasitics, sourced by the flow's hook after
 # detailed routing
 ROUTER_ROUTED_REPAIR_TCL := $(CURDIR)/tools/routed_repair.tcl
