@@ -207,8 +207,8 @@ The line is the orthogonal (total least squares) fit. With p = Cxx - Cyy and q =
 (c2, s2), the vector (p, q) divided by its length, is the doubled angle of the direction. The direction t is the unit vector
 of (1 + c2, s2) when c2 >= 0 and of (s2, 1 - c2) otherwise, both lengths taken by the inverse square
 root. The sign of t is chosen on the direction word as reported (1.14, see Results): tx > 0, or
-tx = 0 and ty > 0. Both constructions give ty > 0, so t is turned round only when tx rounds to a
-negative 1.14 value. The normal is n = (-ty, tx) and the line passes through the centroid (mx, my).
+tx = 0 and ty > 0. The first construction gives tx > 0.7 and the second ty > 0, so t is turned
+round only when tx rounds to a negative 1.14 value. The normal is n = (-ty, tx) and the line passes through the centroid (mx, my).
 
 Inverse square root
 -------------------
@@ -302,8 +302,8 @@ Registers
      - FIT_FLOOR
      - [23:0]
      - 0
-     - Floor F of the singular-fit check in 1/64 px^2 (circle: eigenvalue product at most F^2
-       fails, line: eigenvalue gap at most F fails). Values of 2^23 and more act as 2^23 - 1.
+     - Floor F of the spread check in 1/64 px^2 (see Checks: det <= F^2 + E or h <= F + 8
+       fails). Values of 2^23 and more act as 2^23 - 1.
 
 Addresses 0x00A to 0x00F are not used by the fit. The fit also reads REF_X, REF_Y, TUKEY_RECIP,
 CONFIG.kind, CONFIG.iterations and CONFIG.count.

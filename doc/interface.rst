@@ -318,7 +318,8 @@ result_last set.
      - A stale-tag beat, or a tlast not on beat 512, during the run
    * - [1]
      - moment saturated
-     - A moment sum saturated during the run
+     - An edge point was clamped to +-(2^17 - 1) T of the reference during the run (fit engine
+       description, Points)
    * - [0]
      - fit failed
      - A solve failed, and the body holds the previous fit

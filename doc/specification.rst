@@ -1119,29 +1119,29 @@ the first synthesis read the full outline at 53.97% (run record readout-layout).
 Fit engine corrections (release 4.1)
 ====================================
 
-Release 4.1 mends four faults in the fit engine's solve, which the model shared with the RTL, so
-the generated cases could not show them. Users see the following change, and nothing else:
+Release 4.1's fit engine solves as the fit engine description gives it. Against release 4.0 the
+user sees these rules:
 
-* A circle whose weight sum lies just under a power of two (7, 15 or 31 found points in iteration
-  0, or Tukey weights just under 1.0 later) gets its right centre, diameter and runout. Its
-  rescaling of the second-order terms went up only, and its determinant saturated.
-* A circle whose centre lies far from the reference relative to the points (an arc with the
-  reference near the arc) no longer saturates its centre or diameter. A centre 4096 px or more
-  from the reference in x or in y ends the run with fit failed, because the result words, the
-  radius and the residuals could not hold it.
-* A singular set of points ends with fit failed also with FIT_FLOOR = 0: collinear points for a
-  circle, and coincident points or points with isotropic second moments for a line. The solve now
-  adds to the floor a bound on its own rounding, so an arc narrower than about 20 degrees can fail
-  too (fit engine description, Checks).
-* The direction word of a line keeps the sign rule as reported (tx > 0, or tx = 0 and ty > 0), and
-  an exactly vertical line reads 0x00004000.
+* Centre range: a circle whose centre lies less than 2^18 T (4096 px) from the reference in x and
+  in y is fitted. A centre 4096 px or more from the reference in x or in y ends the solve with fit
+  failed, before any result word is written (fit engine description, Points and Checks).
+* Spread check: the solve fails when the spread of the points is not above the floor F =
+  FIT_FLOOR / 64 px^2 by more than an allowance for its own rounding (det <= F^2 + E fails a
+  circle, h <= F + 8 a line). Every singular set of points therefore fails, also with FIT_FLOOR =
+  0: collinear points for a circle, coincident points or points with isotropic second moments for
+  a line. With FIT_FLOOR = 0 an arc narrower than about 20 degrees with the reference at its centre
+  can fail as well (fit engine description, Checks).
+* Sign rules: the line's direction word keeps the sign rule on the rounded 1.14 words, tx > 0, or
+  tx = 0 and ty > 0, so an exactly vertical line reads 0x00004000 (Line and Results); the
+  re-placement turns the direction round by the sign rule on the direction as rounded to 1/64
+  (Re-placement).
 
-Every result word of every case of release 4.0 is unchanged, and so are the pins, clocks, modes,
+Every result word of every case of release 4.0 is as it was, and so are the pins, clocks, modes,
 port budgets, supplies, register map and STATUS[31:24] (0x40). The fit engine's cycle figures are
 those of the generated program walked path by path (fit engine description, Routines), each at or
 below release 4.0's program but for a solve that fails its range check, which waits for its
-reciprocal, and the refit stays within 250 + 24 N cycles. The program has 453
-words and uses 30 registers instead of 31.
+reciprocal, and the refit stays within 250 + 24 N cycles. The program has 453 words and uses 30
+registers.
 
 Floorplan, clock tree and power
 ===============================

@@ -6,16 +6,15 @@ finds one sub-pixel edge point per caliper and fits a circle or a line through t
 weights, up to four iterations, re-placing the calipers on the fitted contour between them. It is one
 flat hard macro in IHP SG13G2 with eight 512x32 SRAMs, set to CALIPERS = 16.
 
-**Release 4.1** is commit 5016890, the fit engine corrections. Release 4.0's solve gave wrong
-circles when the weight sum lay just under a power of two, saturated far centres and reported them
-as good fits, passed exactly singular point sets with FIT_FLOOR = 0, and could break the line
-direction's sign rule; the model shared each fault, so no generated case showed it. The solve now
-rescales its second-order terms both ways, forms far centres in coarser units and fails a circle
-whose centre lies 4096 px or more from the reference, compares its floor checks with an allowance
-for its own rounding, and applies the sign rules to the rounded words (specification, "Fit engine
-corrections (release 4.1)"; fit engine description, Checks; design review, cases 43 to 46). Every
-word of release 4.0's cases is unchanged, the fit engine's cycle figures are at or below release
-4.0's program, and the pins, registers, clocks, modes, port budgets and outlines are release 4.0's.
+**Release 4.1** is commit 5016890, the fit engine corrections. A circle whose centre lies 4096 px
+or more from the reference in x or in y ends with fit failed; the spread checks compare with the
+floor plus an allowance for the solve's own rounding, so every singular set of points fails also
+with FIT_FLOOR = 0, and an arc narrower than about 20 degrees with the reference at its centre can
+fail too; the line's direction word and the re-placement keep their sign rules on the rounded
+words (specification, "Fit engine corrections (release 4.1)"; fit engine description, Checks;
+design review, cases 43 to 46). The result words of release 4.0's cases, the pins, registers,
+clocks, modes, port budgets and outlines are release 4.0's, and the fit engine's cycle figures are
+at or below release 4.0's program.
 Both layouts are rebuilt from the new netlist with release 4.0's flow and signed off, as
 `signoff/tusker_cge-f135.toml` and `signoff/tusker_cge.toml` (full) and
 `signoff/tusker_cge-c135.toml` and `signoff/tusker_cge-c117.toml` (compact), with every project
