@@ -21,6 +21,10 @@ ROUTER_PARASITICS_TCL := $(CURDIR)/tools/parasitics.tcl
 # built (flow/pre_cts.tcl)
 ROUTER_TREE_TRIAL_TCL := $(CURDIR)/tools/tree_trial.tcl
 
+# The routed clock trees evened out on extracted wires at the end of the power stage
+# (flow/recover_power.tcl)
+ROUTER_CLOCK_RETUNE_TCL := $(CURDIR)/tools/clock_retune.tcl
+
 # Timing repair of the routed design on extracted parasitics, sourced by the flow's hook after
 # detailed routing
 ROUTER_ROUTED_REPAIR_TCL := $(CURDIR)/tools/routed_repair.tcl
