@@ -17,13 +17,9 @@ ROUTER_CTS_OPTIONS := -max_skew 0.15 -latency_as_skew
 # and 0.2 ns of the SRAM clock advance and the hold margin were lost after routing.
 ROUTER_PARASITICS_TCL := $(CURDIR)/tools/parasitics.tcl
 
-# Trials of the clock tree that the flow takes back, for its choice of tree before the real one is
-# built (flow/pre_cts.tcl)
-ROUTER_TREE_TRIAL_TCL := $(CURDIR)/tools/tree_trial.tcl
-
-# The routed clock trees evened out on extracted wires at the end of the power stage
-# (flow/recover_power.tcl)
-ROUTER_CLOCK_RETUNE_TCL := $(CURDIR)/tools/clock_retune.tcl
+# Trials that the flow takes back: trial clock trees for its choice of tree (flow/pre_cts.tcl) and
+# the power stage's recovery where it keeps no change (flow/recover_power.tcl)
+ROUTER_TRIALS_TCL := $(CURDIR)/tools/trials.tcl
 
 # Timing repair of the routed design on extracted parasitics, sourced by the flow's hook after
 # detailed routing
