@@ -272,6 +272,33 @@ PIN_LOAD_MAX_FF := 15
 pin-loads: $(VIEW_WORK)/done
 	python3 scripts/pin_loads.py --liberty $(VIEW_DIR)/$(TOP)_slow.lib --pins 'tile_*' --max-ff $(PIN_LOAD_MAX_FF)
 
+# LAYOUT TARGETS
+# The release plan's layout targets that sign-off does not judge, read from make signoff's reports:
+# counted power in the three power runs, sign-off's clock skew on the grade's run, the placement's
+# setup on its trial tree (within 5% of 7.40 ns) and the cells that the setup and slew repairs after
+# the clock tree change (few: at most 500 resized or inserted, hold buffers apart). The compact's
+# power limits are its budgets (release 3.0's counted power plus 1%) and its skew release 3.0's;
+# the full outline's are release 4.0's figures (counted power 42.42, 37.48 and 55.89 mW, skew
+# 0.208 ns), which its budgets of 42.37, 37.44 and 56.21 mW and release 3.0's skew of 0.206 ns
+# are read against in the README.
+ifeq ($(OUTLINE),compact)
+LAYOUT_POWER_LIMITS := 41.91 37.03 55.89
+LAYOUT_SKEW_LIMIT := 0.151
+else
+LAYOUT_POWER_LIMITS := 42.42 37.48 55.89
+LAYOUT_SKEW_LIMIT := 0.208
+endif
+LAYOUT_CHANGED_LIMIT := 500
+
+.PHONY: layout-targets
+layout-targets:
+	python3 scripts/layout_targets.py --layout $(LAYOUT_BUILD) \
+	    --power $(BUILD)/array-power/$(basename $(notdir $(SIGNOFF_CONFIG)))/array_power.txt \
+	    $(BUILD)/array-power/$(basename $(notdir $(SIGNOFF_CONFIG_117)))/array_power.txt \
+	    $(OUTLINE_BUILD)/array-power/$(basename $(notdir $(MBIST_CONFIG)))/array_power.txt \
+	    --power-limits $(LAYOUT_POWER_LIMITS) --signoff $(SIGNOFF_DIR)/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json \
+	    --skew-limit $(LAYOUT_SKEW_LIMIT) --period 7.40 --changed-limit $(LAYOUT_CHANGED_LIMIT)
+
 # FULL SIGN-OFF
 # Both outlines, each from the sources to GDS and the hand-off views, then the sign-off command's
 # whole run on the grade's configuration and on the 117.5 MHz one, one after the other on the same
@@ -282,7 +309,7 @@ else
 SIGNOFF_DIR ?= $(BUILD)/signoff-full
 endif
 SIGNOFF_STEPS := floorplan-check sram-clock-final scan-sim reset-xcheck slices-check feed-points clock-gating \
-    pin-loads array-power array-power-117 mbist-power array-power-mbist
+    pin-loads array-power array-power-117 mbist-power array-power-mbist layout-targets
 
 .PHONY: signoff signoff-outline
 signoff:

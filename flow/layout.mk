@@ -47,7 +47,7 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
     OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(LAYOUT_THREADS) ROUTER_CTS_OPTIONS="$(ROUTER_CTS_OPTIONS)" \
     LAYER_PARASITICS_FILE=$(ROUTER_PARASITICS_TCL) ROUTED_REPAIR_TCL=$(ROUTER_ROUTED_REPAIR_TCL) \
-    REPAIR_OPTIONS="$(ROUTER_REPAIR_OPTIONS)" TREE_TRIAL_TCL=$(ROUTER_TREE_TRIAL_TCL)
+    REPAIR_OPTIONS="$(ROUTER_REPAIR_OPTIONS)" TRIALS_TCL=$(ROUTER_TRIALS_TCL)
 LAYOUT_FLOW = $(call layout_flow,$(LAYOUT_RUN))
 
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
@@ -75,7 +75,7 @@ place: $(LAYOUT_BUILD)/place.pass
 
 # Placement's setup repair builds a trial tree with the clock tree stage's settings.
 $(LAYOUT_BUILD)/place.sha256: $(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_SOURCES) flow/cts.mk flow/pre_cts.tcl \
-    $(ROUTER_PARASITICS_TCL) $(ROUTER_TREE_TRIAL_TCL) FORCE
+    $(ROUTER_PARASITICS_TCL) $(ROUTER_TRIALS_TCL) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version) $(ROUTER_CTS_OPTIONS) $(ROUTER_REPAIR_OPTIONS))
 
 $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_DB) &: $(LAYOUT_BUILD)/place.sha256
@@ -125,7 +125,7 @@ define time_corner
 @mkdir -p $3
 CORNER=$1 LIB_FILES="$(CORNER_LIBS_$1)" LEF_FILES="$(PLATFORM_LEFS)" LAYOUT_FILE=$2 SDC_FILE=$(FUNC_SDC) \
 CLOCK_TREE_BUILT=$(if $(findstring /3_place,$2),0,1) PARASITICS=$4 REPORT_DIR=$3 $(REPORT_RC) \
-TRIAL_TREE_ARGS="$5" PRE_CTS_FILE=flow/pre_cts.tcl TREE_TRIAL_TCL=$(ROUTER_TREE_TRIAL_TCL) CLK_PERIOD=$6 \
+TRIAL_TREE_ARGS="$5" PRE_CTS_FILE=flow/pre_cts.tcl TRIALS_TCL=$(ROUTER_TRIALS_TCL) CLK_PERIOD=$6 \
     $(ROUTER_EXE) -exit -threads $(LAYOUT_THREADS) flow/report_timing.tcl > $3/timing_$1.log 2>&1 \
     || { tail -n 30 $3/timing_$1.log; exit 1; }
 $(call router_errors,$3/timing_$1.log)
@@ -215,7 +215,7 @@ CTS_DEF = $(CTS_RESULTS)/4_cts.def
 cts: $(LAYOUT_BUILD)/cts.pass
 
 $(LAYOUT_BUILD)/cts.sha256: $(PLACED_DB) $(FUNC_SDC) $(sort flow/config.mk $(LAYOUT_CONFIG)) $(CTS_SOURCES) \
-    $(ROUTER_TREE_TRIAL_TCL) FORCE
+    $(ROUTER_TRIALS_TCL) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version) $(ROUTER_CTS_OPTIONS) $(ROUTER_REPAIR_OPTIONS))
 
 $(CTS_DB) $(CTS_DEF) &: $(LAYOUT_BUILD)/cts.sha256
@@ -329,7 +329,7 @@ POWER_SDC = $(POWER_RESULTS)/5_5_power.sdc
 
 power: $(POWER_DB)
 
-$(LAYOUT_BUILD)/power.sha256: $(REPAIR_DB) $(REPAIR_SDC) $(POWER_SOURCES) FORCE
+$(LAYOUT_BUILD)/power.sha256: $(REPAIR_DB) $(REPAIR_SDC) $(POWER_SOURCES) $(ROUTER_TRIALS_TCL) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version) $(RC_SCALE_slow) $(RC_SCALE_fast))
 
 $(POWER_DB) $(POWER_SDC) &: $(LAYOUT_BUILD)/power.sha256
@@ -393,7 +393,7 @@ VIEW_SDC = $(VIEW_WORK)/func_views.sdc
 VIEW_ALLOW := signoff/common.toml
 VIEW_CHECK = $(VIEW_WORK)/check
 VIEW_TOP := $(TOP)_top
-RELEASE ?= release 4.1
+RELEASE ?= release 4.2
 RELEASE_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo -modified)
 
 # Fill cells of the final layout, which hold no devices and stay out of the netlists

@@ -16,14 +16,22 @@ set sram_clock_pins [get_pins -of_objects $srams -filter "name == A_CLK || name 
 # drew 4.12 to 5.12 mW at the slow corner with the workload's gate activities. In the poor ones the
 # builder takes the SRAM pins one level further down, behind a buf_8 root and a buf_4 below it, so
 # that every flop branch is padded by about 0.3 ns more, and that padding sits in the part of the
-# tree above the clock gates, which runs at every clock edge. The flow therefore builds a trial
-# tree for each advance in sram_advance_choices, takes each back, and keeps the advance whose tree
-# above the clock gates draws least power at the session's first corner. That part toggles at the
-# clock's own rate, so its power needs no workload; the gated branches below run at their enables'
-# rates, which the layout does not know. Every choice lies inside the advance's range with room for
-# what routing moves (asked 1.15 ns, the layouts read 1.120 to 1.207 ns at sign-off). The same
-# choice is made wherever a tree is built: the placement's trial tree, the placed design's timing
-# on a trial tree, and the clock tree stage.
+# tree above the clock gates, which runs at every clock edge. The spread of the registers' clock
+# arrivals, the skew that sign-off reports, moves as far: on the compact's placed design from
+# 0.136 to 0.211 ns at global route for trees that read 0.126 to 0.159 ns on the tree's own
+# estimates, since routing the clock nets adds 0.01 to 0.08 ns to it, more on some branches than
+# on others.
+#
+# The flow therefore builds a trial tree for each advance in sram_advance_choices and takes each
+# back. The part of a tree above the clock gates toggles at the clock's own rate, so its power needs
+# no workload; the gated branches below run at their enables' rates, which the layout does not know.
+# The clock tree stage routes each trial tree globally, and of the trees whose part above the gates
+# draws at most 5% more than the least, at the session's first corner, keeps the one with the least
+# spread at global route. The placement's trial tree and the placed design's timing on a trial
+# tree, which set tree_choice_estimates_only and route nothing, keep the tree whose part above the
+# gates draws least: the spread on the tree's own estimates (0.126 to 0.159 ns above) does not
+# foretell the spread at global route. Every choice lies inside the advance's range with room for
+# what routing moves (asked 1.15 ns, the layouts read 1.120 to 1.207 ns at sign-off).
 set sram_advance_choices {1.15 1.16 1.17 1.18 1.19 1.20}
 
 # The cells of a clock's tree from its source down to the first cell that is not a buffer or an
@@ -74,6 +82,30 @@ proc full_rate_tree_power {} {
   return [list [llength $cells] [expr {$total * 1e3}]]
 }
 
+# The spread of the clock's arrival over the register clock pins of each clock (SRAMs apart) at the
+# session's first corner, the widest of the clocks: the skew that sign-off reports
+proc register_clock_spread {} {
+  set spread 0.0
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne [get_name $clock]} {
+        continue
+      }
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq "RM_IHPSG13_1P_512x32_c2_bm_bist"} {
+        continue
+      }
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {[llength $arrivals]} {
+      set arrivals [lsort -real $arrivals]
+      set spread [expr {max($spread, [lindex $arrivals end] - [lindex $arrivals 0])}]
+    }
+  }
+  return $spread
+}
+
 proc sram_clock_arrivals {pins} {
   set arrivals {}
   foreach pin $pins {
@@ -88,25 +120,48 @@ if {[info exists ::env(TRIAL_TREE_ARGS)] && $::env(TRIAL_TREE_ARGS) ne ""} {
 } else {
   set tree_args $::env(CTS_ARGS)
 }
-source $::env(TREE_TRIAL_TCL)
+source $::env(TRIALS_TCL)
 if {[info exists ::env(DONT_USE_CELLS)]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 repair_clock_inverters
-set best_advance ""
+set global_route_spread [expr {![info exists ::tree_choice_estimates_only] || !$::tree_choice_estimates_only}]
+if {$global_route_spread} {
+  source $::env(LAYOUT_DIR)/fastroute.tcl
+}
+set trials {}
 foreach advance $sram_advance_choices {
-  tree_trial_begin
+  trial_begin
   set_clock_latency -$advance $sram_clock_pins
   clock_tree_synthesis {*}$tree_args
   estimate_parasitics -placement
   lassign [full_rate_tree_power] count power
-  puts [format "tree choice: advance %.2f ns asked, %d cells above the clock gates draw %.3f mW, SRAM clock at %s ns" \
-    $advance $count $power [sram_clock_arrivals $sram_clock_pins]]
-  tree_trial_undo
-  if {$best_advance eq "" || $power < $best_power} {
-    set best_advance $advance
-    set best_power $power
+  set spread [register_clock_spread]
+  set arrivals [sram_clock_arrivals $sram_clock_pins]
+  if {$global_route_spread} {
+    detailed_placement
+    global_route
+    estimate_parasitics -global_routing
+    set spread [register_clock_spread]
+  }
+  puts [format "tree choice: advance %.2f ns asked, %d cells above the clock gates draw %.3f mW, registers' clock spread %.3f ns%s, SRAM clock at %s ns" \
+    $advance $count $power $spread [expr {$global_route_spread ? " at global route" : ""}] $arrivals]
+  trial_undo
+  lappend trials [list $advance $power $spread]
+}
+set least_power [tcl::mathfunc::min {*}[lmap trial $trials {lindex $trial 1}]]
+set best_advance ""
+foreach trial $trials {
+  lassign $trial advance power spread
+  if {$global_route_spread} {
+    set better [expr {$power <= 1.05 * $least_power && ($best_advance eq "" || $spread < $best_spread)}]
+  } else {
+    set better [expr {$power == $least_power && $best_advance eq ""}]
+  }
+  if {$better} {
+    lassign $trial best_advance best_power best_spread
   }
 }
-puts [format "tree choice: advance %.2f ns, %.3f mW above the clock gates" $best_advance $best_power]
+puts [format "tree choice: advance %.2f ns, %.3f mW above the clock gates (least %.3f), registers' clock spread %.3f ns" \
+  $best_advance $best_power $least_power $best_spread]
 set_clock_latency -$best_advance $sram_clock_pins

@@ -14,6 +14,13 @@ report_power -corner slow
 set setup_floor 0.1
 set hold_margin 0.05
 set start [cell_states]
+# The recovery runs in a trial. The attempts that the repair takes back leave the nets that they
+# changed without their detailed wires, and routing those again cost the full outline 40 ps with
+# the fit engine's corrected program where no change was kept (0.108 ns before, 0.070 ns after,
+# and then 3,837 nets of setup repair). A recovery that keeps no change is therefore taken back
+# whole, wires and fillers included, and the stage leaves the design as it came.
+source $::env(TRIALS_TCL)
+trial_begin
 remove_fillers
 set unfilled [cell_states]
 
@@ -30,28 +37,36 @@ foreach aim {0.05 0.025 0.01} {
   }
 }
 reset_opt_config -limit_sizing_area
-if {[sta::worst_slack -min -scene slow] < $hold_margin || [sta::worst_slack -min -scene fast] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin -verbose
+if {[cell_states] eq $unfilled} {
+  global_route -end_incremental
+  trial_undo
+  puts "power: the recovery kept no change and is taken back"
+  report_corners "taken back"
+} else {
+  trial_keep
+  if {[sta::worst_slack -min -scene slow] < $hold_margin || [sta::worst_slack -min -scene fast] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  }
+  route_changes $start
+  read_corner_parasitics 5_5_routed
+  report_corners routed
+
+  # SETUP ON THE NEW WIRES
+  # Routing the changed nets again took 25 to 50 ps from the recovered paths. Those that fall under
+  # the floor get their cells back.
+  repair_setup_rounds $setup_floor
+
+  # SLEW ON THE NEW WIRES
+  # Routing the changed nets again can take a net a longer way, and no later stage repairs slew: one
+  # buf_1 net of the full outline reached 0.956 ns at sign-off, over the 0.74 ns limit. Such a
+  # driver is sized up again here.
+  set states [cell_states]
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  route_changes $states
+  read_corner_parasitics 5_5_design
+  report_corners "slew repair"
 }
-route_changes $start
-read_corner_parasitics 5_5_routed
-report_corners routed
-
-# SETUP ON THE NEW WIRES
-# Routing the changed nets again took 25 to 50 ps from the recovered paths. Those that fall under
-# the floor get their cells back.
-repair_setup_rounds $setup_floor
-
-# SLEW ON THE NEW WIRES
-# Routing the changed nets again can take a net a longer way, and no later stage repairs slew: one
-# buf_1 net of the full outline reached 0.956 ns at sign-off, over the 0.74 ns limit. Such a
-# driver is sized up again here.
-set states [cell_states]
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-route_changes $states
-read_corner_parasitics 5_5_design
-report_corners "slew repair"
 
 report_changed_cells $start
 report_power -corner slow

@@ -31,6 +31,8 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) 
 # with the flow's own arguments, which is not written back.
 set trial_tree [expr {!$::clock_tree_built && [info exists ::env(TRIAL_TREE_ARGS)] && $::env(TRIAL_TREE_ARGS) ne ""}]
 if {$trial_tree} {
+  # The tree is chosen on its own estimates here (flow/pre_cts.tcl)
+  set ::tree_choice_estimates_only 1
   source $::env(PRE_CTS_FILE)
   estimate_parasitics -placement
   repair_clock_inverters

@@ -64,5 +64,10 @@ route_changes $states
 read_corner_parasitics 5_4_design
 report_corners "slew repair"
 
+# Rerouting the slew repair's nets can take the setup slack back under the floor: on the full
+# outline with the fit engine's corrected program it fell from 0.101 ns after the setup rounds to
+# 0.066 ns. The setup rounds then run again on the new wires.
+repair_setup_rounds $setup_floor
+
 report_changed_cells $start
 finish_stage $setup_floor
