@@ -61,9 +61,9 @@ def main():
             raise SystemExit(f"layout_targets.py: {path} holds {len(found)} counted power lines, expected 1")
         power = float(found[0])
         if power <= limit:
-            print(f"PASS  counted power, {name}: {power:.3f} mW (at most {limit:.2f})")
+            print(f"PASS  counted power, {name}: {power:.3f} mW (at most {limit:.3f})")
         else:
-            failed += fail(f"counted power, {name}: {power:.3f} mW (at most {limit:.2f})")
+            failed += fail(f"counted power, {name}: {power:.3f} mW (at most {limit:.3f})")
 
     report = json.loads(read(args.signoff))
     skew = report.get("figures", {}).get("clock_skew_ns")
