@@ -336,10 +336,16 @@ Clock tree
 * The SRAM clock pins arrive ahead of the flops, by 1.1 to 1.3 ns at the slow corner from
   release 2.0 on and by 0.8 to 1.0 ns in releases 1.0 to 1.2, and by about half that at the fast
   corner. ``flow/pre_cts.tcl`` gives the A_CLK and A_BIST_CLK pins, which share one net a macro,
-  a latency of -1.15 ns (-1.25 ns in release 2.0, -0.9 ns before it), which the tree builder
-  builds as skew by taking them from a higher level, and then removes. The builder moves the
-  advance by whole levels: asked for 1.15 ns it built 13 levels and 1,929 buffers, against 14
-  levels and 1,944 buffers for 1.25 ns and 2,167 buffers for 1.2 ns. The read path sets the grade's advance: at
+  a latency of -1.15 to -1.20 ns (-1.15 ns in releases 2.1 to 4.1, -1.25 ns in release 2.0, -0.9
+  ns before it), which the tree builder builds as skew by taking them from a higher level, and
+  then removes. The builder's tree moves far with the advance asked, by whole levels and in power:
+  on one placed design, asks of 1.10 to 1.20 ns gave trees of 4.12 to 5.12 mW at the slow corner
+  and 2,045 to 2,282 buffers. The clock tree stage therefore builds a trial tree for each ask of
+  1.15 to 1.20 ns in steps of 0.01 ns, routes it globally and takes it back, and keeps, of the
+  trees whose part above the clock gates (which runs at every clock edge) draws at most 5% more
+  than the least, the one with the least spread of the registers' clock arrivals at global route;
+  the placement's trial tree and its timing report, which route nothing, keep the least power
+  (run record tree-choice). The read path sets the grade's advance: at
   7.40 ns a read into a capture flop has only 0.03 ns before the advance (specification, section
   SRAM read and clock advance). The SRAM input hold is 0.85 to 1.0 ns at the slow corner against a
   scan flop clock-to-Q of about 0.35 ns, so an advance under 0.8 ns would need hold cells on the
@@ -347,6 +353,11 @@ Clock tree
   at 8.51 ns, which pays for the advance.
 * Until the tree is built, the placement timing report gives the SRAM clock pins a latency of
   -1.2 ns to stand for this advance (-0.9 ns before release 2.0).
+* The placed design is repaired on a trial tree, built in a session of its own with the flow's
+  tree arguments and thrown away, so that the setup repair sees what the clock gates' branches
+  cost (``flow/place_latency.tcl``, ``flow/trial_tree.tcl``). The repair takes the few-cells steps;
+  where they leave the placement more than 5% of the period short, a repair that only sizes cells
+  up, with no buffer, takes over. Only the new sizes carry over to the placed design.
 * ``ring_clk`` has its own small tree at the west edge.
 * After the tree, ``flow/post_cts.tcl`` reads the functional SDC again with propagated clocks,
   so that the port budgets count from the mean clock arrival of the built tree, and then
@@ -362,9 +373,13 @@ nets over 500 um as the tree's buffers, listing its cells in ``5_4_repair_cells.
 1.12 and fast at 0.88 times the extracted capacitance), keeps setup slack at least 0.1 ns at the
 slow corner and hold at both, grows no cell, legalizes the changed cells and routes their nets
 again incrementally. Where the new wires take a path under 0.1 ns, that path gets its cells back in
-up to three rounds, and a net that its new route made too slow gets its driver sized up again. The
-stage fails if setup or hold is still short, and it lists every changed cell in
-``5_5_power_cells.txt`` of its reports. The final database is written from its result.
+setup rounds, and a net that its new route made too slow gets its driver sized up again. A
+recovery that keeps no change is taken back whole, with the wires that its taken-back attempts
+removed, and the stage then leaves the design as it came. The stage fails if setup or hold is still
+short, and it lists every changed cell in ``5_5_power_cells.txt`` of its reports. The final
+database is written from its result. In both routed stages the first setup round takes the
+few-cells repair and later rounds the whole repair, and the routed repair runs its setup rounds
+again after its slew repair, whose rerouted nets can take the slack under the floor.
 
 ``flow/report_sram_clock.tcl`` measures the advance at every A_CLK and A_BIST_CLK and the hold
 slack at every SRAM input, one corner a session, and fails when the slow-corner advance leaves
