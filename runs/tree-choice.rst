@@ -79,7 +79,7 @@ there, and of the trees whose part above the gates draws at most 5% more than th
 one with the least spread at global route. The placement's trial tree and the trial-tree timing
 report route nothing and keep the least power.
 
-The router's repair_clock_tree on the routed design was tried as well: on the full outline it
+The router's own repair that evens out a routed clock tree was tried as well: on the full outline it
 changed 715 clock cells and took the SRAM clock advance to 1.045 to 1.084 ns, under its 1.1 ns
 floor, and on the compact it kept no round, so it is not in the flow.
 
@@ -103,7 +103,7 @@ The power stage
 ===============
 
 The power recovery's attempts that the repair takes back leave the nets that they changed
-without their detailed wires (GRT-1347). Where no attempt was kept, routing those nets again took
+without their detailed wires, as the router warns. Where no attempt was kept, routing those nets again took
 0.04 ns from the full outline's setup (0.108 ns before, 0.070 ns after), and the setup rounds
 then routed 3,837 nets again, upsizing 1,272 cells and adding 608 buffers. The recovery now runs in a
 trial, and one that keeps no change is taken back with its wires, so that the stage leaves the
