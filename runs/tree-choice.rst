@@ -201,7 +201,8 @@ where it fails as it should:
 What failed or was not run
 ==========================
 
-* The compact's skew: 0.182 ns against 0.151. Its trial trees with the least spread at global
+* The compact's skew: 0.182 ns against release 3.0's 0.151, which the release plan and the
+  layout targets hold (the design review's bound for the compact, 0.206 ns in case 37, is met). Its trial trees with the least spread at global
   route (1.15 ns: 0.136, 1.20: 0.148) draw 5.1% and 6.9% more above the clock gates than the least
   and fall outside the 5% that the choice gives up; the tree of 1.15 ns is release 4.1's, which
   counted 42.03 mW (budget 41.91) and read 0.1526 ns. The kept tree (1.18 ns) read 0.187 ns at

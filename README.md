@@ -120,7 +120,7 @@ Closed in release 4.2 (run record tree-choice):
 Open:
 
 - **The compact's skew**, 0.182 ns against release 3.0's 0.151 (release 4.1: 0.1526, release
-  4.0: 0.130), so `make layout-targets` fails there and `make signoff` ends with that one failed
+  4.0: 0.130; the design review's bound for the compact, 0.206 ns in case 37, is met), so `make layout-targets` fails there and `make signoff` ends with that one failed
   step. Its trial trees with the least spread at global route (0.136 to 0.152 ns at asks of 1.15,
   1.20, 1.21 and 1.22 ns) draw 5.1 to 9.2% more above the clock gates than the least, and the
   tree of 1.15 ns, release 4.1's, counted 42.03 mW against the budget of 41.91; the kept tree reads
