@@ -208,7 +208,9 @@ What failed or was not run
   counted 42.03 mW (budget 41.91) and read 0.1526 ns. The kept tree (1.18 ns) read 0.187 ns at
   global route. Counted with the workload's gate activities, the 1.20 ns tree's whole clock tree
   drew 4.611 mW against the kept one's 4.253 (slow corner), which puts its counted power near the
-  budget. No tree of the six asks meets both on this placement.
+  budget. No tree of the six asks meets both on this placement. In a session of its own, asks of
+  1.21 and 1.22 ns gave 0.148 and 0.152 ns at global route, but asks above 1.20 ns would take the
+  compact's SRAM clock advance past its 1.3 ns ceiling (1.235 to 1.273 ns at 1.18 ns).
 * The kit's extra DRC rules (``make extra-drc``) were not run on these layouts.
 * The compact's final netlist was not run in the memory test and control benches; ``make
   extra-bench-gates`` and ``make reset-seeds`` take the full outline's (verification record).

@@ -121,11 +121,12 @@ Open:
 
 - **The compact's skew**, 0.182 ns against release 3.0's 0.151 (release 4.1: 0.1526, release
   4.0: 0.130; the design review's bound for the compact, 0.206 ns in case 37, is met), so `make layout-targets` fails there and `make signoff` ends with that one failed
-  step. Its trial trees with the least spread at global route (0.136 to 0.152 ns at asks of 1.15,
-  1.20, 1.21 and 1.22 ns) draw 5.1 to 9.2% more above the clock gates than the least, and the
-  tree of 1.15 ns, release 4.1's, counted 42.03 mW against the budget of 41.91; the kept tree reads
+  step. Its trial trees with the least spread at global route (0.136 and 0.148 ns at asks of 1.15
+  and 1.20 ns) draw 5.1% and 6.9% more above the clock gates than the least, and the tree of 1.15
+  ns, release 4.1's, counted 42.03 mW against the budget of 41.91; the kept tree (1.18 ns) reads
   0.187 ns at global route. No tree of the six asks meets both the power budget and the skew on
-  this placement (run record tree-choice).
+  this placement, and asks above 1.20 ns would take the compact's SRAM clock advance past 1.3 ns
+  (1.235 to 1.273 ns at 1.18 ns) (run record tree-choice).
 - With FIT_FLOOR = 0 an arc narrower than about 20 degrees with the reference at the centre can
   fail, as a set that the solve cannot tell from a singular one, and with the reference on the
   arc a 60 degree arc's centre is good to 1.27 px and a 20 degree arc's to 5.57 px (fit engine
