@@ -211,6 +211,8 @@ What failed or was not run
   budget. No tree of the six asks meets both on this placement. In a session of its own, asks of
   1.21 and 1.22 ns gave 0.148 and 0.152 ns at global route, but asks above 1.20 ns would take the
   compact's SRAM clock advance past its 1.3 ns ceiling (1.235 to 1.273 ns at 1.18 ns).
-* The kit's extra DRC rules (``make extra-drc``) were not run on these layouts.
+* The kit's extra DRC rules (``make extra-drc``) were not run on the full outline's layout. On the
+  compact's they passed, 3 of 3 items (70 min), with the SRAMs as black boxes and density not
+  checked.
 * The compact's final netlist was not run in the memory test and control benches; ``make
   extra-bench-gates`` and ``make reset-seeds`` take the full outline's (verification record).

@@ -53,7 +53,10 @@ in [doc/floorplan.rst](doc/floorplan.rst), what the SoC must provide in
 Release 4.2's layouts, signed off by the four whole runs with `--record` in the working build at
 f06bdb6 (the commits since are the record of those runs, the layout targets' limits and
 documents), with the project's own steps ([runs/tree-choice.rst](runs/tree-choice.rst)); final DEFs
-sha256 0ae08314... (full) and cff6eb6a... (compact). Power budgets are release 3.0's figure of the
+sha256 0ae08314... (full) and cff6eb6a... (compact). A clean clone of 6a80add built the same DEFs
+and figures: `make signoff` SIGNOFF PASS on all four configurations and every project step but the
+compact's layout targets (its skew), and the release runs (`--release`) SIGNOFF PASS on
+`tusker_cge-f135` and `tusker_cge-c135` ([runs/release-4.2.rst](runs/release-4.2.rst)). Power budgets are release 3.0's figure of the
 same outline plus 1%, counted on release 2.1's workload (`tests/cases/power.hex`).
 
 | Target (specification, release plan) | Full outline | Compact outline |
@@ -77,7 +80,7 @@ same outline plus 1%, counted on release 2.1's workload (`tests/cases/power.hex`
 | 64x8 caliper at most 540 cycles; refit at most 250 + 24 per caliper; memory test at most 11,800 | 537; 222 for 8 calipers; 11,787 | same |
 | About 31,000 cells; CALIPERS 16 to 48 | 36,685 logic cells synthesized (38,265 cells), CALIPERS = 16 | same netlist |
 | Wire length | 3.49 m | 3.31 m |
-| DRC and LVS with no waiver | 0 markers (main rules; the kit's extra rules not run for release 4.2), LVS 10 of 10 | same |
+| DRC and LVS with no waiver | 0 markers (main rules; the kit's extra rules not run for release 4.2), LVS 10 of 10 | 0 markers (main rules and the kit's extra rules), LVS 10 of 10 |
 | Every result word of every case equal to release 4.0's; fits held to their own figures | release 4.1's RTL and cases: all 34 runs of release 4.0's case files, word for word; 8 new runs, each held to a double-precision fit, the fail rule or the sign rule | same |
 | Fit engine cycles at or below release 4.0's program | SOLVE 133 (circle) and 108 (line), REPLACE 73 and 52, refit share 285 and 216 (release 4.0's program: 133, 110, 74, 53, 286, 219); a solve that fails its range check takes up to 106 cycles (74) | same RTL |
 | Coverage 90% of lines and branches; mutants | 99.81% lines, 98.99% branches; mutants 29 of 30 and 19 of 20; the control-only draw 30 of 30 and 16 of 20 | same RTL and bench |
@@ -136,8 +139,8 @@ Open:
   which is 0 there after every whole stream), in the control-only draw the four listed since
   release 4.0 (bad_command and access_q never reset, the reset terms of the answer and access clock
   gates); no port can show any of them, by reasoning, not by a proof.
-- The kit's extra DRC rules were not run on release 4.2's layouts (release 4.1's passed on both
-  outlines).
+- The kit's extra DRC rules were not run on release 4.2's full-outline layout (about three hours);
+  on the compact's they passed, 3 of 3 items (release 4.1's passed on both outlines).
 - The IR drop rests on the SoC's TopMetal2 feed as assumed in the integration notes, and power on
   the typical corner and the workload run.
 - The design is 36,685 logic cells against the planned 31,000 (specification, "Size").
