@@ -52,7 +52,8 @@ Continuous integration
 
 ``.ci/run`` on a clean clone with an empty HOME: f06bdb6 (the flow's last change) 11 passed, 0
 failed in 16 min 34 s; b9f34b2 (the records since are documents) 11 passed, 0 failed in 20 min 11 s
-beside the release clone.
+beside the release clone; 9a60435 (main but this line) 11 passed, 0 failed in 11 min 36 s on a
+quiet machine.
 
 Not run
 =======
