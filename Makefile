@@ -280,14 +280,14 @@ pin-loads: $(VIEW_WORK)/done
 # apart). Power limits are the budgets, release 3.0's counted power of the same outline plus 1%
 # (full 41.951, 37.070 and 55.654 mW; compact 41.498, 36.660 and 55.341 mW), and on the full
 # outline no figure above release 4.0's either (42.423, 37.476 and 55.894 mW), which binds in the
-# memory test. Skew limits are release 3.0's on the compact (0.151 ns) and release 4.0's on the
-# full outline (0.208 ns, where release 3.0 read 0.206 ns).
+# memory test. Skew limits are release 3.0's of the same outline, 0.206 ns full and 0.151 ns
+# compact. The layout's power stage trims the skew to them too.
 ifeq ($(OUTLINE),compact)
 LAYOUT_POWER_LIMITS := 41.913 37.027 55.894
 LAYOUT_SKEW_LIMIT := 0.151
 else
 LAYOUT_POWER_LIMITS := 42.371 37.441 55.894
-LAYOUT_SKEW_LIMIT := 0.208
+LAYOUT_SKEW_LIMIT := 0.206
 endif
 LAYOUT_CHANGED_LIMIT := 500
 

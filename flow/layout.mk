@@ -27,7 +27,7 @@ CTS_SOURCES := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl $(if $(filter comp
 ROUTE_SOURCES := flow/route.mk $(wildcard flow/post_*_route.tcl)
 ECO_SOURCES := flow/routed_eco.tcl flow/views/scale_spef.py
 REPAIR_SOURCES := flow/routed_repair.tcl $(ECO_SOURCES)
-POWER_SOURCES := flow/recover_power.tcl $(ECO_SOURCES)
+POWER_SOURCES := flow/recover_power.tcl flow/clock_skew.tcl $(ECO_SOURCES)
 FINAL_SOURCES := $(wildcard flow/*_final.tcl)
 REPORT_SOURCES := flow/layout.mk flow/check_place.tcl flow/picture.tcl flow/write_views.tcl $(wildcard flow/report_*.tcl)
 LAYOUT_SOURCES := $(filter-out $(CTS_SOURCES) $(ROUTE_SOURCES) $(REPAIR_SOURCES) $(POWER_SOURCES) $(FINAL_SOURCES) \
@@ -327,15 +327,20 @@ POWER_RESULTS = $(POWER_RUN)/results/ihp-sg13g2/$(TOP)/base
 POWER_DB = $(POWER_RESULTS)/5_5_power.odb
 POWER_SDC = $(POWER_RESULTS)/5_5_power.sdc
 
+# The power stage ends by trimming the clock skew to the outline's limit less a margin. The flow's
+# spread read 0.1816 ns where sign-off read 0.182 on the compact, and 0.1977 against 0.190 on the
+# full outline.
+CLOCK_SKEW_MARGIN := 0.01
+
 power: $(POWER_DB)
 
 $(LAYOUT_BUILD)/power.sha256: $(REPAIR_DB) $(REPAIR_SDC) $(POWER_SOURCES) $(ROUTER_TRIALS_TCL) FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version) $(RC_SCALE_slow) $(RC_SCALE_fast))
+	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version) $(RC_SCALE_slow) $(RC_SCALE_fast) $(LAYOUT_SKEW_LIMIT) $(CLOCK_SKEW_MARGIN))
 
 $(POWER_DB) $(POWER_SDC) &: $(LAYOUT_BUILD)/power.sha256
 	$(call stage_inputs,$(REPAIR_RESULTS),$(POWER_RUN),5_4_repair.odb 5_4_repair.sdc)
 	$(call layout_flow,$(POWER_RUN)) run RUN_SCRIPT=$(abspath flow/recover_power.tcl) RUN_LOG_NAME_STEM=5_5_power \
-	    $(RC_CORNERS) > $(POWER_RUN)/power.log 2>&1 || { tail -n 40 $(POWER_RUN)/power.log; exit 1; }
+	    $(RC_CORNERS) CLOCK_SKEW_LIMIT=$(LAYOUT_SKEW_LIMIT) CLOCK_SKEW_MARGIN=$(CLOCK_SKEW_MARGIN) > $(POWER_RUN)/power.log 2>&1 || { tail -n 40 $(POWER_RUN)/power.log; exit 1; }
 	$(call router_errors,$(POWER_RUN)/power.log,$(POWER_DB) $(POWER_SDC))
 	grep '^power:' $(POWER_RUN)/power.log
 
@@ -393,7 +398,7 @@ VIEW_SDC = $(VIEW_WORK)/func_views.sdc
 VIEW_ALLOW := signoff/common.toml
 VIEW_CHECK = $(VIEW_WORK)/check
 VIEW_TOP := $(TOP)_top
-RELEASE ?= release 4.2
+RELEASE ?= release 4.3
 RELEASE_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo -modified)
 
 # Fill cells of the final layout, which hold no devices and stay out of the netlists

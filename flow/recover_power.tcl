@@ -68,6 +68,11 @@ if {[cell_states] eq $unfilled} {
   report_corners "slew repair"
 }
 
+# CLOCK SKEW
+# Every change above may route clock nets again, so the skew is trimmed last
+source $::env(LAYOUT_DIR)/clock_skew.tcl
+trim_clock_skew [expr {$::env(CLOCK_SKEW_LIMIT) - $::env(CLOCK_SKEW_MARGIN)}] $setup_floor $hold_margin
+
 report_changed_cells $start
 report_power -corner slow
 finish_stage $setup_floor
