@@ -448,7 +448,8 @@ no lock beside it. None of these gave a failing case.
        outline, and one that measures something else puts a second skew figure in the README.
      - medium
      - The tree builder keeps its 150 ps target. Sign-off's clock skew figure is reported for both
-       outlines, and the compact's may not be worse than 0.206 ns.
+       outlines and held to the specification's limit (section "The compact derivative (release
+       3.0)").
      - Sign-off's clocks check and its skew figure on both layouts (run record compact-layout).
    * - 38
      - The statement of work fixes the outline at 53% of the core at RTL freeze, while release

@@ -986,8 +986,8 @@ positions over the SRAMs and the feed points change.
   test. The static drop is at most 2% a rail at the compact's own feed points.
 * Setup at 7.40 ns at slow, hold at slow and fast, the SRAM clock advance of 1.1 to 1.3 ns and
   sign-off's other limits are the grade's. The clock tree keeps its 150 ps skew target among the
-  flops, and sign-off's clock skew figure of the compact may not be worse than the full outline's
-  0.206 ns.
+  flops, and sign-off's clock skew figure may not be worse than release 3.0's of the same outline
+  (0.206 ns full, 0.151 ns compact).
 
 Edge point readout (release 4.0)
 ================================
