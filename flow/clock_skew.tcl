@@ -7,7 +7,11 @@
 # them. The early branches are delayed here, after the last change that routes clock nets again,
 # until the spread is within the aim. A buffer or inverter driver is sized down first, since a
 # smaller cell draws less at full rate. A driver with no smaller size, a clock gate for one, gets a
-# buffer below it, inside its gated branch.
+# buffer below it, inside its gated branch, where the timer foretells that its registers then stay
+# below the latest. The latest register before the trim stays the reference, since a bound that
+# followed a delayed branch past it would set every other branch early. Clock slew at the
+# registers is held to a limit at slow: sign-off holds clock pins to 150 ps at the typical corner,
+# and an inv_1 left to drive eight registers reached 233 ps there.
 
 proc clock_register_pins {clock} {
   set pins {}
@@ -65,29 +69,35 @@ proc driven_pins {driver} {
   return $pins
 }
 
-# The next smaller buffer or inverter of the same kind, or "" where there is none
-proc smaller_master {master} {
+# The next buffer or inverter of the same kind STEP sizes up (1) or down (-1), or "" where there is
+# none
+proc next_master {master step} {
   if {![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} [$master getName] -> family size]} {
     return ""
   }
   set sizes {1 2 4 8 16}
-  set index [lsearch $sizes $size]
-  if {$index <= 0} {
+  set index [expr {[lsearch $sizes $size] + $step}]
+  if {$index < 0 || $index >= [llength $sizes]} {
     return ""
   }
-  return [[ord::get_db] findMaster ${family}_[lindex $sizes [expr {$index - 1}]]]
+  return [[ord::get_db] findMaster ${family}_[lindex $sizes $index]]
+}
+
+proc worst_slew {pins} {
+  return [tcl::mathfunc::max 0.0 {*}[lmap pin $pins {get_property $pin slew_max}]]
 }
 
 # A buffer between DRIVER's output and the registers that it clocks
-proc insert_delay_buffer {driver master name} {
+proc insert_delay_buffer {driver master} {
   set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst skew_delay_$index] ne "NULL"} {
+    incr index
+  }
+  set name skew_delay_$index
   set touch [$driver isDoNotTouch]
   $driver setDoNotTouch 0
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set output $iterm
-    }
-  }
+  set output [driver_output $driver]
   set net [$output getNet]
   set below [odb::dbNet_create $block ${name}_net]
   $below setSigType CLOCK
@@ -104,42 +114,70 @@ proc insert_delay_buffer {driver master name} {
   return $buffer
 }
 
-# A delay buffer of an earlier round whose registers are now among the latest, beyond the
-# earliest plus AIM, is sized up one step
-proc speed_late_delays {clock aim} {
-  set pins [clock_register_pins $clock]
-  set arrivals [pin_arrivals $pins]
-  set bound [expr {[tcl::mathfunc::min {*}$arrivals] + $aim}]
-  set buffers [dict create]
-  foreach pin $pins arrival $arrivals {
-    set driver [clock_pin_driver $pin]
-    if {$arrival > $bound && [string match skew_delay_* [$driver getName]]} {
-      dict set buffers [$driver getName] $driver
+proc remove_delay_buffer {driver buffer} {
+  set touch [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
+  set output [driver_output $driver]
+  set below [$output getNet]
+  set net [[$buffer findITerm X] getNet]
+  [$buffer findITerm X] disconnect
+  [$buffer findITerm A] disconnect
+  odb::dbInst_destroy $buffer
+  $output disconnect
+  $output connect $net
+  odb::dbNet_destroy $below
+  $driver setDoNotTouch $touch
+}
+
+proc driver_output {driver} {
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
     }
   }
+  error "skew: [$driver getName] drives no net"
+}
+
+# The timer's view of a group of registers: earliest and latest arrival and worst slew
+proc group_times {sinks} {
+  set times [pin_arrivals $sinks]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [worst_slew $sinks]]
+}
+
+# CORRECTIONS
+# A driver that an earlier round changed is sized up one step where its registers' slew is over
+# SLEW_LIMIT or where they now lie past their clock's reference latest (LATEST, by clock name). Routing alters what the round
+# foretold on the wires before it (10 to 15 ps later on a new buffer's registers).
+proc correct_trimmed {latest slew_limit} {
   set changed 0
-  dict for {name buffer} $buffers {
-    set master [$buffer getMaster]
-    if {[regexp {^sg13g2_buf_([0-9]+)$} [$master getName] -> size] && $size < 4} {
-      set larger [[ord::get_db] findMaster sg13g2_buf_[expr {2 * $size}]]
-      $buffer swapMaster $larger
-      puts [format "skew: %s sized %s to %s" $name [$master getName] [$larger getName]]
+  dict for {name _} $::skew_trimmed {
+    set driver [[ord::get_db_block] findInst $name]
+    set sinks [driven_pins $driver]
+    set clock [get_name [lindex [get_property [lindex $sinks 0] clocks] 0]]
+    lassign [group_times $sinks] first last slew
+    if {$slew <= $slew_limit && $last <= [dict get $latest $clock]} {
+      continue
+    }
+    set master [$driver getMaster]
+    set larger [next_master $master 1]
+    if {$larger ne ""} {
+      $driver swapMaster $larger
+      puts [format "skew: %s sized %s to %s again" $name [$master getName] [$larger getName]]
       incr changed
     }
   }
   return $changed
 }
 
-# One pass over CLOCK's early branches. The latest register sets the bound, and a driver is sized
-# down only as far as its registers stay below the latest less LATE_ROOM. Returns the number of
-# drivers changed.
-proc delay_early_branches {clock aim late_room} {
-  set pins [clock_register_pins $clock]
-  set arrivals [pin_arrivals $pins]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set bound [expr {$latest - $aim}]
+# EARLY BRANCHES
+# Registers before BOUND are early. A driver is sized down step by step while its registers stay
+# at or below CEILING and within SLEW_LIMIT, until they reach the bound. Where they still do not,
+# the driver gets the smallest buffer below it that the timer foretells to bring them to the bound
+# within the ceiling and the slew limit, the foretelling being short by up to ALLOWANCE. A delay
+# buffer of this trim gets none below it. Returns the number of drivers changed.
+proc delay_early_branches {clock bound ceiling slew_limit allowance} {
   set groups [dict create]
-  foreach pin $pins arrival $arrivals {
+  foreach pin [clock_register_pins $clock] arrival [pin_arrivals [clock_register_pins $clock]] {
     if {$arrival < $bound} {
       dict set groups [[clock_pin_driver $pin] getName] 1
     }
@@ -150,59 +188,90 @@ proc delay_early_branches {clock aim late_room} {
     set sinks [driven_pins $driver]
     set original [$driver getMaster]
     set kept $original
-    set master [smaller_master $original]
+    set master [next_master $original -1]
     while {$master ne ""} {
       $driver swapMaster $master
-      set times [pin_arrivals $sinks]
-      if {[tcl::mathfunc::max {*}$times] > $latest - $late_room} {
+      lassign [group_times $sinks] first last slew
+      if {$last > $ceiling || $slew > $slew_limit} {
         break
       }
       set kept $master
-      if {[tcl::mathfunc::min {*}$times] >= $bound} {
+      if {$first >= $bound} {
         break
       }
-      set master [smaller_master $master]
+      set master [next_master $master -1]
     }
     $driver swapMaster $kept
-    if {[tcl::mathfunc::min {*}[pin_arrivals $sinks]] < $bound} {
-      set index 0
-      while {[[ord::get_db_block] findInst skew_delay_$index] ne "NULL"} {
-        incr index
+    lassign [group_times $sinks] first last slew
+    set action ""
+    if {$first < $bound && ![string match skew_delay_* $name]} {
+      set buffer [insert_delay_buffer $driver [[ord::get_db] findMaster sg13g2_buf_1]]
+      set chosen ""
+      foreach size {1 2 4} {
+        $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+        lassign [group_times $sinks] first last slew
+        if {$first >= $bound && $last + $allowance <= $ceiling && $slew <= $slew_limit} {
+          set chosen sg13g2_buf_$size
+          break
+        }
       }
-      insert_delay_buffer $driver [[ord::get_db] findMaster sg13g2_buf_1] skew_delay_$index
-      puts [format "skew: %s (%s) gets a delay buffer below it" $name [$kept getName]]
-    } else {
-      puts [format "skew: %s sized %s to %s" $name [$original getName] [$kept getName]]
+      if {$chosen ne ""} {
+        $buffer swapMaster [[ord::get_db] findMaster $chosen]
+        dict set ::skew_trimmed [$buffer getName] 1
+        set action "gets [$buffer getName] ($chosen) below it"
+      } else {
+        remove_delay_buffer $driver $buffer
+      }
     }
-    incr changed
+    if {$kept ne $original} {
+      dict set ::skew_trimmed $name 1
+      set action [string trim "sized [$original getName] to [$kept getName] $action"]
+    }
+    if {$action ne ""} {
+      puts "skew: $name $action"
+      incr changed
+    }
   }
   return $changed
 }
 
-# Rounds of delays, each routed and extracted again, until every clock's spread is within AIM or
-# four rounds have passed. Hold and setup are repaired after each round as the power stage does.
-proc trim_clock_skew {aim setup_floor hold_margin} {
+# ROUNDS
+# Each round is routed and extracted again, with hold and setup repaired as the power stage does,
+# until every clock's spread is within AIM, no change is left to make, or six rounds have passed.
+# The trim runs in a trial and is taken back where it leaves a clock's spread wider than it found
+# it.
+proc trim_clock_skew {aim slew_limit setup_floor hold_margin} {
   set late_room 0.01
-  for {set round 1} {$round <= 4} {incr round} {
-    set over {}
-    foreach clock [all_clocks] {
-      set spread [clock_spread $clock]
-      puts [format "skew: round %d, %s spread %.4f ns (aim %.3f)" $round [get_name $clock] $spread $aim]
-      if {$spread > $aim} {
-        lappend over $clock
-      }
-    }
-    if {![llength $over]} {
-      return
-    }
+  set allowance 0.015
+  set ::skew_trimmed [dict create]
+  set latest [dict create]
+  set before [dict create]
+  foreach clock [all_clocks] {
+    set arrivals [pin_arrivals [clock_register_pins $clock]]
+    dict set latest [get_name $clock] [tcl::mathfunc::max {*}$arrivals]
+    dict set before [get_name $clock] [clock_spread $clock]
+  }
+  trial_begin
+  set changed_total 0
+  for {set round 1} {$round <= 6} {incr round} {
     remove_fillers
     set states [cell_states]
     global_route -start_incremental
-    set changed 0
-    foreach clock $over {
-      incr changed [speed_late_delays $clock $aim]
-      incr changed [delay_early_branches $clock $aim $late_room]
+    set changed [correct_trimmed $latest $slew_limit]
+    foreach clock [all_clocks] {
+      set spread [clock_spread $clock]
+      set last [dict get $latest [get_name $clock]]
+      puts [format "skew: round %d, %s spread %.4f ns (aim %.3f)" $round [get_name $clock] $spread $aim]
+      if {$spread > $aim} {
+        incr changed [delay_early_branches $clock [expr {$last - $aim}] [expr {$last - $late_room}] \
+          $slew_limit $allowance]
+      }
     }
+    if {!$changed} {
+      global_route -end_incremental
+      break
+    }
+    incr changed_total $changed
     route_changes $states
     read_corner_parasitics ${::eco_stem}_skew$round
     report_corners "skew round $round, $changed drivers"
@@ -216,7 +285,20 @@ proc trim_clock_skew {aim setup_floor hold_margin} {
     }
     repair_setup_rounds $setup_floor
   }
+  set wider 0
   foreach clock [all_clocks] {
-    puts [format "skew: after four rounds %s spread %.4f ns (aim %.3f)" [get_name $clock] [clock_spread $clock] $aim]
+    set spread [clock_spread $clock]
+    puts [format "skew: %s spread %.4f ns after the trim, %.4f before (aim %.3f)" [get_name $clock] $spread \
+      [dict get $before [get_name $clock]] $aim]
+    if {$spread > [dict get $before [get_name $clock]]} {
+      set wider 1
+    }
+  }
+  if {$wider} {
+    trial_undo
+    puts "skew: the trim widened a spread and is taken back"
+  } else {
+    trial_keep
+    puts "skew: $changed_total driver changes kept"
   }
 }

@@ -327,20 +327,26 @@ POWER_RESULTS = $(POWER_RUN)/results/ihp-sg13g2/$(TOP)/base
 POWER_DB = $(POWER_RESULTS)/5_5_power.odb
 POWER_SDC = $(POWER_RESULTS)/5_5_power.sdc
 
-# The power stage ends by trimming the clock skew to the outline's limit less a margin. The flow's
-# spread read 0.1816 ns where sign-off read 0.182 on the compact, and 0.1977 against 0.190 on the
-# full outline.
-CLOCK_SKEW_MARGIN := 0.01
+# The power stage ends by trimming the clock skew to the outline's limit less a margin. The stage
+# reads the spread with the 5% late derate on its own extraction, sign-off without the derate on
+# its own. On the compact they read 0.1816 and 0.182 ns before the trim and 0.1408 and 0.1463 ns
+# after one to 10 ps less than the limit.
+CLOCK_SKEW_MARGIN := 0.02
+# The trim keeps the registers' clock slew at slow within this (ns). The tree's worst read 0.122 ns
+# at slow where sign-off read 76.6 ps at typical on the compact, so 0.20 ns stands for about 126 ps
+# there, under sign-off's 150 ps.
+CLOCK_SKEW_SLEW := 0.20
 
 power: $(POWER_DB)
 
 $(LAYOUT_BUILD)/power.sha256: $(REPAIR_DB) $(REPAIR_SDC) $(POWER_SOURCES) $(ROUTER_TRIALS_TCL) FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version) $(RC_SCALE_slow) $(RC_SCALE_fast) $(LAYOUT_SKEW_LIMIT) $(CLOCK_SKEW_MARGIN))
+	$(call stamp,$@,$(filter-out FORCE,$^),$(shell $(ROUTER) -version) $(RC_SCALE_slow) $(RC_SCALE_fast) $(LAYOUT_SKEW_LIMIT) $(CLOCK_SKEW_MARGIN) $(CLOCK_SKEW_SLEW))
 
 $(POWER_DB) $(POWER_SDC) &: $(LAYOUT_BUILD)/power.sha256
 	$(call stage_inputs,$(REPAIR_RESULTS),$(POWER_RUN),5_4_repair.odb 5_4_repair.sdc)
 	$(call layout_flow,$(POWER_RUN)) run RUN_SCRIPT=$(abspath flow/recover_power.tcl) RUN_LOG_NAME_STEM=5_5_power \
-	    $(RC_CORNERS) CLOCK_SKEW_LIMIT=$(LAYOUT_SKEW_LIMIT) CLOCK_SKEW_MARGIN=$(CLOCK_SKEW_MARGIN) > $(POWER_RUN)/power.log 2>&1 || { tail -n 40 $(POWER_RUN)/power.log; exit 1; }
+	    $(RC_CORNERS) CLOCK_SKEW_LIMIT=$(LAYOUT_SKEW_LIMIT) CLOCK_SKEW_MARGIN=$(CLOCK_SKEW_MARGIN) \
+	    CLOCK_SKEW_SLEW=$(CLOCK_SKEW_SLEW) > $(POWER_RUN)/power.log 2>&1 || { tail -n 40 $(POWER_RUN)/power.log; exit 1; }
 	$(call router_errors,$(POWER_RUN)/power.log,$(POWER_DB) $(POWER_SDC))
 	grep '^power:' $(POWER_RUN)/power.log
 

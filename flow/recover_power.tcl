@@ -71,7 +71,8 @@ if {[cell_states] eq $unfilled} {
 # CLOCK SKEW
 # Every change above may route clock nets again, so the skew is trimmed last
 source $::env(LAYOUT_DIR)/clock_skew.tcl
-trim_clock_skew [expr {$::env(CLOCK_SKEW_LIMIT) - $::env(CLOCK_SKEW_MARGIN)}] $setup_floor $hold_margin
+trim_clock_skew [expr {$::env(CLOCK_SKEW_LIMIT) - $::env(CLOCK_SKEW_MARGIN)}] $::env(CLOCK_SKEW_SLEW) $setup_floor \
+  $hold_margin
 
 report_changed_cells $start
 report_power -corner slow
