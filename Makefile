@@ -370,10 +370,10 @@ control-mutants:
 
 # EXTRA BENCHES ON THE NETLISTS
 # Sign-off's gate-level runs take the main bench only. Every run of the memory test and control
-# benches runs here on the RTL, the synthesized and the final netlist at both clock periods, in the
-# four-state simulator with every register starting at x (not part of make signoff). A run passes
-# when the simulator exits without error and the log ends in BENCH PASS.
-EXTRA_BENCH_DIR ?= $(BUILD)/extra-bench
+# benches runs here on the RTL, the synthesized and the outline's final netlist at both clock
+# periods, in the four-state simulator with every register starting at x (not part of make
+# signoff). A run passes when the simulator exits without error and the log ends in BENCH PASS.
+EXTRA_BENCH_DIR ?= $(OUTLINE_BUILD)/extra-bench
 EXTRA_BENCH_PERIODS := 7.40 8.51
 STD_CELL_MODELS := $(filter %/sg13g2_udp.v %/sg13g2_stdcell.v,$(CELL_MODELS))
 
@@ -507,9 +507,9 @@ fit-cycles-sim:
 # RESET RUNS OVER SEEDS
 # The reset runs of the main, memory test and control benches with +seed and a random start from
 # seeds 1 to 10, on the RTL through the sign-off command's bench check and on the synthesized and
-# final netlists through its gatesim check, which adds its own random starts (not part of make
-# signoff)
-RESET_SEEDS_DIR ?= $(BUILD)/reset-seeds
+# the outline's final netlist through its gatesim check, which adds its own random starts (not
+# part of make signoff)
+RESET_SEEDS_DIR ?= $(OUTLINE_BUILD)/reset-seeds
 RESET_RUNS := --plusargs "+test=engine_reset +case=tests/cases/singular.hex +ring_phase_ns=11.9" \
     --plusargs "+test=ring_reset +case=tests/cases/singular.hex +ring_phase_ns=29.3" \
     --plusargs "+test=reset_lengths +case=tests/cases/singular.hex +ring_phase_ns=7.7"
@@ -524,11 +524,11 @@ CONTROL_RESET_RUNS := --bench tests/bench/tusker_cge_control_tb.sv \
 .PHONY: reset-seeds
 reset-seeds:
 	python3 tests/bench/run_checks.py --seeds 10 --out $(RESET_SEEDS_DIR)/rtl $(RESET_RUNS)
-	python3 tests/bench/run_checks.py --seeds 10 --netlists -j 12 --out $(RESET_SEEDS_DIR)/netlists $(RESET_RUNS)
+	python3 tests/bench/run_checks.py --seeds 10 --netlists --config $(SIGNOFF_CONFIG) -j 12 --out $(RESET_SEEDS_DIR)/netlists $(RESET_RUNS)
 	python3 tests/bench/run_checks.py --seeds 10 --out $(RESET_SEEDS_DIR)/mbist-rtl $(MBIST_RESET_RUNS)
-	python3 tests/bench/run_checks.py --seeds 10 --netlists -j 12 --out $(RESET_SEEDS_DIR)/mbist-netlists $(MBIST_RESET_RUNS)
+	python3 tests/bench/run_checks.py --seeds 10 --netlists --config $(SIGNOFF_CONFIG) -j 12 --out $(RESET_SEEDS_DIR)/mbist-netlists $(MBIST_RESET_RUNS)
 	python3 tests/bench/run_checks.py --seeds 10 --out $(RESET_SEEDS_DIR)/control-rtl $(CONTROL_RESET_RUNS)
-	python3 tests/bench/run_checks.py --seeds 10 --netlists -j 12 --out $(RESET_SEEDS_DIR)/control-netlists $(CONTROL_RESET_RUNS)
+	python3 tests/bench/run_checks.py --seeds 10 --netlists --config $(SIGNOFF_CONFIG) -j 12 --out $(RESET_SEEDS_DIR)/control-netlists $(CONTROL_RESET_RUNS)
 
 # RELEASE SIGN-OFF
 # The sign-off command's release bars on the layout and views that make signoff built: nothing may
