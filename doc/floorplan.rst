@@ -362,6 +362,15 @@ Clock tree
 * After the tree, ``flow/post_cts.tcl`` reads the functional SDC again with propagated clocks,
   so that the port budgets count from the mean clock arrival of the built tree, and then
   repairs setup and hold at the slow and fast corners with a hold margin of 0.1 ns.
+* The power stage, the last that routes nets again, ends by trimming the skew on extracted wires
+  at the slow corner (``flow/clock_skew.tcl``). The builder balances on the placement's estimates
+  (0.149 ns on the compact), and routing adds 0.05 to 0.13 ns to the registers' arrivals, most on
+  the long branches. Where the spread of a clock's arrival over its registers exceeds the
+  specification's limit less 20 ps, the drivers of the registers earlier than the latest less that
+  aim are sized down, or get a buffer (buf_1, buf_2 or buf_4) below them where that is not enough
+  or they have no smaller size (a clock gate), and the changes are routed and extracted again.
+  The latest register before the trim stays the reference, and the registers' clock slew stays
+  within 0.20 ns at slow (about 126 ps at typical, under sign-off's 150 ps).
 
 Power recovery
 ==============

@@ -452,6 +452,24 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - 0; KLayout main rules 0
      - same layouts as tree-choice (final); SIGNOFF PASS on all four configurations and with the
        release bars; layout-targets fails on the compact's skew
+   * - skew-trim (full outline)
+     - 9a4f299
+     - 16
+     - power stage with the skew trim, GDS, sign-off
+     - +0.189 / 0
+     - +0.093
+     - 2,769 tracks on 1,194 edges, 0 short
+     - 0; KLayout main rules 0
+     - 2,189.04 x 1,368.15, 53.86%; SIGNOFF PASS on tusker_cge-f135 and tusker_cge
+   * - skew-trim (compact outline)
+     - 9a4f299
+     - 16
+     - power stage with the skew trim, GDS, sign-off
+     - +0.171 / 0
+     - +0.075
+     - 70 tracks on 62 edges, 0 short
+     - 0; KLayout main rules 0
+     - 2,018.16 x 1,261.35, 63.91%; SIGNOFF PASS on tusker_cge-c135 and tusker_cge-c117
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the
