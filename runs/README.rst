@@ -470,6 +470,16 @@ timing in functional mode. DRC counts are the router's checker unless the KLayou
      - 70 tracks on 62 edges, 0 short
      - 0; KLayout main rules 0
      - 2,018.16 x 1,261.35, 63.91%; SIGNOFF PASS on tusker_cge-c135 and tusker_cge-c117
+   * - release-4.3
+     - bd60b4a
+     - 16
+     - clean clone, make signoff; release runs in the working build
+     - +0.189 / 0 (full), +0.171 / 0 (compact)
+     - +0.093 (full), +0.075 (compact)
+     - 0 short in both
+     - 0; KLayout main rules 0, the kit's extra rules 0 on both
+     - same layouts as skew-trim (final); SIGNOFF PASS on all four configurations and with the
+       release bars; every project step passed
 
 The first placement missed the placement goal (no worse than -0.43 ns) by 0.67 ns on the fit
 engine's instruction fetch, where minimum-size drivers sat on long wires. The placement of the

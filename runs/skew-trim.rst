@@ -134,6 +134,12 @@ The compact's counted power fell by 9 uW, with 14 drivers sized down and 20 buff
 clock slew at the registers rose on both outlines, within sign-off's 150 ps. Setup at slow reads as
 before at three decimals, so no register that the trim delayed lies on a worst path.
 
+The kit's extra DRC rules (``signoff/tusker_cge-f135-extra-rules.toml`` and
+``signoff/tusker_cge-c135-extra-rules.toml``, the sign-off command's drc check alone, as ``make
+extra-drc`` runs it) passed on both final layouts, 3 of 3 items each (862 KLayout rules, 125 min on
+the full outline and 69 min on the compact, side by side with other runs), with the SRAMs as black
+boxes and density not checked.
+
 What failed or was not run
 ==========================
 
