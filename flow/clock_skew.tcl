@@ -1,17 +1,15 @@
 # CLOCK SKEW ON EXTRACTED WIRES
-# Sign-off reads the clock skew as the spread of each clock's arrival over the register clock pins
-# (SRAMs apart) at the slow corner. The tree builder balances every gated branch on its own
-# estimates, and the routed wires leave a few small branches early. On the compact outline the
-# spread read 0.182 ns, and all but the registers of 20 drivers lay within 0.141 ns of the latest.
-# Ten of those drivers were clock gates that clock two or three registers with no buffer below
-# them. The early branches are delayed here, after the last change that routes clock nets again,
-# until the spread is within the aim. A buffer or inverter driver is sized down first, since a
-# smaller cell draws less at full rate. A driver with no smaller size, a clock gate for one, gets a
-# buffer below it, inside its gated branch, where the timer foretells that its registers then stay
-# below the latest. The latest register before the trim stays the reference, since a bound that
-# followed a delayed branch past it would set every other branch early. Clock slew at the
+# The tree builder balances on the placement's estimates, and routing adds 0.05 to 0.13 ns to the
+# registers' clock arrivals, most on the long branches. On release 4.2's compact layout sign-off
+# read a spread of 0.182 ns, and 40 registers on 12 drivers, 8 of them clock gates with no buffer
+# below, lay more than 0.151 ns before the latest. The early branches are delayed here, after the
+# last change that routes clock nets again. A buffer or inverter driver is sized down first, since
+# a smaller cell draws less at full rate. A driver with no smaller size, a clock gate for one, gets
+# a buffer below it, inside its gated branch, where the timer foretells that its registers then
+# stay below the latest. The latest register before the trim stays the reference, since a bound
+# that followed a delayed branch past it would set every other branch early. Clock slew at the
 # registers is held to a limit at slow: sign-off holds clock pins to 150 ps at the typical corner,
-# and an inv_1 left to drive eight registers reached 233 ps there.
+# and a leaf driver sized down with eight registers on it reached 233 ps there.
 
 proc clock_register_pins {clock} {
   set pins {}
