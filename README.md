@@ -50,7 +50,8 @@ in [doc/floorplan.rst](doc/floorplan.rst), what the SoC must provide in
 ## Targets and results
 
 Release 4.3's layouts, signed off by the four whole runs with `--record` in the working build at
-9a4f299 (the flow of bd60b4a; the commits since are the record of those runs and documents), with
+9a4f299 (the flow of bd60b4a; the commits since are the record of those runs, documents and a
+comment of `flow/clock_skew.tcl`, after which the flow gave the same DEFs), with
 the project's own steps ([runs/skew-trim.rst](runs/skew-trim.rst)); final DEFs sha256 867bb0ba...
 (full) and cbbfcf53... (compact). A clean clone of bd60b4a built the same DEFs
 and figures: `make signoff` SIGNOFF PASS on all four configurations and every project step, and the
