@@ -50,7 +50,9 @@ Continuous integration
 ======================
 
 ``.ci/run`` on a clean clone with an empty HOME: 98de7d4 (the flow of the release and its run
-record) 11 passed, 0 failed in 23 min 20 s, beside the release clone.
+record) 11 passed, 0 failed in 23 min 20 s, beside the release clone; 085bd9b (the records) 11
+passed, 0 failed in 16 min 25 s; 855c831 (main but this line, after the trim's comment) 11
+passed, 0 failed in 16 min 43 s, the two side by side.
 
 Not run
 =======
